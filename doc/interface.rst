@@ -1,0 +1,239 @@
+Siarnaq-PCS interface specification
+===================================
+
+This document gives what is seen at the ports and registers of siarnaq_pcs. The
+internal formats and the schedule are in the Siarnaq-PCS specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - clk_core
+     - in
+     - 1
+     -
+     - 75 MHz core clock
+   * - clk_cfg
+     - in
+     - 1
+     -
+     - 37.5 MHz register clock, clk_core divided by two, edge-aligned
+   * - clk_pix_a, clk_pix_b
+     - in
+     - 1
+     -
+     - camera pixel clocks, up to 85 MHz
+   * - rst_core_n, rst_cfg_n, rst_pix_a_n, rst_pix_b_n
+     - in
+     - 1
+     - asynchronous
+     - active-low resets, one per clock domain
+   * - cam_a_data
+     - in
+     - 8
+     - clk_pix_a
+     - camera A pixel
+   * - cam_a_valid
+     - in
+     - 1
+     - clk_pix_a
+     - pixel present
+   * - cam_a_line_start
+     - in
+     - 1
+     - clk_pix_a
+     - with the first pixel of a line
+   * - cam_a_frame_start
+     - in
+     - 1
+     - clk_pix_a
+     - with the first pixel of a frame (line_start is also high)
+   * - cam_b_data, cam_b_valid, cam_b_line_start, cam_b_frame_start
+     - in
+     - 8, 1, 1, 1
+     - clk_pix_b
+     - camera B, the same
+   * - m_axis_pix_tdata
+     - out
+     - 8
+     - clk_core
+     - blended pixel
+   * - m_axis_pix_tvalid, m_axis_pix_tready
+     - out, in
+     - 1
+     - clk_core
+     - AXI4-Stream handshake
+   * - m_axis_pix_tlast
+     - out
+     - 1
+     - clk_core
+     - last pixel of a line (column 47)
+   * - m_axis_pix_tuser
+     - out
+     - 1
+     - clk_core
+     - first pixel of a frame
+   * - m_axis_est_tdata
+     - out
+     - 32
+     - clk_core
+     - estimate packet word
+   * - m_axis_est_tvalid, m_axis_est_tready, m_axis_est_tlast
+     - out, in, out
+     - 1
+     - clk_core
+     - AXI4-Stream handshake, tlast on the last word of a packet
+   * - s_axil_awaddr, s_axil_awvalid, s_axil_awready
+     - in, in, out
+     - 12, 1, 1
+     - clk_cfg
+     - AXI4-Lite write address
+   * - s_axil_wdata, s_axil_wstrb, s_axil_wvalid, s_axil_wready
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - clk_cfg
+     - AXI4-Lite write data
+   * - s_axil_bresp, s_axil_bvalid, s_axil_bready
+     - out, out, in
+     - 2, 1, 1
+     - clk_cfg
+     - AXI4-Lite write response
+   * - s_axil_araddr, s_axil_arvalid, s_axil_arready
+     - in, in, out
+     - 12, 1, 1
+     - clk_cfg
+     - AXI4-Lite read address
+   * - s_axil_rdata, s_axil_rresp, s_axil_rvalid, s_axil_rready
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - clk_cfg
+     - AXI4-Lite read data
+   * - scan_en, test_mode
+     - in
+     - 1
+     - static in each mode
+     - 0 in functional mode, both 1 in scan shift
+   * - scan_in, scan_out
+     - in, out
+     - 8
+     - each chain's clock
+     - scan chains 0 to 7; chains 0 to 4 on clk_core, 5 on clk_cfg, 6 on clk_pix_a, 7 on clk_pix_b
+
+Registers
+---------
+
+The register bank sits on clk_cfg. Addresses are byte addresses of 32-bit registers.
+Bits not listed read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5043_5301
+     - block identifier and revision
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0007
+     - [0] est_enable: estimates run; [1] blend_enable: 0 sends camera A alone; [2] gain_auto: the histogram's gain and offset are applied, else the GAIN register's
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] window_full, [1] cam_a_active, [2] cam_b_active, [3] est_pending, [4] resync_a, [5] resync_b
+   * - 0x00C
+     - STICKY
+     - W1C
+     - 0
+     - [0] pix_overflow, [1] est_dropped, [2] fifo_a_overflow, [3] fifo_b_overflow
+   * - 0x010
+     - HIST_PERIOD
+     - RW
+     - 1024
+     - [10:0] period in lines, 1 to 1365; a write of 0 stores 1 and a write above 1365 stores 1365
+   * - 0x014
+     - HIST_PCT
+     - RW
+     - 0x0000_F30D
+     - [7:0] low percentile, [15:8] high percentile, each in 1/256 of the count
+   * - 0x018
+     - GAIN
+     - RW
+     - 0x0000_0100
+     - [11:0] manual gain (unsigned, 8 fraction bits), [25:16] manual offset (signed)
+   * - 0x01C
+     - GAIN_APPLIED
+     - RO
+     - 0x0000_0100
+     - gain and offset that the blender applies, same layout as GAIN
+   * - 0x020
+     - PERCENTILES
+     - RO
+     - 0
+     - [7:0] low A, [15:8] high A, [23:16] low B, [31:24] high B of the last period
+   * - 0x024
+     - SHIFT
+     - RO
+     - 0
+     - [7:0] dx, [15:8] dy (measured), [23:16] dy applied, [24] clamped, [25] no_estimate (last estimate)
+   * - 0x028
+     - EST_COUNT
+     - RO
+     - 0
+     - [15:0] estimates made, [31:16] estimate packets dropped
+   * - 0x02C
+     - LINE_COUNT
+     - RO
+     - 0
+     - [15:0] lines of camera A since its frame start, [31:16] the same for camera B
+
+Estimate packet
+---------------
+
+Each estimate sends seven words on the estimate stream, tlast on the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 31:16
+     - bits 15:0
+   * - 0
+     - estimate sequence number
+     - [15:8] flags: [8] no_estimate, [9] dy clamped; [7:0] zero
+   * - 1
+     - [31:24] dx, [23:16] dy (measured, signed)
+     - [15:8] dy applied (signed), [7:0] zero
+   * - 2
+     - neighbourhood value 0 (row - 1, column - 1)
+     - value 1 (row - 1, column)
+   * - 3
+     - value 2 (row - 1, column + 1)
+     - value 3 (row, column - 1)
+   * - 4
+     - value 4 (the peak)
+     - value 5 (row, column + 1)
+   * - 5
+     - value 6 (row + 1, column - 1)
+     - value 7 (row + 1, column)
+   * - 6
+     - value 8 (row + 1, column + 1)
+     - zero
+
+Rows and columns wrap modulo 32. An estimate that is ready while the previous packet
+has not been taken is not sent; EST_COUNT counts it as dropped and STICKY.est_dropped
+is set, but its shift still goes to the blender.
