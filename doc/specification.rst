@@ -510,3 +510,18 @@ uses lines 0 to 31 of both cameras and is triggered when the later camera's line
 ends; each following estimate moves the window on by 4 lines (LANES = 2) or 8 lines
 (LANES = 1). No estimate is made while either camera is discarding, or while the
 cameras' frames hold different numbers of complete lines at a trigger.
+
+Unit arithmetic and schedule
+----------------------------
+
+.. include:: specification/fft_lane.rst
+
+.. include:: specification/schedule.rst
+
+.. include:: specification/cross_power.rst
+
+.. include:: specification/pixel_side.rst
+
+.. include:: specification/registers.rst
+
+.. include:: specification/model.rst
