@@ -279,6 +279,18 @@ hands the result to the estimate output.
      - out
      - 1
      - one cycle; dx, dy, no_estimate and the nine values are stable until the next start
+   * - dx, dy
+     - out
+     - 5
+     - peak_col and peak_row, signed
+   * - no_estimate
+     - out
+     - 1
+     - peak_value is zero or negative
+   * - result_values[9][15:0]
+     - out
+     - 144
+     - the nine neighbourhood values, by nb_index
 
 The reported shift is ``dy = peak_row`` and ``dx = peak_col`` read as 5-bit signed
 numbers (-16 to 15). With ``R = A conj(B)`` and the inverse kernel above, camera A's
