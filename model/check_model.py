@@ -1,0 +1,145 @@
+"""Check the model's claims on the packed inverse passes against floating point."""
+
+import argparse
+import os
+import sys
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import numpy as np
+
+import gen_cases
+import pcs_model as model
+import pcs_scene as scene
+import pcs_window as win
+
+# Bounds in surface LSB (the peak of a perfect match is 16,128)
+PACKING_BOUND = 160
+NEIGHBOURHOOD_BOUND = 320
+RANDOM_WINDOWS = 400
+
+
+def random_windows(count, seed):
+    rng = np.random.default_rng(seed)
+    for trial in range(count):
+        dx, dy = (int(v) for v in rng.integers(-16, 16, 2))
+        blur = float(rng.choice([0.08, 0.15, 0.25, 0.4]))
+        web = scene.Web(1000 + trial, 96, contrast=float(rng.uniform(8, 60)), blur=blur,
+                        structure=bool(trial % 2))
+        if max(abs(dx), abs(dy)) > 8:
+            row, column = gen_cases.overlap_centre(0, dx, dy)
+            web.patch(row, column, float(rng.uniform(4, 8)))
+        noise = float(rng.uniform(0.5, 4.0))
+        lines_a = scene.camera_lines(web, 32, None, noise, 2 * trial + 1)
+        lines_b = scene.camera_lines(web, 32, gen_cases.constant(dx, dy), noise, 2 * trial + 2)
+        yield f"random {trial} ({dx}, {dy})", lines_a, lines_b
+
+
+def case_windows():
+    for name, build in gen_cases.CASES.items():
+        case = build()
+        results = model.System(case).run()
+        for number, (_, _, _, result) in enumerate(results.triggers):
+            yield f"{name} estimate {number}", result["windows"][0], result["windows"][1]
+
+
+def margin(surface):
+    ordered = np.sort(surface.ravel())
+    return float(ordered[-1] - ordered[-2])
+
+
+def peak_of(surface):
+    index = int(np.argmax(surface))
+    return index // model.SIZE, index % model.SIZE
+
+
+def check(windows):
+    failures = []
+    failed = set()
+    counts = {"windows": 0, "packing exact": 0, "float exact": 0, "float close": 0}
+    worst = {"packing": 0.0, "neighbourhood": 0.0, "fold part": 0}
+    for label, lines_a, lines_b in windows:
+        result = model.estimate(lines_a, lines_b)
+        peak = (result["row"], result["column"])
+        counts["windows"] += 1
+        fold = result["r_words"][:model.SIZE]
+        worst["fold part"] = max(worst["fold part"],
+                                 max(abs(win.signed8(int(w) >> shift))
+                                     for w in fold for shift in (24, 16)))
+
+        if result["i2_saturated"]:
+            failures.append(f"{label}: {result['i2_saturated']} I2 input parts saturated")
+
+        # packed inverse against an unpacked float inverse of the same R
+        unpacked = model.float_inverse(*result["r"])
+        error = float(np.abs(result["surface"] - unpacked).max())
+        worst["packing"] = max(worst["packing"], error)
+        if error > PACKING_BOUND:
+            failures.append(f"{label}: packed inverse off by {error:.0f}")
+        if peak_of(unpacked) == peak:
+            counts["packing exact"] += 1
+        elif margin(unpacked) > 2 * PACKING_BOUND:
+            failures.append(f"{label}: packed peak {peak} against {peak_of(unpacked)}")
+
+        # whole estimate against a float phase correlation of the same windows
+        reference = model.float_correlation(lines_a, lines_b)
+        if peak_of(reference) == peak:
+            counts["float exact"] += 1
+            values = np.array(result["values"])
+            expected = np.array([reference[r, c] for r, c in
+                                 model.cp.neighbourhood_positions(*peak)])
+            error = float(np.abs(values - expected).max())
+            worst["neighbourhood"] = max(worst["neighbourhood"], error)
+            if error > NEIGHBOURHOOD_BOUND:
+                failures.append(f"{label}: neighbourhood off by {error:.0f}")
+        elif margin(reference) <= 2 * NEIGHBOURHOOD_BOUND:
+            counts["float close"] += 1
+        else:
+            failures.append(f"{label}: peak {peak} against float {peak_of(reference)}")
+        if failures and failures[-1].startswith(label + ":"):
+            failed.add(label)
+    return counts, worst, failures, len(failed)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--random", type=int, default=RANDOM_WINDOWS)
+    parser.add_argument("--fault", choices=["fold-sign", "i2-conjugate"],
+                        help="break the packing on purpose; the check must then fail")
+    arguments = parser.parse_args()
+
+    if arguments.fault == "fold-sign":
+        words = win.r_words
+
+        def r_words_broken(r_re, r_im):
+            swapped = r_im.copy()
+            swapped[model.HALF] = -swapped[model.HALF]
+            return words(r_re, swapped)
+        win.r_words = r_words_broken
+    elif arguments.fault == "i2-conjugate":
+        row_input = win.i2_row_input
+
+        def i2_row_input_broken(g_words, n):
+            h_re, h_im, saturated = row_input(g_words, n)
+            return h_re[::-1].copy(), h_im, saturated
+        win.i2_row_input = i2_row_input_broken
+
+    windows = list(case_windows()) + list(random_windows(arguments.random, 7))
+    counts, worst, failures, failed = check(windows)
+    print(f"windows {counts['windows']}")
+    print(f"integer peak equal to the unpacked float inverse: {counts['packing exact']}")
+    print(f"integer peak equal to the float phase correlation: {counts['float exact']}, "
+          f"float runner-up within {2 * NEIGHBOURHOOD_BOUND} LSB: {counts['float close']}")
+    print(f"largest packed inverse error {worst['packing']:.1f} LSB (bound {PACKING_BOUND})")
+    print(f"largest neighbourhood error {worst['neighbourhood']:.1f} LSB "
+          f"(bound {NEIGHBOURHOOD_BOUND})")
+    print(f"largest part of a folded R word {worst['fold part']}")
+    for failure in failures[:20]:
+        print(f"FAIL {failure}")
+    print(f"{counts['windows'] - failed} passed, {failed} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
