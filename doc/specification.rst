@@ -423,7 +423,7 @@ and the rest of the unit on the input region's gated clock. Outputs on clk_core:
    * - rd_re, rd_im
      - out
      - 16
-     - windowed samples of lines 2m and 2m+1, registered, one cycle after rd_valid
+     - windowed samples of lines 2m and 2m+1, registered, two cycles after rd_valid
    * - pair_release
      - in
      - 1
