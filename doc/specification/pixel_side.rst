@@ -224,9 +224,10 @@ B line is stored or known to be missing, and the stream is not stalled. With tre
 the pixels of a line leave in 48 consecutive cycles.
 
 The frames of the two cameras are paired when camera B's frame starts. Camera B's frame
-goes with camera A's current frame if camera A has started that frame and ended no line
-of it yet, and otherwise with camera A's next frame. B's line j is missing for output
-line y when:
+goes with camera A's current frame if camera A has started that frame and ended at most
+one line of it, and otherwise with camera A's next frame. Camera A leading by up to the
+offset bound has ended its line 0, but never its line 1, when camera B's frame starts.
+B's line j is missing for output line y when:
 
 - j = y - dy is negative,
 - camera B has started a later frame than the partner of y's frame, and its partner
@@ -244,12 +245,14 @@ Shift schedule
 
 The blender starts with dx = 0 and dy = 0. Every result without no_estimate is queued
 with its trigger line T (est_line), its dx and ``dy_target = clamp(dy, -7, 7)``. It takes
-effect from output line T + 5 of the frame of its trigger line, or from the first line
-of a later frame if that comes first. The trigger's frame is camera A's current frame
-when the result arrives, unless camera A has ended fewer than T + 1 lines of it, in
-which case it is the previous frame. T + 5 is safe because the result comes at most
-1,300 cycles after the later camera's line T ends, and camera A's line T + 5 ends at
-least 5 L - 300 = 1,575 cycles after that.
+effect from output line T + 5 (T + 9 with LANES = 1) of the frame of its trigger line,
+or from the first line of a later frame if that comes first. The trigger's frame is
+camera A's current frame when the result arrives, unless camera A has ended fewer than
+T + 1 lines of it, in which case it is the previous frame. T + 5 is safe because the
+result comes at most 1,300 cycles after the later camera's line T ends, and camera A's
+line T + 5 ends at least 5 L - 300 = 1,575 cycles after that. With one lane the result
+comes up to about 2,600 cycles after line T, and line T + 9 ends at least
+9 L - 300 = 3,075 cycles after it.
 
 At the start of each output line, the oldest queued result that has taken effect
 replaces the target (dx at once), and then the applied dy moves one line towards the
