@@ -1,0 +1,41 @@
+# SETTINGS
+
+set out_dir $::env(SYNTH_OUT)
+set top $::env(SYNTH_TOP)
+file mkdir $out_dir
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+
+# The standard cells come first, since the first library sets the units. The SRAM
+# views are the run-time copies without their 0.04 ns input slew limit.
+read_liberty $::env(SYNTH_CELL_LIB)
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $::env(SYNTH_TECH_LEF)
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# RULES
+
+# Registers keep their names and the value of the source, so that equivalence
+# and sign-off can pair them with the RTL. The instantiated clock gates stay as
+# written.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+
+set files [split [string trim [read [open $::env(SYNTH_FILE_LIST)]]] "\n"]
+read_rtl -top $top -parameter LANES=$::env(SYNTH_LANES) {*}$files
+link_design $top
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# BUILD
+
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_design_area > $out_dir/area.txt
+write_netlist $out_dir/$top.v

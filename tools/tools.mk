@@ -1,0 +1,49 @@
+# TOOLS
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# PLACE AND ROUTE
+
+# The stock flow runs on the place-and-route tool through its OpenROAD command line.
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# SYNTHESIS
+
+SYNTH_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SYNTH_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+SYNTH_DONT_USE = *probe* *lpflow*
+
+# $(1) output folder, $(2) LANES, $(3) file list
+define synthesize
+	SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(2) \
+	SYNTH_CELL_LIB=$(SYNTH_CELL_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+	SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_FILE_LIST=$(3) SYNTH_SDC=$(FUNC_SDC) \
+	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+endef
+
+# EQUIVALENCE
+
+# The checker refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(FLOW_BUILD))/equiv
+
+define equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_EXE) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) \
+		--lib $(SYNTH_CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+		-o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt -f $(1) > $(EQUIV_DIR)/ref.log 2>&1
+	cp $(2) $(EQUIV_DIR)/in/placed.v
+	cp -r $(3) $(EQUIV_DIR)/in/stages
+	cp $(SYNTH_CELL_LIB) $(EQUIV_DIR)/in/cells.lib
+	cp $(FLOW_BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_32x512.lib
+	cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_32x256.lib
+	cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_8x1024.lib
+	cp $(TOOLS_DIR)/eqcheck.yaml $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
+endef
