@@ -1,9 +1,13 @@
 """Bit-exact reference model of the Siarnaq-PCS data path."""
 
+import copy
+import heapq
+
 import numpy as np
 
 import pcs_cross_power as cp
 import pcs_fft as fft
+import pcs_pixel as pixel
 import pcs_window as win
 
 SIZE = win.SIZE
@@ -137,46 +141,47 @@ def float_inverse(r_re, r_im):
     return np.real(np.fft.ifft2(full)).T * 256 * 1.0
 
 
-# PLACEHOLDER PIXEL SIDE
+# PIXEL SIDE
 
-def blend_line(line_a, line_b, dx, gain, offset):
-    out = np.array(line_a, dtype=np.int64)
-    if line_b is None:
-        return out
-    first, last = max(0, dx), win.WIDTH - 1 + min(0, dx)
-    for column in range(first, last + 1):
-        b = (int(gain) * int(line_b[column - dx]) + 128) // 256 + offset
-        b = min(255, max(0, b))
-        weight = (256 * (column - first)) // max(1, last - first)
-        out[column] = (int(line_a[column]) * (256 - weight) + b * weight + 128) // 256
-    return out
+clamp = pixel.clamp
 
 
-def percentile(counts, fraction):
-    total = int(sum(counts))
-    target = (total * fraction + 255) // 256
-    running = 0
-    for value, count in enumerate(counts):
-        running += int(count)
-        if running >= max(1, target):
-            return value
-    return 255
+def gain_line(line, gain, offset):
+    return np.array([pixel.apply_gain(int(value), gain, offset) for value in line], dtype=np.int64)
 
 
-def gain_offset(low_a, high_a, low_b, high_b):
-    span_b = max(1, high_b - low_b)
-    gain = min(4095, ((high_a - low_a) * 256 + span_b // 2) // span_b)
-    offset = max(-512, min(511, low_a - (gain * low_b + 128) // 256))
-    return gain, offset
+def blend(line_a, line_b, dx):
+    b = None if line_b is None else [int(value) for value in line_b]
+    return np.array(pixel.blend_line([int(value) for value in line_a], b, dx), dtype=np.int64)
 
 
-# SYSTEM
+# SYSTEM TIMING
 
 CORE_PS = 13333
-CROSSING_CYCLES = 6
-ESTIMATE_CYCLES = {2: 1300, 1: 2600}
-REGISTER_RESET = {0x004: 0x7, 0x010: 1024, 0x014: 0xF30D, 0x018: 0x100}
+INPUT_CYCLES = 7
+RESULT_CYCLES = {2: 1250, 1: 2600}
+SCAN_CYCLES = 320
+CLEAR_CYCLES = 300
+WRITE_CYCLES = 16
+READ_MARGIN = 200
+EFFECT_LINES = {2: 5, 1: 9}
+PAIRING_LINES = 1
+DELAY_SLOTS = 21
+DY_LIMIT = 7
+TIMING_MARGIN = 24
+RESET_WINDOW = 16
+RESET_CYCLES = 5
 
+CTRL, HIST_PERIOD, HIST_PCT, GAIN = 0x004, 0x010, 0x014, 0x018
+REGISTER_RESET = {CTRL: 0x7, HIST_PERIOD: 1024, HIST_PCT: 0xF30D, GAIN: 0x100}
+CORE_RESET, CFG_RESET, PIX_A_RESET, PIX_B_RESET = 1, 2, 4, 8
+
+
+class TimingError(Exception):
+    pass
+
+
+# STIMULUS
 
 class Line:
     def __init__(self, start, frame_start, pixels):
@@ -186,8 +191,7 @@ class Line:
 
 
 class Case:
-    def __init__(self, name, lanes=2, line_period=375, offset=0,
-                 pixel_ps=(11764, 11764)):
+    def __init__(self, name, lanes=2, line_period=375, offset=0, pixel_ps=(11764, 11764)):
         self.name = name
         self.lanes = lanes
         self.line_period = line_period
@@ -197,16 +201,14 @@ class Case:
         self.writes = []
         self.resets = []
 
-    def line_end(self, camera, index):
-        pixels_ps = win.WIDTH * self.pixel_ps[camera]
-        return self.lines[camera][index].start + -(-pixels_ps // CORE_PS) + CROSSING_CYCLES
+    def arrival(self, camera, index):
+        """clk_core cycles at which the line's first and last pixels leave the input unit."""
+        start = self.lines[camera][index].start + INPUT_CYCLES
+        last = (win.WIDTH - 1) * self.pixel_ps[camera]
+        return start, start + -(-last // CORE_PS)
 
 
-class Camera:
-    def __init__(self):
-        self.frame = []
-        self.discarding = True
-
+# RESULTS
 
 class Results:
     def __init__(self):
@@ -217,85 +219,375 @@ class Results:
         self.last_cycle = 0
 
 
+def signed_field(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def gain_word(gain, offset):
+    return (gain & 0xFFF) | ((offset & 0x3FF) << 16)
+
+
+# HISTOGRAM
+
+class Histogram:
+    def __init__(self, system):
+        self.system = system
+        self.reset(0)
+
+    def reset(self, cycle):
+        self.counts = np.zeros((2, 256), dtype=np.int64)
+        self.gain, self.offset = 256, 0
+        self.percentiles = 0
+        self.start_period(cycle + CLEAR_CYCLES)
+
+    def start_period(self, cycle):
+        self.period_start = cycle
+        self.period = None
+        self.started = [0, 0]
+        self.ended = [None, None]
+        self.counted = set()
+
+    def line_start(self, camera, index, cycle):
+        if self.period_start is None:
+            return
+        if abs(cycle - self.period_start) < TIMING_MARGIN:
+            raise TimingError(f"camera {camera} line {index} starts at the histogram scan end")
+        if cycle < self.period_start:
+            return
+        if self.period is None:
+            self.period = self.system.registers[HIST_PERIOD]
+        if self.started[camera] < self.period:
+            self.started[camera] += 1
+            self.counted.add((camera, index, self.started[camera] - 1))
+
+    def line_end(self, camera, index, cycle):
+        for number in range(self.period or 0):
+            if (camera, index, number) in self.counted:
+                np.add.at(self.counts[camera], self.system.case.lines[camera][index].pixels, 1)
+                if number == self.period - 1:
+                    self.ended[camera] = cycle
+        if self.ended[0] is not None and self.ended[1] is not None and self.period_start is not None:
+            scan_end = max(self.ended) + SCAN_CYCLES
+            self.period_start = None
+            self.system.schedule(scan_end, "scan", None)
+
+    def scan(self, cycle):
+        results = self.system.results.histogram
+        if results and results[-1]["read_cycle"] > cycle - READ_MARGIN // 2:
+            raise TimingError("histogram periods too short for the register read")
+        if self.counts[0].sum() and self.counts[1].sum():
+            setting = self.system.registers[HIST_PCT]
+            low, high = setting & 0xFF, (setting >> 8) & 0xFF
+            values = [pixel.percentile(self.counts[camera].tolist(), int(self.counts[camera].sum()),
+                                       fraction)
+                      for camera in (0, 1) for fraction in (low, high)]
+            self.percentiles = pixel.percentiles_word(values)
+            self.gain, self.offset = pixel.gain_offset(*values)
+        results.append({"percentiles": self.percentiles,
+                        "gain": gain_word(self.gain, self.offset),
+                        "read_cycle": cycle + READ_MARGIN,
+                        "counts": self.counts.copy()})
+        self.counts[:] = 0
+        self.start_period(cycle)
+
+    def applied(self):
+        if self.system.registers[CTRL] & 4:
+            return self.gain, self.offset
+        word = self.system.registers[GAIN]
+        return word & 0xFFF, signed_field(word >> 16, 10)
+
+
+# BLENDER
+
+class Frame:
+    def __init__(self, number, partner=None):
+        self.number = number
+        self.partner = partner
+        self.lines = []
+        self.closed = False
+
+
+class Blender:
+    def __init__(self, system):
+        self.system = system
+        self.frames_a = {}
+        self.frames_b = []
+        self.next_a = 0
+        self.marked_below = 0
+        self.reset()
+
+    def reset(self):
+        for frame in list(self.frames_a.values()) + self.frames_b:
+            frame.closed = True
+        self.pointer = (self.next_a, 0)
+        self.schedule = pixel.ShiftSchedule()
+        self.stored_b = []
+        self.prime = {}
+
+    # camera A
+    def frame_start_a(self):
+        for frame in self.frames_a.values():
+            frame.closed = True
+        self.frames_a[self.next_a] = Frame(self.next_a)
+        self.next_a += 1
+
+    def current_a(self):
+        return self.frames_a.get(self.next_a - 1)
+
+    def store_a(self, index):
+        frame = self.current_a()
+        if frame is not None and not frame.closed:
+            frame.lines.append(index)
+
+    # camera B
+    def frame_start_b(self):
+        for frame in self.frames_b:
+            frame.closed = True
+        current = self.current_a()
+        if current is not None and not current.closed and len(current.lines) <= PAIRING_LINES:
+            partner = current.number
+        else:
+            partner = self.next_a
+        self.frames_b.append(Frame(len(self.frames_b), partner))
+
+    def line_start_b(self, index):
+        gain, offset = self.system.histogram.applied()
+        pixels = self.system.case.lines[1][index].pixels
+        self.prime[index] = (gain_line(pixels, gain, offset), gain, offset)
+
+    def store_b(self, index):
+        if self.frames_b and not self.frames_b[-1].closed:
+            self.frames_b[-1].lines.append(index)
+            self.stored_b.append(index)
+
+    def discard(self, camera):
+        frames = self.frames_b if camera else list(self.frames_a.values())
+        for frame in frames:
+            frame.closed = True
+
+    # results
+    def result(self, result, trigger_line):
+        frame = self.current_a()
+        number = frame.number if frame is not None else 0
+        if frame is None or len(frame.lines) < trigger_line + 1:
+            number -= 1
+        delay = EFFECT_LINES[self.system.case.lanes] - pixel.SHIFT_DELAY
+        self.schedule.add(number, trigger_line + delay, result["dx"], result["dy"],
+                          result["no_estimate"])
+
+    def effective(self, entry, frame, line):
+        number, trigger_line = entry
+        effect = trigger_line + EFFECT_LINES[self.system.case.lanes]
+        return frame > number or (frame == number and line >= effect)
+
+    # output
+    def source_b(self, frame_number, line):
+        if not self.system.registers[CTRL] & 2 or line < 0:
+            return None
+        partner = [frame for frame in self.frames_b if frame.partner == frame_number]
+        if not partner:
+            if any(frame.partner > frame_number for frame in self.frames_b):
+                return None
+            return None if self.system.cameras[1].discarding else "wait"
+        frame = partner[-1]
+        if line < len(frame.lines):
+            index = frame.lines[line]
+            age = len(self.stored_b) - 1 - self.stored_b.index(index)
+            if age >= DELAY_SLOTS - 1:
+                raise TimingError(f"B line {index} is about to leave the line delay")
+            return index
+        return None if frame.closed else "wait"
+
+    def advance(self, cycle):
+        while True:
+            frame_number, line = self.pointer
+            frame = self.frames_a.get(frame_number)
+            if frame is None:
+                return
+            if line >= len(frame.lines):
+                if frame.closed and frame_number + 1 in self.frames_a:
+                    self.pointer = (frame_number + 1, 0)
+                    continue
+                return
+
+            # shift for this line
+            for entry in self.system.arriving:
+                if self.effective(entry, frame_number, line):
+                    raise TimingError(f"a result arrives after output line {line} starts")
+            schedule = copy.deepcopy(self.schedule)
+            dx, dy = schedule.next_line(frame_number, line)
+            source = self.source_b(frame_number, line - dy)
+            if source == "wait":
+                return
+            self.schedule = schedule
+
+            index_a = frame.lines[line]
+            pixels_a = self.system.case.lines[0][index_a].pixels
+            if source is None:
+                pixels = pixels_a.copy()
+                gain, offset = self.system.histogram.applied()
+            else:
+                prime, gain, offset = self.prime[source]
+                pixels = blend(pixels_a, prime, dx)
+            self.system.results.output.append({
+                "frame_start": line == 0, "marked": frame_number < self.marked_below, "line": line, "dx": dx, "dy": dy,
+                "gain": gain_word(gain, offset), "a_index": index_a, "b_index": source,
+                "pixels": pixels, "cycle": cycle})
+            self.pointer = (frame_number, line + 1)
+
+
+# SEQUENCER AND EVENTS
+
+class Camera:
+    def __init__(self):
+        self.frame = []
+        self.discarding = True
+        self.skipped = set()
+
+
 class System:
     def __init__(self, case):
         self.case = case
         self.step = 4 if case.lanes == 2 else 8
         self.registers = dict(REGISTER_RESET)
         self.cameras = (Camera(), Camera())
-        self.busy_until = 0
-        self.sequence = 0
-        self.pending = []
-        self.shift = (0, 0)
-        self.applied_dy = 0
-        self.output_line = 0
         self.results = Results()
+        self.events = []
+        self.serial = 0
+        self.sequence = 0
+        self.busy_until = 0
+        self.arriving = []
+        self.histogram = Histogram(self)
+        self.blender = Blender(self)
 
-    def events(self):
-        items = []
-        for camera in (0, 1):
-            for index in range(len(self.case.lines[camera])):
-                items.append((self.case.line_end(camera, index), camera, index))
-        return sorted(items)
+    def schedule(self, cycle, kind, payload):
+        order = {"reset": 0, "write": 1, "line_end": 2, "line_start": 3, "result": 4, "scan": 5}
+        heapq.heappush(self.events, (cycle, order[kind], self.serial, kind, payload))
+        self.serial += 1
 
     def run(self):
-        for cycle, camera, index in self.events():
-            self.line_end(cycle, camera, index)
+        for camera in (0, 1):
+            for index in range(len(self.case.lines[camera])):
+                start, end = self.case.arrival(camera, index)
+                self.schedule(start, "line_start", (camera, index))
+                self.schedule(end, "line_end", (camera, index))
+        for cycle, address, data in self.case.writes:
+            self.schedule(cycle + WRITE_CYCLES, "write", (address, data))
+        for cycle, domains in self.case.resets:
+            self.schedule(cycle, "reset", domains)
+        while self.events:
+            cycle, _, _, kind, payload = heapq.heappop(self.events)
+            getattr(self, kind)(cycle, payload)
+            self.blender.advance(cycle)
+            self.results.last_cycle = max(self.results.last_cycle, cycle)
         return self.results
 
-    def line_end(self, cycle, camera, index):
+    # registers
+    def write(self, cycle, payload):
+        address, data = payload
+        if address == HIST_PERIOD:
+            data = clamp(data & 0x7FF, 1, 1365)
+        self.registers[address] = data
+
+    # camera lines
+    def line_start(self, cycle, payload):
+        camera, index = payload
         line = self.case.lines[camera][index]
         state = self.cameras[camera]
         if line.frame_start:
-            state.frame = []
             state.discarding = False
+            state.frame = []
+            if camera == 0:
+                self.blender.frame_start_a()
+            else:
+                self.blender.frame_start_b()
         if state.discarding:
+            state.skipped.add(index)
+            return
+        self.histogram.line_start(camera, index, cycle)
+        if camera == 1:
+            self.blender.line_start_b(index)
+
+    def line_end(self, cycle, payload):
+        camera, index = payload
+        state = self.cameras[camera]
+        if index in state.skipped:
             return
         state.frame.append(index)
-        self.trigger(cycle, camera)
+        self.histogram.line_end(camera, index, cycle)
         if camera == 0:
-            self.blend(cycle)
+            self.blender.store_a(index)
+        else:
+            self.blender.store_b(index)
+        self.trigger(cycle, camera)
 
+    # estimates
     def trigger(self, cycle, camera):
         count = len(self.cameras[camera].frame)
         if count != len(self.cameras[1 - camera].frame):
             return
         if count < SIZE or (count - SIZE) % self.step:
             return
-        if not self.registers[0x004] & 1 or cycle < self.busy_until:
+        if not self.registers[CTRL] & 1 or cycle < self.busy_until:
             return
         if any(state.discarding for state in self.cameras):
             return
         window_a = [self.case.lines[0][i].pixels for i in self.cameras[0].frame[count - SIZE:]]
         window_b = [self.case.lines[1][i].pixels for i in self.cameras[1].frame[count - SIZE:]]
         result = estimate(window_a, window_b)
-        packet = cp.estimate_packet(self.sequence, result)
+        self.results.packets.append(cp.estimate_packet(self.sequence, result))
         self.sequence += 1
-        self.busy_until = cycle + ESTIMATE_CYCLES[self.case.lanes]
-        self.results.packets.append(packet)
+        trigger_line = count - 1
         self.results.triggers.append((camera, self.cameras[camera].frame[-1], False, result))
-        self.pending.append((cycle + ESTIMATE_CYCLES[self.case.lanes], result))
+        self.busy_until = cycle + RESULT_CYCLES[self.case.lanes] + cp.PACKET_WORDS
+        frame = self.blender.current_a()
+        entry = (frame.number if frame else 0, trigger_line)
+        self.arriving.append(entry)
+        self.schedule(cycle + RESULT_CYCLES[self.case.lanes], "result", (result, trigger_line, entry))
 
-    def blend(self, cycle):
-        while self.pending and self.pending[0][0] <= cycle:
-            _, result = self.pending.pop(0)
-            if not result["no_estimate"]:
-                self.shift = (result["dx"], max(-7, min(7, result["dy"])))
-        dx, target = self.shift
-        self.applied_dy += max(-1, min(1, target - self.applied_dy))
-        frame_a = self.cameras[0].frame
-        frame_b = self.cameras[1].frame
-        y = len(frame_a) - 1
-        source = y - self.applied_dy
-        b_index = frame_b[source] if 0 <= source < len(frame_b) else None
-        line_a = self.case.lines[0][frame_a[y]].pixels
-        line_b = self.case.lines[1][b_index].pixels if b_index is not None else None
-        gain = self.registers[0x018] & 0xFFF
-        offset = (self.registers[0x018] >> 16) & 0x3FF
-        offset = offset - 1024 if offset & 0x200 else offset
-        pixels = blend_line(line_a, line_b, dx, gain, offset)
-        self.results.output.append({
-            "frame_start": y == 0, "marked": False, "line": y, "dx": dx, "dy": self.applied_dy,
-            "gain": self.registers[0x018], "a_index": frame_a[y], "b_index": b_index,
-            "pixels": pixels})
-        self.results.last_cycle = max(self.results.last_cycle, cycle)
+    def result(self, cycle, payload):
+        result, trigger_line, entry = payload
+        if entry in self.arriving:
+            self.arriving.remove(entry)
+            self.blender.result(result, trigger_line)
+
+    def scan(self, cycle, payload):
+        self.histogram.scan(cycle)
+
+    # resets
+    def reset(self, cycle, domains):
+        last = cycle + RESET_WINDOW + RESET_CYCLES
+        if domains & CFG_RESET:
+            self.registers = dict(REGISTER_RESET)
+        for camera, bit in ((0, PIX_A_RESET), (1, PIX_B_RESET)):
+            if domains & (bit | CORE_RESET):
+                self.drop(camera, cycle, last)
+        if domains & CORE_RESET:
+            self.sequence = 0
+            self.busy_until = 0
+            self.arriving = []
+            self.blender.reset()
+            self.histogram.reset(last)
+            for number, (camera, index, _, result) in enumerate(self.results.triggers):
+                end = self.case.arrival(camera, index)[1]
+                if end + RESULT_CYCLES[self.case.lanes] + cp.PACKET_WORDS + TIMING_MARGIN >= cycle:
+                    self.results.triggers[number] = (camera, index, True, result)
+        if domains & (CORE_RESET | PIX_A_RESET | PIX_B_RESET):
+            for line in self.results.output:
+                if line["cycle"] >= cycle - (EFFECT_LINES[2] + 4) * self.case.line_period:
+                    line["marked"] = True
+            self.blender.marked_below = self.blender.next_a
+
+    def drop(self, camera, first, last):
+        """The line in progress is lost and the camera discards until its next frame start."""
+        state = self.cameras[camera]
+        state.discarding = True
+        state.frame = []
+        for index in range(len(self.case.lines[camera])):
+            start, end = self.case.arrival(camera, index)
+            if start <= last and end >= first:
+                state.skipped.add(index)
+            elif abs(end - first) < TIMING_MARGIN or abs(start - last) < TIMING_MARGIN:
+                raise TimingError(f"camera {camera} line {index} ends or starts at a reset")
+        self.blender.discard(camera)
