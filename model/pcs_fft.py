@@ -76,10 +76,13 @@ EIGHTH_EXPONENT = (POSITIONS & 1) * (((POSITIONS >> 2) & 1) + 2 * ((POSITIONS >>
 
 
 def _first_multiplier(re, im):
-    """Complex product with the W32 table, rounded at 2**14."""
+    """Complex product with the W32 table from three real products, rounded at 2**14."""
     rounding = 1 << (TWIDDLE_SHIFT - 1)
-    out_re = (re * TWIDDLE_RE - im * TWIDDLE_IM + rounding) >> TWIDDLE_SHIFT
-    out_im = (re * TWIDDLE_IM + im * TWIDDLE_RE + rounding) >> TWIDDLE_SHIFT
+    product_sum = (re + im) * TWIDDLE_RE
+    product_re = re * (TWIDDLE_IM - TWIDDLE_RE)
+    product_im = im * (TWIDDLE_IM + TWIDDLE_RE)
+    out_re = (product_sum - product_im + rounding) >> TWIDDLE_SHIFT
+    out_im = (product_sum + product_re + rounding) >> TWIDDLE_SHIFT
     return out_re, out_im
 
 

@@ -72,7 +72,9 @@ M1 multiplies ``x = x_re + j x_im`` by ``c + j s`` from a table of 16-bit signed
 - ``y_re = floor((x_re c - x_im s + 8192) / 16384)``
 - ``y_im = floor((x_re s + x_im c + 8192) / 16384)``
 
-For e = 0 and e = 8 this gives x and -j x exactly. The table below holds every exponent
+For e = 0 and e = 8 this gives x and -j x exactly. The RTL forms the same integers from
+three products, ``(x_re + x_im) c``, ``x_re (s - c)`` and ``x_im (s + c)``, so its table
+holds c, s - c and s + c, which all fit 16 bits. The table below holds every exponent
 that occurs, with the positions that use it.
 
 .. list-table::
@@ -199,8 +201,9 @@ Accuracy
 ^^^^^^^^
 
 The table gives the error of the lane against a floating-point DFT / 32 (IDFT / 32 for
-inverse frames), in LSB of the 16-bit output, as the largest error of one part and the
-RMS error of the real part. Each row is 20,000 frames or more.
+inverse frames) in LSB of the 16-bit output, as the largest error of one part and the
+RMS error of the real part over 20,000 frames of each kind. The unit test's accuracy
+script measures it and fails above 2.5 LSB.
 
 .. list-table::
    :header-rows: 1
@@ -209,16 +212,16 @@ RMS error of the real part. Each row is 20,000 frames or more.
      - largest error
      - RMS error
    * - random, uniform over 16 bits, forward
-     - 2.14
+     - 1.99
      - 0.48
    * - random, uniform over 16 bits, inverse
-     - 2.29
+     - 2.01
      - 0.48
    * - windowed image rows, packed two lines a row
-     - 1.96
+     - 2.05
      - 0.48
    * - inverse frames of v * 256 with magnitude 63
-     - 1.79
+     - 1.80
      - 0.43
 
 Latency
@@ -246,7 +249,7 @@ D leaves D + 1 cycles after its first input.
    * - BF2
      - 9
      - 28
-   * - M1 (partial products, products, sum and rounding)
+   * - M1 (pre-addition, products, sum and rounding)
      - 3
      - 31
    * - BF3
@@ -255,20 +258,23 @@ D leaves D + 1 cycles after its first input.
    * - BF4
      - 3
      - 39
-   * - M2 (pair, partial scaling, sum and rounding)
-     - 3
-     - 42
+   * - M2 (pair, scaling)
+     - 2
+     - 41
    * - BF5
      - 2
-     - 44
+     - 43
    * - output conjugate
      - 1
-     - 45
+     - 44
    * - saturation
      - 1
-     - 46
-   * - output registers
+     - 45
+   * - padding
      - 2
+     - 47
+   * - output register
+     - 1
      - 48
 
 Frames and modes
@@ -280,11 +286,13 @@ them. out_tag changes with out_first and holds until the next out_first.
 
 Each step finds the positions of its samples from a counter that restarts with the
 frame's first sample as it reaches that step, and in_valid and in_first travel through
-a 48-stage shift register to become out_valid and out_first. A butterfly emits the last
-half of a block from its delay line whatever arrives at its input, so a frame drains
-correctly at any spacing of 32 cycles or more, and the rest between passes only needs
-the clock to keep running.
+a 48-stage shift register to become out_valid and out_first. A butterfly emits the
+second half of a block from its delay line whatever arrives at its input. A frame
+therefore drains correctly at any spacing of 32 cycles or more between frame starts,
+and the lane itself needs no idle cycles between passes, only a running clock until
+the last output has left.
 
-After reset out_valid and out_first are low, out_tag and out_index are 0, and out_re
-and out_im are 0 in every cycle in which out_valid is low. The delay lines and data
-registers have no reset. A frame's outputs depend only on its own samples.
+After reset out_valid and out_first are low and out_tag is 0. out_re and out_im are 0 in
+every cycle in which out_valid is low, and out_index is defined only with out_valid. The
+delay lines and data registers have no reset, because a frame's outputs depend only on
+its own samples.
