@@ -185,9 +185,9 @@ cycle that its clock runs; valid marks the samples.
 The 32 samples of a frame enter on consecutive cycles. Frames of one pass follow back
 to back. Between passes the input rests for at least 16 cycles, and the lane clock must
 run until the last output of a pass has left. LANE_LATENCY is 48 cycles from in_first
-to out_first. A forward frame gives ``X[k] = DFT(x)[k] / 32`` and an inverse frame
-``x[n] = IDFT(X)[n] / 32`` (kernel ``exp(+2 pi j k n / 32)``), rounded at each stage as
-the FFT lane section states.
+to out_first. A forward frame gives ``X[k] = (1/32) sum_n x[n] exp(-2 pi j k n / 32)`` and
+an inverse frame ``x[n] = (1/32) sum_k X[k] exp(+2 pi j k n / 32)``, rounded at each stage
+as the FFT lane section states.
 
 Cross-power unit (pcs_cross_power)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
