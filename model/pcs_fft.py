@@ -156,7 +156,7 @@ def fft_lane(re, im, inverse=False):
 
 
 def reference_dft(re, im, inverse=False):
-    """Floating-point DFT / 32 (kernel exp(-2 pi j k n / 32)) or IDFT / 32 (exp(+...))."""
+    """(1/32) sum x[n] exp(-2 pi j k n / 32), or (1/32) sum X[k] exp(+2 pi j k n / 32), in floating point."""
     x = np.asarray(re, dtype=np.float64) + 1j * np.asarray(im, dtype=np.float64)
     if inverse:
         y = np.fft.ifft(x, axis=-1)

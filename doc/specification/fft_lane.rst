@@ -200,8 +200,8 @@ word) stays below 17,000.
 Accuracy
 ^^^^^^^^
 
-The table gives the error of the lane against a floating-point DFT / 32 (IDFT / 32 for
-inverse frames) in LSB of the 16-bit output, as the largest error of one part and the
+The table gives the error of the lane against its two transforms computed in floating
+point, in LSB of the 16-bit output, as the largest error of one part and the
 RMS error of the real part over 20,000 frames of each kind. The unit test's accuracy
 script measures it and fails above 2.5 LSB.
 
