@@ -1,0 +1,710 @@
+// Self-checking top-level testbench of siarnaq_pcs, driven by the reference model's cases.
+`timescale 1ns / 1ps
+
+module tb_siarnaq_pcs #(
+  parameter int LANES = 2
+);
+
+  localparam int MAX_LINES = 2048;
+  localparam int MAX_PACKETS = 64;
+  localparam int MAX_PERIODS = 16;
+  localparam int COLUMNS = 48;
+  localparam int ESTIMATE_LIMIT = 1300;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_STICKY = 12'h00C;
+  localparam logic [11:0] ADDR_HIST_PERIOD = 12'h010;
+  localparam logic [11:0] ADDR_HIST_PCT = 12'h014;
+  localparam logic [11:0] ADDR_GAIN = 12'h018;
+  localparam logic [11:0] ADDR_GAIN_APPLIED = 12'h01C;
+  localparam logic [11:0] ADDR_PERCENTILES = 12'h020;
+  localparam logic [11:0] ADDR_SHIFT = 12'h024;
+  localparam logic [11:0] ADDR_EST_COUNT = 12'h028;
+  localparam logic [11:0] ADDR_LINE_COUNT = 12'h02C;
+  localparam logic [31:0] ID_VALUE = 32'h5043_5301;
+
+  // Minimum reset lengths in clk_core cycles
+  localparam int RESET_CYCLES_CORE = 5;
+  localparam int RESET_CYCLES_CFG = 10;
+  localparam int RESET_CYCLES_PIX = 5;
+
+  // CLOCKS AND RESETS
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic clk_pix_a = 1'b0;
+  logic clk_pix_b = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rst_pix_a_n = 1'b0;
+  logic rst_pix_b_n = 1'b0;
+
+  real     period_ns = 13.333;
+  real     pix_a_ns = 11.764;
+  real     pix_b_ns = 11.764;
+  longint  edges = 0;
+  longint  origin = 0;
+  longint  cycle;
+
+  assign cycle = edges - origin;
+
+  // clk_cfg toggles on every clk_core rising edge in the same step, so its rising
+  // edges coincide with every other clk_core rising edge and neither clock leads.
+  bit configured = 1'b0;
+
+  initial begin
+    wait (configured);
+    #(period_ns);
+    forever begin
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  always @(posedge clk_core) edges <= edges + 1;
+
+  real phase_a_ns;
+  real phase_b_ns;
+
+  initial begin
+    wait (configured);
+    #(phase_a_ns);
+    forever #(pix_a_ns / 2.0) clk_pix_a = ~clk_pix_a;
+  end
+
+  initial begin
+    wait (configured);
+    #(phase_b_ns);
+    forever #(pix_b_ns / 2.0) clk_pix_b = ~clk_pix_b;
+  end
+
+  // DEVICE UNDER TEST
+  logic [7:0]  cam_a_data;
+  logic        cam_a_valid;
+  logic        cam_a_line_start;
+  logic        cam_a_frame_start;
+  logic [7:0]  cam_b_data;
+  logic        cam_b_valid;
+  logic        cam_b_line_start;
+  logic        cam_b_frame_start;
+  logic [7:0]  m_axis_pix_tdata;
+  logic        m_axis_pix_tvalid;
+  logic        m_axis_pix_tready;
+  logic        m_axis_pix_tlast;
+  logic        m_axis_pix_tuser;
+  logic [31:0] m_axis_est_tdata;
+  logic        m_axis_est_tvalid;
+  logic        m_axis_est_tready;
+  logic        m_axis_est_tlast;
+  logic [11:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic [7:0]  scan_out;
+
+  siarnaq_pcs #(
+    .LANES (LANES)
+  ) dut (
+    .clk_core          (clk_core),
+    .clk_cfg           (clk_cfg),
+    .clk_pix_a         (clk_pix_a),
+    .clk_pix_b         (clk_pix_b),
+    .rst_core_n        (rst_core_n),
+    .rst_cfg_n         (rst_cfg_n),
+    .rst_pix_a_n       (rst_pix_a_n),
+    .rst_pix_b_n       (rst_pix_b_n),
+    .cam_a_data        (cam_a_data),
+    .cam_a_valid       (cam_a_valid),
+    .cam_a_line_start  (cam_a_line_start),
+    .cam_a_frame_start (cam_a_frame_start),
+    .cam_b_data        (cam_b_data),
+    .cam_b_valid       (cam_b_valid),
+    .cam_b_line_start  (cam_b_line_start),
+    .cam_b_frame_start (cam_b_frame_start),
+    .m_axis_pix_tdata  (m_axis_pix_tdata),
+    .m_axis_pix_tvalid (m_axis_pix_tvalid),
+    .m_axis_pix_tready (m_axis_pix_tready),
+    .m_axis_pix_tlast  (m_axis_pix_tlast),
+    .m_axis_pix_tuser  (m_axis_pix_tuser),
+    .m_axis_est_tdata  (m_axis_est_tdata),
+    .m_axis_est_tvalid (m_axis_est_tvalid),
+    .m_axis_est_tready (m_axis_est_tready),
+    .m_axis_est_tlast  (m_axis_est_tlast),
+    .s_axil_awaddr     (s_axil_awaddr),
+    .s_axil_awvalid    (s_axil_awvalid),
+    .s_axil_awready    (s_axil_awready),
+    .s_axil_wdata      (s_axil_wdata),
+    .s_axil_wstrb      (s_axil_wstrb),
+    .s_axil_wvalid     (s_axil_wvalid),
+    .s_axil_wready     (s_axil_wready),
+    .s_axil_bresp      (s_axil_bresp),
+    .s_axil_bvalid     (s_axil_bvalid),
+    .s_axil_bready     (s_axil_bready),
+    .s_axil_araddr     (s_axil_araddr),
+    .s_axil_arvalid    (s_axil_arvalid),
+    .s_axil_arready    (s_axil_arready),
+    .s_axil_rdata      (s_axil_rdata),
+    .s_axil_rresp      (s_axil_rresp),
+    .s_axil_rvalid     (s_axil_rvalid),
+    .s_axil_rready     (s_axil_rready),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (8'h00),
+    .scan_out          (scan_out)
+  );
+
+  // BENCH COMPONENTS
+  tb_camera #(.MAX_LINES(MAX_LINES)) u_camera_a (
+    .clk         (clk_pix_a),
+    .cycle       (cycle),
+    .data        (cam_a_data),
+    .valid       (cam_a_valid),
+    .line_start  (cam_a_line_start),
+    .frame_start (cam_a_frame_start)
+  );
+
+  tb_camera #(.MAX_LINES(MAX_LINES)) u_camera_b (
+    .clk         (clk_pix_b),
+    .cycle       (cycle),
+    .data        (cam_b_data),
+    .valid       (cam_b_valid),
+    .line_start  (cam_b_line_start),
+    .frame_start (cam_b_frame_start)
+  );
+
+  tb_pixel_sink #(.MAX_LINES(MAX_LINES)) u_pixel_sink (
+    .clk     (clk_core),
+    .reset_n (rst_core_n),
+    .cycle   (cycle),
+    .tdata   (m_axis_pix_tdata),
+    .tvalid  (m_axis_pix_tvalid),
+    .tready  (m_axis_pix_tready),
+    .tlast   (m_axis_pix_tlast),
+    .tuser   (m_axis_pix_tuser)
+  );
+
+  tb_estimate_sink #(.MAX_PACKETS(MAX_PACKETS)) u_estimate_sink (
+    .clk     (clk_core),
+    .reset_n (rst_core_n),
+    .cycle   (cycle),
+    .tdata   (m_axis_est_tdata),
+    .tvalid  (m_axis_est_tvalid),
+    .tready  (m_axis_est_tready),
+    .tlast   (m_axis_est_tlast)
+  );
+
+  tb_axil_master u_axil (
+    .clk     (clk_cfg),
+    .reset_n (rst_cfg_n),
+    .awaddr  (s_axil_awaddr),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .bresp   (s_axil_bresp),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .araddr  (s_axil_araddr),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready)
+  );
+
+  // RUN STATE
+  string       test_name;
+  string       case_dir;
+  string       case_names[$];
+  int          seed;
+  int          errors;
+  bit          cameras_on;
+  bit          print_figures;
+  bit          random_start;
+  int          register_traffic;        // 0 none, 1 reads, 2 reads and GAIN writes
+  int          pixel_ready_percent;
+  int          estimate_ready_percent;
+  logic [31:0] setup [0:63];
+  logic [31:0] histogram [0:3*MAX_PERIODS];
+  logic [31:0] ctrl_value;
+  longint      estimate_worst;
+  longint      latency_worst;
+  int          estimates_timed;
+  int          refresh_lines;
+  realtime     deadline;
+  realtime     activity_from;
+  realtime     activity_to;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL %0t %s", $realtime, message);
+  endtask
+
+  function automatic int all_errors();
+    return errors + u_pixel_sink.errors + u_estimate_sink.errors + u_axil.errors;
+  endfunction
+
+  // WATCHDOG
+  // Every wait in the bench is bounded by time, so a hung block ends the run here.
+  initial begin
+    deadline = 1.0e6;
+    forever begin
+      #(10000.0);
+      if ($realtime > deadline) begin
+        $display("BENCH FAIL %0t watchdog: the run did not finish", $realtime);
+        $finish(0);
+      end
+    end
+  end
+
+  // TESTS
+  // Each run names a test, which fixes its cases and the traffic around them.
+  task automatic choose_test();
+    cameras_on = 1'b1;
+    print_figures = 1'b0;
+    random_start = 1'b0;
+    register_traffic = 0;
+    pixel_ready_percent = 100;
+    estimate_ready_percent = 100;
+    case (test_name)
+      "workload": begin
+        case_names.push_back("workload");
+        print_figures = 1'b1;
+      end
+      "idle_power": begin
+        case_names.push_back("workload");
+        cameras_on = 1'b0;
+        print_figures = 1'b1;
+      end
+      "idle_restart": case_names.push_back("idle");
+      "backpressure": begin
+        case_names.push_back("offset_a_leads");
+        pixel_ready_percent = 60;
+        estimate_ready_percent = 50;
+        register_traffic = 2;
+      end
+      "resets": begin
+        case_names.push_back("resets");
+        random_start = 1'b1;
+        register_traffic = 1;
+      end
+      "dy_limits": case_names.push_back("dy_limits");
+      "camera_offsets": begin
+        case_names.push_back("offset_a_leads");
+        case_names.push_back("offset_b_leads");
+      end
+      "dx_and_peaks": begin
+        case_names.push_back("dx_edges");
+        case_names.push_back("peak_edges");
+      end
+      "histogram": begin
+        case_names.push_back("histogram");
+        case_names.push_back("hist_limit");
+      end
+      "web": begin
+        case_names.push_back("stripes");
+        case_names.push_back("shift_change");
+        case_names.push_back("fold");
+      end
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+  endtask
+
+  // RESETS
+  task automatic assert_resets(input logic [3:0] domains);
+    if (domains[0]) rst_core_n = 1'b0;
+    if (domains[1]) rst_cfg_n = 1'b0;
+    if (domains[2]) rst_pix_a_n = 1'b0;
+    if (domains[3]) rst_pix_b_n = 1'b0;
+  endtask
+
+  // Each domain is held for its minimum length, plus the given number of clk_core
+  // cycles, and released wherever that ends inside a cycle.
+  task automatic hold_and_release(input logic [3:0] domains, input int extra_cycles);
+    fork
+      if (domains[0]) begin
+        #((RESET_CYCLES_CORE + extra_cycles) * period_ns);
+        rst_core_n = 1'b1;
+      end
+      if (domains[1]) begin
+        #((RESET_CYCLES_CFG + extra_cycles) * period_ns);
+        rst_cfg_n = 1'b1;
+      end
+      if (domains[2]) begin
+        #((RESET_CYCLES_PIX + extra_cycles) * period_ns);
+        rst_pix_a_n = 1'b1;
+      end
+      if (domains[3]) begin
+        #((RESET_CYCLES_PIX + extra_cycles) * period_ns);
+        rst_pix_b_n = 1'b1;
+      end
+    join
+  endtask
+
+  // An access is offered in the first clk_cfg cycle after a reset ends, and must
+  // complete once the bank leaves reset.
+  task automatic access_after_release();
+    u_axil.read_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
+  // A case's reset is placed in its window by the seed, so that the runs of one test
+  // together assert it in consecutive clk_core cycles of a transfer.
+  task automatic case_reset(input int index);
+    longint earliest;
+    logic [3:0] domains;
+    int window;
+    int offset;
+    earliest = longint'(setup[57 + (2 * index)]);
+    domains = setup[58 + (2 * index)][3:0];
+    window = int'(setup[58 + (2 * index)][23:8]);
+    offset = ((seed - 1) * 3 + index) % (window + 1);
+    while (cycle < earliest + offset) @(posedge clk_core);
+    #($urandom_range(999) * period_ns / 1000.0);
+    $display("reset %0d of domains %b at cycle %0d", index, domains, cycle);
+    assert_resets(domains);
+    hold_and_release(domains, 0);
+    access_after_release();
+  endtask
+
+  // RANDOM START
+  // Random pixels and register writes run for a while, and every reset is then
+  // asserted at once for its minimum length at a random point in a cycle.
+  task automatic reset_from_random_state();
+    logic [1:0] response;
+    bit writing;
+    writing = 1'b1;
+    fork
+      u_camera_a.noise();
+      u_camera_b.noise();
+      while (writing) begin
+        repeat ($urandom_range(8, 1)) @(posedge clk_cfg);
+        if (writing)
+          u_axil.write(12'(4 * $urandom_range(7, 1)), $urandom, 4'hF, response);
+      end
+      begin
+        #($urandom_range(6000, 2000) * 1.0 + $urandom_range(999) * period_ns / 1000.0);
+        assert_resets(4'b1111);
+        writing = 1'b0;
+        u_camera_a.stop();
+        u_camera_b.stop();
+      end
+    join
+    hold_and_release(4'b1111, 0);
+  endtask
+
+  // REGISTER TRAFFIC
+  // Reads, and writes of GAIN, which the blender ignores while CTRL.gain_auto is set.
+  task automatic register_traffic_loop(input longint last_cycle, input bit writes_too);
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    while (cycle < last_cycle - 200) begin
+      repeat ($urandom_range(40, 10)) @(posedge clk_cfg);
+      u_axil.read_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+      if (writes_too && ctrl_value[2]) begin
+        value = $urandom & 32'h03FF_0FFF;
+        u_axil.write_check(ADDR_GAIN, value);
+        u_axil.read_check(ADDR_GAIN, value, 32'h03FF_0FFF);
+
+        // A write and a read of one register in the same cycle
+        value = $urandom & 32'h03FF_0FFF;
+        fork
+          u_axil.write(ADDR_GAIN, value, 4'hF, write_response);
+          u_axil.read(ADDR_GAIN, read_value, read_response);
+        join
+        if (write_response !== 2'b00 || read_response !== 2'b00)
+          fail("write and read of GAIN in one cycle were not both answered OKAY");
+        u_axil.read_check(ADDR_GAIN, value, 32'h03FF_0FFF);
+      end
+    end
+  endtask
+
+  // HISTOGRAM RESULTS
+  task automatic check_histogram();
+    int periods;
+    periods = int'(histogram[0]);
+    for (int period = 0; period < periods; period++) begin
+      while (cycle < longint'(histogram[3 + (3 * period)])) @(posedge clk_core);
+      u_axil.read_check(ADDR_PERCENTILES, histogram[1 + (3 * period)], 32'hFFFF_FFFF);
+      if (ctrl_value[2])
+        u_axil.read_check(ADDR_GAIN_APPLIED, histogram[2 + (3 * period)], 32'h03FF_0FFF);
+    end
+  endtask
+
+  // ONE CASE
+  task automatic run_case(input string name);
+    string path;
+    longint last_cycle;
+    int writes;
+    int resets;
+    logic [11:0] address;
+    logic [31:0] value;
+
+    path = {case_dir, "/", name, "/"};
+    if (LANES == 1) path = {case_dir, "/", name, "_lanes1/"};
+    $display("case %s", path);
+
+    setup[0] = 32'hDEAD_BEEF;
+    $readmemh({path, "setup.hex"}, setup);
+    if (setup[0] !== 32'd1) begin
+      fail($sformatf("%ssetup.hex missing or of another format", path));
+      return;
+    end
+    if (setup[1] !== LANES)
+      fail($sformatf("case assumes LANES = %0d, the bench has %0d", setup[1], LANES));
+    histogram[0] = 32'hDEAD_BEEF;
+    $readmemh({path, "histogram.hex"}, histogram);
+    if (histogram[0] === 32'hDEAD_BEEF || histogram[0] > MAX_PERIODS)
+      fail($sformatf("%shistogram.hex missing or too long", path));
+    u_camera_a.load({path, "cam_a_lines.hex"}, {path, "cam_a_pixels.hex"});
+    u_camera_b.load({path, "cam_b_lines.hex"}, {path, "cam_b_pixels.hex"});
+    u_pixel_sink.load({path, "output_lines.hex"}, {path, "output_pixels.hex"});
+    u_estimate_sink.load({path, "estimates.hex"}, {path, "estimate_triggers.hex"});
+    if (u_camera_a.line_count < 0 || u_camera_b.line_count < 0)
+      fail($sformatf("%scamera line files missing or too long", path));
+    if (u_pixel_sink.line_count < 0)
+      fail($sformatf("%soutput_lines.hex missing or too long", path));
+    if (u_estimate_sink.packet_count < 0)
+      fail($sformatf("%sestimates.hex or estimate_triggers.hex missing or inconsistent", path));
+    if (errors > 0) return;
+
+    last_cycle = longint'(setup[6]);
+    writes = int'(setup[7]);
+    resets = int'(setup[56]);
+    pix_a_ns = setup[4] / 1000.0;
+    pix_b_ns = setup[5] / 1000.0;
+    deadline = $realtime + (last_cycle + 4000) * period_ns + 100000.0;
+
+    u_pixel_sink.ready_percent = pixel_ready_percent;
+    u_estimate_sink.ready_percent = estimate_ready_percent;
+
+    // Resets, then the writes at cycle 0
+    u_pixel_sink.checking = 1'b0;
+    u_estimate_sink.checking = 1'b0;
+    if (random_start) begin
+      reset_from_random_state();
+    end else begin
+      assert_resets(4'b1111);
+      hold_and_release(4'b1111, 4);
+    end
+    access_after_release();
+    ctrl_value = 32'h0000_0007;
+    for (int index = 0; index < writes; index++) begin
+      if (setup[8 + (3 * index)] == 0) begin
+        address = setup[9 + (3 * index)][11:0];
+        value = setup[10 + (3 * index)];
+        u_axil.write_check(address, value);
+        if (address == ADDR_CTRL) ctrl_value = value;
+      end
+    end
+    @(posedge clk_core);
+    origin = edges;
+    activity_from = $realtime;
+    u_pixel_sink.checking = 1'b1;
+    u_estimate_sink.checking = 1'b1;
+
+    fork
+      if (cameras_on) u_camera_a.play();
+      if (cameras_on) u_camera_b.play();
+      for (int index = 0; index < writes; index++) begin
+        if (setup[8 + (3 * index)] != 0) begin
+          while (cycle < longint'(setup[8 + (3 * index)])) @(posedge clk_cfg);
+          address = setup[9 + (3 * index)][11:0];
+          value = setup[10 + (3 * index)];
+          u_axil.write_check(address, value);
+          if (address == ADDR_CTRL) ctrl_value = value;
+        end
+      end
+      for (int index = 0; index < resets; index++) case_reset(index);
+      if (cameras_on) check_histogram();
+      if (register_traffic > 0) register_traffic_loop(last_cycle, register_traffic > 1);
+      while (cycle < last_cycle) @(posedge clk_core);
+    join
+    activity_to = $realtime;
+
+    finish_case(name);
+  endtask
+
+  // END OF CASE
+  task automatic finish_case(input string name);
+    longint trigger_cycle;
+    longint estimate;
+    logic [31:0] trigger;
+    int first_packet;
+    int last_packet;
+    int lines_between;
+    longint a_end;
+
+    repeat (20) @(posedge clk_core);
+    u_pixel_sink.checking = 1'b0;
+    u_estimate_sink.checking = 1'b0;
+
+    // Nothing may overflow or be dropped at these rates
+    u_axil.read_check(ADDR_STICKY, 32'h0, 32'hF);
+
+    if (!cameras_on) begin
+      if (u_pixel_sink.beats != 0 || u_estimate_sink.received != 0)
+        fail($sformatf("%0d pixels and %0d packets with both cameras stopped",
+                       u_pixel_sink.beats, u_estimate_sink.received));
+      return;
+    end
+
+    if (u_pixel_sink.missing_lines() != 0)
+      fail($sformatf("%s: %0d expected output lines did not appear", name,
+                     u_pixel_sink.missing_lines()));
+    if (u_estimate_sink.missing_packets() != 0)
+      fail($sformatf("%s: %0d expected packets did not appear", name,
+                     u_estimate_sink.missing_packets()));
+
+    check_latency();
+
+    // Estimate time, from the cycle in which the later camera's last pixel is taken to
+    // the first cycle that offers the packet's last word
+    first_packet = -1;
+    last_packet = -1;
+    a_end = u_camera_a.capture_cycle[(u_camera_a.line_count * COLUMNS) - 1];
+    for (int packet = 0; packet < u_estimate_sink.packet_count; packet++) begin
+      if (!u_estimate_sink.offered[packet] || u_estimate_sink.may_drop(packet)) continue;
+      trigger = u_estimate_sink.trigger(packet);
+      if (trigger[31]) trigger_cycle = u_camera_b.capture_cycle[int'(trigger[23:0]) * COLUMNS + COLUMNS - 1];
+      else trigger_cycle = u_camera_a.capture_cycle[int'(trigger[23:0]) * COLUMNS + COLUMNS - 1];
+      estimate = u_estimate_sink.offer_cycle[packet] - trigger_cycle;
+      if (estimate > estimate_worst) estimate_worst = estimate;
+      estimates_timed++;
+      if (estimate > ESTIMATE_LIMIT)
+        fail($sformatf("packet %0d took %0d cycles, limit %0d", packet, estimate, ESTIMATE_LIMIT));
+      if (estimate < 0)
+        fail($sformatf("packet %0d offered before its trigger line ended", packet));
+      if (u_estimate_sink.offer_cycle[packet] < a_end) begin
+        if (first_packet < 0) first_packet = packet;
+        last_packet = packet;
+      end
+    end
+
+    // Refresh interval, as camera A lines taken between packets while camera A runs
+    if (last_packet > first_packet) begin
+      lines_between = lines_a_by(u_estimate_sink.offer_cycle[last_packet])
+                      - lines_a_by(u_estimate_sink.offer_cycle[first_packet]);
+      refresh_lines = (lines_between + (last_packet - first_packet) / 2)
+                      / (last_packet - first_packet);
+    end
+
+    $display("case %s: %0d of %0d lines, %0d of %0d packets, worst latency %0d cycles",
+             name, u_pixel_sink.lines_received, u_pixel_sink.line_count,
+             u_estimate_sink.received, u_estimate_sink.packet_count, latency_worst);
+  endtask
+
+  // LATENCY
+  // The output pixel at column c uses camera A's pixel c of its line and, inside the
+  // overlap max(0, dx) to 47 + min(0, dx), camera B's pixel c - dx of the paired line.
+  // The bound is 8 line periods and 16 cycles from the earlier of the two.
+  task automatic check_latency();
+    logic [31:0] pairing;
+    int a_line;
+    int b_line;
+    int dx;
+    longint earliest;
+    longint latency;
+    longint limit;
+    int failures;
+    limit = 8 * longint'(setup[2]) + 16;
+    failures = 0;
+    latency_worst = 0;
+    for (int line = 0; line < u_pixel_sink.line_count; line++) begin
+      pairing = u_pixel_sink.line_word(line, 3);
+      a_line = int'(pairing[15:0]);
+      b_line = int'(pairing[31:16]);
+      dx = int'($signed(u_pixel_sink.line_word(line, 1)[31:24]));
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (u_pixel_sink.output_cycle[(line * COLUMNS) + column] < 0) continue;
+        earliest = u_camera_a.capture_cycle[(a_line * COLUMNS) + column];
+        if (b_line != 16'hFFFF && column >= ((dx > 0) ? dx : 0)
+            && column <= 47 + ((dx < 0) ? dx : 0)
+            && u_camera_b.capture_cycle[(b_line * COLUMNS) + column - dx] < earliest)
+          earliest = u_camera_b.capture_cycle[(b_line * COLUMNS) + column - dx];
+        latency = u_pixel_sink.output_cycle[(line * COLUMNS) + column] - earliest;
+        if (latency > latency_worst) latency_worst = latency;
+        if (latency > limit && pixel_ready_percent == 100) begin
+          failures++;
+          if (failures <= 5)
+            fail($sformatf("output line %0d column %0d: latency %0d cycles, limit %0d",
+                           line, column, latency, limit));
+        end
+      end
+    end
+    if (failures > 5) fail($sformatf("%0d pixels over the latency limit", failures));
+  endtask
+
+  // Camera A lines whose last pixel was taken by the given cycle
+  function automatic int lines_a_by(input longint at_cycle);
+    int count;
+    count = 0;
+    while (count < u_camera_a.lines_sent
+           && u_camera_a.capture_cycle[count * COLUMNS + COLUMNS - 1] <= at_cycle)
+      count++;
+    return count;
+  endfunction
+
+  // MAIN
+  initial begin
+    errors = 0;
+    estimate_worst = 0;
+    estimates_timed = 0;
+    refresh_lines = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 13.333;
+    void'($urandom(seed));
+    phase_a_ns = $urandom_range(11000) / 1000.0;
+    phase_b_ns = $urandom_range(11000) / 1000.0;
+    u_camera_a.output_delay = 1.0 + $urandom_range(3700) / 1000.0;
+    u_camera_b.output_delay = 1.0 + $urandom_range(3700) / 1000.0;
+    configured = 1'b1;
+    $display("test %s, seed %0d, clk_core %0.3f ns, LANES %0d", test_name, seed, period_ns, LANES);
+
+    choose_test();
+    foreach (case_names[index]) begin
+      if (all_errors() > 0) break;
+      run_case(case_names[index]);
+    end
+
+    if (print_figures && all_errors() == 0) begin
+      $display("FIGURE activity_from_ns %0d", longint'(activity_from));
+      $display("FIGURE activity_to_ns %0d", longint'(activity_to));
+      if (cameras_on) begin
+        $display("FIGURE estimate_cycles %0d", estimate_worst);
+        $display("FIGURE refresh_lines %0d", refresh_lines);
+        if (estimates_timed < 2) fail("the workload gave fewer than two timed estimates");
+        if (refresh_lines != ((LANES == 2) ? 4 : 8))
+          fail($sformatf("refresh every %0d lines", refresh_lines));
+      end
+    end
+    if (all_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", all_errors());
+    $finish(0);
+  end
+
+endmodule
