@@ -14,7 +14,28 @@
     {"port": "rst_pix_a_n", "active": "low", "sync": false},
     {"port": "rst_pix_b_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "tb_siarnaq_pcs",
+    "files": ["tb/tb_camera.sv", "tb/tb_axil_master.sv", "tb/tb_pixel_sink.sv", "tb/tb_estimate_sink.sv", "tb/tb_siarnaq_pcs.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle_power",
+      "+test=idle_restart",
+      "+test=backpressure +seed=3",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=dy_limits",
+      "+test=camera_offsets",
+      "+test=dx_and_peaks",
+      "+test=histogram",
+      "+test=web"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/pcs_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
