@@ -387,6 +387,63 @@ module tb_siarnaq_pcs #(
     access_after_release();
   endtask
 
+  // REGISTER BANK
+  // Reset values, as every case starts from them
+  task automatic check_reset_values();
+    u_axil.read_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_CTRL, 32'h0000_0007, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_STICKY, 32'h0000_0000, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_HIST_PERIOD, 32'd1024, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_HIST_PCT, 32'h0000_F30D, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_GAIN, 32'h0000_0100, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_GAIN_APPLIED, 32'h0000_0100, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_PERCENTILES, 32'h0000_0000, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_SHIFT, 32'h0000_0000, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_EST_COUNT, 32'h0000_0000, 32'hFFFF_FFFF);
+  endtask
+
+  // Field limits and read-only registers, restored to their reset values afterwards
+  task automatic check_register_fields();
+    u_axil.write_check(ADDR_HIST_PERIOD, 32'd0);
+    u_axil.read_check(ADDR_HIST_PERIOD, 32'd1, 32'hFFFF_FFFF);
+    u_axil.write_check(ADDR_HIST_PERIOD, 32'd1366);
+    u_axil.read_check(ADDR_HIST_PERIOD, 32'd1365, 32'hFFFF_FFFF);
+    u_axil.write_check(ADDR_HIST_PERIOD, 32'hFFFF_F7FF);
+    u_axil.read_check(ADDR_HIST_PERIOD, 32'd1365, 32'hFFFF_FFFF);
+    u_axil.write_check(ADDR_HIST_PERIOD, 32'd1365);
+    u_axil.read_check(ADDR_HIST_PERIOD, 32'd1365, 32'hFFFF_FFFF);
+    u_axil.write_check(ADDR_HIST_PERIOD, 32'd1024);
+    u_axil.write_check(ADDR_GAIN, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_GAIN, 32'h03FF_0FFF, 32'hFFFF_FFFF);
+    u_axil.write_check(ADDR_GAIN, 32'h0000_0100);
+    u_axil.write_check(ADDR_HIST_PCT, 32'hFFFF_FFFF);
+    u_axil.read_check(ADDR_HIST_PCT, 32'h0000_FFFF, 32'hFFFF_FFFF);
+    u_axil.write_check(ADDR_HIST_PCT, 32'h0000_F30D);
+    u_axil.write_check(ADDR_CTRL, 32'hFFFF_FFF8);
+    u_axil.read_check(ADDR_CTRL, 32'h0000_0000, 32'hFFFF_FFFF);
+    u_axil.write_check(ADDR_CTRL, 32'h0000_0007);
+    u_axil.write_check(ADDR_ID, 32'h0000_0000);
+    u_axil.write_check(ADDR_SHIFT, 32'hFFFF_FFFF);
+    u_axil.write_check(ADDR_EST_COUNT, 32'hFFFF_FFFF);
+    u_axil.write_check(ADDR_STICKY, 32'hFFFF_FFFF);
+    check_reset_values();
+  endtask
+
+  // Results that the bank keeps of the last estimate
+  task automatic check_estimate_registers();
+    int packets;
+    logic [31:0] flags;
+    logic [31:0] shift;
+    packets = u_estimate_sink.packet_count;
+    u_axil.read_check(ADDR_EST_COUNT, 32'(packets), 32'hFFFF_FFFF);
+    if (packets > 0) begin
+      flags = u_estimate_sink.expected_word(packets - 1, 0);
+      shift = u_estimate_sink.expected_word(packets - 1, 1);
+      u_axil.read_check(ADDR_SHIFT, {6'b0, flags[8], flags[9], shift[15:8], shift[23:16],
+                                     shift[31:24]}, 32'hFFFF_FFFF);
+    end
+  endtask
+
   // RANDOM START
   // Random pixels and register writes run for a while, and every reset is then
   // asserted at once for its minimum length at a random point in a cycle.
@@ -510,6 +567,8 @@ module tb_siarnaq_pcs #(
       hold_and_release(4'b1111, 4);
     end
     access_after_release();
+    check_reset_values();
+    if (register_traffic > 1) check_register_fields();
     ctrl_value = 32'h0000_0007;
     for (int index = 0; index < writes; index++) begin
       if (setup[8 + (3 * index)] == 0) begin
@@ -544,11 +603,11 @@ module tb_siarnaq_pcs #(
     join
     activity_to = $realtime;
 
-    finish_case(name);
+    finish_case(name, resets);
   endtask
 
   // END OF CASE
-  task automatic finish_case(input string name);
+  task automatic finish_case(input string name, input int resets);
     longint trigger_cycle;
     longint estimate;
     logic [31:0] trigger;
@@ -563,6 +622,7 @@ module tb_siarnaq_pcs #(
 
     // Nothing may overflow or be dropped at these rates
     u_axil.read_check(ADDR_STICKY, 32'h0, 32'hF);
+    if (resets == 0 && cameras_on) check_estimate_registers();
 
     if (!cameras_on) begin
       if (u_pixel_sink.beats != 0 || u_estimate_sink.received != 0)
