@@ -1,0 +1,114 @@
+TOP = siarnaq_pcs
+THREADS ?= 4
+LANES ?= 2
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+FLOW_BUILD = $(abspath build/flow)
+FUNC_SDC = $(abspath constraints/func.sdc)
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
+CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+
+.PHONY: ci synth floorplan place equiv check-floorplan picture clean-flow
+.DELETE_ON_ERROR:
+
+# SOURCES
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_FILES ?= $(RTL_FILES)
+
+$(FLOW_BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
+	mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(FLOW_BUILD)/synth/files.f: design.json $(SYNTH_FILES)
+	mkdir -p $(dir $@)
+	printf '%s\n' $(abspath $(SYNTH_FILES)) > $@
+
+# SYNTHESIS
+
+$(FLOW_BUILD)/synth/$(TOP).v: $(FLOW_BUILD)/synth/files.f $(SYNTH_FILES) $(FUNC_SDC) $(SRAM_LIBS) tools/synth.tcl
+	$(call synthesize,$(FLOW_BUILD)/synth,$(LANES),$<)
+
+synth: $(FLOW_BUILD)/synth/$(TOP).v
+
+# LAYOUT
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
+RESULTS = $(FLOW_BUILD)/orfs/results/sky130hd/$(TOP)/base
+FLOORPLAN_HOOKS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_checks.tcl flow/sdc_checks.tcl $(FUNC_SDC)
+
+$(RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth/$(TOP).v $(FUNC_SDC) $(SRAM_LIBS)
+	mkdir -p $(RESULTS)
+	cp $< $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+$(FLOW_BUILD)/outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl
+	RESULTS_DIR=$(RESULTS) OUTLINE_MK=$@ $(PNR_RUN) flow/outline.tcl
+
+$(RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/outline.mk $(FLOORPLAN_HOOKS)
+	$(FLOW) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FLOW_BUILD)/floorplan.def: $(RESULTS)/2_floorplan.odb flow/export.tcl
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) flow/export.tcl
+
+$(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v &: $(RESULTS)/3_place.odb flow/export.tcl
+	ODB_FILE=$< DEF_FILE=$(FLOW_BUILD)/placed.def VERILOG_FILE=$(FLOW_BUILD)/placed.v $(PNR_RUN) flow/export.tcl
+
+floorplan: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.def
+place: $(RESULTS)/3_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/outline.mk
+
+# EQUIVALENCE
+
+$(FLOW_BUILD)/equiv/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth/files.f tools/eqcheck.yaml
+	$(call equivalence,$(FLOW_BUILD)/synth/files.f,$(FLOW_BUILD)/placed.v,$(FLOW_BUILD)/synth/stages)
+	touch $@
+
+equiv: $(FLOW_BUILD)/equiv/passed
+
+# FLOORPLAN CHECK
+
+check_floorplan = CHECK_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_FLOW_CONFIG=flow/config.mk \
+	$(PNR_RUN) scripts/check_floorplan.tcl
+
+# The check also runs once on a copy with one macro turned, which it must refuse.
+check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def
+	$(call check_floorplan,$(FLOW_BUILD)/floorplan.def,floorplan)
+	$(call check_floorplan,$(FLOW_BUILD)/placed.def,placed)
+	sed 's/\(- u_delay_a[./]u_macro .*\) FS ;/\1 N ;/' $(FLOW_BUILD)/floorplan.def > $(FLOW_BUILD)/turned_macro.def
+	! $(call check_floorplan,$(FLOW_BUILD)/turned_macro.def,floorplan) > $(FLOW_BUILD)/turned_macro.log 2>&1
+	grep -q "u_delay_a is R0, not MX" $(FLOW_BUILD)/turned_macro.log
+
+# PICTURE
+
+picture: $(FLOW_BUILD)/placed.png
+
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd ADDITIONAL_LEFS="$(SRAM_LEFS)" \
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# CI
+
+SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
+
+ci:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+	$(MAKE) place equiv check-floorplan
+	$(SIGNOFF) --early $(FLOW_BUILD)/placed.def --out build/signoff/ci_early

@@ -1,0 +1,60 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+
+export DESIGN_NAME = siarnaq_pcs
+export DESIGN_NICKNAME = siarnaq_pcs
+export PLATFORM = sky130hd
+export WORK_HOME = $(FLOW_BUILD)/orfs
+
+# DESIGN
+
+# The netlist comes from our own synthesis step and is copied into the results
+# folder ahead of the floorplan, so VERILOG_FILES only names it.
+export VERILOG_FILES = $(FLOW_BUILD)/synth/siarnaq_pcs.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export PROJECT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+# The SRAM views are run-time copies without the 0.04 ns input slew limit, which
+# no cell meets and which stops the repair at the slow corner.
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# CORNERS
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# FLOORPLAN
+
+# Die and core come from the synthesized area (outline.tcl), written ahead of the
+# floorplan step.
+-include $(FLOW_BUILD)/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sdc_checks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/keepout.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# PLACEMENT
+
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_PDN_TCL = $(FLOW_DIR)/grid_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# ROUTING
+
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4

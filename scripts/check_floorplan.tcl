@@ -1,0 +1,237 @@
+# LAYOUT
+
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage $::env(CHECK_STAGE)
+set faults 0
+
+proc fault {text} {
+    global faults
+    incr faults
+    puts "FAIL $text"
+}
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# OUTLINE
+
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect - 1.6) > 0.005} { fault "outline: aspect ratio [format %.4f $aspect], not 1.6" }
+
+# UTILIZATION
+
+# At the floorplan the synthesized cells and the macros fill 45% of the core. Taps
+# and fill are not counted.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2)"
+if {$stage eq "floorplan" && abs($utilization - 45.0) > 0.5} {
+    fault "utilization: [format %.1f $utilization]% at the floorplan, not 45%"
+}
+if {$utilization > 60.0} { fault "utilization: [format %.1f $utilization]% after placement is over 60%" }
+
+# KEEP-OUT
+
+# A square of a fifth of the die height, centred 40% in from the west edge at
+# mid-height, clear of cells, macros, pins and signal layers.
+set side [expr {$die_height / 5.0}]
+set keepout [list [expr {0.4 * $die_width - $side / 2}] [expr {0.5 * $die_height - $side / 2}] \
+                  [expr {0.4 * $die_width + $side / 2}] [expr {0.5 * $die_height + $side / 2}]]
+lassign $keepout keep_left keep_bottom keep_right keep_top
+
+proc inside_keepout {left bottom right top} {
+    global keep_left keep_bottom keep_right keep_top
+    expr {$left < $keep_right - 0.01 && $right > $keep_left + 0.01 && $bottom < $keep_top - 0.01 && $top > $keep_bottom + 0.01}
+}
+
+proc covers_keepout {box} {
+    global keep_left keep_bottom keep_right keep_top
+    expr {[um [$box xMin]] <= $keep_left + 0.01 && [um [$box yMin]] <= $keep_bottom + 0.01 &&
+          [um [$box xMax]] >= $keep_right - 0.01 && [um [$box yMax]] >= $keep_top - 0.01}
+}
+
+set blocked 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [covers_keepout [$blockage getBBox]]} { set blocked 1 }
+}
+if {!$blocked} { fault "keep-out: no placement blockage covers [lmap value $keepout {format %.1f $value}]" }
+
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+    if {[covers_keepout [$obstruction getBBox]]} {
+        lappend obstructed [[[$obstruction getBBox] getTechLayer] getName]
+    }
+}
+foreach layer {met1 met2 met3 met4} {
+    if {$layer ni $obstructed} { fault "keep-out: no obstruction on $layer" }
+}
+
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[inside_keepout [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]} {
+        fault "keep-out: [$inst getName] lies inside it"
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[inside_keepout [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]} {
+        fault "keep-out: row [$row getName] runs through it"
+    }
+}
+
+# PINS
+
+# {ports edge low high}: every port of the group lies on its edge, between the
+# two fractions of that edge's length.
+set pin_sides {
+    {clk_pix_a rst_pix_a_n cam_a_*} left 0.5 1.0
+    {clk_pix_b rst_pix_b_n cam_b_*} left 0.0 0.5
+    {clk_core clk_cfg} bottom 0.48 0.52
+    {m_axis_*} right 0.35 0.65
+    {s_axil_*} top 0.0 1.0
+    {rst_core_n rst_cfg_n scan_en test_mode scan_in* scan_out*} bottom 0.0 1.0
+}
+set pin_place {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { fault "pins: $name has no pin"; continue }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni {met2 met3}} { fault "pins: $name is on $layer" }
+    if {$x < 1.0} { set edge left; set along [expr {$y / $die_height}] } \
+    elseif {$x > $die_width - 1.0} { set edge right; set along [expr {$y / $die_height}] } \
+    elseif {$y < 1.0} { set edge bottom; set along [expr {$x / $die_width}] } \
+    elseif {$y > $die_height - 1.0} { set edge top; set along [expr {$x / $die_width}] } \
+    else { fault "pins: $name is not on the die edge"; continue }
+    dict set pin_place $name [list $edge $along $x]
+    if {[inside_keepout $x $y $x $y]} { fault "pins: $name lies in the keep-out" }
+    set grouped 0
+    foreach {patterns side low high} $pin_sides {
+        foreach pattern $patterns {
+            if {![string match $pattern $name]} continue
+            set grouped 1
+            if {$edge ne $side || $along < $low || $along > $high} {
+                fault "pins: $name is on the $edge edge at [format %.2f $along], not $side [format %.2f-%.2f $low $high]"
+            }
+        }
+    }
+    if {!$grouped} { fault "pins: $name belongs to no interface" }
+}
+
+# MACROS
+
+# {wrapper orientation edges}: the orientation puts each read port towards the
+# logic it feeds, and the macro lies against the die edges named.
+set macro_plan {
+    u_ring_a0 MX {top left}
+    u_ring_a1 MX {top}
+    u_ring_b0 R0 {bottom left}
+    u_ring_b1 R0 {bottom}
+    u_xpose R0 {left}
+    u_delay_a MX {top right}
+    u_delay_b R0 {bottom right}
+    u_hist R0 {bottom}
+}
+set channel 25.0
+set reach 100.0
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+if {[llength $macros] != 8} { fault "macros: [llength $macros] in the design, not 8" }
+
+foreach {wrapper orientation edges} $macro_plan {
+    set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] "${wrapper}\[./\]*"]
+    if {[llength $found] != 1} { fault "macros: $wrapper holds [llength $found] macros"; continue }
+    set inst [$block findInst [lindex $found 0]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fault "macros: $wrapper is not fixed" }
+    if {[$inst getOrient] ne $orientation} { fault "macros: $wrapper is [$inst getOrient], not $orientation" }
+    set box [$inst getBBox]
+    set gaps [dict create \
+        left [um [$box xMin]] \
+        bottom [um [$box yMin]] \
+        right [expr {$die_width - [um [$box xMax]]}] \
+        top [expr {$die_height - [um [$box yMax]]}]]
+    dict for {edge gap} $gaps {
+        if {$gap < $channel - 0.01} { fault "macros: $wrapper is [format %.2f $gap] um from the $edge edge, under $channel" }
+        if {$edge in $edges && $gap > $channel + $reach} { fault "macros: $wrapper is [format %.2f $gap] um from the $edge edge" }
+    }
+}
+
+# No two macros closer than a channel, none off the placement grid.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] % 5 || [$box yMin] % 5} { fault "macros: [$inst getName] is off the manufacturing grid" }
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < [$inst getName]} continue
+        set near [$other getBBox]
+        set dx [expr {max([$near xMin] - [$box xMax], [$box xMin] - [$near xMax])}]
+        set dy [expr {max([$near yMin] - [$box yMax], [$box yMin] - [$near yMax])}]
+        if {max($dx, $dy) < $channel * $dbu - 10} {
+            fault "macros: [$inst getName] and [$other getName] are [format %.2f [um [expr {max($dx, $dy)}]]] um apart"
+        }
+    }
+}
+
+# The ring rows and their east channel end west of the clock pins.
+if {[dict exists $pin_place clk_core]} {
+    set clock_x [lindex [dict get $pin_place clk_core] 2]
+    foreach inst $macros {
+        if {![string match u_ring_* [$inst getName]]} continue
+        set east [expr {[um [[$inst getBBox] xMax]] + $channel}]
+        if {$east > $clock_x} { fault "macros: [$inst getName] with its channel ends at [format %.1f $east] um, east of clk_core at [format %.1f $clock_x]" }
+    }
+}
+
+# ROUTING LAYERS
+
+# Signals use met1 to met4, and the flow is set to route no higher. Pins were
+# checked above.
+set config [read [open $::env(CHECK_FLOW_CONFIG)]]
+if {![regexp -line {^export MAX_ROUTING_LAYER = met4$} $config]} { fault "layers: the flow does not stop signal routing at met4" }
+
+# SCAN CHAINS
+
+# Once the flops are swapped for scan flops, each of the eight chains starts at its
+# scan_in port and ends at its scan_out port.
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {$scan_flops} { fault "scan: $scan_flops scan flops, and no chain check yet" }
+
+if {$faults} {
+    puts "floorplan check ($stage): $faults faults"
+    exit 1
+}
+puts "floorplan check ($stage): passed"
