@@ -9,7 +9,8 @@ module tb_siarnaq_pcs #(
   localparam int MAX_PACKETS = 64;
   localparam int MAX_PERIODS = 16;
   localparam int COLUMNS = 48;
-  localparam int ESTIMATE_LIMIT = 1300;
+  localparam int REFRESH_LINES = (LANES == 2) ? 4 : 8;
+  localparam int ESTIMATE_LIMIT = 1300 * REFRESH_LINES / 4;   // 1,300 cycles per 4 lines
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -758,7 +759,7 @@ module tb_siarnaq_pcs #(
         $display("FIGURE estimate_cycles %0d", estimate_worst);
         $display("FIGURE refresh_lines %0d", refresh_lines);
         if (estimates_timed < 2) fail("the workload gave fewer than two timed estimates");
-        if (refresh_lines != ((LANES == 2) ? 4 : 8))
+        if (refresh_lines != REFRESH_LINES)
           fail($sformatf("refresh every %0d lines", refresh_lines));
       end
     end
