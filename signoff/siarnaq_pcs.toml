@@ -1,0 +1,64 @@
+include = "signoff/siarnaq_pcs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/siarnaq_pcs.v"
+def = "build/flow/final/siarnaq_pcs.def"
+gds = "build/flow/final/siarnaq_pcs.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "The SRAM views limit the slew on address and mask pins to 0.04 ns, which no cell of the kit can drive, so these pins are held to the SDC's design-wide limit."
+
+# PORTS
+
+# The scan ports shift on their chain's clock and keep a fifth of the shift period
+# each way.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# In scan shift the functional ports keep their functional budgets.
+[[timing.port]]
+name = "cam_*"
+modes = ["shift"]
+input_ns = [1.0, 4.7]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 13.3]
+output_ns = [0.0, 13.3]
+
+# POWER
+
+[power]
+workload = "test=workload"
