@@ -7,7 +7,7 @@ FIRST_COLUMN = 8
 SIZE = 32
 SLOTS = 21
 DY_LIMIT = 7
-SHIFT_DELAY = 5
+SHIFT_DELAY = {2: 5, 1: 9}
 PERIOD_LIMIT = 1365
 UNITY_GAIN = 256
 GAIN_LIMIT = 4095
@@ -220,7 +220,8 @@ def blend_line(a_line, b_line, dx):
 class ShiftSchedule:
     """Applied shift per output line from the results queued in arrival order."""
 
-    def __init__(self):
+    def __init__(self, lanes=2):
+        self.delay = SHIFT_DELAY[lanes]
         self.dx = 0
         self.dy = 0
         self.target = 0
@@ -228,7 +229,7 @@ class ShiftSchedule:
 
     def add(self, frame, trigger_line, dx, dy, no_estimate=False):
         if not no_estimate:
-            self.queue.append((frame, trigger_line + SHIFT_DELAY, dx, clamp(dy, -DY_LIMIT, DY_LIMIT)))
+            self.queue.append((frame, trigger_line + self.delay, dx, clamp(dy, -DY_LIMIT, DY_LIMIT)))
 
     def due(self, frame, line):
         if not self.queue:
@@ -246,7 +247,7 @@ class ShiftSchedule:
         return self.dx, self.dy
 
 
-def expected_output(frames_a, frames_b, estimates, b_gains=None, blend_enable=True):
+def expected_output(frames_a, frames_b, estimates, b_gains=None, blend_enable=True, lanes=2):
     """Output lines of the pixel stream.
 
     frames_a and frames_b hold each camera's frames as lists of 48-pixel lines, frame i of
@@ -258,7 +259,7 @@ def expected_output(frames_a, frames_b, estimates, b_gains=None, blend_enable=Tr
 
     Returns (frame, line, pixels, dx, dy) for every output line.
     """
-    schedule = ShiftSchedule()
+    schedule = ShiftSchedule(lanes)
     for estimate in estimates:
         schedule.add(*estimate)
     b_prime = []

@@ -89,10 +89,11 @@ Resets and overflow at the FIFO
 
 The FIFO has one reset for both sides, the AND of rst_pix_n and rst_core_n. On the
 write side it clears the write pointer, the read-pointer synchronizer and the capture
-register at once and is released by a two-flop synchronizer on clk_pix. On the read side
-it passes a two-flop synchronizer on clk_core on both edges and clears the read pointer,
-the write-pointer synchronizer, the not-empty flag and the whole gated part of the unit
-synchronously. A reset of either domain therefore does the same to the input unit:
+register at once and is released by a two-flop synchronizer on clk_pix. The read side
+takes a copy of the write side's reset through a two-flop synchronizer on clk_core, on
+both edges, and with it clears the read pointer, the write-pointer synchronizer, the
+not-empty flag and the whole gated part of the unit synchronously. A reset of either
+domain therefore does the same to the input unit:
 
 - the write side ignores the camera from the assertion until the third clk_pix edge
   after the release, so the port takes no pixel while the FIFO is in reset,
@@ -100,8 +101,11 @@ synchronously. A reset of either domain therefore does the same to the input uni
   buffer (pair_ready falls), sets line_number to 0 and asserts resync,
 - data is discarded until the camera's next frame start.
 
-While the read-side reset is visible the unit asserts busy, so the sequencer opens the
-input region and the clear reaches the gated flops.
+The read side leaves reset two clk_core edges after the write side, so it stays in
+reset while the camera's clock is stopped. The unit asserts busy from the reset until
+one cycle with the region enabled has passed, so the sequencer opens the input region
+once and the clear reaches the gated flops, and the region can close again while a
+stopped camera holds its reset.
 
 A pixel that finds the FIFO full is lost. The write side then drops every pixel until
 the FIFO has room and writes an abort mark in place of the lost pixel. When the read
@@ -144,9 +148,9 @@ to 15 between the pixels that are mixed, and the input and blend delay d:
 
 ``7 L + D + 47 + 15 + d <= 8 L + 16``
 
-The input unit takes about 7 cycles from the pixel at the pins to pix_valid and the
-blender about 12 from line_end to the first output pixel, so d is at most 20 and D may
-reach 309 cycles. We specify **D at most 300 clk_core cycles** in either direction. A
+The input unit takes about 8 cycles from the pixel at the pins to pix_valid and the
+blender about 14 from line_end to the first output pixel, so d is at most 22 and D may
+reach 307 cycles. We specify **D at most 300 clk_core cycles** in either direction. A
 camera whose strip takes longer than 48 core cycles reduces the bound by the excess.
 
 The same bound keeps the histogram's period rule exact (one skipped line per camera,
@@ -165,8 +169,8 @@ of them takes the newest such word instead of the macro data. The read is not is
 all when its bin is the one being written in the same cycle. Aligned cameras fill each
 queue to at most 24 pixels in a line. A pixel that finds its queue full is not counted.
 
-A period is programmed as P lines (HIST_PERIOD, 1 to 1,365, taken at the start of each
-period). The lines of each camera are numbered within the period from its first line
+A period is programmed as P lines (HIST_PERIOD, 1 to 1,365), which each camera takes
+from the register when its previous period ends. The lines of each camera are numbered within the period from its first line
 start. Each period counts every pixel of lines 0 to P - 1 of each camera. Line P of each
 camera is not counted. The end-of-period scan starts when both cameras have ended line
 P - 1 and the queues and the pipeline are empty, and lines that start before the scan
@@ -227,6 +231,7 @@ The frames of the two cameras are paired when camera B's frame starts. Camera B'
 goes with camera A's current frame if camera A has started that frame and ended at most
 one line of it, and otherwise with camera A's next frame. Camera A leading by up to the
 offset bound has ended its line 0, but never its line 1, when camera B's frame starts.
+Frames must hold at least 8 lines, because the pairing keeps frame numbers modulo 4.
 B's line j is missing for output line y when:
 
 - j = y - dy is negative,
@@ -266,7 +271,7 @@ Latency, backpressure and overflow
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The blender takes 3 cycles to write a pixel of B' after it leaves the input unit, and
-the first pixel of an output line leaves about 12 cycles after the line's last input
+the first pixel of an output line leaves about 14 cycles after the line's last input
 arrives, so with tready high and the offset bound every output pixel leaves within
 8 lines plus 16 cycles of the earliest input pixel it uses (see the derivation above).
 
@@ -413,6 +418,7 @@ port names (hist_p0_en to p0_en and so on).
      -
      - u_delay_b, the same
 
-The result is captured on the free trunk, because pcs_peak's result_valid can come while
+pcs_blend takes the top's LANES parameter for its shift delay. The result is captured
+on the free trunk, because pcs_peak's result_valid can come while
 the blend region is closed. The holding register keeps busy high until the blender has
 taken it.
