@@ -1,0 +1,231 @@
+Siarnaq-PCS design review
+=========================
+
+The plan was reviewed twice before the RTL was written. Each fault below was shown with
+a concrete case worked through the plan, and the plan was then changed. Rows DR-1 to
+DR-11 come from the first review, which read the plan against the statement of work for
+ordinary operation, limits and errors, and the budgets. Rows R2-1 to R2-6 come from a
+second review of the plan. Rows R2-7 on are faults found later by reading the
+specification against the RTL.
+
+The testbench runs are named by their plusargs and the case inside them, as the
+top-level testbench and the bench list of the design description hold them. The
+two-lane runs are those of ``make bench``, the one-lane runs those of
+``make bench-lanes1``. The top level (siarnaq_pcs) has not landed yet, so every
+testbench run is built against a port-only stand-in and fails. No run in the table has
+passed, and the status column says which fixes are in the RTL so far.
+
+Review table
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - DR-1
+     - The 3 x 3 neighbourhood was to be held in registers. A peak at row 1, column 15
+       needs surface row 16, which left lane B about 224 cycles earlier, so about 3,200
+       flops or a rerun of 100 cycles (1,350 cycles in all) would be needed.
+     - high
+     - I2 writes the surface into free row-pair slots of the rings through port 0, and
+       N reads the nine values back through port 1.
+     - ``+test=dx_and_peaks``, case peak_edges: peaks in rows 15, 16, 31 and 0 and
+       columns 31 and 0, every packet word against the model
+     - fix in RTL (pcs_ring, pcs_peak); run fails
+   * - DR-2
+     - With an applied along-track shift of 8 lines only 16 cycles are left for the
+       camera offset, the cross-track wait and the pipeline. Camera B 190 cycles behind
+       A with dy = -8 gives a latency of 8 lines plus 200 cycles.
+     - high
+     - The applied shift is clamped to -7 to 7 lines, dy is reported unclamped with a
+       clamp flag, and the offset between the cameras is bounded at 300 cycles.
+     - ``+test=dy_limits``: dy of -8, 8, 11 and -12 at an offset of 150 cycles, the
+       latency of every output pixel and the packets' clamp flags
+     - clamp in RTL (pcs_estimate_out), blender not landed; run fails. No case combines
+       the clamped shift with the full 300-cycle offset, which is the worst case.
+   * - DR-3
+     - Two buffered lines per camera overflow when one camera leads by more than about
+       150 cycles, because a pair that completes during an estimate waits for the gap
+       between I1 and I2.
+     - medium
+     - Three windowed lines per camera. With one lane, row passes take the lane at
+       column boundaries.
+     - ``+test=camera_offsets``: cases offset_a_leads and offset_b_leads (300 cycles each
+       way over several estimates), every line and packet against the model
+     - fix in RTL (pcs_input, three slots); run fails
+   * - DR-4
+     - u_hist takes one increment a cycle, but aligned cameras deliver two pixels a cycle
+       for about 45 cycles, and the end-of-period scan holds both ports for about 260
+       cycles while the next strips arrive.
+     - medium
+     - A 32-entry queue per camera ahead of u_hist, forwarding between back-to-back
+       increments of one bin, and a one-pass read-and-clear scan. The specification
+       states which lines a period counts.
+     - ``+test=histogram``: cases histogram and hist_limit, PERCENTILES and
+       GAIN_APPLIED of every period against the model
+     - queues and counters written, histogram top not landed; run fails
+   * - DR-5
+     - With LANES = 1, u_xpose port 0 needs two writes a cycle for 24 of every 64 cycles
+       of F, and the two-line buffer loses line 10.
+     - medium
+     - Camera A's column waits in a free slot of ring A (W + 28). Row passes take the
+       lane at column boundaries, for about 2,560 of 3,000 cycles.
+     - ``make bench-lanes1``: ``+test=workload`` and ``+test=camera_offsets`` at
+       LANES = 1
+     - fix in RTL (pcs_ring, pcs_sequencer); one-lane offset cases not yet generated;
+       runs fail
+   * - DR-6
+     - The input FIFOs' read sides sat behind the input regions' gates. After both
+       cameras stop, a restarted camera's write pointer never reaches clk_core, the FIFO
+       fills and the block stays idle until reset.
+     - high
+     - Each FIFO's read pointer, write-pointer synchronizer and not-empty flag stay on
+       the free trunk, and the sequencer opens the input region on the registered
+       not-empty. The FIFO holds 16 entries.
+     - ``+test=idle_restart``, case idle: both cameras stop until every region closes,
+       then A restarts alone, B alone, then both; ``+test=idle_power`` for the activity
+     - fix in RTL (pcs_async_fifo, pcs_input, pcs_sequencer); runs fail
+   * - DR-7
+     - A reset of one domain cleared only its own FIFO pointer. A write pointer that
+       jumps from Gray 11110 to 00000 can be captured as 10000, so 11 stale entries with
+       old line and frame starts are read, and rst_core_n alone leaves the read side
+       seeing 20 entries in a 16-entry FIFO.
+     - high
+     - Either reset clears both pointers and both synchronizers. The write side clears
+       at once, the read side follows through its own synchronizer, and the core side
+       discards data until the camera's next frame start.
+     - ``+test=resets`` with ``+seed=1``, ``+seed=2`` and ``+seed=3``: each reset alone
+       in mid-line at its minimum length, placed in consecutive cycles by the seed,
+       from a random start state, with the following lines checked against the model
+       and an access in the first cycle after release
+     - fix in RTL (pcs_async_fifo, pcs_input); runs fail
+   * - DR-8
+     - With dx = -16 the ramp still gave camera B a weight of 68% to 100% on columns 32
+       to 47, where B has no pixel.
+     - high
+     - The ramp runs from max(0, dx) to 47 + min(0, dx), and camera A alone is used
+       outside it.
+     - ``+test=dx_and_peaks``, case dx_edges: dx of -16, -1, 1 and 15, every output
+       pixel against the model
+     - specified, blender not landed; run fails
+   * - DR-9
+     - Folding column 16 into word 0 at the end of F needed port 1 in cycles 664 to 695,
+       while I1 reads port 1 from cycle 648, so the estimate took 1,325 cycles.
+     - high
+     - F runs columns 0, 16, 1 to 15, so the fold reads R[0] while port 1 is idle, and
+       the first G write of I1 follows the last R write.
+     - ``+test=workload``: FIGURE estimate_cycles at most 1,300, checked on every packet
+     - fix in RTL (pcs_transpose, pcs_sequencer); run fails
+   * - DR-10
+     - Packing two arbitrary rows into one I2 frame needs one word of each row for
+       every input, four reads a cycle for two lanes against two ports, or a buffer of
+       1,024 flops per lane.
+     - medium
+     - I1 writes {G[k, n], G[k, n + 16]}, I2 packs rows n and n + 16, and each lane
+       reads one word a cycle from its own port.
+     - ``+test=workload``: estimate cycles and every packet against the model;
+       the model's own check of the packed inverse
+     - fix in RTL (pcs_transpose); run fails
+   * - DR-11
+     - Every macro has pins on all four sides, so a macro flush with a die edge blocks
+       its address, clock and select pins, and 40 um channels at both ends push the
+       ring rows past the clock pins at x = 1,475 um.
+     - medium
+     - A channel of at least 25 um on every pin side that faces a die edge, two for
+       corner macros, and ring rows of 1,461 um.
+     - ``make check-floorplan`` in CI (macro channels, orientation, pin sides); a clean
+       global route
+     - channels in the floorplan scripts; the flow stops at placement, so global
+       routing has not been run
+   * - R2-1
+     - A new along-track shift applied at once by moving the read point of the line
+       delays skips output lines or sends them twice. A step of dy from -3 to 6 skips
+       nine lines, and the step back repeats them.
+     - high
+     - Fixed. The output is every stored line of camera A once and in order, and the
+       applied dy moves by at most one line per output line, between lines. Lines of
+       camera B may be used twice or skipped instead.
+     - ``+test=web``, case shift_change (dy steps of 5, -8 and 9 lines) and
+       ``+test=dy_limits``: the pixel sink checks every output line in order
+     - specified, blender not landed; runs fail
+   * - R2-2
+     - An asynchronous reset of one domain clears flops at an arbitrary time, so flops of
+       another running domain that sample them (the bank's CTRL and HIST_PERIOD in
+       clk_core, the core images in clk_cfg) can go metastable or take a torn value.
+     - high
+     - Fixed. In clk_core and clk_cfg every reset is synchronized on both edges and acts
+       as a synchronous clear, so every cleared path is timed. On the pixel side the
+       FIFO write side clears asynchronously, and the read side uses the write pointer
+       only one stage after its own reset has taken effect.
+     - ``+test=resets`` with ``+seed=1`` to ``+seed=3``; the clock-domain crossing check
+       of sign-off
+     - fix in RTL (pcs_reset_sync, pcs_async_fifo, pcs_regs); runs fail, crossing check
+       not yet run
+   * - R2-3
+     - Bins without cross-power, normalized to a unit phasor, add noise phasors of full
+       weight. On a web of stripes along the motion most bins are empty, and the sum
+       gives a false peak at (0, 0).
+     - high
+     - Already handled. R is zero where both parts of P lie strictly between -256 and
+       256 (cross-power arithmetic, zero rule), and a peak value of zero or less is
+       flagged as no estimate.
+     - ``+test=web``, case stripes, every packet against the model
+     - in RTL (pcs_cross_power); run fails
+   * - R2-4
+     - The folded word R[0] + j R[16] adds two values, and with 8-bit parts of magnitude
+       up to 127 a sum such as 100 + 100 overflows.
+     - medium
+     - Already handled. R has magnitude 63, and over all 4,096 CORDIC direction
+       sequences every part lies within -63 and 63, so each part of the folded word
+       stays within -126 and 126 (memory word formats).
+     - ``+test=web``, case fold; the model's check of the largest folded part
+     - in RTL (pcs_transpose); run fails
+   * - R2-5
+     - After a FIFO reset the core side resumes at the camera's next line start. That
+       line is numbered 0, so the two cameras' line numbers and the window pairs no
+       longer match until the next frame.
+     - high
+     - Fixed. After a reset of either side the camera's data is discarded until its
+       next frame start, no estimate is made while either camera is discarding, and B's
+       lines are missing for the blender until then.
+     - ``+test=resets``, all three seeds: lines and packets after each reset against the
+       model
+     - fix in RTL (pcs_input, pcs_sequencer); runs fail
+   * - R2-6
+     - HIST_PERIOD had no upper limit. On a uniform web all 48 pixels of a line fall in
+       one bin, so a period of 1,366 lines or more wraps the 16-bit count and the
+       percentiles jump.
+     - medium
+     - Fixed. The period is 1 to 1,365 lines, a write of 0 stores 1 and a write above
+       1,365 stores 1,365.
+     - ``+test=histogram``, case hist_limit (1,365 lines of equal pixels);
+       ``+test=backpressure``, register field checks
+     - limit in RTL (pcs_regs); runs fail
+   * - R2-7
+     - The schedule gives the frame lead as exactly 8 cycles from command to lane input
+       for every source, but its two-lane table places the row pass with a lead of 4,
+       and the ring's row pass is built for 6. The table's cycle numbers, and the
+       margin of about 43 cycles derived from them, cannot both hold.
+     - low
+     - Open. The specification must state the lead that the RTL has and recompute the
+       table.
+     - ``+test=workload``: FIGURE estimate_cycles measures the real figure
+     - open; run fails
+   * - R2-8
+     - The specification includes a register section that does not exist, so nothing
+       specifies what rst_cfg_n alone does or its minimum length. The 5-cycle minimum of
+       the other resets is too short for it. A low pulse of 66.7 ns can span only two
+       clk_cfg rising edges, and the first may be lost to metastability in the
+       two-flop synchronizer, so the bank is never cleared.
+     - medium
+     - Open. The register section must give rst_cfg_n's length (at least three clk_cfg
+       edges, 80 ns) and what it does alone. The testbench holds it for 10 clk_core
+       cycles.
+     - ``+test=resets``, case resets (rst_cfg_n alone)
+     - open; run fails
