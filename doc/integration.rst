@@ -1,0 +1,236 @@
+Siarnaq-PCS integration notes
+=============================
+
+Siarnaq-PCS is one flat hard block in sky130hd, one per chip, between the two camera
+receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros and about
+38,000 cells. These notes give what the chip needs to place, clock, reset, feed and test
+it. The port list and the register map are in the Siarnaq-PCS interface specification,
+and the floorplan in the Siarnaq-PCS floorplan and clocking notes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - pin edge
+     - relation
+   * - clk_core
+     - 13.333 ns (75 MHz)
+     - chip PLL
+     - south, middle
+     - main clock
+   * - clk_cfg
+     - 26.666 ns (37.5 MHz)
+     - the same PLL divided by two
+     - south, beside clk_core
+     - synchronous 2:1, rising edges aligned with every other clk_core rising edge
+   * - clk_pix_a
+     - 11.764 ns (85 MHz) or slower
+     - camera A receiver
+     - west, upper part
+     - asynchronous to the core and to camera B
+   * - clk_pix_b
+     - 11.764 ns (85 MHz) or slower
+     - camera B receiver
+     - west, lower part
+     - asynchronous to the core and to camera A
+
+clk_cfg is declared as a clock generated from clk_core at the block's pin, and the paths
+between the two domains are ordinary timed paths. The chip must therefore deliver both
+clocks from the same PLL with their rising edges aligned at the block's pins. Any offset
+between the two pins adds directly to the skew of the exchange paths, which the block
+balances to within 0.6 ns together with clk_core's own skew. The divider should sit
+next to the PLL output that feeds clk_core, and the two nets should be routed as a pair
+to the middle of the south edge.
+
+The only crossings from the pixel clocks are the input FIFOs and the reset
+synchronizers, so the chip needs no relation between the camera clocks and the core.
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps in the block's
+constraints.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously. In clk_core and
+clk_cfg the reset passes a two-flop synchronizer on both edges and acts as a synchronous
+clear. On the pixel side it clears at once and is released through a two-flop
+synchronizer on the pixel clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect of this reset alone
+   * - rst_core_n
+     - 5 clk_core cycles (66.7 ns)
+     - Clears the sequencer, the transform engine, the histogram (which then clears
+       u_hist), the blender and the estimate output. A packet being offered ends without
+       its remaining words. Both input FIFOs are reset on both sides, so both cameras
+       are discarded until their next frame start. The register bank keeps its values.
+   * - rst_pix_a_n, rst_pix_b_n
+     - 5 clk_core cycles (66.7 ns), whatever the state of the pixel clock
+     - Resets that camera's input FIFO on both sides. The camera's line in progress is
+       dropped and its data is discarded until its next frame start. The histogram
+       keeps its period and counts, and the blender treats the camera as missing.
+   * - rst_cfg_n
+     - not yet specified; the testbench uses 10 clk_core cycles (133 ns)
+     - Returns the register bank to its reset values. The core keeps running and takes
+       the reset values as it takes any register write. The specification does not yet
+       state this, and it is taken from the RTL.
+
+The resets may be asserted together in any order. No port takes a transfer while the
+logic behind it is in reset. The camera ports ignore their inputs from the assertion
+until the third pixel clock edge after release.
+
+When a camera receiver loses its clock, the chip must hold that camera's reset low until
+the clock runs again. A stopped pixel clock cannot release the FIFO's write side, so the
+FIFO stays in reset, and its read side follows it through the core-side synchronizer.
+A camera that only pauses between lines with its clock running needs no reset. Its FIFO
+empties, the block closes its clock regions, and the next pixel opens them again.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - as above
+   * - scan shift
+     - 1
+     - 1
+     - every clock at 40 ns (25 MHz) from the tester
+
+In scan shift every regional clock gate is held open through its test enable, and the
+reset synchronizers are bypassed, so the reset pins act directly. Scan is muxed-D with
+eight chains, and no chain changes clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+   * - scan_in[4:0] to scan_out[4:0]
+     - clk_core
+   * - scan_in[5] to scan_out[5]
+     - clk_cfg
+   * - scan_in[6] to scan_out[6]
+     - clk_pix_a
+   * - scan_in[7] to scan_out[7]
+     - clk_pix_b
+
+Scan insertion is not yet part of the synthesis step, so the current netlists have no
+chains and scan_out is not yet driven by scan flops.
+
+Port budgets
+------------
+
+Each budget is the time used outside the block, counted from the clock's mean arrival at
+the block's own registers rather than from the clock pin. The chip therefore balances
+its tree for each clock to the block's insertion delay, which the timing model will give
+(at most 3.5 ns for clk_core and 3.0 ns for the pixel clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - edge
+     - budget
+   * - cam_a_data, cam_a_valid, cam_a_line_start, cam_a_frame_start
+     - clk_pix_a
+     - west, upper part
+     - input valid 1.0 to 4.7 ns after the clock
+   * - cam_b_data, cam_b_valid, cam_b_line_start, cam_b_frame_start
+     - clk_pix_b
+     - west, lower part
+     - input valid 1.0 to 4.7 ns after the clock
+   * - m_axis_pix_*, m_axis_est_* outputs
+     - clk_core
+     - east, middle
+     - 6.0 ns output delay
+   * - m_axis_pix_tready, m_axis_est_tready
+     - clk_core
+     - east, middle
+     - 6.0 ns input delay
+   * - s_axil_* inputs and outputs
+     - clk_cfg
+     - north
+     - 13.3 ns each way
+   * - scan_in, scan_out
+     - each chain's clock
+     - south, east of the clocks
+     - 8.0 ns each way
+   * - rst_core_n, rst_cfg_n, rst_pix_a_n, rst_pix_b_n
+     - asynchronous
+     - south, beside the clocks (pixel resets on the west with their cameras)
+     - 6.0 ns from the pin to every register it reaches in functional mode, 20 ns in scan
+       shift
+   * - test_mode, scan_en
+     - static
+     - south
+     - held in each mode
+
+The AXI4-Lite budget is wide because the fabric is across the die.
+
+Hand-off views
+--------------
+
+The block is handed over as GDS, LEF, a Liberty timing model, the netlist, SPEF, one SDC
+per mode (``constraints/func.sdc`` and ``constraints/shift.sdc``) and a report of clock
+insertion delay and skew per region. The Makefile builds synthesis, the floorplan,
+placement, the placed DEF and netlist, and the equivalence check so far
+(``make synth``, ``make floorplan``, ``make place``, ``make equiv``). It has no target
+yet for clock tree synthesis, routing, GDS, LEF, the timing model or SPEF, and none of
+those views exists. The SDC files are the constraints the flow uses, and they stay as
+they are for the chip.
+
+Power grid
+----------
+
+The grid has met1 rails under the rows, met4 straps running north to south and met5
+straps running east to west, and it reaches each macro's met4 supply ring from met5.
+The block's supply pins (VDD and VSS) are its met5 straps, 1.6 um wide at a pitch of
+27.2 um per net. They run across the whole core and stop at the core edge, 10 um inside
+the die. The chip must join them at both their east and west ends, because the block's
+IR estimate assumes a feed at both ends of every strap. Any drop in the chip's own grid up to the block's pins adds to it, so
+the chip keeps that drop within its own share of the chip-level limit.
+
+The keep-out
+------------
+
+The square keep-out in the block (a fifth of the block's height on a side, centred 40%
+in from the west edge at mid-height) is for the chip's process monitor and thermal
+sensor. That is where the block runs hottest, because the lanes, the cross-power unit
+and the peak search surround it. The block puts no cells, macros, pins or signal wires
+there. Its met4 and met5 supply straps pass over it.
+
+The block offers no signal path between the keep-out and the chip. Its signal routing
+uses met1 to met4 on every side of the keep-out, and met5 carries the supply. The route
+for the monitor's and sensor's own signals, and whether they may draw their supply from
+the block's straps, are still to be agreed with the chip.
+
+Status
+------
+
+The block is not signed off, and no figure in these notes has been measured on a
+routed layout.
+
+- The top level (siarnaq_pcs) has not landed, so the testbench cannot pass yet.
+- The flow reaches placement. Clock tree synthesis, routing, parasitic extraction and
+  the hand-off views are not built yet.
+- Scan chains are not inserted.
+- Insertion delay, skew, IR drop and idle power have not been measured.
+- The SRAM macros have a typical timing view only, so every timing figure that uses
+  them will be an estimate.
