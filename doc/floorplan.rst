@@ -1,0 +1,205 @@
+Siarnaq-PCS floorplan and clocking
+==================================
+
+The floorplan follows the data flow. The transform engine takes the west part of the
+block, with camera A's lane and ring in the north half and camera B's in the south
+half, and the transpose memory, the cross-power unit, the peak search and the sequencer
+between them at mid-height. The pixel side takes the east part, where the line delays,
+the histogram memory, the blender and the register bank sit beside the pins they serve.
+The clocks enter at the middle of the south edge and run north in the channel between
+the two parts.
+
+The floorplan scripts find every object by query and take every position from the die
+that the outline step sized, so the figures below follow the synthesized area. Figures
+marked planned are derived from the planned cell area, and none of them has been
+measured on a routed layout.
+
+Outline
+-------
+
+The outline is a 1.6:1 rectangle whose core holds the cells and the macros at 45%
+utilization, with the core 10 um inside the die on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - five 32x512 macros (four ring halves and u_xpose), 683.1 x 416.54 um
+     - 1,422,692 um2
+   * - two 8x1024 macros (u_delay_a, u_delay_b), 455.3 x 446.46 um
+     - 406,546 um2
+   * - one 32x256 macro (u_hist), 479.78 x 397.5 um
+     - 190,713 um2
+   * - macros
+     - 2,019,951 um2
+   * - standard cells, planned
+     - 450,000 um2
+   * - core at 45% utilization, planned
+     - 5,488,781 um2
+
+The die height h solves ``(1.6 h - 20)(h - 20) = core area``, rounded up to whole
+microns, and the width is 1.6 h rounded up. The planned cell area gives a die of
+2,991 x 1,869 um. The outline is fixed from the synthesized area at RTL freeze, and the
+flow recomputes it from every synthesis until then.
+
+Macros and channels
+-------------------
+
+Every macro has pins on all four sides, so every side that faces a die edge keeps a
+routing channel of 25 um, and a corner macro keeps one on each of its two outer sides.
+Positions snap to the rows away from the nearer die edge, so a channel never narrows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place (lower-left corner)
+     - orientation
+   * - u_ring_a0, u_ring_a1
+     - north edge, x = 25 and x = 753.1 um
+     - MX, read port facing lane A to the south
+   * - u_ring_b0, u_ring_b1
+     - south edge, x = 25 and x = 753.1 um
+     - R0, read port facing lane B to the north
+   * - u_xpose
+     - west edge, centred at mid-height
+     - R0
+   * - u_delay_a
+     - north-east corner
+     - MX, read port facing the blender
+   * - u_delay_b
+     - south-east corner
+     - R0
+   * - u_hist
+     - south edge, centred between the die's middle and u_delay_b
+     - R0
+
+Each ring row is 25 + 683.1 + 45 + 683.1 + 25 = 1,461.2 um long, counting the channel
+east of it. The 45 um between the two halves of a ring carries the address and select
+pins of both. Both rows therefore end west of the clock pins at the middle of the south
+edge (x = 1,495.5 um planned). Rows stop 5 um short of every macro, and row pieces too
+short to hold a tap cell within reach of both ends are dropped, so the channels stay
+free for routing.
+
+Keep-out
+--------
+
+The keep-out is a square of a fifth of the die height on a side, centred 40% in from the
+west edge at mid-height, for the chip's process monitor and thermal sensor. With the
+planned die it is 373.8 um on a side, from x = 1,009.5 to 1,383.3 um and y = 747.6 to
+1,121.4 um. Rows crossing it are cut in two, a placement blockage keeps cells out, and
+met1 to met4 obstructions keep signal wires out. The supply straps on met4 and met5 pass
+over it.
+
+The keep-out clears the ring rows by 306 um to the north and south and u_xpose by
+301 um to the west (planned). Those bands hold lane A and input A to the north, lane B
+and input B to the south, and the cross-power unit, the peak search and the sequencer
+between u_xpose and the keep-out, so the hottest logic surrounds the sensor.
+
+Pins
+----
+
+Each pin group is spread evenly over its stretch of edge, with buses in index order.
+North and south pins are on met2, east and west pins on met3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - stretch (planned)
+   * - clk_pix_a, rst_pix_a_n, camera A inputs
+     - west, beside lane A
+     - y = 1,163 to 1,407 um
+   * - clk_pix_b, rst_pix_b_n, camera B inputs
+     - west, beside lane B
+     - y = 462 to 706 um
+   * - clk_core, clk_cfg
+     - south, middle
+     - x = 1,489.5 to 1,501.5 um
+   * - rst_core_n, rst_cfg_n
+     - south
+     - x = 1,515.5 to 1,535.5 um
+   * - test_mode, scan_en, scan_in, scan_out
+     - south, between the clocks and u_hist
+     - x = 1,555.5 to 1,743 um
+   * - pixel and estimate streams
+     - east, middle
+     - y = 774.5 to 1,094.5 um
+   * - AXI4-Lite
+     - north, between ring A and u_delay_a
+     - x = 1,501 to 2,471 um
+
+Clock trunk and regional gates
+------------------------------
+
+The clk_core trunk runs north from its pin in the channel between the west and east
+parts. It branches west above and below the keep-out, to reach lane A, ring A and input
+A in the north band and lane B, ring B and input B in the south band. The cross-power,
+transpose and peak region and the sequencer lie west of the keep-out, and one of the two
+branches continues around it to reach them. East branches feed the histogram, the blender and the stream registers.
+The farthest sinks are the clock pins of u_ring_a0 and u_ring_b0 at the west edge,
+about 3.2 mm of trunk from the pin. That leaves little margin for the 3.5 ns insertion
+delay. Clock nets are routed on met3 and met4.
+
+Each of the ten regions (lane A, lane B, ring A, ring B, cross-power, transpose and
+peak, input A, input B, histogram, blend) has one integrated clock gate, placed on the
+trunk at the region's entry. The sequencer, the estimate stream's output registers, the
+clk_cfg exchange registers and the read sides of the input FIFOs stay on the free
+trunk. At least 85% of the clk_core flops must sit behind the regional gates.
+
+A region's enable is a register of the sequencer, set in the cycle before the region's
+first edge. The gate's clock leads its flops by the subtree delay, so the enable has
+less than the period to arrive:
+
+``13.333 - subtree delay - gate setup - 0.4 uncertainty``
+
+which comes to about 11 ns with a subtree of 1.5 ns and a setup of 0.3 ns (planned).
+
+clk_cfg has its own tree from its pin beside clk_core to the register bank under the
+AXI4-Lite pins. It is balanced to clk_core at the exchange registers, which are counted
+in the clk_core skew limit of 0.6 ns. Each pixel clock drives a short tree from its west
+pin to its input unit's write side, within 3.0 ns of insertion and 0.5 ns of skew.
+
+None of the clock figures has been measured, because the flow stops at placement.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+   * - met1
+     - rails along the rows
+     - 0.48 um
+     - 5.44 um
+   * - met4
+     - north to south
+     - 1.6 um
+     - 27.14 um
+   * - met5
+     - east to west
+     - 1.6 um
+     - 27.2 um
+
+Each SRAM carries its supply as a met4 ring, which the met5 straps reach through vias.
+The met5 straps are the block's supply pins. They span the core and stop 10 um inside
+the die, and the chip feeds them at both ends.
+
+The static IR limit is 3% per rail, which is 48 mV at the slow corner (1.60 V). We
+estimate the drop along the met5 straps, which carry the current across the block.
+A strap of 2,971 um at 1.6 um wide and 0.0285 ohm per square has 52.9 ohm, and about 68
+straps per net share the current. With a uniform load and a feed at both ends the drop
+at the middle of a strap is ``I R / 8``:
+
+``drop = P / (1.60 V x 68) x 52.9 ohm / 8 = 0.061 mV per mW``
+
+The eight SRAMs at 8 mW each give 64 mW and about 4 mV. The standard-cell power has not
+been measured yet. The straps alone would reach 48 mV at about 790 mW, so the grid has a
+wide margin, and the met4 straps, the vias and the chip's share of the drop come on top
+of this estimate. The drop has not been analysed on the layout.
