@@ -1,0 +1,85 @@
+// Period line count and pixel selection of one camera for the histogram.
+module pcs_hist_camera (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        active,         // low while the memory is cleared
+  input  logic        period_now,     // parity of the period being counted
+  input  logic        period_end,     // the scan of period_now has finished
+  input  logic [10:0] period,
+  input  logic        pix_valid,
+  input  logic [7:0]  pix_data,
+  input  logic        pix_line_start,
+  input  logic        line_end,
+  input  logic        pop,
+  output logic [7:0]  head,
+  output logic        not_empty,
+  output logic        done,
+  output logic [15:0] total
+);
+
+  logic [10:0] line_index;
+  logic [10:0] lines;
+  logic        camera_period;
+  logic        in_line;
+  logic        line_counted;
+  logic        gap_line;
+  logic        take_line;
+  logic        push;
+  logic        full;
+
+  // LINE SELECTION
+  // Lines 0 to P - 1 of a period are counted if the camera's period is the one being
+  // counted, line P is the gap, and the camera's next period starts after it.
+  assign take_line    = active & pix_valid & pix_line_start;
+  assign gap_line     = line_index == lines;
+  assign line_counted = ~gap_line & (camera_period == period_now);
+  assign push         = pix_valid & (pix_line_start ? take_line & line_counted : in_line);
+  assign done         = (camera_period != period_now) | (gap_line & ~in_line);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_index    <= '0;
+      lines         <= 11'd1;
+      camera_period <= 1'b0;
+      in_line       <= 1'b0;
+    end else begin
+      if (!active) begin
+        lines <= period;
+      end else if (take_line & gap_line) begin
+        line_index    <= '0;
+        lines         <= period;
+        camera_period <= ~camera_period;
+      end else if (take_line) begin
+        line_index <= line_index + 11'd1;
+      end
+
+      if (take_line) begin
+        in_line <= line_counted;
+      end else if (line_end) begin
+        in_line <= 1'b0;
+      end
+    end
+  end
+
+  // PIXEL COUNT
+  always_ff @(posedge clk) begin
+    if (!reset_n | period_end) begin
+      total <= '0;
+    end else if (push & ~full) begin
+      total <= total + 16'd1;
+    end
+  end
+
+  // QUEUE
+  pcs_hist_queue #(.DEPTH_LOG2(5)) u_queue (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .push      (push),
+    .push_data (pix_data),
+    .pop       (pop),
+    .head      (head),
+    .not_empty (not_empty),
+    .full      (full)
+  );
+
+endmodule
