@@ -234,6 +234,10 @@ Each estimate sends seven words on the estimate stream, tlast on the last.
      - value 8 (row + 1, column + 1)
      - zero
 
-Rows and columns wrap modulo 32. An estimate that is ready while the previous packet
-has not been taken is not sent; EST_COUNT counts it as dropped and STICKY.est_dropped
-is set, but its shift still goes to the blender.
+Rows and columns wrap modulo 32. The first word is offered in the cycle after the
+estimate is ready, and tdata, tvalid and tlast hold while tready is low. An estimate
+that is ready while a packet is still being offered, including the cycle in which its
+last word is taken, is not sent. EST_COUNT counts it in both halves, STICKY.est_dropped
+is set and SHIFT shows it, and its sequence number is used up, so the next packet shows
+the gap. Its shift still goes to the blender (Siarnaq-PCS specification, estimate
+output).
