@@ -15,8 +15,8 @@ import pcs_scene as scene
 import pcs_window as win
 
 # Bounds in surface LSB (the peak of a perfect match is 16,128)
-PACKING_BOUND = 160
-NEIGHBOURHOOD_BOUND = 320
+PACKING_BOUND = 128
+NEIGHBOURHOOD_BOUND = 256
 RANDOM_WINDOWS = 400
 
 
@@ -57,12 +57,15 @@ def peak_of(surface):
 def check(windows):
     failures = []
     failed = set()
-    counts = {"windows": 0, "packing exact": 0, "float exact": 0, "float close": 0}
-    worst = {"packing": 0.0, "neighbourhood": 0.0, "fold part": 0}
+    counts = {"windows": 0, "case windows": 0, "packing exact": 0, "float exact": 0,
+              "float close": 0, "case exact": 0}
+    worst = {"packing": 0.0, "neighbourhood": 0.0, "fold part": 0, "packing margin": 0.0,
+             "float margin": 0.0}
     for label, lines_a, lines_b in windows:
         result = model.estimate(lines_a, lines_b)
         peak = (result["row"], result["column"])
         counts["windows"] += 1
+        counts["case windows"] += not label.startswith("random")
         fold = result["r_words"][:model.SIZE]
         worst["fold part"] = max(worst["fold part"],
                                  max(abs(win.signed8(int(w) >> shift))
@@ -79,7 +82,11 @@ def check(windows):
             failures.append(f"{label}: packed inverse off by {error:.0f}")
         if peak_of(unpacked) == peak:
             counts["packing exact"] += 1
-        elif margin(unpacked) > 2 * PACKING_BOUND:
+            if not label.startswith("random"):
+                counts["case exact"] += 1
+        else:
+            worst["packing margin"] = max(worst["packing margin"], margin(unpacked))
+        if peak_of(unpacked) != peak and margin(unpacked) > 2 * PACKING_BOUND:
             failures.append(f"{label}: packed peak {peak} against {peak_of(unpacked)}")
 
         # whole estimate against a float phase correlation of the same windows
@@ -95,6 +102,7 @@ def check(windows):
                 failures.append(f"{label}: neighbourhood off by {error:.0f}")
         elif margin(reference) <= 2 * NEIGHBOURHOOD_BOUND:
             counts["float close"] += 1
+            worst["float margin"] = max(worst["float margin"], margin(reference))
         else:
             failures.append(f"{label}: peak {peak} against float {peak_of(reference)}")
         if failures and failures[-1].startswith(label + ":"):
@@ -127,10 +135,12 @@ def main():
 
     windows = list(case_windows()) + list(random_windows(arguments.random, 7))
     counts, worst, failures, failed = check(windows)
-    print(f"windows {counts['windows']}")
-    print(f"integer peak equal to the unpacked float inverse: {counts['packing exact']}")
+    print(f"windows {counts['windows']}, of them from the cases {counts['case windows']}")
+    print(f"integer peak equal to the unpacked float inverse: {counts['packing exact']} "
+          f"({counts['case exact']} of the case windows), the others within "
+          f"{worst['packing margin']:.1f} LSB of their runner-up")
     print(f"integer peak equal to the float phase correlation: {counts['float exact']}, "
-          f"float runner-up within {2 * NEIGHBOURHOOD_BOUND} LSB: {counts['float close']}")
+          f"the others within {worst['float margin']:.1f} LSB of their runner-up")
     print(f"largest packed inverse error {worst['packing']:.1f} LSB (bound {PACKING_BOUND})")
     print(f"largest neighbourhood error {worst['neighbourhood']:.1f} LSB "
           f"(bound {NEIGHBOURHOOD_BOUND})")

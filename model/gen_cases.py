@@ -14,9 +14,8 @@ import pcs_scene as scene
 
 SETUP_WORDS = 64
 LINE_PERIOD = 375
+SUFFIX = {2: "", 1: "_lanes1"}
 FIRST_START = 512
-GAP_LINES = 40
-RESET_WINDOW = 64
 
 
 # STIMULUS
@@ -29,11 +28,11 @@ def add_lines(case, camera, lines, first_start, period=LINE_PERIOD, frame_start=
 
 
 def pair(case, web, count, shifts=None, start=FIRST_START, offset=None, frame_start=True,
-         seed=0, noise=1.5, first_row=scene.ORIGIN_ROW):
+         seed=0, noise=1.5, first_row=scene.ORIGIN_ROW, response=(1.0, 0.0)):
     """Both cameras on one web, B offset by `offset` cycles, A at `start`."""
     offset = case.offset if offset is None else offset
     lines_a = scene.camera_lines(web, count, None, noise, seed * 2 + 1, first_row)
-    lines_b = scene.camera_lines(web, count, shifts, noise, seed * 2 + 2, first_row)
+    lines_b = scene.camera_lines(web, count, shifts, noise, seed * 2 + 2, first_row, response)
     add_lines(case, 0, lines_a, start, case.line_period, frame_start)
     add_lines(case, 1, lines_b, start + offset, case.line_period, frame_start)
     return start + count * case.line_period
@@ -77,17 +76,174 @@ def overlap_centre(window_first, dx, dy):
 # CASES
 
 def workload(lanes=2):
-    case = model.Case("workload" if lanes == 2 else "workload_lanes1", lanes)
+    case = model.Case("workload" + SUFFIX[lanes], lanes, offset=120)
     web = scene.Web(11, 160, blur=0.25)
     web.dark_strip(70, 10)
-    shifts = steps((0, 3, -2), (44, 2, 1))
-    pair(case, web, 72, shifts, offset=120, seed=1)
+    pair(case, web, 72, steps((0, 3, -2), (44, 2, 1)), seed=1)
+    return case
+
+
+def idle():
+    case = model.Case("idle", offset=100)
+    web = scene.Web(12, 160, blur=0.3)
+    lines_a = scene.camera_lines(web, 48, None, 1.5, 1)
+    lines_b = scene.camera_lines(web, 48, constant(-2, 3), 1.5, 2)
+
+    # both run, both stop, A alone, B alone, both again
+    restart_a = add_lines(case, 0, lines_a[:36], FIRST_START) + 4000
+    add_lines(case, 1, lines_b[:36], FIRST_START + case.offset)
+    restart_b = add_lines(case, 0, lines_a[36:40], restart_a, frame_start=False) + 2000
+    both = add_lines(case, 1, lines_b[36:40], restart_b, frame_start=False) + 1000
+    add_lines(case, 0, lines_a[40:], both, frame_start=False)
+    add_lines(case, 1, lines_b[40:], both + case.offset, frame_start=False)
+    return case
+
+
+def dy_limits():
+    case = model.Case("dy_limits", offset=150)
+    web = scene.Web(13, 200, blur=0.3)
+    pair(case, web, 88, steps((0, 1, -8), (36, 1, 8), (52, 1, 11), (66, 1, -12)), seed=3)
+    return case
+
+
+def offset(name, cycles, lanes=2):
+    case = model.Case(name + SUFFIX[lanes], lanes, offset=cycles)
+    web = scene.Web(14 if cycles > 0 else 15, 160, blur=0.25)
+    pair(case, web, 60, steps((0, -3, 4), (36, 4, -5)), seed=4)
+    return case
+
+
+def patched(name, values, windows, count, seed, offset=100):
+    """Shifts (dx, dy) that hold from the given window's first line on, each with its patch."""
+    case = model.Case(name, offset=offset)
+    centres = [overlap_centre(window - model.SIZE, dx, dy) for (dx, dy), window in zip(values, windows)]
+    web = patched_web(seed, 200, centres)
+    boundaries = [0] + [(windows[i] + windows[i + 1]) // 2 - 16 for i in range(len(windows) - 1)]
+    pair(case, web, count, steps(*[(first, dx, dy) for first, (dx, dy) in zip(boundaries, values)]),
+         seed=seed)
+    return case
+
+
+def dx_edges():
+    return patched("dx_edges", [(-16, 1), (-1, 1), (1, 1), (15, 1)], [32, 44, 56, 68], 76, 16)
+
+
+def peak_edges():
+    """Rows 15 and 16 need a frame each, because B's lines that match A's are 16 lines away."""
+    case = model.Case("peak_edges", offset=100)
+    start = FIRST_START
+    for seed, (dx, dy) in ((17, (-1, -16)), (18, (0, 15))):
+        web = patched_web(seed, 200, [overlap_centre(0, dx, dy)])
+        start = pair(case, web, 34, constant(dx, dy), start, seed=seed) + LINE_PERIOD
+    web = scene.Web(19, 200, blur=0.3)
+    pair(case, web, 40, steps((0, 0, -1), (20, -1, 0)), start, seed=19)
+    return case
+
+
+def stripes():
+    case = model.Case("stripes", offset=80)
+    web = scene.Web(18, 160)
+    web.stripes(texture=4.0)
+    pair(case, web, 48, constant(3, 2), seed=5, noise=0.8)
+    return case
+
+
+def shift_change():
+    case = model.Case("shift_change", offset=-90)
+    web = scene.Web(19, 200, blur=0.3)
+    pair(case, web, 88, steps((0, 2, 0), (30, 2, 5), (50, 2, -3), (66, 2, 6)), seed=6)
+    return case
+
+
+def fold():
+    case = model.Case("fold", offset=150)
+    web = scene.Web(20, 160, blur=0.45)
+    pair(case, web, 44, constant(4.5, 3), seed=7)
+    return case
+
+
+def runs_line(rng, value_range=(20, 230), lengths=(6, 14)):
+    """A line made of runs of equal pixels."""
+    line = []
+    while len(line) < scene.WIDTH:
+        line += [int(rng.integers(*value_range))] * int(rng.integers(*lengths))
+    return np.array(line[:scene.WIDTH], dtype=np.int64)
+
+
+def histogram():
+    case = model.Case("histogram", offset=0)
+    case.writes.append((0, model.HIST_PERIOD, 16))
+    rng = np.random.default_rng(21)
+    lines_a, lines_b = [], []
+
+    # uniform web, A at mid-grey so that both estimates see no energy
+    for value_b in [128] * 12 + [150] * 24:
+        lines_a.append(np.full(scene.WIDTH, 128, dtype=np.int64))
+        lines_b.append(np.full(scene.WIDTH, value_b, dtype=np.int64))
+
+    # runs of equal pixels, B darker and flatter
+    for _ in range(18):
+        line = runs_line(rng)
+        lines_a.append(line)
+        lines_b.append(scene.quantize(0.8 * line + 20))
+
+    # textured web with B's own response
+    web = scene.Web(21, 120, blur=0.3)
+    lines_a += scene.camera_lines(web, 26, None, 1.5, 41)
+    lines_b += scene.camera_lines(web, 26, constant(1, -2), 1.5, 42, response=(0.75, 30.0))
+    add_lines(case, 0, lines_a, FIRST_START)
+    add_lines(case, 1, lines_b, FIRST_START)
+    return case
+
+
+def hist_limit():
+    case = model.Case("hist_limit", line_period=160, offset=0)
+    case.writes += [(0, model.CTRL, 0x6), (0, model.HIST_PERIOD, 2000)]
+    count = 1368
+    lines_a = [np.full(scene.WIDTH, 77, dtype=np.int64)] * count
+    web = scene.Web(22, 64, blur=0.3)
+    lines_b = scene.camera_lines(web, count, None, 1.5, 43)
+    add_lines(case, 0, lines_a, FIRST_START, case.line_period)
+    add_lines(case, 1, lines_b, FIRST_START, case.line_period)
+    return case
+
+
+def resets(name, domains):
+    """One frame before each reset, and a frame after the last."""
+    case = model.Case(name, offset=100)
+    start = FIRST_START
+    for frame, reset in enumerate(domains + [None]):
+        web = scene.Web(30 + frame, 120, blur=0.3)
+        following = pair(case, web, 38, constant(frame - 2, 2 - frame), start, seed=30 + frame)
+        if reset is not None:
+            line_start = start + 36 * case.line_period
+            if reset == model.PIX_B_RESET:
+                line_start += case.offset
+            case.resets.append((line_start + 12, reset))
+        start = following + 2 * LINE_PERIOD
     return case
 
 
 CASES = {
     "workload": workload,
     "workload_lanes1": lambda: workload(1),
+    "idle": idle,
+    "dy_limits": dy_limits,
+    "offset_a_leads": lambda: offset("offset_a_leads", 300),
+    "offset_b_leads": lambda: offset("offset_b_leads", -300),
+    "offset_a_leads_lanes1": lambda: offset("offset_a_leads", 300, 1),
+    "offset_b_leads_lanes1": lambda: offset("offset_b_leads", -300, 1),
+    "dx_edges": dx_edges,
+    "peak_edges": peak_edges,
+    "stripes": stripes,
+    "shift_change": shift_change,
+    "fold": fold,
+    "histogram": histogram,
+    "hist_limit": hist_limit,
+    "resets": lambda: resets("resets", [model.PIX_A_RESET, model.PIX_B_RESET, model.CFG_RESET]),
+    "resets_together": lambda: resets("resets_together", [model.CORE_RESET, model.CORE_RESET
+                                                          | model.CFG_RESET | model.PIX_A_RESET
+                                                          | model.PIX_B_RESET]),
 }
 
 
@@ -119,7 +275,7 @@ def setup_words(case, results):
     words[56] = len(case.resets)
     for i, (cycle, domains) in enumerate(case.resets):
         words[57 + 2 * i] = cycle
-        words[58 + 2 * i] = domains | (RESET_WINDOW << 8)
+        words[58 + 2 * i] = domains | (model.RESET_WINDOW << 8)
     return words
 
 

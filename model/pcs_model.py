@@ -158,18 +158,19 @@ def blend(line_a, line_b, dx):
 # SYSTEM TIMING
 
 CORE_PS = 13333
-INPUT_CYCLES = 7
+INPUT_CYCLES = 8
 RESULT_CYCLES = {2: 1250, 1: 2600}
 SCAN_CYCLES = 320
 CLEAR_CYCLES = 300
 WRITE_CYCLES = 16
 READ_MARGIN = 200
-EFFECT_LINES = {2: 5, 1: 9}
 PAIRING_LINES = 1
 DELAY_SLOTS = 21
 DY_LIMIT = 7
 TIMING_MARGIN = 24
 RESET_WINDOW = 16
+IN_FLIGHT_CYCLES = 150
+RUN_MARGIN = 1000
 RESET_CYCLES = 5
 
 CTRL, HIST_PERIOD, HIST_PCT, GAIN = 0x004, 0x010, 0x014, 0x018
@@ -239,6 +240,7 @@ class Histogram:
         self.counts = np.zeros((2, 256), dtype=np.int64)
         self.gain, self.offset = 256, 0
         self.percentiles = 0
+        self.skip = [False, False]
         self.start_period(cycle + CLEAR_CYCLES)
 
     def start_period(self, cycle):
@@ -249,6 +251,9 @@ class Histogram:
         self.counted = set()
 
     def line_start(self, camera, index, cycle):
+        if self.skip[camera]:
+            self.skip[camera] = False
+            return
         if self.period_start is None:
             return
         if abs(cycle - self.period_start) < TIMING_MARGIN:
@@ -258,8 +263,9 @@ class Histogram:
         if self.period is None:
             self.period = self.system.registers[HIST_PERIOD]
         if self.started[camera] < self.period:
+            self.counted.add((camera, index, self.started[camera]))
             self.started[camera] += 1
-            self.counted.add((camera, index, self.started[camera] - 1))
+            self.skip[camera] = self.started[camera] == self.period
 
     def line_end(self, camera, index, cycle):
         for number in range(self.period or 0):
@@ -321,7 +327,7 @@ class Blender:
         for frame in list(self.frames_a.values()) + self.frames_b:
             frame.closed = True
         self.pointer = (self.next_a, 0)
-        self.schedule = pixel.ShiftSchedule()
+        self.schedule = pixel.ShiftSchedule(self.system.case.lanes)
         self.stored_b = []
         self.prime = {}
 
@@ -372,24 +378,25 @@ class Blender:
         number = frame.number if frame is not None else 0
         if frame is None or len(frame.lines) < trigger_line + 1:
             number -= 1
-        delay = EFFECT_LINES[self.system.case.lanes] - pixel.SHIFT_DELAY
-        self.schedule.add(number, trigger_line + delay, result["dx"], result["dy"],
-                          result["no_estimate"])
+        self.schedule.add(number, trigger_line, result["dx"], result["dy"], result["no_estimate"])
 
     def effective(self, entry, frame, line):
         number, trigger_line = entry
-        effect = trigger_line + EFFECT_LINES[self.system.case.lanes]
+        effect = trigger_line + pixel.SHIFT_DELAY[self.system.case.lanes]
         return frame > number or (frame == number and line >= effect)
 
     # output
-    def source_b(self, frame_number, line):
+    def source_b(self, frame_number, line, cycle):
         if not self.system.registers[CTRL] & 2 or line < 0:
             return None
         partner = [frame for frame in self.frames_b if frame.partner == frame_number]
         if not partner:
             if any(frame.partner > frame_number for frame in self.frames_b):
                 return None
-            return None if self.system.cameras[1].discarding else "wait"
+            if not self.system.cameras[1].discarding:
+                return "wait"
+            self.system.check_frame_start(1, cycle)
+            return None
         frame = partner[-1]
         if line < len(frame.lines):
             index = frame.lines[line]
@@ -417,7 +424,7 @@ class Blender:
                     raise TimingError(f"a result arrives after output line {line} starts")
             schedule = copy.deepcopy(self.schedule)
             dx, dy = schedule.next_line(frame_number, line)
-            source = self.source_b(frame_number, line - dy)
+            source = self.source_b(frame_number, line - dy, cycle)
             if source == "wait":
                 return
             self.schedule = schedule
@@ -481,6 +488,8 @@ class System:
             getattr(self, kind)(cycle, payload)
             self.blender.advance(cycle)
             self.results.last_cycle = max(self.results.last_cycle, cycle)
+        reads = [period["read_cycle"] for period in self.results.histogram]
+        self.results.last_cycle = max([self.results.last_cycle] + reads) + RUN_MARGIN
         return self.results
 
     # registers
@@ -555,6 +564,12 @@ class System:
     def scan(self, cycle, payload):
         self.histogram.scan(cycle)
 
+    def check_frame_start(self, camera, cycle):
+        for index, line in enumerate(self.case.lines[camera]):
+            start = self.case.arrival(camera, index)[0]
+            if line.frame_start and abs(start - cycle) < TIMING_MARGIN:
+                raise TimingError(f"camera {camera} frame start at cycle {start} is a race")
+
     # resets
     def reset(self, cycle, domains):
         last = cycle + RESET_WINDOW + RESET_CYCLES
@@ -575,7 +590,7 @@ class System:
                     self.results.triggers[number] = (camera, index, True, result)
         if domains & (CORE_RESET | PIX_A_RESET | PIX_B_RESET):
             for line in self.results.output:
-                if line["cycle"] >= cycle - (EFFECT_LINES[2] + 4) * self.case.line_period:
+                if line["cycle"] >= cycle - IN_FLIGHT_CYCLES:
                     line["marked"] = True
             self.blender.marked_below = self.blender.next_a
 

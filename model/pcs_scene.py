@@ -83,7 +83,8 @@ def quantize(levels):
     return np.clip(np.floor(levels + 0.5), 0, 255).astype(np.int64)
 
 
-def camera_lines(web, count, shifts=None, noise=1.5, seed=0, first_row=ORIGIN_ROW):
+def camera_lines(web, count, shifts=None, noise=1.5, seed=0, first_row=ORIGIN_ROW,
+                 response=(1.0, 0.0)):
     """Lines of a camera. shifts(y) gives (dx, dy) of this camera's line y against the web.
 
     Camera A sees web row y at column c. Camera B's line y shows web row y + dy at
@@ -94,6 +95,7 @@ def camera_lines(web, count, shifts=None, noise=1.5, seed=0, first_row=ORIGIN_RO
     for y in range(count):
         dx, dy = shifts(y) if shifts else (0, 0)
         levels = web.view(first_row + y + dy, dx)
+        levels = response[0] * levels + response[1]
         if noise:
             levels = levels + rng.normal(0.0, noise, WIDTH)
         lines.append(quantize(levels))
