@@ -241,3 +241,80 @@ last word is taken, is not sent. EST_COUNT counts it in both halves, STICKY.est_
 is set and SHIFT shows it, and its sequence number is used up, so the next packet shows
 the gap. Its shift still goes to the blender (Siarnaq-PCS specification, estimate
 output).
+
+Cameras
+-------
+
+Each camera sends 48 pixels a line, with line_start on the first pixel and frame_start
+also high on the first pixel of a frame. A line start before column 47 of the line in
+progress abandons that line, and the camera's data is then discarded until its next
+frame start, unless the line start is itself a frame start. Pixels after column 47 are
+dropped until the next line start. The line rate is at most 200 kHz (375 clk_core
+cycles a line).
+
+The offset between the cameras is the time from the end of a line of one camera to the
+end of the line with the same number of the other camera. It must be at most 300
+clk_core cycles in either direction, less the excess of any strip that takes longer
+than 48 clk_core cycles. The latency bound, the histogram's period rule and the shift
+schedule rest on it (Siarnaq-PCS specification, offset between the cameras).
+
+Events that meet
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+     - rule in the Siarnaq-PCS specification
+   * - pixel stream backpressure
+     - tvalid stays high with tdata, tlast and tuser stable until tready. Lines wait in
+       the line delays, 21 a camera. A camera A line that starts while all 21 slots are
+       taken is not stored, nor is the rest of that frame, and output resumes at the
+       next frame. A camera B line goes into the oldest slot, and is not stored when
+       that slot holds the B line of the output line being sent. Either loss sets
+       STICKY.pix_overflow. With tready high a line
+       leaves in 48 consecutive cycles.
+     - latency, backpressure and overflow
+   * - trigger line ends while an estimate runs
+     - The trigger is lost, and no later trigger stands in for it. This never happens
+       at a line period of 375 cycles.
+     - triggers and windows
+   * - CTRL.est_enable, a frame start or a resync after a trigger
+     - est_enable and the cameras' discard state are taken in the trigger's cycle. An
+       estimate that has started always runs to its result on the lines of its
+       window.
+     - triggers and windows
+   * - a new shift while the blender sends lines
+     - The shift of trigger line T takes effect from output line T + 5 (T + 9 with
+       LANES = 1), and a result flagged no_estimate is ignored. At each line start dx changes at once and the applied dy moves by at
+       most one line, so no output line is dropped or repeated.
+     - shift schedule
+   * - HIST_PERIOD written during a period
+     - Each camera takes the period from the register when its previous period ends.
+     - histogram
+   * - pixels arriving as a histogram period ends
+     - A period counts every pixel of lines 0 to P - 1 of each camera, numbered from
+       the camera's first line start in the period. Line P of each camera and any line
+       that starts before the end-of-period scan ends are not counted. The results
+       apply to camera B from the first line of the next period.
+     - histogram
+   * - GAIN or CTRL.gain_auto written while camera B's lines arrive
+     - The applied gain and offset are taken at the start of each line of camera B and
+       hold for that whole line.
+     - histogram
+   * - CTRL.blend_enable written while lines are sent
+     - It is taken at the start of each output line.
+     - blender
+   * - rst_pix_a_n or rst_pix_b_n during a line
+     - The camera port takes no pixel from the assertion until the third pixel clock
+       edge after release. The line in progress is dropped, and the camera's data is
+       discarded until its next frame start.
+     - resets and overflow at the FIFO
+   * - rst_core_n while a packet is offered
+     - The packet ends without its remaining words.
+     - estimate output
+
+rst_core_n, rst_pix_a_n and rst_pix_b_n must each be held low for at least 5 clk_core
+cycles (66.7 ns), alone or together, whatever the state of the pixel clocks (Siarnaq-PCS
+specification, reset length).
