@@ -1,12 +1,12 @@
 Siarnaq-PCS design review
 =========================
 
-The plan was reviewed twice before the RTL was written. Each fault below was shown with
-a concrete case worked through the plan, and the plan was then changed. Rows DR-1 to
-DR-11 come from the first review, which read the plan against the statement of work for
-ordinary operation, limits and errors, and the budgets. Rows R2-1 to R2-6 come from a
-second review of the plan. Rows R2-7 on are faults found later by reading the
-specification against the RTL.
+The plan was reviewed twice before the RTL was written, each time by working concrete
+cases through it. Rows DR-1 to DR-11 come from the first review, which read the plan
+against the statement of work for ordinary operation, limits and errors, and the
+budgets, and the plan was changed for every one. Rows R2-1 to R2-6 come from the second
+review. Rows R2-7 on are faults found later by reading the specification against the
+RTL and the floorplan scripts, and they are still open.
 
 The testbench runs are named by their plusargs and the case inside them, as the
 top-level testbench and the bench list of the design description hold them. The
@@ -229,3 +229,28 @@ Review table
        cycles.
      - ``+test=resets``, case resets (rst_cfg_n alone)
      - open; run fails
+   * - R2-9
+     - The histogram section says both that line P of each camera is not counted and
+       that the next period begins with each camera's first line that starts after the
+       scan. At 375 cycles a line, the later camera's line P starts about 333 cycles
+       after its line P - 1 ends, after a scan of about 320 cycles, and at a slower line
+       rate much later, so the two rules give different counts. The model and the
+       histogram RTL skip line P.
+     - low
+     - Open. The specification must say that the next period begins with line P + 1 of
+       each camera, and that line P + 1 must start after the scan, which the offset
+       bound ensures.
+     - ``+test=histogram``, case histogram, PERCENTILES of every period against the
+       model
+     - open; run fails
+   * - R2-10
+     - The keep-out is an island inside the block. The process monitor and thermal
+       sensor placed in it need signal wires and a supply, but the block routes signals
+       on met1 to met4 all around it and carries its supply on met5, and offers no
+       feed-through port or channel to a die edge.
+     - medium
+     - Open. A routing channel from the keep-out to an edge, or feed-through ports in
+       the block, must be agreed with the chip. The supply straps over the keep-out can
+       feed the sensor if the chip accepts the block's supply noise.
+     - none yet; the floorplan check covers only the emptiness of the keep-out
+     - open
