@@ -249,8 +249,8 @@ Each camera sends 48 pixels a line, with line_start on the first pixel and frame
 also high on the first pixel of a frame. A line start before column 47 of the line in
 progress abandons that line, and the camera's data is then discarded until its next
 frame start, unless the line start is itself a frame start. Pixels after column 47 are
-dropped until the next line start. The line rate is at most 200 kHz (375 clk_core
-cycles a line).
+dropped until the next line start. The rules below assume the cameras' line rate of
+200 kHz (375 clk_core cycles a line) or slower.
 
 The offset between the cameras is the time from the end of a line of one camera to the
 end of the line with the same number of the other camera. It must be at most 300
