@@ -30,15 +30,18 @@ endef
 # EQUIVALENCE
 
 # The checker refuses paths through links and inputs in its own folder, so it runs
-# in the real build folder with its inputs one level down.
+# in the real build folder with its inputs one level down. The scan outputs come
+# off both designs, and scan_en is held at 0, so the placed netlist is compared
+# in functional mode.
 EQUIV_DIR = $(realpath $(FLOW_BUILD))/equiv
 
 define equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_EXE) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) \
 		--lib $(SYNTH_CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
-		-o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt -f $(1) > $(EQUIV_DIR)/ref.log 2>&1
-	cp $(2) $(EQUIV_DIR)/in/placed.v
+		--remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt \
+		-f $(1) > $(EQUIV_DIR)/ref.log 2>&1
+	python3 $(TOOLS_DIR)/remove_port.py $(2) scan_out $(EQUIV_DIR)/in/placed.v
 	cp -r $(3) $(EQUIV_DIR)/in/stages
 	cp $(SYNTH_CELL_LIB) $(EQUIV_DIR)/in/cells.lib
 	cp $(FLOW_BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_32x512.lib
