@@ -8,6 +8,7 @@ FLOW_BUILD = $(abspath build/flow)
 FUNC_SDC = $(abspath constraints/func.sdc)
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+SRAM_FAST_LIBS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/fast/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
 CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
@@ -15,7 +16,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 
-.PHONY: ci synth floorplan place equiv check-floorplan picture clean-flow
+.PHONY: ci synth floorplan place report-place equiv check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
 
 # SOURCES
@@ -23,9 +24,16 @@ include tools/tools.mk
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_FILES ?= $(RTL_FILES)
 
+# The SRAM views lose their 0.04 ns input slew limit, which no cell meets. The fast
+# corner gets its own copy under another library name, since the timer keeps one
+# library of a name for all corners.
 $(FLOW_BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(FLOW_BUILD)/lib/fast/%.lib: $(FLOW_BUILD)/lib/%.lib
+	mkdir -p $(dir $@)
+	sed '1,/^ *library *(/s/^\( *library *(\)\([^)]*\))/\1\2_fast)/' $< > $@
 
 $(FLOW_BUILD)/synth/files.f: design.json $(SYNTH_FILES)
 	mkdir -p $(dir $@)
@@ -43,9 +51,9 @@ synth: $(FLOW_BUILD)/synth/$(TOP).v
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
 RESULTS = $(FLOW_BUILD)/orfs/results/sky130hd/$(TOP)/base
-FLOORPLAN_HOOKS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_checks.tcl flow/sdc_checks.tcl $(FUNC_SDC)
+FLOORPLAN_HOOKS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_checks.tcl flow/sdc_checks.tcl flow/scan_swap.tcl $(FUNC_SDC)
 
-$(RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth/$(TOP).v $(FUNC_SDC) $(SRAM_LIBS)
+$(RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth/$(TOP).v $(FUNC_SDC) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
 	mkdir -p $(RESULTS)
 	cp $< $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -57,7 +65,7 @@ $(FLOW_BUILD)/outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl
 $(RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/outline.mk $(FLOORPLAN_HOOKS)
 	$(FLOW) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl
@@ -77,7 +85,7 @@ clean-flow:
 
 # EQUIVALENCE
 
-$(FLOW_BUILD)/equiv/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth/files.f tools/eqcheck.yaml
+$(FLOW_BUILD)/equiv/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth/files.f tools/eqcheck.yaml tools/remove_port.py
 	$(call equivalence,$(FLOW_BUILD)/synth/files.f,$(FLOW_BUILD)/placed.v,$(FLOW_BUILD)/synth/stages)
 	touch $@
 
@@ -112,3 +120,12 @@ ci:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
 	$(MAKE) place equiv check-floorplan
 	$(SIGNOFF) --early $(FLOW_BUILD)/placed.def --out build/signoff/ci_early
+
+# PLACEMENT REPORT
+
+$(FLOW_BUILD)/reports/place_timing.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
+	mkdir -p $(dir $@)
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=report_place \
+		PLACE_REPORT=$@ PLACE_CONGESTION=$(FLOW_BUILD)/reports/place_congestion.rpt > /dev/null
+
+report-place: $(FLOW_BUILD)/reports/place_timing.txt

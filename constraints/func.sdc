@@ -22,8 +22,14 @@ set_clock_uncertainty -hold 0.050 [get_clocks clk_pix_b]
 # MODE
 
 # Functional mode holds the scan muxes, the clock gates' test enables and the
-# reset synchronizer bypass in their mission state.
-set_case_analysis 0 [get_ports scan_en]
+# reset synchronizer bypass in their mission state. The layout flow sets
+# FLOW_SCAN_FREE and leaves scan_en switching instead, so that the paths through
+# the scan muxes get their hold repair at the functional clocks.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    # scan muxes and clock gate test enables held in functional mode
+    set_case_analysis 0 [get_ports scan_en]
+}
+# reset synchronizers in use
 set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
@@ -84,6 +90,13 @@ set_output_delay {*}$outside -min 0.0 $control_outputs
 set_output_delay {*}$outside -max 13.3 $control_outputs
 
 # scan
+# In the layout flow scan_en switches on clk_core with the streams' budget.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    set outside [at_mean_arrival clk_core]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$outside -max 6.0 [get_ports scan_en]
+}
+
 # In functional mode the scan outputs show the last register of each chain, so
 # each chain keeps the budget of its own clock.
 set outside [at_mean_arrival clk_core]

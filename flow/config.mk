@@ -14,13 +14,15 @@ export WORK_HOME = $(FLOW_BUILD)/orfs
 export VERILOG_FILES = $(FLOW_BUILD)/synth/siarnaq_pcs.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export PROJECT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SCAN_FREE = 1
 
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
 # The SRAM views are run-time copies without the 0.04 ns input slew limit, which
-# no cell meets and which stops the repair at the slow corner.
+# no cell meets and which stops the repair at the slow corner. The fast corner
+# reads copies under another library name.
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
@@ -29,7 +31,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
-export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/fast/$(sram)_TT_1p8V_25C.lib)
 
 # FLOORPLAN
 
@@ -40,6 +43,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sdc_checks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/keepout.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 0
@@ -50,6 +54,7 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/grid_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 

@@ -12,8 +12,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 set cell_area 0.0
 set macro_area 0.0
+# Flops count at the size of the scan twins that replace them after the floorplan.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^sky130_fd_sc_hd__(e?)(df[a-z]+_[0-9])$} [$master getName] -> enable flop]} {
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__s${enable}${flop}]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

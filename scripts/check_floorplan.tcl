@@ -222,13 +222,102 @@ if {![regexp -line {^export MAX_ROUTING_LAYER = met4$} $config]} { fault "layers
 
 # SCAN CHAINS
 
-# Once the flops are swapped for scan flops, each of the eight chains starts at its
-# scan_in port and ends at its scan_out port.
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+# Every flop is a scan flop from the floorplan on. After placement every scan flop
+# sits on one of eight chains from scan_in to scan_out, through buffers alone. Chains 0 to 4 hold the clk_core flops in runs within 1% of each
+# other's length, 5 the clk_cfg flops and 6 and 7 the pixel flops. No chain ends
+# on a synchronizer's first stage.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {dlclkp} $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {__(clk)?buf} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
 }
-if {$scan_flops} { fault "scan: $scan_flops scan flops, and no chain check yet" }
+
+# The next scan data pin or scan output port that a net reaches through buffers.
+proc next_link {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {__(clk)?buf_} $master]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} { lappend nets $out }
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sky130_fd_sc_hd__s*df* $master]} {
+        lappend scan_flops [$inst getName]
+    } elseif {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
+        fault "scan: [$inst getName] is a plain $master"
+    }
+}
+puts "scan flops: [llength $scan_flops]"
+if {![llength $scan_flops]} { fault "scan: no scan flops" }
+if {$stage eq "placed"} {
+    set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_cfg clk_pix_a clk_pix_b}
+    set on_chain [dict create]
+    set lengths {}
+    for {set index 0} {$index < 8} {incr index} {
+        set port [$block findBTerm "scan_in\[$index\]"]
+        set links [next_link [$port getNet]]
+        set length 0
+        set last ""
+        while {1} {
+            if {[llength $links] != 1} { fault "scan: chain $index forks or stops, with [llength $links] links after $length flops"; break }
+            lassign [lindex $links 0] kind item
+            if {$kind eq "port"} {
+                if {$item ne "scan_out\[$index\]"} { fault "scan: chain $index ends at $item" }
+                break
+            }
+            set name [$item getName]
+            if {[dict exists $on_chain $name]} { fault "scan: $name is on chains [dict get $on_chain $name] and $index"; break }
+            dict set on_chain $name $index
+            set clock [clock_port [$item findITerm CLK]]
+            if {$clock ne [lindex $chain_clocks $index]} { fault "scan: $name on chain $index is clocked from '$clock'" }
+            if {[[$item findITerm SCE] getNet] eq "NULL"} { fault "scan: $name has no scan enable" }
+            incr length
+            set last $name
+            set links [next_link [[$item findITerm Q] getNet]]
+        }
+        if {[string match *.stage1* $last]} { fault "scan: chain $index ends on $last" }
+        lappend lengths $length
+        puts "scan chain $index: $length flops"
+    }
+    set core [lrange $lengths 0 4]
+    if {[tcl::mathfunc::max {*}$core] > 1.01 * [tcl::mathfunc::min {*}$core] + 1} { fault "scan: core chains of $core flops" }
+    foreach name $scan_flops {
+        if {![dict exists $on_chain $name]} { fault "scan: $name is on no chain" }
+    }
+}
 
 if {$faults} {
     puts "floorplan check ($stage): $faults faults"

@@ -31,6 +31,14 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "The SRAM views limit the slew on address and mask pins to 0.04 ns, which no cell of the kit can drive, so these pins are held to the SDC's design-wide limit."
 
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement. The RTL ties scan_out low."
+
 # PORTS
 
 # The scan ports shift on their chain's clock and keep a fifth of the shift period
