@@ -18,6 +18,8 @@ import pcs_window as win
 PACKING_BOUND = 128
 NEIGHBOURHOOD_BOUND = 256
 RANDOM_WINDOWS = 400
+STRIPES_ZERO_SHARE = 0.75
+FOLD_PART = 120
 
 
 def random_windows(count, seed):
@@ -42,6 +44,31 @@ def case_windows():
         results = model.System(case).run()
         for number, (_, _, _, result) in enumerate(results.triggers):
             yield f"{name} estimate {number}", result["windows"][0], result["windows"][1]
+
+
+def case_claims():
+    """Zero bins on the stripes and the folded column's reach on the fold case."""
+    failures = []
+    stripes = model.System(gen_cases.CASES["stripes"]()).run()
+    shares = []
+    for _, _, _, result in stripes.triggers:
+        r_re, r_im = result["r"]
+        shares.append(float(np.mean((r_re == 0) & (r_im == 0))))
+        if (result["dx"], result["dy"]) == (0, 0):
+            failures.append("stripes: false peak at (0, 0)")
+    if min(shares) < STRIPES_ZERO_SHARE:
+        failures.append(f"stripes: only {min(shares):.2f} of the bins zero")
+
+    folded = model.System(gen_cases.CASES["fold"]()).run()
+    largest = max(abs(win.signed8(int(word) >> shift))
+                  for _, _, _, result in folded.triggers
+                  for word in result["r_words"][:model.SIZE] for shift in (24, 16))
+    if largest < FOLD_PART:
+        failures.append(f"fold: largest folded part only {largest}")
+    print(f"stripes: {len(shares)} estimates at {sorted({(r['dx'], r['dy']) for *_, r in stripes.triggers})}, "
+          f"zero R bins {min(shares):.2f} to {max(shares):.2f}")
+    print(f"fold: largest part of a folded R word {largest}")
+    return failures
 
 
 def margin(surface):
@@ -135,6 +162,7 @@ def main():
 
     windows = list(case_windows()) + list(random_windows(arguments.random, 7))
     counts, worst, failures, failed = check(windows)
+    claims = case_claims()
     print(f"windows {counts['windows']}, of them from the cases {counts['case windows']}")
     print(f"integer peak equal to the unpacked float inverse: {counts['packing exact']} "
           f"({counts['case exact']} of the case windows), the others within "
@@ -145,10 +173,10 @@ def main():
     print(f"largest neighbourhood error {worst['neighbourhood']:.1f} LSB "
           f"(bound {NEIGHBOURHOOD_BOUND})")
     print(f"largest part of a folded R word {worst['fold part']}")
-    for failure in failures[:20]:
+    for failure in (failures + claims)[:20]:
         print(f"FAIL {failure}")
-    print(f"{counts['windows'] - failed} passed, {failed} failed")
-    return 1 if failures else 0
+    print(f"{counts['windows'] + 2 - failed - len(claims)} passed, {failed + len(claims)} failed")
+    return 1 if failures or claims else 0
 
 
 if __name__ == "__main__":

@@ -247,6 +247,46 @@ CASES = {
 }
 
 
+# Shifts (dx, dy) that each case must measure, so that a scene that drifts is caught
+EXPECTED = {
+    "workload": {(3, -2), (2, 1)},
+    "idle": {(-2, 3)},
+    "dy_limits": {(1, -8), (1, 8), (1, 11), (1, -12)},
+    "offset_a_leads": {(-3, 4), (4, -5)},
+    "offset_b_leads": {(-3, 4), (4, -5)},
+    "dx_edges": {(-16, 1), (-1, 1), (1, 1), (15, 1)},
+    "peak_edges": {(-1, -16), (0, 15), (0, -1), (-1, 0)},
+    "stripes": {(3, 2)},
+    "shift_change": {(2, 0), (2, 5), (2, -3), (2, 6)},
+    "fold": {(4, 3)},
+    "histogram": {(0, 0), (1, -2)},
+}
+ONLY_EXPECTED = {"stripes", "fold"}
+
+
+def check_shifts(name, results):
+    measured = {(r["dx"], r["dy"]) for _, _, _, r in results.triggers if not r["no_estimate"]}
+    expected = EXPECTED.get(name.replace(SUFFIX[1], ""), set())
+    if not expected <= measured:
+        raise ValueError(f"{name}: shifts {sorted(expected - measured)} never measured")
+    if name in ONLY_EXPECTED and measured != expected:
+        raise ValueError(f"{name}: unexpected shifts {sorted(measured - expected)}")
+
+
+def check_output(name, results):
+    """Every output line once and in order, and the applied dy moving by one line at most."""
+    previous = None
+    for line in results.output:
+        if previous is not None:
+            if line["a_index"] <= previous["a_index"]:
+                raise ValueError(f"{name}: output line {line['a_index']} repeated or out of order")
+            if not line["frame_start"] and line["line"] != previous["line"] + 1:
+                raise ValueError(f"{name}: output line {previous['line'] + 1} dropped")
+            if abs(line["dy"] - previous["dy"]) > 1 and not line["frame_start"]:
+                raise ValueError(f"{name}: dy jumps at output line {line['a_index']}")
+        previous = line
+
+
 # FILES
 
 def signed(value, bits):
@@ -325,6 +365,8 @@ def main():
     for name in arguments.cases or CASES:
         case = CASES[name]()
         results = model.System(case).run()
+        check_shifts(name, results)
+        check_output(name, results)
         write_case(case, results, os.path.join(arguments.directory, name))
         shifts = [(r["dx"], r["dy"]) for _, _, _, r in results.triggers]
         print(f"{name}: {len(results.packets)} estimates {shifts}, "
