@@ -33,7 +33,7 @@ endef
 # in the real build folder with its inputs one level down. The scan outputs come
 # off both designs, and scan_en is held at 0, so the placed netlist is compared
 # in functional mode.
-EQUIV_DIR = $(realpath $(FLOW_BUILD))/equiv
+EQUIV_DIR = $(FLOW_BUILD)/equiv
 
 define equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -48,5 +48,5 @@ define equivalence
 	cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_32x256.lib
 	cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_8x1024.lib
 	cp $(TOOLS_DIR)/eqcheck.yaml $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
 endef
