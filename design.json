@@ -1,24 +1,92 @@
 {
   "top": "siarnaq_pcs",
-  "files": [],
+  "files": [
+    "rtl/pcs_async_fifo.sv",
+    "rtl/pcs_blend.sv",
+    "rtl/pcs_blend_gain.sv",
+    "rtl/pcs_blend_mix.sv",
+    "rtl/pcs_blend_shift.sv",
+    "rtl/pcs_clock_gate.sv",
+    "rtl/pcs_cross_power.sv",
+    "rtl/pcs_estimate_out.sv",
+    "rtl/pcs_fft_butterfly.sv",
+    "rtl/pcs_fft_eighth.sv",
+    "rtl/pcs_fft_lane.sv",
+    "rtl/pcs_fft_twiddle.sv",
+    "rtl/pcs_hist_camera.sv",
+    "rtl/pcs_hist_queue.sv",
+    "rtl/pcs_histogram.sv",
+    "rtl/pcs_input.sv",
+    "rtl/pcs_peak.sv",
+    "rtl/pcs_ram_1024x8.sv",
+    "rtl/pcs_ram_256x32.sv",
+    "rtl/pcs_ram_512x32.sv",
+    "rtl/pcs_regs.sv",
+    "rtl/pcs_reset_sync.sv",
+    "rtl/pcs_ring.sv",
+    "rtl/pcs_sequencer.sv",
+    "rtl/pcs_sync.sv",
+    "rtl/pcs_transpose.sv",
+    "rtl/siarnaq_pcs.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "clk_cfg", "period_ns": 26.666, "target_ns": 26.666},
-    {"port": "clk_pix_a", "period_ns": 11.764, "target_ns": 11.764},
-    {"port": "clk_pix_b", "period_ns": 11.764, "target_ns": 11.764}
+    {
+      "port": "clk_core",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 26.666,
+      "target_ns": 26.666
+    },
+    {
+      "port": "clk_pix_a",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    },
+    {
+      "port": "clk_pix_b",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_pix_a_n", "active": "low", "sync": false},
-    {"port": "rst_pix_b_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_pix_a_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_pix_b_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_siarnaq_pcs",
-    "files": ["tb/tb_camera.sv", "tb/tb_axil_master.sv", "tb/tb_pixel_sink.sv", "tb/tb_estimate_sink.sv", "tb/tb_siarnaq_pcs.sv"],
+    "files": [
+      "tb/tb_camera.sv",
+      "tb/tb_axil_master.sv",
+      "tb/tb_pixel_sink.sv",
+      "tb/tb_estimate_sink.sv",
+      "tb/tb_siarnaq_pcs.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -38,9 +106,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/pcs_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "estimate_cycles_per_4_lines", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "estimate_cycles_per_4_lines",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
