@@ -3,12 +3,12 @@ Transform engine schedule
 
 The sequencer runs the transform engine from the free clk_core trunk. It counts the
 complete lines of each camera, starts a row pass whenever a row pair is ready and its
-lane is free, and starts an estimate at each trigger. Every lane frame is started by a
-frame command from the sequencer, and the ring or transpose unit that feeds the lane
-puts the frame's first sample on the lane input exactly 8 cycles after the command
-(the frame lead), whatever the source. The sequencer therefore plans in lane cycles
-only. Results leaving a lane are routed by the frame's tag, so no unit downstream of a
-lane needs the sequencer's timing.
+lane is free, and starts an estimate at each trigger. Every lane frame begins with a
+frame command from the sequencer, and the unit that feeds the lane (a ring or the
+transpose unit) puts the frame's first sample on the lane input exactly 7 cycles after
+the command, whatever the source. We call this the frame lead. The sequencer therefore
+plans in lane cycles only, and the units downstream of a lane route its results by the
+frame's tag.
 
 Triggers and windows
 ^^^^^^^^^^^^^^^^^^^^
@@ -35,71 +35,85 @@ The estimate of trigger N uses lines N - 32 to N - 1 of both cameras, counted fr
 camera's frame start. Window row r (0 to 31) is line N - 32 + r, so row 0 is the oldest
 line. Rows 2j and 2j + 1 come from row pair m = N / 2 - 16 + j, whose lines are 2m and
 2m + 1. The trigger line number T = N - 1 is given on est_line from the trigger on, for
-the blender.
+the blender. est_pending is high from the cycle after the trigger through the cycle of
+the peak search's result_valid.
 
-Once made, an estimate always runs to its result. A frame start, a resync or a new
-pair of either camera after the trigger does not change the window, because the ring
-slots that hold it are not written again until the estimate has read them.
+Once the window's last pair of each camera has had its row pass, an estimate always
+runs to its result. A frame start, a resync or a new pair of either camera does not
+change its window, because the ring slots that hold it are not written again until the
+estimate has read them. Only before that point, while the trigger pair still waits for
+its lane, does a frame start or a resync of either camera abandon the estimate. No
+result is then given, and est_pending falls.
 
 Estimate with two lanes
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Cycle 0 is the cycle in which the input unit asserts line_end for the trigger line of
 the later camera. The table gives the lane input cycles of each pass and the memory
-events that fix them, for the worst case, in which the later camera's last pair is
-still waiting for its row pass and a further pair must be taken between I1 and I2.
+events that fix them, as measured in the engine's unit test. This is the worst case,
+in which the later camera's last pair still waits for its row pass. The row pass
+between I1 and I2 is always reserved, so the timing does not depend on whether a pair
+takes it.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-     - rule that places it
+     - what places it
    * - row pass of the later camera's pair N/2 - 1
-     - 5 to 36
-     - command in cycle 1, frame lead 4 for a row pass
+     - 8 to 39
+     - command in cycle 1, frame lead 7
    * - F, columns 0, 16, 1 to 15 of both cameras
-     - 37 to 580
-     - follows the row pass in the same pass
+     - 40 to 583
+     - follows the row pass in the same forward pass
    * - last R written to u_xpose
-     - 657
+     - 660
      - lane 48, ring 1, cross-power 24, transpose 4
    * - I1, k = 0 to 7 and 8 to 15
-     - 608 to 863
-     - first G write (cycle 658) follows the last R write
+     - 611 to 866
+     - first G write (cycle 661) follows the last R write
+   * - last G written
+     - 916
+     -
    * - row pass of a pair that completed meanwhile
-     - 880 to 911
+     - 883 to 914
      - 16 idle cycles on each side
    * - I2, rows n and n + 16
-     - 928 to 1,183
-     - I1 start + 320
+     - 931 to 1,186
+     - first G read in cycle 927
    * - last surface value into the ring and the peak search
-     - 1,232
+     - 1,235
      - lane 48, ring 1
    * - neighbourhood reads (ring port 1)
-     - 1,237 to 1,245
-     - PEAK_LATENCY 4 after the last value
+     - 1,241 to 1,249
+     - PEAK_LATENCY 4, then one cycle in the ring
    * - result_valid
-     - 1,250
-     -
+     - 1,254
+     - ring read 2, ring and merge registers 2
    * - last packet word offered
-     - 1,257
+     - 1,261
      - seven words, tready high
 
-The row pass between I1 and I2 is always reserved, so I2 starts at the same cycle with
-or without it and the estimate time does not depend on the other camera's phase. The
-estimate ends 1,257 cycles after line_end. With the input unit's own delay from the
-last pixel to line_end, about 43 cycles remain against the 1,300-cycle limit.
+The input unit gives line_end one or two cycles after it receives the last pixel, so the
+estimate time is at most about 1,263 cycles, and about 37 cycles remain against the
+1,300-cycle limit.
 
 Three constraints set the gaps:
 
-- F reads the newest slot of column 0 in cycle 60 (lane time 67 less the 7-cycle read
-  lead), after bin 0 of the trigger pair is written in cycle 54. Bin 16 and the bins of
-  column 1 follow in the same way.
+- The trigger pair's bin 0 is written in cycle 57, and F reads the newest slot of
+  column 0 in cycle 64. Bin 16 and the bins of column 1 follow in the same way, so F can
+  follow the row pass without a gap.
 - R and G share u_xpose port 0, so the first G write must follow the last R write.
   Every register added between the lane output and an R write moves I1 by one cycle,
-  and the same holds for every register between a G read and the lane input.
-- I2 reads the G words of I1's last frame, which are written up to cycle 914.
+  and so does every register between a G read and the lane input. The sequencer starts
+  I1 at the earliest cycle that keeps the two apart.
+- I2 reads G words that I1's last frame writes, so I2 may not start before cycle 927.
+  The reserved row pass and its idle cycles put it there.
+
+The lane itself allows frames of either direction back to back. We keep 16 idle cycles
+between F and I1, around a row pass inside the estimate, and after I2, as the lane
+interface asks for between passes.
 
 Ring slots
 ^^^^^^^^^^
@@ -125,29 +139,33 @@ slot W (the slot of pair N/2 - 16), the ring holds:
      - camera A's column spectrum in F, LANES = 1 only (ring A)
 
 All slot numbers are modulo 32. Rows n = 0 to 7 of the surface are in ring A and rows
-8 to 15 in ring B, in both lane configurations. A frame start during an estimate leaves
-the pointer where it is, so the new frame's pairs follow the old ones and never reach
-the running estimate's surface.
+8 to 15 in ring B, in both lane configurations.
+
+A frame start leaves the pointer where it is, so the new frame's pairs follow the old
+ones and never reach a running estimate's surface. A ready pair of the old frame that
+still waits at the frame start is recognized by its pair_m, which differs from the
+number of pairs of the new frame passed so far. Its row pass is still made, so that the
+input unit can release it, but it is written to the next free slot without taking it,
+and the new frame's pair 0 overwrites it.
 
 Row passes
 ^^^^^^^^^^
 
 A row pass takes a pair when pair_ready is high and the lane is free at a frame
 boundary. It reads columns 8 to 39 of both lines through rd_valid and rd_col, one a
-cycle, and asserts pair_release in the cycle after the last read. With two lanes, each
-lane takes its own camera's pairs, and outside an estimate a pair starts in the cycle
-after pair_ready. During an estimate a pair waits for the reserved slot between I1 and
-I2 or for the end of I2. Its lines then wait at most about 500 cycles, well within the
-three-line buffer of the input unit, which must take the next line about 700 cycles
-after the pair completes.
+cycle, and asserts pair_release in the cycle after the last read. The sequencer does not
+look at the same camera's pair_ready again for 44 cycles, by which time the release has
+taken effect. With two lanes, each lane takes its own camera's pairs, and outside an
+estimate a pair starts in the cycle after pair_ready. During an estimate a pair waits
+for the reserved slot between I1 and I2 or for the end of I2. Its lines then wait at
+most about 500 cycles, within the three-line buffer of the input unit, which must take
+the next line about 700 cycles after the pair completes.
 
 Lane frames
 ^^^^^^^^^^^
 
-Frames of one pass follow back to back. The lane rests for 16 cycles between F and I1,
-between I1 and a row pass, between a row pass and I2, and after I2. A row pass and the
-F frames that follow it form one forward pass. Each frame carries an 8-bit tag, which
-the units use to route the lane output.
+Each frame carries an 8-bit tag, which the rings and the transpose unit use to route
+the lane output.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +201,7 @@ to 31 it is ``conj(G[32 - k, n]) + j conj(G[32 - k, n + 16])``. Word 0 gives
 G' is the folded k = 0 word. Each part of H is formed at 9 bits, saturated to 8 bits
 (-128 to 127), and enters the lane as v * 256. The unit magnitude of R keeps every
 part of G within -64 and 64, so the saturation acts only on inputs that the reference
-model rejects.
+model rejects as beyond 16 bits.
 
 Region enables
 ^^^^^^^^^^^^^^
@@ -191,7 +209,9 @@ Region enables
 Every enable is a register of the sequencer and is high during the whole cycle before
 each active edge of its region. All ten are set while the core reset is asserted, so
 that the synchronous reset reaches every region, and stay set for four cycles after
-it.
+it. A level or pulse from a gated unit (line_end, pix_frame_start, result_valid) is used
+only in a cycle whose edge reached that unit, because a stopped region holds its
+outputs.
 
 .. list-table::
    :header-rows: 1
@@ -201,22 +221,24 @@ it.
      - open
    * - 0, 1
      - lane A, lane B
-     - from the cycle before a frame's first sample until the cycle after its last
-       output
+     - from the cycle in which a frame's first sample is presented (command + 7) until
+       the cycle of its last output (command + 86)
    * - 2, 3
      - ring A, ring B
-     - from a frame command to the ring until its last write, and during the
-       neighbourhood reads; with LANES = 1 both rings follow the lane
+     - from the cycle of a frame command that passes through the ring until command + 92,
+       and from nb_start for the neighbourhood reads; with LANES = 1 both rings follow
+       every frame
    * - 4
      - cross-power
-     - from the cycle before the first F value reaches it until its last output
+     - from the cycle in which the first F value is presented to it (first F command
+       + 56, or + 59 with one lane) until the last R value has left it
    * - 5
      - transpose and peak
-     - from the estimate's first F command until result_valid
+     - opens with the cross-power region and closes after result_valid
    * - 6, 7
      - input A, input B
-     - while the input FIFO's registered not-empty or the unit's busy is high, and
-       during a row pass of the camera
+     - while the input FIFO's registered not-empty or the unit's busy is high, and from a
+       row pass command until its pair_release has been taken
    * - 8
      - histogram
      - while either input region is open and for two cycles after, or while the
@@ -226,38 +248,46 @@ it.
      - the same with the blender's busy
 
 Every region therefore closes when both cameras stop and their last lines have been
-processed. A camera that starts again raises its FIFO's not-empty, which is on the free
-trunk, and the sequencer opens the input region in the next cycle. A level or pulse
-from a gated unit is used only in a cycle whose edge reached that unit, because a
-stopped region holds its outputs.
+processed. The input unit's pair_ready and pair_m hold while its region is closed, so a
+waiting pair is seen and its row pass reopens the region. A camera that starts again
+raises its FIFO's not-empty, which is on the free trunk, and the sequencer opens the
+input region in the next cycle.
 
 One lane
 ^^^^^^^^
 
-With LANES = 1 the single lane runs camera A's and camera B's column k in turn. Camera
-A's column spectrum is written to ring A's slot W + 28 as it leaves the lane, and ring A
-reads it back for each bin of camera B's column as that leaves the lane, so that both
-reach the cross-power unit in the same cycle. u_xpose port 0 then writes only R. The
-single lane's I1 runs k = 0 to 15 (the R word's upper half for k below 8, its lower
-half above), and I2 runs n = 0 to 15 through port 1. Row passes take the lane at column
-boundaries in F, after I1 frames 7 and 15, and after I2 frame 7.
+With LANES = 1 the single lane runs camera A's and camera B's column k in turn, with
+ring A passing ring B's samples to the lane. Camera A's column spectrum is written to
+ring A's slot W + 28 as it leaves the lane. Ring A reads it back once for every two
+outputs of camera B's column (bins l and l + 16 share an address), so that both values
+reach the cross-power unit 4 cycles after B's output. These reads take the cycles that
+the column reads leave free, because F frames keep a 32-cycle grid and the frame lead
+is odd. u_xpose port 0 then writes only R. I1 runs k = 0 to 15 (the R word's upper half
+for k below 8, its lower half above), and I2 runs n = 0 to 15 through port 1.
+
+Row passes take the lane at column boundaries in F (after camera B's frame, back to
+back), before I1 frame 8, between I1 and I2, before I2 frame 8 and after I2. Inside I1
+and I2 a row pass has 16 idle cycles on each side. The unit test at a camera offset of
+120 cycles gives:
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - lane cycles (no row pass inside the estimate)
-   * - row passes of the trigger pairs
-     - 5 to 68
-   * - F, 34 frames
-     - 69 to 1,156
-   * - I1, 16 frames
-     - 1,186 to 1,697
+     - lane cycles
+   * - row pass of the later camera's trigger pair
+     - 8 to 39
+   * - F, 34 frames and two row passes
+     - 40 to 1,191
+   * - I1, 16 frames and two row passes
+     - 1,222 to 1,829
    * - I2, 16 frames
-     - 1,714 to 2,225
+     - 1,846 to 2,357
+   * - result_valid
+     - 2,425
    * - last packet word offered
-     - about 2,300
+     - 2,432
 
-Each row pass taken inside the estimate adds 32 cycles in F, or 64 in I1 and I2. With
-the three to four pairs that arrive during an estimate the result is about 2,560
+Each row pass inside the estimate adds 32 cycles in F and 64 in I1 or I2. Over the
+unit test's camera offsets of up to 300 cycles the estimate takes at most 2,496
 cycles, within the 3,000 cycles of the 8-line refresh interval.
