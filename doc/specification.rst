@@ -115,9 +115,9 @@ camera, and takes the lane in the gap between I1 and I2 or after I2.
 The estimate time is counted from the clk_core cycle in which the input unit receives
 the last pixel of the later camera's fourth line to the cycle in which the last word of
 the estimate packet is offered on the estimate stream (tvalid and tlast high). It must
-not exceed 1,300 cycles. The refresh interval is the number of lines of camera A
-between the lines that start two consecutive estimates: 4 for LANES = 2 and 8 for
-LANES = 1.
+not exceed 1,300 cycles with LANES = 2 and 2,600 cycles with LANES = 1. The refresh
+interval is the number of lines of camera A between the lines that start two
+consecutive estimates: 4 for LANES = 2 and 8 for LANES = 1.
 
 Unit interfaces
 ---------------
