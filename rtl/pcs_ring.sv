@@ -250,10 +250,10 @@ module pcs_ring #(
   logic signed [15:0] bin_im;
   logic signed [15:0] partner_re;
   logic signed [15:0] partner_im;
-  logic signed [15:0] even_re;
-  logic signed [15:0] even_im;
-  logic signed [15:0] odd_re;
-  logic signed [15:0] odd_im;
+  logic signed [15:0] row_re;
+  logic signed [15:0] row_im;
+  logic signed [15:0] next_re;
+  logic signed [15:0] next_im;
 
   always_comb begin
     if (bin_high) begin
@@ -272,20 +272,22 @@ module pcs_ring #(
     end
   end
 
+  // The even row goes straight to the multiplier and the odd row follows a cycle later.
   always_ff @(posedge clk) begin
     if (colp_valid[2] && !colp_count[2][0]) begin
-      even_re <= halve_sat(18'(bin_re) + 18'(partner_re));
-      even_im <= halve_sat(18'(bin_im) - 18'(partner_im));
-      odd_re  <= halve_sat(18'(bin_im) + 18'(partner_im));
-      odd_im  <= halve_sat(18'(partner_re) - 18'(bin_re));
+      row_re  <= halve_sat(18'(bin_re) + 18'(partner_re));
+      row_im  <= halve_sat(18'(bin_im) - 18'(partner_im));
+      next_re <= halve_sat(18'(bin_im) + 18'(partner_im));
+      next_im <= halve_sat(18'(partner_re) - 18'(bin_re));
+    end else begin
+      row_re <= next_re;
+      row_im <= next_im;
     end
   end
 
   // ALONG-TRACK WINDOW
   // The 16 x 8 product is split at bit 4 of the weight over two stages, and the
   // weight is looked up a cycle ahead to keep the table off the multiplier path.
-  logic signed [15:0] row_re;
-  logic signed [15:0] row_im;
   logic [7:0]         weight;
   logic signed [20:0] low_re;
   logic signed [20:0] low_im;
@@ -299,9 +301,6 @@ module pcs_ring #(
   logic signed [15:0] col_sample_re;
   logic signed [15:0] col_sample_im;
   logic               unused_bits;
-
-  assign row_re = colp_count[3][0] ? odd_re : even_re;
-  assign row_im = colp_count[3][0] ? odd_im : even_im;
 
   always_ff @(posedge clk) begin
     weight  <= window_weight(colp_count[2]);
@@ -339,11 +338,16 @@ module pcs_ring #(
       share_tag   = {OWN_ROW, row_slot};
       share_re    = rd_re;
       share_im    = rd_im;
-    end else begin
+    end else if (col_sample_valid) begin
       share_first = col_sample_first;
       share_tag   = {OWN_COL, col_sample_k};
       share_re    = col_sample_re;
       share_im    = col_sample_im;
+    end else begin
+      share_first = 1'b0;
+      share_tag   = '0;
+      share_re    = '0;
+      share_im    = '0;
     end
   end
 
@@ -553,7 +557,13 @@ module pcs_ring #(
     end else begin
       nb_own_valid <= nbp_valid[2];
       nb_own_index <= nbp_index[2];
-      nb_own_value <= nbp_low[2] ? nb_word[15:0] : nb_word[31:16];
+      if (!nbp_valid[2]) begin
+        nb_own_value <= '0;
+      end else if (nbp_low[2]) begin
+        nb_own_value <= nb_word[15:0];
+      end else begin
+        nb_own_value <= nb_word[31:16];
+      end
     end
   end
 
@@ -635,8 +645,11 @@ module pcs_ring #(
         cpd_valid     <= {cpd_valid[1], out_other_col};
         spectrum_data <= {spectrum_data[1], spectrum_read};
         cp_valid      <= cpd_valid[2];
-        cp_tag        <= cpd_tag[2];
-        if (spectrum_data[2]) begin
+        cp_tag        <= cpd_valid[2] ? cpd_tag[2] : '0;
+        if (!cpd_valid[2]) begin
+          cp_re <= '0;
+          cp_im <= '0;
+        end else if (spectrum_data[2]) begin
           cp_re <= ram0_p1_rdata[31:16];
           cp_im <= ram0_p1_rdata[15:0];
         end else begin
@@ -669,9 +682,9 @@ module pcs_ring #(
       end else begin
         cpd_valid <= {cpd_valid[STAGES-1:1], out_col};
         cp_valid  <= cpd_valid[STAGES];
-        cp_tag    <= cpd_tag[STAGES];
-        cp_re     <= cpd_data[STAGES][31:16];
-        cp_im     <= cpd_data[STAGES][15:0];
+        cp_tag    <= cpd_valid[STAGES] ? cpd_tag[STAGES] : '0;
+        cp_re     <= cpd_valid[STAGES] ? cpd_data[STAGES][31:16] : '0;
+        cp_im     <= cpd_valid[STAGES] ? cpd_data[STAGES][15:0] : '0;
       end
     end
 

@@ -212,8 +212,8 @@ module pcs_transpose #(
       a_valid <= readp_valid[2];
       a_first <= readp_valid[2] && readp_count[2] == 5'd0;
       a_tag   <= {readp_row[2] ? TAG_I2 : TAG_I1, 1'b0, a_k};
-      a_re    <= a_sample[31:16];
-      a_im    <= a_sample[15:0];
+      a_re    <= readp_valid[2] ? a_sample[31:16] : '0;
+      a_im    <= readp_valid[2] ? a_sample[15:0] : '0;
     end
   end
 
@@ -243,8 +243,8 @@ module pcs_transpose #(
         b_valid <= readp_valid[2];
         b_first <= readp_valid[2] && readp_count[2] == 5'd0;
         b_tag   <= {readp_row[2] ? TAG_I2 : TAG_I1, 2'b01, readp_index[2][2:0]};
-        b_re    <= b_sample[31:16];
-        b_im    <= b_sample[15:0];
+        b_re    <= readp_valid[2] ? b_sample[31:16] : '0;
+        b_im    <= readp_valid[2] ? b_sample[15:0] : '0;
       end
     end
 
