@@ -12,7 +12,7 @@ module tb_engine;
   logic [9:0]  region_enable;
   logic [9:0]  gclk;
 
-  always #10 clk = ~clk;
+  always #6.6665 clk = ~clk;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 32'd1;
@@ -33,10 +33,20 @@ module tb_engine;
     );
   end
 
-  // INPUT UNITS
+  // CAMERAS AND INPUT UNITS
+  logic               clk_pix_a = 1'b0;
+  logic               clk_pix_b = 1'b0;
+  logic [7:0]         cam_a_data, cam_b_data;
+  logic               cam_a_valid, cam_b_valid;
+  logic               cam_a_line_start, cam_b_line_start;
+  logic               cam_a_frame_start, cam_b_frame_start;
+  int                 a_sent, b_sent;
   logic               a_fifo_not_empty, b_fifo_not_empty;
   logic               a_busy, b_busy;
   logic               a_pix_valid, b_pix_valid;
+  logic [7:0]         a_pix_data, b_pix_data;
+  logic [5:0]         a_pix_col, b_pix_col;
+  logic               a_pix_line_start, b_pix_line_start;
   logic               a_pix_frame_start, b_pix_frame_start;
   logic               a_line_end, b_line_end;
   logic [15:0]        a_line_number, b_line_number;
@@ -47,31 +57,58 @@ module tb_engine;
   logic signed [15:0] a_rd_re, a_rd_im, b_rd_re, b_rd_im;
   logic               a_pair_release, b_pair_release;
   logic               a_resync, b_resync;
-  int                 a_lines, b_lines;
+  logic               a_overflow, b_overflow;
 
-  engine_input_model #(
+  always #5.882 clk_pix_a = ~clk_pix_a;
+  always #5.95 clk_pix_b = ~clk_pix_b;
+
+  engine_camera #(
     .LINE_FILE  ({VECTORS, "/lines_a.hex"}),
     .PIXEL_FILE ({VECTORS, "/pixels_a.hex"})
-  ) u_input_a (
-    .clk (clk), .gclk (gclk[6]), .reset_n (reset_n), .cycle (cycle),
+  ) u_camera_a (
+    .clk_pix (clk_pix_a), .cycle (cycle), .cam_data (cam_a_data), .cam_valid (cam_a_valid),
+    .cam_line_start (cam_a_line_start), .cam_frame_start (cam_a_frame_start), .lines_sent (a_sent)
+  );
+
+  engine_camera #(
+    .LINE_FILE  ({VECTORS, "/lines_b.hex"}),
+    .PIXEL_FILE ({VECTORS, "/pixels_b.hex"})
+  ) u_camera_b (
+    .clk_pix (clk_pix_b), .cycle (cycle), .cam_data (cam_b_data), .cam_valid (cam_b_valid),
+    .cam_line_start (cam_b_line_start), .cam_frame_start (cam_b_frame_start), .lines_sent (b_sent)
+  );
+
+  pcs_input u_input_a (
+    .clk_pix (clk_pix_a), .rst_pix_n (reset_n), .cam_data (cam_a_data), .cam_valid (cam_a_valid),
+    .cam_line_start (cam_a_line_start), .cam_frame_start (cam_a_frame_start),
+    .clk_core (clk), .clk_region (gclk[6]), .rst_core_n (reset_n), .test_mode (1'b0),
+    .region_enable (region_enable[6]),
     .fifo_not_empty (a_fifo_not_empty), .busy (a_busy), .pix_valid (a_pix_valid),
+    .pix_data (a_pix_data), .pix_col (a_pix_col), .pix_line_start (a_pix_line_start),
     .pix_frame_start (a_pix_frame_start), .line_end (a_line_end), .line_number (a_line_number),
     .pair_ready (a_pair_ready), .pair_m (a_pair_m), .rd_valid (a_rd_valid), .rd_col (a_rd_col),
     .rd_re (a_rd_re), .rd_im (a_rd_im), .pair_release (a_pair_release), .resync (a_resync),
-    .lines_done (a_lines)
+    .fifo_overflow (a_overflow)
   );
 
-  engine_input_model #(
-    .LINE_FILE  ({VECTORS, "/lines_b.hex"}),
-    .PIXEL_FILE ({VECTORS, "/pixels_b.hex"})
-  ) u_input_b (
-    .clk (clk), .gclk (gclk[7]), .reset_n (reset_n), .cycle (cycle),
+  pcs_input u_input_b (
+    .clk_pix (clk_pix_b), .rst_pix_n (reset_n), .cam_data (cam_b_data), .cam_valid (cam_b_valid),
+    .cam_line_start (cam_b_line_start), .cam_frame_start (cam_b_frame_start),
+    .clk_core (clk), .clk_region (gclk[7]), .rst_core_n (reset_n), .test_mode (1'b0),
+    .region_enable (region_enable[7]),
     .fifo_not_empty (b_fifo_not_empty), .busy (b_busy), .pix_valid (b_pix_valid),
+    .pix_data (b_pix_data), .pix_col (b_pix_col), .pix_line_start (b_pix_line_start),
     .pix_frame_start (b_pix_frame_start), .line_end (b_line_end), .line_number (b_line_number),
     .pair_ready (b_pair_ready), .pair_m (b_pair_m), .rd_valid (b_rd_valid), .rd_col (b_rd_col),
     .rd_re (b_rd_re), .rd_im (b_rd_im), .pair_release (b_pair_release), .resync (b_resync),
-    .lines_done (b_lines)
+    .fifo_overflow (b_overflow)
   );
+
+  always @(posedge clk) begin
+    if (reset_n && (a_overflow || b_overflow)) begin
+      $error("input FIFO overflow in cycle %0d", cycle);
+    end
+  end
 
   // SEQUENCER
   logic       ring_a_cmd_valid, ring_a_cmd_row, ring_b_cmd_valid, ring_b_cmd_row;
@@ -394,11 +431,24 @@ module tb_engine;
     end
   end
 
+  // REGION CLOSURES
+  // Every engine region must close between frames and at the end, and open again.
+  int  closures = 0;
+  logic all_closed = 1'b0;
+
+  always @(posedge clk) begin
+    all_closed <= reset_n && region_enable[7:0] == '0;
+    if (reset_n && region_enable[7:0] == '0 && !all_closed) begin
+      closures++;
+    end
+  end
+
   // END OF RUN
   initial begin
     wait (reset_n);
-    while (int'(cycle) < MAX_CYCLE && !(seen == estimates && region_enable[7:0] == '0
-                                        && a_lines > 0)) begin
+    while (int'(cycle) < MAX_CYCLE
+           && !(seen == estimates && a_sent == u_camera_a.line_count
+                && b_sent == u_camera_b.line_count && region_enable[7:0] == '0)) begin
       @(posedge clk);
     end
     if (seen != estimates) begin
@@ -409,9 +459,13 @@ module tb_engine;
       $error("engine regions still open at the end: %b", region_enable);
       errors++;
     end
+    if (closures < 2) begin
+      $error("engine regions closed %0d times", closures);
+      errors++;
+    end
     $display("FIGURE estimate_cycles %0d", worst);
     if (errors == 0) begin
-      $display("PASS engine LANES=%0d, %0d estimates", LANES, seen);
+      $display("PASS engine LANES=%0d, %0d estimates, regions closed %0d times", LANES, seen, closures);
     end else begin
       $error("FAIL engine LANES=%0d, %0d errors", LANES, errors);
     end
