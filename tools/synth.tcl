@@ -29,6 +29,12 @@ set_keep_registers
 
 set files [split [string trim [read [open $::env(SYNTH_FILE_LIST)]]] "\n"]
 read_rtl -top $top -parameter LANES=$::env(SYNTH_LANES) {*}$files
+
+# The reset synchronizers are built on their own, so that each test bypass stays
+# one plain mux that case analysis on test_mode switches off. Merged into the
+# logic behind it, the mux took a consensus term that kept the raw reset pin
+# timed into the data paths in functional mode.
+set_keep_hierarchy pcs_reset_sync
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
@@ -38,4 +44,4 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_design_area > $out_dir/area.txt
-write_netlist $out_dir/$top.v
+write_netlist -flat $out_dir/$top.v
