@@ -1,5 +1,6 @@
 ROOT := $(abspath ../../..)
 HERE := $(ROOT)/tests/unit/engine
+CASES_DIR := $(ROOT)/tests/cases
 BUILD ?= $(ROOT)/build/engine
 ENGINE_THREADS ?= 2
 PYTHON ?= python3
@@ -9,19 +10,32 @@ include $(ROOT)/tools/unit_engine.mk
 # LANES and camera B's line offset against camera A, in cycles
 RUNS = 2_120 2_-300 2_300 1_120 1_-300
 
-.PHONY: test clean
-test: $(RUNS:%=$(BUILD)/run_%.pass)
+# Top-level cases without resets or CTRL writes, checked packet by packet
+CASES = workload dx_edges dy_limits fold idle offset_a_leads offset_b_leads peak_edges \
+        shift_change stripes histogram workload_lanes1 offset_a_leads_lanes1 offset_b_leads_lanes1
 
-$(BUILD)/run_%.pass: $(HERE)/vectors.py $(HERE)/*.sv $(HERE)/files.f $(ROOT)/rtl/*.sv $(ROOT)/model/*.py
+SOURCES = $(HERE)/vectors.py $(HERE)/files.f $(wildcard $(HERE)/*.sv) $(wildcard $(ROOT)/rtl/*.sv) \
+          $(wildcard $(ROOT)/model/*.py)
+
+.PHONY: test clean
+test: $(RUNS:%=$(BUILD)/run_%.pass) $(CASES:%=$(BUILD)/case_%.pass)
+
+# $(1) run name, $(2) LANES, $(3) vector options
+define engine_run
 	@mkdir -p $(BUILD)
-	$(eval LANES_$* := $(word 1,$(subst _, ,$*)))
-	$(eval OFFSET_$* := $(word 2,$(subst _, ,$*)))
-	$(PYTHON) $(HERE)/vectors.py --lanes $(LANES_$*) --offset $(OFFSET_$*) --out $(BUILD)/vectors_$*
-	cd $(BUILD) && $(call engine_simulate,$(HERE)/files.f,$(LANES_$*),$(BUILD)/vectors_$*,$(BUILD)/run_$*.log) \
-	  || (tail -20 $(BUILD)/run_$*.log; exit 1)
-	@grep -q "^PASS engine" $(BUILD)/run_$*.log || (tail -20 $(BUILD)/run_$*.log; exit 1)
-	@grep "FIGURE\|^PASS" $(BUILD)/run_$*.log
-	@touch $@
+	$(PYTHON) $(HERE)/vectors.py --lanes $(2) $(3) --out $(BUILD)/vectors_$(1)
+	cd $(BUILD) && $(call engine_simulate,$(HERE)/files.f,$(2),$(BUILD)/vectors_$(1),$(BUILD)/$(1).log) \
+	  || (tail -20 $(BUILD)/$(1).log; exit 1)
+	@grep -q "^PASS engine" $(BUILD)/$(1).log || (tail -20 $(BUILD)/$(1).log; exit 1)
+	@grep "FIGURE\|^PASS" $(BUILD)/$(1).log
+	@touch $(BUILD)/$(1).pass
+endef
+
+$(BUILD)/run_%.pass: $(SOURCES)
+	$(call engine_run,run_$*,$(word 1,$(subst _, ,$*)),--offset $(word 2,$(subst _, ,$*)))
+
+$(BUILD)/case_%.pass: $(SOURCES) $(CASES_DIR)/%/estimates.hex
+	$(call engine_run,case_$*,$(if $(findstring lanes1,$*),1,2),--case $(CASES_DIR)/$*)
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD)/run_* $(BUILD)/case_* $(BUILD)/vectors_*

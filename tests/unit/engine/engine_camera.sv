@@ -2,7 +2,7 @@
 module engine_camera #(
   parameter string LINE_FILE  = "",
   parameter string PIXEL_FILE = "",
-  parameter int    MAX_LINES  = 512
+  parameter int    MAX_LINES  = 2048
 ) (
   input  logic        clk_pix,
   input  logic [31:0] cycle,                    // clk_core cycle count

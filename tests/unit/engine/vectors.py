@@ -67,22 +67,65 @@ def build(lanes, offset, seed):
     return timing, pixels, expected
 
 
+# CASES OF THE TOP-LEVEL TESTBENCH
+
+CTRL_ADDRESS = 0x004
+NO_LINE = 0xFFFF
+
+
+def read_words(path):
+    with open(path) as handle:
+        return [int(word, 16) for word in handle.read().split()]
+
+
+def from_case(directory, lanes):
+    """Stimulus and expected estimates of a case that has no reset and keeps CTRL."""
+    setup = read_words(os.path.join(directory, "setup.hex"))
+    if setup[1] != lanes:
+        raise SystemExit("{} assumes LANES = {}".format(directory, setup[1]))
+    writes = [setup[9 + 3 * i] for i in range(setup[7])]
+    if setup[56] or CTRL_ADDRESS in writes:
+        raise SystemExit("{} resets the block or writes CTRL".format(directory))
+    timing = tuple(read_words(os.path.join(directory, name))
+                   for name in ("cam_a_lines.hex", "cam_b_lines.hex"))
+    pixels = tuple(read_words(os.path.join(directory, name))
+                   for name in ("cam_a_pixels.hex", "cam_b_pixels.hex"))
+    packets = read_words(os.path.join(directory, "estimates.hex"))
+    triggers = read_words(os.path.join(directory, "estimate_triggers.hex"))
+    expected = []
+    for number in range(packets[0]):
+        words = packets[1 + 7 * number:8 + 7 * number]
+        camera, index = triggers[1 + number] >> 31, triggers[1 + number] & 0xFFFFFF
+        first = max(i for i in range(index + 1) if timing[camera][1 + i] >> 31)
+        line = index - first if not triggers[1 + number] >> 30 & 1 else NO_LINE
+        row, column = (words[1] >> 16) & 0x1F, (words[1] >> 24) & 0x1F
+        expected.append(line | (row << 16) | (column << 24))
+        for word in words[2:6]:
+            expected.extend([word >> 16, word & 0xFFFF])
+        expected.append(words[6] >> 16)
+    return (timing[0][1:], timing[1][1:]), pixels, expected
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--case", help="take a case of the top-level testbench instead")
     parser.add_argument("--lanes", type=int, choices=(1, 2), default=2)
     parser.add_argument("--offset", type=int, default=120)
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    timing, pixels, expected = build(args.lanes, args.offset, args.seed)
+    if args.case:
+        timing, pixels, expected = from_case(args.case, args.lanes)
+    else:
+        timing, pixels, expected = build(args.lanes, args.offset, args.seed)
     write(os.path.join(args.out, "lines_a.hex"), [len(timing[0])] + timing[0], 8)
     write(os.path.join(args.out, "lines_b.hex"), [len(timing[1])] + timing[1], 8)
     write(os.path.join(args.out, "pixels_a.hex"), pixels[0], 2)
     write(os.path.join(args.out, "pixels_b.hex"), pixels[1], 2)
     estimates = len(expected) // 10
     write(os.path.join(args.out, "expected.hex"), [estimates] + expected, 8)
-    print("{} estimates, lines per frame {}".format(estimates, frame_lines(args.lanes)))
+    print("{} estimates, {} and {} lines".format(estimates, len(timing[0]), len(timing[1])))
 
 
 if __name__ == "__main__":
