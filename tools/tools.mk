@@ -27,6 +27,9 @@ define synthesize
 	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 endef
 
+# $(1) output folder: the cell, register and area figures of a synthesis run
+synthesis_figures = sed -n 's/^\(cells\|registers\|area\) /\1 /p' $(1)/results.txt | paste -sd' '
+
 # EQUIVALENCE
 
 # The checker refuses paths through links and inputs in its own folder, so it runs
