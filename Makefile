@@ -16,7 +16,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 
-.PHONY: ci synth floorplan place report-place equiv check-floorplan picture clean-flow
+.PHONY: ci synth cells floorplan place report-place equiv check-floorplan picture clean-flow
 .DELETE_ON_ERROR:
 
 # SOURCES
@@ -45,6 +45,14 @@ $(FLOW_BUILD)/synth/$(TOP).v: $(FLOW_BUILD)/synth/files.f $(SYNTH_FILES) $(FUNC_
 	$(call synthesize,$(FLOW_BUILD)/synth,$(LANES),$<)
 
 synth: $(FLOW_BUILD)/synth/$(TOP).v
+
+# Both sizes of the design, for the size decision.
+$(FLOW_BUILD)/lanes_%/$(TOP).v: $(FLOW_BUILD)/synth/files.f $(SYNTH_FILES) $(FUNC_SDC) $(SRAM_LIBS) tools/synth.tcl
+	mkdir -p $(dir $@)
+	$(call synthesize,$(FLOW_BUILD)/lanes_$*,$*,$<)
+
+cells: $(FLOW_BUILD)/lanes_1/$(TOP).v $(FLOW_BUILD)/lanes_2/$(TOP).v
+	@for lanes in 1 2; do echo "LANES=$$lanes: $$($(call synthesis_figures,$(FLOW_BUILD)/lanes_$$lanes))"; done
 
 # LAYOUT
 
