@@ -21,12 +21,15 @@ cases-update: $(MODEL_SOURCES)
 	find $(CASES_DIR) -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
 	cd $(MODEL_DIR) && $(MODEL_PYTHON) gen_cases.py $(CURDIR)/$(CASES_DIR)
 
-# The claims must hold, and a deliberately broken packing must be caught
+# The claims must hold, and each deliberately broken packing must fail them
 model-check: $(MODEL_SOURCES)
 	mkdir -p $(MODEL_BUILD)
-	cd $(MODEL_DIR) && $(MODEL_PYTHON) check_model.py | tee $(CURDIR)/$(MODEL_BUILD)/check.log
-	cd $(MODEL_DIR) && ! $(MODEL_PYTHON) check_model.py --random 8 --fault i2-conjugate \
-		> $(CURDIR)/$(MODEL_BUILD)/check_fault.log
-	cd $(MODEL_DIR) && ! $(MODEL_PYTHON) check_model.py --random 40 --fault fold-sign \
-		> $(CURDIR)/$(MODEL_BUILD)/check_fold.log
+	cd $(MODEL_DIR) && $(MODEL_PYTHON) check_model.py > $(CURDIR)/$(MODEL_BUILD)/check.log; \
+		status=$$?; cat $(CURDIR)/$(MODEL_BUILD)/check.log; exit $$status
+	cd $(MODEL_DIR) && $(MODEL_PYTHON) check_model.py --random 8 --fault i2-conjugate \
+		> $(CURDIR)/$(MODEL_BUILD)/check_fault.log; test $$? -eq 1
+	grep -q '^FAIL .*packed' $(MODEL_BUILD)/check_fault.log
+	cd $(MODEL_DIR) && $(MODEL_PYTHON) check_model.py --random 40 --fault fold-sign \
+		> $(CURDIR)/$(MODEL_BUILD)/check_fold.log; test $$? -eq 1
+	grep -q '^FAIL .*packed' $(MODEL_BUILD)/check_fold.log
 	@echo "model-check: the broken packings were caught"

@@ -1,11 +1,12 @@
 Reference model
 ~~~~~~~~~~~~~~~
 
-The reference model is a bit-exact Python description of the whole data path, from
-the cameras' lines to the estimate packets, the blended pixel lines and the histogram
+The reference model is a bit-exact Python description of the whole data path, from the
+cameras' lines to the estimate packets, the blended pixel lines and the histogram
 results. It composes the unit functions of the FFT lane, the cross-power unit and the
-pixel side with its own code for the windows, the packing, the ring unpack and the
-u_xpose word formats, and it writes the top-level testbench's cases.
+pixel side, adds its own code for the windows, the packing, the ring unpack and the
+u_xpose word formats, and writes the top-level testbench's cases. It needs Python 3 and
+numpy only.
 
 .. list-table::
    :header-rows: 1
@@ -14,12 +15,256 @@ u_xpose word formats, and it writes the top-level testbench's cases.
      - content
    * - model/pcs_window.py
      - window table, cross-track window, line-pair packing, unpack, along-track window,
-       R and G words, I2 input, ring surface words
+       R and G words with the column 16 fold, I2 input, ring surface words
    * - model/pcs_model.py
-     - the estimate path and the system model (triggers, windows, blender, histogram)
+     - the estimate path, floating-point references, and the system model (triggers,
+       windows, frame pairing, shift schedule, histogram periods, resets)
+   * - model/pcs_fft.py, model/pcs_cross_power.py, model/pcs_pixel.py
+     - the unit functions, used unchanged
    * - model/pcs_scene.py
      - synthetic webs and the two cameras' views of them
    * - model/gen_cases.py
-     - the cases in tests/cases
+     - the cases in tests/cases and the checks on them
    * - model/check_model.py
      - the claims below
+
+Estimate path
+^^^^^^^^^^^^^
+
+The model runs every step in the order and format that the RTL uses, so each
+intermediate value can be compared with a unit's output.
+
+- Each camera's row pairs are windowed across the track and packed as
+  ``x(2m) + j x(2m + 1)``, and one forward lane frame gives ``Z_m``.
+- For each column k in the order 0, 16, 1 to 15, the 32 window rows are unpacked from
+  ``Z_m[k]`` and ``Z_m[32 - k]``, weighted by the along-track window and transformed.
+- The cross-power unit forms ``R[k, l]`` for both cameras' spectra, bin by bin.
+- R is written as u_xpose words, column 16 folded into word 0. I1 reads the words back,
+  runs the 16 inverse column frames and rounds G to 8 bits.
+- G is written as ``{G[k, n], G[k, n + 16]}`` words. I2 forms H for rows n and n + 16 from
+  the words of k and 32 - k, saturating each part to 8 bits, and its output gives
+  ``r[n, x]`` and ``r[n + 16, x]``.
+- The surface is written in the ring surface format. The peak search is the cross-power
+  unit's function, and the nine neighbourhood values are read back through the ring
+  format with wrap-around.
+
+The packet words come from the estimate output function with the sequence number of
+the system model.
+
+System model
+^^^^^^^^^^^^
+
+The system model is event driven on clk_core cycles. Cycle 0 is the testbench's cycle
+0, and each line's events are placed from its start cycle in the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle in the model
+   * - first pixel of a line leaves the input unit
+     - line start + 8
+   * - line_end
+     - line start + 8 + ceil(47 pixel periods / 13.333 ns)
+   * - result reaches the blender
+     - trigger + 1,250 (LANES = 2) or + 2,600 (LANES = 1)
+   * - histogram scan ends
+     - later camera's line P - 1 end + 320
+   * - histogram clear after a core reset ends
+     - reset + 300
+   * - register write takes effect
+     - write cycle + 16
+
+These figures are estimates of the RTL's delays. The expected files do not depend on
+them, because the model stops with an error wherever an outcome would change if an
+event moved by 24 cycles or less. The following races are checked:
+
+- a line start against the end of a histogram scan or clear,
+- camera B's frame start against camera A's line end that decides the frame pairing or
+  a missing line,
+- a result's arrival against the start of the output line from which it takes effect,
+- a line end or start against a reset window,
+- a B line that is about to leave its line delay.
+
+The estimate triggers, the windows, the shift schedule, the frame pairing and the
+histogram periods follow the rules of the transform engine schedule and pixel side
+sections. A reset marks the packets and output lines that it can remove or change, as
+the cases' format describes, and the model then continues with the state that the
+reset leaves.
+
+Claims
+^^^^^^
+
+We compare each estimate with two floating-point references on the same 32 x 32
+windows. The unpacked inverse takes the model's own R, extends it to k = 17 to 31 by
+conjugate symmetry and inverts it in double precision, so any difference comes from
+the 8+8 word formats, the fold and the lane's rounding. The phase correlation starts
+from the pixels and applies the same windows and the same zero rule in double
+precision, so it also covers the fixed-point row and column passes and the cross-power
+unit. Both are scaled so that a perfect match gives 16,128 (``63 * 256``).
+
+The windows are those of every estimate of the cases and 400 random windows (shifts of
+-16 to 15, four blur widths, contrast 8 to 60, noise of 0.5 to 4 grey levels, with and
+without structure, and patched webs for shifts beyond 8). From ``make model-check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - windows (from the cases)
+     - 529 (129)
+   * - integer peak equal to the unpacked inverse's
+     - 519, all 129 of the cases but one
+   * - largest runner-up margin where it differs
+     - 34.8 LSB
+   * - integer peak equal to the phase correlation's
+     - 518
+   * - largest runner-up margin where it differs
+     - 62.6 LSB
+   * - largest surface error against the unpacked inverse
+     - 80.3 LSB
+   * - largest neighbourhood error against the phase correlation
+     - 194.9 LSB
+   * - I2 input parts that saturate
+     - 0
+   * - largest part of a folded R word
+     - 126
+   * - zero R bins on the stripes case
+     - 82 to 83%, every estimate at the true shift (3, 2)
+
+The one case window that differs is the histogram case's third estimate, whose window
+holds only four textured lines and whose peak is 135. Its float surface has two values
+within 0.5 LSB, so no rounding can be said to keep its peak.
+
+We state these bounds, and make model-check fails beyond them:
+
+- The packed inverse passes stay within 128 LSB of the unpacked inverse of the same R
+  at every point of the surface. The integer peak is therefore exact whenever the
+  unpacked inverse's peak leads its runner-up by more than 256 LSB.
+- Where the integer peak equals the phase correlation's, each of the nine neighbourhood
+  values lies within 256 LSB (1.6% of a perfect match) of the floating-point value.
+  Where the two peaks differ, the phase correlation's runner-up is within 512 LSB.
+
+The check must catch a broken packing, so make model-check also runs it with the I2
+input's bin order reversed and with the sign of R[16] flipped in the fold, and fails
+unless both runs fail.
+
+Cases
+^^^^^
+
+``make cases-update`` writes the cases and ``make cases`` writes them again into the
+build directory and fails if they differ from the committed files. The generator also
+fails if a case does not measure its intended shifts, or if an output line is dropped,
+repeated or moves dy by more than one line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lines
+     - packets
+     - output lines
+     - shifts measured (dx, dy)
+   * - workload
+     - 72
+     - 11
+     - 72
+     - (3, -2), (2, 1)
+   * - workload_lanes1
+     - 72
+     - 6
+     - 70
+     - (3, -2), (2, 1)
+   * - idle
+     - 48
+     - 5
+     - 48
+     - (-2, 3)
+   * - dy_limits
+     - 88
+     - 15
+     - 88
+     - (1, -8), (-2, -3), (1, 8), (1, 11), (1, -12)
+   * - offset_a_leads, offset_b_leads
+     - 60
+     - 8
+     - 60
+     - (-3, 4), (4, -5)
+   * - offset_a_leads_lanes1, offset_b_leads_lanes1
+     - 60
+     - 4
+     - 60
+     - (-3, 4), (4, -5)
+   * - dx_edges
+     - 76
+     - 12
+     - 76
+     - (-16, 1), (-1, 1), (1, 1), (15, 1)
+   * - peak_edges
+     - 108
+     - 5
+     - 108
+     - (-1, -16), (0, 15), (0, -1), (-1, 0)
+   * - stripes
+     - 48
+     - 5
+     - 48
+     - (3, 2)
+   * - shift_change
+     - 88
+     - 15
+     - 85
+     - (2, 0), (2, 5), (2, -3), (2, 6)
+   * - fold
+     - 44
+     - 4
+     - 44
+     - (4, 3) from a shift of 4.5 columns
+   * - histogram
+     - 80
+     - 13
+     - 78
+     - no estimate, (-9, 0), (0, 0), (1, -2)
+   * - hist_limit
+     - 1,368
+     - 0
+     - 1,368
+     -
+   * - resets
+     - 152
+     - 8
+     - 149
+     - (-2, 2), (-1, 1), (0, 0), (1, -1)
+   * - resets_together
+     - 114
+     - 6
+     - 110
+     - (-2, 2), (-1, 1), (0, 0)
+
+Shifts of 15 and 16 lines or columns overlap too little of the two windows for a web
+with uniform texture. Those cases use a web whose texture is strong only around the
+point between the two windows' centres, and peak_edges gives each of its rows 15 and 16
+a frame of its own. Output lines are fewer than camera A's lines where a negative dy
+needs camera B lines after the end of the run.
+
+Notes on the specification
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Writing the system model showed the following.
+
+- Camera B's frame was paired with camera A's current frame only while A had ended no
+  line of it. With camera A leading by more than about 50 cycles, every output line of
+  the frame then used camera A alone. The rule now allows one ended line.
+- With one lane the result arrives up to about 2,600 cycles after line T, after output
+  line T + 5 has started, so the line on which it took effect depended on timing. The
+  shift delay is now 9 lines with one lane.
+- A result also takes effect at the first line of a later frame. When a frame ends
+  within four lines of a trigger and the next frame follows at once, that line can
+  start before the result arrives. The model stops on this race, and the cases keep the
+  end of the next frame's line 0 at least four line periods after the trigger line.
+- Camera B is in resync from reset until its first frame start, so line 0 of the first
+  frame after a reset uses camera A alone whenever camera B's frame starts after camera
+  A's line 0 has ended.
+- The histogram skips line P of each camera, and the next period begins with line P + 1,
+  which must start after the scan.
