@@ -61,17 +61,17 @@ module pcs_sequencer #(
   localparam int CP_DELAY     = (LANES == 1) ? 4 : 1;
   localparam logic [5:0] COLUMN_FRAMES  = (LANES == 2) ? 6'd17 : 6'd34;
   localparam logic [5:0] INVERSE_FRAMES = (LANES == 2) ? 6'd8 : 6'd16;
-  localparam logic [6:0] FRAME_WAIT     = 7'd31;
-  localparam logic [6:0] REST_WAIT      = 7'd15;
-  localparam logic [6:0] I1_WAIT        = 7'(25 + CP_DELAY);
-  localparam logic [6:0] I2_WAIT        = 7'd47;
-  localparam logic [6:0] PEAK_WAIT      = 7'd58;
-  localparam logic [6:0] CP_OPEN        = 7'(55 + CP_DELAY);
-  localparam logic [6:0] CP_HOLD        = 7'(110 + CP_DELAY);
-  localparam logic [6:0] LANE_HOLD      = 7'd79;
-  localparam logic [6:0] RING_HOLD      = 7'd92;
-  localparam logic [5:0] ROW_LOCK       = 6'd44;
-  localparam logic [5:0] INPUT_HOLD     = 6'd38;
+  localparam logic [6:0] FRAME_WAIT     = 7'd31;                // next frame 32 cycles on
+  localparam logic [6:0] REST_WAIT      = 7'd15;                // 16 idle lane cycles
+  localparam logic [6:0] I1_WAIT        = 7'(25 + CP_DELAY);    // first G write after last R write
+  localparam logic [6:0] I2_WAIT        = 7'd47;                // reserved row pass and its rests
+  localparam logic [6:0] PEAK_WAIT      = 7'd58;                // last surface value and PEAK_LATENCY
+  localparam logic [6:0] CP_OPEN        = 7'(55 + CP_DELAY);    // first F value at the cross-power
+  localparam logic [6:0] CP_HOLD        = 7'(110 + CP_DELAY);   // last R value out of the cross-power
+  localparam logic [6:0] LANE_HOLD      = 7'd79;                // 32 samples and the lane latency
+  localparam logic [6:0] RING_HOLD      = 7'd92;                // last ring write after a command
+  localparam logic [5:0] ROW_LOCK       = 6'd44;                // pair_release taken by the input
+  localparam logic [5:0] INPUT_HOLD     = 6'd38;                // pair_release at command + 37
 
   typedef enum logic [2:0] {
     IDLE,
@@ -235,12 +235,34 @@ module pcs_sequencer #(
   logic        start_columns;
   logic        abandon;
 
-  assign slot_now     = slot_wait == '0;
-  assign lanes_free   = lane_wait[0] == '0 && (LANES == 1 || lane_wait[1] == '0);
-  assign window_ready = a_pairs_done >= est_pairs && b_pairs_done >= est_pairs;
+  // A camera's window is complete once its last pair has had its row pass, and a
+  // frame start after that no longer matters. One before it would leave the pair
+  // waiting as an old-frame pair, so the estimate is then abandoned.
+  logic a_window_done;
+  logic b_window_done;
+  logic a_window_seen;
+  logic b_window_seen;
+
+  assign a_window_done = a_window_seen || a_pairs_done >= est_pairs;
+  assign b_window_done = b_window_seen || b_pairs_done >= est_pairs;
+
+  assign slot_now      = slot_wait == '0;
+  assign lanes_free    = lane_wait[0] == '0 && (LANES == 1 || lane_wait[1] == '0);
+  assign window_ready  = a_window_done && b_window_done;
   assign start_columns = state == WAIT_ROWS && window_ready && lanes_free;
   assign abandon       = state == WAIT_ROWS
-                      && (a_frame_start || b_frame_start || in_a_resync || in_b_resync);
+                      && (((a_frame_start || in_a_resync) && !a_window_done)
+                       || ((b_frame_start || in_b_resync) && !b_window_done));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || state != WAIT_ROWS) begin
+      a_window_seen <= 1'b0;
+      b_window_seen <= 1'b0;
+    end else begin
+      a_window_seen <= a_window_done;
+      b_window_seen <= b_window_done;
+    end
+  end
 
   // FRAME DECISIONS
   // Row passes take a free lane outside the locked passes. Inside an estimate they
