@@ -7,8 +7,8 @@ PYTHON ?= python3
 
 include $(ROOT)/tools/unit_engine.mk
 
-# LANES and camera B's line offset against camera A, in cycles
-RUNS = 2_120 2_-300 2_300 1_120 1_-300
+# LANES, camera B's line offset against camera A and the idle cycles between frames
+RUNS = 2_120_1500 2_-300_0 2_300_1500 2_300_0 1_120_1500 1_-300_0 1_300_0
 
 # Top-level cases without resets or CTRL writes, checked packet by packet
 CASES = workload dx_edges dy_limits fold idle offset_a_leads offset_b_leads peak_edges \
@@ -32,7 +32,7 @@ define engine_run
 endef
 
 $(BUILD)/run_%.pass: $(SOURCES)
-	$(call engine_run,run_$*,$(word 1,$(subst _, ,$*)),--offset $(word 2,$(subst _, ,$*)))
+	$(call engine_run,run_$*,$(word 1,$(subst _, ,$*)),--offset $(word 2,$(subst _, ,$*)) --gap $(word 3,$(subst _, ,$*)))
 
 $(BUILD)/case_%.pass: $(SOURCES) $(CASES_DIR)/%/estimates.hex
 	$(call engine_run,case_$*,$(if $(findstring lanes1,$*),1,2),--case $(CASES_DIR)/$*)

@@ -398,6 +398,10 @@ module tb_engine;
     if (reset_n && u_sequencer.accept) begin
       trigger_cycle.push_back(int'(cycle));
     end
+    if (reset_n && u_sequencer.abandon) begin
+      void'(trigger_cycle.pop_back());
+      $display("estimate abandoned in cycle %0d", cycle);
+    end
   end
 
   always @(posedge clk) begin

@@ -41,7 +41,7 @@ def frame_lines(lanes):
     return SIZE + (4 if lanes == 2 else 8)
 
 
-def build(lanes, offset, seed):
+def build(lanes, offset, seed, gap):
     step = 4 if lanes == 2 else 8
     count = frame_lines(lanes)
     timing = ([], [])
@@ -63,7 +63,7 @@ def build(lanes, offset, seed):
             result = model.estimate(lines_a[lines - SIZE:lines], lines_b[lines - SIZE:lines])
             expected.append((lines - 1) | (result["row"] << 16) | (result["column"] << 24))
             expected.extend(result["values"])
-        start += count * LINE_PERIOD + 1500
+        start += count * LINE_PERIOD + gap
     return timing, pixels, expected
 
 
@@ -112,13 +112,14 @@ def main():
     parser.add_argument("--lanes", type=int, choices=(1, 2), default=2)
     parser.add_argument("--offset", type=int, default=120)
     parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--gap", type=int, default=1500, help="idle cycles between frames")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     if args.case:
         timing, pixels, expected = from_case(args.case, args.lanes)
     else:
-        timing, pixels, expected = build(args.lanes, args.offset, args.seed)
+        timing, pixels, expected = build(args.lanes, args.offset, args.seed, args.gap)
     write(os.path.join(args.out, "lines_a.hex"), [len(timing[0])] + timing[0], 8)
     write(os.path.join(args.out, "lines_b.hex"), [len(timing[1])] + timing[1], 8)
     write(os.path.join(args.out, "pixels_a.hex"), pixels[0], 2)
