@@ -41,9 +41,10 @@ the peak search's result_valid.
 Once the window's last pair of each camera has had its row pass, an estimate always
 runs to its result. A frame start, a resync or a new pair of either camera does not
 change its window, because the ring slots that hold it are not written again until the
-estimate has read them. Only before that point, while the trigger pair still waits for
-its lane, does a frame start or a resync of either camera abandon the estimate. No
-result is then given, and est_pending falls.
+estimate has read them. A frame start or a resync of a camera whose last window pair
+still waits for its row pass (at most about 40 cycles after the trigger) abandons the
+estimate, because that pair would then be taken as an old-frame pair. No result is
+then given, and est_pending falls.
 
 Estimate with two lanes
 ^^^^^^^^^^^^^^^^^^^^^^^
