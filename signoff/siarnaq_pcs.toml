@@ -31,6 +31,30 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "The SRAM views limit the slew on address and mask pins to 0.04 ns, which no cell of the kit can drive, so these pins are held to the SDC's design-wide limit."
 
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_*.u_fifo.wr_gray", "u_input_*.u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, each crossing through a two-flop synchronizer into the other side's clock."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_*.u_fifo.storage"]
+reason = "FIFO words, read only at the read pointer once the write pointer has crossed through its synchronizer."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_cfg_n", "rst_pix_a_n", "rst_pix_b_n"]
+reason = "Outside reset pins, each released through a two-flop synchronizer of its own in every domain that it clears."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_input_*.u_fifo.u_wr_reset_copy.stage2"]
+reason = "The write side's synchronized reset also clears the read side of its FIFO, through the read side's own synchronizer."
+
 # SCAN
 
 [[inserted]]
