@@ -33,6 +33,8 @@ module tb_axil_master (
   int release_edges = 1000;     // clk_cfg edges since rst_cfg_n was last released
   bit write_aborted = 1'b0;
   bit read_aborted = 1'b0;
+  bit write_busy = 1'b0;         // one write and one read at a time, callers queue
+  bit read_busy = 1'b0;
 
   initial begin
     awaddr = '0;
@@ -61,6 +63,8 @@ module tb_axil_master (
     bit address_done;
     bit data_done;
     bit aborted;
+    while (write_busy) @(posedge clk);
+    write_busy = 1'b1;
     aborted = 1'b0;
     writes_pending++;
     #(DRIVE_DELAY);
@@ -101,6 +105,7 @@ module tb_axil_master (
     if (waited >= TIMEOUT && !aborted)
       fail($sformatf("write of 0x%03h got no response", address));
     writes_pending--;
+    write_busy = 1'b0;
   endtask
 
   // READ
@@ -108,6 +113,8 @@ module tb_axil_master (
                       output logic [1:0] response);
     int waited;
     bit aborted;
+    while (read_busy) @(posedge clk);
+    read_busy = 1'b1;
     aborted = 1'b0;
     reads_pending++;
     #(DRIVE_DELAY);
@@ -144,6 +151,7 @@ module tb_axil_master (
     if (waited >= TIMEOUT && !aborted)
       fail($sformatf("read of 0x%03h got no data", address));
     reads_pending--;
+    read_busy = 1'b0;
   endtask
 
   // CHECKED ACCESSES

@@ -17,6 +17,8 @@ module tb_camera #(
   logic [31:0] lines [0:MAX_LINES];
   logic [7:0]  pixels [0:MAX_LINES*COLUMNS-1];
   longint      capture_cycle [0:MAX_LINES*COLUMNS-1];
+  int          frame_of [0:MAX_LINES-1];
+  int          number_of [0:MAX_LINES-1];    // line number since the frame start
   int          line_count = 0;
   int          lines_sent = 0;
   realtime     output_delay = 2.0;
@@ -37,7 +39,27 @@ module tb_camera #(
     line_count = (lines[0] === 32'hDEAD_BEEF || $isunknown(lines[0])) ? -1 : int'(lines[0]);
     if (line_count > MAX_LINES) line_count = -1;
     lines_sent = 0;
+    for (int index = 0; index < line_count; index++) begin
+      if (index == 0 || line_frame_start(index)) begin
+        frame_of[index] = (index == 0) ? 0 : frame_of[index - 1] + 1;
+        number_of[index] = 0;
+      end else begin
+        frame_of[index] = frame_of[index - 1];
+        number_of[index] = number_of[index - 1] + 1;
+      end
+    end
   endtask
+
+  // Index of the line with the given number in the given frame, or -1
+  function automatic int index_of(input int frame, input int number);
+    for (int index = 0; index < line_count; index++)
+      if (frame_of[index] == frame && number_of[index] == number) return index;
+    return -1;
+  endfunction
+
+  function automatic longint line_end(input int index);
+    return capture_cycle[(index * COLUMNS) + COLUMNS - 1];
+  endfunction
 
   function automatic longint line_cycle(input int index);
     return longint'(lines[index + 1][23:0]);

@@ -9,8 +9,9 @@ module tb_siarnaq_pcs #(
   localparam int MAX_PACKETS = 64;
   localparam int MAX_PERIODS = 16;
   localparam int COLUMNS = 48;
+  localparam int OFFSET_LIMIT = 300;                          // clk_core cycles between the cameras
   localparam int REFRESH_LINES = (LANES == 2) ? 4 : 8;
-  localparam int ESTIMATE_LIMIT = 1300 * REFRESH_LINES / 4;   // 1,300 cycles per 4 lines
+  localparam int ESTIMATE_LIMIT = 1300 * REFRESH_LINES / 4;  // 1,300 cycles per 4 lines
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -238,6 +239,7 @@ module tb_siarnaq_pcs #(
   string       test_name;
   string       case_dir;
   string       case_names[$];
+  string       only_case;
   int          seed;
   int          errors;
   bit          cameras_on;
@@ -251,9 +253,11 @@ module tb_siarnaq_pcs #(
   logic [31:0] ctrl_value;
   longint      estimate_worst;
   longint      latency_worst;
+  int          lines_unbounded;
   int          estimates_timed;
   int          refresh_lines;
   realtime     deadline;
+  bit          traffic_hold = 1'b0;    // register traffic waits while a reset is placed
   realtime     activity_from;
   realtime     activity_to;
 
@@ -307,6 +311,7 @@ module tb_siarnaq_pcs #(
       end
       "resets": begin
         case_names.push_back("resets");
+        case_names.push_back("resets_together");
         random_start = 1'b1;
         register_traffic = 1;
       end
@@ -330,6 +335,18 @@ module tb_siarnaq_pcs #(
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+  endtask
+
+  // A comma-separated list of cases in place of the test's own
+  task automatic split_names(input string names);
+    int first;
+    first = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        if (index > first) case_names.push_back(names.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
   endtask
 
   // RESETS
@@ -383,9 +400,11 @@ module tb_siarnaq_pcs #(
     while (cycle < earliest + offset) @(posedge clk_core);
     #($urandom_range(999) * period_ns / 1000.0);
     $display("reset %0d of domains %b at cycle %0d", index, domains, cycle);
+    traffic_hold = 1'b1;
     assert_resets(domains);
     hold_and_release(domains, 0);
     access_after_release();
+    traffic_hold = 1'b0;
   endtask
 
   // REGISTER BANK
@@ -480,6 +499,7 @@ module tb_siarnaq_pcs #(
     logic [1:0] read_response;
     while (cycle < last_cycle - 200) begin
       repeat ($urandom_range(40, 10)) @(posedge clk_cfg);
+      while (traffic_hold) @(posedge clk_cfg);
       u_axil.read_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
       if (writes_too && ctrl_value[2]) begin
         value = $urandom & 32'h03FF_0FFF;
@@ -579,9 +599,11 @@ module tb_siarnaq_pcs #(
         if (address == ADDR_CTRL) ctrl_value = value;
       end
     end
+    // The new origin reaches cycle before any process compares it.
     @(posedge clk_core);
     origin = edges;
     activity_from = $realtime;
+    #1.0;
     u_pixel_sink.checking = 1'b1;
     u_estimate_sink.checking = 1'b1;
 
@@ -672,15 +694,18 @@ module tb_siarnaq_pcs #(
                       / (last_packet - first_packet);
     end
 
-    $display("case %s: %0d of %0d lines, %0d of %0d packets, worst latency %0d cycles",
+    $display("case %s: %0d of %0d lines, %0d of %0d packets, worst latency %0d cycles, %0d lines outside the offset bound",
              name, u_pixel_sink.lines_received, u_pixel_sink.line_count,
-             u_estimate_sink.received, u_estimate_sink.packet_count, latency_worst);
+             u_estimate_sink.received, u_estimate_sink.packet_count, latency_worst,
+             lines_unbounded);
   endtask
 
   // LATENCY
   // The output pixel at column c uses camera A's pixel c of its line and, inside the
   // overlap max(0, dx) to 47 + min(0, dx), camera B's pixel c - dx of the paired line.
-  // The bound is 8 line periods and 16 cycles from the earlier of the two.
+  // The bound is 8 line periods and 16 cycles from the earlier of the two. It holds
+  // only where the cameras keep the specified offset bound at the line numbers used and
+  // camera A keeps the line period between them, so other lines are counted apart.
   task automatic check_latency();
     logic [31:0] pairing;
     int a_line;
@@ -693,11 +718,17 @@ module tb_siarnaq_pcs #(
     limit = 8 * longint'(setup[2]) + 16;
     failures = 0;
     latency_worst = 0;
+    lines_unbounded = 0;
     for (int line = 0; line < u_pixel_sink.line_count; line++) begin
       pairing = u_pixel_sink.line_word(line, 3);
       a_line = int'(pairing[15:0]);
       b_line = int'(pairing[31:16]);
       dx = int'($signed(u_pixel_sink.line_word(line, 1)[31:24]));
+      if (u_pixel_sink.output_cycle[line * COLUMNS] < 0) continue;
+      if (!within_offset_bound(a_line, b_line)) begin
+        lines_unbounded++;
+        continue;
+      end
       for (int column = 0; column < COLUMNS; column++) begin
         if (u_pixel_sink.output_cycle[(line * COLUMNS) + column] < 0) continue;
         earliest = u_camera_a.capture_cycle[(a_line * COLUMNS) + column];
@@ -717,6 +748,32 @@ module tb_siarnaq_pcs #(
     end
     if (failures > 5) fail($sformatf("%0d pixels over the latency limit", failures));
   endtask
+
+  // Frames are paired in order. Pixel clock phases move a line end by up to two cycles.
+  function automatic bit within_offset_bound(input int a_line, input int b_line);
+    int frame;
+    int number;
+    int other;
+    longint period;
+    period = longint'(setup[2]);
+    frame = u_camera_a.frame_of[a_line];
+    number = u_camera_a.number_of[a_line];
+    other = u_camera_b.index_of(frame, number);
+    if (other < 0) return 1'b0;
+    if (distance(u_camera_a.line_end(a_line), u_camera_b.line_end(other)) > OFFSET_LIMIT + 4)
+      return 1'b0;
+    if (b_line == 16'hFFFF) return 1'b1;
+    other = u_camera_a.index_of(u_camera_b.frame_of[b_line], u_camera_b.number_of[b_line]);
+    if (other < 0) return 1'b0;
+    if (distance(u_camera_a.line_end(other), u_camera_b.line_end(b_line)) > OFFSET_LIMIT + 4)
+      return 1'b0;
+    return distance(u_camera_a.line_end(a_line), u_camera_a.line_end(other))
+           <= distance(longint'(a_line), longint'(other)) * period + 4;
+  endfunction
+
+  function automatic longint distance(input longint first, input longint second);
+    return (first > second) ? first - second : second - first;
+  endfunction
 
   // Camera A lines whose last pixel was taken by the given cycle
   function automatic int lines_a_by(input longint at_cycle);
@@ -747,6 +804,10 @@ module tb_siarnaq_pcs #(
     $display("test %s, seed %0d, clk_core %0.3f ns, LANES %0d", test_name, seed, period_ns, LANES);
 
     choose_test();
+    if ($value$plusargs("cases=%s", only_case)) begin
+      case_names.delete();
+      split_names(only_case);
+    end
     foreach (case_names[index]) begin
       if (all_errors() > 0) break;
       run_case(case_names[index]);
