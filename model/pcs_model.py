@@ -138,7 +138,7 @@ def float_inverse(r_re, r_im):
     full[:HALF + 1] = r_re + 1j * r_im
     for k in range(HALF + 1, SIZE):
         full[k] = np.conj(full[SIZE - k, (-np.arange(SIZE)) % SIZE])
-    return np.real(np.fft.ifft2(full)).T * 256 * 1.0
+    return np.real(np.fft.ifft2(full)).T * 256
 
 
 # PIXEL SIDE
@@ -157,6 +157,8 @@ def blend(line_a, line_b, dx):
 
 # SYSTEM TIMING
 
+# These delays only order the events. A result that would change if one of them moved
+# by TIMING_MARGIN raises TimingError instead of being written to a case.
 CORE_PS = 13333
 INPUT_CYCLES = 8
 RESULT_CYCLES = {2: 1250, 1: 2600}
@@ -166,7 +168,6 @@ WRITE_CYCLES = 16
 READ_MARGIN = 200
 PAIRING_LINES = 1
 DELAY_SLOTS = 21
-DY_LIMIT = 7
 TIMING_MARGIN = 24
 RESET_WINDOW = 16
 IN_FLIGHT_CYCLES = 150

@@ -65,9 +65,6 @@ class Web:
         mean = self.level.mean()
         self.level = mean + (self.level - mean) * (floor + (1 - floor) * envelope)
 
-    def uniform(self, first, count, value):
-        self.level[first:first + count] = value
-
     def view(self, row, shift=0.0):
         """One 48-pixel strip of web row `row`, moved by `shift` columns (may be fractional)."""
         levels = self.level[row % self.rows]
