@@ -808,10 +808,7 @@ module tb_siarnaq_pcs #(
       case_names.delete();
       split_names(only_case);
     end
-    foreach (case_names[index]) begin
-      if (all_errors() > 0) break;
-      run_case(case_names[index]);
-    end
+    foreach (case_names[index]) run_case(case_names[index]);
 
     if (print_figures && all_errors() == 0) begin
       $display("FIGURE activity_from_ns %0d", longint'(activity_from));
