@@ -556,7 +556,7 @@ module pcs_ring #(
       nb_own_value <= '0;
     end else begin
       nb_own_valid <= nbp_valid[2];
-      nb_own_index <= nbp_index[2];
+      nb_own_index <= nbp_valid[2] ? nbp_index[2] : '0;
       if (!nbp_valid[2]) begin
         nb_own_value <= '0;
       end else if (nbp_low[2]) begin

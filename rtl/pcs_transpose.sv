@@ -211,7 +211,7 @@ module pcs_transpose #(
     end else begin
       a_valid <= readp_valid[2];
       a_first <= readp_valid[2] && readp_count[2] == 5'd0;
-      a_tag   <= {readp_row[2] ? TAG_I2 : TAG_I1, 1'b0, a_k};
+      a_tag   <= readp_valid[2] ? {readp_row[2] ? TAG_I2 : TAG_I1, 1'b0, a_k} : '0;
       a_re    <= readp_valid[2] ? a_sample[31:16] : '0;
       a_im    <= readp_valid[2] ? a_sample[15:0] : '0;
     end
@@ -242,7 +242,7 @@ module pcs_transpose #(
       end else begin
         b_valid <= readp_valid[2];
         b_first <= readp_valid[2] && readp_count[2] == 5'd0;
-        b_tag   <= {readp_row[2] ? TAG_I2 : TAG_I1, 2'b01, readp_index[2][2:0]};
+        b_tag   <= readp_valid[2] ? {readp_row[2] ? TAG_I2 : TAG_I1, 2'b01, readp_index[2][2:0]} : '0;
         b_re    <= readp_valid[2] ? b_sample[31:16] : '0;
         b_im    <= readp_valid[2] ? b_sample[15:0] : '0;
       end
@@ -396,7 +396,7 @@ module pcs_transpose #(
     ram_p0_we    = 1'b0;
     ram_p0_mask  = 4'hf;
     ram_p0_addr  = {1'b1, read_word, 1'b1, read_index[2:0]};
-    ram_p0_wdata = {ga_hold, ga_value};
+    ram_p0_wdata = '0;
     if (rw_valid[4]) begin
       ram_p0_en    = 1'b1;
       ram_p0_we    = 1'b1;
@@ -407,6 +407,7 @@ module pcs_transpose #(
       ram_p0_en    = 1'b1;
       ram_p0_we    = 1'b1;
       ram_p0_addr  = ga_addr;
+      ram_p0_wdata = {ga_hold, ga_value};
     end else if (gb_write) begin
       ram_p0_en    = 1'b1;
       ram_p0_we    = 1'b1;
@@ -419,17 +420,13 @@ module pcs_transpose #(
 
   // PORT 1
   always_comb begin
-    ram_p1_en   = 1'b0;
-    ram_p1_addr = {4'b0000, rw_l[1]};
+    ram_p1_en = fold_read | read_active;
     if (fold_read) begin
-      ram_p1_en = 1'b1;
-    end else if (read_active) begin
-      ram_p1_en = 1'b1;
-      if (read_row) begin
-        ram_p1_addr = {1'b1, read_word, (LANES == 1) ? read_index : {1'b0, read_index[2:0]}};
-      end else begin
-        ram_p1_addr = {1'b0, read_index[2:0], read_count};
-      end
+      ram_p1_addr = {4'b0000, rw_l[1]};
+    end else if (read_row) begin
+      ram_p1_addr = {1'b1, read_word, (LANES == 1) ? read_index : {1'b0, read_index[2:0]}};
+    end else begin
+      ram_p1_addr = {1'b0, read_index[2:0], read_count};
     end
   end
 
