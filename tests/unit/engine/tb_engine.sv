@@ -357,6 +357,20 @@ module tb_engine;
     end
   end
 
+  // KNOWN CONTROL OUTPUTS AFTER RESET
+  always @(posedge clk) begin
+    if (reset_n && cycle > 12) begin
+      if ($isunknown({region_enable, ring_a_cmd_valid, ring_b_cmd_valid, xpose_cmd_valid,
+                      peak_start, nb_start, est_pending, window_full, a_rd_valid, b_rd_valid,
+                      a_pair_release, b_pair_release, la_in_valid, lb_in_valid, cpa_valid,
+                      cpb_valid, pka_valid, pkb_valid, nba_valid, nbb_valid, xa_valid, xb_valid,
+                      ra0_p0_en, ra0_p1_en, ra1_p0_en, ra1_p1_en, rb0_p0_en, rb0_p1_en,
+                      rb1_p0_en, rb1_p1_en, xp0_en, xp0_we, xp1_en})) begin
+        $error("unknown control output of the engine in cycle %0d", cycle);
+      end
+    end
+  end
+
   // SHARED PORTS
   // Every port and the lane inputs take one source at a time.
   task automatic check_sources(input string name, input logic [3:0] sources);
