@@ -386,8 +386,8 @@ module tb_siarnaq_pcs #(
     u_axil.read_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
   endtask
 
-  // A case's reset is placed in its window by the seed, so that the runs of one test
-  // together assert it in consecutive clk_core cycles of a transfer.
+  // A case's reset is placed in its window by the seed, so that the three runs of the
+  // test assert each reset in three consecutive clk_core cycles of a pixel transfer.
   task automatic case_reset(input int index);
     longint earliest;
     logic [3:0] domains;
@@ -396,7 +396,7 @@ module tb_siarnaq_pcs #(
     earliest = longint'(setup[57 + (2 * index)]);
     domains = setup[58 + (2 * index)][3:0];
     window = int'(setup[58 + (2 * index)][23:8]);
-    offset = ((seed - 1) * 3 + index) % (window + 1);
+    offset = ((seed - 1) + (3 * index)) % (window + 1);
     while (cycle < earliest + offset) @(posedge clk_core);
     #($urandom_range(999) * period_ns / 1000.0);
     $display("reset %0d of domains %b at cycle %0d", index, domains, cycle);
@@ -494,6 +494,7 @@ module tb_siarnaq_pcs #(
   // Reads, and writes of GAIN, which the blender ignores while CTRL.gain_auto is set.
   task automatic register_traffic_loop(input longint last_cycle, input bit writes_too);
     logic [31:0] value;
+    logic [31:0] old_value;
     logic [31:0] read_value;
     logic [1:0] write_response;
     logic [1:0] read_response;
@@ -506,7 +507,9 @@ module tb_siarnaq_pcs #(
         u_axil.write_check(ADDR_GAIN, value);
         u_axil.read_check(ADDR_GAIN, value, 32'h03FF_0FFF);
 
-        // A write and a read of one register in the same cycle
+        // A write and a read of one register in the same cycle. The read returns the
+        // old or the new value, and the new one stays.
+        old_value = value;
         value = $urandom & 32'h03FF_0FFF;
         fork
           u_axil.write(ADDR_GAIN, value, 4'hF, write_response);
@@ -514,6 +517,9 @@ module tb_siarnaq_pcs #(
         join
         if (write_response !== 2'b00 || read_response !== 2'b00)
           fail("write and read of GAIN in one cycle were not both answered OKAY");
+        if (read_value !== old_value && read_value !== value)
+          fail($sformatf("read of GAIN meeting a write gave 0x%08h, neither 0x%08h nor 0x%08h",
+                         read_value, old_value, value));
         u_axil.read_check(ADDR_GAIN, value, 32'h03FF_0FFF);
       end
     end
