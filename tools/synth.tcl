@@ -38,6 +38,11 @@ set_keep_hierarchy pcs_reset_sync
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis plans with a late derate 5% above the layout's, since its wire and
+# clock estimates come before placement and the tree.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 # BUILD
 
 synthesize -stages $out_dir/stages
