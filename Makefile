@@ -73,7 +73,7 @@ $(FLOW_BUILD)/outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl
 $(RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/outline.mk $(FLOORPLAN_HOOKS)
 	$(FLOW) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl

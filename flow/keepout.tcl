@@ -2,10 +2,18 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 # KEEP-OUT
 
-# No rows, so no cells, taps or rails, inside the keep-out. Rows that cross it are
-# cut into the pieces on either side.
-set keepout_dbu [lmap value $keepout { expr {round($value * $dbu)} }]
-lassign $keepout_dbu left bottom right top
+# Rows, cells and taps stop one routing cell (6.9 um) short of the keep-out,
+# because cells placed against it left their pins in routing cells of no capacity.
+# Signal wires stop at its edge, and the supply grid may pass over it.
+set halo 6.9
+set cleared [lmap value $keepout side {-1 -1 1 1} { expr {$value + $side * $halo} }]
+create_blockage -region $cleared
+foreach layer {met1 met2 met3 met4} {
+    create_obstruction -region $keepout -layer $layer -except_pg
+}
+
+# Rows that cross the cleared area are cut into the pieces on either side.
+lassign [lmap value $cleared { expr {round($value * $dbu)} }] left bottom right top
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
@@ -26,11 +34,4 @@ foreach row [$block getRows] {
     if {$east_sites > 0} {
         odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $site_width
     }
-}
-
-# A placement blockage and signal-layer obstructions keep cells and wires out.
-# The supply grid may pass over it.
-create_blockage -region $keepout
-foreach layer {met1 met2 met3 met4} {
-    create_obstruction -region $keepout -layer $layer -except_pg
 }
