@@ -29,7 +29,6 @@ module tb_estimate_sink #(
   bit          offered [0:MAX_PACKETS-1];
   bit          last_offered = 1'b0;
   longint      last_offer;
-  longint      arrival_cycle [0:MAX_PACKETS-1];
 
   logic [31:0] held_data;
   logic        held_last;
@@ -172,7 +171,6 @@ module tb_estimate_sink #(
                          words[at_word], expected_word(packet, at_word)));
     end
     offer_cycle[packet] = last_offer;
-    arrival_cycle[packet] = cycle;
     offered[packet] = 1'b1;
     packet++;
   endtask

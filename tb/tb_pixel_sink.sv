@@ -1,4 +1,4 @@
-// Pixel stream sink that checks every line against the case and the latency bound.
+// Pixel stream sink that checks every line against the case and keeps each pixel's cycle.
 `timescale 1ns / 1ps
 
 module tb_pixel_sink #(
@@ -147,7 +147,7 @@ module tb_pixel_sink #(
     end
   endtask
 
-  // RESETS
+  // REALIGNMENT
   // A reset may cut a line short or remove the lines that the case marks. A frame start
   // in the wrong place is accepted only when every line that it skips is marked.
   task automatic realign();
