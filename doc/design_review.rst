@@ -208,15 +208,15 @@ Review table
        ``+test=backpressure``, register field checks
      - limit in RTL (pcs_regs); runs fail
    * - R2-7
-     - The schedule gives the frame lead as exactly 8 cycles from command to lane input
-       for every source, but its two-lane table places the row pass with a lead of 4,
-       and the ring's row pass is built for 6. The table's cycle numbers, and the
-       margin of about 43 cycles derived from them, cannot both hold.
+     - The schedule gave the frame lead as exactly 8 cycles from command to lane input
+       for every source, but its two-lane table placed the row pass with a lead of 4,
+       and the ring's row pass was built for 6, so the table's cycle numbers and the
+       margin derived from them could not all hold.
      - low
-     - Open. The specification must state the lead that the RTL has and recompute the
-       table.
-     - ``+test=workload``: FIGURE estimate_cycles measures the real figure
-     - open; run fails
+     - Fixed. The schedule now gives one frame lead of 7 cycles and cycle tables
+       measured in the engine's unit test, which leave about 37 cycles of margin.
+     - ``+test=workload``: FIGURE estimate_cycles against 1,300
+     - fixed
    * - R2-8
      - The specification includes a register section that does not exist, so nothing
        specifies what rst_cfg_n alone does or its minimum length. The 5-cycle minimum of
@@ -254,3 +254,26 @@ Review table
        feed the sensor if the chip accepts the block's supply noise.
      - none yet; the floorplan check covers only the emptiness of the keep-out
      - open
+   * - R2-11
+     - With dy = -7, an output line within the last 7 lines of camera A's frame needs
+       camera B's line y + 7, which its frame does not have. The blender learns that the
+       line is missing only at camera B's next frame start. With two blank line periods
+       before that frame, output line 61 of peak_edges leaves 3,120 cycles after its
+       earliest input against the bound of 3,016 (8 lines plus 16 cycles).
+     - medium
+     - Open. The camera interface has no frame end, so the latency bound cannot hold at
+       the end of a frame with a negative dy unless camera B's missing line is declared
+       by time (for example one line period after camera B's last line end) or the
+       specification exempts the last 7 lines of a frame.
+     - ``+test=dx_and_peaks``, case peak_edges, latency of every output pixel
+     - open; not yet passing (on the testbench's pending list)
+   * - R2-12
+     - The specification fixes neither the length of the end-of-period scan nor which
+       line of camera B first takes a period's gain and offset when the scan ends as that
+       line starts. In the histogram case output line 16 is blended with period 0's gain
+       in the model and with the reset values in the block.
+     - low
+     - Open. The specification must give the scan's length in cycles, or name the first
+       line of camera B that takes the new values so that it never races the scan.
+     - ``+test=histogram``, case histogram, every output pixel against the model
+     - open; not yet passing (on the testbench's pending list)
