@@ -281,9 +281,11 @@ Events that meet
        at a line period of 375 cycles.
      - triggers and windows
    * - CTRL.est_enable, a frame start or a resync after a trigger
-     - est_enable and the cameras' discard state are taken in the trigger's cycle. An
-       estimate that has started always runs to its result on the lines of its
-       window.
+     - est_enable and the cameras' discard state are taken in the trigger's cycle. A
+       frame start or a resync of a camera whose last window pair still waits for its
+       row pass (at most about 40 cycles after the trigger) abandons the estimate, and
+       no result is given. After that the estimate always runs to its result on the
+       lines of its window.
      - triggers and windows
    * - a new shift while the blender sends lines
      - The shift of trigger line T takes effect from output line T + 5 (T + 9 with
