@@ -130,8 +130,9 @@ eight chains, and no chain changes clock:
    * - scan_in[7] to scan_out[7]
      - clk_pix_b
 
-Scan insertion is not yet part of the synthesis step, so the current netlists have no
-chains and scan_out is not yet driven by scan flops.
+The flow swaps every flop for its scan twin after the floorplan and stitches the eight
+chains by placement after global placement. Each chain enters and leaves through a
+buffer beside its port. No scan shift simulation through the chains has been run yet.
 
 Port budgets
 ------------
@@ -230,7 +231,8 @@ routed layout.
 - The top level (siarnaq_pcs) has not landed, so the testbench cannot pass yet.
 - The flow reaches placement. Clock tree synthesis, routing, parasitic extraction and
   the hand-off views are not built yet.
-- Scan chains are not inserted.
+- The scan chains are stitched in the placed netlist, but no shift simulation has run
+  through them.
 - Insertion delay, skew, IR drop and idle power have not been measured.
 - The SRAM macros have a typical timing view only, so every timing figure that uses
   them will be an estimate.
