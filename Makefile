@@ -124,10 +124,19 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.tcl
 
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
 
+# Every part runs even when an earlier one fails, so one run reports them all. The
+# early sign-off run needs the placement.
 ci:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
-	$(MAKE) place equiv check-floorplan
-	$(SIGNOFF) --early $(FLOW_BUILD)/placed.def --out build/signoff/ci_early
+	@status=0; \
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function || status=1; \
+	if $(MAKE) place; then \
+		$(MAKE) equiv || status=1; \
+		$(MAKE) check-floorplan || status=1; \
+		$(SIGNOFF) --early $(FLOW_BUILD)/placed.def --out build/signoff/ci_early || status=1; \
+	else \
+		status=1; \
+	fi; \
+	exit $$status
 
 # PLACEMENT REPORT
 
