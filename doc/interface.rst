@@ -316,7 +316,19 @@ Events that meet
    * - rst_core_n while a packet is offered
      - The packet ends without its remaining words.
      - estimate output
+   * - a write and a read of one register at the same clk_cfg edge
+     - The read returns the value from before the write.
+     - register bank
+   * - a STICKY event and a clearing write at the same clk_cfg edge
+     - The bit stays set.
+     - register bank
+   * - rst_cfg_n during a register transfer
+     - The transfer ends without a response and the bank returns to its reset values,
+       while the core runs on.
+     - register bank
 
 rst_core_n, rst_pix_a_n and rst_pix_b_n must each be held low for at least 5 clk_core
 cycles (66.7 ns), alone or together, whatever the state of the pixel clocks (Siarnaq-PCS
 specification, reset length).
+rst_cfg_n must be held low for at least 3 clk_cfg cycles (80 ns) (Siarnaq-PCS
+specification, register bank).
