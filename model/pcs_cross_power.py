@@ -35,8 +35,8 @@ def signed_length(value):
 
 def product(a, b):
     """P = A conj(B) at full width, A and B as (re, im) integer pairs."""
-    a_re, a_im = a
-    b_re, b_im = b
+    a_re, a_im = int(a[0]), int(a[1])
+    b_re, b_im = int(b[0]), int(b[1])
     return a_re * b_re + a_im * b_im, a_im * b_re - a_re * b_im
 
 
