@@ -173,6 +173,7 @@ RESET_WINDOW = 16
 IN_FLIGHT_CYCLES = 150
 RUN_MARGIN = 1000
 RESET_CYCLES = 5
+ABANDON_CYCLES = 40
 
 CTRL, HIST_PERIOD, HIST_PCT, GAIN = 0x004, 0x010, 0x014, 0x018
 REGISTER_RESET = {CTRL: 0x7, HIST_PERIOD: 1024, HIST_PCT: 0xF30D, GAIN: 0x100}
@@ -465,6 +466,7 @@ class System:
         self.serial = 0
         self.sequence = 0
         self.busy_until = 0
+        self.last_trigger = None
         self.arriving = []
         self.histogram = Histogram(self)
         self.blender = Blender(self)
@@ -506,6 +508,7 @@ class System:
         line = self.case.lines[camera][index]
         state = self.cameras[camera]
         if line.frame_start:
+            self.check_abandon(cycle)
             state.discarding = False
             state.frame = []
             if camera == 0:
@@ -549,6 +552,7 @@ class System:
         self.results.packets.append(cp.estimate_packet(self.sequence, result))
         self.sequence += 1
         trigger_line = count - 1
+        self.last_trigger = cycle
         self.results.triggers.append((camera, self.cameras[camera].frame[-1], False, result))
         self.busy_until = cycle + RESULT_CYCLES[self.case.lanes] + cp.PACKET_WORDS
         frame = self.blender.current_a()
@@ -565,6 +569,12 @@ class System:
     def scan(self, cycle, payload):
         self.histogram.scan(cycle)
 
+    def check_abandon(self, cycle):
+        """A frame start or resync just after a trigger abandons its estimate."""
+        if self.last_trigger is not None and \
+                -TIMING_MARGIN <= cycle - self.last_trigger <= ABANDON_CYCLES + TIMING_MARGIN:
+            raise TimingError(f"a frame start or reset at cycle {cycle} can abandon an estimate")
+
     def check_frame_start(self, camera, cycle):
         for index, line in enumerate(self.case.lines[camera]):
             start = self.case.arrival(camera, index)[0]
@@ -574,6 +584,8 @@ class System:
     # resets
     def reset(self, cycle, domains):
         last = cycle + RESET_WINDOW + RESET_CYCLES
+        if domains & (CORE_RESET | PIX_A_RESET | PIX_B_RESET):
+            self.check_abandon(cycle)
         if domains & CFG_RESET:
             self.registers = dict(REGISTER_RESET)
         for camera, bit in ((0, PIX_A_RESET), (1, PIX_B_RESET)):

@@ -84,6 +84,7 @@ event moved by 24 cycles or less. The following races are checked:
   a missing line,
 - a result's arrival against the start of the output line from which it takes effect,
 - a line end or start against a reset window,
+- a frame start or reset within 64 cycles of a trigger, which can abandon the estimate,
 - a B line that is about to leave its line delay.
 
 The estimate triggers, the windows, the shift schedule, the frame pairing and the
