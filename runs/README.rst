@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at LANES = 2, at the commit
-named. Timing is read after detailed placement at ss_100C_1v60 (setup) and
+Each row is one run of the flow on the full design at LANES = 2, with the RTL and
+flow of the commit named. Timing is read after detailed placement at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold) in functional mode, with ideal clocks through the regional
 clock gates, 5% OCV, the 3% setup uncertainty and the scan flops in place. The
 SRAMs have a typical view only, so every figure on an SRAM path is an estimate.
@@ -40,7 +40,7 @@ been routed yet, so there is no DRC count.
      - not routed
      - 604,746, 45.4%
    * - `place_03 <place_03_sram_capture.rst>`_
-     - cadfd3f
+     - RTL of c9c8594, flow of cadfd3f
      - detailed placement
      - 0.360
      - 0.000
@@ -48,28 +48,46 @@ been routed yet, so there is no DRC count.
      - 4
      - not routed
      - 606,738, 45.4%
+   * - place_04
+     - 09fd7d6
+     - detailed placement
+     - 0.450
+     - 0.000
+     - 0.128
+     - 9
+     - not routed
+     - 606,002, 45.4%
 
 Design size
 -----------
 
 Synthesis at the slow corner, before scan, counting the eight macros and the ten
-clock gates (commit c9c8594, the synthesis settings of place_02):
+clock gates:
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
-     - cells
+     - cells (c9c8594)
+     - cells (09fd7d6)
      - registers
-     - area with macros (um2)
+     - area with macros at 09fd7d6 (um2)
    * - 1
      - 35,622
+     - 36,308
      - 10,466
-     - 2,446,846
+     - 2,449,844
    * - 2
      - 42,842
+     - 43,265
      - 12,399
-     - 2,526,805
+     - 2,528,764
 
-With the late synthesis derate of place_03 the LANES = 2 netlist holds 43,311
-cells. ``make cells`` repeats both counts.
+The later counts include the late synthesis derate of place_02's fixes (about 1%
+more cells). Against the planned 38,000 cells, LANES = 1 is 4% under and LANES = 2
+is 14% over. ``make cells`` repeats both counts.
+
+In place_04 the worst setup path is the cross-power CORDIC
+(u_cross_power.vector_y[6][14] to vector_y[7][14], +0.450 ns), and the nine
+routing cells over capacity, by one or two tracks, sit outside the keep-out's
+south-west corner, where the cross-power logic wraps around it.
