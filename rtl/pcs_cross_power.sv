@@ -57,10 +57,10 @@ module pcs_cross_power (
   logic signed [8:0]  b_im_low;
   logic signed [7:0]  b_re_high;
   logic signed [7:0]  b_im_high;
-  logic signed [24:0] ar_br_low_2;
-  logic signed [24:0] ai_bi_low_2;
-  logic signed [24:0] ai_br_low_2;
-  logic signed [24:0] ar_bi_low_2;
+  logic signed [23:0] ar_br_low_2;
+  logic signed [23:0] ai_bi_low_2;
+  logic signed [23:0] ai_br_low_2;
+  logic signed [23:0] ar_bi_low_2;
   logic signed [23:0] ar_br_high_2;
   logic signed [23:0] ai_bi_high_2;
   logic signed [23:0] ai_br_high_2;
@@ -72,10 +72,10 @@ module pcs_cross_power (
   assign b_im_high = b_im_1[15:8];
 
   always_ff @(posedge clk) begin
-    ar_br_low_2  <= 25'(a_re_1) * 25'(b_re_low);
-    ai_bi_low_2  <= 25'(a_im_1) * 25'(b_im_low);
-    ai_br_low_2  <= 25'(a_im_1) * 25'(b_re_low);
-    ar_bi_low_2  <= 25'(a_re_1) * 25'(b_im_low);
+    ar_br_low_2  <= 24'(a_re_1) * 24'(b_re_low);
+    ai_bi_low_2  <= 24'(a_im_1) * 24'(b_im_low);
+    ai_br_low_2  <= 24'(a_im_1) * 24'(b_re_low);
+    ar_bi_low_2  <= 24'(a_re_1) * 24'(b_im_low);
     ar_br_high_2 <= 24'(a_re_1) * 24'(b_re_high);
     ai_bi_high_2 <= 24'(a_im_1) * 24'(b_im_high);
     ai_br_high_2 <= 24'(a_im_1) * 24'(b_re_high);
@@ -144,17 +144,12 @@ module pcs_cross_power (
   end
 
   // STAGE 6: NORMALIZATION
-  logic [11:0]        x_shifted;
-  logic signed [12:0] y_shifted;
-  logic signed [14:0] vector_x [0:ITERATIONS-1];
-  logic signed [14:0] vector_y [0:ITERATIONS-1];
-
-  assign x_shifted = 12'({x_5, 4'b0000} >> shift_5);
-  assign y_shifted = 13'($signed({y_5, 4'b0000}) >>> shift_5);
+  logic [11:0]        x_0;
+  logic signed [12:0] y_0;
 
   always_ff @(posedge clk) begin
-    vector_x[0] <= $signed({3'b000, x_shifted});
-    vector_y[0] <= 15'(y_shifted);
+    x_0 <= 12'({x_5, 4'b0000} >> shift_5);
+    y_0 <= 13'($signed({y_5, 4'b0000}) >>> shift_5);
   end
 
   // FLAGS TO THE ROUNDING STAGE
@@ -171,48 +166,89 @@ module pcs_cross_power (
   end
 
   // STAGES 7 TO 18: CORDIC
-  // Iteration i runs in stage 7 + i. The direction is the sign of y_i, and the
-  // rotation of the constant vector follows the vectoring in the same stage.
+  // Iteration i runs in stage 7 + i. Its direction is the sign of y_i, and the
+  // rotation of the constant vector follows the vectoring in the same stage. Only what
+  // a later iteration reads is kept: the last vectoring step keeps its direction, the
+  // first rotation keeps its direction alone, and the last keeps u and v above the
+  // rounding bit.
   logic               up [0:ITERATIONS-1];
-  logic signed [12:0] rotation_u [1:ITERATIONS];
-  logic signed [12:0] rotation_v [1:ITERATIONS];
+  logic signed [14:0] vector_x [1:ITERATIONS-2];
+  logic signed [14:0] vector_y [1:ITERATIONS-2];
+  logic               last_up;
+  logic               first_up;
+  logic signed [12:0] rotation_u [2:ITERATIONS-1];
+  logic signed [12:0] rotation_v [2:ITERATIONS-1];
+  logic signed [7:0]  final_u;                           // floor(u_12 / 32)
+  logic signed [7:0]  final_v;
 
-  for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
-    assign up[i] = ~vector_y[i][14];
+  for (genvar i = 0; i < ITERATIONS - 1; i++) begin : g_vectoring
+    logic signed [14:0] x_in;
+    logic signed [14:0] y_in;
+    logic signed [14:0] y_next;
 
-    if (i < ITERATIONS - 1) begin : g_vectoring
-      always_ff @(posedge clk) begin
-        if (up[i]) begin
-          vector_x[i+1] <= vector_x[i] + (vector_y[i] >>> i);
-          vector_y[i+1] <= vector_y[i] - (vector_x[i] >>> i);
-        end else begin
-          vector_x[i+1] <= vector_x[i] - (vector_y[i] >>> i);
-          vector_y[i+1] <= vector_y[i] + (vector_x[i] >>> i);
-        end
-      end
+    if (i == 0) begin : g_first
+      assign x_in = $signed({3'b000, x_0});
+      assign y_in = 15'(y_0);
+    end else begin : g_next
+      assign x_in = vector_x[i];
+      assign y_in = vector_y[i];
     end
 
-    if (i == 0) begin : g_first_rotation
+    assign up[i]  = ~y_in[14];
+    assign y_next = up[i] ? y_in - (x_in >>> i) : y_in + (x_in >>> i);
+
+    if (i < ITERATIONS - 2) begin : g_keep
       always_ff @(posedge clk) begin
-        rotation_u[1] <= ROTATION_START;
-        rotation_v[1] <= up[0] ? ROTATION_START : -ROTATION_START;
+        vector_x[i+1] <= up[i] ? x_in + (y_in >>> i) : x_in - (y_in >>> i);
+        vector_y[i+1] <= y_next;
       end
-    end else begin : g_rotation
+    end else begin : g_last
       always_ff @(posedge clk) begin
-        if (up[i]) begin
-          rotation_u[i+1] <= rotation_u[i] - (rotation_v[i] >>> i);
-          rotation_v[i+1] <= rotation_v[i] + (rotation_u[i] >>> i);
-        end else begin
-          rotation_u[i+1] <= rotation_u[i] + (rotation_v[i] >>> i);
-          rotation_v[i+1] <= rotation_v[i] - (rotation_u[i] >>> i);
-        end
+        last_up <= y_next >= 0;
+      end
+    end
+  end
+
+  assign up[ITERATIONS-1] = last_up;
+
+  always_ff @(posedge clk) begin
+    first_up <= up[0];
+  end
+
+  for (genvar i = 1; i < ITERATIONS; i++) begin : g_rotation
+    logic signed [12:0] u_in;
+    logic signed [12:0] v_in;
+    logic signed [12:0] u_next;
+    logic signed [12:0] v_next;
+
+    if (i == 1) begin : g_first
+      assign u_in = ROTATION_START;
+      assign v_in = first_up ? ROTATION_START : -ROTATION_START;
+    end else begin : g_next
+      assign u_in = rotation_u[i];
+      assign v_in = rotation_v[i];
+    end
+
+    assign u_next = up[i] ? u_in - (v_in >>> i) : u_in + (v_in >>> i);
+    assign v_next = up[i] ? v_in + (u_in >>> i) : v_in - (u_in >>> i);
+
+    if (i < ITERATIONS - 1) begin : g_keep
+      always_ff @(posedge clk) begin
+        rotation_u[i+1] <= u_next;
+        rotation_v[i+1] <= v_next;
+      end
+    end else begin : g_last
+      always_ff @(posedge clk) begin
+        final_u <= 8'(u_next >>> 5);
+        final_v <= 8'(v_next >>> 5);
       end
     end
   end
 
   // STAGE 19: ROUNDING
-  logic signed [12:0] round_u;
-  logic signed [12:0] round_v;
+  // floor((u + 32) / 64) is taken as floor((floor(u / 32) + 1) / 2).
+  logic signed [7:0]  round_u;
+  logic signed [7:0]  round_v;
   logic signed [7:0]  rounded_re;
   logic signed [7:0]  rounded_im;
   logic               keep;
@@ -220,10 +256,10 @@ module pcs_cross_power (
   logic signed [7:0]  result_im [CORDIC_END+1:LATENCY];
   logic [9:0]         result_tag [CORDIC_END+1:LATENCY];
 
-  assign round_u    = rotation_u[ITERATIONS] + 13'sd32;
-  assign round_v    = rotation_v[ITERATIONS] + 13'sd32;
-  assign rounded_re = flip_pipe[CORDIC_END] ? -8'(round_u >>> 6) : 8'(round_u >>> 6);
-  assign rounded_im = flip_pipe[CORDIC_END] ? -8'(round_v >>> 6) : 8'(round_v >>> 6);
+  assign round_u    = (final_u + 8'sd1) >>> 1;
+  assign round_v    = (final_v + 8'sd1) >>> 1;
+  assign rounded_re = flip_pipe[CORDIC_END] ? -round_u : round_u;
+  assign rounded_im = flip_pipe[CORDIC_END] ? -round_v : round_v;
   assign keep       = valid_pipe[CORDIC_END] && !zero_pipe[CORDIC_END];
 
   // STAGES 20 TO 24: DELAY TO CROSS_LATENCY

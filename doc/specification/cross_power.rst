@@ -86,7 +86,8 @@ B is split at bit 8 into an unsigned low byte and a signed high byte.
    * - 6
      - x0 and y0
    * - 7 to 18
-     - x, y, u and v after iteration ``stage - 7``
+     - x, y, u and v after iteration ``stage - 7``, as far as a later iteration reads
+       them (stage 18 keeps ``floor(u_12 / 32)`` and ``floor(v_12 / 32)``)
    * - 19
      - R, rounded, negated on a flip and zeroed by the zero rule
    * - 20 to 24
