@@ -69,7 +69,7 @@ module pcs_async_fifo #(
   );
 
   // WRITE SIDE
-  assign push        = wr_en & ~wr_full;
+  assign push        = wr_en & ~wr_full & wr_reset_n;
   assign wr_bin_next = wr_bin + {{DEPTH_LOG2{1'b0}}, push};
   assign wr_full     = wr_gray == {~rd_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_sync[DEPTH_LOG2-2:0]};
 

@@ -497,7 +497,7 @@ module pcs_blend #(
   logic [9:0]  a_read_base;
   logic [10:0] b_read_base;
   logic        in_overlap;
-  logic [5:0]  rest_sum;
+  logic [6:0]  rest_sum;
   logic        issue;
   logic        can_issue;
 
@@ -516,7 +516,7 @@ module pcs_blend #(
 
   assign step_rest  = 6'(9'd256 - 9'(step_whole * span));
   assign in_overlap = blend_line & (column >= first_column) & (column <= last_column);
-  assign rest_sum   = weight_rest + step_rest;
+  assign rest_sum   = {1'b0, weight_rest} + {1'b0, step_rest};
   assign issue      = (state == SEND) & can_issue;
 
   always_ff @(posedge clk) begin
@@ -608,12 +608,12 @@ module pcs_blend #(
           if (issue) begin
             column <= column + 6'd1;
             if (in_overlap) begin
-              if (rest_sum >= span) begin
+              if (rest_sum >= {1'b0, span}) begin
                 weight      <= weight + {5'd0, step_whole} + 9'd1;
-                weight_rest <= rest_sum - span;
+                weight_rest <= 6'(rest_sum - {1'b0, span});
               end else begin
                 weight      <= weight + {5'd0, step_whole};
-                weight_rest <= rest_sum;
+                weight_rest <= rest_sum[5:0];
               end
             end
             if (column == 6'(LAST_COLUMN)) begin

@@ -24,6 +24,7 @@ module pcs_hist_camera (
   logic        line_counted;
   logic        gap_line;
   logic        take_line;
+  logic        done_now;
   logic        push;
   logic        full;
 
@@ -34,7 +35,8 @@ module pcs_hist_camera (
   assign gap_line     = line_index == lines;
   assign line_counted = ~gap_line & (camera_period == period_now);
   assign push         = pix_valid & (pix_line_start ? take_line & line_counted : in_line);
-  assign done         = (camera_period != period_now) | (gap_line & ~in_line);
+  assign done_now     = (camera_period == period_now) & gap_line
+                      & ((pix_valid & line_end) | take_line);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -58,6 +60,17 @@ module pcs_hist_camera (
       end else if (line_end) begin
         in_line <= 1'b0;
       end
+    end
+  end
+
+  // A camera is done with the period being counted when it ends line P - 1 of it, or
+  // at its gap line if line P - 1 never ended. The flag stays until the period ends,
+  // since the camera may go on into the next period first.
+  always_ff @(posedge clk) begin
+    if (!reset_n | period_end) begin
+      done <= 1'b0;
+    end else if (done_now) begin
+      done <= 1'b1;
     end
   end
 
