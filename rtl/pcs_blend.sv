@@ -70,25 +70,31 @@ module pcs_blend #(
 
   // RESULT HOLD
   // pcs_peak's result can come while the blend region is closed, so it is held on the
-  // free trunk until the gated part has taken it.
+  // free trunk until the gated part has taken it. Only the rising edge of result_valid
+  // counts, because a closed peak region holds its pulse high.
   logic        hold_toggle;
   logic [4:0]  hold_dx;
   logic [4:0]  hold_dy;
   logic [15:0] hold_line;
   logic        seen_toggle;
   logic        take_result;
+  logic        result_seen;
 
   always_ff @(posedge clk_free) begin
     if (!reset_n) begin
+      result_seen <= 1'b0;
       hold_toggle <= 1'b0;
       hold_dx     <= '0;
       hold_dy     <= '0;
       hold_line   <= '0;
-    end else if (result_valid & ~result_no_estimate) begin
-      hold_toggle <= ~hold_toggle;
-      hold_dx     <= result_dx;
-      hold_dy     <= result_dy;
-      hold_line   <= est_line;
+    end else begin
+      result_seen <= result_valid;
+      if (result_valid & ~result_seen & ~result_no_estimate) begin
+        hold_toggle <= ~hold_toggle;
+        hold_dx     <= result_dx;
+        hold_dy     <= result_dy;
+        hold_line   <= est_line;
+      end
     end
   end
 
