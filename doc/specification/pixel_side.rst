@@ -419,6 +419,6 @@ port names (hist_p0_en to p0_en and so on).
      - u_delay_b, the same
 
 pcs_blend takes the top's LANES parameter for its shift delay. The result is captured
-on the free trunk, because pcs_peak's result_valid can come while
-the blend region is closed. The holding register keeps busy high until the blender has
-taken it.
+on the free trunk at the rising edge of result_valid, because it can come while the
+blend region is closed, and a closed peak region holds the pulse high. The holding
+register keeps busy high until the blender has taken it.

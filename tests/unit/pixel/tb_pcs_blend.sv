@@ -179,7 +179,8 @@ module tb_pcs_blend #(
       est_line     = estimates[index][31:16];
       result_dx    = estimates[index][12:8];
       result_dy    = estimates[index][4:0];
-      @(negedge clk);
+      // A closed peak region holds its pulse, so the pulse is sometimes longer.
+      repeat ($urandom_range(1, 4)) @(negedge clk);
       result_valid = 1'b0;
     end
   endtask
