@@ -222,30 +222,21 @@ module pcs_input (
     return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
   endfunction
 
-  // Reads of the three slots go through explicit selects, so that no index runs past
-  // the last slot.
-  function automatic logic [14:0] pick_line(input logic [1:0] slot);
-    case (slot)
-      2'd0:    return slot_line[0][15:1];
-      2'd1:    return slot_line[1][15:1];
-      default: return slot_line[2][15:1];
-    endcase
-  endfunction
-
-  function automatic logic [7:0] pick_pixel(input logic [1:0] slot, input logic [4:0] index);
-    case (slot)
-      2'd0:    return slot_pixels[0][index];
-      2'd1:    return slot_pixels[1][index];
-      default: return slot_pixels[2][index];
-    endcase
-  endfunction
-
   assign second_slot  = slot_add(head, 2'd1);
   assign pair_ready   = (count >= 2'd2) & slot_done[head] & slot_done[second_slot];
-  assign pair_m       = pick_line(head);
   assign release_pair = pair_release & pair_ready;
   assign head_next    = release_pair ? slot_add(head, 2'd2) : head;
   assign kept_count   = (release_pair ? count - 2'd2 : count) - {1'b0, abandon};
+
+  // Reads of the three slots go through explicit selects, so that no index runs past
+  // the last slot.
+  always_comb begin
+    case (head)
+      2'd0:    pair_m = slot_line[0][15:1];
+      2'd1:    pair_m = slot_line[1][15:1];
+      default: pair_m = slot_line[2][15:1];
+    endcase
+  end
 
   // A frame start drops an unpaired even line of the old frame.
   assign tail_count   = kept_count - {1'b0, take_frame & kept_count[0]};
@@ -302,6 +293,26 @@ module pcs_input (
   logic signed [15:0] even_product;
   logic signed [15:0] odd_product;
 
+  logic [7:0] even_select [KEPT_COLUMNS];
+  logic [7:0] odd_select [KEPT_COLUMNS];
+
+  always_comb begin
+    case (head)
+      2'd0: begin
+        even_select = slot_pixels[0];
+        odd_select  = slot_pixels[1];
+      end
+      2'd1: begin
+        even_select = slot_pixels[1];
+        odd_select  = slot_pixels[2];
+      end
+      default: begin
+        even_select = slot_pixels[2];
+        odd_select  = slot_pixels[0];
+      end
+    endcase
+  end
+
   assign even_centered = signed'({1'b0, even_pixel} - 9'd128);
   assign odd_centered  = signed'({1'b0, odd_pixel} - 9'd128);
   assign weight_signed = signed'({1'b0, weight});
@@ -340,8 +351,8 @@ module pcs_input (
     end else begin
       read_valid <= rd_valid;
       if (rd_valid) begin
-        even_pixel <= pick_pixel(head, rd_col);
-        odd_pixel  <= pick_pixel(second_slot, rd_col);
+        even_pixel <= even_select[rd_col];
+        odd_pixel  <= odd_select[rd_col];
         weight     <= window(rd_col);
       end
       if (read_valid) begin
