@@ -4,8 +4,6 @@
 # pixel flops, so no chain changes clock. Flops are ordered by a serpentine walk
 # over the placement and the core flops are cut into five runs of equal length.
 set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_cfg clk_pix_a clk_pix_b}
 
 # The port that clocks a pin, through clock gates, buffers and inverters.

@@ -187,8 +187,7 @@ foreach {wrapper orientation edges} $macro_plan {
     }
 }
 
-# No two macros closer than a channel, none off the placement grid.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+# No two macros closer than a channel, none off the manufacturing grid.
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] % 5 || [$box yMin] % 5} { fault "macros: [$inst getName] is off the manufacturing grid" }
