@@ -25,6 +25,7 @@ vectors:
 	python3 $(HERE)/vectors.py --out $(BUILD)/vectors
 	python3 $(HERE)/vectors.py --out $(BUILD)/vectors_one_lane --lanes 1
 	python3 $(HERE)/vectors.py --out $(BUILD)/vectors_steady --steady
+	python3 $(HERE)/vectors.py --out $(BUILD)/vectors_longest --longest
 
 $(BUILD)/fifo.f: $(HERE)/tb_pcs_async_fifo.sv $(FIFO_RTL)
 	mkdir -p $(BUILD)
@@ -52,6 +53,7 @@ input: $(BUILD)/input.f vectors
 
 histogram: $(BUILD)/histogram.f vectors
 	$(foreach seed,$(SEEDS),$(call unit_pixel_random,tb_pcs_histogram,$<,+vectors=$(BUILD)/vectors,$(BUILD)/histogram_$(seed).log,$(seed),pcs_histogram) &&) true
+	$(call unit_pixel_run,tb_pcs_histogram,$<,+vectors=$(BUILD)/vectors_longest,$(BUILD)/histogram_longest.log)
 
 blend: $(BUILD)/blend.f vectors
 	$(call unit_pixel_random,tb_pcs_blend,$<,+vectors=$(BUILD)/vectors_steady +latency,$(BUILD)/blend_latency.log,1,pcs_blend)

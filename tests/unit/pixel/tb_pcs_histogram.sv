@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_pcs_histogram;
 
-  localparam int MAX_LINES   = 64;
+  localparam int MAX_LINES   = 2800;
   localparam int MAX_PERIODS = 16;
 
   logic clk = 1'b0;
@@ -82,7 +82,7 @@ module tb_pcs_histogram;
   // VECTORS
   logic [7:0]  a_pixels [MAX_LINES * 48];
   logic [7:0]  b_pixels [MAX_LINES * 48];
-  logic [31:0] starts [MAX_LINES];
+  logic [63:0] starts [MAX_LINES];
   logic [31:0] counts [MAX_PERIODS * 256];
   logic [31:0] expected [MAX_PERIODS * 3];
   int          lines;
@@ -121,7 +121,7 @@ module tb_pcs_histogram;
   task automatic camera(input bit camera_b);
     for (int line = 0; line < lines; line++) begin
       int at;
-      at = camera_b ? starts[line][15:0] : starts[line][31:16];
+      at = camera_b ? starts[line][31:0] : starts[line][63:32];
       while (cycle < at) @(posedge clk);
       send_line(camera_b, line);
     end

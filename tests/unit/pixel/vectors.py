@@ -60,18 +60,33 @@ def line_starts(rng, count, first=0, limit=300):
 
 # HISTOGRAM
 
-def histogram_vectors(out, period=4, lines=45, seed=11):
+def histogram_vectors(out, period=4, lines=45, seed=11, longest=False):
     rng = random.Random(seed)
-    lines_a = [run_line(rng, 40, 220) for _ in range(lines)]
-    lines_b = [run_line(rng, 10, 160) for _ in range(lines)]
-    lines_b[7] = [77] * px.WIDTH
+    if longest:
+        # The longest period of equal pixels fills one bin to 65,520 without a wrap.
+        # Lines follow closely, since only the period's end needs the full line time.
+        period = px.PERIOD_LIMIT
+        lines = 2 * period + 3
+        lines_a = [[200] * px.WIDTH for _ in range(lines)]
+        lines_b = [[50] * px.WIDTH for _ in range(lines)]
+        lines_b[period + 5] = [60] * px.WIDTH
+        a_starts = []
+        cycle = 600
+        for n in range(lines):
+            a_starts.append(cycle)
+            cycle += 2 * LINE_PERIOD if n % (period + 1) >= period - 2 else 100
+        b_starts = list(a_starts)
+    else:
+        lines_a = [run_line(rng, 40, 220) for _ in range(lines)]
+        lines_b = [run_line(rng, 10, 160) for _ in range(lines)]
+        lines_b[7] = [77] * px.WIDTH
+        # Aligned stretches send two pixels a cycle into the queues.
+        a_starts, b_starts = line_starts(rng, lines, first=600)
     results = px.histogram_periods(lines_a, lines_b, period, PCT_LOW, PCT_HIGH)
 
-    # Aligned stretches send two pixels a cycle into the queues.
-    a_starts, b_starts = line_starts(rng, lines, first=600)
     write_hex(os.path.join(out, 'hist_a.hex'), [p for line in lines_a for p in line], 2)
     write_hex(os.path.join(out, 'hist_b.hex'), [p for line in lines_b for p in line], 2)
-    write_hex(os.path.join(out, 'hist_start.hex'), [a << 16 | b for a, b in zip(a_starts, b_starts)], 8)
+    write_hex(os.path.join(out, 'hist_start.hex'), [a << 32 | b for a, b in zip(a_starts, b_starts)], 16)
     counts = []
     expected = []
     for result in results:
@@ -259,9 +274,10 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--lanes', type=int, default=2)
     parser.add_argument('--steady', action='store_true')
+    parser.add_argument('--longest', action='store_true')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    histogram_vectors(args.out)
+    histogram_vectors(args.out, longest=args.longest)
     blend_vectors(args.out, lanes=args.lanes, steady=args.steady)
     input_vectors(args.out)
 
