@@ -1,6 +1,6 @@
 // Siarnaq-PCS top level: phase-correlation stitcher of two line-scan camera strips.
 module siarnaq_pcs #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // CLOCKS AND RESETS
   input  logic        clk_core,
