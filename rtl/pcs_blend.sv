@@ -60,6 +60,11 @@ module pcs_blend #(
   // An estimate ends within 1,300 cycles with two lanes and about 2,600 with one.
   localparam int SHIFT_DELAY = (LANES == 1) ? 9 : 5;
 
+  // Camera A's frame counts as ended when no line has started for this much longer than
+  // the spacing of its last two line starts. Lines waiting for B lines beyond the frame
+  // then go out with A alone, within the latency bound.
+  localparam int END_MARGIN  = 256;
+
   function automatic logic [4:0] slot_next(input logic [4:0] slot);
     return (slot == 5'(SLOTS - 1)) ? 5'd0 : slot + 5'd1;
   endfunction
@@ -123,6 +128,9 @@ module pcs_blend #(
   logic        a_free;
   logic        a_line_first;
   logic        output_take;
+  logic [15:0] a_since;
+  logic [15:0] a_spacing;
+  logic        a_frame_done;
 
   assign a_start   = a_pix_valid & a_pix_line_start;
   assign a_abandon = a_writing & (a_start | a_resync);
@@ -188,6 +196,25 @@ module pcs_blend #(
       a_frame_tag[a_current] <= a_frame;
     end
   end
+
+  // FRAME END OF CAMERA A
+  // A frame's first line has no spacing yet, so the end is not sought before its second
+  // line starts.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a_since   <= '0;
+      a_spacing <= '1;
+    end else begin
+      if (a_start) begin
+        a_since   <= '0;
+        a_spacing <= a_pix_frame_start ? 16'hFFFF : a_since;
+      end else if (a_since != 16'hFFFF) begin
+        a_since <= a_since + 16'd1;
+      end
+    end
+  end
+
+  assign a_frame_done = ~a_frame_open | ({1'b0, a_since} > {1'b0, a_spacing} + 17'(END_MARGIN));
 
   // Writes are registered so that the macro pins see flops.
   logic [9:0] a_line_base;
@@ -460,7 +487,7 @@ module pcs_blend #(
     end else if (use_current) begin
       if (source_line < current_lines) begin
         lookup_seq = current_base + source_line[7:0];
-      end else if (current_open) begin
+      end else if (current_open & ~(a_frame_done & (out_frame == a_frame) & (source_line >= a_frame_lines))) begin
         lookup_wait = 1'b1;
       end else begin
         lookup_missing = 1'b1;

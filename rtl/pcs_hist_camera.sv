@@ -14,12 +14,12 @@ module pcs_hist_camera (
   output logic [7:0]  head,
   output logic        not_empty,
   output logic        done,
+  output logic        camera_period,  // parity of the period the camera's lines are in
   output logic [15:0] total
 );
 
   logic [10:0] line_index;
   logic [10:0] lines;
-  logic        camera_period;
   logic        in_line;
   logic        line_counted;
   logic        gap_line;

@@ -60,6 +60,8 @@ module pcs_histogram (
   logic [15:0] b_total;
   logic        a_pop;
   logic        b_pop;
+  logic        a_period;
+  logic        b_period;
 
   pcs_hist_camera u_camera_a (
     .clk            (clk),
@@ -76,6 +78,7 @@ module pcs_histogram (
     .head           (a_head),
     .not_empty      (a_not_empty),
     .done           (a_done),
+    .camera_period  (a_period),
     .total          (a_total)
   );
 
@@ -94,6 +97,7 @@ module pcs_histogram (
     .head           (b_head),
     .not_empty      (b_not_empty),
     .done           (b_done),
+    .camera_period  (b_period),
     .total          (b_total)
   );
 
@@ -390,6 +394,10 @@ module pcs_histogram (
   // STATE
   logic [11:0] gain_value;
   logic [9:0]  offset_value;
+  logic        pending;
+  logic        pending_period;
+  logic [11:0] pending_gain;
+  logic [9:0]  pending_offset;
 
   assign period_end = (state == OFFSET) & (step == 9'd9);
 
@@ -401,7 +409,16 @@ module pcs_histogram (
       gain_value   <= 12'd256;
       offset_value <= '0;
       percentiles  <= '0;
+      pending      <= 1'b0;
     end else begin
+      // A period's gain and offset take effect once both cameras have started their line
+      // P, which is not counted, so that they apply from line 0 of camera B's next period.
+      if (pending && a_period != pending_period && b_period != pending_period) begin
+        pending      <= 1'b0;
+        gain_value   <= pending_gain;
+        offset_value <= pending_offset;
+      end
+
       case (state)
         CLEAR: begin
           step <= step + 9'd1;
@@ -444,9 +461,11 @@ module pcs_histogram (
             step       <= '0;
             period_now <= ~period_now;
             if ((a_total != 16'd0) && (b_total != 16'd0)) begin
-              gain_value   <= product_gain;
-              offset_value <= offset_result;
-              percentiles  <= {high_b, low_b, high_a, low_a};
+              pending        <= 1'b1;
+              pending_period <= period_now;
+              pending_gain   <= product_gain;
+              pending_offset <= offset_result;
+              percentiles    <= {high_b, low_b, high_a, low_a};
             end
           end
         end
