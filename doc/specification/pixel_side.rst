@@ -200,11 +200,19 @@ The gain has 8 fraction bits and the offset is signed:
 - ``B' = clamp(((B * gain + 128) >> 8) + offset, 0, 255)``.
 
 A period in which either camera counted no pixel leaves percentiles, gain and offset
-unchanged. After reset the gain is 256 and the offset 0. With CTRL.gain_auto set the
-blender applies these values, and otherwise GAIN's manual values. The applied pair is
-taken at the start of each line of camera B and applies to that whole line, so the
-values of period k apply to camera B's lines from the first line of period k + 1 on.
-PERCENTILES and GAIN_APPLIED show the same values.
+unchanged. After reset the gain is 256 and the offset 0.
+
+The scan and the gain take at most 350 cycles from the cycle in which the later camera
+ends line P - 1: up to 54 to drain the queues and the pipeline, 8 for the thresholds,
+259 for the scan and 27 for the division and the offset. PERCENTILES changes at the end
+of the scan. The new gain and offset take effect once both cameras have started their
+line P, and the blender takes the applied pair at the first pixel of each line of
+camera B for the whole line. Period k's values therefore apply exactly from line 0 of
+camera B's period k + 1, while its line P still takes the values of period k - 1 (gain
+256 and offset 0 after reset). This holds when camera B's next period starts at least
+350 cycles after the later camera ended line P - 1, which the line rate and the offset
+bound give (at least 402 cycles). With CTRL.gain_auto clear, GAIN's manual values apply
+from the next line of camera B. GAIN_APPLIED shows the pair in force.
 
 Blender
 ^^^^^^^
@@ -239,8 +247,16 @@ B's line j is missing for output line y when:
   frame had no line j,
 - camera B is discarding, or the partner frame ended (by reset or error) before line j,
 - the line was overwritten or not stored (see overflow below),
+- camera A's frame of line y has ended and j is at least the number of lines camera A
+  ended in it,
 - CTRL.blend_enable is 0 at the start of the output line.
 
+Camera A's frame counts as ended when it resyncs, or when no line of camera A has
+started for 256 cycles longer than the spacing of its last two line starts. The first
+line of a frame has no spacing, so the end is not sought before the second. This
+releases the last lines of a frame at dy < 0 within the latency bound, whether or not
+another frame follows, and it needs both cameras' frames to hold the same number of
+lines. The 256 cycles leave room for a change of the line period between two lines.
 While camera B has not yet started the partner frame, or it is in the partner frame and
 has not ended line j, the output line waits. Lines of camera B received before a reset
 of its FIFO stay usable, and every line after them is missing until the next frame start.
