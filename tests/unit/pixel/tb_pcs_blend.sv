@@ -269,9 +269,10 @@ module tb_pcs_blend #(
     join
 
     // Camera B stops and holds its FIFO in reset, which releases the lines that wait for
-    // its lines beyond the end of the frame.
+    // its lines beyond the end of the frame. The latency run leaves that to the wait
+    // limit.
     repeat (3000) @(posedge clk);
-    cameras_stopped = 1'b1;
+    cameras_stopped = !check_latency;
     repeat (6000) @(posedge clk);
 
     if (out_line != out_lines) begin

@@ -85,6 +85,8 @@ module tb_pcs_histogram;
   logic [63:0] starts [MAX_LINES];
   logic [31:0] counts [MAX_PERIODS * 256];
   logic [31:0] expected [MAX_PERIODS * 3];
+  logic [23:0] line_gains [MAX_LINES];
+  int          b_lines_seen = 0;
   int          lines;
   int          periods;
   int          errors = 0;
@@ -147,13 +149,22 @@ module tb_pcs_histogram;
     if (reset_n && dut.period_end) begin
       ends++;
       @(posedge clk);
-      if (percentiles !== expected[3 * (ends - 1)] || gain !== expected[3 * (ends - 1) + 1][11:0]
-          || offset !== expected[3 * (ends - 1) + 2][9:0]) begin
-        $error("period %0d: percentiles %h gain %0d offset %h, model %h %0d %h", ends - 1,
-               percentiles, gain, offset, expected[3 * (ends - 1)],
-               expected[3 * (ends - 1) + 1], expected[3 * (ends - 1) + 2]);
+      if (percentiles !== expected[3 * (ends - 1)]) begin
+        $error("period %0d: percentiles %h, model %h", ends - 1, percentiles, expected[3 * (ends - 1)]);
         errors++;
       end
+    end
+  end
+
+  // Each line of camera B takes the gain and offset in force at its first pixel.
+  always @(posedge clk) begin
+    if (reset_n && b_pix_valid && b_pix_line_start) begin
+      if ({gain, offset} !== {line_gains[b_lines_seen][21:10], line_gains[b_lines_seen][9:0]}) begin
+        $error("camera B line %0d: gain %0d offset %h, model %0d %h", b_lines_seen, gain, offset,
+               line_gains[b_lines_seen][21:10], line_gains[b_lines_seen][9:0]);
+        errors++;
+      end
+      b_lines_seen++;
     end
   end
 
@@ -165,6 +176,7 @@ module tb_pcs_histogram;
     $readmemh({folder, "/hist_start.hex"}, starts);
     $readmemh({folder, "/hist_counts.hex"}, counts);
     $readmemh({folder, "/hist_expected.hex"}, expected);
+    $readmemh({folder, "/hist_line_gain.hex"}, line_gains);
     file = $fopen({folder, "/hist_config.txt"}, "r");
     if ($fscanf(file, "%d %d %d", period, lines, periods) != 3) $fatal(1, "bad config");
     $fclose(file);

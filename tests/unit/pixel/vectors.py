@@ -94,6 +94,8 @@ def histogram_vectors(out, period=4, lines=45, seed=11, longest=False):
         expected.extend([px.percentiles_word(result['percentiles']), result['gain'],
                          result['offset'] & 0x3FF])
     write_hex(os.path.join(out, 'hist_counts.hex'), counts, 8)
+    gains = px.b_line_gains(lines, results, period)
+    write_hex(os.path.join(out, 'hist_line_gain.hex'), [g << 10 | (o & 0x3FF) for g, o in gains], 6)
     write_hex(os.path.join(out, 'hist_expected.hex'), expected, 8)
     with open(os.path.join(out, 'hist_config.txt'), 'w') as handle:
         handle.write('%d %d %d\n' % (period, lines, len(results)))
@@ -149,6 +151,10 @@ def blend_vectors(out, seed=5, lanes=2, steady=False):
     # camera's trigger line ends.
     shifts = [(0, 6, -16, -8), (0, 14, 15, 8), (0, 26, -1, 3), (1, 4, 1, -2),
               (1, 16, 0, 12), (1, 30, 7, -5), (2, 3, -5, -12), (2, 15, 3, 1)]
+    if steady:
+        # dy = -7 up to the end of frames 0 and 2, so that their last lines wait for B
+        # lines beyond the frame until camera A's frame has ended.
+        shifts = [(0, 6, -16, -8), (1, 4, 15, 8), (1, 16, -1, 3), (2, 3, -5, -12)]
     estimates = []
     estimate_cycles = []
     for frame, line, dx, dy in shifts:
