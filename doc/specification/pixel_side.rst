@@ -170,17 +170,15 @@ all when its bin is the one being written in the same cycle. Aligned cameras fil
 queue to at most 24 pixels in a line. A pixel that finds its queue full is not counted.
 
 A period is programmed as P lines (HIST_PERIOD, 1 to 1,365), which each camera takes
-from the register when its previous period ends. The lines of each camera are numbered within the period from its first line
-start. Each period counts every pixel of lines 0 to P - 1 of each camera. Line P of each
-camera is not counted. The end-of-period scan starts when both cameras have ended line
-P - 1 and the queues and the pipeline are empty, and lines that start before the scan
-ends are not counted. The next period begins with each camera's first line that starts
-after the scan. Within the offset bound exactly one line of each camera is skipped per
-period, because the drain, the scan and the gain take about 320 cycles and the earlier
-camera's next period starts at least 400 cycles after the later camera's line P - 1
-ends. The
-period is limited to 1,365 lines because 1,366 lines of 48 equal pixels would overflow a
-16-bit count.
+from the register when its previous period ends. Each camera's lines are numbered within
+the period from its first line start. A period counts every pixel of lines 0 to P - 1 of
+both cameras, and line P of each camera is not counted. The end-of-period scan starts
+when both cameras have ended line P - 1 and the queues and the pipeline are empty. A
+camera's next period begins with its line after line P, and a line of it that starts
+before the scan has ended is not counted. Within the line rate and the offset bound that
+never happens (see the timing below), so exactly one line of each camera is skipped per
+period. The period is limited to 1,365 lines because 1,366 lines of 48 equal pixels
+would overflow a 16-bit count.
 
 The scan reads bins 0 to 255 on port 1, one a cycle, and writes zero to each bin on
 port 0 in the next cycle. With N the number of counted pixels of a camera and p a
@@ -257,6 +255,7 @@ line of a frame has no spacing, so the end is not sought before the second. This
 releases the last lines of a frame at dy < 0 within the latency bound, whether or not
 another frame follows, and it needs both cameras' frames to hold the same number of
 lines. The 256 cycles leave room for a change of the line period between two lines.
+
 While camera B has not yet started the partner frame, or it is in the partner frame and
 has not ended line j, the output line waits. Lines of camera B received before a reset
 of its FIFO stay usable, and every line after them is missing until the next frame start.
