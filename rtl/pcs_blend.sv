@@ -1,4 +1,4 @@
-// Blender: line delays of both cameras, shift schedule, weight ramp and the pixel stream.
+// Blender of camera B onto camera A, with line delays, shift schedule, ramp and pixel stream.
 module pcs_blend #(
   parameter int LANES = 2
 ) (

@@ -1,4 +1,4 @@
-// Camera input unit: pixel FIFO into clk_core, line rules, three-line buffer and cross-track window.
+// Camera input unit with its FIFO, line rules, three-line buffer and cross-track window.
 module pcs_input (
   input  logic        clk_pix,
   input  logic        rst_pix_n,
