@@ -250,7 +250,11 @@ also high on the first pixel of a frame. A line start before column 47 of the li
 progress abandons that line, and the camera's data is then discarded until its next
 frame start, unless the line start is itself a frame start. Pixels after column 47 are
 dropped until the next line start. The rules below assume the cameras' line rate of
-200 kHz (375 clk_core cycles a line) or slower.
+200 kHz (375 clk_core cycles a line) or slower. A frame must hold at least 8 lines, and
+the two cameras' frames must hold the same number of lines. Camera A's frame counts as
+ended when no line of camera A has started for 256 cycles longer than the spacing of
+its last two line starts, so a longer pause inside a frame ends it for the blender
+(Siarnaq-PCS specification, blender).
 
 The offset between the cameras is the time from the end of a line of one camera to the
 end of the line with the same number of the other camera. It must be at most 300
@@ -297,13 +301,16 @@ Events that meet
      - histogram
    * - pixels arriving as a histogram period ends
      - A period counts every pixel of lines 0 to P - 1 of each camera, numbered from
-       the camera's first line start in the period. Line P of each camera and any line
-       that starts before the end-of-period scan ends are not counted. The results
-       apply to camera B from the first line of the next period.
+       the camera's first line start in the period. Line P of each camera is not
+       counted, and the next period begins with line P + 1. The scan and the gain take
+       at most 350 cycles from the end of the later camera's line P - 1. Period k's
+       gain and offset apply exactly from line 0 of camera B's period k + 1, and its
+       line P still takes those of period k - 1.
      - histogram
    * - GAIN or CTRL.gain_auto written while camera B's lines arrive
-     - The applied gain and offset are taken at the start of each line of camera B and
-       hold for that whole line.
+     - The applied gain and offset are taken at the first pixel of each line of camera
+       B and hold for that whole line. With CTRL.gain_auto clear, GAIN's values apply
+       from the next line of camera B.
      - histogram
    * - CTRL.blend_enable written while lines are sent
      - It is taken at the start of each output line.
