@@ -224,11 +224,13 @@ Review table
        clk_cfg rising edges, and the first may be lost to metastability in the
        two-flop synchronizer, so the bank is never cleared.
      - medium
-     - Open. The register section must give rst_cfg_n's length (at least three clk_cfg
-       edges, 80 ns) and what it does alone. The testbench holds it for 10 clk_core
-       cycles.
-     - ``+test=resets``, case resets (rst_cfg_n alone)
-     - open; run fails
+     - Fixed. The register bank section gives a minimum of 3 clk_cfg cycles (80 ns),
+       states that rst_cfg_n alone returns the bank to its reset values and abandons
+       any transfer without a response while the core runs on, and gives the order of
+       a read and a write that meet.
+     - ``+test=resets``, case resets (rst_cfg_n alone, an access in the first cycle
+       after release)
+     - fixed
    * - R2-9
      - The histogram section says both that line P of each camera is not counted and
        that the next period begins with each camera's first line that starts after the
@@ -237,12 +239,12 @@ Review table
        rate much later, so the two rules give different counts. The model and the
        histogram RTL skip line P.
      - low
-     - Open. The specification must say that the next period begins with line P + 1 of
-       each camera, and that line P + 1 must start after the scan, which the offset
-       bound ensures.
+     - Fixed. The histogram section now says once that a camera's next period begins
+       with its line after line P, and that the line rate and the offset bound keep
+       that line after the scan.
      - ``+test=histogram``, case histogram, PERCENTILES of every period against the
        model
-     - open; run fails
+     - fixed
    * - R2-10
      - The keep-out is an island inside the block. The process monitor and thermal
        sensor placed in it need signal wires and a supply, but the block routes signals
@@ -261,10 +263,10 @@ Review table
        before that frame, output line 61 of peak_edges leaves 3,120 cycles after its
        earliest input against the bound of 3,016 (8 lines plus 16 cycles).
      - medium
-     - Open. The camera interface has no frame end, so the latency bound cannot hold at
-       the end of a frame with a negative dy unless camera B's missing line is declared
-       by time (for example one line period after camera B's last line end) or the
-       specification exempts the last 7 lines of a frame.
+     - Fixed. Camera A's frame counts as ended when no line of camera A has started for
+       256 cycles longer than the spacing of its last two line starts, and B lines
+       beyond camera A's last line are then missing. This needs both cameras' frames to
+       hold the same number of lines.
      - ``+test=dx_and_peaks``, case peak_edges, latency of every output pixel
      - open; not yet passing (on the testbench's pending list)
    * - R2-12
@@ -273,7 +275,8 @@ Review table
        line starts. In the histogram case output line 16 is blended with period 0's gain
        in the model and with the reset values in the block.
      - low
-     - Open. The specification must give the scan's length in cycles, or name the first
-       line of camera B that takes the new values so that it never races the scan.
+     - Fixed. The scan and the gain take at most 350 cycles, the new values take effect
+       once both cameras have started line P, and period k's values apply exactly from
+       line 0 of camera B's period k + 1.
      - ``+test=histogram``, case histogram, every output pixel against the model
      - open; not yet passing (on the testbench's pending list)
