@@ -8,7 +8,7 @@ BENCH_PERIOD_NS = 13.333
 
 include tools/sim.mk
 
-.PHONY: bench bench-lanes1
+.PHONY: bench bench-lanes2
 
 # KIT MODELS
 # Sign-off brings its own cell and macro models. For local runs the PDK's SRAM models
@@ -26,19 +26,31 @@ $(BENCH_BUILD)/models/%.v: $(KIT_VERILOG)/sky130_sram_macros/verilog/%.v
 # BUILDS
 BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_FILES)
 
-$(BENCH_BUILD)/lanes2/stamp: $(BENCH_SOURCES) design.json tb/tb.mk tools/sim.mk
+$(BENCH_BUILD)/lanes1/stamp: $(BENCH_SOURCES) design.json tb/tb.mk tools/sim.mk
 	$(call sim_build,$(BENCH_TOP),$(@D),$(BENCH_SOURCES),)
 	touch $@
 
-$(BENCH_BUILD)/lanes1/stamp: $(BENCH_SOURCES) design.json tb/tb.mk tools/sim.mk
-	$(call sim_build,$(BENCH_TOP),$(@D),$(BENCH_SOURCES),LANES=1)
+# The bench never overrides a parameter of the design, because sign-off refuses a bench
+# that does and must see the design at its own default. The two-lane build therefore
+# compiles a copy of the top level whose LANES default is 2, and tells the bench through
+# its own LANES parameter.
+BENCH_TOP_RTL = rtl/siarnaq_pcs.sv
+BENCH_LANES2_TOP = $(BENCH_BUILD)/lanes2_rtl/siarnaq_pcs.sv
+BENCH_LANES2_SOURCES = $(BENCH_MODELS) $(patsubst $(BENCH_TOP_RTL),$(BENCH_LANES2_TOP),$(BENCH_DESIGN)) $(BENCH_FILES)
+
+$(BENCH_LANES2_TOP): $(BENCH_TOP_RTL)
+	mkdir -p $(dir $@)
+	sed 's/^\( *parameter int LANES *= *\)1\b/\12/' $< > $@
+	grep -q '^ *parameter int LANES *= *2\b' $@ || (echo "$<: no LANES default of 1 to change"; rm -f $@; exit 1)
+
+$(BENCH_BUILD)/lanes2/stamp: $(BENCH_LANES2_SOURCES) design.json tb/tb.mk tools/sim.mk
+	$(call sim_build,$(BENCH_TOP),$(@D),$(BENCH_LANES2_SOURCES),LANES=2)
 	touch $@
 
 # RUNS
 # Every run passes when its last line is BENCH PASS and no line holds BENCH FAIL. The
-# two-lane runs are the plusargs of the bench in design.json.
+# runs are the plusargs of the bench in design.json, at either lane count.
 BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
-BENCH_LANES1_RUNS = printf '%s\n' '+test=workload' '+test=camera_offsets'
 
 define bench_run_all
 	@failed=0; \
@@ -59,9 +71,9 @@ define bench_run_all
 endef
 
 bench: SHELL = /bin/bash
-bench: $(BENCH_BUILD)/lanes2/stamp
-	$(call bench_run_all,$(BENCH_BUILD)/lanes2,$(BENCH_RUNS))
+bench: $(BENCH_BUILD)/lanes1/stamp
+	$(call bench_run_all,$(BENCH_BUILD)/lanes1,$(BENCH_RUNS))
 
-bench-lanes1: SHELL = /bin/bash
-bench-lanes1: $(BENCH_BUILD)/lanes1/stamp
-	$(call bench_run_all,$(BENCH_BUILD)/lanes1,$(BENCH_LANES1_RUNS))
+bench-lanes2: SHELL = /bin/bash
+bench-lanes2: $(BENCH_BUILD)/lanes2/stamp
+	$(call bench_run_all,$(BENCH_BUILD)/lanes2,$(BENCH_RUNS))

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 
 module tb_siarnaq_pcs #(
-  parameter int LANES = 2
+  parameter int LANES = 1                  // the lane count that the design is built with
 );
 
   localparam int MAX_LINES = 2048;
@@ -12,6 +12,7 @@ module tb_siarnaq_pcs #(
   localparam int OFFSET_LIMIT = 300;                          // clk_core cycles between the cameras
   localparam int REFRESH_LINES = (LANES == 2) ? 4 : 8;
   localparam int ESTIMATE_LIMIT = 1300 * REFRESH_LINES / 4;  // 1,300 cycles per 4 lines
+  localparam string CASE_SUFFIX = (LANES == 1) ? "" : "_lanes2";
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -122,9 +123,7 @@ module tb_siarnaq_pcs #(
   logic        s_axil_rready;
   logic [7:0]  scan_out;
 
-  siarnaq_pcs #(
-    .LANES (LANES)
-  ) dut (
+  siarnaq_pcs dut (
     .clk_core          (clk_core),
     .clk_cfg           (clk_cfg),
     .clk_pix_a         (clk_pix_a),
@@ -546,8 +545,7 @@ module tb_siarnaq_pcs #(
     logic [11:0] address;
     logic [31:0] value;
 
-    path = {case_dir, "/", name, "/"};
-    if (LANES == 1) path = {case_dir, "/", name, "_lanes1/"};
+    path = {case_dir, "/", name, CASE_SUFFIX, "/"};
     $display("case %s", path);
 
     setup[0] = 32'hDEAD_BEEF;
