@@ -90,11 +90,13 @@ set_output_delay {*}$outside -min 0.0 $control_outputs
 set_output_delay {*}$outside -max 13.3 $control_outputs
 
 # scan
-# In the layout flow scan_en switches on clk_core with the streams' budget.
+# In the layout flow scan_en switches on clk_core, so that the scan paths get their
+# hold repair. Both sign-off modes hold it constant, so it gets no outside delay,
+# which would else set its buffer tree against the pixel clocks' crossing bound.
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set outside [at_mean_arrival clk_core]
     set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
-    set_input_delay {*}$outside -max 6.0 [get_ports scan_en]
+    set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
 }
 
 # In functional mode the scan outputs show the last register of each chain, so
@@ -130,6 +132,11 @@ set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[7]}]
 set reset_inputs [get_ports {rst_core_n rst_cfg_n rst_pix_a_n rst_pix_b_n}]
 set_max_delay 6.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# Synthesis builds each synchronizer's test bypass as a mux with a consensus term,
+# which keeps a timing arc from the reset pin to the ready outputs while test_mode
+# is 0. In functional mode the outputs see only the synchronized reset.
+set_false_path -setup -from $reset_inputs -to [all_outputs]
 
 # CROSSINGS
 
