@@ -1,6 +1,6 @@
 TOP = siarnaq_pcs
 THREADS ?= 4
-LANES ?= 2
+LANES ?= 1
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -9,14 +9,14 @@ FUNC_SDC = $(abspath constraints/func.sdc)
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
 SRAM_FAST_LIBS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/fast/$(sram)_TT_1p8V_25C.lib)
-SRAM_LEFS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lef/$(sram).lef)
 CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 
-.PHONY: ci synth cells floorplan place report-place equiv check-floorplan picture clean-flow
+.PHONY: ci synth cells floorplan place cts grt route final report-place equiv check-floorplan picture layout-picture clean-flow
 .DELETE_ON_ERROR:
 
 # SOURCES
@@ -34,6 +34,12 @@ $(FLOW_BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.l
 $(FLOW_BUILD)/lib/fast/%.lib: $(FLOW_BUILD)/lib/%.lib
 	mkdir -p $(dir $@)
 	sed '1,/^ *library *(/s/^\( *library *(\)\([^)]*\))/\1\2_fast)/' $< > $@
+
+# The SRAM LEFs state no antenna gate area, so the router would not protect the nets
+# into them. The layout reads copies with a gate area on every input pin.
+$(FLOW_BUILD)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 $(FLOW_BUILD)/synth/files.f: design.json $(SYNTH_FILES)
 	mkdir -p $(dir $@)
@@ -61,7 +67,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 RESULTS = $(FLOW_BUILD)/orfs/results/sky130hd/$(TOP)/base
 FLOORPLAN_HOOKS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_checks.tcl flow/sdc_checks.tcl flow/scan_swap.tcl $(FUNC_SDC)
 
-$(RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth/$(TOP).v $(FUNC_SDC) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
+$(RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth/$(TOP).v $(FUNC_SDC) $(SRAM_LIBS) $(SRAM_FAST_LIBS) $(SRAM_LEFS)
 	mkdir -p $(RESULTS)
 	cp $< $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -87,6 +93,42 @@ $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v &: $(RESULTS)/3_place.odb flow/e
 
 floorplan: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.def
 place: $(RESULTS)/3_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl
+	$(FLOW) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/post_global_route.tcl
+	$(FLOW) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The ECO stage repairs what the routed wires leave, and stands in the place of
+# the stock flow's metal fill, which sign-off does not need.
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb
+	$(FLOW) do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+FINAL = $(FLOW_BUILD)/final
+
+$(FINAL)/$(TOP).def: $(RESULTS)/6_final.def
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds flow/gds_pins.py
+	mkdir -p $(dir $@)
+	klayout -zz -rd in_gds=$< -rd out_gds=$@ -r flow/gds_pins.py > $(FLOW_BUILD)/gds_pins.log 2>&1
+
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/outline.mk
@@ -116,9 +158,17 @@ check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def
 
 picture: $(FLOW_BUILD)/placed.png
 
+draw_layout = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd ADDITIONAL_LEFS="$(SRAM_LEFS)" \
+	PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/picture.tcl > $(2).log 2>&1
+
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.tcl
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd ADDITIONAL_LEFS="$(SRAM_LEFS)" \
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+	$(call draw_layout,$<,$@,2.0)
+
+# The routed block's picture in doc/ is generated here, at 4 um a pixel.
+layout-picture: $(FINAL)/$(TOP).def flow/picture.tcl
+	$(call draw_layout,$<,$(FLOW_BUILD)/routed.png,4.0)
+	cp $(FLOW_BUILD)/routed.png doc/layout.png
 
 # CI
 

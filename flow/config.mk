@@ -18,7 +18,11 @@ export FLOW_SCAN_FREE = 1
 
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
-export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# The SRAM LEFs carry no antenna values, so the layout reads run-time copies whose
+# inputs have a gate area, and the antenna repair protects the nets into them.
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lef/$(sram).lef)
 
 # The SRAM views are run-time copies without the 0.04 ns input slew limit, which
 # no cell meets and which stops the repair at the slow corner. The fast corner
@@ -58,8 +62,30 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/grid_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 
+# CLOCK TREE
+
+# The regional gates are fixed on the trunk before the tree is built. Timing repair
+# waits for the constraints to be read again with the tree in place.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
 # ROUTING
 
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ECO
+
+# The routed database keeps a smaller hold margin than the tree's repair, since
+# extracted wires leave less to foresee.
+export ECO_HOLD_MARGIN = 0.05
+
+# REPORTS
+
+export SKIP_REPORT_METRICS = 1

@@ -15,4 +15,4 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbSWire_destroy $wire
     }
 }
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
