@@ -245,13 +245,17 @@ B's line j is missing for output line y when:
   frame had no line j,
 - camera B is discarding, or the partner frame ended (by reset or error) before line j,
 - the line was overwritten or not stored (see overflow below),
-- camera A's frame of line y has ended and j is at least the number of lines camera A
+- camera B is in the partner frame and has not ended line j, camera A is still in the
+  frame of line y, that frame has ended, and j is at least the number of lines camera A
   ended in it,
 - CTRL.blend_enable is 0 at the start of the output line.
 
-Camera A's frame counts as ended when it resyncs, or when no line of camera A has
-started for 256 cycles longer than the spacing of its last two line starts. The first
-line of a frame has no spacing, so the end is not sought before the second. This
+Camera A's frame counts as ended once camera A has resynced in it, and also while no
+line of camera A has started for more than 256 cycles beyond the spacing of its last two
+line starts, so a later line of the same frame ends the second condition. The first line
+of a frame has no spacing, so the end is not sought before the second. After camera A
+has started its next frame the rule no longer applies to the old one, and an output line
+of the old frame that still waits is released by camera B's next frame start. This
 releases the last lines of a frame at dy < 0 within the latency bound, whether or not
 another frame follows, and it needs both cameras' frames to hold the same number of
 lines. The 256 cycles leave room for a change of the line period between two lines.
