@@ -196,3 +196,5 @@ $(FLOW_BUILD)/reports/place_timing.txt: $(RESULTS)/3_place.odb flow/report_place
 		PLACE_REPORT=$@ PLACE_CONGESTION=$(FLOW_BUILD)/reports/place_congestion.rpt > /dev/null
 
 report-place: $(FLOW_BUILD)/reports/place_timing.txt
+
+include scripts/own_checks.mk

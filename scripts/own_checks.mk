@@ -1,0 +1,197 @@
+# OWN CHECKS
+
+OWN_BUILD = $(abspath build/own_checks)
+OWN_DEF ?= $(FLOW_BUILD)/final/$(TOP).def
+OWN_LEFS = $(CELL_LEFS) $(SRAM_LEFS)
+OWN_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+OWN_MODES = func shift
+OWN_CHECKS = check-scan-shift check-reset-outputs check-gated-share check-clock-regions check-clock-slew \
+	check-idle-power check-final-floorplan
+
+include tools/own_checks.mk
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs even when an earlier one fails, so one run reports them all.
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# A check passes on its exit status and a PASS line, with no FAIL line in its log.
+# $(1) log, $(2) check
+own_verdict = grep -h -E '^(PASS|FAIL) ' $(1) || echo "FAIL $(2): no verdict in $(1)"; \
+	test $$status -eq 0 && grep -q '^PASS ' $(1) && ! grep -q '^FAIL ' $(1)
+
+own_layout = OWN_LEFS="$(OWN_LEFS)" OWN_DEF=$(abspath $(OWN_DEF))
+
+# NETLIST
+
+# The testbench sets the top's LANES, which the netlist no longer has, so the copy
+# that the benches read declares it again.
+$(OWN_BUILD)/netlist/$(TOP).v: $(OWN_DEF) $(OWN_LEFS) scripts/netlist.tcl
+	mkdir -p $(dir $@)
+	$(own_layout) OWN_NETLIST=$@.written $(PNR_RUN) scripts/netlist.tcl > $(dir $@)netlist.log 2>&1
+	sed '1,/^module $(TOP) (/s/^module $(TOP) (/module $(TOP) #(parameter int LANES = $(LANES)) (/' $@.written > $@
+	grep -q 'parameter int LANES' $@
+
+# SCAN SHIFT
+
+# The chains are traced on the layout, and a pattern is then shifted through each
+# on the netlist. Both must refuse a copy whose first scan data pin is cut.
+SCAN_BUILD = $(OWN_BUILD)/scan
+SCAN_MODELS = $(BENCH_MODELS) scripts/scan_shift_bench.sv
+scan_lengths = $$(awk '{printf "+length%d=%d ", $$1, $$3}' $(SCAN_BUILD)/chains.txt)
+
+check-scan-shift: SIM_THREADS = $(THREADS)
+check-scan-shift: $(OWN_BUILD)/netlist/$(TOP).v $(SCAN_MODELS) scripts/scan_chains.tcl
+	@mkdir -p $(SCAN_BUILD)
+	@$(own_layout) SCAN_CHAINS_FILE=$(SCAN_BUILD)/chains.txt $(PNR_RUN) scripts/scan_chains.tcl > $(SCAN_BUILD)/chains.log 2>&1; \
+	status=$$?; grep -h '^scan chains:' $(SCAN_BUILD)/chains.log | head -20; $(call own_verdict,$(SCAN_BUILD)/chains.log,scan chains)
+	@$(call sim_build,scan_shift_bench,$(SCAN_BUILD)/good,$(SCAN_MODELS) $<,)
+	@$(call sim_binary,scan_shift_bench,$(SCAN_BUILD)/good) $(scan_lengths) > $(SCAN_BUILD)/shift.log 2>&1; \
+	status=$$?; grep -h '^scan shift' $(SCAN_BUILD)/shift.log | grep -v ' bits out after '; $(call own_verdict,$(SCAN_BUILD)/shift.log,scan shift)
+	@sed '0,/ SCD )/s/( [^ ]* SCD )//' $(abspath $(OWN_DEF)) > $(SCAN_BUILD)/cut.def
+	@! OWN_LEFS="$(OWN_LEFS)" OWN_DEF=$(SCAN_BUILD)/cut.def SCAN_CHAINS_FILE=$(SCAN_BUILD)/cut_chains.txt \
+		$(PNR_RUN) scripts/scan_chains.tcl > $(SCAN_BUILD)/cut_chains.log 2>&1
+	@grep -q '^FAIL scan chains' $(SCAN_BUILD)/cut_chains.log
+	@sed "0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'b0)/" $< > $(SCAN_BUILD)/cut.v
+	@$(call sim_build,scan_shift_bench,$(SCAN_BUILD)/cut,$(SCAN_MODELS) $(SCAN_BUILD)/cut.v,)
+	@! $(call sim_binary,scan_shift_bench,$(SCAN_BUILD)/cut) $(scan_lengths) > $(SCAN_BUILD)/cut_shift.log 2>&1
+	@grep -q '^FAIL scan shift' $(SCAN_BUILD)/cut_shift.log
+	@echo "scan chains and shift: both refuse a copy with the first scan data pin cut"
+
+# RESET OUTPUTS
+
+# Four-state runs of the RTL and the netlist, and of an RTL copy whose write
+# response valid has lost its reset, which must be caught.
+RESET_BUILD = $(OWN_BUILD)/reset
+RESET_MODELS = $(BENCH_MODELS) scripts/reset_outputs_bench.sv
+
+check-reset-outputs: $(OWN_BUILD)/netlist/$(TOP).v $(RESET_MODELS) $(RTL_FILES)
+	@mkdir -p $(RESET_BUILD)
+	@printf '%s\n' $(abspath $(RTL_FILES) $(RESET_MODELS)) > $(RESET_BUILD)/rtl.f
+	@printf '%s\n' $(abspath $< $(RESET_MODELS)) > $(RESET_BUILD)/netlist.f
+	@sed "0,/s_axil_bvalid <= 1'b0;/s//s_axil_bvalid <= s_axil_bvalid;/" rtl/pcs_regs.sv > $(RESET_BUILD)/pcs_regs.sv
+	@sed 's|^$(abspath rtl/pcs_regs.sv)$$|$(RESET_BUILD)/pcs_regs.sv|' $(RESET_BUILD)/rtl.f > $(RESET_BUILD)/lost_reset.f
+	@result=0; \
+	for design in rtl netlist; do \
+		log=$(RESET_BUILD)/$$design.log; \
+		$(call four_state_run,reset_outputs_bench,$(RESET_BUILD)/$$design.f,$$log); \
+		status=$$?; sed -i "s/^\(PASS\|FAIL\) reset outputs/\1 reset outputs ($$design)/" $$log; \
+		grep -h '^reset outputs' $$log; $(call own_verdict,$$log,reset outputs ($$design)) || result=1; \
+	done; \
+	$(call four_state_run,reset_outputs_bench,$(RESET_BUILD)/lost_reset.f,$(RESET_BUILD)/lost_reset.log); \
+	if [ $$? -ne 0 ] && grep -q '^reset outputs: s_axil_bvalid unknown' $(RESET_BUILD)/lost_reset.log; then \
+		echo "reset outputs: refuses an RTL copy whose s_axil_bvalid has no reset"; \
+	else \
+		echo "FAIL reset outputs: an RTL copy whose s_axil_bvalid has no reset was not refused"; result=1; \
+	fi; \
+	exit $$result
+
+# GATED SHARE
+
+# The check must refuse a copy in which three regional gates are renamed out of
+# their wrappers, so that their regions count as ungated.
+GATED_BUILD = $(OWN_BUILD)/gated
+
+check-gated-share: $(OWN_DEF) scripts/gated_share.tcl scripts/clock_sinks.tcl
+	@mkdir -p $(GATED_BUILD)
+	@$(own_layout) $(PNR_RUN) scripts/gated_share.tcl > $(GATED_BUILD)/share.log 2>&1; \
+	status=$$?; grep -h -v '^\[\|^read \|^generated-by\|^\(PASS\|FAIL\) ' $(GATED_BUILD)/share.log; $(call own_verdict,$(GATED_BUILD)/share.log,gated share)
+	@sed 's/\bu_gate_\(lane_a\|cross_power\|histogram\)\.u_cell\b/ungated_\1/g' $(abspath $(OWN_DEF)) > $(GATED_BUILD)/renamed.def
+	@! OWN_LEFS="$(OWN_LEFS)" OWN_DEF=$(GATED_BUILD)/renamed.def $(PNR_RUN) scripts/gated_share.tcl > $(GATED_BUILD)/renamed.log 2>&1
+	@grep -q '^FAIL gated share' $(GATED_BUILD)/renamed.log
+	@echo "gated share: refuses a copy with the lane A, cross-power and histogram gates renamed"
+
+# CLOCK TIMING
+
+# Each corner and mode is timed in a session of its own, on parasitics extracted
+# from the final layout with the kit's rules for the corner. OWN_PARASITICS =
+# placement times a placed database on estimates instead.
+OWN_PARASITICS ?= extracted
+OWN_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+OWN_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+OWN_RC_ss_100C_1v60 = max
+OWN_RC_tt_025C_1v80 = nom
+OWN_RC_ff_n40C_1v95 = min
+CLOCK_BUILD = $(OWN_BUILD)/clock
+OWN_SPEFS = $(if $(filter placement,$(OWN_PARASITICS)),,$(foreach corner,$(OWN_CORNERS),$(OWN_BUILD)/spef/$(corner).spef))
+
+$(OWN_BUILD)/spef/%.spef: $(OWN_DEF) $(OWN_LEFS) scripts/extract.tcl
+	mkdir -p $(dir $@)
+	$(own_layout) OWN_CORNER=$* OWN_RC_RULES=$(OWN_RC_RULES).$(OWN_RC_$*).calibre OWN_SPEF=$@ \
+		$(PNR_RUN) scripts/extract.tcl > $(OWN_BUILD)/spef/$*.log 2>&1
+
+# $(1) corner, $(2) mode
+own_timing = $(own_layout) OWN_CORNER=$(1) OWN_MODE=$(2) OWN_SDC=$(abspath constraints)/$(2).sdc \
+	OWN_LIBS="$(OWN_CELL_LIBS)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" \
+	OWN_PARASITICS=$(if $(filter placement,$(OWN_PARASITICS)),placement,$(OWN_BUILD)/spef/$(1).spef) \
+	OWN_RC_SETUP=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# $(1) script, $(2) check, $(3) report
+define clock_sessions
+	@mkdir -p $(CLOCK_BUILD)
+	@rm -f $(CLOCK_BUILD)/$(1).rows
+	@status=0; \
+	for corner in $(OWN_CORNERS); do \
+		for mode in $(OWN_MODES); do \
+			log=$(CLOCK_BUILD)/$(1)_$${corner}_$$mode.log; \
+			$(call own_timing,$$corner,$$mode) CLOCK_ROWS_FILE=$(CLOCK_BUILD)/$(1).rows \
+				$(PNR_RUN) scripts/$(1).tcl > $$log 2>&1 || { status=1; grep -h '^FAIL' $$log || tail -3 $$log; }; \
+		done; \
+	done; \
+	OWN_CHECK="$(2)" OWN_CORNERS="$(OWN_CORNERS)" OWN_MODES="$(OWN_MODES)" OWN_REPORT=$(3) \
+		CLOCK_ROWS_FILE=$(CLOCK_BUILD)/$(1).rows tclsh scripts/clock_verdict.tcl > $(CLOCK_BUILD)/$(1).log 2>&1; \
+	verdict=$$?; grep -h '^$(2): \|^\(PASS\|FAIL\) ' $(CLOCK_BUILD)/$(1).log; \
+	test $$status -eq 0 -a $$verdict -eq 0
+endef
+
+check-clock-regions: $(OWN_DEF) $(OWN_SPEFS) $(SRAM_LIBS) scripts/clock_regions.tcl scripts/clock_sinks.tcl \
+		scripts/timing_setup.tcl scripts/clock_verdict.tcl
+	$(call clock_sessions,clock_regions,clock regions,$(CLOCK_BUILD)/clock_regions.rpt)
+
+check-clock-slew: $(OWN_DEF) $(OWN_SPEFS) $(SRAM_LIBS) scripts/clock_slew.tcl scripts/timing_setup.tcl \
+		scripts/clock_verdict.tcl
+	$(call clock_sessions,clock_slew,clock slew,$(CLOCK_BUILD)/clock_slew.rpt)
+
+# IDLE POWER
+
+# The top-level testbench runs the workload and the idle run on the netlist, and
+# each run's activity is weighed at the typical corner in functional mode.
+POWER_BUILD = $(OWN_BUILD)/power
+POWER_SOURCES = $(BENCH_MODELS) $(OWN_BUILD)/netlist/$(TOP).v $(BENCH_FILES) scripts/activity_bench.sv
+
+$(POWER_BUILD)/bench/stamp: $(POWER_SOURCES) tools/own_checks.mk tools/sim.mk
+	mkdir -p $(POWER_BUILD)
+	printf '%s\n' $(abspath $(POWER_SOURCES)) > $(POWER_BUILD)/files.f
+	$(call activity_build,activity_bench,$(@D),$(POWER_BUILD)/files.f,LANES=$(LANES))
+	touch $@
+
+# The run must pass, or its activity is not the workload's.
+$(POWER_BUILD)/%.saif: $(POWER_BUILD)/bench/stamp
+	$(call sim_binary,activity_bench,$(POWER_BUILD)/bench) +test=$* +activity=$@ +period_ns=$(BENCH_PERIOD_NS) \
+		> $(POWER_BUILD)/$*.log 2>&1
+	test "$$(grep -v '^- ' $(POWER_BUILD)/$*.log | tail -n 1)" = "BENCH PASS" || (grep -m 5 'BENCH FAIL' $(POWER_BUILD)/$*.log; exit 1)
+
+$(POWER_BUILD)/%.power: $(POWER_BUILD)/%.saif $(OWN_SPEFS) $(SRAM_LIBS) scripts/power.tcl scripts/timing_setup.tcl
+	$(call own_timing,tt_025C_1v80,func) OWN_RUN=$* OWN_SAIF=$< OWN_SAIF_SCOPE=activity_bench/bench/dut \
+		OWN_POWER_FILE=$@ $(PNR_RUN) scripts/power.tcl > $(POWER_BUILD)/$*_power.log 2>&1 \
+		|| (grep -h '^FAIL' $(POWER_BUILD)/$*_power.log || tail -3 $(POWER_BUILD)/$*_power.log; exit 1)
+
+check-idle-power: $(POWER_BUILD)/workload.power $(POWER_BUILD)/idle_power.power scripts/power_ratio.tcl
+	@OWN_POWER_FILES="$(filter %.power,$^)" tclsh scripts/power_ratio.tcl > $(POWER_BUILD)/ratio.log 2>&1; \
+	status=$$?; grep -v '^\(PASS\|FAIL\) ' $(POWER_BUILD)/ratio.log; $(call own_verdict,$(POWER_BUILD)/ratio.log,idle power)
+
+# FINAL FLOORPLAN
+
+# The flow's floorplan check, on the final layout at the placed stage's rules.
+check-final-floorplan: $(OWN_DEF)
+	@mkdir -p $(OWN_BUILD)
+	@$(call check_floorplan,$(abspath $(OWN_DEF)),placed) > $(OWN_BUILD)/floorplan.log 2>&1; \
+	status=$$?; grep -h '^FAIL\|^utilization' $(OWN_BUILD)/floorplan.log; \
+	if [ $$status -eq 0 ] && grep -q 'floorplan check (placed): passed' $(OWN_BUILD)/floorplan.log; then \
+		echo "PASS final floorplan: $$(grep -h '^utilization' $(OWN_BUILD)/floorplan.log)"; \
+	else \
+		echo "FAIL final floorplan: see $(OWN_BUILD)/floorplan.log"; exit 1; \
+	fi

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] timing_setup.tcl]
+
+# ACTIVITY
+
+# The activity must cover nearly every pin, clock pins included, or the figure
+# would rest on default toggle rates.
+read_saif -scope $::env(OWN_SAIF_SCOPE) $::env(OWN_SAIF)
+with_output_to_variable coverage { report_activity_annotation }
+set annotated 0
+set unannotated ""
+foreach line [split [string trim $coverage] \n] {
+    if {![regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+        puts "FAIL power ($::env(OWN_RUN)): unread line '$line' in the activity report"
+        exit 1
+    }
+    if {$source eq "unannotated"} {
+        set unannotated $count
+    } else {
+        incr annotated $count
+    }
+}
+if {$unannotated eq "" || !$annotated} {
+    puts "FAIL power ($::env(OWN_RUN)): no activity annotated"
+    exit 1
+}
+set share [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+if {$share < 95.0} {
+    puts "FAIL power ($::env(OWN_RUN)): activity on [format %.1f $share]% of the pins"
+    exit 1
+}
+
+# POWER
+
+# Totals of the design's groups: sequential, combinational, clock, macro and pad,
+# each as internal, switching, leakage and total.
+set groups [sta::design_power [sta::cmd_corner]]
+set total [lindex $groups 3]
+set macro [lindex $groups 19]
+set pad [lindex $groups 23]
+set cells [expr {1000.0 * ($total - $macro - $pad)}]
+set rows [open $::env(OWN_POWER_FILE) w]
+puts $rows [format "%s %.4f %.4f %.4f %.4f %.4f %.1f" $::env(OWN_RUN) $cells \
+    [expr {1000.0 * [lindex $groups 7]}] [expr {1000.0 * [lindex $groups 11]}] \
+    [expr {1000.0 * [lindex $groups 15]}] [expr {1000.0 * $macro}] $share]
+close $rows
+puts [format "power (%s): standard cells %.3f mW, macros %.3f mW, activity on %.1f%% of the pins" $::env(OWN_RUN) $cells [expr {1000.0 * $macro}] $share]
