@@ -39,11 +39,17 @@ def random_windows(count, seed):
 
 
 def case_windows():
+    """Every estimate window of the cases, once, since both lane counts share most of them."""
+    seen = set()
     for name, build in gen_cases.CASES.items():
         case = build()
         results = model.System(case).run()
         for number, (_, _, _, result) in enumerate(results.triggers):
-            yield f"{name} estimate {number}", result["windows"][0], result["windows"][1]
+            lines_a, lines_b = result["windows"]
+            key = np.asarray(lines_a).tobytes() + np.asarray(lines_b).tobytes()
+            if key not in seen:
+                seen.add(key)
+                yield f"{name} estimate {number}", lines_a, lines_b
 
 
 def case_claims():

@@ -14,8 +14,9 @@ import pcs_scene as scene
 
 SETUP_WORDS = 64
 LINE_PERIOD = 375
-SUFFIX = {2: "", 1: "_lanes1"}
+SUFFIX = {1: "", 2: "_lanes2"}
 FIRST_START = 512
+FRAME_GAP = 5 * LINE_PERIOD
 
 
 # STIMULUS
@@ -75,7 +76,7 @@ def overlap_centre(window_first, dx, dy):
 
 # CASES
 
-def workload(lanes=2):
+def workload(lanes):
     case = model.Case("workload" + SUFFIX[lanes], lanes, offset=120)
     web = scene.Web(11, 160, blur=0.25)
     web.dark_strip(70, 10)
@@ -83,8 +84,8 @@ def workload(lanes=2):
     return case
 
 
-def idle():
-    case = model.Case("idle", offset=100)
+def idle(lanes):
+    case = model.Case("idle" + SUFFIX[lanes], lanes, offset=100)
     web = scene.Web(12, 160, blur=0.3)
     lines_a = scene.camera_lines(web, 48, None, 1.5, 1)
     lines_b = scene.camera_lines(web, 48, constant(-2, 3), 1.5, 2)
@@ -99,23 +100,23 @@ def idle():
     return case
 
 
-def dy_limits():
-    case = model.Case("dy_limits", offset=150)
+def dy_limits(lanes):
+    case = model.Case("dy_limits" + SUFFIX[lanes], lanes, offset=150)
     web = scene.Web(13, 200, blur=0.3)
     pair(case, web, 88, steps((0, 1, -8), (36, 1, 8), (52, 1, 11), (66, 1, -12)), seed=3)
     return case
 
 
-def offset(name, cycles, lanes=2):
+def offset(name, cycles, lanes):
     case = model.Case(name + SUFFIX[lanes], lanes, offset=cycles)
     web = scene.Web(14 if cycles > 0 else 15, 160, blur=0.25)
     pair(case, web, 60, steps((0, -3, 4), (36, 4, -5)), seed=4)
     return case
 
 
-def patched(name, values, windows, count, seed, offset=100):
+def patched(name, lanes, values, windows, count, seed, offset=100):
     """Shifts (dx, dy) that hold from the given window's first line on, each with its patch."""
-    case = model.Case(name, offset=offset)
+    case = model.Case(name + SUFFIX[lanes], lanes, offset=offset)
     centres = [overlap_centre(window - model.SIZE, dx, dy) for (dx, dy), window in zip(values, windows)]
     web = patched_web(seed, 200, centres)
     boundaries = [0] + [(windows[i] + windows[i + 1]) // 2 - 16 for i in range(len(windows) - 1)]
@@ -124,41 +125,43 @@ def patched(name, values, windows, count, seed, offset=100):
     return case
 
 
-def dx_edges():
-    return patched("dx_edges", [(-16, 1), (-1, 1), (1, 1), (15, 1)], [32, 44, 56, 68], 76, 16)
+def dx_edges(lanes):
+    return patched("dx_edges", lanes, [(-16, 1), (-1, 1), (1, 1), (15, 1)], [32, 48, 64, 80], 88, 16)
 
 
-def peak_edges():
+def peak_edges(lanes):
     """Rows 15 and 16 need a frame each, because B's lines that match A's are 16 lines away."""
-    case = model.Case("peak_edges", offset=100)
+    case = model.Case("peak_edges" + SUFFIX[lanes], lanes, offset=100)
     start = FIRST_START
     for seed, (dx, dy) in ((17, (-1, -16)), (18, (0, 15))):
         web = patched_web(seed, 200, [overlap_centre(0, dx, dy)])
-        start = pair(case, web, 34, constant(dx, dy), start, seed=seed) + LINE_PERIOD
+        # With one lane the result of line 31 comes seven line periods later, and the next
+        # frame's line 0 must end after it.
+        start = pair(case, web, 34, constant(dx, dy), start, seed=seed) + FRAME_GAP
     web = scene.Web(19, 200, blur=0.3)
     pair(case, web, 40, steps((0, 0, -1), (20, -1, 0)), start, seed=19)
     return case
 
 
-def stripes():
-    case = model.Case("stripes", offset=80)
+def stripes(lanes):
+    case = model.Case("stripes" + SUFFIX[lanes], lanes, offset=80)
     web = scene.Web(18, 160)
     web.stripes(texture=4.0)
     pair(case, web, 48, constant(3, 2), seed=5, noise=0.8)
     return case
 
 
-def shift_change():
-    case = model.Case("shift_change", offset=-90)
+def shift_change(lanes):
+    case = model.Case("shift_change" + SUFFIX[lanes], lanes, offset=-90)
     web = scene.Web(19, 200, blur=0.3)
     pair(case, web, 88, steps((0, 2, 0), (30, 2, 5), (50, 2, -3), (66, 2, 6)), seed=6)
     return case
 
 
-def fold():
-    case = model.Case("fold", offset=150)
+def fold(lanes):
+    case = model.Case("fold" + SUFFIX[lanes], lanes, offset=150)
     web = scene.Web(20, 160, blur=0.45)
-    pair(case, web, 44, constant(4.5, 3), seed=7)
+    pair(case, web, 48, constant(4.5, 3), seed=7)
     return case
 
 
@@ -170,8 +173,8 @@ def runs_line(rng, value_range=(20, 230), lengths=(6, 14)):
     return np.array(line[:scene.WIDTH], dtype=np.int64)
 
 
-def histogram():
-    case = model.Case("histogram", offset=0)
+def histogram(lanes):
+    case = model.Case("histogram" + SUFFIX[lanes], lanes, offset=0)
     case.writes.append((0, model.HIST_PERIOD, 16))
     rng = np.random.default_rng(21)
     lines_a, lines_b = [], []
@@ -196,21 +199,26 @@ def histogram():
     return case
 
 
-def hist_limit():
-    case = model.Case("hist_limit", line_period=160, offset=0)
+def hist_limit(lanes):
+    case = model.Case("hist_limit" + SUFFIX[lanes], lanes, line_period=160, offset=0)
     case.writes += [(0, model.CTRL, 0x6), (0, model.HIST_PERIOD, 2000)]
     count = 1368
     lines_a = [np.full(scene.WIDTH, 77, dtype=np.int64)] * count
     web = scene.Web(22, 64, blur=0.3)
     lines_b = scene.camera_lines(web, count, None, 1.5, 43)
-    add_lines(case, 0, lines_a, FIRST_START, case.line_period)
-    add_lines(case, 1, lines_b, FIRST_START, case.line_period)
+
+    # The next period starts at the nominal line period, so that it follows the scan.
+    period_end = model.pixel.PERIOD_LIMIT + 1
+    for camera, lines in ((0, lines_a), (1, lines_b)):
+        after = add_lines(case, camera, lines[:period_end], FIRST_START, case.line_period)
+        add_lines(case, camera, lines[period_end:], after - case.line_period + LINE_PERIOD,
+                  frame_start=False)
     return case
 
 
-def resets(name, domains):
+def resets(name, domains, lanes):
     """One frame before each reset, and a frame after the last."""
-    case = model.Case(name, offset=100)
+    case = model.Case(name + SUFFIX[lanes], lanes, offset=100)
     start = FIRST_START
     for frame, reset in enumerate(domains + [None]):
         web = scene.Web(30 + frame, 120, blur=0.3)
@@ -224,15 +232,12 @@ def resets(name, domains):
     return case
 
 
-CASES = {
+BUILDERS = {
     "workload": workload,
-    "workload_lanes1": lambda: workload(1),
     "idle": idle,
     "dy_limits": dy_limits,
-    "offset_a_leads": lambda: offset("offset_a_leads", 300),
-    "offset_b_leads": lambda: offset("offset_b_leads", -300),
-    "offset_a_leads_lanes1": lambda: offset("offset_a_leads", 300, 1),
-    "offset_b_leads_lanes1": lambda: offset("offset_b_leads", -300, 1),
+    "offset_a_leads": lambda lanes: offset("offset_a_leads", 300, lanes),
+    "offset_b_leads": lambda lanes: offset("offset_b_leads", -300, lanes),
     "dx_edges": dx_edges,
     "peak_edges": peak_edges,
     "stripes": stripes,
@@ -240,11 +245,15 @@ CASES = {
     "fold": fold,
     "histogram": histogram,
     "hist_limit": hist_limit,
-    "resets": lambda: resets("resets", [model.PIX_A_RESET, model.PIX_B_RESET, model.CFG_RESET]),
-    "resets_together": lambda: resets("resets_together", [model.CORE_RESET, model.CORE_RESET
-                                                          | model.CFG_RESET | model.PIX_A_RESET
-                                                          | model.PIX_B_RESET]),
+    "resets": lambda lanes: resets("resets", [model.PIX_A_RESET, model.PIX_B_RESET,
+                                              model.CFG_RESET], lanes),
+    "resets_together": lambda lanes: resets("resets_together", [model.CORE_RESET, model.CORE_RESET
+                                                                | model.CFG_RESET
+                                                                | model.PIX_A_RESET
+                                                                | model.PIX_B_RESET], lanes),
 }
+CASES = {name + SUFFIX[lanes]: (lambda build=build, lanes=lanes: build(lanes))
+         for lanes in (1, 2) for name, build in BUILDERS.items()}
 
 
 # Shifts (dx, dy) that each case must measure, so that a scene that drifts is caught
@@ -266,10 +275,11 @@ ONLY_EXPECTED = {"stripes", "fold"}
 
 def check_shifts(name, results):
     measured = {(r["dx"], r["dy"]) for _, _, _, r in results.triggers if not r["no_estimate"]}
-    expected = EXPECTED.get(name.replace(SUFFIX[1], ""), set())
+    base = name.removesuffix(SUFFIX[2])
+    expected = EXPECTED.get(base, set())
     if not expected <= measured:
         raise ValueError(f"{name}: shifts {sorted(expected - measured)} never measured")
-    if name in ONLY_EXPECTED and measured != expected:
+    if base in ONLY_EXPECTED and measured != expected:
         raise ValueError(f"{name}: unexpected shifts {sorted(measured - expected)}")
 
 

@@ -162,11 +162,13 @@ def blend(line_a, line_b, dx):
 CORE_PS = 13333
 INPUT_CYCLES = 8
 RESULT_CYCLES = {2: 1250, 1: 2600}
-SCAN_CYCLES = 320
+SCAN_CYCLES = 350
 CLEAR_CYCLES = 300
 WRITE_CYCLES = 16
 READ_MARGIN = 200
 PAIRING_LINES = 1
+END_MARGIN = 256
+FRAME_END_WINDOW = 400
 DELAY_SLOTS = 21
 TIMING_MARGIN = 24
 RESET_WINDOW = 16
@@ -194,7 +196,7 @@ class Line:
 
 
 class Case:
-    def __init__(self, name, lanes=2, line_period=375, offset=0, pixel_ps=(11764, 11764)):
+    def __init__(self, name, lanes=1, line_period=375, offset=0, pixel_ps=(11764, 11764)):
         self.name = name
         self.lanes = lanes
         self.line_period = line_period
@@ -240,50 +242,80 @@ class Histogram:
 
     def reset(self, cycle):
         self.counts = np.zeros((2, 256), dtype=np.int64)
-        self.gain, self.offset = 256, 0
         self.percentiles = 0
-        self.skip = [False, False]
-        self.start_period(cycle + CLEAR_CYCLES)
-
-    def start_period(self, cycle):
-        self.period_start = cycle
-        self.period = None
-        self.started = [0, 0]
-        self.ended = [None, None]
+        self.values = []
+        self.clear_end = cycle + CLEAR_CYCLES
+        self.period = [None, None]
+        self.number = [None, None]
+        self.length = [None, None]
         self.counted = set()
+        self.gap_start = {}
+        self.ended = {}
+        self.scan_end = {}
+        self.pending = {}
+
+    def values_before(self, period):
+        """Gain and offset in force after the periods before `period`."""
+        return self.values[period - 1] if period else (pixel.UNITY_GAIN, 0)
 
     def line_start(self, camera, index, cycle):
-        if self.skip[camera]:
-            self.skip[camera] = False
+        if abs(cycle - self.clear_end) < TIMING_MARGIN:
+            raise TimingError(f"camera {camera} line {index} starts at the end of the histogram clear")
+        if cycle < self.clear_end:
             return
-        if self.period_start is None:
+
+        # line number within the camera's period, and the period's length
+        if self.number[camera] is None:
+            self.period[camera], self.number[camera] = 0, 0
+            self.length[camera] = self.system.registers[HIST_PERIOD]
+        elif self.number[camera] == self.length[camera]:
+            self.period[camera] += 1
+            self.number[camera] = 0
+        else:
+            self.number[camera] += 1
+        period, number = self.period[camera], self.number[camera]
+        if number == self.length[camera]:
+            self.gap_start.setdefault(period, {})[camera] = cycle
+            self.length[camera] = self.system.registers[HIST_PERIOD]
+            self.ended.setdefault(period, {}).setdefault(camera, cycle)
+            self.start_scan(period)
+            self.apply(period)
             return
-        if abs(cycle - self.period_start) < TIMING_MARGIN:
-            raise TimingError(f"camera {camera} line {index} starts at the histogram scan end")
-        if cycle < self.period_start:
-            return
-        if self.period is None:
-            self.period = self.system.registers[HIST_PERIOD]
-        if self.started[camera] < self.period:
-            self.counted.add((camera, index, self.started[camera]))
-            self.started[camera] += 1
-            self.skip[camera] = self.started[camera] == self.period
+
+        # A line of a new period must start after the previous period's scan has ended,
+        # and camera B's line 0 after camera A's line P, or the gain rule does not hold.
+        if period:
+            scan_end = self.scan_end.get(period - 1)
+            if scan_end is None or cycle < scan_end + TIMING_MARGIN:
+                raise TimingError(f"camera {camera} line {index} starts histogram period {period} "
+                                  f"before the scan of period {period - 1} ends")
+            gap_a = self.gap_start.get(period - 1, {}).get(0)
+            if camera == 1 and number == 0 and (gap_a is None or cycle < gap_a + TIMING_MARGIN):
+                raise TimingError(f"camera B line {index} starts histogram period {period} "
+                                  f"before camera A's line P")
+        self.counted.add((camera, index, period, number))
 
     def line_end(self, camera, index, cycle):
-        for number in range(self.period or 0):
-            if (camera, index, number) in self.counted:
-                np.add.at(self.counts[camera], self.system.case.lines[camera][index].pixels, 1)
-                if number == self.period - 1:
-                    self.ended[camera] = cycle
-        if self.ended[0] is not None and self.ended[1] is not None and self.period_start is not None:
-            scan_end = max(self.ended) + SCAN_CYCLES
-            self.period_start = None
-            self.system.schedule(scan_end, "scan", None)
+        period, number = self.period[camera], self.number[camera]
+        if (camera, index, period, number) not in self.counted:
+            return
+        np.add.at(self.counts[camera], self.system.case.lines[camera][index].pixels, 1)
+        if number == self.length[camera] - 1:
+            self.ended.setdefault(period, {}).setdefault(camera, cycle)
+            self.start_scan(period)
 
-    def scan(self, cycle):
+    def start_scan(self, period):
+        ended = self.ended.get(period, {})
+        if len(ended) == 2 and period not in self.scan_end:
+            self.scan_end[period] = max(ended.values()) + SCAN_CYCLES
+            self.system.schedule(self.scan_end[period], "scan", period)
+
+    def scan(self, cycle, period):
         results = self.system.results.histogram
-        if results and results[-1]["read_cycle"] > cycle - READ_MARGIN // 2:
+        if results and (results[-1]["read_cycle"] is None or
+                        results[-1]["read_cycle"] > cycle - READ_MARGIN // 2):
             raise TimingError("histogram periods too short for the register read")
+        gain, offset = self.values_before(period)
         if self.counts[0].sum() and self.counts[1].sum():
             setting = self.system.registers[HIST_PCT]
             low, high = setting & 0xFF, (setting >> 8) & 0xFF
@@ -291,29 +323,49 @@ class Histogram:
                                        fraction)
                       for camera in (0, 1) for fraction in (low, high)]
             self.percentiles = pixel.percentiles_word(values)
-            self.gain, self.offset = pixel.gain_offset(*values)
-        results.append({"percentiles": self.percentiles,
-                        "gain": gain_word(self.gain, self.offset),
-                        "read_cycle": cycle + READ_MARGIN,
-                        "counts": self.counts.copy()})
+            gain, offset = pixel.gain_offset(*values)
+        self.values.append((gain, offset))
+        self.pending[period] = {"percentiles": self.percentiles,
+                                "gain": gain_word(gain, offset),
+                                "read_cycle": None,
+                                "counts": self.counts.copy()}
+        results.append(self.pending[period])
         self.counts[:] = 0
-        self.start_period(cycle)
+        self.apply(period)
+
+    def apply(self, period):
+        """GAIN_APPLIED takes a period's values once its scan has ended and both cameras
+        have started their line P."""
+        gaps = self.gap_start.get(period, {})
+        if period in self.pending and len(gaps) == 2:
+            result = self.pending.pop(period)
+            result["read_cycle"] = max(self.scan_end[period], *gaps.values()) + READ_MARGIN
 
     def applied(self):
-        if self.system.registers[CTRL] & 4:
-            return self.gain, self.offset
-        word = self.system.registers[GAIN]
-        return word & 0xFFF, signed_field(word >> 16, 10)
+        """Values that a line of camera B takes at its start."""
+        if not self.system.registers[CTRL] & 4:
+            word = self.system.registers[GAIN]
+            return word & 0xFFF, signed_field(word >> 16, 10)
+        return self.values_before(self.period[1] or 0)
 
 
 # BLENDER
 
 class Frame:
-    def __init__(self, number, partner=None):
+    def __init__(self, number, partner=None, first_index=None):
         self.number = number
         self.partner = partner
+        self.first_index = first_index
         self.lines = []
         self.closed = False
+        self.resynced = False
+        self.starts = []
+
+    def end_cycle(self):
+        """First cycle in which camera A's frame counts as ended for want of lines."""
+        if len(self.starts) < 2:
+            return None
+        return 2 * self.starts[-1] - self.starts[-2] + END_MARGIN + 1
 
 
 class Blender:
@@ -343,13 +395,29 @@ class Blender:
     def current_a(self):
         return self.frames_a.get(self.next_a - 1)
 
+    def line_start_a(self, cycle):
+        frame = self.current_a()
+        if frame is None or frame.closed:
+            return
+        frame.starts.append(cycle)
+        end = frame.end_cycle()
+        if end is not None:
+            self.system.schedule(end, "frame_end", None)
+
+    def ended_a(self, frame, cycle):
+        """Camera A's frame has ended, by a resync or by no new line for a spacing and 256."""
+        if frame is not self.current_a():
+            return False
+        end = frame.end_cycle()
+        return frame.resynced or (end is not None and cycle >= end)
+
     def store_a(self, index):
         frame = self.current_a()
         if frame is not None and not frame.closed:
             frame.lines.append(index)
 
     # camera B
-    def frame_start_b(self):
+    def frame_start_b(self, index):
         for frame in self.frames_b:
             frame.closed = True
         current = self.current_a()
@@ -357,7 +425,7 @@ class Blender:
             partner = current.number
         else:
             partner = self.next_a
-        self.frames_b.append(Frame(len(self.frames_b), partner))
+        self.frames_b.append(Frame(len(self.frames_b), partner, index))
 
     def line_start_b(self, index):
         gain, offset = self.system.histogram.applied()
@@ -373,6 +441,8 @@ class Blender:
         frames = self.frames_b if camera else list(self.frames_a.values())
         for frame in frames:
             frame.closed = True
+        if camera == 0 and self.current_a() is not None:
+            self.current_a().resynced = True
 
     # results
     def result(self, result, trigger_line):
@@ -406,7 +476,33 @@ class Blender:
             if age >= DELAY_SLOTS - 1:
                 raise TimingError(f"B line {index} is about to leave the line delay")
             return index
-        return None if frame.closed else "wait"
+        if frame.closed:
+            return None
+        frame_a = self.frames_a[frame_number]
+        if self.ended_a(frame_a, cycle) and line >= len(frame_a.lines):
+            if not frame_a.resynced:
+                self.check_frame_end(frame_a, frame, line, cycle)
+            return None
+        return "wait"
+
+    def check_frame_end(self, frame_a, frame_b, line, cycle):
+        """Neither camera A's next line nor the awaited B line may come near the release."""
+        end = frame_a.end_cycle()
+        for index in range(len(self.system.case.lines[0])):
+            if abs(self.system.case.arrival(0, index)[0] - end) < TIMING_MARGIN:
+                raise TimingError(f"camera A line {index} starts at the frame end of camera A")
+        first = frame_b.lines[-1] + 1 if frame_b.lines else frame_b.first_index
+        following = []
+        for index in range(first, len(self.system.case.lines[1])):
+            if index != frame_b.first_index and self.system.case.lines[1][index].frame_start:
+                break
+            following.append(index)
+        position = line - len(frame_b.lines)
+        if position < len(following):
+            index = following[position]
+            if -TIMING_MARGIN < self.system.case.arrival(1, index)[1] - cycle < FRAME_END_WINDOW:
+                raise TimingError(f"camera B line {index} ends near camera A's frame end "
+                                  f"at cycle {end}")
 
     def advance(self, cycle):
         while True:
@@ -472,7 +568,8 @@ class System:
         self.blender = Blender(self)
 
     def schedule(self, cycle, kind, payload):
-        order = {"reset": 0, "write": 1, "line_end": 2, "line_start": 3, "result": 4, "scan": 5}
+        order = {"reset": 0, "write": 1, "line_end": 2, "line_start": 3, "result": 4, "scan": 5,
+                 "frame_end": 6}
         heapq.heappush(self.events, (cycle, order[kind], self.serial, kind, payload))
         self.serial += 1
 
@@ -492,6 +589,8 @@ class System:
             self.blender.advance(cycle)
             self.results.last_cycle = max(self.results.last_cycle, cycle)
         reads = [period["read_cycle"] for period in self.results.histogram]
+        if None in reads:
+            raise TimingError("a histogram period ends without both cameras starting its line P")
         self.results.last_cycle = max([self.results.last_cycle] + reads) + RUN_MARGIN
         return self.results
 
@@ -514,12 +613,14 @@ class System:
             if camera == 0:
                 self.blender.frame_start_a()
             else:
-                self.blender.frame_start_b()
+                self.blender.frame_start_b(index)
         if state.discarding:
             state.skipped.add(index)
             return
         self.histogram.line_start(camera, index, cycle)
-        if camera == 1:
+        if camera == 0:
+            self.blender.line_start_a(cycle)
+        else:
             self.blender.line_start_b(index)
 
     def line_end(self, cycle, payload):
@@ -567,7 +668,10 @@ class System:
             self.blender.result(result, trigger_line)
 
     def scan(self, cycle, payload):
-        self.histogram.scan(cycle)
+        self.histogram.scan(cycle, payload)
+
+    def frame_end(self, cycle, payload):
+        """Nothing to do here, since the blender looks at its waiting line after every event."""
 
     def check_abandon(self, cycle):
         """A frame start or resync just after a trigger abandons its estimate."""

@@ -67,9 +67,11 @@ The system model is event driven on clk_core cycles. Cycle 0 is the testbench's 
    * - line_end
      - line start + 8 + ceil(47 pixel periods / 13.333 ns)
    * - result reaches the blender
-     - trigger + 1,250 (LANES = 2) or + 2,600 (LANES = 1)
+     - trigger + 2,600 (LANES = 1) or + 1,250 (LANES = 2)
    * - histogram scan ends
-     - later camera's line P - 1 end + 320
+     - later camera's line P - 1 end + 350
+   * - camera A's frame ends for want of lines
+     - last line start + spacing of the last two line starts + 257
    * - histogram clear after a core reset ends
      - reset + 300
    * - register write takes effect
@@ -79,7 +81,11 @@ These figures are estimates of the RTL's delays. The expected files do not depen
 them, because the model stops with an error wherever an outcome would change if an
 event moved by 24 cycles or less. The following races are checked:
 
-- a line start against the end of a histogram scan or clear,
+- a line start against the end of the histogram clear,
+- a line of a new histogram period that starts before the previous period's scan can
+  have ended, and camera B's line 0 of a period that starts before camera A's line P,
+- camera A's frame end against camera A's next line start, or against the end of the
+  B line that a released output line would have used, up to 400 cycles later,
 - camera B's frame start against camera A's line end that decides the frame pairing or
   a missing line,
 - a result's arrival against the start of the output line from which it takes effect,
@@ -89,7 +95,13 @@ event moved by 24 cycles or less. The following races are checked:
 
 The estimate triggers, the windows, the shift schedule, the frame pairing and the
 histogram periods follow the rules of the transform engine schedule and pixel side
-sections. A reset marks the packets and output lines that it can remove or change, as
+sections. Each camera numbers its lines within its own period and takes HIST_PERIOD when
+its previous period ends. A line of camera B takes, at its start, the values that the
+periods before its own have left, so period k's values apply from line 0 of period
+k + 1 and line P keeps those of period k - 1. A histogram result's read cycle follows
+the later of the scan end and both cameras' line P starts, when GAIN_APPLIED takes the
+values. A waiting output line is released as camera A alone at camera A's frame end,
+under the conditions of the blender section. A reset marks the packets and output lines that it can remove or change, as
 the cases' format describes, and the model then continues with the state that the
 reset leaves.
 
@@ -104,7 +116,8 @@ from the pixels and applies the same windows and the same zero rule in double
 precision, so it also covers the fixed-point row and column passes and the cross-power
 unit. Both are scaled so that a perfect match gives 16,128 (``63 * 256``).
 
-The windows are those of every estimate of the cases and 400 random windows (shifts of
+The windows are those of every estimate of the cases, each counted once where both lane
+counts share it, and 400 random windows (shifts of
 -16 to 15, four blur widths, contrast 8 to 60, noise of 0.5 to 4 grey levels, with and
 without structure, and patched webs for shifts beyond 8). From ``make model-check``:
 
@@ -114,13 +127,13 @@ without structure, and patched webs for shifts beyond 8). From ``make model-chec
    * - figure
      - result
    * - windows (from the cases)
-     - 529 (129)
+     - 513 (113)
    * - integer peak equal to the unpacked inverse's
-     - 519, all 129 of the cases but one
+     - 503, all 113 of the cases but one
    * - largest runner-up margin where it differs
      - 34.8 LSB
    * - integer peak equal to the phase correlation's
-     - 518
+     - 502
    * - largest runner-up margin where it differs
      - 62.6 LSB
    * - largest surface error against the unpacked inverse
@@ -134,8 +147,8 @@ without structure, and patched webs for shifts beyond 8). From ``make model-chec
    * - zero R bins on the stripes case
      - 82 to 83%, every estimate at the true shift (3, 2)
 
-The one case window that differs is the histogram case's third estimate, whose window
-holds only four textured lines and whose peak is 135. Its float surface has two values
+The one case window that differs is the histogram case's estimate at trigger line 39,
+whose window holds only four textured lines and whose peak is 135. Its float surface has two values
 within 0.5 LSB, so no rounding can be said to keep its peak.
 
 We state these bounds, and make model-check fails beyond them:
@@ -157,97 +170,91 @@ Cases
 ``make cases-update`` writes the cases and ``make cases`` writes them again into the
 build directory and fails if they differ from the committed files. The generator also
 fails if a case does not measure its intended shifts, or if an output line is dropped,
-repeated or moves dy by more than one line.
+repeated or moves dy by more than one line. Every case is written for LANES = 1 under its
+own name and for LANES = 2 with the suffix ``_lanes2``, from the same stimulus. The
+figures below are those that ``make cases-update`` prints.
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - lines
-     - packets
+     - packets (LANES = 1, 2)
      - output lines
      - shifts measured (dx, dy)
    * - workload
      - 72
-     - 11
+     - 6, 11
      - 72
-     - (3, -2), (2, 1)
-   * - workload_lanes1
-     - 72
-     - 6
-     - 70
      - (3, -2), (2, 1)
    * - idle
      - 48
-     - 5
+     - 3, 5
      - 48
      - (-2, 3)
    * - dy_limits
      - 88
-     - 15
+     - 8, 15
      - 88
-     - (1, -8), (-2, -3), (1, 8), (1, 11), (1, -12)
+     - (1, -8), (1, 8), (1, 11), (1, -12), and (-2, -3) with two lanes
    * - offset_a_leads, offset_b_leads
      - 60
-     - 8
-     - 60
-     - (-3, 4), (4, -5)
-   * - offset_a_leads_lanes1, offset_b_leads_lanes1
-     - 60
-     - 4
+     - 4, 8
      - 60
      - (-3, 4), (4, -5)
    * - dx_edges
-     - 76
-     - 12
-     - 76
+     - 88
+     - 8, 15
+     - 88
      - (-16, 1), (-1, 1), (1, 1), (15, 1)
    * - peak_edges
      - 108
-     - 5
+     - 4, 5
      - 108
      - (-1, -16), (0, 15), (0, -1), (-1, 0)
    * - stripes
      - 48
-     - 5
+     - 3, 5
      - 48
      - (3, 2)
    * - shift_change
      - 88
-     - 15
-     - 85
+     - 8, 15
+     - 88
      - (2, 0), (2, 5), (2, -3), (2, 6)
    * - fold
-     - 44
-     - 4
-     - 44
+     - 48
+     - 3, 5
+     - 48
      - (4, 3) from a shift of 4.5 columns
    * - histogram
      - 80
-     - 13
-     - 78
+     - 7, 13
+     - 80
      - no estimate, (-9, 0), (0, 0), (1, -2)
    * - hist_limit
      - 1,368
-     - 0
+     - 0, 0
      - 1,368
      -
    * - resets
      - 152
-     - 8
-     - 149
+     - 4, 8
+     - 150
      - (-2, 2), (-1, 1), (0, 0), (1, -1)
    * - resets_together
      - 114
-     - 6
+     - 3, 6
      - 110
      - (-2, 2), (-1, 1), (0, 0)
 
 Shifts of 15 and 16 lines or columns overlap too little of the two windows for a web
 with uniform texture. Those cases use a web whose texture is strong only around the
 point between the two windows' centres, and peak_edges gives each of its rows 15 and 16
-a frame of its own. Output lines are fewer than camera A's lines where a negative dy
-needs camera B lines after the end of the run.
+a frame of its own. The estimate windows of dx_edges start at multiples of 8 lines, so
+that both lane counts measure each shift. Output lines are fewer than camera A's lines
+where a reset drops a line in progress. Lines at the end of a run whose negative dy
+needs camera B lines beyond it go out with camera A alone after camera A's frame end.
 
 Notes on the specification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -261,11 +268,21 @@ Writing the system model showed the following.
   line T + 5 has started, so the line on which it took effect depended on timing. The
   shift delay is now 9 lines with one lane.
 - A result also takes effect at the first line of a later frame. When a frame ends
-  within four lines of a trigger and the next frame follows at once, that line can
-  start before the result arrives. The model stops on this race, and the cases keep the
-  end of the next frame's line 0 at least four line periods after the trigger line.
+  within a few lines of a trigger and the next frame follows soon, that line can start
+  before the result arrives. The model stops on this race. With one lane the result of
+  line 31 comes about seven line periods later, so peak_edges leaves five blank line
+  periods after each 34-line frame.
 - Camera B is in resync from reset until its first frame start, so line 0 of the first
   frame after a reset uses camera A alone whenever camera B's frame starts after camera
   A's line 0 has ended.
 - The histogram skips line P of each camera, and the next period begins with line P + 1,
-  which must start after the scan.
+  which must start after the scan. The end of the scan alone did not fix which camera B
+  line first took the new gain, because the scan can end as camera B's line P starts.
+  The values now wait until both cameras have started line P, so they apply exactly
+  from line 0 of the next period. hist_limit, whose lines come every 160 cycles, spaces
+  its lines after line P at the nominal period for this rule.
+- A line at dy < 0 near the end of a frame waited for camera B's next frame start to
+  learn that its B line would never come, which broke the latency bound when the next
+  frame came late or never. The blender now ends camera A's frame when no line has
+  started for 256 cycles beyond the last spacing. The model releases such lines at the
+  same point and stops if the next A line or the awaited B line comes near it.
