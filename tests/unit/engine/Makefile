@@ -12,7 +12,7 @@ RUNS = 2_120_1500 2_-300_0 2_300_1500 2_300_0 1_120_1500 1_-300_0 1_300_0
 
 # Top-level cases without resets or CTRL writes, checked packet by packet
 CASES = workload dx_edges dy_limits fold idle offset_a_leads offset_b_leads peak_edges \
-        shift_change stripes histogram workload_lanes1 offset_a_leads_lanes1 offset_b_leads_lanes1
+        shift_change stripes histogram workload_lanes2 offset_a_leads_lanes2 offset_b_leads_lanes2
 
 SOURCES = $(HERE)/vectors.py $(HERE)/files.f $(wildcard $(HERE)/*.sv) $(wildcard $(ROOT)/rtl/*.sv) \
           $(wildcard $(ROOT)/model/*.py)
@@ -35,7 +35,7 @@ $(BUILD)/run_%.pass: $(SOURCES)
 	$(call engine_run,run_$*,$(word 1,$(subst _, ,$*)),--offset $(word 2,$(subst _, ,$*)) --gap $(word 3,$(subst _, ,$*)))
 
 $(BUILD)/case_%.pass: $(SOURCES) $(CASES_DIR)/%/estimates.hex
-	$(call engine_run,case_$*,$(if $(findstring lanes1,$*),1,2),--case $(CASES_DIR)/$*)
+	$(call engine_run,case_$*,$(if $(findstring lanes2,$*),2,1),--case $(CASES_DIR)/$*)
 
 clean:
 	rm -rf $(BUILD)/run_* $(BUILD)/case_* $(BUILD)/vectors_*
