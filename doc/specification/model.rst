@@ -101,9 +101,10 @@ periods before its own have left, so period k's values apply from line 0 of peri
 k + 1 and line P keeps those of period k - 1. A histogram result's read cycle follows
 the later of the scan end and both cameras' line P starts, when GAIN_APPLIED takes the
 values. A waiting output line is released as camera A alone at camera A's frame end,
-under the conditions of the blender section. A reset marks the packets and output lines that it can remove or change, as
-the cases' format describes, and the model then continues with the state that the
-reset leaves.
+under the conditions of the blender section.
+
+A reset marks the packets and output lines that it can remove or change, as the cases'
+format describes, and the model then continues with the state that the reset leaves.
 
 Claims
 ^^^^^^
