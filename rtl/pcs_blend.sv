@@ -198,16 +198,35 @@ module pcs_blend #(
   end
 
   // FRAME END OF CAMERA A
-  // A frame's first line has no spacing yet, so the end is not sought before its second
-  // line starts.
+  // The gap since camera A's last line start is counted on the free trunk, because the
+  // blend region can close between lines and its own edges would undercount the gap. The
+  // gated side flips a toggle at each line start, which restarts the count one cycle
+  // later. A frame's first line has no spacing yet, so the end is not sought before its
+  // second line starts.
+  logic a_start_toggle;
+  logic a_start_frame;
+  logic a_start_seen;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      a_since   <= '0;
-      a_spacing <= '1;
+      a_start_toggle <= 1'b0;
+      a_start_frame  <= 1'b0;
+    end else if (a_start) begin
+      a_start_toggle <= ~a_start_toggle;
+      a_start_frame  <= a_pix_frame_start;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (!reset_n) begin
+      a_start_seen <= 1'b0;
+      a_since      <= '0;
+      a_spacing    <= '1;
     end else begin
-      if (a_start) begin
+      a_start_seen <= a_start_toggle;
+      if (a_start_toggle != a_start_seen) begin
         a_since   <= '0;
-        a_spacing <= a_pix_frame_start ? 16'hFFFF : a_since;
+        a_spacing <= a_start_frame ? 16'hFFFF : a_since;
       end else if (a_since != 16'hFFFF) begin
         a_since <= a_since + 16'd1;
       end
