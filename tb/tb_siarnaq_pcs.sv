@@ -554,8 +554,10 @@ module tb_siarnaq_pcs #(
       fail($sformatf("%ssetup.hex missing or of another format", path));
       return;
     end
-    if (setup[1] !== LANES)
+    if (setup[1] !== LANES) begin
       fail($sformatf("case assumes LANES = %0d, the bench has %0d", setup[1], LANES));
+      return;
+    end
     histogram[0] = 32'hDEAD_BEEF;
     $readmemh({path, "histogram.hex"}, histogram);
     if (histogram[0] === 32'hDEAD_BEEF || histogram[0] > MAX_PERIODS)
