@@ -2,9 +2,10 @@ Siarnaq-PCS integration notes
 =============================
 
 Siarnaq-PCS is one flat hard block in sky130hd, one per chip, between the two camera
-receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros and about
-38,000 cells. These notes give what the chip needs to place, clock, reset, feed and test
-it. The port list and the register map are in the Siarnaq-PCS interface specification,
+receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros. It is
+built with one FFT lane (LANES = 1, about 36,300 cells in synthesis), so it makes one
+misregistration estimate every 8 lines, each within 2,600 core cycles. These notes give
+what the chip needs to place, clock, reset, feed and test it. The port list and the register map are in the Siarnaq-PCS interface specification,
 and the floorplan in the Siarnaq-PCS floorplan and clocking notes.
 
 Clocks
@@ -42,8 +43,9 @@ Clocks
 clk_cfg is declared as a clock generated from clk_core at the block's pin, and the paths
 between the two domains are ordinary timed paths. The chip must therefore deliver both
 clocks from the same PLL with their rising edges aligned at the block's pins. Any offset
-between the two pins adds directly to the skew of the exchange paths, which the block
-balances to within 0.6 ns together with clk_core's own skew. The divider should sit
+between the two pins adds directly to the skew of the exchange paths. Inside the block,
+the clk_cfg tree is delayed to clk_core's mean arrival, so that the exchange registers
+stay within the 0.6 ns skew limit of clk_core. The divider should sit
 next to the PLL output that feeds clk_core, and the two nets should be routed as a pair
 to the middle of the south edge.
 
@@ -71,21 +73,24 @@ synchronizer on the pixel clock.
      - Clears the sequencer, the transform engine, the histogram (which then clears
        u_hist), the blender and the estimate output. A packet being offered ends without
        its remaining words. Both input FIFOs are reset on both sides, so both cameras
-       are discarded until their next frame start. The register bank keeps its values.
+       are discarded until their next frame start. The register bank keeps its values,
+       and a register transfer in progress completes.
    * - rst_pix_a_n, rst_pix_b_n
      - 5 clk_core cycles (66.7 ns), whatever the state of the pixel clock
      - Resets that camera's input FIFO on both sides. The camera's line in progress is
        dropped and its data is discarded until its next frame start. The histogram
        keeps its period and counts, and the blender treats the camera as missing.
    * - rst_cfg_n
-     - not yet specified; the testbench uses 10 clk_core cycles (133 ns)
-     - Returns the register bank to its reset values. The core keeps running and takes
-       the reset values as it takes any register write. The specification does not yet
-       state this, and it is taken from the RTL.
+     - 3 clk_cfg cycles (80 ns)
+     - Returns the register bank to its reset values and clears STICKY. A register
+       transfer in progress is abandoned without a response, and events in the reset
+       are not recorded. The core runs on with the reset values of CTRL, HIST_PERIOD,
+       HIST_PCT and GAIN, and its counts, SHIFT and STATUS keep their values.
 
 The resets may be asserted together in any order. No port takes a transfer while the
 logic behind it is in reset. The camera ports ignore their inputs from the assertion
-until the third pixel clock edge after release.
+until the third pixel clock edge after release, and the AXI4-Lite ports take a transfer
+from the first clk_cfg cycle after the synchronized reset rises.
 
 When a camera receiver loses its clock, the chip must hold that camera's reset low until
 the clock runs again. A stopped pixel clock cannot release the FIFO's write side, so the
@@ -132,7 +137,8 @@ eight chains, and no chain changes clock:
 
 The flow swaps every flop for its scan twin after the floorplan and stitches the eight
 chains by placement after global placement. Each chain enters and leaves through a
-buffer beside its port. No scan shift simulation through the chains has been run yet.
+buffer beside its port. ``make check-scan-shift`` traces the chains on the final layout
+and shifts a pattern through each on its netlist. We have not run it.
 
 Port budgets
 ------------
@@ -188,14 +194,39 @@ The AXI4-Lite budget is wide because the fabric is across the die.
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, a Liberty timing model, the netlist, SPEF, one SDC
-per mode (``constraints/func.sdc`` and ``constraints/shift.sdc``) and a report of clock
-insertion delay and skew per region. The Makefile builds synthesis, the floorplan,
-placement, the placed DEF and netlist, and the equivalence check so far
-(``make synth``, ``make floorplan``, ``make place``, ``make equiv``). It has no target
-yet for clock tree synthesis, routing, GDS, LEF, the timing model or SPEF, and none of
-those views exists. The SDC files are the constraints the flow uses, and they stay as
-they are for the chip.
+The block is to be handed over as GDS, LEF, a Liberty timing model, the netlist, SPEF,
+one SDC per mode and a report of clock insertion delay and skew per region. So far the
+Makefile builds these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - built by
+     - file
+   * - GDS, with pin shapes copied to drawn metal
+     - ``make final``
+     - ``build/flow/final/siarnaq_pcs.gds``
+   * - routed DEF
+     - ``make final``
+     - ``build/flow/final/siarnaq_pcs.def``
+   * - netlist of the final layout
+     - the project's own checks (``make own-checks``)
+     - ``build/own_checks/netlist/siarnaq_pcs.v``
+   * - SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - the project's own checks
+     - ``build/own_checks/spef/``
+   * - clock insertion delay and skew per region
+     - ``make check-clock-regions``
+     - ``build/own_checks/clock/clock_regions.rpt``
+   * - SDC for functional mode and scan shift
+     - kept in the repository
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+
+There is no target yet for the LEF or the Liberty timing model, and the netlist and
+SPEF are written only as inputs to the own checks. The SDC files are the constraints
+that the flow uses. Their port budgets count from the block's mean clock arrival,
+which the timing model will have to carry.
 
 Power grid
 ----------
@@ -226,13 +257,17 @@ Status
 ------
 
 The block is not signed off, and no figure in these notes has been measured on a
-routed layout.
+routed layout by us.
 
-- The top level (siarnaq_pcs) has not landed, so the testbench cannot pass yet.
-- The flow reaches placement. Clock tree synthesis, routing, parasitic extraction and
-  the hand-off views are not built yet.
-- The scan chains are stitched in the placed netlist, but no shift simulation has run
-  through them.
-- Insertion delay, skew, IR drop and idle power have not been measured.
+- The RTL and the testbench are complete, and all twelve testbench runs pass at both
+  lane counts in our own build of the committed sources.
+- The flow runs through the clock trees, routing and an ECO stage to the GDS
+  (``make final``). The run records hold placement runs only so far, so no routed
+  timing, insertion delay, skew or DRC figure is given here.
+- ``make signoff`` has not been run, and neither have the project's own checks (scan
+  shift, four-state reset outputs, gated share, clock regions and slew, idle power).
+- Static IR drop has not been analysed.
+- The LEF and the Liberty timing model are not built.
+- The keep-out has no agreed route for the monitor's and sensor's signals.
 - The SRAM macros have a typical timing view only, so every timing figure that uses
-  them will be an estimate.
+  them is an estimate.
