@@ -2,23 +2,25 @@ Siarnaq-PCS floorplan and clocking
 ==================================
 
 The floorplan follows the data flow. The transform engine takes the west part of the
-block, with camera A's lane and ring in the north half and camera B's in the south
-half, and the transpose memory, the cross-power unit, the peak search and the sequencer
-between them at mid-height. The pixel side takes the east part, where the line delays,
-the histogram memory, the blender and the register bank sit beside the pins they serve.
-The clocks enter at the middle of the south edge and run north in the channel between
-the two parts.
+block, with camera A's ring and input unit in the north half and camera B's in the
+south half, and the transpose memory, the cross-power unit, the peak search and the
+sequencer between them at mid-height. The pixel side takes the east part, where the
+line delays, the histogram memory, the blender and the register bank sit beside the
+pins they serve. The clocks enter at the middle of the south edge and run north in the
+channel between the two parts.
 
 The floorplan scripts find every object by query and take every position from the die
 that the outline step sized, so the figures below follow the synthesized area. Figures
-marked planned are derived from the planned cell area, and none of them has been
-measured on a routed layout.
+marked planned are derived by hand from the areas given here. None of them has been
+measured by us on a routed layout.
 
 Outline
 -------
 
 The outline is a 1.6:1 rectangle whose core holds the cells and the macros at 45%
-utilization, with the core 10 um inside the die on every side.
+utilization, with the core 10 um inside the die on every side. Every flop is counted at
+the size of its scan twin, since the flops are swapped for their twins right after the
+floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -33,15 +35,32 @@ utilization, with the core 10 um inside the die on every side.
      - 190,713 um2
    * - macros
      - 2,019,951 um2
-   * - standard cells, planned
-     - 450,000 um2
-   * - core at 45% utilization, planned
-     - 5,488,781 um2
 
 The die height h solves ``(1.6 h - 20)(h - 20) = core area``, rounded up to whole
-microns, and the width is 1.6 h rounded up. The planned cell area gives a die of
-2,991 x 1,869 um. The outline is fixed from the synthesized area at RTL freeze, and the
-flow recomputes it from every synthesis until then.
+microns, and the width is 1.6 h rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cell area
+     - core area
+     - die
+   * - plan, about 0.45 mm2 of cells
+     - 450,000 um2
+     - 5,488,781 um2
+     - 2,991 x 1,869 um (planned)
+   * - first synthesis of the top, LANES = 2, scan twins counted
+     - 584,422 um2
+     - 5,786,039 um2
+     - 3,071 x 1,919 um
+
+The second row is the outline of the first placement runs, which were made at LANES = 2.
+The block is now built with one lane, which takes about 79,000 um2 less cell area
+before scan in synthesis, so its die will be smaller. The outline is fixed from the
+synthesized area at RTL freeze, and the flow recomputes it from every synthesis until
+then. The ring rows need the die's middle east of 1,461.2 um, so the die may not be
+narrower than about 2,925 um without moving the clock pins.
 
 Macros and channels
 -------------------
@@ -58,10 +77,10 @@ Positions snap to the rows away from the nearer die edge, so a channel never nar
      - orientation
    * - u_ring_a0, u_ring_a1
      - north edge, x = 25 and x = 753.1 um
-     - MX, read port facing lane A to the south
+     - MX, read port facing south
    * - u_ring_b0, u_ring_b1
      - south edge, x = 25 and x = 753.1 um
-     - R0, read port facing lane B to the north
+     - R0, read port facing north
    * - u_xpose
      - west edge, centred at mid-height
      - R0
@@ -78,30 +97,34 @@ Positions snap to the rows away from the nearer die edge, so a channel never nar
 Each ring row is 25 + 683.1 + 45 + 683.1 + 25 = 1,461.2 um long, counting the channel
 east of it. The 45 um between the two halves of a ring carries the address and select
 pins of both. Both rows therefore end west of the clock pins at the middle of the south
-edge (x = 1,495.5 um planned). Rows stop 5 um short of every macro, and row pieces too
-short to hold a tap cell within reach of both ends are dropped, so the channels stay
-free for routing.
+edge. Rows stop 5 um short of every macro, and row pieces too short to hold a tap cell
+within reach of both ends are dropped, so the channels stay free for routing.
 
 Keep-out
 --------
 
 The keep-out is a square of a fifth of the die height on a side, centred 40% in from the
-west edge at mid-height, for the chip's process monitor and thermal sensor. With the
-planned die it is 373.8 um on a side, from x = 1,009.5 to 1,383.3 um and y = 747.6 to
-1,121.4 um. Rows crossing it are cut in two, a placement blockage keeps cells out, and
-met1 to met4 obstructions keep signal wires out. The supply straps on met4 and met5 pass
-over it.
+west edge at mid-height, for the chip's process monitor and thermal sensor. On the
+3,071 x 1,919 um die it is 383.8 um on a side, centred at (1,228.4, 959.5) um. met1 to
+met4 obstructions keep signal wires out of it, and the supply straps on met4 and met5
+pass over it. The rows are cut and a placement blockage is laid one routing cell
+(6.9 um) wider than the obstruction, because cells set against the obstruction left
+pins in routing cells with no free track.
 
-The keep-out clears the ring rows by 306 um to the north and south and u_xpose by
-301 um to the west (planned). Those bands hold lane A and input A to the north, lane B
-and input B to the south, and the cross-power unit, the peak search and the sequencer
-between u_xpose and the keep-out, so the hottest logic surrounds the sensor.
+The keep-out clears the ring rows and u_xpose by about 300 um. Those bands hold ring A's
+logic and input A to the north, ring B's logic and input B to the south, and the
+cross-power unit, the peak search and the sequencer between u_xpose and the keep-out,
+so the hottest logic surrounds the sensor.
+
+The block gives the keep-out no signal path to a die edge. That route is still to be
+agreed with the chip.
 
 Pins
 ----
 
 Each pin group is spread evenly over its stretch of edge, with buses in index order.
-North and south pins are on met2, east and west pins on met3.
+North and south pins are on met2, east and west pins on met3. The stretches follow the
+die, and the figures below are those of the planned 2,991 x 1,869 um die.
 
 .. list-table::
    :header-rows: 1
@@ -110,22 +133,22 @@ North and south pins are on met2, east and west pins on met3.
      - edge
      - stretch (planned)
    * - clk_pix_a, rst_pix_a_n, camera A inputs
-     - west, beside lane A
+     - west, between u_xpose and ring A
      - y = 1,163 to 1,407 um
    * - clk_pix_b, rst_pix_b_n, camera B inputs
-     - west, beside lane B
+     - west, between ring B and u_xpose
      - y = 462 to 706 um
    * - clk_core, clk_cfg
-     - south, middle
+     - south, within 6 um of the middle
      - x = 1,489.5 to 1,501.5 um
    * - rst_core_n, rst_cfg_n
-     - south
+     - south, just east of the clocks
      - x = 1,515.5 to 1,535.5 um
    * - test_mode, scan_en, scan_in, scan_out
-     - south, between the clocks and u_hist
+     - south, between the resets and u_hist
      - x = 1,555.5 to 1,743 um
    * - pixel and estimate streams
-     - east, middle
+     - east, within 160 um of mid-height
      - y = 774.5 to 1,094.5 um
    * - AXI4-Lite
      - north, between ring A and u_delay_a
@@ -134,20 +157,24 @@ North and south pins are on met2, east and west pins on met3.
 Clock trunk and regional gates
 ------------------------------
 
-The clk_core trunk runs north from its pin in the channel between the west and east
-parts. It branches west above and below the keep-out, to reach lane A, ring A and input
-A in the north band and lane B, ring B and input B in the south band. The cross-power,
-transpose and peak region and the sequencer lie west of the keep-out, and one of the two
-branches continues around it to reach them. East branches feed the histogram, the blender and the stream registers.
-The farthest sinks are the clock pins of u_ring_a0 and u_ring_b0 at the west edge,
-about 3.2 mm of trunk from the pin. That leaves little margin for the 3.5 ns insertion
-delay. Clock nets are routed on met3 and met4.
+The clk_core trunk runs north from its pin through the channel east of the keep-out. It
+turns west along two branches 40 um above and below the keep-out and closes around the
+keep-out's west side, where it reaches the cross-power, transpose and peak region and
+the sequencer. The 40 um keeps the branches clear of u_xpose. East of the trunk the
+tree reaches the histogram, the blender and the stream registers. The farthest sinks
+are the clock pins of u_ring_a0 and u_ring_b0 at the west edge, about 3.2 mm of wire
+from the pin, against an insertion limit of 3.5 ns. Clock nets are routed on met3 and
+met4.
 
-Each of the ten regions (lane A, lane B, ring A, ring B, cross-power, transpose and
-peak, input A, input B, histogram, blend) has one integrated clock gate, placed on the
-trunk at the region's entry. The sequencer, the estimate stream's output registers, the
-clk_cfg exchange registers and the read sides of the input FIFOs stay on the free
-trunk. At least 85% of the clk_core flops must sit behind the regional gates.
+Each region (lane A, lane B, ring A, ring B, cross-power, transpose and peak, input A,
+input B, histogram, blend) has one integrated clock gate. With one lane the lane B gate
+is never enabled. Before the tree is built, each gate is fixed at the point of the trunk
+nearest the centre of the sinks that it clocks, which is where the trunk enters its
+region. The tree builder then treats the gates as taps of the trunk, builds the local
+trees below them and balances the gated branches against the free ones. The sequencer,
+the estimate stream's output registers, the clk_cfg exchange registers and the read
+sides of the input FIFOs stay on the free trunk. At least 85% of the clk_core flops
+must sit behind the regional gates.
 
 A region's enable is a register of the sequencer, set in the cycle before the region's
 first edge. The gate's clock leads its flops by the subtree delay, so the enable has
@@ -157,12 +184,12 @@ less than the period to arrive:
 
 which comes to about 11 ns with a subtree of 1.5 ns and a setup of 0.3 ns (planned).
 
-clk_cfg has its own tree from its pin beside clk_core to the register bank under the
-AXI4-Lite pins. It is balanced to clk_core at the exchange registers, which are counted
-in the clk_core skew limit of 0.6 ns. Each pixel clock drives a short tree from its west
-pin to its input unit's write side, within 3.0 ns of insertion and 0.5 ns of skew.
-
-None of the clock figures has been measured, because the flow stops at placement.
+clk_cfg drives about 150 sinks, the register bank under the AXI4-Lite pins and the
+exchange registers, and would arrive about 0.8 ns before clk_core at the slow corner.
+After the trees are built, clock buffers are added after the clk_cfg pin until its mean
+arrival lies within half a buffer of clk_core's, which keeps the exchange registers
+within the 0.6 ns skew limit. Each pixel clock drives a short tree from its west pin to
+its input unit's write side, within 3.0 ns of insertion and 0.5 ns of skew.
 
 Power grid
 ----------
@@ -189,17 +216,19 @@ Power grid
 
 Each SRAM carries its supply as a met4 ring, which the met5 straps reach through vias.
 The met5 straps are the block's supply pins. They span the core and stop 10 um inside
-the die, and the chip feeds them at both ends.
+the die, and the chip joins them at their west and east ends only. An analysis of the
+drop must therefore feed each strap just inside both ends and nowhere else, because a
+feed along the whole strap would hide the drop that it carries.
 
 The static IR limit is 3% per rail, which is 48 mV at the slow corner (1.60 V). We
 estimate the drop along the met5 straps, which carry the current across the block.
-A strap of 2,971 um at 1.6 um wide and 0.0285 ohm per square has 52.9 ohm, and about 68
-straps per net share the current. With a uniform load and a feed at both ends the drop
-at the middle of a strap is ``I R / 8``:
+On the planned die a strap of 2,971 um at 1.6 um wide and 0.0285 ohm per square has
+52.9 ohm, and about 68 straps per net share the current. With a uniform load and a feed
+at both ends, the drop at the middle of a strap is ``I R / 8``:
 
 ``drop = P / (1.60 V x 68) x 52.9 ohm / 8 = 0.061 mV per mW``
 
 The eight SRAMs at 8 mW each give 64 mW and about 4 mV. The standard-cell power has not
-been measured yet. The straps alone would reach 48 mV at about 790 mW, so the grid has a
+been measured. The straps alone would reach 48 mV at about 790 mW, so the grid has a
 wide margin, and the met4 straps, the vias and the chip's share of the drop come on top
 of this estimate. The drop has not been analysed on the layout.
