@@ -32,16 +32,15 @@ if {$unclocked} {
 
 # REGIONS
 
-# Insertion runs from the earliest early arrival to the latest late one. Skew is
-# the spread of the late arrivals, so the uniform derate does not count as skew.
+# Insertion runs from the earliest early arrival to the latest late one, and skew
+# is that range. It holds the 5% derates with no credit for the common path.
 set rows [open $::env(CLOCK_ROWS_FILE) a]
 dict for {key values} $late {
     lassign $key clock region
     set lowest [tcl::mathfunc::min {*}[dict get $early $key]]
     set highest [tcl::mathfunc::max {*}$values]
-    set spread [expr {$highest - [tcl::mathfunc::min {*}$values]}]
-    puts $rows [format "region %s %s %s %s %d %.4f %.4f %.4f %.4f" $corner $mode $clock $region \
-        [llength $values] $lowest $highest [tcl::mathfunc::min {*}$values] $spread]
+    puts $rows [format "region %s %s %s %s %d %.4f %.4f" $corner $mode $clock $region \
+        [llength $values] $lowest $highest]
 }
 
 # REGIONAL ENABLES

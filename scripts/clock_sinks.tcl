@@ -1,36 +1,6 @@
 set block [ord::get_db_block]
 
-# CLOCK SOURCES
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-# The clock port and the clock gates behind a clock pin, nearest first. Buffers
-# and inverters are passed, and any other driver leaves the port empty.
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    set gates {}
-    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] { return [list [$bterm getName] $gates] }
-        set driver [driver_of $net]
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {dlclkp} $master]} {
-            lappend gates [$inst getName]
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {__(clk)?(buf|inv)_|__clkdlybuf} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            break
-        }
-    }
-    return [list "" $gates]
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
 
 # EXCHANGE FLOPS
 
@@ -103,7 +73,7 @@ foreach inst [$block getInsts] {
     }
     foreach item $pins {
         lassign $item iterm kind
-        lassign [clock_source $iterm] clock gates
+        lassign [clock_source $iterm] clock gates inversions
         if {$clock eq ""} {
             incr unclocked
             puts "clock sinks: [$inst getName]/[[$iterm getMTerm] getName] reaches no clock port"

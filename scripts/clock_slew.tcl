@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 
+source [file join [file dirname [info script]] netlist_walk.tcl]
+
 # CLOCK TREE
 
 # Every pin on the nets from a clock port through buffers, inverters and clock
@@ -19,17 +21,14 @@ foreach port [get_ports -quiet {clk_core clk_cfg clk_pix_a clk_pix_b}] {
             set pin [[$iterm getMTerm] getName]
             dict set tree "[$inst getName]/$pin" $clock
             if {![$iterm isInputSignal]} continue
-            set master [[$inst getMaster] getName]
             set output ""
-            if {[regexp {dlclkp} $master] && $pin eq "CLK"} {
-                set output GCLK
-            } elseif {[regexp {__(clk)?buf_|__clkdlybuf} $master]} {
-                set output X
-            } elseif {[regexp {__(clk)?inv_} $master]} {
-                set output Y
+            if {[is_clock_gate $inst] && $pin eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            } elseif {[llength [stage_pins $inst]]} {
+                set output [lindex [stage_pins $inst] 1]
             }
-            if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
-                lappend nets [[$inst findITerm $output] getNet]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
             }
         }
     }

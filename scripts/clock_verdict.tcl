@@ -59,25 +59,24 @@ if {$check eq "clock regions"} {
             say [format "  %-10s %-12s %6s %9s %9s %9s" clock region sinks "min (ns)" "max (ns)" "skew (ns)"]
             set domains [dict create]
             foreach row [lsort -index 0 [lsort -index 1 [dict get $regions "$corner $mode"]]] {
-                lassign $row clock region count lowest highest lowest_late spread
-                say [format "  %-10s %-12s %6d %9.3f %9.3f %9.3f" $clock $region $count $lowest $highest $spread]
+                lassign $row clock region count lowest highest
+                say [format "  %-10s %-12s %6d %9.3f %9.3f %9.3f" $clock $region $count $lowest $highest [expr {$highest - $lowest}]]
                 set domain $clock
                 if {$clock eq "clk_cfg" && $region eq "exchange"} { set domain clk_core }
                 if {[dict exists $domains $domain]} {
-                    lassign [dict get $domains $domain] first last first_late
+                    lassign [dict get $domains $domain] first last
                     set lowest [expr {min($first, $lowest)}]
                     set highest [expr {max($last, $highest)}]
-                    set lowest_late [expr {min($first_late, $lowest_late)}]
                 }
-                dict set domains $domain [list $lowest $highest $lowest_late]
+                dict set domains $domain [list $lowest $highest]
             }
             foreach {clock insertion_limit skew_limit} $targets {
                 if {![dict exists $domains $clock]} {
                     lappend misses "$clock has no sinks at $corner in $mode"
                     continue
                 }
-                lassign [dict get $domains $clock] lowest highest lowest_late
-                set skew [expr {$highest - $lowest_late}]
+                lassign [dict get $domains $clock] lowest highest
+                set skew [expr {$highest - $lowest}]
                 say [format "  %-10s %-12s %6s %9.3f %9.3f %9.3f   targets %.1f and %.1f ns" $clock all "" $lowest $highest $skew $insertion_limit $skew_limit]
                 if {$highest > $insertion_limit} {
                     lappend misses [format "%s insertion %.3f ns against %.1f ns at %s in %s" $clock $highest $insertion_limit $corner $mode]

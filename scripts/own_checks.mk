@@ -25,11 +25,23 @@ own_verdict = grep -h -E '^(PASS|FAIL) ' $(1) || echo "FAIL $(2): no verdict in 
 
 own_layout = OWN_LEFS="$(OWN_LEFS)" OWN_DEF=$(abspath $(OWN_DEF))
 
+# The layout's name and date, rewritten only when they change, so that naming
+# another DEF rebuilds what was made from the last one, even an older file.
+OWN_LAYOUT = $(OWN_BUILD)/layout.txt
+
+$(OWN_LAYOUT): FORCE
+	@mkdir -p $(dir $@)
+	@ls -l --time-style=full-iso $(abspath $(OWN_DEF)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
 # NETLIST
 
 # The testbench sets the top's LANES, which the netlist no longer has, so the copy
 # that the benches read declares it again.
-$(OWN_BUILD)/netlist/$(TOP).v: $(OWN_DEF) $(OWN_LEFS) scripts/netlist.tcl
+$(OWN_BUILD)/netlist/$(TOP).v: $(OWN_DEF) $(OWN_LAYOUT) $(OWN_LEFS) scripts/netlist.tcl
 	mkdir -p $(dir $@)
 	$(own_layout) OWN_NETLIST=$@.written $(PNR_RUN) scripts/netlist.tcl > $(dir $@)netlist.log 2>&1
 	sed '1,/^module $(TOP) (/s/^module $(TOP) (/module $(TOP) #(parameter int LANES = $(LANES)) (/' $@.written > $@
@@ -41,7 +53,7 @@ $(OWN_BUILD)/netlist/$(TOP).v: $(OWN_DEF) $(OWN_LEFS) scripts/netlist.tcl
 # on the netlist. Both must refuse a copy whose first scan data pin is cut.
 SCAN_BUILD = $(OWN_BUILD)/scan
 SCAN_MODELS = $(BENCH_MODELS) scripts/scan_shift_bench.sv
-scan_lengths = $$(awk '{printf "+length%d=%d ", $$1, $$3}' $(SCAN_BUILD)/chains.txt)
+scan_lengths = $$(awk '{printf "+length%d=%d +invert%d=%d ", $$1, $$3, $$1, $$4}' $(SCAN_BUILD)/chains.txt)
 
 check-scan-shift: SIM_THREADS = $(THREADS)
 check-scan-shift: $(OWN_BUILD)/netlist/$(TOP).v $(SCAN_MODELS) scripts/scan_chains.tcl
@@ -118,7 +130,7 @@ OWN_RC_ff_n40C_1v95 = min
 CLOCK_BUILD = $(OWN_BUILD)/clock
 OWN_SPEFS = $(if $(filter placement,$(OWN_PARASITICS)),,$(foreach corner,$(OWN_CORNERS),$(OWN_BUILD)/spef/$(corner).spef))
 
-$(OWN_BUILD)/spef/%.spef: $(OWN_DEF) $(OWN_LEFS) scripts/extract.tcl
+$(OWN_BUILD)/spef/%.spef: $(OWN_DEF) $(OWN_LAYOUT) $(OWN_LEFS) scripts/extract.tcl
 	mkdir -p $(dir $@)
 	$(own_layout) OWN_CORNER=$* OWN_RC_RULES=$(OWN_RC_RULES).$(OWN_RC_$*).calibre OWN_SPEF=$@ \
 		$(PNR_RUN) scripts/extract.tcl > $(OWN_BUILD)/spef/$*.log 2>&1
@@ -167,6 +179,9 @@ $(POWER_BUILD)/bench/stamp: $(POWER_SOURCES) tools/own_checks.mk tools/sim.mk
 	printf '%s\n' $(abspath $(POWER_SOURCES)) > $(POWER_BUILD)/files.f
 	$(call activity_build,activity_bench,$(@D),$(POWER_BUILD)/files.f,LANES=$(LANES))
 	touch $@
+
+# The activity takes minutes to write, so it is kept once made.
+.SECONDARY: $(POWER_BUILD)/workload.saif $(POWER_BUILD)/idle_power.saif
 
 # The run must pass, or its activity is not the workload's.
 $(POWER_BUILD)/%.saif: $(POWER_BUILD)/bench/stamp

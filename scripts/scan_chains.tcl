@@ -13,61 +13,28 @@ proc fault {text} {
     puts "scan chains: $text"
 }
 
-# NETLIST WALKS
+source [file join [file dirname [info script]] netlist_walk.tcl]
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-proc is_buffer {master} { regexp {__(clk)?buf_|__clkdlybuf|__dlygate} $master }
-proc is_inverter {master} { regexp {__(clk)?inv_} $master }
-
-# The clock port behind a clock pin, through buffers, inverters and clock gates,
-# with the number of inversions on the way.
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    set inversions 0
-    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] { return [list [$bterm getName] $inversions] }
-        set driver [driver_of $net]
-        if {$driver eq ""} { return [list "" $inversions] }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {dlclkp} $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[is_buffer $master]} {
-            set net [[$inst findITerm A] getNet]
-        } elseif {[is_inverter $master]} {
-            incr inversions
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return [list "" $inversions]
-        }
-    }
-    return [list "" $inversions]
-}
-
-# The scan data pins and scan output ports that a net reaches through buffers.
+# The scan data pins and scan output ports that a net reaches through buffers and
+# inverters, each with the number of inversions on the way. Timing repair puts
+# inverter pairs into the chains.
 proc successors {net} {
     set found {}
-    set nets [list $net]
+    set nets [list [list $net 0]]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets item]
+        lassign $item net inversions
         foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inversions] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend found [list flop $inst]
-            } elseif {[is_buffer $master]} {
-                set out [[$inst findITerm X] getNet]
-                if {$out ne "NULL"} { lappend nets $out }
+                lappend found [list flop $inst $inversions]
+            } elseif {[llength [stage_pins $inst]]} {
+                set out [[lindex [stage_pins $inst] 1] getNet]
+                if {$out ne "NULL"} { lappend nets [list $out [expr {$inversions + [is_inverter $inst]}]] }
             }
         }
     }
@@ -82,9 +49,8 @@ proc data_source {inst} {
         set driver [driver_of $net]
         if {$driver eq ""} { return [list none ""] }
         set source [$driver getInst]
-        set master [[$source getMaster] getName]
-        if {[is_buffer $master]} {
-            set net [[$source findITerm A] getNet]
+        if {[llength [stage_pins $source]] && ![is_inverter $source]} {
+            set net [[lindex [stage_pins $source] 0] getNet]
         } elseif {[$source findITerm SCD] ne "NULL"} {
             return [list flop $source]
         } else {
@@ -120,12 +86,14 @@ foreach clock $chain_clocks index {0 1 2 3 4 5 6 7} {
     set length 0
     set last ""
     set end ""
+    set inversions 0
     while {1} {
         if {[llength $links] != 1} {
             fault "chain $index forks or stops after $length flops ([llength $links] successors)"
             break
         }
-        lassign [lindex $links 0] kind item
+        lassign [lindex $links 0] kind item stage_inversions
+        incr inversions $stage_inversions
         if {$kind eq "port"} {
             set end $item
             break
@@ -136,10 +104,10 @@ foreach clock $chain_clocks index {0 1 2 3 4 5 6 7} {
             break
         }
         dict set on_chain $name $index
-        lassign [clock_source [$item findITerm CLK]] source inversions
+        lassign [clock_source [$item findITerm CLK]] source gates clock_inversions
         if {$source ne $clock} {
             fault "chain $index changes clock at $name, which is clocked from '$source'"
-        } elseif {$inversions % 2} {
+        } elseif {$clock_inversions % 2} {
             fault "chain $index holds $name, clocked on the falling edge of $source"
         }
         if {[[$item findITerm SCE] getNet] eq "NULL"} { fault "$name on chain $index has no scan enable" }
@@ -165,8 +133,9 @@ foreach clock $chain_clocks index {0 1 2 3 4 5 6 7} {
         if {$first_stage} { fault "chain $index ends on $name, a synchronizer's first stage" }
     }
     lappend lengths $length
-    puts $table "$index $clock $length [expr {$last eq "" ? "-" : [$last getName]}]"
-    puts "chain $index ($clock): $length flops, last [expr {$last eq "" ? "-" : [$last getName]}]"
+    set inverted [expr {$inversions % 2}]
+    puts $table "$index $clock $length $inverted [expr {$last eq "" ? "-" : [$last getName]}]"
+    puts "chain $index ($clock): $length flops, [expr {$inverted ? "inverting" : "not inverting"}], last [expr {$last eq "" ? "-" : [$last getName]}]"
 }
 close $table
 

@@ -61,6 +61,7 @@ module scan_shift_bench;
   localparam logic [3:0] CHAIN_CLOCKS [8] = '{4'b0001, 4'b0001, 4'b0001, 4'b0001, 4'b0001,
                                               4'b0010, 4'b0100, 4'b1000};
   int lengths [8];
+  int inverted [8];                   // chains with an odd number of inverters
   int failures = 0;
   int checked_bits = 0;
 
@@ -97,7 +98,7 @@ module scan_shift_bench;
         if ((CHAIN_CLOCKS[chain] & clocks) == 0) continue;
         if (cycle >= lengths[chain] && cycle < lengths[chain] + EXTRA_BITS) begin
           checked_bits++;
-          if (sampled[chain] !== pattern[chain][cycle - lengths[chain]]) begin
+          if (sampled[chain] !== (pattern[chain][cycle - lengths[chain]] ^ 1'(inverted[chain]))) begin
             mismatches[chain]++;
             if (first_bad[chain] < 0) first_bad[chain] = cycle;
           end
@@ -128,6 +129,11 @@ module scan_shift_bench;
       name = $sformatf("length%0d=%%d", chain);
       if (!$value$plusargs(name, lengths[chain]) || lengths[chain] < 1) begin
         $display("FAIL scan shift: no length for chain %0d", chain);
+        $fatal(1);
+      end
+      name = $sformatf("invert%0d=%%d", chain);
+      if (!$value$plusargs(name, inverted[chain])) begin
+        $display("FAIL scan shift: no polarity for chain %0d", chain);
         $fatal(1);
       end
     end

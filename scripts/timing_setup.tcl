@@ -41,6 +41,17 @@ if {$::env(OWN_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 } else {
     read_spef $::env(OWN_PARASITICS)
+
+    # Unused SRAM outputs and dangling antenna loads have no wires, but a timer that
+    # matched few nets would time on bare pins.
+    with_output_to_variable annotation { report_parasitic_annotation }
+    set nets [llength [[ord::get_db_block] getNets]]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
+        || $partial > 0 || $unannotated > 0.01 * $nets} {
+        puts "FAIL parasitics: $::env(OWN_PARASITICS) leaves drivers unannotated ($annotation)"
+        exit 1
+    }
 }
 set corner $::env(OWN_CORNER)
 set mode $::env(OWN_MODE)
