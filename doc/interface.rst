@@ -277,9 +277,15 @@ Events that meet
        taken is not stored, nor is the rest of that frame, and output resumes at the
        next frame. A camera B line goes into the oldest slot, and is not stored when
        that slot holds the B line of the output line being sent. Either loss sets
-       STICKY.pix_overflow. With tready high a line
-       leaves in 48 consecutive cycles.
+       STICKY.pix_overflow. With tready high a line leaves in 48 consecutive cycles.
      - latency, backpressure and overflow
+   * - both cameras end a line in the same cycle
+     - That cycle is the trigger when the line counts meet a trigger value.
+     - triggers and windows
+   * - camera B's frame start against camera A's lines
+     - Camera B's frame goes with camera A's current frame if camera A has started it
+       and ended at most one line of it, and otherwise with camera A's next frame.
+     - blender
    * - trigger line ends while an estimate runs
      - The trigger is lost, and no later trigger stands in for it. This never happens
        at a line period of 375 cycles.
@@ -293,8 +299,9 @@ Events that meet
      - triggers and windows
    * - a new shift while the blender sends lines
      - The shift of trigger line T takes effect from output line T + 5 (T + 9 with
-       LANES = 1), and a result flagged no_estimate is ignored. At each line start dx changes at once and the applied dy moves by at
-       most one line, so no output line is dropped or repeated.
+       LANES = 1), and a result flagged no_estimate is ignored. At each line start dx
+       changes at once and the applied dy moves by at most one line, so no output line
+       is dropped or repeated.
      - shift schedule
    * - HIST_PERIOD written during a period
      - Each camera takes the period from the register when its previous period ends.
@@ -324,7 +331,8 @@ Events that meet
      - The packet ends without its remaining words.
      - estimate output
    * - a write and a read of one register at the same clk_cfg edge
-     - The read returns the value from before the write.
+     - The read returns the value from before the write. A read whose address is taken
+       after the write's bvalid has risen returns the new value.
      - register bank
    * - a STICKY event and a clearing write at the same clk_cfg edge
      - The bit stays set.
@@ -336,6 +344,5 @@ Events that meet
 
 rst_core_n, rst_pix_a_n and rst_pix_b_n must each be held low for at least 5 clk_core
 cycles (66.7 ns), alone or together, whatever the state of the pixel clocks (Siarnaq-PCS
-specification, reset length).
-rst_cfg_n must be held low for at least 3 clk_cfg cycles (80 ns) (Siarnaq-PCS
+specification, reset length). rst_cfg_n must be held low for at least 3 clk_cfg cycles (80 ns) (Siarnaq-PCS
 specification, register bank).
