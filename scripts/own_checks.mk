@@ -204,9 +204,9 @@ check-idle-power: $(POWER_BUILD)/workload.power $(POWER_BUILD)/idle_power.power 
 check-final-floorplan: $(OWN_DEF)
 	@mkdir -p $(OWN_BUILD)
 	@$(call check_floorplan,$(abspath $(OWN_DEF)),placed) > $(OWN_BUILD)/floorplan.log 2>&1; \
-	status=$$?; grep -h '^FAIL\|^utilization' $(OWN_BUILD)/floorplan.log; \
+	status=$$?; grep -h '^FAIL\|^utilization' $(OWN_BUILD)/floorplan.log | head -20; \
 	if [ $$status -eq 0 ] && grep -q 'floorplan check (placed): passed' $(OWN_BUILD)/floorplan.log; then \
 		echo "PASS final floorplan: $$(grep -h '^utilization' $(OWN_BUILD)/floorplan.log)"; \
 	else \
-		echo "FAIL final floorplan: see $(OWN_BUILD)/floorplan.log"; exit 1; \
+		echo "FAIL final floorplan: $$(grep -c '^FAIL' $(OWN_BUILD)/floorplan.log) faults, see $(OWN_BUILD)/floorplan.log"; exit 1; \
 	fi
