@@ -1,0 +1,302 @@
+Siarnaq-PCS own checks
+======================
+
+The sign-off command judges the block's function, timing, layout and power, but
+several targets of the Siarnaq-PCS statement of work and of the floorplan and
+clocking notes are not among its checks. We cover them with short scripts in
+``scripts/``, which read the final layout (``build/flow/final/siarnaq_pcs.def``) and
+the netlist written from it. ``make own-checks`` runs them all, and ``make signoff``
+runs them after the sign-off command. The tools that run each step are named in the
+Tools notes.
+
+Every check prints one PASS or FAIL line with its figure and exits non-zero on a miss.
+It also fails when it cannot run: a missing file, a crash, a report line that it cannot
+read, a sink without a clock arrival or a bench run that does not pass are never taken
+as a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measures
+     - target value
+   * - ``check-scan-shift``
+     - the eight scan chains, traced on the layout and shifted on the netlist
+     - every bit out after exactly the chain's length, on the chain's own clock
+   * - ``check-reset-outputs``
+     - control outputs after reset, four-state, on the RTL and the netlist
+     - none unknown
+   * - ``check-gated-share``
+     - clk_core flops and SRAM clock pins behind the regional gates
+     - at least 85%
+   * - ``check-clock-regions``
+     - clock insertion delay and skew per region, and the regional enables' setup
+     - clk_core 3.5 ns and 0.6 ns, pixel clocks 3.0 ns and 0.5 ns
+   * - ``check-clock-slew``
+     - slew at every pin of the clock trees
+     - the constraints' clock-path limits
+   * - ``check-idle-power``
+     - standard-cell power with both cameras stopped, against the workload's
+     - at most 15%
+   * - ``check-final-floorplan``
+     - the flow's floorplan check (outline, keep-out, pins, macros, layers, chains)
+       on the final layout
+     - as in the floorplan notes
+
+``OWN_DEF`` names another layout, and ``OWN_PARASITICS=placement`` times a placed
+database on placement estimates. We used both while the routed database did not yet
+exist. The cheap checks also run once on a damaged copy of their input and fail unless
+the copy is refused, so a check that has stopped looking shows up at once.
+
+Scan shift
+----------
+
+``scan_chains.tcl`` walks each chain from ``scan_in[i]`` through buffers and inverters
+to the next scan data pin, up to ``scan_out[i]``. Timing repair puts inverter pairs
+into the chains, so the walk counts the inversions and the bench expects the bits
+inverted where their number is odd. It fails where a chain forks or stops, where a
+flop sits on two chains or on none, where a flop's clock comes from another port than
+the chain's (through buffers, inverters and clock gates) or from a falling edge, and
+where the last flop is a synchronizer's first stage. A first stage is a flop named
+``stage1`` or one whose data comes from a reset pin or from a flop of an asynchronous
+clock. clk_cfg and clk_core count as one synchronous group here.
+
+The chain lengths then go to ``scan_shift_bench.sv``, which drives the netlist with
+``scan_en`` and ``test_mode`` high, the resets released and every clock at 40 ns. It
+shifts random bits through the chains of one clock at a time, with the other clocks
+stopped, and then through all eight with every clock running. Each bit must leave at
+``scan_out[i]`` exactly the chain's length of cycles after it entered, for 256 bits
+past the length. A chain that held a flop of another clock would lose its bits in the
+single-clock runs.
+
+Seen to fail:
+
+- the first scan data pin of the DEF disconnected: the trace reports a chain that stops
+  and flops on no chain (on every run)
+- the first scan data pin of the netlist tied low: chain 3 lost 127 of 256 bits in the
+  clk_core run and 128 in the run on all clocks (on every run)
+- the scan data pins of the last flops of chains 0 and 5 swapped in a copy of the placed
+  DEF: the trace reports that chain 0 changes clock at ``u_regs.w_data[27]`` and chain 5
+  at an input A flop, and that each ends at the other's port
+
+Reset outputs
+-------------
+
+``reset_outputs_bench.sv`` runs in four states from X, first on the RTL and then on the
+netlist with the kit's cell models. All four resets fall together at time zero.
+rst_core_n, rst_pix_a_n and rst_pix_b_n rise after 5 clk_core cycles and rst_cfg_n after
+10, the minimum lengths of the pixel side specification. Every clock runs, every input
+is held at a known value with every ready low, and a few register reads follow. The
+control outputs are sampled at each falling edge of clk_core from the last cycle of
+their own domain's reset for 300 cycles:
+
+- m_axis_pix_tvalid, m_axis_pix_tlast, m_axis_pix_tuser
+- m_axis_est_tvalid, m_axis_est_tlast
+- s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready,
+  s_axil_rresp, s_axil_rvalid
+
+The data buses (both tdata, s_axil_rdata) and scan_out are not checked.
+
+Seen to fail: an RTL copy whose ``s_axil_bvalid`` keeps its value under reset is run on
+every pass and must report s_axil_bvalid, s_axil_awready and s_axil_wready unknown.
+
+Gated share
+-----------
+
+``clock_sinks.tcl`` traces every flop clock pin and SRAM clock pin back through
+buffers, inverters and clock gates to its clock port. A sink belongs to the region of
+the top-level regional gate (``u_gate_<region>.u_cell``) on its way, to ``local`` when
+only other gates lie there (the register bank's), and to ``free`` otherwise. The clk_cfg
+flops whose data reaches a clk_core flop or SRAM input through logic, or which take
+data from one, form the region ``exchange``. ``gated_share.tcl`` counts the clk_core
+sinks behind the regional gates.
+
+Seen to fail: a copy of the DEF with the lane A, cross-power and histogram gates renamed
+out of their wrappers gives 48.3% on the placed database (run on every pass).
+
+Clock regions
+-------------
+
+Each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) and mode (func, shift) is timed
+in a session of its own. The session reads the final DEF, the corner's cell Liberty, the
+SRAMs' typical Liberty, the mode's constraints with every clock propagated, and
+parasitics extracted from the routed layout with the kit's rules for the corner (max at
+ss, nom at tt, min at ff). A session fails if more than 1% of the drivers lack
+parasitics, which leaves out only unused SRAM outputs and dangling antenna loads. For
+each region we take the rising clock arrival at every sink. Insertion delay runs from
+the earliest early arrival to the latest late one, and skew is that range. It holds the
+5% derates with no credit for the common path, so it is the pessimistic figure that the
+timer's own latency report also gives.
+
+clk_core is judged over all its regions together with the clk_cfg exchange flops. Its
+insertion must stay within 3.5 ns and its skew within 0.6 ns. clk_pix_a and clk_pix_b
+must stay within 3.0 ns and 0.5 ns. The other clk_cfg sinks are reported without a
+target. Each regional enable is also timed into its gate's GATE pin, whose clock arrives
+ahead of the region's flops, and must have positive setup slack. Every target is
+judged at every corner and mode. The per-region table, which is also the hand-off
+clock report, is written to ``build/own_checks/clock/clock_regions.rpt``.
+
+Seen to fail: the placed database, which has no clock tree, gives 33.1 ns of clk_core
+insertion and 31.7 ns of skew at ss_100C_1v60 (on placement estimates).
+
+Clock-tree slew
+---------------
+
+``clock_slew.tcl`` collects every pin on the nets from the four clock ports through
+buffers, inverters and clock gates, down to the sinks' clock pins, and reads the worst
+rising or falling slew at each in the same sessions as above. The limits are taken down
+from the constraints as they are read, from each ``set_max_transition -clock_path``.
+Where the constraints set none, the check reports the worst slew and passes with nothing
+to judge.
+
+Seen to fail: the functional constraints with ``set_max_transition 0.75 -clock_path
+[all_clocks]`` added, on the placed database, put 10,401 clock pins over the limit.
+
+Idle power
+----------
+
+``activity_bench.sv`` runs the top-level testbench on the netlist, two-state, and writes
+the activity of every net under ``dut`` as SAIF for the whole run. The workload run
+(``+test=workload``) gives the sustained workload and ``+test=idle_power`` the same
+case and length with both cameras stopped. A run that does not end in BENCH PASS gives
+no figure. ``power.tcl`` reads the SAIF onto the final layout at tt_025C_1v80 in
+functional mode, with the typical extracted parasitics and propagated clocks, as the
+sign-off power check does. It requires activity on at least 95% of the pins and takes
+the standard-cell power as the total less the macros and pads. ``power_ratio.tcl`` then
+compares the two runs.
+
+Seen to fail: the placed database gives 23.5% (7.26 mW against 30.89 mW on placement
+estimates), because the transpose and peak region stays open after reset until a peak
+result arrives, which never happens with the cameras stopped.
+
+Results
+-------
+
+The latest results come from the routed layout that the flow wrote at 01:29 on its way
+to the final database (``6_final.def``, 10,491 scan flops, 440,264 instances with fill),
+with the own checks at commit 3a9c518. The RTL is that of commit 3a9c518.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - scan chains and shift
+     - PASS
+     - chains of 1,985, 1,984, 1,985, 1,984, 1,984, 145, 212 and 212 flops, none
+       inverting, 4,096 bits shifted
+   * - reset outputs
+     - FAIL
+     - m_axis_pix_tlast and m_axis_pix_tuser unknown in every checked cycle, in the RTL
+       and the netlist
+   * - gated share
+     - PASS
+     - 93.8% (9,324 of 9,938 clk_core sinks)
+   * - clock regions
+     - PASS
+     - clk_core 2.970 ns insertion and 0.533 ns skew at ss_100C_1v60, pixel clocks at
+       most 1.129 ns and 0.115 ns, worst enable slack 7.866 ns (transpose)
+   * - clock-tree slew
+     - PASS, nothing to judge
+     - worst 0.344 ns at ss_100C_1v60, and the constraints set no clock-path limit
+   * - idle power
+     - FAIL
+     - 10.17 mW against 33.61 mW, 30.2%
+   * - final floorplan
+     - FAIL
+     - the DEF carries no keep-out obstructions, and the flow's chain walk stops at the
+       inverter pairs and buffers that timing repair and the clock tree added
+
+At ss_100C_1v60 in functional mode the regions read as follows (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - region
+     - sinks
+     - insertion min
+     - insertion max
+     - skew
+   * - clk_core
+     - lane_a
+     - 1,913
+     - 2.564
+     - 2.873
+     - 0.309
+   * - clk_core
+     - ring_a, ring_b
+     - 603, 600
+     - 2.476
+     - 2.970
+     - 0.494
+   * - clk_core
+     - cross_power
+     - 1,437
+     - 2.563
+     - 2.879
+     - 0.316
+   * - clk_core
+     - transpose
+     - 642
+     - 2.521
+     - 2.915
+     - 0.394
+   * - clk_core
+     - input_a, input_b
+     - 945, 945
+     - 2.548
+     - 2.914
+     - 0.366
+   * - clk_core
+     - histogram
+     - 1,173
+     - 2.535
+     - 2.868
+     - 0.333
+   * - clk_core
+     - blend
+     - 1,066
+     - 2.438
+     - 2.833
+     - 0.395
+   * - clk_core
+     - free
+     - 614
+     - 2.485
+     - 2.946
+     - 0.461
+   * - clk_cfg
+     - exchange
+     - 88
+     - 2.516
+     - 2.820
+     - 0.304
+   * - clk_pix_a
+     - free
+     - 212
+     - 1.014
+     - 1.129
+     - 0.115
+   * - clk_pix_b
+     - free
+     - 212
+     - 0.945
+     - 1.060
+     - 0.115
+
+In the idle run the standard-cell power splits into the transpose and peak region's
+flops (1.92 mW), which stay clocked from reset because their enable waits for a peak
+result, the free trunk's flops (1.83 mW), the pixel flops (1.76 mW), whose clocks the
+testbench keeps running with the cameras stopped, and the clock trees (4.57 mW). The
+gated regions' flops draw under 0.05 mW together. Closing the transpose region alone
+would leave the ratio near 20%, so the target also needs the pixel clocks stopped with
+their cameras or less trunk power.
+
+Open items
+----------
+
+Every miss above stands in the sign-off pending list under the keys reset_outputs and
+idle_power. The final floorplan check's faults belong to the flow's check and to the
+final DEF, and are reported there.
