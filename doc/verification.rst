@@ -123,10 +123,16 @@ SRAMs' typical Liberty, the mode's constraints with every clock propagated, and
 parasitics extracted from the routed layout with the kit's rules for the corner (max at
 ss, nom at tt, min at ff). A session fails if more than 1% of the drivers lack
 parasitics, which leaves out only unused SRAM outputs and dangling antenna loads. For
-each region we take the rising clock arrival at every sink. Insertion delay runs from
-the earliest early arrival to the latest late one, and skew is that range. It holds the
-5% derates with no credit for the common path, so it is the pessimistic figure that the
-timer's own latency report also gives.
+each region we take the rising clock arrival at every sink.
+
+- Insertion delay runs from the earliest early arrival to the latest late one, so the
+  5% derates widen it.
+- Skew is the worst late arrival at one sink less the early arrival at another, less
+  the early-to-late spread of the tree that both share, as the timer's common path
+  pessimism removal does. The script walks each clock tree from its port and keeps,
+  for every net, the latest and earliest arrival below it and the worst pair, so every
+  pair of sinks is covered without timing paths between them. Sinks on different
+  ports share nothing.
 
 clk_core is judged over all its regions together with the clk_cfg exchange flops. Its
 insertion must stay within 3.5 ns and its skew within 0.6 ns. clk_pix_a and clk_pix_b
@@ -136,8 +142,10 @@ ahead of the region's flops, and must have positive setup slack. Every target is
 judged at every corner and mode. The per-region table, which is also the hand-off
 clock report, is written to ``build/own_checks/clock/clock_regions.rpt``.
 
-Seen to fail: the placed database, which has no clock tree, gives 33.1 ns of clk_core
-insertion and 31.7 ns of skew at ss_100C_1v60 (on placement estimates).
+Seen to fail: the placed database, which has no clock tree, gives 33.0 ns of clk_core
+insertion and 31.3 ns of skew at ss_100C_1v60 (on placement estimates). Without the
+common-path credit the routed trial layout of 02:10 read 0.624 ns of clk_core skew,
+above the target, against 0.538 ns with it.
 
 Clock-tree slew
 ---------------

@@ -1,11 +1,11 @@
 # TARGETS
 
-# {clock insertion skew}: clk_core counts the clk_cfg flops that exchange data
-# with it. The rest of clk_cfg is reported without a target.
+# Insertion and skew per clock. clk_core counts the clk_cfg flops that exchange
+# data with it, and the rest of clk_cfg is reported without a target.
 set targets {
-    clk_core 3.5 0.6
-    clk_pix_a 3.0 0.5
-    clk_pix_b 3.0 0.5
+    clk_core {3.5 0.6}
+    clk_pix_a {3.0 0.5}
+    clk_pix_b {3.0 0.5}
 }
 set corners $env(OWN_CORNERS)
 set modes $env(OWN_MODES)
@@ -21,6 +21,7 @@ proc say {text} {
 # ROWS
 
 set regions [dict create]
+set domains [dict create]
 set enables [dict create]
 set slews [dict create]
 set limits [dict create]
@@ -29,6 +30,7 @@ while {[gets $rows line] >= 0} {
     set fields [split $line]
     switch [lindex $fields 0] {
         region { dict lappend regions "[lindex $fields 1] [lindex $fields 2]" [lrange $fields 3 end] }
+        domain { dict set domains "[lindex $fields 1] [lindex $fields 2] [lindex $fields 3]" [lrange $fields 5 end] }
         enable { dict lappend enables "[lindex $fields 1] [lindex $fields 2]" [lrange $fields 3 end] }
         slew { dict set slews "[lindex $fields 1] [lindex $fields 2]" [lrange $fields 3 end] }
         limit { dict set limits [lindex $fields 1] [lindex $fields 2] }
@@ -57,27 +59,22 @@ if {$check eq "clock regions"} {
             }
             say "\n$corner, $mode"
             say [format "  %-10s %-12s %6s %9s %9s %9s" clock region sinks "min (ns)" "max (ns)" "skew (ns)"]
-            set domains [dict create]
             foreach row [lsort -index 0 [lsort -index 1 [dict get $regions "$corner $mode"]]] {
-                lassign $row clock region count lowest highest
-                say [format "  %-10s %-12s %6d %9.3f %9.3f %9.3f" $clock $region $count $lowest $highest [expr {$highest - $lowest}]]
-                set domain $clock
-                if {$clock eq "clk_cfg" && $region eq "exchange"} { set domain clk_core }
-                if {[dict exists $domains $domain]} {
-                    lassign [dict get $domains $domain] first last
-                    set lowest [expr {min($first, $lowest)}]
-                    set highest [expr {max($last, $highest)}]
-                }
-                dict set domains $domain [list $lowest $highest]
+                say [format "  %-10s %-12s %6d %9.3f %9.3f %9.3f" {*}$row]
             }
-            foreach {clock insertion_limit skew_limit} $targets {
-                if {![dict exists $domains $clock]} {
+            foreach clock {clk_core clk_cfg clk_pix_a clk_pix_b} {
+                if {![dict exists $domains "$corner $mode $clock"]} {
                     lappend misses "$clock has no sinks at $corner in $mode"
                     continue
                 }
-                lassign [dict get $domains $clock] lowest highest
-                set skew [expr {$highest - $lowest}]
-                say [format "  %-10s %-12s %6s %9.3f %9.3f %9.3f   targets %.1f and %.1f ns" $clock all "" $lowest $highest $skew $insertion_limit $skew_limit]
+                lassign [dict get $domains "$corner $mode $clock"] count lowest highest skew
+                set line [format "  %-10s %-12s %6d %9.3f %9.3f %9.3f" $clock all $count $lowest $highest $skew]
+                if {![dict exists $targets $clock]} {
+                    say "$line   no target, its exchange flops count under clk_core"
+                    continue
+                }
+                lassign [dict get $targets $clock] insertion_limit skew_limit
+                say [format "%s   targets %.1f and %.1f ns" $line $insertion_limit $skew_limit]
                 if {$highest > $insertion_limit} {
                     lappend misses [format "%s insertion %.3f ns against %.1f ns at %s in %s" $clock $highest $insertion_limit $corner $mode]
                 }
