@@ -194,8 +194,12 @@ $(POWER_BUILD)/%.power: $(POWER_BUILD)/%.saif $(OWN_SPEFS) $(SRAM_LIBS) scripts/
 		OWN_POWER_FILE=$@ $(PNR_RUN) scripts/power.tcl > $(POWER_BUILD)/$*_power.log 2>&1 \
 		|| (grep -h '^FAIL' $(POWER_BUILD)/$*_power.log || tail -3 $(POWER_BUILD)/$*_power.log; exit 1)
 
-check-idle-power: $(POWER_BUILD)/workload.power $(POWER_BUILD)/idle_power.power scripts/power_ratio.tcl
-	@OWN_POWER_FILES="$(filter %.power,$^)" tclsh scripts/power_ratio.tcl > $(POWER_BUILD)/ratio.log 2>&1; \
+# The two runs take about five minutes each and go side by side.
+POWER_FIGURES = $(POWER_BUILD)/workload.power $(POWER_BUILD)/idle_power.power
+
+check-idle-power: scripts/power_ratio.tcl
+	@$(MAKE) --no-print-directory -j2 $(POWER_FIGURES)
+	@OWN_POWER_FILES="$(POWER_FIGURES)" tclsh scripts/power_ratio.tcl > $(POWER_BUILD)/ratio.log 2>&1; \
 	status=$$?; grep -v '^\(PASS\|FAIL\) ' $(POWER_BUILD)/ratio.log; $(call own_verdict,$(POWER_BUILD)/ratio.log,idle power)
 
 # FINAL FLOORPLAN
