@@ -2,12 +2,12 @@ Siarnaq-PCS own checks
 ======================
 
 The sign-off command judges the block's function, timing, layout and power, but
-several targets of the Siarnaq-PCS statement of work and of the floorplan and
-clocking notes are not among its checks. We cover them with short scripts in
+several targets of the Siarnaq-PCS statement of work and of Siarnaq-PCS floorplan and
+clocking are not among its checks. We cover them with short scripts in
 ``scripts/``, which read the final layout (``build/flow/final/siarnaq_pcs.def``) and
 the netlist written from it. ``make own-checks`` runs them all, and ``make signoff``
-runs them after the sign-off command. The tools that run each step are named in the
-Tools notes.
+runs them after the sign-off command. The tools that run each step are listed in the
+Tools notes (Steps).
 
 Every check prints one PASS or FAIL line with its figure and exits non-zero on a miss.
 It also fails when it cannot run: a missing file, a crash, a report line that it cannot
@@ -41,7 +41,7 @@ as a pass.
    * - ``check-final-floorplan``
      - the flow's floorplan check (outline, keep-out, pins, macros, layers, chains)
        on the final layout
-     - as in the floorplan notes
+     - as in Siarnaq-PCS floorplan and clocking
 
 ``OWN_DEF`` names another layout, and ``OWN_PARASITICS=placement`` times a placed
 database on placement estimates. We used both while the routed database did not yet
@@ -83,12 +83,13 @@ Reset outputs
 -------------
 
 ``reset_outputs_bench.sv`` runs in four states from X, first on the RTL and then on the
-netlist with the kit's cell models. All four resets fall together at time zero.
-rst_core_n, rst_pix_a_n and rst_pix_b_n rise after 5 clk_core cycles and rst_cfg_n after
-10, the minimum lengths of the pixel side specification. Every clock runs, every input
-is held at a known value with every ready low, and a few register reads follow. The
-control outputs are sampled at each falling edge of clk_core from the last cycle of
-their own domain's reset for 300 cycles:
+netlist with the kit's cell models. All four resets fall together at time zero and rise
+at their minimum lengths: rst_core_n, rst_pix_a_n and rst_pix_b_n after 5 clk_core
+cycles (Siarnaq-PCS specification, Pixel side, Reset length) and rst_cfg_n after 3
+clk_cfg cycles (Register bank). Every clock runs, every input is held at a known value
+with every ready low, and a few register reads follow. The control outputs are sampled
+at each falling edge of clk_core from the last cycle of their own domain's reset for
+300 cycles:
 
 - m_axis_pix_tvalid, m_axis_pix_tlast, m_axis_pix_tuser
 - m_axis_est_tvalid, m_axis_est_tlast

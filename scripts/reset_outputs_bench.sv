@@ -6,7 +6,7 @@ module reset_outputs_bench;
   localparam real CORE_NS = 13.333;
   localparam real PIXEL_NS = 11.764;
   localparam int  CORE_RESET_CYCLES = 5;    // rst_core_n, rst_pix_a_n, rst_pix_b_n
-  localparam int  CFG_RESET_CYCLES = 10;    // rst_cfg_n, in clk_core cycles
+  localparam int  CFG_RESET_CYCLES = 6;     // rst_cfg_n, 3 clk_cfg cycles
   localparam int  CHECKED_CYCLES = 300;
 
   // PORTS
