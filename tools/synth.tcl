@@ -30,11 +30,13 @@ set_keep_registers
 set files [split [string trim [read [open $::env(SYNTH_FILE_LIST)]]] "\n"]
 read_rtl -top $top -parameter LANES=$::env(SYNTH_LANES) {*}$files
 
-# The reset synchronizers are built on their own, so that each test bypass stays
-# one plain mux that case analysis on test_mode switches off. Merged into the
-# logic behind it, the mux took a consensus term that kept the raw reset pin
-# timed into the data paths in functional mode.
-set_keep_hierarchy pcs_reset_sync
+# The reset synchronizers are built on their own, with their ports as written, so
+# that each test bypass stays one plain mux that case analysis on test_mode
+# switches off. Merged into the logic behind it, or kept without its ports, the
+# mux took a consensus term (stage2 and the raw reset) through which the raw reset
+# pin still reached the clock gate enables and the ready outputs in functional
+# mode.
+set_keep_hierarchy -ports pcs_reset_sync
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
