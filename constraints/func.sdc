@@ -133,11 +133,6 @@ set reset_inputs [get_ports {rst_core_n rst_cfg_n rst_pix_a_n rst_pix_b_n}]
 set_max_delay 6.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# Synthesis builds each synchronizer's test bypass as a mux with a consensus term,
-# which keeps a timing arc from the reset pin to the ready outputs while test_mode
-# is 0. In functional mode the outputs see only the synchronized reset.
-set_false_path -setup -from $reset_inputs -to [all_outputs]
-
 # CROSSINGS
 
 # The pixel domains reach clk_core only through the input FIFOs, whose Gray
