@@ -200,7 +200,8 @@ POWER_FIGURES = $(POWER_BUILD)/workload.power $(POWER_BUILD)/idle_power.power
 check-idle-power: scripts/power_ratio.tcl
 	@$(MAKE) --no-print-directory -j2 $(POWER_FIGURES)
 	@OWN_POWER_FILES="$(POWER_FIGURES)" tclsh scripts/power_ratio.tcl > $(POWER_BUILD)/ratio.log 2>&1; \
-	status=$$?; grep -v '^\(PASS\|FAIL\) ' $(POWER_BUILD)/ratio.log; $(call own_verdict,$(POWER_BUILD)/ratio.log,idle power)
+	status=$$?; grep -h 'flops of' $(POWER_BUILD)/idle_power_power.log; grep -v '^\(PASS\|FAIL\) ' $(POWER_BUILD)/ratio.log; \
+	$(call own_verdict,$(POWER_BUILD)/ratio.log,idle power)
 
 # FINAL FLOORPLAN
 

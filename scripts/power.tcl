@@ -44,3 +44,18 @@ puts $rows [format "%s %.4f %.4f %.4f %.4f %.4f %.1f" $::env(OWN_RUN) $cells \
     [expr {1000.0 * [lindex $groups 15]}] [expr {1000.0 * $macro}] $share]
 close $rows
 puts [format "power (%s): standard cells %.3f mW, macros %.3f mW, activity on %.1f%% of the pins" $::env(OWN_RUN) $cells [expr {1000.0 * $macro}] $share]
+
+# REGIONS
+
+# Flop power by clock region, which shows what stays clocked in the idle run.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set by_region [dict create]
+foreach sink $sinks {
+    lassign $sink inst pin kind clock region
+    if {$kind ne "flop"} continue
+    set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_corner]] 3]
+    dict set by_region "$clock $region" [expr {1000.0 * $power + ([dict exists $by_region "$clock $region"] ? [dict get $by_region "$clock $region"] : 0.0)}]
+}
+foreach key [lsort [dict keys $by_region]] {
+    puts [format "power (%s): flops of %-22s %8.3f mW" $::env(OWN_RUN) $key [dict get $by_region $key]]
+}
