@@ -16,7 +16,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 
-.PHONY: ci synth cells floorplan place cts grt route final report-place equiv check-floorplan picture layout-picture clean-flow
+.PHONY: ci synth cells floorplan place cts grt route final report-place report-cts report-route equiv check-floorplan picture layout-picture signoff power-sources clean-flow
 .DELETE_ON_ERROR:
 
 # SOURCES
@@ -188,13 +188,43 @@ ci:
 	fi; \
 	exit $$status
 
+# SIGN-OFF
+
+# Every stage is rebuilt as needed, then the whole sign-off run and the project's
+# own checks. All run even when one fails, and the target fails at the end.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv.
+signoff: final
+	@status=0; \
+	python3 flow/power_sources.py $(FINAL)/$(TOP).def signoff/$(TOP).toml || status=1; \
+	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The sign-off power sources, from the routed supply straps.
+power-sources: $(FINAL)/$(TOP).def
+	python3 flow/power_sources.py $<
+
 # PLACEMENT REPORT
 
-$(FLOW_BUILD)/reports/place_timing.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
+# $(1) stage, $(2) wires, $(3) report stem
+report_stage = $(FLOW) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=report_$(3) \
+	REPORT_STAGE=$(1) REPORT_WIRES=$(2) STAGE_REPORT=$(FLOW_BUILD)/reports/$(3)_timing.txt \
+	STAGE_CONGESTION=$(FLOW_BUILD)/reports/$(3)_congestion.rpt > /dev/null
+
+$(FLOW_BUILD)/reports/place_timing.txt: $(RESULTS)/3_place.odb flow/report_stage.tcl
 	mkdir -p $(dir $@)
-	$(FLOW) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=report_place \
-		PLACE_REPORT=$@ PLACE_CONGESTION=$(FLOW_BUILD)/reports/place_congestion.rpt > /dev/null
+	$(call report_stage,3_place,placement,place)
+
+$(FLOW_BUILD)/reports/cts_timing.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
+	mkdir -p $(dir $@)
+	$(call report_stage,4_cts,tree,cts)
+
+$(FLOW_BUILD)/reports/route_timing.txt: $(RESULTS)/6_1_fill.odb flow/report_stage.tcl
+	mkdir -p $(dir $@)
+	$(call report_stage,6_1_fill,extracted,route)
 
 report-place: $(FLOW_BUILD)/reports/place_timing.txt
+report-cts: $(FLOW_BUILD)/reports/cts_timing.txt
+report-route: $(FLOW_BUILD)/reports/route_timing.txt
 
 include scripts/own_checks.mk

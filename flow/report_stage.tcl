@@ -1,7 +1,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
-set report $::env(PLACE_REPORT)
+load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+set report $::env(STAGE_REPORT)
+
+# PARASITICS
+
+# Placement is timed with ideal clocks and placement wires, a built tree with its
+# propagated clocks, and a routed database with extracted wires.
+switch $::env(REPORT_WIRES) {
+    placement {
+        estimate_parasitics -placement
+    }
+    tree {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+    }
+    global_routing {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -global_routing
+    }
+    extracted {
+        set_propagated_clock [all_clocks]
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+    }
+    default {
+        error "report: no wires of kind $::env(REPORT_WIRES)"
+    }
+}
 
 # SUMMARY
 
@@ -51,4 +76,6 @@ close $out
 
 # A global route of the placed cells gives the overflow that the router would
 # start from.
-global_route -allow_congestion -congestion_report_file $::env(PLACE_CONGESTION)
+if {$::env(REPORT_WIRES) eq "placement"} {
+    global_route -allow_congestion -congestion_report_file $::env(STAGE_CONGESTION)
+}
