@@ -82,6 +82,7 @@ module pcs_blend_mix (
   logic [3:0] outstanding;
   logic       push;
   logic       pop;
+  logic [9:0] head;
 
   assign push = valid_pipe[STAGES-1];
   assign pop  = m_axis_pix_tvalid & m_axis_pix_tready;
@@ -105,7 +106,13 @@ module pcs_blend_mix (
   end
 
   assign m_axis_pix_tvalid = write_pointer != read_pointer;
-  assign {m_axis_pix_tuser, m_axis_pix_tlast, m_axis_pix_tdata} = storage[read_pointer[2:0]];
+  assign head = storage[read_pointer[2:0]];
+
+  // The storage has no reset, so the sideband bits are qualified by tvalid to keep the
+  // control outputs known from the first cycle after reset.
+  assign m_axis_pix_tdata = head[7:0];
+  assign m_axis_pix_tlast = m_axis_pix_tvalid & head[8];
+  assign m_axis_pix_tuser = m_axis_pix_tvalid & head[9];
   assign can_issue = outstanding < 4'(DEPTH);
   assign busy      = outstanding != 4'd0;
 
