@@ -14,8 +14,9 @@ design is built at LANES = 1, its default, for ``make bench``, and at LANES = 2 
 ``make bench-lanes2``, with each lane count's own expected files. When this table was
 last brought up to date we built the committed RTL and testbench with the simulator
 and ran all twelve runs at both lane counts, and every run passed. We did not run the
-sign-off command's own bench check, the flow or the project's own sign-off scripts, so
-the runs of the flow below are named but their results are not ours.
+sign-off command's own bench check, the flow or the project's own checks. Where a row
+gives a result of the flow or of the own checks, it is the one that the Siarnaq-PCS own
+checks notes report for the routed trial layout.
 
 Review table
 ------------
@@ -91,7 +92,7 @@ Review table
        not-empty. The FIFO holds 16 entries.
      - ``+test=idle_restart``, case idle: both cameras stop until every region closes,
        then A restarts alone, B alone, then both; ``+test=idle_power`` for the activity
-     - fixed, passes. The power ratio from the idle activity has not been measured.
+     - fixed, passes. The idle power target is missed for other reasons (R2-14).
    * - DR-7
      - A reset of one domain cleared only its own FIFO pointer. A write pointer that
        jumps from Gray 11110 to 00000 can be captured as 10000, so 11 stale entries with
@@ -143,8 +144,9 @@ Review table
        corner macros, and ring rows of 1,461.2 um.
      - ``make check-floorplan`` in CI (macro channels, orientation, pin sides); the
        routed layout of ``make final``
-     - fixed in the floorplan scripts; the floorplan check and routing were not run
-       here
+     - fixed in the floorplan scripts. The own checks report the floorplan check
+       failing on the routed trial layout, whose DEF carries no keep-out obstruction;
+       not run here
    * - R2-1
      - A new along-track shift applied at once by moving the read point of the line
        delays skips output lines or sends them twice. A step of dy from -3 to 6 skips
@@ -297,3 +299,25 @@ Review table
        work's owner. LANES = 2 meets 1,300 cycles at 43,265 cells.
      - ``+test=workload`` at both lane counts
      - passes on the 2,600-cycle reading
+   * - R2-14
+     - With both cameras stopped from reset on, the transpose and peak region stays
+       open, because its enable waits for a peak result that never comes. The free
+       trunk, the pixel flops on their running clocks and the clock trees keep
+       switching too. Standard cells draw 10.17 mW against 33.61 mW in the workload
+       (30.2% against 15%).
+     - high
+     - Open. The region must close after reset without a result. Closing it alone
+       leaves about 20%, so the pixel clocks must also stop with their cameras, or the
+       free trunk and the trees must draw less.
+     - ``make check-idle-power`` with ``+test=workload`` and ``+test=idle_power``
+     - open; fails (on the sign-off pending list)
+   * - R2-15
+     - After a reset of minimum length m_axis_pix_tlast and m_axis_pix_tuser stay
+       unknown in a four-state simulation, because the blender's output stage drives
+       them from storage without a reset.
+     - medium
+     - Fixed in the RTL. tlast and tuser are qualified by tvalid, and all twelve bench
+       runs still pass.
+     - ``make check-reset-outputs``, on the RTL and the netlist
+     - fixed in the RTL; the check has not been run again (still on the sign-off
+       pending list)
