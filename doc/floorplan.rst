@@ -11,8 +11,9 @@ channel between the two parts.
 
 The floorplan scripts find every object by query and take every position from the die
 that the outline step sized, so the figures below follow the synthesized area. Figures
-marked planned are derived by hand from the areas given here. None of them has been
-measured by us on a routed layout.
+marked planned are derived by hand from the areas given here. We have measured none of
+them on a routed layout, and the clock figures below are those that the own checks
+report.
 
 Outline
 -------
@@ -183,6 +184,7 @@ less than the period to arrive:
 ``13.333 - subtree delay - gate setup - 0.4 uncertainty``
 
 which comes to about 11 ns with a subtree of 1.5 ns and a setup of 0.3 ns (planned).
+The own checks time each enable into its gate with the tree in place.
 
 clk_cfg drives about 150 sinks, the register bank under the AXI4-Lite pins and the
 exchange registers, and would arrive about 0.8 ns before clk_core at the slow corner.
@@ -190,6 +192,31 @@ After the trees are built, clock buffers are added after the clk_cfg pin until i
 arrival lies within half a buffer of clk_core's, which keeps the exchange registers
 within the 0.6 ns skew limit. Each pixel clock drives a short tree from its west pin to
 its input unit's write side, within 3.0 ns of insertion and 0.5 ns of skew.
+
+The own checks report these figures for the routed trial layout at ss_100C_1v60 in
+functional mode (Siarnaq-PCS own checks, results). We have not measured them ourselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reported
+   * - clk_core insertion delay, every region and the clk_cfg exchange registers
+     - at most 3.5 ns
+     - 2.438 to 2.970 ns
+   * - clk_core skew
+     - at most 0.6 ns
+     - 0.533 ns
+   * - pixel clock insertion delay and skew
+     - at most 3.0 ns and 0.5 ns
+     - at most 1.129 ns and 0.115 ns
+   * - worst regional enable slack at its gate
+     - positive
+     - 7.866 ns (transpose and peak)
+   * - clk_core sinks behind the regional gates
+     - at least 85%
+     - 93.8%
 
 Power grid
 ----------
