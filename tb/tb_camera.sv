@@ -38,6 +38,22 @@ module tb_camera #(
     $readmemh(pixel_file, pixels);
     line_count = (lines[0] === 32'hDEAD_BEEF || $isunknown(lines[0])) ? -1 : int'(lines[0]);
     if (line_count > MAX_LINES) line_count = -1;
+    number_lines();
+  endtask
+
+  // Lines that the bench writes itself, every pixel of a line at one value
+  task automatic set_line(input int index, input logic [31:0] word, input logic [7:0] value);
+    lines[index + 1] = word;
+    for (int column = 0; column < COLUMNS; column++) pixels[(index * COLUMNS) + column] = value;
+  endtask
+
+  task automatic set_count(input int count);
+    lines[0] = 32'(count);
+    line_count = count;
+    number_lines();
+  endtask
+
+  task automatic number_lines();
     lines_sent = 0;
     for (int index = 0; index < line_count; index++) begin
       if (index == 0 || line_frame_start(index)) begin

@@ -53,6 +53,17 @@ module tb_estimate_sink #(
                    : int'(packets[0]);
     if (packet_count > MAX_PACKETS) packet_count = -1;
     if (triggers[0] !== packets[0]) packet_count = -1;
+    restart();
+  endtask
+
+  task automatic expect_none();
+    packets[0] = '0;
+    triggers[0] = '0;
+    packet_count = 0;
+    restart();
+  endtask
+
+  task automatic restart();
     packet = 0;
     word = 0;
     received = 0;

@@ -50,6 +50,24 @@ module tb_pixel_sink #(
     $readmemh(pixel_file, pixels);
     line_count = (lines[0] === 32'hDEAD_BEEF || $isunknown(lines[0])) ? -1 : int'(lines[0]);
     if (line_count > MAX_LINES) line_count = -1;
+    restart();
+  endtask
+
+  // Expected lines that the bench writes itself
+  task automatic set_line(input int index, input logic [31:0] line_words [WORDS],
+                          input logic [7:0] line_pixels [COLUMNS]);
+    for (int word = 0; word < WORDS; word++) lines[1 + (index * WORDS) + word] = line_words[word];
+    for (int position = 0; position < COLUMNS; position++)
+      pixels[(index * COLUMNS) + position] = line_pixels[position];
+  endtask
+
+  task automatic set_count(input int count);
+    lines[0] = 32'(count);
+    line_count = count;
+    restart();
+  endtask
+
+  task automatic restart();
     line = 0;
     column = 0;
     lines_received = 0;

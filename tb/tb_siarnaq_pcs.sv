@@ -304,6 +304,7 @@ module tb_siarnaq_pcs #(
       "idle_restart": case_names.push_back("idle");
       "backpressure": begin
         case_names.push_back("offset_a_leads");
+        case_names.push_back("ramp");
         pixel_ready_percent = 60;
         estimate_ready_percent = 50;
         register_traffic = 2;
@@ -324,6 +325,7 @@ module tb_siarnaq_pcs #(
         case_names.push_back("peak_edges");
       end
       "histogram": begin
+        case_names.push_back("hist_reset");
         case_names.push_back("histogram");
         case_names.push_back("hist_limit");
       end
@@ -536,18 +538,8 @@ module tb_siarnaq_pcs #(
     end
   endtask
 
-  // ONE CASE
-  task automatic run_case(input string name);
-    string path;
-    longint last_cycle;
-    int writes;
-    int resets;
-    logic [11:0] address;
-    logic [31:0] value;
-
-    path = {case_dir, "/", name, CASE_SUFFIX, "/"};
-    $display("case %s", path);
-
+  // CASE FILES
+  task automatic load_case(input string path);
     setup[0] = 32'hDEAD_BEEF;
     $readmemh({path, "setup.hex"}, setup);
     if (setup[0] !== 32'd1) begin
@@ -572,6 +564,96 @@ module tb_siarnaq_pcs #(
       fail($sformatf("%soutput_lines.hex missing or too long", path));
     if (u_estimate_sink.packet_count < 0)
       fail($sformatf("%sestimates.hex or estimate_triggers.hex missing or inconsistent", path));
+  endtask
+
+  // CASES WRITTEN BY THE BENCH
+  // Two short cases follow from the rules without the model. In ramp, camera A is 0
+  // and the manual gain turns every camera B pixel into 255, so each output pixel shows
+  // the ramp weight of its column, also across the stalls of the backpressure run. In
+  // hist_reset, every period counts one line of equal pixels from the first period after
+  // a core reset, with a low percentile of 1/256 that a single stray count below the
+  // pixel value would move.
+  localparam int BUILT_LINES = 8;
+  localparam int BUILT_START = 512;
+  localparam int BUILT_PERIOD = 375;
+
+  task automatic build_case(input bit ramp);
+    logic [7:0]  a_value;
+    logic [7:0]  b_value;
+    logic [31:0] words [4];
+    logic [7:0]  pixels [COLUMNS];
+    int          weight;
+
+    setup = '{default: '0};
+    setup[0] = 32'd1;
+    setup[1] = 32'(LANES);
+    setup[2] = 32'(BUILT_PERIOD);
+    setup[4] = 32'd11764;
+    setup[5] = 32'd11764;
+    setup[6] = 32'(BUILT_START + (BUILT_LINES * BUILT_PERIOD) + 2000);
+    histogram[0] = '0;
+    if (ramp) begin
+      a_value = 8'd0;
+      b_value = 8'd90;
+      setup[7] = 32'd2;
+      setup[9] = 32'(ADDR_CTRL);
+      setup[10] = 32'h0000_0002;              // blend on, estimates off, manual gain
+      setup[12] = 32'(ADDR_GAIN);
+      setup[13] = 32'h00FF_0000;              // gain 0, offset 255
+    end else begin
+      a_value = 8'd255;
+      b_value = 8'd60;
+      setup[7] = 32'd3;
+      setup[9] = 32'(ADDR_HIST_PERIOD);
+      setup[10] = 32'd1;
+      setup[12] = 32'(ADDR_HIST_PCT);
+      setup[13] = 32'h0000_FF01;              // low 1/256, high 255/256
+      setup[15] = 32'(ADDR_CTRL);
+      setup[16] = 32'h0000_0005;              // blend off
+      histogram[0] = 32'd1;
+      histogram[1] = {b_value, b_value, a_value, a_value};
+      histogram[2] = {6'd0, 10'(int'(a_value) - int'(b_value)), 4'd0, 12'd256};
+      histogram[3] = 32'(BUILT_START + BUILT_PERIOD + 150);
+    end
+
+    // Output pixels, all of camera A or a ramp over columns 0 to 47 with dx 0
+    for (int column = 0; column < COLUMNS; column++) begin
+      weight = ((column * 256) + 23) / 47;
+      pixels[column] = ramp ? 8'(((255 * weight) + 128) >> 8) : a_value;
+    end
+
+    for (int line = 0; line < BUILT_LINES; line++) begin
+      u_camera_a.set_line(line, {(line == 0), 7'd0, 24'(BUILT_START + (line * BUILT_PERIOD))}, a_value);
+      u_camera_b.set_line(line, {(line == 0), 7'd0, 24'(BUILT_START + (line * BUILT_PERIOD))}, b_value);
+      words[0] = {(line == 0), 15'd0, 16'(line)};
+      words[1] = '0;
+      words[2] = ramp ? 32'h00FF_0000 : 32'h0000_0100;
+      words[3] = {(ramp ? 16'(line) : 16'hFFFF), 16'(line)};
+      u_pixel_sink.set_line(line, words, pixels);
+    end
+    u_camera_a.set_count(BUILT_LINES);
+    u_camera_b.set_count(BUILT_LINES);
+    u_pixel_sink.set_count(BUILT_LINES);
+    u_estimate_sink.expect_none();
+  endtask
+
+  // ONE CASE
+  task automatic run_case(input string name);
+    string path;
+    longint last_cycle;
+    int writes;
+    int resets;
+    logic [11:0] address;
+    logic [31:0] value;
+
+    if (name == "ramp" || name == "hist_reset") begin
+      $display("case %s, written by the bench", name);
+      build_case(name == "ramp");
+    end else begin
+      path = {case_dir, "/", name, CASE_SUFFIX, "/"};
+      $display("case %s", path);
+      load_case(path);
+    end
     if (errors > 0) return;
 
     last_cycle = longint'(setup[6]);
