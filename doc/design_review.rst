@@ -71,7 +71,9 @@ Review table
        increments of one bin, and a one-pass read-and-clear scan. The specification
        states which lines a period counts.
      - ``+test=histogram``, case histogram: PERCENTILES and GAIN_APPLIED of every period
-       and the pixels of every camera B line against the model
+       and the pixels of every camera B line against the model; case hist_reset, written
+       by the testbench: the first period after a core reset, one line of equal pixels
+       at a low percentile of 1/256
      - fixed, passes
    * - DR-5
      - With LANES = 1, u_xpose port 0 needs two writes a cycle for 24 of every 64 cycles
@@ -114,7 +116,8 @@ Review table
      - The ramp runs from max(0, dx) to 47 + min(0, dx), and camera A alone is used
        outside it.
      - ``+test=dx_and_peaks``, case dx_edges: dx of -16, -1, 1 and 15, every output
-       pixel against the model
+       pixel against the model; ``+test=backpressure``, case ramp, written by the
+       testbench: the weight of every column at dx 0, under backpressure
      - fixed, passes
    * - DR-9
      - Folding column 16 into word 0 at the end of F needed port 1 in cycles 664 to 695,
