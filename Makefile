@@ -117,9 +117,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 
 FINAL = $(FLOW_BUILD)/final
 
-$(FINAL)/$(TOP).def: $(RESULTS)/6_final.def
+# The stock final report drops the routing obstructions before it writes its DEF,
+# so the sign-off DEF is written from its database, which keeps the keep-out's.
+$(FINAL)/$(TOP).def: $(RESULTS)/6_final.def flow/export.tcl
 	mkdir -p $(dir $@)
-	cp $< $@
+	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$@ $(PNR_RUN) flow/export.tcl
 
 $(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds flow/gds_pins.py
 	mkdir -p $(dir $@)

@@ -237,7 +237,7 @@ proc clock_port {iterm} {
         set master [[$driver getMaster] getName]
         if {[regexp {dlclkp} $master]} {
             set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {__(clk)?buf} $master]} {
+        } elseif {[regexp {__(clk)?(buf|inv)|__clkdlybuf} $master]} {
             set net [[$driver findITerm A] getNet]
         } else {
             return ""
@@ -247,6 +247,8 @@ proc clock_port {iterm} {
 }
 
 # The next scan data pin or scan output port that a net reaches through buffers.
+# On the routed layout hold repair puts buffers and delay cells on the scan paths,
+# and timing repair inverter pairs.
 proc next_link {net} {
     set found {}
     set nets [list $net]
@@ -261,9 +263,10 @@ proc next_link {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {__(clk)?buf_} $master]} {
-                set out [[$inst findITerm X] getNet]
-                if {$out ne "NULL"} { lappend nets $out }
+            } elseif {[regexp {__(clk)?(buf|bufbuf|inv)_|__dlygate|__dlymetal|__clkdlybuf} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
             }
         }
     }
