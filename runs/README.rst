@@ -1,13 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at LANES = 2, with the RTL and
-flow of the commit named. Timing is read after detailed placement at ss_100C_1v60 (setup) and
-ff_n40C_1v95 (hold) in functional mode, with ideal clocks through the regional
-clock gates, 5% OCV, the 3% setup uncertainty and the scan flops in place. The
-SRAMs have a typical view only, so every figure on an SRAM path is an estimate.
-Overflow counts the global-route edges over capacity after placement. Nothing has
-been routed yet, so there is no DRC count.
+Each row is one run of the flow on the full design, with the RTL and flow of the
+commit named. The placement rows (LANES = 2) are read after detailed placement at
+ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in functional mode, with ideal clocks
+through the regional clock gates, 5% OCV, the 3% setup uncertainty and the scan
+flops in place, and their overflow counts the global-route edges over capacity
+after placement. The routed rows (LANES = 1) are the sign-off command's figures on
+the extracted layout, the worst of both modes, with the overflow left after global
+routing and the router's violation count. The SRAMs have a typical view only, so
+every figure on an SRAM path is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +59,24 @@ been routed yet, so there is no DRC count.
      - 9
      - not routed
      - 606,002, 45.4%
+   * - `route_01 <route_01_first.rst>`_
+     - a5a3453
+     - GDS, whole sign-off run
+     - 0.186
+     - 0.000
+     - 0.088
+     - 0
+     - 0
+     - 537,778, 46.6%
+   * - `route_02 <route_02_reset_bypass.rst>`_
+     - 8e3c04f
+     - GDS, sign-off timing and crossings
+     - 1.447
+     - 0.000
+     - 0.072
+     - 0
+     - 0
+     - 555,100, 45.6%
 
 Design size
 -----------
@@ -86,6 +106,11 @@ clock gates:
 The later counts include the late synthesis derate of place_02's fixes (about 1%
 more cells). Against the planned 38,000 cells, LANES = 1 is 4% under and LANES = 2
 is 14% over. ``make cells`` repeats both counts.
+
+Since route_02 the reset synchronizers keep their ports through synthesis, which
+no longer relaxes the clocks around an unreachable reset path. LANES = 1 then
+comes to 40,738 cells (10,494 registers, 2,471,926 um2 with macros), 7% over the
+planned 38,000.
 
 In place_04 the worst setup path is the cross-power CORDIC
 (u_cross_power.vector_y[6][14] to vector_y[7][14], +0.450 ns), and the nine
