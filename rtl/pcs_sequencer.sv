@@ -581,7 +581,9 @@ module pcs_sequencer #(
   // REGION ENABLES
   // Each enable is a register that is high in the cycle before every active edge of
   // its region. During the core reset and for four cycles after it every region is
-  // open, so the synchronous reset reaches all of them.
+  // open, so the synchronous reset reaches all of them. After that an enable holds
+  // only while work is under way. The transpose region also needs est_pending,
+  // because no peak result follows the reset.
   logic [2:0] reset_hold;
   logic [6:1] lane_a_delay;
   logic [6:1] lane_b_delay;
@@ -692,7 +694,7 @@ module pcs_sequencer #(
         region_enable[2] <= ring_a_event || nb_start_next || ring_a_hold != '0;
         region_enable[3] <= ring_b_event || nb_start_next || ring_b_hold != '0;
         region_enable[4] <= cp_open == 7'd1 || (region_enable[4] && cp_hold != '0);
-        region_enable[5] <= cp_open == 7'd1 || (region_enable[5] && !result_seen);
+        region_enable[5] <= cp_open == 7'd1 || (region_enable[5] && est_pending && !result_seen);
         region_enable[6] <= in_a_open;
         region_enable[7] <= in_b_open;
         region_enable[8] <= pixels_open || hist_busy;

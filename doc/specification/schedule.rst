@@ -210,9 +210,11 @@ Region enables
 Every enable is a register of the sequencer and is high during the whole cycle before
 each active edge of its region. All ten are set while the core reset is asserted, so
 that the synchronous reset reaches every region, and stay set for four cycles after
-it. A level or pulse from a gated unit (line_end, pix_frame_start, result_valid) is used
-only in a cycle whose edge reached that unit, because a stopped region holds its
-outputs.
+it. From then on an enable is held only by work that is under way, as the table below
+gives it, and never by an event that an idle block does not produce, so every region
+closes once the block is idle. A level or pulse from a gated unit (line_end,
+pix_frame_start, result_valid) is used only in a cycle whose edge reached that unit,
+because a stopped region holds its outputs.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +237,8 @@ outputs.
        + 56, or + 59 with one lane) until the last R value has left it
    * - 5
      - transpose and peak
-     - opens with the cross-power region and closes after result_valid
+     - opens with the cross-power region and closes after result_valid, and is closed
+       while est_pending is low (after the core reset, when no result is due)
    * - 6, 7
      - input A, input B
      - while the input FIFO's registered not-empty or the unit's busy is high, and from a
