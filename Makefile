@@ -180,7 +180,7 @@ SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
 # early sign-off run needs the placement.
 ci:
 	@status=0; \
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function || status=1; \
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function || status=1; \
 	if $(MAKE) place; then \
 		$(MAKE) equiv || status=1; \
 		$(MAKE) check-floorplan || status=1; \
