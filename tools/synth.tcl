@@ -25,6 +25,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# CLOCK GATING
+
+# Registers loaded under a shared enable get the kit's gate with a test enable.
+# Banks under four bits keep their multiplexers, since the gate's latch loads the
+# clock about as much as two flops.
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 -min_bits 4 -max_bits 32
+
 # DESIGN
 
 set files [split [string trim [read [open $::env(SYNTH_FILE_LIST)]]] "\n"]
@@ -52,3 +59,21 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_design_area > $out_dir/area.txt
 write_netlist -flat $out_dir/$top.v
+
+# TEST ENABLES
+
+# Synthesis ties the test enable of every gate that it infers low. Each one is
+# joined to scan_en here, as the regional gates are, so that every gate is open in
+# scan shift.
+set channel [open $out_dir/$top.v]
+set netlist [read $channel]
+close $channel
+set gates [regexp -all {sky130_fd_sc_hd__sdlclkp_[0-9]+ } $netlist]
+set joined [regsub -all {(sky130_fd_sc_hd__sdlclkp_[0-9]+ [^;]*?\.SCE\()[^)]*\)} $netlist {\1scan_en)} netlist]
+if {$joined != $gates} {
+    error "test enables: $joined of $gates clock gates joined to scan_en"
+}
+set channel [open $out_dir/$top.v w]
+puts -nonewline $channel $netlist
+close $channel
+puts "test enables: $gates clock gates on scan_en"
