@@ -51,16 +51,19 @@ microns, and the width is 1.6 h rounded up.
      - 450,000 um2
      - 5,488,781 um2
      - 2,991 x 1,869 um (planned)
-   * - first synthesis of the top, LANES = 2, scan twins counted
+   * - first synthesis of the top, LANES = 2, scan twins counted (placement runs)
      - 584,422 um2
      - 5,786,039 um2
      - 3,071 x 1,919 um
+   * - LANES = 1, as the outline step sizes it for route_02's netlist
+     - 518,760 um2
+     - 5,641,580 um2
+     - 3,032 x 1,895 um
 
-The second row is the outline of the first placement runs, which were made at LANES = 2.
-The block is now built with one lane, which takes about 79,000 um2 less cell area
-before scan in synthesis, so its die will be smaller. The outline is fixed from the
-synthesized area at RTL freeze, and the flow recomputes it from every synthesis until
-then. The ring rows need the die's middle east of 1,461.2 um, so the die may not be
+The block is built with one lane, so the last row is the outline now in use. After
+placement and the tree route_02 holds 555,100 um2 of cells, 45.6% of the core. The
+outline is fixed from the synthesized area at RTL freeze, and the flow recomputes it
+from every synthesis until then. The ring rows need the die's middle east of 1,461.2 um, so the die may not be
 narrower than about 2,925 um without moving the clock pins.
 
 Macros and channels
@@ -106,13 +109,14 @@ Keep-out
 
 The keep-out is a square of a fifth of the die height on a side, centred 40% in from the
 west edge at mid-height, for the chip's process monitor and thermal sensor. On the
-3,071 x 1,919 um die it is 383.8 um on a side, centred at (1,228.4, 959.5) um. met1 to
+3,032 x 1,895 um die it is 379 um on a side, from x = 1,023.3 to 1,402.3 um and
+y = 758 to 1,137 um. met1 to
 met4 obstructions keep signal wires out of it, and the supply straps on met4 and met5
 pass over it. The rows are cut and a placement blockage is laid one routing cell
 (6.9 um) wider than the obstruction, because cells set against the obstruction left
 pins in routing cells with no free track.
 
-The keep-out clears the ring rows and u_xpose by about 300 um. Those bands hold ring A's
+The keep-out clears the ring rows and u_xpose by about 315 um. Those bands hold ring A's
 logic and input A to the north, ring B's logic and input B to the south, and the
 cross-power unit, the peak search and the sequencer between u_xpose and the keep-out,
 so the hottest logic surrounds the sensor.
@@ -125,35 +129,35 @@ Pins
 
 Each pin group is spread evenly over its stretch of edge, with buses in index order.
 North and south pins are on met2, east and west pins on met3. The stretches follow the
-die, and the figures below are those of the planned 2,991 x 1,869 um die.
+die, and the figures below are those of the 3,032 x 1,895 um die.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - edge
-     - stretch (planned)
+     - stretch
    * - clk_pix_a, rst_pix_a_n, camera A inputs
      - west, between u_xpose and ring A
-     - y = 1,163 to 1,407 um
+     - y = 1,176 to 1,433 um
    * - clk_pix_b, rst_pix_b_n, camera B inputs
      - west, between ring B and u_xpose
-     - y = 462 to 706 um
+     - y = 462 to 719 um
    * - clk_core, clk_cfg
      - south, within 6 um of the middle
-     - x = 1,489.5 to 1,501.5 um
+     - x = 1,510 to 1,522 um
    * - rst_core_n, rst_cfg_n
      - south, just east of the clocks
-     - x = 1,515.5 to 1,535.5 um
+     - x = 1,536 to 1,556 um
    * - test_mode, scan_en, scan_in, scan_out
      - south, between the resets and u_hist
-     - x = 1,555.5 to 1,743 um
+     - x = 1,576 to 1,774 um
    * - pixel and estimate streams
      - east, within 160 um of mid-height
-     - y = 774.5 to 1,094.5 um
+     - y = 787.5 to 1,107.5 um
    * - AXI4-Lite
      - north, between ring A and u_delay_a
-     - x = 1,501 to 2,471 um
+     - x = 1,501 to 2,512 um
 
 Clock trunk and regional gates
 ------------------------------
@@ -168,8 +172,8 @@ from the pin, against an insertion limit of 3.5 ns. Clock nets are routed on met
 met4.
 
 Each region (lane A, lane B, ring A, ring B, cross-power, transpose and peak, input A,
-input B, histogram, blend) has one integrated clock gate. With one lane the lane B gate
-is never enabled. Before the tree is built, each gate is fixed at the point of the trunk
+input B, histogram, blend) has one integrated clock gate. With one lane there is no
+lane B, so nine gates are placed. Before the tree is built, each gate is fixed at the point of the trunk
 nearest the centre of the sinks that it clocks, which is where the trunk enters its
 region. The tree builder then treats the gates as taps of the trunk, builds the local
 trees below them and balances the gated branches against the free ones. The sequencer,
@@ -193,8 +197,9 @@ arrival lies within half a buffer of clk_core's, which keeps the exchange regist
 within the 0.6 ns skew limit. Each pixel clock drives a short tree from its west pin to
 its input unit's write side, within 3.0 ns of insertion and 0.5 ns of skew.
 
-The own checks report these figures for the routed trial layout at ss_100C_1v60 in
+The own checks report these figures for a routed trial layout at ss_100C_1v60 in
 functional mode (Siarnaq-PCS own checks, results). We have not measured them ourselves.
+Sign-off's own figures on route_02 are 2.720 ns of clock latency and 0.203 ns of skew.
 
 .. list-table::
    :header-rows: 1
@@ -249,13 +254,14 @@ feed along the whole strap would hide the drop that it carries.
 
 The static IR limit is 3% per rail, which is 48 mV at the slow corner (1.60 V). We
 estimate the drop along the met5 straps, which carry the current across the block.
-On the planned die a strap of 2,971 um at 1.6 um wide and 0.0285 ohm per square has
-52.9 ohm, and about 68 straps per net share the current. With a uniform load and a feed
+On the 3,032 x 1,895 um die a strap of 3,012 um at 1.6 um wide and 0.0285 ohm per square
+has 53.7 ohm, and about 69 straps per net share the current. With a uniform load and a feed
 at both ends, the drop at the middle of a strap is ``I R / 8``:
 
-``drop = P / (1.60 V x 68) x 52.9 ohm / 8 = 0.061 mV per mW``
+``drop = P / (1.60 V x 69) x 53.7 ohm / 8 = 0.061 mV per mW``
 
-The eight SRAMs at 8 mW each give 64 mW and about 4 mV. The standard-cell power has not
-been measured. The straps alone would reach 48 mV at about 790 mW, so the grid has a
-wide margin, and the met4 straps, the vias and the chip's share of the drop come on top
-of this estimate. The drop has not been analysed on the layout.
+The eight SRAMs at 8 mW each give 64 mW and about 4 mV, and the 115.7 mW of the whole
+block in the workload give about 7 mV. The straps alone would reach 48 mV at about
+790 mW, so the grid has a wide margin, and the met4 straps and the vias come on top of
+this estimate, as does the chip's share of the drop. Sign-off's static analysis of
+route_01, fed at the strap ends, gives 5.1 mV (0.28%), which we have not repeated.
