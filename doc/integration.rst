@@ -3,7 +3,7 @@ Siarnaq-PCS integration notes
 
 Siarnaq-PCS is one flat hard block in sky130hd, one per chip, between the two camera
 receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros. It is
-built with one FFT lane (LANES = 1, about 36,300 cells in synthesis), so it makes one
+built with one FFT lane (LANES = 1, about 40,700 cells in synthesis), so it makes one
 misregistration estimate every 8 lines, each within 2,600 core cycles. These notes give
 what the chip needs to place, clock, reset, feed and test it. The port list and the register map are in the Siarnaq-PCS interface specification,
 and the floorplan in the Siarnaq-PCS floorplan and clocking notes.
@@ -256,21 +256,24 @@ the block's straps, are still to be agreed with the chip.
 Status
 ------
 
-The block is not signed off, and no figure in these notes has been measured on a
-routed layout by us.
+The block is not signed off. We have run only the testbench, and every other figure in
+these notes is taken from the run records and the own checks notes.
 
 - The RTL and the testbench are complete, and all twelve testbench runs pass at both
   lane counts in our own build of the committed sources.
 - The flow runs through the clock trees, routing and an ECO stage to the GDS
-  (``make final``). The run records hold placement runs only so far, so no routed
-  timing, insertion delay, skew or DRC figure is given here.
-- We have not run ``make signoff`` or the project's own checks. On the routed trial
-  layout the own checks report the scan chains, the gated share (93.8%) and the clock
-  regions passing (clk_core 2.970 ns insertion and 0.533 ns skew at the slow corner),
-  and two misses (Siarnaq-PCS own checks, results). Idle power is 30.2% of the
-  workload's against 15%, and the pixel stream's tlast and tuser were unknown after
-  reset, which the RTL has since fixed.
-- Static IR drop has not been analysed.
+  (``make final``). The run records give route_02, at LANES = 1, routed with no
+  violation, setup slack +1.447 ns and hold slack +0.072 ns, and the crossing check
+  passing. The whole sign-off command was run on route_01 only, where the crossing
+  check and the bench failed for causes fixed since.
+- On a routed trial layout the own checks report the scan chains, the gated share
+  (93.8%) and the clock regions passing (clk_core 2.970 ns insertion and 0.533 ns skew
+  at the slow corner). Idle power was 30.2% of the workload's against 15%, and the
+  pixel stream's tlast and tuser were unknown after reset. The RTL has since closed the
+  transpose region after reset and fixed the two flags, and neither check has been
+  reported again.
+- Sign-off's static IR drop on route_01 is 5.1 mV with the supply fed at the strap
+  ends.
 - The LEF and the Liberty timing model are not built.
 - The keep-out has no agreed route for the monitor's and sensor's signals.
 - The SRAM macros have a typical timing view only, so every timing figure that uses
