@@ -41,10 +41,12 @@ module tb_camera #(
     number_lines();
   endtask
 
-  // Lines that the bench writes itself, every pixel of a line at one value
-  task automatic set_line(input int index, input logic [31:0] word, input logic [7:0] value);
+  // Lines that the bench writes itself
+  task automatic set_line(input int index, input logic [31:0] word,
+                          input logic [7:0] line_pixels [COLUMNS]);
     lines[index + 1] = word;
-    for (int column = 0; column < COLUMNS; column++) pixels[(index * COLUMNS) + column] = value;
+    for (int column = 0; column < COLUMNS; column++)
+      pixels[(index * COLUMNS) + column] = line_pixels[column];
   endtask
 
   task automatic set_count(input int count);

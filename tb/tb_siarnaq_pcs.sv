@@ -323,6 +323,7 @@ module tb_siarnaq_pcs #(
       "dx_and_peaks": begin
         case_names.push_back("dx_edges");
         case_names.push_back("peak_edges");
+        case_names.push_back("texture_shift");
       end
       "histogram": begin
         case_names.push_back("hist_reset");
@@ -567,74 +568,141 @@ module tb_siarnaq_pcs #(
   endtask
 
   // CASES WRITTEN BY THE BENCH
-  // Two short cases follow from the rules without the model. In ramp, camera A is 0
+  // Three short cases follow from the rules without the model. In ramp, camera A is 0
   // and the manual gain turns every camera B pixel into 255, so each output pixel shows
   // the ramp weight of its column, also across the stalls of the backpressure run. In
-  // hist_reset, every period counts one line of equal pixels from the first period after
-  // a core reset, with a low percentile of 1/256 that a single stray count below the
-  // pixel value would move.
-  localparam int BUILT_LINES = 8;
+  // texture_shift, camera B sees a noise texture 10 columns to the right of camera A,
+  // so every estimate must give dx 10 and dy 0, and the same gain shows the weights of
+  // the narrower ramp once that shift applies. In hist_reset, every period counts one
+  // line of equal pixels from the first period after a core reset, with a low
+  // percentile of 1/256 that a single stray count below the pixel value would move.
   localparam int BUILT_START = 512;
   localparam int BUILT_PERIOD = 375;
+  localparam int TEXTURE_SHIFT = 10;
 
-  task automatic build_case(input bit ramp);
-    logic [7:0]  a_value;
-    logic [7:0]  b_value;
-    logic [31:0] words [4];
-    logic [7:0]  pixels [COLUMNS];
+  function automatic bit built_case(input string name);
+    return name == "ramp" || name == "texture_shift" || name == "hist_reset";
+  endfunction
+
+  // Integer hash of the web position, close to white noise
+  function automatic logic [7:0] texture(input int line, input int column);
+    int value;
+    value = ((column * 32'h9E37) + (line * 32'h85EB) + 32'h1234) & 32'hFFFF;
+    value = value ^ (value >> 7);
+    value = (value * 32'h2C1B) & 32'hFFFF;
+    value = value ^ (value >> 9);
+    return 8'(value >> 8);
+  endfunction
+
+  task automatic build_case(input string name);
+    int          lines;
+    int          shift_line;
+    int          dx;
+    int          first;
+    int          span;
     int          weight;
+    logic [31:0] start_word;
+    logic [31:0] words [4];
+    logic [7:0]  a_pixels [COLUMNS];
+    logic [7:0]  b_pixels [COLUMNS];
+    logic [7:0]  out_pixels [COLUMNS];
 
+    lines = (name == "texture_shift") ? 48 : 8;
     setup = '{default: '0};
     setup[0] = 32'd1;
     setup[1] = 32'(LANES);
     setup[2] = 32'(BUILT_PERIOD);
     setup[4] = 32'd11764;
     setup[5] = 32'd11764;
-    setup[6] = 32'(BUILT_START + (BUILT_LINES * BUILT_PERIOD) + 2000);
+    setup[6] = 32'(BUILT_START + (lines * BUILT_PERIOD) + 3000);
     histogram[0] = '0;
-    if (ramp) begin
-      a_value = 8'd0;
-      b_value = 8'd90;
-      setup[7] = 32'd2;
-      setup[9] = 32'(ADDR_CTRL);
-      setup[10] = 32'h0000_0002;              // blend on, estimates off, manual gain
-      setup[12] = 32'(ADDR_GAIN);
-      setup[13] = 32'h00FF_0000;              // gain 0, offset 255
-    end else begin
-      a_value = 8'd255;
-      b_value = 8'd60;
-      setup[7] = 32'd3;
-      setup[9] = 32'(ADDR_HIST_PERIOD);
-      setup[10] = 32'd1;
-      setup[12] = 32'(ADDR_HIST_PCT);
-      setup[13] = 32'h0000_FF01;              // low 1/256, high 255/256
-      setup[15] = 32'(ADDR_CTRL);
-      setup[16] = 32'h0000_0005;              // blend off
-      histogram[0] = 32'd1;
-      histogram[1] = {b_value, b_value, a_value, a_value};
-      histogram[2] = {6'd0, 10'(int'(a_value) - int'(b_value)), 4'd0, 12'd256};
-      histogram[3] = 32'(BUILT_START + BUILT_PERIOD + 150);
-    end
+    case (name)
+      "ramp": begin
+        setup[7] = 32'd2;
+        setup[9] = 32'(ADDR_CTRL);
+        setup[10] = 32'h0000_0002;            // blend on, estimates off, manual gain
+        setup[12] = 32'(ADDR_GAIN);
+        setup[13] = 32'h00FF_0000;            // gain 0, offset 255
+      end
+      "texture_shift": begin
+        setup[7] = 32'd2;
+        setup[9] = 32'(ADDR_CTRL);
+        setup[10] = 32'h0000_0003;            // blend and estimates on, manual gain
+        setup[12] = 32'(ADDR_GAIN);
+        setup[13] = 32'h00FF_0000;
+      end
+      default: begin
+        setup[7] = 32'd3;
+        setup[9] = 32'(ADDR_HIST_PERIOD);
+        setup[10] = 32'd1;
+        setup[12] = 32'(ADDR_HIST_PCT);
+        setup[13] = 32'h0000_FF01;            // low 1/256, high 255/256
+        setup[15] = 32'(ADDR_CTRL);
+        setup[16] = 32'h0000_0005;            // blend off
+        histogram[0] = 32'd1;
+        histogram[1] = 32'h3C3C_FFFF;         // camera A at 255, camera B at 60
+        histogram[2] = {6'd0, 10'd195, 4'd0, 12'd256};
+        histogram[3] = 32'(BUILT_START + BUILT_PERIOD + 150);
+      end
+    endcase
 
-    // Output pixels, all of camera A or a ramp over columns 0 to 47 with dx 0
-    for (int column = 0; column < COLUMNS; column++) begin
-      weight = ((column * 256) + 23) / 47;
-      pixels[column] = ramp ? 8'(((255 * weight) + 128) >> 8) : a_value;
-    end
-
-    for (int line = 0; line < BUILT_LINES; line++) begin
-      u_camera_a.set_line(line, {(line == 0), 7'd0, 24'(BUILT_START + (line * BUILT_PERIOD))}, a_value);
-      u_camera_b.set_line(line, {(line == 0), 7'd0, 24'(BUILT_START + (line * BUILT_PERIOD))}, b_value);
-      words[0] = {(line == 0), 15'd0, 16'(line)};
-      words[1] = '0;
-      words[2] = ramp ? 32'h00FF_0000 : 32'h0000_0100;
-      words[3] = {(ramp ? 16'(line) : 16'hFFFF), 16'(line)};
-      u_pixel_sink.set_line(line, words, pixels);
-    end
-    u_camera_a.set_count(BUILT_LINES);
-    u_camera_b.set_count(BUILT_LINES);
-    u_pixel_sink.set_count(BUILT_LINES);
+    // Estimates at lines 32, 40 and 48 (every 4 lines from 32 with two lanes), whose
+    // shift applies from output line T + 9 (T + 5) of trigger line 31
     u_estimate_sink.expect_none();
+    if (name == "texture_shift") begin
+      u_estimate_sink.packet_count = (LANES == 2) ? 5 : 3;
+      u_estimate_sink.packets[0] = 32'(u_estimate_sink.packet_count);
+      u_estimate_sink.triggers[0] = 32'(u_estimate_sink.packet_count);
+      for (int packet = 0; packet < u_estimate_sink.packet_count; packet++) begin
+        u_estimate_sink.triggers[1 + packet] = {2'b01, 6'd0, 24'(31 + (packet * REFRESH_LINES))};
+        u_estimate_sink.packets[1 + (7 * packet)] = {16'(packet), 16'd0};
+        u_estimate_sink.packets[2 + (7 * packet)] = {8'(TEXTURE_SHIFT), 24'd0};
+      end
+    end
+    shift_line = 31 + ((LANES == 2) ? 5 : 9);
+
+    for (int line = 0; line < lines; line++) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        case (name)
+          "ramp": begin
+            a_pixels[column] = 8'd0;
+            b_pixels[column] = 8'd90;
+          end
+          "texture_shift": begin
+            a_pixels[column] = texture(line, column);
+            b_pixels[column] = texture(line, column + TEXTURE_SHIFT);
+          end
+          default: begin
+            a_pixels[column] = 8'd255;
+            b_pixels[column] = 8'd60;
+          end
+        endcase
+      end
+
+      // Output pixels, camera A alone or blended with a camera B pixel of 255
+      dx = (name == "texture_shift" && line >= shift_line) ? TEXTURE_SHIFT : 0;
+      first = dx;
+      span = 47 - dx;
+      for (int column = 0; column < COLUMNS; column++) begin
+        weight = ((column - first) * 256 + (span / 2)) / span;
+        if (name == "hist_reset" || column < first)
+          out_pixels[column] = a_pixels[column];
+        else
+          out_pixels[column] = 8'(((a_pixels[column] * (256 - weight)) + (255 * weight) + 128) >> 8);
+      end
+
+      start_word = {(line == 0), 7'd0, 24'(BUILT_START + (line * BUILT_PERIOD))};
+      u_camera_a.set_line(line, start_word, a_pixels);
+      u_camera_b.set_line(line, start_word, b_pixels);
+      words[0] = {(line == 0), 15'd0, 16'(line)};
+      words[1] = {8'(dx), 24'd0};
+      words[2] = (name == "hist_reset") ? 32'h0000_0100 : 32'h00FF_0000;
+      words[3] = {((name == "hist_reset") ? 16'hFFFF : 16'(line)), 16'(line)};
+      u_pixel_sink.set_line(line, words, out_pixels);
+    end
+    u_camera_a.set_count(lines);
+    u_camera_b.set_count(lines);
+    u_pixel_sink.set_count(lines);
   endtask
 
   // ONE CASE
@@ -646,9 +714,9 @@ module tb_siarnaq_pcs #(
     logic [11:0] address;
     logic [31:0] value;
 
-    if (name == "ramp" || name == "hist_reset") begin
+    if (built_case(name)) begin
       $display("case %s, written by the bench", name);
-      build_case(name == "ramp");
+      build_case(name);
     end else begin
       path = {case_dir, "/", name, CASE_SUFFIX, "/"};
       $display("case %s", path);
