@@ -15,8 +15,8 @@ design is built at LANES = 1, its default, for ``make bench``, and at LANES = 2 
 last brought up to date we built the committed RTL and testbench with the simulator
 and ran all twelve runs at both lane counts, and every run passed. We did not run the
 sign-off command's own bench check, the flow or the project's own checks. Where a row
-gives a result of the flow or of the own checks, it is the one that the Siarnaq-PCS own
-checks notes report for the routed trial layout.
+gives a result of the flow or of the own checks, it is taken from the run records or
+from the Siarnaq-PCS own checks notes.
 
 Review table
 ------------
@@ -147,9 +147,9 @@ Review table
        corner macros, and ring rows of 1,461.2 um.
      - ``make check-floorplan`` in CI (macro channels, orientation, pin sides); the
        routed layout of ``make final``
-     - fixed in the floorplan scripts. The own checks report the floorplan check
-       failing on the routed trial layout, whose DEF carries no keep-out obstruction;
-       not run here
+     - fixed. The run records give route_01 and route_02 routed with no violation,
+       and the floorplan check passes on the final layout since the final DEF keeps the
+       keep-out's obstructions; not run here
    * - R2-1
      - A new along-track shift applied at once by moving the read point of the line
        delays skips output lines or sends them twice. A step of dy from -3 to 6 skips
@@ -172,7 +172,8 @@ Review table
        only one stage after its own reset has taken effect.
      - ``+test=resets`` with ``+seed=1`` to ``+seed=3``; the clock-domain crossing check
        of sign-off
-     - fixed, the resets runs pass; the crossing check was not run here
+     - fixed, the resets runs pass. The run records give the crossing check passing on
+       route_02 (6 of 6); not run here
    * - R2-3
      - Bins without cross-power, normalized to a unit phasor, add noise phasors of full
        weight. On a web of stripes along the motion most bins are empty, and the sum
@@ -292,14 +293,15 @@ Review table
    * - R2-13
      - The statement of work asks for each estimate in at most 1,300 core cycles and
        accepts one lane with a refresh every 8 lines. The block is built with one lane
-       (36,308 cells against the planned 38,000), and its estimate then takes 2,445
-       cycles in the workload run.
+       (40,738 cells in the current synthesis against the planned 38,000), and its
+       estimate then takes 2,445 cycles in the workload run.
      - medium
      - Open. The specification holds the 1,300 cycles with two lanes and allows up to
        2,600 with one, and the testbench checks 1,300 cycles per 4 lines of refresh,
        since one lane cannot finish an estimate in 1,300 cycles and the statement of
        work accepts one lane. That reading needs the agreement of the statement of
-       work's owner. LANES = 2 meets 1,300 cycles at 43,265 cells.
+       work's owner. LANES = 2 meets 1,300 cycles (1,274 in the workload run) at about
+       7,000 cells more.
      - ``+test=workload`` at both lane counts
      - passes on the 2,600-cycle reading
    * - R2-14
@@ -309,11 +311,12 @@ Review table
        switching too. Standard cells draw 10.17 mW against 33.61 mW in the workload
        (30.2% against 15%).
      - high
-     - Open. The region must close after reset without a result. Closing it alone
-       leaves about 20%, so the pixel clocks must also stop with their cameras, or the
+     - Partly fixed. The transpose and peak region's enable now holds only while an
+       estimate is pending, so the region closes after reset. That alone was estimated
+       to leave about 20%, so the pixel clocks must also stop with their cameras, or the
        free trunk and the trees must draw less.
      - ``make check-idle-power`` with ``+test=workload`` and ``+test=idle_power``
-     - open; fails (on the sign-off pending list)
+     - open; 30.2% before the fix, not reported since (on the sign-off pending list)
    * - R2-15
      - After a reset of minimum length m_axis_pix_tlast and m_axis_pix_tuser stay
        unknown in a four-state simulation, because the blender's output stage drives
@@ -322,5 +325,5 @@ Review table
      - Fixed in the RTL. tlast and tuser are qualified by tvalid, and all twelve bench
        runs still pass.
      - ``make check-reset-outputs``, on the RTL and the netlist
-     - fixed in the RTL; the check has not been run again (still on the sign-off
+     - fixed in the RTL; the check has not been reported since (still on the sign-off
        pending list)
