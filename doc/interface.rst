@@ -252,9 +252,10 @@ frame start, unless the line start is itself a frame start. Pixels after column 
 dropped until the next line start. The rules below assume the cameras' line rate of
 200 kHz (375 clk_core cycles a line) or slower. A frame must hold at least 8 lines, and
 the two cameras' frames must hold the same number of lines. Camera A's frame counts as
-ended when no line of camera A has started for 256 cycles longer than the spacing of
-its last two line starts, so a longer pause inside a frame ends it for the blender
-(Siarnaq-PCS specification, blender).
+ended while no line of camera A has started for more than 256 cycles beyond the spacing
+of its last two line starts. An output line that waits in that time for a camera B line
+beyond camera A's last line is sent with camera A alone, so a longer pause of camera A
+inside a frame can send up to 7 lines unblended (Siarnaq-PCS specification, blender).
 
 The offset between the cameras is the time from the end of a line of one camera to the
 end of the line with the same number of the other camera. It must be at most 300
