@@ -5,8 +5,9 @@ Siarnaq-PCS is one flat hard block in sky130hd, one per chip, between the two ca
 receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros. It is
 built with one FFT lane (LANES = 1, about 40,700 cells in synthesis), so it makes one
 misregistration estimate every 8 lines, each within 2,600 core cycles. These notes give
-what the chip needs to place, clock, reset, feed and test it. The port list and the register map are in the Siarnaq-PCS interface specification,
-and the floorplan in the Siarnaq-PCS floorplan and clocking notes.
+what the chip needs to place, clock, reset, feed and test it. The port list and the
+register map are in the Siarnaq-PCS interface specification, and the floorplan in the
+Siarnaq-PCS floorplan and clocking notes.
 
 Clocks
 ------
@@ -45,9 +46,9 @@ between the two domains are ordinary timed paths. The chip must therefore delive
 clocks from the same PLL with their rising edges aligned at the block's pins. Any offset
 between the two pins adds directly to the skew of the exchange paths. Inside the block,
 the clk_cfg tree is delayed to clk_core's mean arrival, so that the exchange registers
-stay within the 0.6 ns skew limit of clk_core. The divider should sit
-next to the PLL output that feeds clk_core, and the two nets should be routed as a pair
-to the middle of the south edge.
+stay within the 0.6 ns skew limit of clk_core. The divider should sit next to the PLL
+output that feeds clk_core, and the two nets should be routed as a pair to the middle of
+the south edge.
 
 The only crossings from the pixel clocks are the input FIFOs and the reset
 synchronizers, so the chip needs no relation between the camera clocks and the core.
