@@ -569,16 +569,21 @@ module tb_siarnaq_pcs #(
 
   // CASES WRITTEN BY THE BENCH
   // Three short cases follow from the rules without the model. In ramp, camera A is 0
-  // and the manual gain turns every camera B pixel into 255, so each output pixel shows
-  // the ramp weight of its column, also across the stalls of the backpressure run. In
+  // and each camera B line has its own value, so each output pixel shows the ramp
+  // weight of its column and the B line used, under the backpressure run's stalls.
+  // Camera B leads by the offset bound into a second frame, and a long stall holds the
+  // last lines of the first frame until camera B has started the next. In
   // texture_shift, camera B sees a noise texture 10 columns to the right of camera A,
-  // so every estimate must give dx 10 and dy 0, and the same gain shows the weights of
-  // the narrower ramp once that shift applies. In hist_reset, every period counts one
-  // line of equal pixels from the first period after a core reset, with a low
-  // percentile of 1/256 that a single stray count below the pixel value would move.
+  // so every estimate must give dx 10 and dy 0, and a manual gain that makes every
+  // camera B pixel 255 shows the weights of the narrower ramp once that shift applies.
+  // In hist_reset, every period counts one line of equal pixels from the first period
+  // after a core reset, with a low percentile of 1/256 that a single stray count below
+  // the pixel value would move.
   localparam int BUILT_START = 512;
   localparam int BUILT_PERIOD = 375;
   localparam int TEXTURE_SHIFT = 10;
+  localparam int RAMP_FRAME = 8;                // lines
+  localparam int RAMP_STALL = 800;              // clk_core cycles without tready
 
   function automatic bit built_case(input string name);
     return name == "ramp" || name == "texture_shift" || name == "hist_reset";
@@ -606,8 +611,15 @@ module tb_siarnaq_pcs #(
     logic [7:0]  a_pixels [COLUMNS];
     logic [7:0]  b_pixels [COLUMNS];
     logic [7:0]  out_pixels [COLUMNS];
+    logic [7:0]  blend_pixel;
+    bit          frame_start;
+    int          number;
 
-    lines = (name == "texture_shift") ? 48 : 8;
+    case (name)
+      "ramp": lines = 2 * RAMP_FRAME;
+      "texture_shift": lines = 48;
+      default: lines = 8;
+    endcase
     setup = '{default: '0};
     setup[0] = 32'd1;
     setup[1] = 32'(LANES);
@@ -618,11 +630,10 @@ module tb_siarnaq_pcs #(
     histogram[0] = '0;
     case (name)
       "ramp": begin
-        setup[7] = 32'd2;
+        setup[3] = -32'(OFFSET_LIMIT);
+        setup[7] = 32'd1;
         setup[9] = 32'(ADDR_CTRL);
-        setup[10] = 32'h0000_0002;            // blend on, estimates off, manual gain
-        setup[12] = 32'(ADDR_GAIN);
-        setup[13] = 32'h00FF_0000;            // gain 0, offset 255
+        setup[10] = 32'h0000_0002;            // blend on, estimates off, manual gain of 1
       end
       "texture_shift": begin
         setup[7] = 32'd2;
@@ -666,7 +677,7 @@ module tb_siarnaq_pcs #(
         case (name)
           "ramp": begin
             a_pixels[column] = 8'd0;
-            b_pixels[column] = 8'd90;
+            b_pixels[column] = 8'(255 - (8 * line));
           end
           "texture_shift": begin
             a_pixels[column] = texture(line, column);
@@ -679,30 +690,44 @@ module tb_siarnaq_pcs #(
         endcase
       end
 
-      // Output pixels, camera A alone or blended with a camera B pixel of 255
+      // Output pixels, camera A alone or blended with camera B after the gain
       dx = (name == "texture_shift" && line >= shift_line) ? TEXTURE_SHIFT : 0;
       first = dx;
       span = 47 - dx;
+      blend_pixel = 8'd255;
       for (int column = 0; column < COLUMNS; column++) begin
         weight = ((column - first) * 256 + (span / 2)) / span;
+        if (name == "ramp") blend_pixel = b_pixels[column];
         if (name == "hist_reset" || column < first)
           out_pixels[column] = a_pixels[column];
         else
-          out_pixels[column] = 8'(((a_pixels[column] * (256 - weight)) + (255 * weight) + 128) >> 8);
+          out_pixels[column] = 8'(((a_pixels[column] * (256 - weight)) + (blend_pixel * weight)
+                                   + 128) >> 8);
       end
 
-      start_word = {(line == 0), 7'd0, 24'(BUILT_START + (line * BUILT_PERIOD))};
+      frame_start = (line == 0) || (name == "ramp" && line == RAMP_FRAME);
+      number = (name == "ramp") ? line % RAMP_FRAME : line;
+      start_word = {frame_start, 7'd0, 24'(BUILT_START + (line * BUILT_PERIOD))};
       u_camera_a.set_line(line, start_word, a_pixels);
+      if (name == "ramp") start_word[23:0] = 24'(BUILT_START + (line * BUILT_PERIOD) - OFFSET_LIMIT);
       u_camera_b.set_line(line, start_word, b_pixels);
-      words[0] = {(line == 0), 15'd0, 16'(line)};
+      words[0] = {frame_start, 15'd0, 16'(number)};
       words[1] = {8'(dx), 24'd0};
-      words[2] = (name == "hist_reset") ? 32'h0000_0100 : 32'h00FF_0000;
+      words[2] = (name == "texture_shift") ? 32'h00FF_0000 : 32'h0000_0100;
       words[3] = {((name == "hist_reset") ? 16'hFFFF : 16'(line)), 16'(line)};
       u_pixel_sink.set_line(line, words, out_pixels);
     end
     u_camera_a.set_count(lines);
     u_camera_b.set_count(lines);
     u_pixel_sink.set_count(lines);
+  endtask
+
+  // The ramp case's stall starts as camera A's line 6 arrives.
+  task automatic ramp_stall();
+    while (cycle < BUILT_START + (6 * BUILT_PERIOD)) @(posedge clk_core);
+    u_pixel_sink.ready_percent = 0;
+    repeat (RAMP_STALL) @(posedge clk_core);
+    u_pixel_sink.ready_percent = pixel_ready_percent;
   endtask
 
   // ONE CASE
@@ -776,6 +801,7 @@ module tb_siarnaq_pcs #(
         end
       end
       for (int index = 0; index < resets; index++) case_reset(index);
+      if (name == "ramp") ramp_stall();
       if (cameras_on) check_histogram();
       if (register_traffic > 0) register_traffic_loop(last_cycle, register_traffic > 1);
       while (cycle < last_cycle) @(posedge clk_core);
