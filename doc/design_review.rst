@@ -116,8 +116,11 @@ Review table
      - The ramp runs from max(0, dx) to 47 + min(0, dx), and camera A alone is used
        outside it.
      - ``+test=dx_and_peaks``, case dx_edges: dx of -16, -1, 1 and 15, every output
-       pixel against the model; ``+test=backpressure``, case ramp, written by the
-       testbench: the weight of every column at dx 0, under backpressure
+       pixel against the model; case texture_shift, written by the testbench: dx 10
+       from a shifted noise texture and the weight of every column at that shift;
+       ``+test=backpressure``, case ramp, written by the testbench: the weight of every
+       column at dx 0 and the camera B line used, across a stall into camera B's next
+       frame
      - fixed, passes
    * - DR-9
      - Folding column 16 into word 0 at the end of F needed port 1 in cycles 664 to 695,
