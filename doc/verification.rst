@@ -182,9 +182,10 @@ result arrives, which never happens with the cameras stopped.
 Results
 -------
 
-The latest results come from the routed layout that the flow wrote at 01:29 on its way
-to the final database (``6_final.def``, 10,491 scan flops, 440,264 instances with fill),
-with the own checks at commit 3a9c518. The RTL is that of commit 3a9c518.
+The latest results come from the final layout that ``make signoff`` built from a clean
+checkout of commit f468a3a (10,494 scan flops), with the own checks as committed at
+4ffee7f. The reset outputs ran on the RTL of that commit and on the netlist of the
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -194,31 +195,31 @@ with the own checks at commit 3a9c518. The RTL is that of commit 3a9c518.
      - figure
    * - scan chains and shift
      - PASS
-     - chains of 1,985, 1,984, 1,985, 1,984, 1,984, 145, 212 and 212 flops, none
-       inverting, 4,096 bits shifted
+     - five clk_core chains of 1,985 flops, 145 on clk_cfg, 212 on each pixel clock,
+       none inverting, 4,096 bits shifted
    * - reset outputs
-     - FAIL
-     - m_axis_pix_tlast and m_axis_pix_tuser unknown in every checked cycle, in the RTL
-       and the netlist
+     - PASS
+     - all 12 control outputs known, RTL and netlist
    * - gated share
      - PASS
-     - 93.8% (9,324 of 9,938 clk_core sinks)
+     - 93.5% (9,294 of 9,941 clk_core sinks)
    * - clock regions
      - PASS
-     - clk_core 2.970 ns insertion and 0.533 ns skew at ss_100C_1v60, pixel clocks at
-       most 1.129 ns and 0.115 ns, worst enable slack 7.866 ns (transpose)
+     - clk_core 2.909 ns insertion and 0.469 ns skew at ss_100C_1v60, pixel clocks at
+       most 1.180 ns and 0.052 ns, worst enable slack 8.491 ns
    * - clock-tree slew
      - PASS, nothing to judge
-     - worst 0.344 ns at ss_100C_1v60, and the constraints set no clock-path limit
+     - worst 0.338 ns at ss_100C_1v60, and the constraints set no clock-path limit
    * - idle power
      - FAIL
-     - 10.17 mW against 33.61 mW, 30.2%
+     - 10.26 mW against 33.80 mW, 30.4%
    * - final floorplan
      - FAIL
-     - the DEF carries no keep-out obstructions, and the flow's chain walk stops at the
-       inverter pairs and buffers that timing repair and the clock tree added
+     - 1,954 faults, all from the chain walk of the flow's check, which stops at an
+       inverting buffer (``sky130_fd_sc_hd__bufinv_8``) on chain 0 after 33 flops
 
-At ss_100C_1v60 in functional mode the regions read as follows (ns):
+At ss_100C_1v60 in functional mode the regions read as follows (ns). The full table of
+every corner and mode, with the enables, is the hand-off clock report.
 
 .. list-table::
    :header-rows: 1
@@ -232,81 +233,103 @@ At ss_100C_1v60 in functional mode the regions read as follows (ns):
    * - clk_core
      - lane_a
      - 1,913
-     - 2.564
-     - 2.873
-     - 0.309
+     - 2.555
+     - 2.876
+     - 0.127
    * - clk_core
-     - ring_a, ring_b
-     - 603, 600
-     - 2.476
-     - 2.970
-     - 0.494
+     - ring_a
+     - 603
+     - 2.503
+     - 2.879
+     - 0.181
+   * - clk_core
+     - ring_b
+     - 600
+     - 2.506
+     - 2.868
+     - 0.187
    * - clk_core
      - cross_power
      - 1,437
-     - 2.563
-     - 2.879
-     - 0.316
+     - 2.547
+     - 2.909
+     - 0.167
    * - clk_core
      - transpose
      - 642
-     - 2.521
-     - 2.915
-     - 0.394
+     - 2.407
+     - 2.896
+     - 0.335
    * - clk_core
-     - input_a, input_b
-     - 945, 945
-     - 2.548
-     - 2.914
-     - 0.366
+     - input_a
+     - 945
+     - 2.534
+     - 2.837
+     - 0.089
+   * - clk_core
+     - input_b
+     - 945
+     - 2.581
+     - 2.893
+     - 0.097
    * - clk_core
      - histogram
      - 1,173
-     - 2.535
-     - 2.868
-     - 0.333
+     - 2.561
+     - 2.878
+     - 0.139
    * - clk_core
      - blend
-     - 1,066
-     - 2.438
-     - 2.833
-     - 0.395
+     - 1,036
+     - 2.453
+     - 2.821
+     - 0.175
    * - clk_core
      - free
-     - 614
-     - 2.485
-     - 2.946
-     - 0.461
+     - 647
+     - 2.506
+     - 2.866
+     - 0.275
    * - clk_cfg
      - exchange
      - 88
-     - 2.516
-     - 2.820
-     - 0.304
+     - 2.568
+     - 2.876
+     - 0.129
+   * - clk_core
+     - all, with the exchange flops
+     - 10,029
+     - 2.407
+     - 2.909
+     - 0.469
    * - clk_pix_a
-     - free
+     - all
      - 212
-     - 1.014
-     - 1.129
-     - 0.115
+     - 1.054
+     - 1.180
+     - 0.052
    * - clk_pix_b
-     - free
+     - all
      - 212
-     - 0.945
-     - 1.060
-     - 0.115
+     - 0.937
+     - 1.052
+     - 0.050
 
 In the idle run the standard-cell power splits into the transpose and peak region's
 flops (1.92 mW), which stay clocked from reset because their enable waits for a peak
-result, the free trunk's flops (1.83 mW), the pixel flops (1.76 mW), whose clocks the
-testbench keeps running with the cameras stopped, and the clock trees (4.57 mW). The
-gated regions' flops draw under 0.05 mW together. Closing the transpose region alone
-would leave the ratio near 20%, so the target also needs the pixel clocks stopped with
-their cameras or less trunk power.
+result, the free trunk's flops (1.94 mW), the pixel flops (1.76 mW), whose clocks the
+testbench keeps running with the cameras stopped, and the clock trees (4.56 mW). The
+gated regions' flops draw under 0.05 mW together. Commit a4d4228, after this layout,
+closes the transpose region once no estimate is pending. Without its flops and part of
+its subtree the ratio would still be near 21%, so the target also needs the pixel clocks
+stopped with their cameras, or less power on the free trunk and its tree.
+
+The earlier routed trial layouts gave the same picture: clk_core skew of 0.533 and
+0.538 ns, and idle power at 30.2% and 30.6% of the workload's.
 
 Open items
 ----------
 
-Every miss above stands in the sign-off pending list under the keys reset_outputs and
-idle_power. The final floorplan check's faults belong to the flow's check and to the
-final DEF, and are reported there.
+The idle power miss stands in the sign-off pending list under the key idle_power. The
+final floorplan check's faults come from the flow's own chain walk, which the layout
+flow keeps.
