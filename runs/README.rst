@@ -77,6 +77,15 @@ every figure on an SRAM path is an estimate.
      - 0
      - 0
      - 555,100, 45.6%
+   * - `power_01 <power_01_idle.rst>`_
+     - e03889d
+     - ECO stage and own checks, timed by the flow's report, not by sign-off
+     - 1.837
+     - 0.000
+     - -0.140
+     - 5
+     - 0
+     - 580,818, 47%
 
 Design size
 -----------
