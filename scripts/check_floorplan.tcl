@@ -263,7 +263,7 @@ proc next_link {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {__(clk)?(buf|bufbuf|inv)_|__dlygate|__dlymetal|__clkdlybuf} $master]} {
+            } elseif {[regexp {__(clk)?(buf|bufbuf|bufinv|inv|invlp)_|__dlygate|__dlymetal|__clkdlybuf} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
