@@ -83,7 +83,19 @@ module pcs_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // STORAGE CLOCK
+  // The storage is clocked only in cycles that write it, because a stopped camera's
+  // receiver keeps its pixel clock running. test_mode opens the gate for scan.
+  logic storage_clk;
+
+  pcs_clock_gate u_storage_gate (
+    .clk         (wr_clk),
+    .enable      (push),
+    .test_enable (test_mode),
+    .gclk        (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (push) begin
       storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
     end

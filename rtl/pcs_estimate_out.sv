@@ -61,13 +61,10 @@ module pcs_estimate_out (
   logic [7:0]        header_applied;
   logic [8:0][15:0]  values;
 
+  // The held packet has no reset, so that synthesis can gate its clock on the free
+  // trunk. It is read only after an accepted result has loaded it.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      header_dx      <= '0;
-      header_dy      <= '0;
-      header_applied <= '0;
-      values         <= '0;
-    end else if (accept) begin
+    if (accept) begin
       header_dx      <= 8'(dx);
       header_dy      <= 8'(dy);
       header_applied <= 8'(applied);

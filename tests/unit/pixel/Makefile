@@ -6,7 +6,7 @@ MACROS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 include $(ROOT)/tools/unit_pixel.mk
 
 SYNC_RTL = $(ROOT)/rtl/pcs_sync.sv $(ROOT)/rtl/pcs_reset_sync.sv
-FIFO_RTL = $(ROOT)/rtl/pcs_async_fifo.sv $(SYNC_RTL)
+FIFO_RTL = $(ROOT)/rtl/pcs_async_fifo.sv $(ROOT)/rtl/pcs_clock_gate.sv $(ROOT)/tests/unit/engine/cell_models.sv $(SYNC_RTL)
 INPUT_RTL = $(ROOT)/rtl/pcs_input.sv $(FIFO_RTL)
 HIST_RTL = $(addprefix $(ROOT)/rtl/,pcs_histogram.sv pcs_hist_camera.sv pcs_hist_queue.sv)
 BLEND_RTL = $(addprefix $(ROOT)/rtl/,pcs_blend.sv pcs_blend_gain.sv pcs_blend_mix.sv pcs_blend_shift.sv)
@@ -17,7 +17,7 @@ SEEDS = 1 2 3
 test: lint fifo input histogram blend faults
 
 lint:
-	verilator --lint-only -Wall --top-module pcs_input $(INPUT_RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module pcs_input $(INPUT_RTL)
 	verilator --lint-only -Wall --top-module pcs_histogram $(HIST_RTL)
 	verilator --lint-only -Wall --top-module pcs_blend $(BLEND_RTL)
 
