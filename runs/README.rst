@@ -77,6 +77,15 @@ every figure on an SRAM path is an estimate.
      - 0
      - 0
      - 555,100, 45.6%
+   * - `signoff_01 <signoff_01_clean.rst>`_
+     - f468a3a
+     - GDS, make signoff from a clean checkout
+     - 0.582
+     - 0.000
+     - 0.084
+     - 0
+     - 0
+     - 549,904, 46.6%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
