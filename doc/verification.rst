@@ -165,11 +165,14 @@ Seen to fail: the functional constraints with ``set_max_transition 0.75 -clock_p
 Idle power
 ----------
 
-``activity_bench.sv`` runs the top-level testbench on the netlist, two-state, and writes
-the activity of every net under ``dut`` as SAIF for the whole run. The workload run
-(``+test=workload``) gives the sustained workload and ``+test=idle_power`` the same
-case and length with both cameras stopped. A run that does not end in BENCH PASS gives
-no figure. ``power.tcl`` reads the SAIF onto the final layout at tt_025C_1v80 in
+``activity_bench.sv`` runs the top-level testbench on the netlist and writes the
+activity of every net under ``dut`` as SAIF. The simulator builds it two-state, as
+sign-off runs the testbench, and traces the nets whose names begin with an underscore,
+which most netlist nets do. The netlist leaves out fill, decap and tap cells. The
+workload run (``+test=workload``) gives the sustained workload and ``+test=idle_power``
+the same case and length with both cameras stopped. Each SAIF covers its whole run
+(about 413 us), of which the resets and the configuration writes take the first 1.1 us
+in both. A run that does not end in BENCH PASS gives no figure. ``power.tcl`` reads the SAIF onto the final layout at tt_025C_1v80 in
 functional mode, with the typical extracted parasitics and propagated clocks, as the
 sign-off power check does. It requires activity on at least 95% of the pins and takes
 the standard-cell power as the total less the macros and pads. ``power_ratio.tcl`` then
@@ -185,7 +188,8 @@ Results
 The latest results come from the final layout that ``make signoff`` built from a clean
 checkout of commit f468a3a (10,494 scan flops), with the own checks as committed at
 4ffee7f. The reset outputs ran on the RTL of that commit and on the netlist of the
-layout.
+layout. The own checks that the same ``make signoff`` ran in the clean checkout gave the
+same figures.
 
 .. list-table::
    :header-rows: 1
