@@ -43,8 +43,10 @@ as a pass.
        on the final layout
      - as in Siarnaq-PCS floorplan and clocking
 
-``OWN_DEF`` names another layout, and ``OWN_PARASITICS=placement`` times a placed
-database on placement estimates. We used both while the routed database did not yet
+A full run takes about eight minutes on four threads, most of it in the two power
+simulations. ``OWN_DEF`` names another layout, ``OWN_BUILD`` another output folder (so
+that two runs do not share one), and ``OWN_PARASITICS=placement`` times a placed
+database on placement estimates. We used these while the routed database did not yet
 exist. The cheap checks also run once on a damaged copy of their input and fail unless
 the copy is refused, so a check that has stopped looking shows up at once.
 
