@@ -221,9 +221,12 @@ $(FLOW_BUILD)/reports/cts_timing.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 	mkdir -p $(dir $@)
 	$(call report_stage,4_cts,tree,cts)
 
+# The routed database is timed on its global-route estimates. Extracted again in a
+# fresh session of the layout tool it read 0.43 ns more setup slack and 0.10 ns less
+# hold slack than sign-off, where the estimates came within 0.07 and 0.02 ns.
 $(FLOW_BUILD)/reports/route_timing.txt: $(RESULTS)/6_1_fill.odb flow/report_stage.tcl
 	mkdir -p $(dir $@)
-	$(call report_stage,6_1_fill,extracted,route)
+	$(call report_stage,6_1_fill,global_routing,route)
 
 report-place: $(FLOW_BUILD)/reports/place_timing.txt
 report-cts: $(FLOW_BUILD)/reports/cts_timing.txt

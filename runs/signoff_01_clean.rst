@@ -65,6 +65,14 @@ the strap ends, 115.9 mW in the workload (82.3 mW of it the SRAMs at 8 mW each),
 router violations 0, 2,519 mm of signal wire, utilization 46.6%, 40,513
 synthesized cells, and 1,222.5 estimate cycles per 4 lines against 1,300.
 
+The routed report of the flow (``make report-route``) gives the worst regional
+enable at its gate, with the gate's own early clock: u_sequencer.region_enable[9]
+to u_gate_blend.u_cell, +8.352 ns at ss_100C_1v60. That report first extracted
+the routed database again in the layout tool and read +1.008 ns of setup and
+-0.011 ns of hold, the ECO stage's figures from before its repair, where sign-off
+read +0.582 and +0.084 ns. It now times the routed database on its global-route
+estimates, which read +0.525 and +0.104 ns.
+
 Own checks
 ----------
 
