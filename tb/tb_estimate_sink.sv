@@ -102,6 +102,7 @@ module tb_estimate_sink #(
   int  release_edges = 1000;
   bit  clearing = 1'b0;
   bit  cleared = 1'b0;
+  bit  judged = 1'b0;                  // the first reset has acted
 
   always @(posedge clk) begin
     cleared = clearing;
@@ -114,44 +115,51 @@ module tb_estimate_sink #(
       release_edges <= release_edges + 1;
     end
     if (cleared && tvalid !== 1'b0) fail("tvalid high while the stream is in reset");
+    if (cleared) judged = 1'b1;
   end
 
   // BEATS
+  // Nothing is judged before the first reset has reached the stream registers, since
+  // they start from any state.
   always @(posedge clk) begin
-    if (reset_n && tvalid && holding) begin
-      if (tdata !== held_data || tlast !== held_last)
-        fail("tdata or tlast changed while tvalid waited for tready");
-    end
-    holding = tvalid && !tready;
-    held_data = tdata;
-    held_last = tlast;
-
-    // A packet cut by a reset is not counted
-    if ((!reset_n && reset_edges >= 2) || (reset_n && release_edges < 2)) begin
-      word = 0;
-      last_offered = 1'b0;
+    if (!judged) begin
       holding = 1'b0;
-    end
+    end else begin
+      if (reset_n && tvalid && holding) begin
+        if (tdata !== held_data || tlast !== held_last)
+          fail("tdata or tlast changed while tvalid waited for tready");
+      end
+      holding = tvalid && !tready;
+      held_data = tdata;
+      held_last = tlast;
 
-    if ($isunknown(tvalid) && reset_n) fail("tvalid unknown");
-
-    // Estimate time ends at the first cycle that offers the last word.
-    if (tvalid === 1'b1 && tlast === 1'b1 && !last_offered) begin
-      last_offer = cycle;
-      last_offered = 1'b1;
-    end
-
-    if (tvalid === 1'b1 && tready) begin
-      if (word < WORDS) words[word] = tdata;
-      word++;
-      if (tlast === 1'b1) begin
+      // A packet cut by a reset is not counted
+      if ((!reset_n && reset_edges >= 2) || (reset_n && release_edges < 2)) begin
+        word = 0;
         last_offered = 1'b0;
-        if (word != WORDS) fail($sformatf("packet of %0d words", word));
-        else if (checking) take_packet();
-        word = 0;
-      end else if (word >= WORDS) begin
-        fail("no tlast on word 6");
-        word = 0;
+        holding = 1'b0;
+      end
+
+      if ($isunknown(tvalid) && reset_n) fail("tvalid unknown");
+
+      // Estimate time ends at the first cycle that offers the last word.
+      if (tvalid === 1'b1 && tlast === 1'b1 && !last_offered) begin
+        last_offer = cycle;
+        last_offered = 1'b1;
+      end
+
+      if (tvalid === 1'b1 && tready) begin
+        if (word < WORDS) words[word] = tdata;
+        word++;
+        if (tlast === 1'b1) begin
+          last_offered = 1'b0;
+          if (word != WORDS) fail($sformatf("packet of %0d words", word));
+          else if (checking) take_packet();
+          word = 0;
+        end else if (word >= WORDS) begin
+          fail("no tlast on word 6");
+          word = 0;
+        end
       end
     end
   end

@@ -100,6 +100,7 @@ module tb_pixel_sink #(
   int  release_edges = 1000;
   bit  clearing = 1'b0;
   bit  cleared = 1'b0;
+  bit  judged = 1'b0;                  // the first reset has acted
 
   always @(posedge clk) begin
     cleared = clearing;
@@ -112,29 +113,36 @@ module tb_pixel_sink #(
       release_edges <= release_edges + 1;
     end
     if (cleared && tvalid !== 1'b0) fail("tvalid high while the stream is in reset");
+    if (cleared) judged = 1'b1;
   end
 
   // BEATS
+  // Nothing is judged before the first reset has reached the stream registers, since
+  // they start from any state.
   always @(posedge clk) begin
-    if (reset_n && tvalid && holding) begin
-      if (tdata !== held_data || tlast !== held_last || tuser !== held_user)
-        fail("tdata, tlast or tuser changed while tvalid waited for tready");
-    end
-    holding = tvalid && !tready;
-    held_data = tdata;
-    held_last = tlast;
-    held_user = tuser;
+    if (!judged) begin
+      holding = 1'b0;
+    end else begin
+      if (reset_n && tvalid && holding) begin
+        if (tdata !== held_data || tlast !== held_last || tuser !== held_user)
+          fail("tdata, tlast or tuser changed while tvalid waited for tready");
+      end
+      holding = tvalid && !tready;
+      held_data = tdata;
+      held_last = tlast;
+      held_user = tuser;
 
-    if ($isunknown(tvalid) && reset_n) fail("tvalid unknown");
+      if ($isunknown(tvalid) && reset_n) fail("tvalid unknown");
 
-    // With tready high a line leaves in 48 consecutive cycles
-    if (checking && ready_percent == 100 && column != 0 && line < line_count
-        && !may_drop(line) && tvalid !== 1'b1)
-      fail($sformatf("line %0d: tvalid low before column %0d", line, column));
+      // With tready high a line leaves in 48 consecutive cycles
+      if (checking && ready_percent == 100 && column != 0 && line < line_count
+          && !may_drop(line) && tvalid !== 1'b1)
+        fail($sformatf("line %0d: tvalid low before column %0d", line, column));
 
-    if (tvalid === 1'b1 && tready) begin
-      beats++;
-      if (checking) take_beat();
+      if (tvalid === 1'b1 && tready) begin
+        beats++;
+        if (checking) take_beat();
+      end
     end
   end
 
