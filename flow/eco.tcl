@@ -4,8 +4,10 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The routed database is timed on its global-route estimates. Extracted again after
+# it is reloaded, it read setup about 0.4 ns high and hold 0.1 ns low against
+# sign-off.
+estimate_parasitics -global_routing
 
 # TIMING ON THE ROUTED WIRES
 
@@ -35,6 +37,7 @@ if {$setup < 0.0 || $hold < $hold_target} {
     global_connect
     check_placement
 
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     puts [format "eco: after repair setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
