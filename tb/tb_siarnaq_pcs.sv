@@ -657,8 +657,10 @@ module tb_siarnaq_pcs #(
       end
     endcase
 
-    // Estimates at lines 32, 40 and 48 (every 4 lines from 32 with two lanes), whose
-    // shift applies from output line T + 9 (T + 5) of trigger line 31
+    // Estimates follow lines 32, 40 and 48 (32 to 48 by 4 with two lanes), and the first
+    // shift applies from output line T + 9 (T + 5) of trigger line 31. The neighbourhood
+    // words need the model, so the packets are marked as ones that the sink may skip,
+    // and EST_COUNT and SHIFT must still give their number and dx 10 at the end.
     u_estimate_sink.expect_none();
     if (name == "texture_shift") begin
       u_estimate_sink.packet_count = (LANES == 2) ? 5 : 3;
