@@ -130,10 +130,12 @@ OWN_RC_ff_n40C_1v95 = min
 CLOCK_BUILD = $(OWN_BUILD)/clock
 OWN_SPEFS = $(if $(filter placement,$(OWN_PARASITICS)),,$(foreach corner,$(OWN_CORNERS),$(OWN_BUILD)/spef/$(corner).spef))
 
+# OpenROAD extracts, because the layout tool's extraction of the final DEF gave
+# clk_core 0.09 ns more skew than sign-off's parasitics, where OpenROAD's matched them.
 $(OWN_BUILD)/spef/%.spef: $(OWN_DEF) $(OWN_LAYOUT) $(OWN_LEFS) scripts/extract.tcl
 	mkdir -p $(dir $@)
 	$(own_layout) OWN_CORNER=$* OWN_RC_RULES=$(OWN_RC_RULES).$(OWN_RC_$*).calibre OWN_SPEF=$@ \
-		$(PNR_RUN) scripts/extract.tcl > $(OWN_BUILD)/spef/$*.log 2>&1
+		openroad -no_splash -no_init -threads $(THREADS) -exit scripts/extract.tcl > $(OWN_BUILD)/spef/$*.log 2>&1
 
 # $(1) corner, $(2) mode
 own_timing = $(own_layout) OWN_CORNER=$(1) OWN_MODE=$(2) OWN_SDC=$(abspath constraints)/$(2).sdc \
