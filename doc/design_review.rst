@@ -150,9 +150,10 @@ Review table
        corner macros, and ring rows of 1,461.2 um.
      - ``make check-floorplan`` in CI (macro channels, orientation, pin sides); the
        routed layout of ``make final``
-     - fixed. The run records give route_01 and route_02 routed with no violation,
-       and the floorplan check passes on the final layout since the final DEF keeps the
-       keep-out's obstructions; not run here
+     - fixed. The run records give route_01 and route_02 routed with no violation. The
+       floorplan check on the final layout of the clean sign-off run failed where its
+       chain walk stopped at a repair buffer, and the sign-off pending list reports it
+       passing since the check traces such buffers; not run here
    * - R2-1
      - A new along-track shift applied at once by moving the read point of the line
        delays skips output lines or sends them twice. A step of dy from -3 to 6 skips
@@ -319,7 +320,8 @@ Review table
        to leave about 20%, so the pixel clocks must also stop with their cameras, or the
        free trunk and the trees must draw less.
      - ``make check-idle-power`` with ``+test=workload`` and ``+test=idle_power``
-     - open; 30.2% before the fix, not reported since (on the sign-off pending list)
+     - open; 23.1% on the latest reported layout, with the region fix and clock gating
+       of enabled registers in synthesis (on the sign-off pending list)
    * - R2-15
      - After a reset of minimum length m_axis_pix_tlast and m_axis_pix_tuser stay
        unknown in a four-state simulation, because the blender's output stage drives
@@ -328,5 +330,27 @@ Review table
      - Fixed in the RTL. tlast and tuser are qualified by tvalid, and all twelve bench
        runs still pass.
      - ``make check-reset-outputs``, on the RTL and the netlist
-     - fixed in the RTL; the check has not been reported since (still on the sign-off
-       pending list)
+     - fixed; the own checks report the check passing on the RTL and the netlist of
+       the clean sign-off run
+   * - R2-16
+     - Every clk_core register is cleared synchronously, two edges after the
+       synchronizer sees rst_core_n. In a gate-level run from an all-ones start state
+       m_axis_est_tvalid is high at the first clk_core edge, and the sink takes a
+       one-word packet before the reset reaches the register.
+     - medium
+     - Open. The synchronous clear is kept, because it keeps every cleared path timed
+       (R2-2). The outputs are defined only from the third edge of their clock after the
+       reset is asserted, which the integration notes ask the chip to respect. The
+       testbench now judges no stream beat before the first reset has reached the
+       stream registers, and the gate-level runs are to follow.
+     - sign-off's gate-level runs of every test from the start states seed2, seed3 and
+       all ones
+     - open; fails in the clean sign-off run (on the sign-off pending list)
+   * - R2-17
+     - In the gate-level idle_power run, with both cameras stopped, two or three pixels
+       leave the pixel stream from every start state and on both netlists, while the RTL
+       run of the same test passes.
+     - medium
+     - Open. The cause has not been found.
+     - sign-off's gate-level run of ``+test=idle_power``
+     - open; fails in the clean sign-off run (on the sign-off pending list)
