@@ -342,7 +342,7 @@ Review table
        (R2-2). The outputs are defined only from the third edge of their clock after the
        reset is asserted, which the integration notes ask the chip to respect. The
        testbench now judges no stream beat before the first reset has reached the
-       stream registers, and the gate-level runs are to follow.
+       stream registers, and no gate-level run has been reported since.
      - sign-off's gate-level runs of every test from the start states seed2, seed3 and
        all ones
      - open; fails in the clean sign-off run (on the sign-off pending list)

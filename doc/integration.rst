@@ -88,6 +88,13 @@ synchronizer on the pixel clock.
        are not recorded. The core runs on with the reset values of CTRL, HIST_PERIOD,
        HIST_PCT and GAIN, and its counts, SHIFT and STATUS keep their values.
 
+Because the clk_core and clk_cfg registers are cleared synchronously, the outputs of
+those domains are defined only from the third rising edge of their clock after the
+reset is asserted, with the clock running. Until then a stream's tvalid or an AXI4-Lite
+ready can show its power-up value, so the chip must hold the receivers of both streams
+and the AXI4-Lite master in reset, or ignore the block's outputs, for that long after
+power-up.
+
 The resets may be asserted together in any order. No port takes a transfer while the
 logic behind it is in reset. The camera ports ignore their inputs from the assertion
 until the third pixel clock edge after release, and the AXI4-Lite ports take a transfer
@@ -267,12 +274,12 @@ these notes is taken from the run records and the own checks notes.
   violation, setup slack +1.447 ns and hold slack +0.072 ns, and the crossing check
   passing. The whole sign-off command was run on route_01 only, where the crossing
   check and the bench failed for causes fixed since.
-- On a routed trial layout the own checks report the scan chains, the gated share
-  (93.8%) and the clock regions passing (clk_core 2.970 ns insertion and 0.533 ns skew
-  at the slow corner). Idle power was 30.2% of the workload's against 15%, and the
-  pixel stream's tlast and tuser were unknown after reset. The RTL has since closed the
-  transpose region after reset and fixed the two flags, and neither check has been
-  reported again.
+- ``make signoff`` has been run from a clean checkout on an earlier commit, as the
+  own checks notes and the sign-off pending list report. The own checks gave the scan
+  chains, the reset outputs, the gated share (93.5%) and the clock regions passing
+  (clk_core 2.909 ns insertion and 0.469 ns skew at the slow corner). Idle power fails
+  (23.1% of the workload's against 15% on the latest layout), and so do the gate-level
+  runs (a stream beat before the synchronous reset lands, and pixels in the idle run).
 - Sign-off's static IR drop on route_01 is 5.1 mV with the supply fed at the strap
   ends.
 - The LEF and the Liberty timing model are not built.
