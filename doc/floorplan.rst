@@ -197,8 +197,8 @@ arrival lies within half a buffer of clk_core's, which keeps the exchange regist
 within the 0.6 ns skew limit. Each pixel clock drives a short tree from its west pin to
 its input unit's write side, within 3.0 ns of insertion and 0.5 ns of skew.
 
-The own checks report these figures for a routed trial layout at ss_100C_1v60 in
-functional mode (Siarnaq-PCS own checks, results). We have not measured them ourselves.
+The own checks report these figures for the final layout of a clean sign-off run at
+ss_100C_1v60 in functional mode (Siarnaq-PCS own checks, results). We have not measured them ourselves.
 Sign-off's own figures on route_02 are 2.720 ns of clock latency and 0.203 ns of skew.
 
 .. list-table::
@@ -209,19 +209,19 @@ Sign-off's own figures on route_02 are 2.720 ns of clock latency and 0.203 ns of
      - reported
    * - clk_core insertion delay, every region and the clk_cfg exchange registers
      - at most 3.5 ns
-     - 2.438 to 2.970 ns
+     - at most 2.909 ns
    * - clk_core skew
      - at most 0.6 ns
-     - 0.533 ns
+     - 0.469 ns
    * - pixel clock insertion delay and skew
      - at most 3.0 ns and 0.5 ns
-     - at most 1.129 ns and 0.115 ns
+     - at most 1.180 ns and 0.052 ns
    * - worst regional enable slack at its gate
      - positive
-     - 7.866 ns (transpose and peak)
+     - 8.491 ns
    * - clk_core sinks behind the regional gates
      - at least 85%
-     - 93.8%
+     - 93.5%
 
 Power grid
 ----------
