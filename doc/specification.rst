@@ -366,6 +366,11 @@ a synchronous clear, so all cleared paths are timed. On the pixel side a reset i
 asserted asynchronously and released through a two-flop synchronizer. test_mode
 bypasses the synchronizers.
 
+Because the clear is synchronous, the registers of clk_core and clk_cfg keep their
+power-up state until the third rising edge of their clock after the reset falls. The
+outputs of a domain are therefore defined only from that edge on, and a testbench or a
+chip-level check must not judge them earlier.
+
 Input unit (pcs_input)
 ~~~~~~~~~~~~~~~~~~~~~~
 
