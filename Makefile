@@ -195,16 +195,19 @@ ci:
 # Every stage is rebuilt as needed, then the whole sign-off run and the project's
 # own checks. All run even when one fails, and the target fails at the end.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv.
-signoff: final
+signoff: final $(FINAL)/power_sources.toml
 	@status=0; \
-	python3 flow/power_sources.py $(FINAL)/$(TOP).def signoff/$(TOP).toml || status=1; \
-	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_RECORD) -D power_sources=build/flow/final/power_sources.toml --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The sign-off power sources, from the routed supply straps.
-power-sources: $(FINAL)/$(TOP).def
-	python3 flow/power_sources.py $<
+# The sign-off power sources, at both ends of every routed met5 strap.
+$(FINAL)/power_sources.toml: $(FINAL)/$(TOP).def flow/power_sources.py
+	python3 flow/power_sources.py $< $@
+
+# The default table of the sign-off configuration, for runs by hand.
+power-sources: $(FINAL)/power_sources.toml
+	cp $< signoff/power_sources.toml
 
 # PLACEMENT REPORT
 

@@ -1,5 +1,8 @@
-include = "signoff/siarnaq_pcs.limits.toml"
+include = ["signoff/siarnaq_pcs.limits.toml", "$power_sources"]
 design = "design.json"
+
+[vars]
+power_sources = "signoff/power_sources.toml"
 
 [files]
 synth = "build/flow/synth/siarnaq_pcs.v"
@@ -102,143 +105,6 @@ output_ns = [0.0, 13.3]
 workload = "test=workload"
 
 # The chip's grid feeds the met5 straps at both ends, 1 um inside the block's west
-# and east edges (make power-sources prints these points from the routed DEF).
-sources.VDD = [
-    ["met5", 11.12, 38.08], ["met5", 3019.82, 38.08],
-    ["met5", 11.12, 65.28], ["met5", 3019.82, 65.28],
-    ["met5", 11.12, 92.48], ["met5", 3019.82, 92.48],
-    ["met5", 11.12, 119.68], ["met5", 3019.82, 119.68],
-    ["met5", 11.12, 146.88], ["met5", 3019.82, 146.88],
-    ["met5", 11.12, 174.08], ["met5", 3019.82, 174.08],
-    ["met5", 11.12, 201.28], ["met5", 3019.82, 201.28],
-    ["met5", 11.12, 228.48], ["met5", 3019.82, 228.48],
-    ["met5", 11.12, 255.68], ["met5", 3019.82, 255.68],
-    ["met5", 11.12, 282.88], ["met5", 3019.82, 282.88],
-    ["met5", 11.12, 310.08], ["met5", 3019.82, 310.08],
-    ["met5", 11.12, 337.28], ["met5", 3019.82, 337.28],
-    ["met5", 11.12, 364.48], ["met5", 3019.82, 364.48],
-    ["met5", 11.12, 391.68], ["met5", 3019.82, 391.68],
-    ["met5", 11.12, 418.88], ["met5", 3019.82, 418.88],
-    ["met5", 11.12, 446.08], ["met5", 3019.82, 446.08],
-    ["met5", 11.12, 473.28], ["met5", 3019.82, 473.28],
-    ["met5", 11.12, 500.48], ["met5", 3019.82, 500.48],
-    ["met5", 11.12, 527.68], ["met5", 3019.82, 527.68],
-    ["met5", 11.12, 554.88], ["met5", 3019.82, 554.88],
-    ["met5", 11.12, 582.08], ["met5", 3019.82, 582.08],
-    ["met5", 11.12, 609.28], ["met5", 3019.82, 609.28],
-    ["met5", 11.12, 636.48], ["met5", 3019.82, 636.48],
-    ["met5", 11.12, 663.68], ["met5", 3019.82, 663.68],
-    ["met5", 11.12, 690.88], ["met5", 3019.82, 690.88],
-    ["met5", 11.12, 718.08], ["met5", 3019.82, 718.08],
-    ["met5", 11.12, 745.28], ["met5", 3019.82, 745.28],
-    ["met5", 11.12, 772.48], ["met5", 3019.82, 772.48],
-    ["met5", 11.12, 799.68], ["met5", 3019.82, 799.68],
-    ["met5", 11.12, 826.88], ["met5", 3019.82, 826.88],
-    ["met5", 11.12, 854.08], ["met5", 3019.82, 854.08],
-    ["met5", 11.12, 881.28], ["met5", 3019.82, 881.28],
-    ["met5", 11.12, 908.48], ["met5", 3019.82, 908.48],
-    ["met5", 11.12, 935.68], ["met5", 3019.82, 935.68],
-    ["met5", 11.12, 962.88], ["met5", 3019.82, 962.88],
-    ["met5", 11.12, 990.08], ["met5", 3019.82, 990.08],
-    ["met5", 11.12, 1017.28], ["met5", 3019.82, 1017.28],
-    ["met5", 11.12, 1044.48], ["met5", 3019.82, 1044.48],
-    ["met5", 11.12, 1071.68], ["met5", 3019.82, 1071.68],
-    ["met5", 11.12, 1098.88], ["met5", 3019.82, 1098.88],
-    ["met5", 11.12, 1126.08], ["met5", 3019.82, 1126.08],
-    ["met5", 11.12, 1153.28], ["met5", 3019.82, 1153.28],
-    ["met5", 11.12, 1180.48], ["met5", 3019.82, 1180.48],
-    ["met5", 11.12, 1207.68], ["met5", 3019.82, 1207.68],
-    ["met5", 11.12, 1234.88], ["met5", 3019.82, 1234.88],
-    ["met5", 11.12, 1262.08], ["met5", 3019.82, 1262.08],
-    ["met5", 11.12, 1289.28], ["met5", 3019.82, 1289.28],
-    ["met5", 11.12, 1316.48], ["met5", 3019.82, 1316.48],
-    ["met5", 11.12, 1343.68], ["met5", 3019.82, 1343.68],
-    ["met5", 11.12, 1370.88], ["met5", 3019.82, 1370.88],
-    ["met5", 11.12, 1398.08], ["met5", 3019.82, 1398.08],
-    ["met5", 11.12, 1425.28], ["met5", 3019.82, 1425.28],
-    ["met5", 11.12, 1452.48], ["met5", 3019.82, 1452.48],
-    ["met5", 11.12, 1479.68], ["met5", 3019.82, 1479.68],
-    ["met5", 11.12, 1506.88], ["met5", 3019.82, 1506.88],
-    ["met5", 11.12, 1534.08], ["met5", 3019.82, 1534.08],
-    ["met5", 11.12, 1561.28], ["met5", 3019.82, 1561.28],
-    ["met5", 11.12, 1588.48], ["met5", 3019.82, 1588.48],
-    ["met5", 11.12, 1615.68], ["met5", 3019.82, 1615.68],
-    ["met5", 11.12, 1642.88], ["met5", 3019.82, 1642.88],
-    ["met5", 11.12, 1670.08], ["met5", 3019.82, 1670.08],
-    ["met5", 11.12, 1697.28], ["met5", 3019.82, 1697.28],
-    ["met5", 11.12, 1724.48], ["met5", 3019.82, 1724.48],
-    ["met5", 11.12, 1751.68], ["met5", 3019.82, 1751.68],
-    ["met5", 11.12, 1778.88], ["met5", 3019.82, 1778.88],
-    ["met5", 11.12, 1806.08], ["met5", 3019.82, 1806.08],
-    ["met5", 11.12, 1833.28], ["met5", 3019.82, 1833.28],
-    ["met5", 11.12, 1860.48], ["met5", 3019.82, 1860.48]]
-sources.VSS = [
-    ["met5", 11.12, 24.48], ["met5", 3019.82, 24.48],
-    ["met5", 11.12, 51.68], ["met5", 3019.82, 51.68],
-    ["met5", 11.12, 78.88], ["met5", 3019.82, 78.88],
-    ["met5", 11.12, 106.08], ["met5", 3019.82, 106.08],
-    ["met5", 11.12, 133.28], ["met5", 3019.82, 133.28],
-    ["met5", 11.12, 160.48], ["met5", 3019.82, 160.48],
-    ["met5", 11.12, 187.68], ["met5", 3019.82, 187.68],
-    ["met5", 11.12, 214.88], ["met5", 3019.82, 214.88],
-    ["met5", 11.12, 242.08], ["met5", 3019.82, 242.08],
-    ["met5", 11.12, 269.28], ["met5", 3019.82, 269.28],
-    ["met5", 11.12, 296.48], ["met5", 3019.82, 296.48],
-    ["met5", 11.12, 323.68], ["met5", 3019.82, 323.68],
-    ["met5", 11.12, 350.88], ["met5", 3019.82, 350.88],
-    ["met5", 11.12, 378.08], ["met5", 3019.82, 378.08],
-    ["met5", 11.12, 405.28], ["met5", 3019.82, 405.28],
-    ["met5", 11.12, 432.48], ["met5", 3019.82, 432.48],
-    ["met5", 11.12, 459.68], ["met5", 3019.82, 459.68],
-    ["met5", 11.12, 486.88], ["met5", 3019.82, 486.88],
-    ["met5", 11.12, 514.08], ["met5", 3019.82, 514.08],
-    ["met5", 11.12, 541.28], ["met5", 3019.82, 541.28],
-    ["met5", 11.12, 568.48], ["met5", 3019.82, 568.48],
-    ["met5", 11.12, 595.68], ["met5", 3019.82, 595.68],
-    ["met5", 11.12, 622.88], ["met5", 3019.82, 622.88],
-    ["met5", 11.12, 650.08], ["met5", 3019.82, 650.08],
-    ["met5", 11.12, 677.28], ["met5", 3019.82, 677.28],
-    ["met5", 11.12, 704.48], ["met5", 3019.82, 704.48],
-    ["met5", 11.12, 731.68], ["met5", 3019.82, 731.68],
-    ["met5", 11.12, 758.88], ["met5", 3019.82, 758.88],
-    ["met5", 11.12, 786.08], ["met5", 3019.82, 786.08],
-    ["met5", 11.12, 813.28], ["met5", 3019.82, 813.28],
-    ["met5", 11.12, 840.48], ["met5", 3019.82, 840.48],
-    ["met5", 11.12, 867.68], ["met5", 3019.82, 867.68],
-    ["met5", 11.12, 894.88], ["met5", 3019.82, 894.88],
-    ["met5", 11.12, 922.08], ["met5", 3019.82, 922.08],
-    ["met5", 11.12, 949.28], ["met5", 3019.82, 949.28],
-    ["met5", 11.12, 976.48], ["met5", 3019.82, 976.48],
-    ["met5", 11.12, 1003.68], ["met5", 3019.82, 1003.68],
-    ["met5", 11.12, 1030.88], ["met5", 3019.82, 1030.88],
-    ["met5", 11.12, 1058.08], ["met5", 3019.82, 1058.08],
-    ["met5", 11.12, 1085.28], ["met5", 3019.82, 1085.28],
-    ["met5", 11.12, 1112.48], ["met5", 3019.82, 1112.48],
-    ["met5", 11.12, 1139.68], ["met5", 3019.82, 1139.68],
-    ["met5", 11.12, 1166.88], ["met5", 3019.82, 1166.88],
-    ["met5", 11.12, 1194.08], ["met5", 3019.82, 1194.08],
-    ["met5", 11.12, 1221.28], ["met5", 3019.82, 1221.28],
-    ["met5", 11.12, 1248.48], ["met5", 3019.82, 1248.48],
-    ["met5", 11.12, 1275.68], ["met5", 3019.82, 1275.68],
-    ["met5", 11.12, 1302.88], ["met5", 3019.82, 1302.88],
-    ["met5", 11.12, 1330.08], ["met5", 3019.82, 1330.08],
-    ["met5", 11.12, 1357.28], ["met5", 3019.82, 1357.28],
-    ["met5", 11.12, 1384.48], ["met5", 3019.82, 1384.48],
-    ["met5", 11.12, 1411.68], ["met5", 3019.82, 1411.68],
-    ["met5", 11.12, 1438.88], ["met5", 3019.82, 1438.88],
-    ["met5", 11.12, 1466.08], ["met5", 3019.82, 1466.08],
-    ["met5", 11.12, 1493.28], ["met5", 3019.82, 1493.28],
-    ["met5", 11.12, 1520.48], ["met5", 3019.82, 1520.48],
-    ["met5", 11.12, 1547.68], ["met5", 3019.82, 1547.68],
-    ["met5", 11.12, 1574.88], ["met5", 3019.82, 1574.88],
-    ["met5", 11.12, 1602.08], ["met5", 3019.82, 1602.08],
-    ["met5", 11.12, 1629.28], ["met5", 3019.82, 1629.28],
-    ["met5", 11.12, 1656.48], ["met5", 3019.82, 1656.48],
-    ["met5", 11.12, 1683.68], ["met5", 3019.82, 1683.68],
-    ["met5", 11.12, 1710.88], ["met5", 3019.82, 1710.88],
-    ["met5", 11.12, 1738.08], ["met5", 3019.82, 1738.08],
-    ["met5", 11.12, 1765.28], ["met5", 3019.82, 1765.28],
-    ["met5", 11.12, 1792.48], ["met5", 3019.82, 1792.48],
-    ["met5", 11.12, 1819.68], ["met5", 3019.82, 1819.68],
-    ["met5", 11.12, 1846.88], ["met5", 3019.82, 1846.88],
-    ["met5", 11.12, 1874.08], ["met5", 3019.82, 1874.08]]
+# and east edges. The straps follow the outline, so make signoff takes the points
+# from the routed DEF (power_sources); the file named by default holds those of
+# the last clean rebuild, for runs by hand.
