@@ -124,7 +124,11 @@ Each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) and mode (func, shift) is
 in a session of its own. The session reads the final DEF, the corner's cell Liberty, the
 SRAMs' typical Liberty, the mode's constraints with every clock propagated, and
 parasitics extracted from the routed layout with the kit's rules for the corner (max at
-ss, nom at tt, min at ff). A session fails if more than 1% of the drivers lack
+ss, nom at tt, min at ff) and the kit's resistance for each cut, which the technology
+LEF leaves out. OpenROAD extracts, because the layout tool's extraction of the same DEF
+gave clk_core 0.655 ns of skew at ss_100C_1v60 where sign-off's parasitics give
+0.567 ns. OpenROAD's agree with sign-off's to the picosecond, and both timers read the
+same arrivals from one SPEF. A session fails if more than 1% of the drivers lack
 parasitics, which leaves out only unused SRAM outputs and dangling antenna loads. For
 each region we take the rising clock arrival at every sink.
 
@@ -188,10 +192,9 @@ Results
 -------
 
 The latest results come from the final layout that ``make signoff`` built from a clean
-checkout of commit f468a3a (10,494 scan flops), with the own checks as committed at
-4ffee7f. The reset outputs ran on the RTL of that commit and on the netlist of the
-layout. The own checks that the same ``make signoff`` ran in the clean checkout gave the
-same figures.
+checkout of commit 9d3bf00 (10,494 scan flops), with the own checks as committed at
+e16aff8. The reset outputs ran on the RTL of that commit and on the netlist of the
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -211,21 +214,21 @@ same figures.
      - 93.5% (9,294 of 9,941 clk_core sinks)
    * - clock regions
      - PASS
-     - clk_core 2.909 ns insertion and 0.469 ns skew at ss_100C_1v60, pixel clocks at
-       most 1.180 ns and 0.052 ns, worst enable slack 8.491 ns
+     - clk_core 3.475 ns insertion and 0.567 ns skew at ss_100C_1v60, pixel clocks at
+       most 1.764 ns and 0.103 ns, worst enable slack 8.331 ns (blend)
    * - clock-tree slew
      - PASS, nothing to judge
-     - worst 0.338 ns at ss_100C_1v60, and the constraints set no clock-path limit
+     - worst 0.357 ns at ss_100C_1v60, and the constraints set no clock-path limit
    * - idle power
      - FAIL
-     - 10.26 mW against 33.80 mW, 30.4%
+     - 4.18 mW against 25.97 mW, 16.1%
    * - final floorplan
-     - FAIL
-     - 1,954 faults, all from the chain walk of the flow's check, which stops at an
-       inverting buffer (``sky130_fd_sc_hd__bufinv_8``) on chain 0 after 33 flops
+     - PASS
+     - utilization 45.7%
 
 At ss_100C_1v60 in functional mode the regions read as follows (ns). The full table of
-every corner and mode, with the enables, is the hand-off clock report.
+every corner and mode, with the enables, is the hand-off clock report. The clk_core
+insertion leaves 25 ps to its target and the skew 33 ps.
 
 .. list-table::
    :header-rows: 1
@@ -239,99 +242,119 @@ every corner and mode, with the enables, is the hand-off clock report.
    * - clk_core
      - lane_a
      - 1,913
-     - 2.555
-     - 2.876
-     - 0.127
+     - 2.945
+     - 3.356
+     - 0.191
    * - clk_core
      - ring_a
      - 603
-     - 2.503
-     - 2.879
-     - 0.181
+     - 2.917
+     - 3.407
+     - 0.258
    * - clk_core
      - ring_b
      - 600
-     - 2.506
-     - 2.868
-     - 0.187
+     - 2.934
+     - 3.464
+     - 0.300
    * - clk_core
      - cross_power
      - 1,437
-     - 2.547
-     - 2.909
-     - 0.167
+     - 2.961
+     - 3.347
+     - 0.135
    * - clk_core
      - transpose
      - 642
-     - 2.407
-     - 2.896
-     - 0.335
+     - 2.908
+     - 3.449
+     - 0.361
    * - clk_core
      - input_a
      - 945
-     - 2.534
-     - 2.837
-     - 0.089
+     - 2.982
+     - 3.437
+     - 0.229
    * - clk_core
      - input_b
      - 945
-     - 2.581
-     - 2.893
-     - 0.097
+     - 2.978
+     - 3.427
+     - 0.226
    * - clk_core
      - histogram
      - 1,173
-     - 2.561
-     - 2.878
-     - 0.139
+     - 2.936
+     - 3.412
+     - 0.288
    * - clk_core
      - blend
      - 1,036
-     - 2.453
-     - 2.821
-     - 0.175
+     - 2.913
+     - 3.436
+     - 0.342
+   * - clk_core
+     - local
+     - 168
+     - 3.033
+     - 3.395
+     - 0.156
    * - clk_core
      - free
-     - 647
-     - 2.506
-     - 2.866
-     - 0.275
+     - 479
+     - 2.923
+     - 3.377
+     - 0.397
    * - clk_cfg
      - exchange
      - 88
-     - 2.568
-     - 2.876
-     - 0.129
+     - 3.091
+     - 3.475
+     - 0.142
    * - clk_core
      - all, with the exchange flops
      - 10,029
-     - 2.407
-     - 2.909
-     - 0.469
+     - 2.908
+     - 3.475
+     - 0.567
    * - clk_pix_a
      - all
      - 212
-     - 1.054
-     - 1.180
-     - 0.052
+     - 1.583
+     - 1.764
+     - 0.101
    * - clk_pix_b
      - all
      - 212
-     - 0.937
-     - 1.052
-     - 0.050
+     - 1.419
+     - 1.579
+     - 0.103
 
-In the idle run the standard-cell power splits into the transpose and peak region's
-flops (1.92 mW), which stay clocked from reset because their enable waits for a peak
-result, the free trunk's flops (1.94 mW), the pixel flops (1.76 mW), whose clocks the
-testbench keeps running with the cameras stopped, and the clock trees (4.56 mW). The
-gated regions' flops draw under 0.05 mW together. Commit a4d4228, after this layout,
-closes the transpose region once no estimate is pending. Without its flops and part of
-its subtree the ratio would still be near 21%, so the target also needs the pixel clocks
-stopped with their cameras, or less power on the free trunk and its tree.
+In the idle run the standard-cell power is mostly the clock trees (2.39 mW) and the
+free trunk's 479 flops (1.44 mW). Every gated region draws under 0.02 mW, and the pixel
+flops 0.29 mW. The target allows 3.90 mW, so 0.28 mW must still come off the trunk or
+its flops.
 
-The earlier routed trial layouts gave the same picture: clk_core skew of 0.533 and
-0.538 ns, and idle power at 30.2% and 30.6% of the workload's.
+The earlier layouts show how the figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - clk_core insertion and skew (ns)
+     - idle against workload
+   * - routed trial, 02:10
+     - 2.912, 0.538
+     - 30.6%
+   * - clean checkout of f468a3a
+     - 2.909, 0.469
+     - 30.4% (10.26 mW against 33.80 mW)
+   * - clean checkout of 9d3bf00
+     - 3.475, 0.567
+     - 16.1% (4.18 mW against 25.97 mW)
+
+The first two were extracted by the layout tool, and f468a3a still kept the transpose
+and peak region open from reset (1.92 mW in its flops), which a4d4228 closed.
 
 Open items
 ----------
