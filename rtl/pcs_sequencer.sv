@@ -4,6 +4,7 @@ module pcs_sequencer #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        est_enable,
 
   // INPUT UNIT A
@@ -84,6 +85,39 @@ module pcs_sequencer #(
     TAIL
   } state_t;
 
+  // SEQUENCER CLOCK
+  // The sequencer's own registers stop once every region has been closed for
+  // IDLE_CYCLES, which outlasts every hold count below, so nothing in them changes while
+  // the clock is stopped. A FIFO that fills again restarts the clock in the same cycle,
+  // so a camera that starts again is seen at the same edge as with a free clock.
+  localparam int IDLE_CYCLES = 255;
+
+  logic       sequencer_clk;
+  logic       activity;
+  logic [7:0] idle_count;
+  logic       sequencer_enable;
+
+  assign activity = region_enable != '0 || est_pending
+                 || in_a_fifo_not_empty || in_b_fifo_not_empty
+                 || in_a_busy || in_b_busy || hist_busy || blend_busy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || activity) begin
+      idle_count <= '0;
+    end else if (idle_count != 8'(IDLE_CYCLES)) begin
+      idle_count <= idle_count + 8'd1;
+    end
+  end
+
+  assign sequencer_enable = !reset_n || activity || idle_count != 8'(IDLE_CYCLES);
+
+  pcs_clock_gate u_gate_sequencer (
+    .clk         (clk),
+    .enable      (sequencer_enable),
+    .test_enable (scan_en),
+    .gclk        (sequencer_clk)
+  );
+
   // EVENTS FROM GATED UNITS
   // A stopped region holds its outputs, so a pulse counts only in a cycle whose edge
   // reached the unit.
@@ -94,7 +128,7 @@ module pcs_sequencer #(
   logic       b_frame_start;
   logic       result_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!reset_n) begin
       enable_seen <= '1;
     end else begin
@@ -137,7 +171,7 @@ module pcs_sequencer #(
                  && count_a_next[REFRESH_BITS-1:0] == '0;
   assign accept  = trigger && est_enable && !in_a_resync && !in_b_resync && !est_pending;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!reset_n) begin
       count_a     <= '0;
       count_b     <= '0;
@@ -180,7 +214,7 @@ module pcs_sequencer #(
   assign a_pair_slot = a_stale ? a_write_slot : a_frame_slot + in_a_pair_m[4:0];
   assign b_pair_slot = b_stale ? b_write_slot : b_frame_slot + in_b_pair_m[4:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!reset_n) begin
       a_lock       <= '0;
       b_lock       <= '0;
@@ -254,7 +288,7 @@ module pcs_sequencer #(
                       && (((a_frame_start || in_a_resync) && !a_window_done)
                        || ((b_frame_start || in_b_resync) && !b_window_done));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!reset_n || state != WAIT_ROWS) begin
       a_window_seen <= 1'b0;
       b_window_seen <= 1'b0;
@@ -358,7 +392,7 @@ module pcs_sequencer #(
 
   assign first_column = start_columns;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!reset_n) begin
       state       <= IDLE;
       frame       <= '0;
@@ -494,7 +528,7 @@ module pcs_sequencer #(
 
   assign nb_start_next = state == TAIL && slot_now && !nb_sent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!reset_n) begin
       nb_sent <= 1'b0;
     end else if (state != TAIL) begin
@@ -516,7 +550,7 @@ module pcs_sequencer #(
   assign last_inverse_row = state == INVERSE_ROWS && slot_now && !inserting
                          && frame == INVERSE_FRAMES;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!reset_n) begin
       ring_a_cmd_valid <= 1'b0;
       ring_a_cmd_row   <= 1'b0;
@@ -556,7 +590,7 @@ module pcs_sequencer #(
                      || (LANES == 1 && (issue_row_b || ring_b_column));
   assign lane_b_frame = issue_row_b || ring_b_column || inverse_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!reset_n) begin
       lane_wait[0] <= '0;
       lane_wait[1] <= '0;
@@ -609,7 +643,7 @@ module pcs_sequencer #(
   assign pixels_open  = in_a_open || in_b_open || region_enable[6] || region_enable[7]
                      || pixel_hold != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!reset_n) begin
       reset_hold    <= 3'd4;
       region_enable <= '1;

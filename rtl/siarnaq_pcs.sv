@@ -361,6 +361,7 @@ module siarnaq_pcs #(
   pcs_sequencer #(.LANES (LANES)) u_sequencer (
     .clk                  (clk_core),
     .reset_n              (core_reset_n),
+    .scan_en              (scan_en),
     .est_enable           (est_enable),
     .in_a_fifo_not_empty  (a_fifo_not_empty),
     .in_a_busy            (a_busy),

@@ -257,6 +257,16 @@ waiting pair is seen and its row pass reopens the region. A camera that starts a
 raises its FIFO's not-empty, which is on the free trunk, and the sequencer opens the
 input region in the next cycle.
 
+The sequencer's own registers sit behind a gate of their own (u_gate_sequencer). It
+closes once every region has been closed, no estimate is pending, both FIFOs are empty
+and every busy output is low for 255 cycles, which outlasts every hold count above, so
+no sequencer register would change while it is closed. A FIFO's not-empty opens it
+again in the same cycle, and the input region still opens in the next. Only the idle
+counter of that gate and the FIFOs' read sides stay on the free trunk besides the
+estimate stream and the exchange registers. The gate follows the idle power
+measurement, in which the sequencer's 268 flops were the largest share left on the
+free trunk with both cameras stopped.
+
 One lane
 ^^^^^^^^
 

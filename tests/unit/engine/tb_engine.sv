@@ -120,7 +120,7 @@ module tb_engine;
   logic [15:0] est_line;
 
   pcs_sequencer #(.LANES (LANES)) u_sequencer (
-    .clk (clk), .reset_n (reset_n), .est_enable (1'b1),
+    .clk (clk), .reset_n (reset_n), .scan_en (1'b0), .est_enable (1'b1),
     .in_a_fifo_not_empty (a_fifo_not_empty), .in_a_busy (a_busy), .in_a_pix_valid (a_pix_valid),
     .in_a_pix_frame_start (a_pix_frame_start), .in_a_line_end (a_line_end),
     .in_a_line_number (a_line_number), .in_a_pair_ready (a_pair_ready), .in_a_pair_m (a_pair_m),
