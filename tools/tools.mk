@@ -12,6 +12,12 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# The abstract keeps its shapes as drawn within 12 um of the boundary and closes the
+# rest of every layer in use. The block's margin is 10 um, so the chip can reach the
+# signal pins and the ends of the met5 straps. OpenROAD's -bloat_occupied_layers
+# would close the margin too.
+VIEWS_ABSTRACT_OPTIONS = -edge_detail 12
+
 # SYNTHESIS
 
 SYNTH_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
