@@ -236,3 +236,4 @@ report-cts: $(FLOW_BUILD)/reports/cts_timing.txt
 report-route: $(FLOW_BUILD)/reports/route_timing.txt
 
 include scripts/own_checks.mk
+include flow/views.mk
