@@ -202,39 +202,71 @@ The AXI4-Lite budget is wide because the fabric is across the die.
 Hand-off views
 --------------
 
-The block is to be handed over as GDS, LEF, a Liberty timing model, the netlist, SPEF,
-one SDC per mode and a report of clock insertion delay and skew per region. So far the
-Makefile builds these:
+``make views`` writes the views that the chip integrates into ``build/views/``. They
+are made from the routed DEF and GDS that ``make final`` leaves in
+``build/flow/final/``, and the flow is run again first if the layout is older than its
+sources.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - built by
      - file
-   * - GDS, with pin shapes copied to drawn metal
-     - ``make final``
-     - ``build/flow/final/siarnaq_pcs.gds``
-   * - routed DEF
-     - ``make final``
-     - ``build/flow/final/siarnaq_pcs.def``
-   * - netlist of the final layout
-     - the project's own checks (``make own-checks``)
-     - ``build/own_checks/netlist/siarnaq_pcs.v``
-   * - SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - the project's own checks
-     - ``build/own_checks/spef/``
-   * - clock insertion delay and skew per region
-     - ``make check-clock-regions``
-     - ``build/own_checks/clock/clock_regions.rpt``
+     - how it is built
+   * - GDS, with pin shapes also on drawn metal
+     - ``siarnaq_pcs.gds``
+     - copied from the final GDS
+   * - abstract LEF
+     - ``siarnaq_pcs.lef``
+     - written by the router from the routed DEF, with the signal pins on their edges
+       and layers and VDD and VSS on the met5 straps
+   * - netlist
+     - ``siarnaq_pcs.v`` without fill, decap and tap cells, ``siarnaq_pcs.pg.v`` with
+       supply pins and every cell
+     - written by the router from the routed DEF
+   * - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``siarnaq_pcs_ss_100C_1v60.lib``, ``siarnaq_pcs_tt_025C_1v80.lib``,
+       ``siarnaq_pcs_ff_n40C_1v95.lib``
+     - written by the router in a session of its own for each corner, from the
+       functional constraints with propagated clocks and that corner's SPEF
+   * - SPEF at each corner
+     - ``spef/ss_100C_1v60.spef`` and the like
+     - extracted by OpenROAD with the kit's rules for the corner, by the own checks'
+       rule
    * - SDC for functional mode and scan shift
-     - kept in the repository
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - copied from the repository, with the scan ports constrained in each
+   * - clock insertion delay and skew per region
+     - ``clock/clock_regions.rpt``
+     - the clock regions check of the own checks, on the SPEF above
 
-There is no target yet for the LEF or the Liberty timing model, and the netlist and
-SPEF are written only as inputs to the own checks. The SDC files are the constraints
-that the flow uses. Their port budgets count from the block's mean clock arrival,
-which the timing model will have to carry.
+The abstract closes every layer in use over the block, except within 12 um of the
+boundary, where the routed shapes are kept. The chip can therefore reach every pin
+and the west and east ends of the met5 straps in the block's 10 um margin, and it
+cannot route over the keep-out.
+
+Each timing model is a library named after its corner (``siarnaq_pcs_ss_100C_1v60``)
+that contains the cell ``siarnaq_pcs``. The models are written from a copy of
+``func.sdc`` without its set_driving_cell lines, because the writer would count the
+driving cell into every arc and the chip adds its own drivers. Only one corner is
+loaded in each session, so each model keeps its own corner's clock-to-output delays.
+Every arc through an SRAM uses the macros' typical view at all three corners, so those
+figures are estimates.
+
+Both SDC files source the sign-off command's helper for port budgets, which counts
+each budget from the clock's mean arrival at the block's registers. A chip-level timer
+that reads them needs the same helper.
+
+``make views`` fails unless both read-backs pass:
+
+- OpenROAD reads the abstract beside the routed DEF. The macro must have the die's size
+  (3,018 x 1,886 um on the current layout) and the same pins as the DEF, each with the
+  same use and layers (203 pins, of which VDD and VSS are supply pins).
+- OpenSTA reads each timing model. It must have a pin for every signal pin of the
+  layout (201), and the clock-to-output arc from clk_core to m_axis_pix_tvalid.
+
+The target also fails where the clock regions check misses a target, after the other
+views have been written.
 
 Power grid
 ----------
