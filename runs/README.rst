@@ -86,6 +86,15 @@ every figure on an SRAM path is an estimate.
      - 0
      - 0
      - 549,904, 46.6%
+   * - `signoff_02 <signoff_02_clean.rst>`_
+     - 9d3bf00
+     - GDS, make signoff from a clean checkout
+     - 1.008
+     - 0.000
+     - 0.071
+     - 0
+     - 0
+     - 534,179, 46.7%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
