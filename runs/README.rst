@@ -95,6 +95,15 @@ every figure on an SRAM path is an estimate.
      - 0
      - 0
      - 534,179, 46.7%
+   * - `signoff_03 <signoff_03_clean.rst>`_
+     - e99d052
+     - GDS, make signoff from a clean checkout
+     - 0.425
+     - 0.000
+     - 0.097
+     - 0
+     - 0
+     - 532,972, 46.7%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
