@@ -154,7 +154,7 @@ Bits not listed read as zero and ignore writes.
      - STATUS
      - RO
      - 0
-     - [0] window_full, [1] cam_a_active, [2] cam_b_active, [3] est_pending, [4] resync_a, [5] resync_b
+     - [0] window_full, [1] cam_a_active, [2] cam_b_active, [3] est_pending, [4] resync_a, [5] resync_b, [6] core_idle: the sequencer's clock is stopped, which it is once every region has been closed, no estimate is pending and both FIFOs have been empty for 255 cycles
    * - 0x00C
      - STICKY
      - W1C

@@ -36,7 +36,7 @@ module pcs_regs (
   output logic [9:0]  offset_manual,
 
   // CORE REGISTER IMAGES, ON CLK_CORE
-  input  logic [5:0]  status,
+  input  logic [6:0]  status,
   input  logic [31:0] gain_applied,
   input  logic [31:0] percentiles,
   input  logic [31:0] shift,
@@ -295,7 +295,7 @@ module pcs_regs (
     case (ar_index)
       ID:           read_value = ID_VALUE;
       CTRL:         read_value = {29'b0, gain_auto, blend_enable, est_enable};
-      STATUS:       read_value = {26'b0, status};
+      STATUS:       read_value = {25'b0, status};
       STICKY:       read_value = {28'b0, sticky};
       HIST_PERIOD:  read_value = {21'b0, hist_period};
       HIST_PCT:     read_value = {16'b0, hist_high, hist_low};

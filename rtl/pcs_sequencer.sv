@@ -51,6 +51,7 @@ module pcs_sequencer #(
 
   // STATUS
   output logic        est_pending,
+  output logic        core_idle,
   output logic        window_full,
   output logic [15:0] est_line,
 
@@ -110,6 +111,7 @@ module pcs_sequencer #(
   end
 
   assign sequencer_enable = !reset_n || activity || idle_count != 8'(IDLE_CYCLES);
+  assign core_idle        = !sequencer_enable;
 
   pcs_clock_gate u_gate_sequencer (
     .clk         (clk),

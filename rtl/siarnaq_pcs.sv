@@ -283,7 +283,7 @@ module siarnaq_pcs #(
   logic [7:0]  hist_high;
   logic [11:0] gain_manual;
   logic [9:0]  offset_manual;
-  logic [5:0]  status;
+  logic [6:0]  status;
   logic [31:0] gain_applied;
   logic [31:0] percentiles;
   logic [31:0] shift_word;
@@ -353,6 +353,7 @@ module siarnaq_pcs #(
   logic        nb_start;
   logic        result_valid;
   logic        est_pending;
+  logic        core_idle;
   logic        window_full;
   logic [15:0] est_line;
   logic        hist_busy;
@@ -398,12 +399,13 @@ module siarnaq_pcs #(
     .nb_start             (nb_start),
     .peak_result_valid    (result_valid),
     .est_pending          (est_pending),
+    .core_idle            (core_idle),
     .window_full          (window_full),
     .est_line             (est_line),
     .region_enable        (region_enable)
   );
 
-  assign status = {b_resync, a_resync, est_pending, region_enable[7], region_enable[6], window_full};
+  assign status = {core_idle, b_resync, a_resync, est_pending, region_enable[7], region_enable[6], window_full};
 
   // FFT LANES
   logic               la_in_valid;

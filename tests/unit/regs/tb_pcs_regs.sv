@@ -42,7 +42,7 @@ module tb_pcs_regs;
   logic [7:0]  hist_high;
   logic [11:0] gain_manual;
   logic [9:0]  offset_manual;
-  logic [5:0]  status = '0;
+  logic [6:0]  status = '0;
   logic [31:0] gain_applied = '0;
   logic [31:0] percentiles = '0;
   logic [31:0] shift = '0;
@@ -85,7 +85,7 @@ module tb_pcs_regs;
 
   function automatic logic [31:0] expected_read(int index);
     case (index)
-      2:       return {26'b0, status};
+      2:       return {25'b0, status};
       7:       return gain_applied & 32'h03FF_0FFF;
       8:       return percentiles;
       9:       return shift & 32'h03FF_FFFF;
@@ -216,7 +216,7 @@ module tb_pcs_regs;
     reset_cfg_n  <= 1'b1;
 
     // RESET VALUES, FIRST CYCLE AFTER RESET
-    status       <= 6'h2A;
+    status       <= 7'h2A;
     gain_applied <= 32'hFFFF_FFFF;
     percentiles  <= 32'hDEAD_BEEF;
     shift        <= 32'hFFFF_FFFF;
@@ -249,7 +249,7 @@ module tb_pcs_regs;
       check("write response", 32'(response), 32'(OKAY));
       check_register(index);
       check_outputs();
-      status    <= 6'($urandom);
+      status    <= 7'($urandom);
       est_count <= $urandom;
     end
 
