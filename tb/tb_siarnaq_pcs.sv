@@ -577,8 +577,9 @@ module tb_siarnaq_pcs #(
   // so every estimate must give dx 10 and dy 0, and a manual gain that makes every
   // camera B pixel 255 shows the weights of the narrower ramp once that shift applies.
   // In hist_reset, every period counts one line of equal pixels from the first period
-  // after a core reset, with a low percentile of 1/256 that a single stray count below
-  // the pixel value would move.
+  // after a core reset, with a low percentile of 1/256 and a high one of 255/256 that a
+  // single stray count below or above the pixel value would move. Neither camera's
+  // value is 0 or 255, which a queue entry left from power-up could also hold.
   localparam int BUILT_START = 512;
   localparam int BUILT_PERIOD = 375;
   localparam int TEXTURE_SHIFT = 10;
@@ -651,8 +652,8 @@ module tb_siarnaq_pcs #(
         setup[15] = 32'(ADDR_CTRL);
         setup[16] = 32'h0000_0005;            // blend off
         histogram[0] = 32'd1;
-        histogram[1] = 32'h3C3C_FFFF;         // camera A at 255, camera B at 60
-        histogram[2] = {6'd0, 10'd195, 4'd0, 12'd256};
+        histogram[1] = 32'h3C3C_8080;         // camera A at 128, camera B at 60
+        histogram[2] = {6'd0, 10'd68, 4'd0, 12'd256};
         histogram[3] = 32'(BUILT_START + BUILT_PERIOD + 150);
       end
     endcase
@@ -686,7 +687,7 @@ module tb_siarnaq_pcs #(
             b_pixels[column] = texture(line, column + TEXTURE_SHIFT);
           end
           default: begin
-            a_pixels[column] = 8'd255;
+            a_pixels[column] = 8'd128;
             b_pixels[column] = 8'd60;
           end
         endcase
@@ -832,6 +833,8 @@ module tb_siarnaq_pcs #(
     if (resets == 0 && cameras_on) check_estimate_registers();
 
     if (!cameras_on) begin
+      // With both cameras stopped the sequencer's clock must have stopped too
+      u_axil.read_check(ADDR_STATUS, 32'h0000_0040, 32'h0000_0048);
       if (u_pixel_sink.beats != 0 || u_estimate_sink.received != 0)
         fail($sformatf("%0d pixels and %0d packets with both cameras stopped",
                        u_pixel_sink.beats, u_estimate_sink.received));
