@@ -315,13 +315,14 @@ Review table
        switching too. Standard cells draw 10.17 mW against 33.61 mW in the workload
        (30.2% against 15%).
      - high
-     - Partly fixed. The transpose and peak region's enable now holds only while an
-       estimate is pending, so the region closes after reset. That alone was estimated
-       to leave about 20%, so the pixel clocks must also stop with their cameras, or the
-       free trunk and the trees must draw less.
+     - Fixed. The transpose and peak region's enable holds only while an estimate is
+       pending, synthesis gates the clocks of enabled registers, the input FIFO storage
+       is clocked only in cycles that write it, and the sequencer's own registers sit
+       behind a gate that stops after 255 idle cycles (R2-19). The pixel clocks keep
+       running, as a stopped camera's receiver clock does.
      - ``make check-idle-power`` with ``+test=workload`` and ``+test=idle_power``
-     - open; 23.1% on the latest reported layout, with the region fix and clock gating
-       of enabled registers in synthesis (on the sign-off pending list)
+     - fixed, passes: 11.8% (3.08 against 26.06 mW) in the clean sign-off run of
+       e99d052
    * - R2-15
      - After a reset of minimum length m_axis_pix_tlast and m_axis_pix_tuser stay
        unknown in a four-state simulation, because the blender's output stage drives
@@ -338,19 +339,50 @@ Review table
        m_axis_est_tvalid is high at the first clk_core edge, and the sink takes a
        one-word packet before the reset reaches the register.
      - medium
-     - Open. The synchronous clear is kept, because it keeps every cleared path timed
-       (R2-2). The outputs are defined only from the third edge of their clock after the
-       reset is asserted, which the integration notes ask the chip to respect. The
-       testbench now judges no stream beat before the first reset has reached the
-       stream registers, and no gate-level run has been reported since.
+     - Fixed in the specification and the testbench. The synchronous clear is kept,
+       because it keeps every cleared path timed (R2-2). The specification defines the
+       outputs only from the third edge of their clock after the reset falls, the
+       integration notes ask the chip to respect that, and the testbench judges no
+       stream beat before the first reset has reached the stream registers.
      - sign-off's gate-level runs of every test from the start states seed2, seed3 and
        all ones
-     - open; fails in the clean sign-off run (on the sign-off pending list)
+     - fixed, passes: 24 of 24 gate-level runs in the clean sign-off runs of 9d3bf00 and
+       e99d052
    * - R2-17
      - In the gate-level idle_power run, with both cameras stopped, two or three pixels
        leave the pixel stream from every start state and on both netlists, while the RTL
        run of the same test passes.
      - medium
-     - Open. The cause has not been found.
-     - sign-off's gate-level run of ``+test=idle_power``
-     - open; fails in the clean sign-off run (on the sign-off pending list)
+     - Same cause as R2-16. The pixel stream's valid holds its power-up state until the
+       synchronous clear lands, and the sink counted those beats as pixels. It was
+       reproduced on the RTL from random and all-ones starts, where it went once the
+       sink judged nothing before the first reset had acted.
+     - sign-off's gate-level run of ``+test=idle_power``; the RTL bench from random and
+       all-ones starts
+     - fixed, passes in the clean sign-off runs of 9d3bf00 and e99d052
+   * - R2-18
+     - The blender counted the gap since camera A's last line start on the blend
+       region's gated clock. With the region closed between lines the count ran short
+       (111 cycles for a spacing of 375), camera A's frame was taken as ended 5 cycles
+       before its next line, and line 76 of the two-lane histogram case went out as
+       camera A alone. Found by comparing the block with the reference model.
+     - medium
+     - Fixed. The gap is counted on the free trunk, restarted by a toggle from the gated
+       side.
+     - ``make bench-lanes2``, ``+test=histogram``
+     - fixed, passes at both lane counts
+   * - R2-19
+     - Architecture change after the plan. With every region closed the sequencer's 268
+       flops were the largest clocked load left on the free trunk, and idle power stood
+       at 16.1% of the workload's. Stopping them must not delay a restarted camera, and
+       no sequencer register may change while its clock is stopped.
+     - medium
+     - The sequencer's registers sit behind a gate of their own, closed once every
+       region has been closed, no estimate is pending, both FIFOs are empty and every
+       busy output is low for 255 cycles, which outlasts every hold count. A FIFO that
+       fills opens it in the same cycle, so the input region still opens in the next.
+       STATUS.core_idle shows the stopped state.
+     - ``+test=idle_restart`` (both cameras stopped, then each restarting alone), the
+       idle run's STATUS check, all runs at both lane counts and from random starts,
+       the engine unit test
+     - fixed, passes
