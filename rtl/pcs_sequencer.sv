@@ -111,7 +111,16 @@ module pcs_sequencer #(
   end
 
   assign sequencer_enable = !reset_n || activity || idle_count != 8'(IDLE_CYCLES);
-  assign core_idle        = !sequencer_enable;
+
+  // The stopped state reaches STATUS through a register, which keeps the gate's enable
+  // logic off the register bank's read paths.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      core_idle <= 1'b0;
+    end else begin
+      core_idle <= !sequencer_enable;
+    end
+  end
 
   pcs_clock_gate u_gate_sequencer (
     .clk         (clk),
