@@ -69,11 +69,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-
-# The tree is built from the clock buffer family by name. Left to itself the tree
-# builder took the family of the buf_1 cells already on the clock paths once the
-# netlist changed, and clk_core's insertion rose from 3.0 to 4.0 ns.
-export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
