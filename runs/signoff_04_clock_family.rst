@@ -35,11 +35,22 @@ builder's log shows the cause:
    [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the
    tree keeps to the families of sky130_fd_sc_hd__buf_1. -buf_list names other cells.
 
-The small RTL change moved synthesis from 41,422 to 38,711 cells, and the tree builder
-then took the weak buf_1 family that it found on the clock paths. From f61703a the flow
-names the clock buffer family (CTS_BUF_LIST, clkbuf_4, clkbuf_8 and clkbuf_16), so the
-choice no longer follows the netlist. The own checks stop at the first failure, so the
-idle power was not measured in this run.
+The small RTL change moved synthesis from 41,422 to 38,711 cells. Its log shows why:
+
+.. code-block:: text
+
+   [FLOW-040] 38719 cells ... the clock of 13.33 ns is missed by 3.16 ns, at clk_core,
+   by an estimate of the layout
+   [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach
+
+core_idle was the clock gate's enable logic itself, and it reached the register bank's
+read multiplexer. Synthesis counted that path against the clock, gave up the period and
+built a smaller, slower netlist, and the tree builder then took the weak buf_1 family
+that it found on the clock paths. Naming the clkbuf family for the tree (f61703a) was
+tried first and left the tree at 3.6 to 3.9 ns, so it was dropped again. From 0d3d843
+core_idle leaves through a register, synthesis misses its estimate by only 0.50 ns
+again (39,353 cells) and takes the clock as before. The own checks stop at the first
+failure, so the idle power was not measured in this run.
 
 .. list-table::
    :header-rows: 1
