@@ -104,6 +104,15 @@ every figure on an SRAM path is an estimate.
      - 0
      - 0
      - 532,972, 46.7%
+   * - `signoff_04 <signoff_04_clock_family.rst>`_
+     - 5d87279
+     - GDS, make signoff from a clean checkout (SIGNOFF PASS, own clock check failed)
+     - 0.582
+     - 0.000
+     - 0.090
+     - 0
+     - 0
+     - 533,589, 46.8%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
