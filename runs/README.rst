@@ -113,6 +113,15 @@ every figure on an SRAM path is an estimate.
      - 0
      - 0
      - 533,589, 46.8%
+   * - `signoff_05 <signoff_05_final.rst>`_
+     - f42ae4c
+     - GDS, make signoff from a clean checkout (SIGNOFF PASS, own checks pass)
+     - 0.295
+     - 0.000
+     - 0.093
+     - 0
+     - 0
+     - 523,150, 46.7%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
