@@ -296,25 +296,18 @@ the block's straps, are still to be agreed with the chip.
 Status
 ------
 
-The block is not signed off. We have run only the testbench, and every other figure in
-these notes is taken from the run records and the own checks notes.
+The block is signed off on the run record signoff_05: ``make signoff`` from a clean
+checkout of f42ae4c rebuilt every stage to the GDS, the sign-off command gave SIGNOFF
+PASS in both modes at the three corners, and every own check passed.
 
-- The RTL and the testbench are complete, and all twelve testbench runs pass at both
-  lane counts in our own build of the committed sources.
-- The flow runs through the clock trees, routing and an ECO stage to the GDS
-  (``make final``). The run records give route_02, at LANES = 1, routed with no
-  violation, setup slack +1.447 ns and hold slack +0.072 ns, and the crossing check
-  passing. The whole sign-off command was run on route_01 only, where the crossing
-  check and the bench failed for causes fixed since.
-- ``make signoff`` has been run from a clean checkout on an earlier commit, as the
-  own checks notes and the sign-off pending list report. The own checks gave the scan
-  chains, the reset outputs, the gated share (93.5%) and the clock regions passing
-  (clk_core 2.909 ns insertion and 0.469 ns skew at the slow corner). Idle power fails
-  (23.1% of the workload's against 15% on the latest layout), and so do the gate-level
-  runs (a stream beat before the synchronous reset lands, and pixels in the idle run).
-- Sign-off's static IR drop on route_01 is 5.1 mV with the supply fed at the strap
-  ends.
-- The LEF and the Liberty timing model are not built.
+- Setup slack +0.295 ns (func) and +2.953 ns (shift) at ss_100C_1v60, hold slack
+  +0.093 ns at ff_n40C_1v95, with extracted parasitics and 5% OCV.
+- clk_core insertion delay 3.471 ns and skew 0.543 ns at the slow corner, clk_cfg's
+  exchange flops included, so only 29 ps remain against the 3.5 ns target.
+- Static IR drop 4.96 mV (0.28%) with the supply fed at both ends of every met5 strap.
+- Standard-cell power with both cameras stopped is 11.9% of the workload's.
+- ``make views`` builds the LEF, the Liberty models, the netlists, SPEF, SDC and the
+  clock report, each read back before the target passes.
 - The keep-out has no agreed route for the monitor's and sensor's signals.
 - The SRAM macros have a typical timing view only, so every timing figure that uses
   them is an estimate.
