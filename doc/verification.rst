@@ -192,9 +192,9 @@ Results
 -------
 
 The latest results come from the final layout that ``make signoff`` built from a clean
-checkout of commit 9d3bf00 (10,494 scan flops), with the own checks as committed at
-e16aff8. The reset outputs ran on the RTL of that commit and on the netlist of the
-layout.
+checkout of commit f42ae4c (10,504 scan flops, run record signoff_05), with the own
+checks as committed there. The reset outputs ran on the RTL of that commit and on the
+netlist of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -204,157 +204,27 @@ layout.
      - figure
    * - scan chains and shift
      - PASS
-     - five clk_core chains of 1,985 flops, 145 on clk_cfg, 212 on each pixel clock,
-       none inverting, 4,096 bits shifted
+     - chains of 1,987 flops (0 to 4), 145 (5), 212 (6) and 212 (7), each on its own
+       clock, none ending on a first stage; 4,096 bits shifted
    * - reset outputs
      - PASS
-     - all 12 control outputs known, RTL and netlist
+     - 12 control outputs known after reset, on the RTL and the netlist
    * - gated share
      - PASS
-     - 93.5% (9,294 of 9,941 clk_core sinks)
+     - 93.4% (9,294 of 9,951 clk_core sinks)
    * - clock regions
      - PASS
-     - clk_core 3.475 ns insertion and 0.567 ns skew at ss_100C_1v60, pixel clocks at
-       most 1.764 ns and 0.103 ns, worst enable slack 8.331 ns (blend)
+     - clk_core 3.471 ns insertion and 0.543 ns skew at ss_100C_1v60; clk_pix_a 1.677
+       and 0.105 ns; clk_pix_b 1.589 and 0.116 ns; worst regional enable slack +7.689 ns
    * - clock-tree slew
      - PASS, nothing to judge
-     - worst 0.357 ns at ss_100C_1v60, and the constraints set no clock-path limit
+     - worst 0.331 ns at ss_100C_1v60; the constraints set no clock-path limit
    * - idle power
-     - FAIL
-     - 4.18 mW against 25.97 mW, 16.1%
+     - PASS
+     - 3.146 mW against 26.461 mW, 11.9% (at most 15%)
    * - final floorplan
      - PASS
      - utilization 45.7%
-
-At ss_100C_1v60 in functional mode the regions read as follows (ns). The full table of
-every corner and mode, with the enables, is the hand-off clock report. The clk_core
-insertion leaves 25 ps to its target and the skew 33 ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - region
-     - sinks
-     - insertion min
-     - insertion max
-     - skew
-   * - clk_core
-     - lane_a
-     - 1,913
-     - 2.945
-     - 3.356
-     - 0.191
-   * - clk_core
-     - ring_a
-     - 603
-     - 2.917
-     - 3.407
-     - 0.258
-   * - clk_core
-     - ring_b
-     - 600
-     - 2.934
-     - 3.464
-     - 0.300
-   * - clk_core
-     - cross_power
-     - 1,437
-     - 2.961
-     - 3.347
-     - 0.135
-   * - clk_core
-     - transpose
-     - 642
-     - 2.908
-     - 3.449
-     - 0.361
-   * - clk_core
-     - input_a
-     - 945
-     - 2.982
-     - 3.437
-     - 0.229
-   * - clk_core
-     - input_b
-     - 945
-     - 2.978
-     - 3.427
-     - 0.226
-   * - clk_core
-     - histogram
-     - 1,173
-     - 2.936
-     - 3.412
-     - 0.288
-   * - clk_core
-     - blend
-     - 1,036
-     - 2.913
-     - 3.436
-     - 0.342
-   * - clk_core
-     - local
-     - 168
-     - 3.033
-     - 3.395
-     - 0.156
-   * - clk_core
-     - free
-     - 479
-     - 2.923
-     - 3.377
-     - 0.397
-   * - clk_cfg
-     - exchange
-     - 88
-     - 3.091
-     - 3.475
-     - 0.142
-   * - clk_core
-     - all, with the exchange flops
-     - 10,029
-     - 2.908
-     - 3.475
-     - 0.567
-   * - clk_pix_a
-     - all
-     - 212
-     - 1.583
-     - 1.764
-     - 0.101
-   * - clk_pix_b
-     - all
-     - 212
-     - 1.419
-     - 1.579
-     - 0.103
-
-In the idle run the standard-cell power is mostly the clock trees (2.39 mW) and the
-free trunk's 479 flops (1.44 mW). Every gated region draws under 0.02 mW, and the pixel
-flops 0.29 mW. The target allows 3.90 mW, so 0.28 mW must still come off the trunk or
-its flops.
-
-The earlier layouts show how the figures moved:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layout
-     - clk_core insertion and skew (ns)
-     - idle against workload
-   * - routed trial, 02:10
-     - 2.912, 0.538
-     - 30.6%
-   * - clean checkout of f468a3a
-     - 2.909, 0.469
-     - 30.4% (10.26 mW against 33.80 mW)
-   * - clean checkout of 9d3bf00
-     - 3.475, 0.567
-     - 16.1% (4.18 mW against 25.97 mW)
-
-The first two were extracted by the layout tool, and f468a3a still kept the transpose
-and peak region open from reset (1.92 mW in its flops), which a4d4228 closed.
 
 Open items
 ----------
