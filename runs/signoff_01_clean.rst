@@ -23,7 +23,6 @@ Verdict
    PASS  ir           2 of 2 items passed, 592 s
    PASS  lvs          12 of 12 items passed, 865 s
    PASS  drc          3 of 3 items passed, 1490 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL siarnaq_pcs (not signed off): 27 passed; failed: gatesim
 
