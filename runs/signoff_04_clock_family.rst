@@ -28,20 +28,13 @@ The project's own clock check then failed:
 
 Sign-off's own clock latency rose with it, from 2.994 ns in signoff_03 to 4.008 ns,
 and the pixel trees from about 1.6 to 2.5 ns with the same number of levels. The tree
-builder's log shows the cause:
+builder's log (CTS-0934) says that it kept to the buf_1 family, the one it found on
+the clock paths, because sign-off wants the paths from a clock to its registers built
+alike.
 
-.. code-block:: text
-
-   [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the
-   tree keeps to the families of sky130_fd_sc_hd__buf_1. -buf_list names other cells.
-
-The small RTL change moved synthesis from 41,422 to 38,711 cells. Its log shows why:
-
-.. code-block:: text
-
-   [FLOW-040] 38719 cells ... the clock of 13.33 ns is missed by 3.16 ns, at clk_core,
-   by an estimate of the layout
-   [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach
+The small RTL change moved synthesis from 41,422 to 38,711 cells. Its log says that
+its estimate of the layout missed the 13.33 ns clock by 3.16 ns, against 0.71 ns at
+e99d052, and that it then aimed at what was in reach rather than at the clock.
 
 core_idle was the clock gate's enable logic itself, and it reached the register bank's
 read multiplexer. Synthesis counted that path against the clock, gave up the period and
