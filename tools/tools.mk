@@ -56,6 +56,6 @@ define equivalence
 	cp $(FLOW_BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_32x512.lib
 	cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_32x256.lib
 	cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_8x1024.lib
-	cp $(TOOLS_DIR)/eqcheck.yaml $(EQUIV_DIR)/job.yaml
+	cp $(TOOLS_DIR)/equivalence_job.yaml $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
 endef
