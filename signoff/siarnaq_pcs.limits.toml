@@ -75,3 +75,10 @@ load_ff = 10
 figure = "estimate_cycles_per_4_lines"
 value = "bench_estimate_cycles * 4 / bench_refresh_lines"
 max = 1300
+
+# Outline at RTL freeze: a 1.6:1 die whose core holds the frozen netlist's cells and
+# the eight macros at 45% utilization (3,013 x 1,883 um), within 1% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 5620000
+max = 5730000
