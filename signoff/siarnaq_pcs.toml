@@ -104,6 +104,10 @@ output_ns = [0.0, 13.3]
 [power]
 workload = "test=workload"
 
+# The statement of work gives its targets at the slow corner (1.60 V, 100 C), the IR
+# drop limit included, so power and the drop are judged there, not at the typical one.
+corner = "ss_100C_1v60"
+
 # The chip's grid feeds the met5 straps at both ends, 1 um inside the block's west
 # and east edges. The straps follow the outline, so make signoff takes the points
 # from the routed DEF (power_sources); the file named by default holds those of
