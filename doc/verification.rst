@@ -178,15 +178,32 @@ which most netlist nets do. The netlist leaves out fill, decap and tap cells. Th
 workload run (``+test=workload``) gives the sustained workload and ``+test=idle_power``
 the same case and length with both cameras stopped. Each SAIF covers its whole run
 (about 413 us), of which the resets and the configuration writes take the first 1.1 us
-in both. A run that does not end in BENCH PASS gives no figure. ``power.tcl`` reads the SAIF onto the final layout at tt_025C_1v80 in
-functional mode, with the typical extracted parasitics and propagated clocks, as the
-sign-off power check does. It requires activity on at least 95% of the pins and takes
-the standard-cell power as the total less the macros and pads. ``power_ratio.tcl`` then
-compares the two runs.
+in both. A run that does not end in BENCH PASS gives no figure.
 
-Seen to fail: the placed database gives 23.5% (7.26 mW against 30.89 mW on placement
-estimates), because the transpose and peak region stays open after reset until a peak
-result arrives, which never happens with the cameras stopped.
+``power.tcl`` reads each SAIF onto the final layout in functional mode, with
+propagated clocks and the parasitics extracted for the corner. It requires activity on
+at least 95% of the pins and takes the standard-cell power as the total less the
+macros and pads. The ratio is judged at ss_100C_1v60, the corner of the statement of
+work's targets. ``power_ratio.tcl`` also prints the ratio at tt_025C_1v80, marked as
+reported and not judged, for comparison with earlier runs. It fails when any of the
+four figures is missing or cannot be read.
+
+On the final layout of f42ae4c, with the workload and idle activity of its signed-off
+run (signoff_05), the check gives 13.3% at ss_100C_1v60 (2.831 against 21.308 mW) and
+reports 11.9% at tt_025C_1v80 (3.146 against 26.461 mW, as in signoff_05). The dynamic
+power of both runs falls by about a fifth at 1.60 V, but the cells' leakage at 100 C
+(0.289 mW idle, 0.297 mW in the workload) does not, so the ratio rises at the slow
+corner. Of the idle figure at ss_100C_1v60, 1.758 mW is in the clock trees and
+0.514 mW in the clk_core flops on the free trunk.
+
+Seen to fail:
+
+- the placed database gives 23.5% (7.26 mW against 30.89 mW at tt_025C_1v80 on
+  placement estimates), because the transpose and peak region stays open after reset
+  until a peak result arrives, which never happens with the cameras stopped
+- a copy of the slow-corner idle figures with the standard-cell power raised to the
+  workload's gives 100% and fails, and so does a run with the slow-corner idle figures
+  missing, while the typical pair passes (on every pass)
 
 Results
 -------

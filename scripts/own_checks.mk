@@ -172,9 +172,12 @@ check-clock-slew: $(OWN_DEF) $(OWN_SPEFS) $(SRAM_LIBS) scripts/clock_slew.tcl sc
 # IDLE POWER
 
 # The top-level testbench runs the workload and the idle run on the netlist, and
-# each run's activity is weighed at the typical corner in functional mode.
+# each run's activity is weighed in functional mode at the slow corner, where the
+# statement of work sets the target, and at the typical corner for reference.
 POWER_BUILD = $(OWN_BUILD)/power
 POWER_SOURCES = $(BENCH_MODELS) $(OWN_BUILD)/netlist/$(TOP).v $(BENCH_FILES) scripts/activity_bench.sv
+POWER_JUDGED = ss_100C_1v60
+POWER_REPORTED = tt_025C_1v80
 
 $(POWER_BUILD)/bench/stamp: $(POWER_SOURCES) tools/own_checks.mk tools/sim.mk
 	mkdir -p $(POWER_BUILD)
@@ -191,19 +194,41 @@ $(POWER_BUILD)/%.saif: $(POWER_BUILD)/bench/stamp
 		> $(POWER_BUILD)/$*.log 2>&1
 	test "$$(grep -v '^- ' $(POWER_BUILD)/$*.log | tail -n 1)" = "BENCH PASS" || (grep -m 5 'BENCH FAIL' $(POWER_BUILD)/$*.log; exit 1)
 
-$(POWER_BUILD)/%.power: $(POWER_BUILD)/%.saif $(OWN_SPEFS) $(SRAM_LIBS) scripts/power.tcl scripts/timing_setup.tcl
-	$(call own_timing,tt_025C_1v80,func) OWN_RUN=$* OWN_SAIF=$< OWN_SAIF_SCOPE=activity_bench/bench/dut \
-		OWN_POWER_FILE=$@ $(PNR_RUN) scripts/power.tcl > $(POWER_BUILD)/$*_power.log 2>&1 \
-		|| (grep -h '^FAIL' $(POWER_BUILD)/$*_power.log || tail -3 $(POWER_BUILD)/$*_power.log; exit 1)
+# One folder of figures for each corner. $(1) corner
+define power_at_corner
+$(POWER_BUILD)/$(1)/%.power: $(POWER_BUILD)/%.saif $(OWN_SPEFS) $(SRAM_LIBS) scripts/power.tcl scripts/timing_setup.tcl
+	mkdir -p $$(@D)
+	$$(call own_timing,$(1),func) OWN_RUN=$$* OWN_SAIF=$$< OWN_SAIF_SCOPE=activity_bench/bench/dut \
+		OWN_POWER_FILE=$$@ $$(PNR_RUN) scripts/power.tcl > $$(@D)/$$*_power.log 2>&1 \
+		|| (grep -h '^FAIL' $$(@D)/$$*_power.log || tail -3 $$(@D)/$$*_power.log; exit 1)
+endef
+$(foreach corner,$(POWER_JUDGED) $(POWER_REPORTED),$(eval $(call power_at_corner,$(corner))))
 
-# The two runs take about five minutes each and go side by side.
-POWER_FIGURES = $(POWER_BUILD)/workload.power $(POWER_BUILD)/idle_power.power
+# The two simulations take about five minutes each and go side by side.
+POWER_FIGURES = $(foreach corner,$(POWER_JUDGED) $(POWER_REPORTED),\
+	$(POWER_BUILD)/$(corner)/workload.power $(POWER_BUILD)/$(corner)/idle_power.power)
+power_ratio = OWN_POWER_JUDGED=$(POWER_JUDGED) OWN_POWER_REPORTED=$(POWER_REPORTED) OWN_POWER_FILES="$(1)" \
+	tclsh scripts/power_ratio.tcl
 
+# The ratio must also refuse a slow-corner idle figure raised to the workload's,
+# and a missing slow-corner idle figure, while the typical pair stays as it is.
 check-idle-power: scripts/power_ratio.tcl
 	@$(MAKE) --no-print-directory -j2 $(POWER_FIGURES)
-	@OWN_POWER_FILES="$(POWER_FIGURES)" tclsh scripts/power_ratio.tcl > $(POWER_BUILD)/ratio.log 2>&1; \
-	status=$$?; grep -h 'flops of' $(POWER_BUILD)/idle_power_power.log; grep -v '^\(PASS\|FAIL\) ' $(POWER_BUILD)/ratio.log; \
+	@$(call power_ratio,$(POWER_FIGURES)) > $(POWER_BUILD)/ratio.log 2>&1; \
+	status=$$?; grep -h 'flops of' $(POWER_BUILD)/$(POWER_JUDGED)/idle_power_power.log; \
+	grep -v '^\(PASS\|FAIL\) ' $(POWER_BUILD)/ratio.log; \
 	$(call own_verdict,$(POWER_BUILD)/ratio.log,idle power)
+	@mkdir -p $(POWER_BUILD)/raised
+	@workload=$$(awk '{print $$3}' $(POWER_BUILD)/$(POWER_JUDGED)/workload.power); \
+	awk -v figure=$$workload '{$$3 = figure} 1' $(POWER_BUILD)/$(POWER_JUDGED)/idle_power.power \
+		> $(POWER_BUILD)/raised/idle_power.power
+	@! $(call power_ratio,$(filter-out %/$(POWER_JUDGED)/idle_power.power,$(POWER_FIGURES)) \
+		$(POWER_BUILD)/raised/idle_power.power) > $(POWER_BUILD)/raised.log 2>&1
+	@grep -q '^FAIL idle power: .* at $(POWER_JUDGED)' $(POWER_BUILD)/raised.log
+	@! $(call power_ratio,$(filter-out %/$(POWER_JUDGED)/idle_power.power,$(POWER_FIGURES))) \
+		> $(POWER_BUILD)/missing.log 2>&1
+	@grep -q '^FAIL idle power: no figures of the idle_power run at $(POWER_JUDGED)' $(POWER_BUILD)/missing.log
+	@echo "idle power: refuses a raised and a missing idle figure at $(POWER_JUDGED)"
 
 # FINAL FLOORPLAN
 

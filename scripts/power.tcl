@@ -38,12 +38,14 @@ set total [lindex $groups 3]
 set macro [lindex $groups 19]
 set pad [lindex $groups 23]
 set cells [expr {1000.0 * ($total - $macro - $pad)}]
+set leakage [expr {1000.0 * ([lindex $groups 2] - [lindex $groups 18] - [lindex $groups 22])}]
 set rows [open $::env(OWN_POWER_FILE) w]
-puts $rows [format "%s %.4f %.4f %.4f %.4f %.4f %.1f" $::env(OWN_RUN) $cells \
+puts $rows [format "%s %s %.4f %.4f %.4f %.4f %.4f %.4f %.1f" $::env(OWN_RUN) $corner $cells \
     [expr {1000.0 * [lindex $groups 7]}] [expr {1000.0 * [lindex $groups 11]}] \
-    [expr {1000.0 * [lindex $groups 15]}] [expr {1000.0 * $macro}] $share]
+    [expr {1000.0 * [lindex $groups 15]}] $leakage [expr {1000.0 * $macro}] $share]
 close $rows
-puts [format "power (%s): standard cells %.3f mW, macros %.3f mW, activity on %.1f%% of the pins" $::env(OWN_RUN) $cells [expr {1000.0 * $macro}] $share]
+puts [format "power (%s, %s): standard cells %.3f mW, of which leakage %.3f mW, macros %.3f mW, activity on %.1f%% of the pins" \
+    $::env(OWN_RUN) $corner $cells $leakage [expr {1000.0 * $macro}] $share]
 
 # REGIONS
 
@@ -57,5 +59,5 @@ foreach sink $sinks {
     dict set by_region "$clock $region" [expr {1000.0 * $power + ([dict exists $by_region "$clock $region"] ? [dict get $by_region "$clock $region"] : 0.0)}]
 }
 foreach key [lsort [dict keys $by_region]] {
-    puts [format "power (%s): flops of %-22s %8.3f mW" $::env(OWN_RUN) $key [dict get $by_region $key]]
+    puts [format "power (%s, %s): flops of %-22s %8.3f mW" $::env(OWN_RUN) $corner $key [dict get $by_region $key]]
 }
