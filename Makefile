@@ -148,13 +148,17 @@ equiv: $(FLOW_BUILD)/equiv/passed
 check_floorplan = CHECK_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_FLOW_CONFIG=flow/config.mk \
 	$(PNR_RUN) scripts/check_floorplan.tcl
 
-# The check also runs once on a copy with one macro turned, which it must refuse.
-check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def
+# The check also runs on a copy with one macro turned and on one with a signal wire
+# across the sensor corridor, which it must refuse.
+check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def scripts/corridor_wire.py
 	$(call check_floorplan,$(FLOW_BUILD)/floorplan.def,floorplan)
 	$(call check_floorplan,$(FLOW_BUILD)/placed.def,placed)
 	sed 's/\(- u_delay_a[./]u_macro .*\) FS ;/\1 N ;/' $(FLOW_BUILD)/floorplan.def > $(FLOW_BUILD)/turned_macro.def
 	! $(call check_floorplan,$(FLOW_BUILD)/turned_macro.def,floorplan) > $(FLOW_BUILD)/turned_macro.log 2>&1
 	grep -q "u_delay_a is R0, not MX" $(FLOW_BUILD)/turned_macro.log
+	python3 scripts/corridor_wire.py $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/corridor_wire.def
+	! $(call check_floorplan,$(FLOW_BUILD)/corridor_wire.def,placed) > $(FLOW_BUILD)/corridor_wire.log 2>&1
+	grep -q "^FAIL wires: .* has a shape on met3 .* in the keep-out or corridor" $(FLOW_BUILD)/corridor_wire.log
 
 # PICTURE
 

@@ -67,6 +67,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 # The regional gates are fixed on the trunk before the tree is built. Timing repair
 # waits for the constraints to be read again with the tree in place.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
+
+# The tree is built from the strong clock inverters and buffers and the mid-size
+# inverters of the kit. Left to choose, the tree builder kept to the clkbuf family
+# alone on the floorplan with the sensor corridor, which added 0.7 ns to every
+# clock's insertion delay at the slow corner.
+CTS_CELLS = clkinv_16 clkinv_8 inv_16 inv_12 inv_6 inv_4 bufinv_8 bufinv_16 buf_12 buf_6 \
+	clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 bufbuf_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc

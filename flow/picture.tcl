@@ -15,4 +15,20 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbSWire_destroy $wire
     }
 }
+# SENSOR CORRIDOR
+
+# The corridor is a met3 obstruction, which the picture does not show. It is drawn
+# as a met5 shape on a scratch net, since met5 is otherwise empty once the straps
+# are gone. Nothing is written back.
+set block [ord::get_db_block]
+set marker [odb::dbNet_create $block sensor_corridor]
+$marker setSpecial
+set marker_wire [odb::dbSWire_create $marker ROUTED]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "met3" && [$box xMax] == [[$block getDieArea] xMax]} {
+        odb::dbSBox_create $marker_wire [[ord::get_db_tech] findLayer met5] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    }
+}
+
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

@@ -104,6 +104,97 @@ foreach row [$block getRows] {
     }
 }
 
+# SENSOR CORRIDOR
+
+# A met3 obstruction runs from the keep-out's east edge to the die's east edge
+# within the keep-out's height, clear of rows and cells.
+proc overlaps {box left bottom right top} {
+    expr {[um [$box xMin]] < $right - 0.01 && [um [$box xMax]] > $left + 0.01 &&
+          [um [$box yMin]] < $top - 0.01 && [um [$box yMax]] > $bottom + 0.01}
+}
+
+set corridor {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "met3"} continue
+    if {abs([um [$box xMin]] - $keep_right) > 0.01 || abs([um [$box xMax]] - $die_width) > 0.01} continue
+    if {[um [$box yMin]] < $keep_bottom - 0.01 || [um [$box yMax]] > $keep_top + 0.01} continue
+    set corridor [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+if {![llength $corridor]} {
+    fault "corridor: no met3 obstruction from the keep-out to the east edge"
+} else {
+    set pitch [um [[[ord::get_db_tech] findLayer met3] getPitchY]]
+    lassign $corridor corridor_left corridor_bottom corridor_right corridor_top
+    set tracks [expr {int(($corridor_top - $corridor_bottom) / $pitch + 0.01)}]
+    puts [format "corridor: met3 from (%.2f, %.2f) to (%.2f, %.2f), %d tracks" {*}$corridor $tracks]
+    if {$tracks < 24} { fault "corridor: $tracks met3 tracks, under 24" }
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && [overlaps [$inst getBBox] {*}$corridor]} { fault "corridor: [$inst getName] lies in it" }
+    }
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] {*}$corridor]} { fault "corridor: row [$row getName] runs through it" }
+    }
+}
+
+# WIRES
+
+# No wire of the block, supply straps included, on met1 to met4 in the keep-out,
+# and none on met3 in the corridor. The met5 straps may cross both.
+set closed [list [list {met1 met2 met3 met4} $keepout]]
+if {[llength $corridor]} { lappend closed [list met3 $corridor] }
+proc closed_by {layers box} {
+    global closed
+    foreach area $closed {
+        lassign $area names region
+        if {[llength [lmap layer $layers { if {$layer in $names} { set layer } else continue }]] && [overlaps $box {*}$region]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set wire_count 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $path_itr begin $wire
+        while {[$path_itr getNextPath $path]} {
+            while {[$path_itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$shape getTechLayer] getName]]
+                }
+                incr wire_count
+                if {[closed_by $layers [$shape getBox]]} {
+                    fault "wires: [$net getName] has a shape on [join $layers /] at [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {um $value}] in the keep-out or corridor"
+                }
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$sbox getTechLayer] getName]]
+            }
+            incr wire_count
+            if {[closed_by $layers $sbox]} {
+                fault "wires: [$net getName] has a strap or via on [join $layers /] at [lmap value [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] {um $value}] in the keep-out or corridor"
+            }
+        }
+    }
+}
+puts "wires: $wire_count shapes checked against the keep-out and the corridor"
+
 # PINS
 
 # {ports edge low high}: every port of the group lies on its edge, between the
@@ -134,6 +225,9 @@ foreach bterm [$block getBTerms] {
     else { fault "pins: $name is not on the die edge"; continue }
     dict set pin_place $name [list $edge $along $x]
     if {[inside_keepout $x $y $x $y]} { fault "pins: $name lies in the keep-out" }
+    if {[llength $corridor] && $edge eq "right" && $y > $corridor_bottom - 1.0 && $y < $corridor_top + 1.0} {
+        fault "pins: $name lies in the corridor"
+    }
     set grouped 0
     foreach {patterns side low high} $pin_sides {
         foreach pattern $patterns {
