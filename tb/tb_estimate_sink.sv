@@ -24,6 +24,7 @@ module tb_estimate_sink #(
   int          errors = 0;
   int          received = 0;
   logic [31:0] words [0:WORDS-1];
+  logic [31:0] arrived [0:MAX_PACKETS*WORDS-1];   // every packet taken, in order
   int          word = 0;
   longint      offer_cycle [0:MAX_PACKETS-1];   // first cycle with tvalid and tlast
   bit          offered [0:MAX_PACKETS-1];
@@ -166,6 +167,9 @@ module tb_estimate_sink #(
 
   task automatic take_packet();
     int next;
+    if (received < MAX_PACKETS)
+      for (int at_word = 0; at_word < WORDS; at_word++)
+        arrived[(received * WORDS) + at_word] = words[at_word];
     received++;
     if (packet >= packet_count) begin
       fail($sformatf("packet beyond the %0d expected, word 0 0x%08h", packet_count, words[0]));

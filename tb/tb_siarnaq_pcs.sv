@@ -43,6 +43,7 @@ module tb_siarnaq_pcs #(
   logic rst_cfg_n = 1'b0;
   logic rst_pix_a_n = 1'b0;
   logic rst_pix_b_n = 1'b0;
+  logic test_mode = 1'b0;                  // raised only while every reset is released
 
   real     period_ns = 13.333;
   real     pix_a_ns = 11.764;
@@ -167,7 +168,7 @@ module tb_siarnaq_pcs #(
     .s_axil_rvalid     (s_axil_rvalid),
     .s_axil_rready     (s_axil_rready),
     .scan_en           (1'b0),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .scan_in           (8'h00),
     .scan_out          (scan_out)
   );
@@ -257,6 +258,7 @@ module tb_siarnaq_pcs #(
   int          refresh_lines;
   realtime     deadline;
   bit          traffic_hold = 1'b0;    // register traffic waits while a reset is placed
+  logic [3:0]  sticky_expected;        // STICKY at the end of a case
   realtime     activity_from;
   realtime     activity_to;
 
@@ -305,6 +307,7 @@ module tb_siarnaq_pcs #(
       "backpressure": begin
         case_names.push_back("offset_a_leads");
         case_names.push_back("ramp");
+        case_names.push_back("ramp_overwrite");
         pixel_ready_percent = 60;
         estimate_ready_percent = 50;
         register_traffic = 2;
@@ -312,6 +315,7 @@ module tb_siarnaq_pcs #(
       "resets": begin
         case_names.push_back("resets");
         case_names.push_back("resets_together");
+        case_names.push_back("test_mode");
         random_start = 1'b1;
         register_traffic = 1;
       end
@@ -324,9 +328,11 @@ module tb_siarnaq_pcs #(
         case_names.push_back("dx_edges");
         case_names.push_back("peak_edges");
         case_names.push_back("texture_shift");
+        case_names.push_back("frame_repeat");
       end
       "histogram": begin
         case_names.push_back("hist_reset");
+        case_names.push_back("hist_restart");
         case_names.push_back("histogram");
         case_names.push_back("hist_limit");
       end
@@ -568,26 +574,57 @@ module tb_siarnaq_pcs #(
   endtask
 
   // CASES WRITTEN BY THE BENCH
-  // Three short cases follow from the rules without the model. In ramp, camera A is 0
+  // Short cases that follow from the rules without the model. In ramp, camera A is 0
   // and each camera B line has its own value, so each output pixel shows the ramp
   // weight of its column and the B line used, under the backpressure run's stalls.
   // Camera B leads by the offset bound into a second frame, and a long stall holds the
-  // last lines of the first frame until camera B has started the next. In
-  // texture_shift, camera B sees a noise texture 10 columns to the right of camera A,
+  // last lines of the first frame until camera B has started the next.
+  //
+  // ramp_overwrite has the same lines in one frame of 28. Its stall holds output line 2
+  // in the middle of its pixels until camera B has started line 23, whose slot in the
+  // B line delay is then the one being read. Line 23 is not stored, so it goes out with
+  // camera A alone and sets STICKY.pix_overflow, while line 2 keeps its own B pixels and
+  // line 21, which takes the slot of line 0, is stored.
+  //
+  // In texture_shift, camera B sees a noise texture 10 columns to the right of camera A,
   // so every estimate must give dx 10 and dy 0, and a manual gain that makes every
   // camera B pixel 255 shows the weights of the narrower ramp once that shift applies.
+  // frame_repeat plays the first 32 lines of a texture frame of 34 lines again as a
+  // second frame, with camera B leading by the offset bound and blending off. The
+  // second frame's first pairs reach the rings while the first frame's estimate runs,
+  // and its estimate must repeat the first packet word for word, apart from the
+  // sequence number.
+  //
   // In hist_reset, every period counts one line of equal pixels from the first period
-  // after a core reset, with a low percentile of 1/256 and a high one of 255/256 that a
-  // single stray count below or above the pixel value would move. Neither camera's
-  // value is 0 or 255, which a queue entry left from power-up could also hold.
+  // after a core reset, with a low percentile of 1/256 and a high one of 255/256, so a
+  // single stray count below the pixel value moves the low one. Neither camera's value
+  // is 0 or 255, which a queue entry left from power-up could also hold. hist_restart
+  // follows it in the same run with camera A at 200, so its low percentile of camera A
+  // shows any pixel of 128 that stayed queued from hist_reset across the reset.
+  //
+  // test_mode runs two frames of 8 lines with test_mode high and blending off. Camera A
+  // is reset in line 2 and camera B in line 4, as the test mode section below
+  // describes, so camera A's lines 2 to 7 are discarded.
   localparam int BUILT_START = 512;
   localparam int BUILT_PERIOD = 375;
   localparam int TEXTURE_SHIFT = 10;
   localparam int RAMP_FRAME = 8;                // lines
   localparam int RAMP_STALL = 800;              // clk_core cycles without tready
+  localparam int DELAY_SLOTS = 21;              // lines of each camera in the line delays
+  localparam int OVERWRITE_SENT = 2;            // output line held by the stall
+  localparam int OVERWRITE_LOST = OVERWRITE_SENT + DELAY_SLOTS;
+  localparam int REPEAT_FRAME = 34;             // lines of the first frame
+  localparam int TEST_FRAME = 8;                // lines
+  localparam int TEST_RESET_A = 2;              // camera A line in which its reset falls
+  localparam int TEST_RESET_B = 4;
 
   function automatic bit built_case(input string name);
-    return name == "ramp" || name == "texture_shift" || name == "hist_reset";
+    return name == "ramp" || name == "ramp_overwrite" || name == "texture_shift"
+           || name == "frame_repeat" || name == "test_mode" || histogram_case(name);
+  endfunction
+
+  function automatic bit histogram_case(input string name);
+    return name == "hist_reset" || name == "hist_restart";
   endfunction
 
   // Integer hash of the web position, close to white noise
@@ -602,6 +639,7 @@ module tb_siarnaq_pcs #(
 
   task automatic build_case(input string name);
     int          lines;
+    int          first_frame;
     int          shift_line;
     int          dx;
     int          first;
@@ -614,46 +652,71 @@ module tb_siarnaq_pcs #(
     logic [7:0]  out_pixels [COLUMNS];
     logic [7:0]  blend_pixel;
     bit          frame_start;
+    bit          b_leads;
+    bit          a_alone;
+    bit          may_drop;
     int          number;
 
     case (name)
+      "ramp": first_frame = RAMP_FRAME;
+      "frame_repeat": first_frame = REPEAT_FRAME;
+      "test_mode": first_frame = TEST_FRAME;
+      default: first_frame = 0;
+    endcase
+    case (name)
       "ramp": lines = 2 * RAMP_FRAME;
+      "ramp_overwrite": lines = OVERWRITE_LOST + 5;
       "texture_shift": lines = 48;
+      "frame_repeat": lines = REPEAT_FRAME + 32;
+      "test_mode": lines = 2 * TEST_FRAME;
       default: lines = 8;
     endcase
+    b_leads = name == "ramp" || name == "ramp_overwrite" || name == "frame_repeat";
     setup = '{default: '0};
     setup[0] = 32'd1;
     setup[1] = 32'(LANES);
     setup[2] = 32'(BUILT_PERIOD);
+    if (b_leads) setup[3] = -32'(OFFSET_LIMIT);
     setup[4] = 32'd11764;
     setup[5] = 32'd11764;
     setup[6] = 32'(BUILT_START + (lines * BUILT_PERIOD) + 3000);
+    setup[9] = 32'(ADDR_CTRL);
     histogram[0] = '0;
     case (name)
-      "ramp": begin
-        setup[3] = -32'(OFFSET_LIMIT);
+      "ramp", "ramp_overwrite": begin
         setup[7] = 32'd1;
-        setup[9] = 32'(ADDR_CTRL);
         setup[10] = 32'h0000_0002;            // blend on, estimates off, manual gain of 1
+        if (name == "ramp_overwrite") sticky_expected = 4'b0001;
       end
       "texture_shift": begin
         setup[7] = 32'd2;
-        setup[9] = 32'(ADDR_CTRL);
         setup[10] = 32'h0000_0003;            // blend and estimates on, manual gain
         setup[12] = 32'(ADDR_GAIN);
         setup[13] = 32'h00FF_0000;
       end
+      "frame_repeat": begin
+        setup[7] = 32'd1;
+        setup[10] = 32'h0000_0005;            // estimates on, blend off
+      end
+      "test_mode": begin
+        setup[7] = 32'd1;
+        setup[10] = 32'h0000_0004;            // blend and estimates off
+      end
       default: begin
         setup[7] = 32'd3;
-        setup[9] = 32'(ADDR_HIST_PERIOD);
-        setup[10] = 32'd1;
-        setup[12] = 32'(ADDR_HIST_PCT);
-        setup[13] = 32'h0000_FF01;            // low 1/256, high 255/256
-        setup[15] = 32'(ADDR_CTRL);
-        setup[16] = 32'h0000_0005;            // blend off
+        setup[10] = 32'h0000_0005;            // blend off
+        setup[12] = 32'(ADDR_HIST_PERIOD);
+        setup[13] = 32'd1;
+        setup[15] = 32'(ADDR_HIST_PCT);
+        setup[16] = 32'h0000_FF01;            // low 1/256, high 255/256
         histogram[0] = 32'd1;
-        histogram[1] = 32'h3C3C_8080;         // camera A at 128, camera B at 60
-        histogram[2] = {6'd0, 10'd68, 4'd0, 12'd256};
+        if (name == "hist_restart") begin
+          histogram[1] = 32'h3C3C_C8C8;       // camera A at 200, camera B at 60
+          histogram[2] = {6'd0, 10'd140, 4'd0, 12'd256};
+        end else begin
+          histogram[1] = 32'h3C3C_8080;       // camera A at 128, camera B at 60
+          histogram[2] = {6'd0, 10'd68, 4'd0, 12'd256};
+        end
         histogram[3] = 32'(BUILT_START + BUILT_PERIOD + 150);
       end
     endcase
@@ -662,13 +725,17 @@ module tb_siarnaq_pcs #(
     // shift applies from output line T + 9 (T + 5) of trigger line 31. The neighbourhood
     // words need the model, so the packets are marked as ones that the sink may skip,
     // and EST_COUNT and SHIFT must still give their number and dx 10 at the end.
+    // frame_repeat makes one estimate in each frame, at its line 31.
     u_estimate_sink.expect_none();
-    if (name == "texture_shift") begin
-      u_estimate_sink.packet_count = (LANES == 2) ? 5 : 3;
+    if (name == "texture_shift" || name == "frame_repeat") begin
+      u_estimate_sink.packet_count = (name == "frame_repeat") ? 2 : (LANES == 2) ? 5 : 3;
       u_estimate_sink.packets[0] = 32'(u_estimate_sink.packet_count);
       u_estimate_sink.triggers[0] = 32'(u_estimate_sink.packet_count);
       for (int packet = 0; packet < u_estimate_sink.packet_count; packet++) begin
-        u_estimate_sink.triggers[1 + packet] = {2'b01, 6'd0, 24'(31 + (packet * REFRESH_LINES))};
+        if (name == "frame_repeat")
+          u_estimate_sink.triggers[1 + packet] = {2'b01, 6'd0, 24'(31 + (packet * REPEAT_FRAME))};
+        else
+          u_estimate_sink.triggers[1 + packet] = {2'b01, 6'd0, 24'(31 + (packet * REFRESH_LINES))};
         u_estimate_sink.packets[1 + (7 * packet)] = {16'(packet), 16'd0};
         u_estimate_sink.packets[2 + (7 * packet)] = {8'(TEXTURE_SHIFT), 24'd0};
       end
@@ -676,15 +743,21 @@ module tb_siarnaq_pcs #(
     shift_line = 31 + ((LANES == 2) ? 5 : 9);
 
     for (int line = 0; line < lines; line++) begin
+      frame_start = (line == 0) || (line == first_frame);
+      number = (first_frame != 0 && line >= first_frame) ? line - first_frame : line;
       for (int column = 0; column < COLUMNS; column++) begin
         case (name)
-          "ramp": begin
+          "ramp", "ramp_overwrite": begin
             a_pixels[column] = 8'd0;
             b_pixels[column] = 8'(255 - (8 * line));
           end
-          "texture_shift": begin
-            a_pixels[column] = texture(line, column);
-            b_pixels[column] = texture(line, column + TEXTURE_SHIFT);
+          "texture_shift", "frame_repeat", "test_mode": begin
+            a_pixels[column] = texture(number, column);
+            b_pixels[column] = texture(number, column + TEXTURE_SHIFT);
+          end
+          "hist_restart": begin
+            a_pixels[column] = 8'd200;
+            b_pixels[column] = 8'd60;
           end
           default: begin
             a_pixels[column] = 8'd128;
@@ -694,30 +767,31 @@ module tb_siarnaq_pcs #(
       end
 
       // Output pixels, camera A alone or blended with camera B after the gain
+      a_alone = histogram_case(name) || name == "frame_repeat" || name == "test_mode"
+                || (name == "ramp_overwrite" && line == OVERWRITE_LOST);
+      may_drop = name == "test_mode" && line >= TEST_RESET_A && line < TEST_FRAME;
       dx = (name == "texture_shift" && line >= shift_line) ? TEXTURE_SHIFT : 0;
       first = dx;
       span = 47 - dx;
       blend_pixel = 8'd255;
       for (int column = 0; column < COLUMNS; column++) begin
         weight = ((column - first) * 256 + (span / 2)) / span;
-        if (name == "ramp") blend_pixel = b_pixels[column];
-        if (name == "hist_reset" || column < first)
+        if (name != "texture_shift") blend_pixel = b_pixels[column];
+        if (a_alone || column < first)
           out_pixels[column] = a_pixels[column];
         else
           out_pixels[column] = 8'(((a_pixels[column] * (256 - weight)) + (blend_pixel * weight)
                                    + 128) >> 8);
       end
 
-      frame_start = (line == 0) || (name == "ramp" && line == RAMP_FRAME);
-      number = (name == "ramp") ? line % RAMP_FRAME : line;
       start_word = {frame_start, 7'd0, 24'(BUILT_START + (line * BUILT_PERIOD))};
       u_camera_a.set_line(line, start_word, a_pixels);
-      if (name == "ramp") start_word[23:0] = 24'(BUILT_START + (line * BUILT_PERIOD) - OFFSET_LIMIT);
+      if (b_leads) start_word[23:0] = 24'(BUILT_START + (line * BUILT_PERIOD) - OFFSET_LIMIT);
       u_camera_b.set_line(line, start_word, b_pixels);
-      words[0] = {frame_start, 15'd0, 16'(number)};
+      words[0] = {frame_start, may_drop, 14'd0, 16'(number)};
       words[1] = {8'(dx), 24'd0};
       words[2] = (name == "texture_shift") ? 32'h00FF_0000 : 32'h0000_0100;
-      words[3] = {((name == "hist_reset") ? 16'hFFFF : 16'(line)), 16'(line)};
+      words[3] = {(a_alone ? 16'hFFFF : 16'(line)), 16'(line)};
       u_pixel_sink.set_line(line, words, out_pixels);
     end
     u_camera_a.set_count(lines);
@@ -733,6 +807,71 @@ module tb_siarnaq_pcs #(
     u_pixel_sink.ready_percent = pixel_ready_percent;
   endtask
 
+  // ramp_overwrite's stall starts after column 8 of output line 2 has been taken and
+  // ends 60 cycles after camera B's line 23 starts, about 240 cycles before camera A's.
+  task automatic overwrite_stall();
+    while (u_pixel_sink.line != OVERWRITE_SENT || u_pixel_sink.column < 8) @(posedge clk_core);
+    u_pixel_sink.ready_percent = 0;
+    while (cycle < BUILT_START + (OVERWRITE_LOST * BUILT_PERIOD) - OFFSET_LIMIT + 60)
+      @(posedge clk_core);
+    u_pixel_sink.ready_percent = pixel_ready_percent;
+  endtask
+
+  // frame_repeat's second packet must repeat the first, apart from its sequence number.
+  task automatic check_repeat();
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    if (u_estimate_sink.received != 2) begin
+      fail($sformatf("frame_repeat: %0d packets, expected 2", u_estimate_sink.received));
+      return;
+    end
+    for (int word = 0; word < 7; word++) begin
+      first_word = u_estimate_sink.arrived[word];
+      second_word = u_estimate_sink.arrived[7 + word];
+      if (word == 0) first_word[31:16] = 16'd1;
+      if (second_word !== first_word)
+        fail($sformatf("frame_repeat: word %0d of the second packet 0x%08h, of the first 0x%08h",
+                       word, u_estimate_sink.arrived[7 + word], u_estimate_sink.arrived[word]));
+    end
+  endtask
+
+  // TEST MODE
+  // With test_mode high the reset synchronizers are bypassed, so a camera reset reaches
+  // the read side of its FIFO at once. The input region is open in the middle of a
+  // line, so the unit enters resync at the next clk_core edge. The reset falls 2 ns
+  // before the third clk_core edge after the clk_cfg edge at which a read of STATUS is
+  // offered, and the read samples STATUS as it stood after that edge. Through the two
+  // stages of a synchronizer resync would rise two edges later. test_mode changes only
+  // while every reset is released.
+  task automatic test_mode_resets();
+    test_mode = 1'b1;
+    test_mode_reset(TEST_RESET_A, 1'b0, 32'h0000_0010);
+    test_mode_reset(TEST_RESET_B, 1'b1, 32'h0000_0030);
+    while (cycle < BUILT_START + ((TEST_FRAME + 1) * BUILT_PERIOD)) @(posedge clk_core);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_mode_reset(input int line, input bit camera_b, input logic [31:0] status);
+    while (cycle < BUILT_START + (line * BUILT_PERIOD) + 8) @(posedge clk_core);
+    traffic_hold = 1'b1;
+    @(posedge clk_cfg);
+    while (u_axil.read_busy) @(posedge clk_cfg);
+    repeat (2) @(posedge clk_cfg);
+    fork
+      u_axil.read_check(ADDR_STATUS, status, 32'h0000_0030);
+      begin
+        @(posedge clk_cfg);
+        #(period_ns - 2.0);
+        if (camera_b) rst_pix_b_n = 1'b0;
+        else rst_pix_a_n = 1'b0;
+        #(RESET_CYCLES_PIX * period_ns);
+        rst_pix_a_n = 1'b1;
+        rst_pix_b_n = 1'b1;
+      end
+    join
+    traffic_hold = 1'b0;
+  endtask
+
   // ONE CASE
   task automatic run_case(input string name);
     string path;
@@ -742,6 +881,7 @@ module tb_siarnaq_pcs #(
     logic [11:0] address;
     logic [31:0] value;
 
+    sticky_expected = 4'b0000;
     if (built_case(name)) begin
       $display("case %s, written by the bench", name);
       build_case(name);
@@ -805,6 +945,8 @@ module tb_siarnaq_pcs #(
       end
       for (int index = 0; index < resets; index++) case_reset(index);
       if (name == "ramp") ramp_stall();
+      if (name == "ramp_overwrite") overwrite_stall();
+      if (name == "test_mode") test_mode_resets();
       if (cameras_on) check_histogram();
       if (register_traffic > 0) register_traffic_loop(last_cycle, register_traffic > 1);
       while (cycle < last_cycle) @(posedge clk_core);
@@ -828,8 +970,8 @@ module tb_siarnaq_pcs #(
     u_pixel_sink.checking = 1'b0;
     u_estimate_sink.checking = 1'b0;
 
-    // Nothing may overflow or be dropped at these rates
-    u_axil.read_check(ADDR_STICKY, 32'h0, 32'hF);
+    // Nothing may overflow or be dropped at these rates, unless the case forces it
+    u_axil.read_check(ADDR_STICKY, 32'(sticky_expected), 32'hF);
     if (resets == 0 && cameras_on) check_estimate_registers();
 
     if (!cameras_on) begin
@@ -849,6 +991,7 @@ module tb_siarnaq_pcs #(
                      u_estimate_sink.missing_packets()));
 
     check_latency();
+    if (name == "frame_repeat") check_repeat();
 
     // Estimate time, from the cycle in which the later camera's last pixel is taken to
     // the first cycle that offers the packet's last word
