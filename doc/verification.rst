@@ -205,6 +205,96 @@ Seen to fail:
   workload's gives 100% and fails, and so does a run with the slow-corner idle figures
   missing, while the typical pair passes (on every pass)
 
+Testbench mutants
+-----------------
+
+The sign-off command's mutant check runs the testbench on mutants drawn from the RTL.
+After the signed-off run of f42ae4c (signoff_05), four mutants of the draw over the
+whole design and three of the control draw survived. The bench already has the twelve
+runs that the command accepts, so we added four cases that the bench writes itself to
+runs that exist. Each runs at both lane counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it checks
+     - added for
+   * - hist_restart (histogram)
+     - It follows hist_reset with camera A at 200. The first period after the reset
+       must give PERCENTILES 0x3C3C_C8C8, so no pixel of 128 that hist_reset left in
+       camera A's queue may be counted.
+     - mutant 24, the write pointer of camera A's histogram queue leaving reset at 2
+   * - frame_repeat (dx_and_peaks)
+     - The first 32 lines of a texture frame of 34 lines come again as a second frame,
+       with camera B 300 cycles ahead and blending off. The second frame's first pairs
+       reach the rings while the first frame's estimate runs, and the second packet
+       must repeat the first apart from its sequence number.
+     - mutant 0, bit 1 of camera B's pair slot stuck at 1 where the next write slot is
+       formed
+   * - test_mode (resets, three seeds)
+     - With test_mode high, a reset of camera A in line 2 and of camera B in line 4 must
+       show as resync in STATUS at the first clk_core edge, which the read samples two
+       edges before a synchronized reset could reach it.
+     - mutant 19, the test bypass of the synchronizer that copies FIFO A's reset to its
+       read side
+   * - ramp_overwrite (backpressure)
+     - A stall holds output line 2 until camera B starts line 23, whose slot in the B
+       line delay is the one being read. Line 23 must go out with camera A alone and
+       set STICKY.pix_overflow, while line 2 keeps its own B pixels.
+     - mutant 110, in the blender's record of the slot that a new B line must not
+       take
+
+Seen to fail:
+
+- mutant 24 reads PERCENTILES 0x3C3C_C880 in hist_restart, a low percentile of 128 for
+  camera A
+- mutant 0 gives different neighbourhood words in the second packet of frame_repeat
+  (word 2 0xFFE6_014F against 0xFFDC_015C)
+- an RTL copy whose FIFO read-side synchronizer has no test bypass reads resync 0 in
+  test_mode, in all three seeds
+- an RTL copy whose B line delay never refuses a line sends B line 23 blended into
+  output line 2 from column 16
+
+The mutant check alone (``--only mutants``) on commit 32ef275 caught 28 of 30 mutants
+of the whole design (93.3%) and 17 of 20 in control logic (85%, one more proved
+equivalent), against 26 and 17 in signoff_05. Every run passed with no mutant at both
+lane counts, and on the synthesized and final netlists of signoff_05 from three random
+starts and from all ones. The coverage check on the same commit gives 97.9% of lines and
+95.3% of branches, against 97.8% and 94.9% in signoff_05.
+
+Five mutants survive. None changes what the specification defines at the ports, so no
+test of the bench can catch them:
+
+- Mutant 19 (``pcs_reset_sync.sv:35``, the copy of FIFO A's reset). With test_mode high
+  the read side then leaves reset at the second clk_pix_a edge after the release
+  instead of at the release. The write side's first FIFO write comes at that same edge
+  (capture register, then write), and until then the read side's reset state equals
+  its idle state. Only the samples of a row pass that the reset interrupts differ, and
+  the specification leaves those undefined.
+- Mutant 23 (``pcs_clock_gate.sv:9``, the blend region's gate held open). The blender's
+  flops then take edges while the region is closed, but every input that they see is
+  held by a closed region, and the hold counts give the blender the edges that it needs
+  before it closes. Only the gate itself shows the fault. The bench may not reach
+  inside the design, as the sign-off command's design check requires, so an assertion
+  on the gate cannot be written.
+- Mutant 100 (``pcs_ring.sv:154``, ring B's row_data_valid without its reset). It
+  shifts rd_valid, which keeps its reset, and the ring region takes at least three
+  edges under a core reset of the specified 5 cycles, so it is clear when the reset
+  ends. Only a shorter reset could show it.
+- Mutant 104 (``pcs_histogram.sv:423``). The offset state then counts step on to 10
+  instead of clearing it. The count state does not read step, and the start of the
+  scan clears it.
+- Mutant 110 (``pcs_blend.sv:646``). The slot that the blender protects from a new B
+  line then follows the line being sent one cycle late, so a B line start in the first
+  send cycle of an output line can overwrite its slot. A test would have to place that
+  start in exactly that cycle, with camera B 21 lines ahead of the pixel stream, and
+  the specification does not define the cycle. A sweep over the cycles around it also
+  reaches the cycle before, while the blender checks the line. A unit bench of the
+  blender (not committed) showed that a B line start there already overwrites the
+  slot on the frozen RTL, and the output line then blends the new B line. That window
+  is an open fault of the blender.
+
 Results
 -------
 
