@@ -40,11 +40,13 @@ puts [format "keep-out: corridor on met3 from (%.2f, %.2f) to (%.2f, %.2f), %d t
 
 # ROWS
 
-# Rows that cross the cleared keep-out or the corridor are cut into the pieces on
-# either side. The corridor holds no rows, so no met1 rail needs a via stack
-# through met3 there.
+# Rows that cross the cleared keep-out or come within a met3 pitch of the corridor
+# are cut into the pieces on either side. No met1 rail then lies under the corridor
+# or at its edge, where its via stack would need met3.
 create_blockage -region $corridor
-foreach area [list $cleared $corridor] {
+set rail_margin [expr {double($pitch) / $dbu}]
+set corridor_rows [lmap value $corridor side {0 -1 0 1} { expr {$value + $side * $rail_margin} }]
+foreach area [list $cleared $corridor_rows] {
     lassign [lmap value $area { expr {round($value * $dbu)} }] left bottom right top
     foreach row [$block getRows] {
         set box [$row getBBox]
