@@ -15,7 +15,8 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 # The abstract keeps its shapes as drawn within 12 um of the boundary and closes the
 # rest of every layer in use. The block's margin is 10 um, so the chip can reach the
 # signal pins and the ends of the met5 straps. OpenROAD's -bloat_occupied_layers
-# would close the margin too.
+# would close the margin too. No option leaves an inner area open, so the views
+# script cuts the keep-out and its corridor out of the written obstructions.
 VIEWS_ABSTRACT_OPTIONS = -edge_detail 12
 
 # SYNTHESIS
