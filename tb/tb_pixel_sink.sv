@@ -19,6 +19,8 @@ module tb_pixel_sink #(
 
   logic [31:0] lines [0:MAX_LINES*WORDS];
   logic [7:0]  pixels [0:MAX_LINES*COLUMNS-1];
+  logic [7:0]  alternates [0:MAX_LINES*COLUMNS-1];    // second allowed line, where marked
+  int          outcome [0:MAX_LINES-1];               // 1 first pixels, 2 alternate, 0 neither
   int          line_count = 0;
   int          ready_percent = 100;
   bit          checking = 1'b0;
@@ -28,6 +30,9 @@ module tb_pixel_sink #(
   int          beats = 0;
   int          lines_received = 0;
   longint      output_cycle [0:MAX_LINES*COLUMNS-1];   // cycle of each checked pixel
+
+  bit          first_matches;
+  bit          alternate_matches;
 
   logic [7:0]  held_data;
   logic        held_last;
@@ -61,6 +66,12 @@ module tb_pixel_sink #(
       pixels[(index * COLUMNS) + position] = line_pixels[position];
   endtask
 
+  // A line that may come out either way, as the expected pixels or these
+  task automatic set_alternate(input int index, input logic [7:0] line_pixels [COLUMNS]);
+    for (int position = 0; position < COLUMNS; position++)
+      alternates[(index * COLUMNS) + position] = line_pixels[position];
+  endtask
+
   task automatic set_count(input int count);
     lines[0] = 32'(count);
     line_count = count;
@@ -72,6 +83,7 @@ module tb_pixel_sink #(
     column = 0;
     lines_received = 0;
     for (int index = 0; index < MAX_LINES * COLUMNS; index++) output_cycle[index] = -1;
+    for (int index = 0; index < MAX_LINES; index++) outcome[index] = 0;
   endtask
 
   function automatic logic [31:0] line_word(input int index, input int word);
@@ -84,6 +96,10 @@ module tb_pixel_sink #(
 
   function automatic bit may_drop(input int index);
     return line_word(index, 0)[30];
+  endfunction
+
+  function automatic bit has_alternate(input int index);
+    return line_word(index, 0)[29];
   endfunction
 
   // BACKPRESSURE
@@ -160,17 +176,42 @@ module tb_pixel_sink #(
       fail($sformatf("line %0d column %0d: tuser high after column 0", line, column));
     if (tlast !== (column == COLUMNS - 1))
       fail($sformatf("line %0d column %0d: tlast %b", line, column, tlast));
-    if (!may_drop(line) && tdata !== pixels[(line * COLUMNS) + column])
+    if (has_alternate(line)) begin
+      take_either();
+    end else if (!may_drop(line) && tdata !== pixels[(line * COLUMNS) + column]) begin
       fail($sformatf("line %0d (camera A line %0d) column %0d: pixel 0x%02h, expected 0x%02h",
                      line, line_word(line, 0)[15:0], column, tdata,
                      pixels[(line * COLUMNS) + column]));
+    end
     output_cycle[(line * COLUMNS) + column] = cycle;
     column++;
     if (column == COLUMNS) begin
+      if (has_alternate(line)) outcome[line] = first_matches ? 1 : alternate_matches ? 2 : 0;
       column = 0;
       line++;
       lines_received++;
     end
+  endtask
+
+  // A marked line must match one of its two versions over all 48 pixels. The first
+  // pixel that matches neither is reported, once a line.
+  task automatic take_either();
+    logic [7:0] first_pixel;
+    logic [7:0] alternate_pixel;
+    bit         matched_before;
+    first_pixel = pixels[(line * COLUMNS) + column];
+    alternate_pixel = alternates[(line * COLUMNS) + column];
+    if (column == 0) begin
+      first_matches = 1'b1;
+      alternate_matches = 1'b1;
+    end
+    matched_before = first_matches || alternate_matches;
+    if (tdata !== first_pixel) first_matches = 1'b0;
+    if (tdata !== alternate_pixel) alternate_matches = 1'b0;
+    if (matched_before && !first_matches && !alternate_matches)
+      fail($sformatf("line %0d (camera A line %0d) column %0d: pixel 0x%02h, neither 0x%02h nor 0x%02h of the other version",
+                     line, line_word(line, 0)[15:0], column, tdata, first_pixel,
+                     alternate_pixel));
   endtask
 
   // REALIGNMENT

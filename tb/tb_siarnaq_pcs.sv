@@ -308,6 +308,7 @@ module tb_siarnaq_pcs #(
         case_names.push_back("offset_a_leads");
         case_names.push_back("ramp");
         case_names.push_back("ramp_overwrite");
+        case_names.push_back("ramp_race");
         pixel_ready_percent = 60;
         estimate_ready_percent = 50;
         register_traffic = 2;
@@ -586,6 +587,17 @@ module tb_siarnaq_pcs #(
   // camera A alone and sets STICKY.pix_overflow, while line 2 keeps its own B pixels and
   // line 21, which takes the slot of line 0, is stored.
   //
+  // ramp_race sweeps the cycle in which output line y settles its B line against the
+  // start of B line y + 21, which takes the same slot. Both cameras run in step for a
+  // frame of 42 lines, and a stall holds output line 0 until camera A's line 21 finds
+  // every slot taken, so the rest of camera A's frame is dropped. This is needed because
+  // B line y + 21 starts after camera A's line y + 20, so with camera A storing every
+  // line its delay would have to hold lines y - 1 to y + 20, one more than it has.
+  // Output lines 1 to 20 then each meet their B line's successor at their own release
+  // offset. A line that took its B line first keeps it, and B line y + 21 is refused
+  // with a pulse of pix_overflow. Otherwise the B line was overwritten, and the line
+  // goes out with camera A alone and no pulse.
+  //
   // In texture_shift, camera B sees a noise texture 10 columns to the right of camera A,
   // so every estimate must give dx 10 and dy 0, and a manual gain that makes every
   // camera B pixel 255 shows the weights of the narrower ramp once that shift applies.
@@ -613,13 +625,16 @@ module tb_siarnaq_pcs #(
   localparam int DELAY_SLOTS = 21;              // lines of each camera in the line delays
   localparam int OVERWRITE_SENT = 2;            // output line held by the stall
   localparam int OVERWRITE_LOST = OVERWRITE_SENT + DELAY_SLOTS;
+  localparam int RACE_FIRST_OFFSET = -35;       // release against the scheduled B line start
+  localparam int RACE_HOLD_COLUMN = 9;          // pixels of an output line taken before a stall
   localparam int REPEAT_FRAME = 34;             // lines of the first frame
   localparam int TEST_FRAME = 8;                // lines
   localparam int TEST_RESET_A = 2;              // camera A line in which its reset falls
   localparam int TEST_RESET_B = 4;
 
   function automatic bit built_case(input string name);
-    return name == "ramp" || name == "ramp_overwrite" || name == "texture_shift"
+    return name == "ramp" || name == "ramp_overwrite" || name == "ramp_race"
+           || name == "texture_shift"
            || name == "frame_repeat" || name == "test_mode" || histogram_case(name);
   endfunction
 
@@ -655,6 +670,7 @@ module tb_siarnaq_pcs #(
     bit          b_leads;
     bit          a_alone;
     bit          may_drop;
+    bit          either;                      // blended with its B line or camera A alone
     int          number;
 
     case (name)
@@ -666,6 +682,7 @@ module tb_siarnaq_pcs #(
     case (name)
       "ramp": lines = 2 * RAMP_FRAME;
       "ramp_overwrite": lines = OVERWRITE_LOST + 5;
+      "ramp_race": lines = 2 * DELAY_SLOTS;
       "texture_shift": lines = 48;
       "frame_repeat": lines = REPEAT_FRAME + 32;
       "test_mode": lines = 2 * TEST_FRAME;
@@ -683,7 +700,7 @@ module tb_siarnaq_pcs #(
     setup[9] = 32'(ADDR_CTRL);
     histogram[0] = '0;
     case (name)
-      "ramp", "ramp_overwrite": begin
+      "ramp", "ramp_overwrite", "ramp_race": begin
         setup[7] = 32'd1;
         setup[10] = 32'h0000_0002;            // blend on, estimates off, manual gain of 1
         if (name == "ramp_overwrite") sticky_expected = 4'b0001;
@@ -751,6 +768,10 @@ module tb_siarnaq_pcs #(
             a_pixels[column] = 8'd0;
             b_pixels[column] = 8'(255 - (8 * line));
           end
+          "ramp_race": begin
+            a_pixels[column] = 8'd0;
+            b_pixels[column] = 8'(255 - (6 * line));
+          end
           "texture_shift", "frame_repeat", "test_mode": begin
             a_pixels[column] = texture(number, column);
             b_pixels[column] = texture(number, column + TEXTURE_SHIFT);
@@ -770,6 +791,7 @@ module tb_siarnaq_pcs #(
       a_alone = histogram_case(name) || name == "frame_repeat" || name == "test_mode"
                 || (name == "ramp_overwrite" && line == OVERWRITE_LOST);
       may_drop = name == "test_mode" && line >= TEST_RESET_A && line < TEST_FRAME;
+      either = name == "ramp_race" && line > 0;
       dx = (name == "texture_shift" && line >= shift_line) ? TEXTURE_SHIFT : 0;
       first = dx;
       span = 47 - dx;
@@ -788,15 +810,16 @@ module tb_siarnaq_pcs #(
       u_camera_a.set_line(line, start_word, a_pixels);
       if (b_leads) start_word[23:0] = 24'(BUILT_START + (line * BUILT_PERIOD) - OFFSET_LIMIT);
       u_camera_b.set_line(line, start_word, b_pixels);
-      words[0] = {frame_start, may_drop, 14'd0, 16'(number)};
+      words[0] = {frame_start, may_drop, either, 13'd0, 16'(number)};
       words[1] = {8'(dx), 24'd0};
       words[2] = (name == "texture_shift") ? 32'h00FF_0000 : 32'h0000_0100;
       words[3] = {(a_alone ? 16'hFFFF : 16'(line)), 16'(line)};
       u_pixel_sink.set_line(line, words, out_pixels);
+      if (either) u_pixel_sink.set_alternate(line, a_pixels);
     end
     u_camera_a.set_count(lines);
     u_camera_b.set_count(lines);
-    u_pixel_sink.set_count(lines);
+    u_pixel_sink.set_count((name == "ramp_race") ? DELAY_SLOTS : lines);
   endtask
 
   // The ramp case's stall starts as camera A's line 6 arrives.
@@ -815,6 +838,77 @@ module tb_siarnaq_pcs #(
     while (cycle < BUILT_START + (OVERWRITE_LOST * BUILT_PERIOD) - OFFSET_LIMIT + 60)
       @(posedge clk_core);
     u_pixel_sink.ready_percent = pixel_ready_percent;
+  endtask
+
+  // ramp_race releases output line y - 1 at its own offset from the scheduled start of
+  // B line y + 21, lets it finish, and stalls line y again once a few of its pixels are
+  // taken. STICKY is cleared 150 cycles before each start and read 150 cycles after it,
+  // so each offset gets its own pix_overflow.
+  int race_overflow [DELAY_SLOTS];              // 1 pulsed, 0 not, -1 unread
+
+  function automatic int race_offset(input int line);
+    return RACE_FIRST_OFFSET + line - 1;
+  endfunction
+
+  task automatic race_sweep();
+    longint b_start;
+    logic [31:0] sticky;
+    logic [1:0] response;
+    u_pixel_sink.ready_percent = 100;
+    for (int line = 0; line < DELAY_SLOTS; line++) begin
+      b_start = BUILT_START + ((line + DELAY_SLOTS) * BUILT_PERIOD);
+      race_overflow[line] = -1;
+      if (line > 0) begin
+        while (cycle < b_start - 150) @(posedge clk_cfg);
+        u_axil.write_check(ADDR_STICKY, 32'h0000_0001);
+        while (cycle < b_start + race_offset(line)) @(posedge clk_core);
+        u_pixel_sink.ready_percent = 100;
+      end
+      while ((u_pixel_sink.line < line
+              || (u_pixel_sink.line == line && u_pixel_sink.column < RACE_HOLD_COLUMN))
+             && cycle < b_start + BUILT_PERIOD - 200)
+        @(posedge clk_core);
+      u_pixel_sink.ready_percent = 0;
+      if (line > 0) begin
+        while (cycle < b_start + 150) @(posedge clk_cfg);
+        u_axil.read(ADDR_STICKY, sticky, response);
+        if (response === 2'b00) race_overflow[line] = sticky[0];
+      end
+    end
+    u_pixel_sink.ready_percent = pixel_ready_percent;
+    u_axil.write_check(ADDR_STICKY, 32'h0000_0001);
+  endtask
+
+  // Each output line of the sweep must agree with its own pix_overflow, and the sweep
+  // must see both outcomes, so the cycle in which the two meet lies inside it.
+  task automatic check_race();
+    int kept;
+    int lost;
+    kept = 0;
+    lost = 0;
+    for (int line = 1; line < DELAY_SLOTS; line++) begin
+      case (u_pixel_sink.outcome[line])
+        1: begin
+          kept++;
+          if (race_overflow[line] != 1)
+            fail($sformatf("ramp_race offset %0d: output line %0d kept its B line, but pix_overflow was %0d",
+                           race_offset(line), line, race_overflow[line]));
+        end
+        2: begin
+          lost++;
+          if (race_overflow[line] != 0)
+            fail($sformatf("ramp_race offset %0d: output line %0d had camera A alone, but pix_overflow was %0d",
+                           race_offset(line), line, race_overflow[line]));
+        end
+        default:
+          fail($sformatf("ramp_race offset %0d: output line %0d is neither blended with B line %0d nor camera A alone",
+                         race_offset(line), line, line));
+      endcase
+    end
+    $display("ramp_race: offsets %0d to %0d, %0d lines kept their B line, %0d camera A alone",
+             race_offset(1), race_offset(DELAY_SLOTS - 1), kept, lost);
+    if (kept == 0 || lost == 0)
+      fail("ramp_race: the sweep did not reach both outcomes");
   endtask
 
   // frame_repeat's second packet must repeat the first, apart from its sequence number.
@@ -897,6 +991,12 @@ module tb_siarnaq_pcs #(
     resets = int'(setup[56]);
     pix_a_ns = setup[4] / 1000.0;
     pix_b_ns = setup[5] / 1000.0;
+
+    // ramp_race runs camera B on the core period, so each B line start reaches the
+    // blender a fixed number of cycles after its scheduled cycle and the sweep moves by
+    // exactly one cycle per offset.
+    if (name == "ramp_race") pix_b_ns = period_ns;
+
     deadline = $realtime + (last_cycle + 4000) * period_ns + 100000.0;
 
     u_pixel_sink.ready_percent = pixel_ready_percent;
@@ -946,6 +1046,7 @@ module tb_siarnaq_pcs #(
       for (int index = 0; index < resets; index++) case_reset(index);
       if (name == "ramp") ramp_stall();
       if (name == "ramp_overwrite") overwrite_stall();
+      if (name == "ramp_race") race_sweep();
       if (name == "test_mode") test_mode_resets();
       if (cameras_on) check_histogram();
       if (register_traffic > 0) register_traffic_loop(last_cycle, register_traffic > 1);
@@ -992,6 +1093,7 @@ module tb_siarnaq_pcs #(
 
     check_latency();
     if (name == "frame_repeat") check_repeat();
+    if (name == "ramp_race") check_race();
 
     // Estimate time, from the cycle in which the later camera's last pixel is taken to
     // the first cycle that offers the packet's last word
