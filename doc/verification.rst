@@ -211,8 +211,9 @@ Testbench mutants
 The sign-off command's mutant check runs the testbench on mutants drawn from the RTL.
 After the signed-off run of f42ae4c (signoff_05), four mutants of the draw over the
 whole design and three of the control draw survived. The bench already has the twelve
-runs that the command accepts, so we added four cases that the bench writes itself to
-runs that exist. Each runs at both lane counts.
+runs that the command accepts, so we added cases that the bench writes itself to runs
+that exist, four for the survivors and one for a fault of the blender. Each runs at
+both lane counts.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +245,16 @@ runs that exist. Each runs at both lane counts.
        set STICKY.pix_overflow, while line 2 keeps its own B pixels.
      - mutant 110, in the blender's record of the slot that a new B line must not
        take
+   * - ramp_race (backpressure)
+     - Camera B's pixel clock runs at the core period, in step with camera A, whose
+       line 21 overflows so that its delay never runs short. Output line y (1 to 20)
+       is released one cycle later than the line before, from 35 to 16 cycles ahead of
+       the scheduled start of B line y + 21, which takes its slot. Each line must keep
+       its own B line with a pulse of pix_overflow, or go out with camera A alone and
+       no pulse, and both outcomes must occur (Siarnaq-PCS specification, Pixel side,
+       Latency, backpressure and overflow).
+     - the open fault of the blender found while mutant 110 was studied, a B line start
+       in the cycle in which an output line settles its B line
 
 Seen to fail:
 
@@ -255,6 +266,13 @@ Seen to fail:
   test_mode, in all three seeds
 - an RTL copy whose B line delay never refuses a line sends B line 23 blended into
   output line 2 from column 16
+- the frozen blender (last changed in commit 1ba8474) sends output line 11 of ramp_race
+  (released 25 cycles ahead) blended with B line 32 from column 1 on, at both lane
+  counts, and a blender copy that refuses the B line in that cycle passes every run at
+  both lane counts
+- an RTL copy of that fixed blender whose refusals do not pulse pix_overflow fails
+  ramp_race on output lines 1 to 11, and the sweep moved to release offsets 0 to 19
+  sees camera A alone on every line and fails
 
 The mutant check alone (``--only mutants``) on commit 32ef275 caught 28 of 30 mutants
 of the whole design (93.3%) and 17 of 20 in control logic (85%, one more proved
