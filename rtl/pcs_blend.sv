@@ -303,6 +303,7 @@ module pcs_blend #(
   logic             b_commit;
   logic             out_b_active;
   logic [4:0]       out_b_slot;
+  logic             b_claim_taken;     // the output line takes the claimed slot in this cycle
 
   // Frame records: the current frame of camera B and the one before it.
   logic        current_started;
@@ -317,7 +318,7 @@ module pcs_blend #(
   logic        pair_current;
 
   assign b_claim      = slot_next(b_newest_slot);
-  assign b_claim_free = ~(out_b_active & (out_b_slot == b_claim));
+  assign b_claim_free = ~(out_b_active & (out_b_slot == b_claim)) & ~b_claim_taken;
   assign b_commit     = b_writing & b_valid & b_end;
 
   // Camera B's frame goes with camera A's current frame while camera A has ended at
@@ -535,6 +536,11 @@ module pcs_blend #(
   assign slot_difference = signed'({1'b0, b_newest_slot}) - signed'({1'b0, age[4:0]});
   assign found_slot      = slot_difference[5] ? 5'(slot_difference + 6'sd21) : slot_difference[4:0];
   assign found_present   = (age <= 8'd20) & b_ok[found_slot];
+
+  // A camera B line that starts while CHECK hands its slot to the output line would
+  // overwrite the slot as it is read, so that line is refused like one that meets
+  // an active output line.
+  assign b_claim_taken   = (state == CHECK) & ~found_wait & ~found_missing & found_present & (found_slot == b_claim);
 
   // RAMP
   logic [5:0]  first_column;
