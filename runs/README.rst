@@ -122,6 +122,24 @@ every figure on an SRAM path is an estimate.
      - 0
      - 0
      - 523,150, 46.7%
+   * - `clock_01 <clock_01_insertion.rst>`_
+     - 4d2e270
+     - GDS by make final, sign-off slack, electrical and clocks
+     - 1.122
+     - 0.000
+     - 0.091
+     - 0
+     - not run
+     - not recorded
+   * - `signoff_06 <signoff_06_corridor.rst>`_
+     - 006d9d4
+     - GDS, make signoff from a clean checkout (record failed, own checks pass)
+     - 1.122
+     - 0.000
+     - 0.091
+     - 0
+     - 0
+     - 523,627, 45.7%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
