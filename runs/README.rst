@@ -128,7 +128,7 @@ every figure on an SRAM path is an estimate.
      - 1.122
      - 0.000
      - 0.091
-     - 0
+     - not read
      - not run
      - not recorded
    * - `signoff_06 <signoff_06_corridor.rst>`_
@@ -137,7 +137,7 @@ every figure on an SRAM path is an estimate.
      - 1.122
      - 0.000
      - 0.091
-     - 0
+     - not read
      - 0
      - 523,627, 45.7%
    * - `power_01 <power_01_idle.rst>`_
