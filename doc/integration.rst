@@ -2,12 +2,17 @@ Siarnaq-PCS integration notes
 =============================
 
 Siarnaq-PCS is one flat hard block in sky130hd, one per chip, between the two camera
-receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros. It is
-built with one FFT lane (LANES = 1, about 40,700 cells in synthesis), so it makes one
-misregistration estimate every 8 lines, each within 2,600 core cycles. These notes give
-what the chip needs to place, clock, reset, feed and test it. The port list and the
-register map are in the Siarnaq-PCS interface specification, and the floorplan in the
-Siarnaq-PCS floorplan and clocking notes.
+receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros and is
+built with one FFT lane (LANES = 1), so it makes one misregistration estimate every
+8 lines. These notes give what the chip needs to place, clock, reset, feed, test and
+time the block. The port list and the register map are in the Siarnaq-PCS interface
+specification, and the floorplan in Siarnaq-PCS floorplan and clocking.
+
+The shipping layout is not built yet. Every figure taken from a layout below comes
+from the signed-off layout of commit f42ae4c (run record signoff_05), through
+``make views`` and ``make pin-map`` on that layout, and is marked (f42ae4c). Those
+figures must be renewed from the shipping layout. On f42ae4c the die is
+3,013 x 1,883 um.
 
 Clocks
 ------
@@ -18,95 +23,130 @@ Clocks
    * - clock
      - period
      - source
-     - pin edge
+     - pin
      - relation
    * - clk_core
      - 13.333 ns (75 MHz)
      - chip PLL
-     - south, middle
+     - south edge, middle, met2
      - main clock
    * - clk_cfg
      - 26.666 ns (37.5 MHz)
      - the same PLL divided by two
-     - south, beside clk_core
+     - south edge, beside clk_core, met2
      - synchronous 2:1, rising edges aligned with every other clk_core rising edge
    * - clk_pix_a
      - 11.764 ns (85 MHz) or slower
      - camera A receiver
-     - west, upper part
+     - west edge, upper part, met3
      - asynchronous to the core and to camera B
    * - clk_pix_b
      - 11.764 ns (85 MHz) or slower
      - camera B receiver
-     - west, lower part
+     - west edge, lower part, met3
      - asynchronous to the core and to camera A
 
-clk_cfg is declared as a clock generated from clk_core at the block's pin, and the paths
-between the two domains are ordinary timed paths. The chip must therefore deliver both
-clocks from the same PLL with their rising edges aligned at the block's pins. Any offset
-between the two pins adds directly to the skew of the exchange paths. Inside the block,
-the clk_cfg tree is delayed to clk_core's mean arrival, so that the exchange registers
-stay within the 0.6 ns skew limit of clk_core. The divider should sit next to the PLL
-output that feeds clk_core, and the two nets should be routed as a pair to the middle of
-the south edge.
+On f42ae4c clk_cfg enters at x = 1,503.5 um and clk_core at x = 1,509.5 um on the
+south edge, clk_pix_a at y = 1,392.3 um and clk_pix_b at y = 684.4 um on the west edge
+(see the pin map).
+
+clk_cfg is declared as a clock generated from clk_core at the block's pin, and the
+paths between the two domains are ordinary timed paths. The chip must deliver both
+clocks from the same PLL with their rising edges aligned at the block's pins, so the
+divider should sit next to the PLL output that feeds clk_core, and the two nets should
+be routed as a pair to the middle of the south edge. Any offset between the two pins
+adds directly to the skew of the exchange paths, which the block's own figures take
+as zero. Inside the block, the clk_cfg tree is delayed to clk_core's mean arrival,
+so the exchange flops are judged against clk_core's skew limit of 0.6 ns.
 
 The only crossings from the pixel clocks are the input FIFOs and the reset
 synchronizers, so the chip needs no relation between the camera clocks and the core.
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps in the block's
 constraints.
 
+The chip balances its own tree to the block's insertion delay. The clock report
+(``siarnaq_pcs_clocks.rpt``) gives it for every region, and the totals in
+functional mode are (f42ae4c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss_100C_1v60, min to max (skew)
+     - ff_n40C_1v95, min to max (skew)
+   * - clk_core, with the clk_cfg exchange flops
+     - 2.866 to 3.471 ns (0.543)
+     - 1.065 to 1.284 ns (0.190)
+   * - clk_cfg exchange flops alone
+     - 2.977 to 3.320 ns
+     - 1.108 to 1.254 ns
+   * - clk_cfg, every sink
+     - 2.882 to 3.325 ns (0.260)
+     - 1.071 to 1.257 ns (0.115)
+   * - clk_pix_a
+     - 1.504 to 1.677 ns (0.105)
+     - 0.568 to 0.636 ns (0.043)
+   * - clk_pix_b
+     - 1.413 to 1.589 ns (0.116)
+     - 0.535 to 0.597 ns (0.039)
+
+Insertion runs from the earliest early arrival to the latest late one, with 5%
+derates, and the SRAM clock pins are among the sinks. Scan shift gives the same
+figures, since the timer passes the clocks through the regional gates in both modes.
+
 Resets
 ------
 
-Each clock domain has its own active-low reset, asserted asynchronously. In clk_core and
-clk_cfg the reset passes a two-flop synchronizer on both edges and acts as a synchronous
-clear. On the pixel side it clears at once and is released through a two-flop
-synchronizer on the pixel clock.
+Each clock domain has its own active-low reset, asserted asynchronously. In clk_core
+and clk_cfg the reset passes a two-flop synchronizer on both edges and acts as a
+synchronous clear. On the pixel side it clears at once and is released through a
+two-flop synchronizer on the pixel clock. The minimum lengths are derived in the
+Siarnaq-PCS specification (Pixel side, Reset length, and Register bank, Resets).
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - minimum low time
-     - effect of this reset alone
+     - what this reset alone clears
    * - rst_core_n
      - 5 clk_core cycles (66.7 ns)
-     - Clears the sequencer, the transform engine, the histogram (which then clears
-       u_hist), the blender and the estimate output. A packet being offered ends without
-       its remaining words. Both input FIFOs are reset on both sides, so both cameras
-       are discarded until their next frame start. The register bank keeps its values,
+     - The sequencer, the transform engine, the histogram (which then clears u_hist),
+       the blender and the estimate output. A packet being offered ends without its
+       remaining words. Both input FIFOs are reset on both sides, so both cameras are
+       discarded until their next frame start. The register bank keeps its values,
        and a register transfer in progress completes.
    * - rst_pix_a_n, rst_pix_b_n
      - 5 clk_core cycles (66.7 ns), whatever the state of the pixel clock
-     - Resets that camera's input FIFO on both sides. The camera's line in progress is
+     - That camera's input FIFO on both sides. The camera's line in progress is
        dropped and its data is discarded until its next frame start. The histogram
        keeps its period and counts, and the blender treats the camera as missing.
    * - rst_cfg_n
      - 3 clk_cfg cycles (80 ns)
-     - Returns the register bank to its reset values and clears STICKY. A register
-       transfer in progress is abandoned without a response, and events in the reset
-       are not recorded. The core runs on with the reset values of CTRL, HIST_PERIOD,
+     - The register bank, to its reset values, and STICKY. A register transfer in
+       progress is abandoned without a response, and events during the reset are not
+       recorded. The core runs on with the reset values of CTRL, HIST_PERIOD,
        HIST_PCT and GAIN, and its counts, SHIFT and STATUS keep their values.
 
-Because the clk_core and clk_cfg registers are cleared synchronously, the outputs of
-those domains are defined only from the third rising edge of their clock after the
-reset is asserted, with the clock running. Until then a stream's tvalid or an AXI4-Lite
-ready can show its power-up value, so the chip must hold the receivers of both streams
-and the AXI4-Lite master in reset, or ignore the block's outputs, for that long after
-power-up.
+The resets may be asserted together and in any order. Because the clk_core and
+clk_cfg registers are cleared synchronously, the outputs of those domains are defined
+only from the third rising edge of their clock after the reset is asserted, with the
+clock running. Until then a stream's tvalid or an AXI4-Lite ready can show its
+power-up value, so the chip must hold the receivers of both streams and the AXI4-Lite
+master in reset, or ignore the block's outputs, for that long after power-up.
 
-The resets may be asserted together in any order. No port takes a transfer while the
-logic behind it is in reset. The camera ports ignore their inputs from the assertion
-until the third pixel clock edge after release, and the AXI4-Lite ports take a transfer
-from the first clk_cfg cycle after the synchronized reset rises.
+No port takes a transfer while the logic behind it is in reset. The camera ports
+ignore their inputs from the assertion until the third pixel clock edge after release,
+and the AXI4-Lite ports take a transfer from the first clk_cfg cycle after the
+synchronized reset rises.
 
-When a camera receiver loses its clock, the chip must hold that camera's reset low until
-the clock runs again. A stopped pixel clock cannot release the FIFO's write side, so the
-FIFO stays in reset, and its read side follows it through the core-side synchronizer.
-A camera that only pauses between lines with its clock running needs no reset. Its FIFO
-empties, the block closes its clock regions, and the next pixel opens them again.
+When a camera receiver loses its clock, the chip must hold that camera's reset low
+until the clock runs again. A stopped pixel clock cannot release the FIFO's write
+side, so the FIFO stays in reset, and its read side follows it through the core-side
+synchronizer. A camera that only pauses between lines with its clock running needs no
+reset.
 
-Modes and test
+Modes and scan
 --------------
 
 .. list-table::
@@ -127,34 +167,43 @@ Modes and test
 
 In scan shift every regional clock gate is held open through its test enable, and the
 reset synchronizers are bypassed, so the reset pins act directly. Scan is muxed-D with
-eight chains, and no chain changes clock:
+eight chains on the south edge, each on one clock. The lengths come from the own scan
+check on f42ae4c, which traced every chain on the layout and shifted 4,096 bits
+through them on its netlist. No chain inverts its data.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - chain
+     - ports
      - clock
-   * - scan_in[4:0] to scan_out[4:0]
+     - flops (f42ae4c)
+   * - 0 to 4
+     - scan_in[4:0] to scan_out[4:0]
      - clk_core
-   * - scan_in[5] to scan_out[5]
+     - 1,987 each
+   * - 5
+     - scan_in[5] to scan_out[5]
      - clk_cfg
-   * - scan_in[6] to scan_out[6]
+     - 145
+   * - 6
+     - scan_in[6] to scan_out[6]
      - clk_pix_a
-   * - scan_in[7] to scan_out[7]
+     - 212
+   * - 7
+     - scan_in[7] to scan_out[7]
      - clk_pix_b
+     - 212
 
-The flow swaps every flop for its scan twin after the floorplan and stitches the eight
-chains by placement after global placement. Each chain enters and leaves through a
-buffer beside its port. ``make check-scan-shift`` traces the chains on the final layout
-and shifts a pattern through each on its netlist. We have not run it.
+A bit entered at scan_in[i] leaves at scan_out[i] exactly the chain's length of shift
+cycles later. The chain lengths change with every layout, so the test program must
+take them from the shipping layout's own check.
 
 Port budgets
 ------------
 
-Each budget is the time used outside the block, counted from the clock's mean arrival at
-the block's own registers rather than from the clock pin. The chip therefore balances
-its tree for each clock to the block's insertion delay, which the timing model will give
-(at most 3.5 ns for clk_core and 3.0 ns for the pixel clocks).
+Each budget is the time used outside the block, counted from the clock's mean arrival
+at the block's own registers rather than from the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +238,9 @@ its tree for each clock to the block's insertion delay, which the timing model w
      - 8.0 ns each way
    * - rst_core_n, rst_cfg_n, rst_pix_a_n, rst_pix_b_n
      - asynchronous
-     - south, beside the clocks (pixel resets on the west with their cameras)
-     - 6.0 ns from the pin to every register it reaches in functional mode, 20 ns in scan
-       shift
+     - south beside the clocks, pixel resets on the west with their cameras
+     - 6.0 ns from the pin to every register it reaches in functional mode, 20 ns in
+       scan shift
    * - test_mode, scan_en
      - static
      - south
@@ -199,13 +248,140 @@ its tree for each clock to the block's insertion delay, which the timing model w
 
 The AXI4-Lite budget is wide because the fabric is across the die.
 
+Keep-out and corridor
+---------------------
+
+The square keep-out (a fifth of the block's height on a side, centred 40% in from the
+west edge at mid-height) holds the chip's process monitor and thermal sensor, where
+the block runs hottest. The layout marks it with routing obstructions on met1 to met4
+over the square and a hard placement blockage 6.9 um wider on every side. The block
+draws nothing of its own on met1 to met4 inside it, because its met4 straps are cut at
+the keep-out's edge. Its met5 supply straps pass over the keep-out and are the sensor's
+supply tap.
+
+The sensor's signals leave through a corridor on met3. The layout marks it with one
+routing obstruction on met3, about 17 um tall, running from the keep-out's east edge to
+the die's east edge within the keep-out's height near its north end. The block has no
+met3 shapes in the corridor. Its own wires cross it on met1, met2 and met4, and its met4
+and met5 straps cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower-left corner (um)
+     - upper-right corner (um)
+   * - keep-out (f42ae4c)
+     - 1,016.9, 753.2
+     - 1,393.5, 1,129.8
+   * - placement blockage (f42ae4c)
+     - 1,010.0, 746.3
+     - 1,400.4, 1,136.7
+   * - corridor
+     - from the shipping layout
+     - from the shipping layout
+
+In the abstract the keep-out is open on every layer below met5 (no obstruction and no
+pin shape), and the corridor is open on met3. The met5 supply pins over the keep-out
+stay in the abstract (14 VDD and 14 VSS straps on f42ae4c), so the sensor can take its
+supply from them. The sensor's own current is not in the block's IR figures, and its
+wiring must keep the kit's spacing to the block's shapes around both openings.
+
+``make views`` finds both openings in the routed DEF by query, the keep-out as the
+square covered on met1 to met4 and by a hard placement blockage, the corridor as the
+met3 obstruction that touches the keep-out and reaches the die edge. It fails unless
+the abstract is open there and the GDS draws nothing in either opening.
+
+Power
+-----
+
+The block's supply pins are its met5 straps, VDD and VSS, which run east to west across
+the core and stop 10 um inside the die (68 straps per net, 1.6 um wide at a pitch of
+27.2 um per net, from x = 10.12 to 3,002.88 um on f42ae4c). The chip must join every
+strap at both its west and east ends, because the block's static IR analysis feeds each
+strap 1 um inside both ends and nowhere else. The supply table of the pin map lists
+them.
+
+The IR limit of 3% per rail is shared between the chip's grid up to the strap ends and
+the block, since the drops add. We take 1% (16 mV at 1.60 V) for the block and leave 2%
+(32 mV) for the chip up to the strap ends. Sign-off measured 4.96 mV (0.28%) inside the
+block on f42ae4c, with 8 mW for each SRAM and the supply fed at both strap ends.
+
+Timing models and constraints
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip corner
+     - timing model
+     - constraints
+     - parasitics
+   * - ss_100C_1v60 (setup)
+     - ``siarnaq_pcs_ss_100C_1v60.lib``
+     - ``sdc/func_ss_100C_1v60.sdc``, ``sdc/shift_ss_100C_1v60.sdc``
+     - ``spef/ss_100C_1v60.spef``
+   * - tt_025C_1v80
+     - ``siarnaq_pcs_tt_025C_1v80.lib``
+     - ``sdc/func_tt_025C_1v80.sdc``, ``sdc/shift_tt_025C_1v80.sdc``
+     - ``spef/tt_025C_1v80.spef``
+   * - ff_n40C_1v95 (hold)
+     - ``siarnaq_pcs_ff_n40C_1v95.lib``
+     - ``sdc/func_ff_n40C_1v95.sdc``, ``sdc/shift_ff_n40C_1v95.sdc``
+     - ``spef/ff_n40C_1v95.spef``
+
+Each model is a library named after its corner that contains the cell
+``siarnaq_pcs``, written in a session with that corner alone, in functional mode.
+Load one corner in each chip session as well. With several corners loaded, a timer
+can give every corner the slow clock-to-output delays and so hide hold misses.
+
+- The models' setup and hold checks already hold the block's 5% derates (10% on the
+  SRAMs) and the clock insertion inside the block.
+- The clock-to-output arcs carry no derate. The chip must derate the model's delays
+  by 5% early and late, as it derates any cell, and must not derate its checks.
+  Without that derate clk_core to m_axis_pix_tvalid reads 0.275 ns early at
+  ss_100C_1v60 (f42ae4c).
+- The models are written without driving cells on the inputs, so the chip's own
+  drivers set the input slews. Outputs are tabled against the total load including
+  the block's wire to the pin.
+- Every arc that passes through an SRAM rests on the macros' typical view at all three
+  corners, with a 10% derate, so every SRAM path figure is an estimate.
+
+The constraints come in one file for each mode and corner. The block's own
+constraints count each port budget from the mean clock arrival at the block's
+registers, through a helper of the sign-off command that a chip-level timer does not
+have. The hand-off files are plain SDC written by the timer from those constraints on
+the routed layout, with the parasitics of that corner and propagated clocks. Each port
+delay is moved from the register nearest the mean to the block's clock pin by that
+register's arrival, late for input delays and early for output delays in setup, and
+the other way round in hold. The numbers therefore hold at their own corner and on
+their own layout, and the comment at the head of each file names the reference
+registers and their arrivals. For example, at ss_100C_1v60 on f42ae4c clk_core's
+reference arrives 2.989 ns early and 3.303 ns late, so the 6.0 ns output budget
+becomes an output delay of 3.011 ns at the pin.
+
+Plain delays at the pin cannot carry the timer's credit for the clock path that a
+port's register shares with the reference register, so the resolved files are tighter
+than the block's own constraints by up to the spread between the reference register's
+early and late arrival (0.315 ns at ss_100C_1v60 on f42ae4c). One path runs the other
+way. The reset bounds ignore clock arrivals, and in scan shift the reset pins reach
+the AXI4-Lite ready outputs through the synchronizer bypass. On that path the resolved
+output delay gives the reference arrival back, so rst_cfg_n to s_axil_arready has
+5.944 ns of slack with the plain file against 2.953 ns with the block's own at
+ss_100C_1v60 (f42ae4c). The chip should keep its own bound on that scan path.
+
+The files also carry the clocks, the case analysis of the mode, the derates, the
+loads and driving cells, the max transition and the timing exceptions. The exceptions
+keep the block's reasons. The resets are bounded from the pins, and the pixel clock
+crossings are bounded to 10 ns without hold checks, because they pass only through
+Gray-coded FIFO pointers and synchronizers.
+
 Hand-off views
 --------------
 
-``make views`` writes the views that the chip integrates into ``build/views/``. They
-are made from the routed DEF and GDS that ``make final`` leaves in
-``build/flow/final/``, and the flow is run again first if the layout is older than its
-sources.
+``make views`` writes the views into ``build/views/``. They are made from the routed
+DEF and GDS that ``make final`` leaves in ``build/flow/final/``, and the flow is run
+first if the layout is older than its sources.
 
 .. list-table::
    :header-rows: 1
@@ -218,85 +394,113 @@ sources.
      - copied from the final GDS
    * - abstract LEF
      - ``siarnaq_pcs.lef``
-     - written by the router from the routed DEF, with the signal pins on their edges
-       and layers and VDD and VSS on the met5 straps
+     - written by the router from the routed DEF, with the keep-out and the corridor
+       cut out of its obstructions
    * - netlist
      - ``siarnaq_pcs.v`` without fill, decap and tap cells, ``siarnaq_pcs.pg.v`` with
        supply pins and every cell
      - written by the router from the routed DEF
-   * - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - ``siarnaq_pcs_ss_100C_1v60.lib``, ``siarnaq_pcs_tt_025C_1v80.lib``,
-       ``siarnaq_pcs_ff_n40C_1v95.lib``
-     - written by the router in a session of its own for each corner, from the
-       functional constraints with propagated clocks and that corner's SPEF
-   * - SPEF at each corner
-     - ``spef/ss_100C_1v60.spef`` and the like
-     - extracted by OpenROAD with the kit's rules for the corner, by the own checks'
-       rule
-   * - SDC for functional mode and scan shift
-     - ``sdc/func.sdc``, ``sdc/shift.sdc``
-     - copied from the repository, with the scan ports constrained in each
-   * - clock insertion delay and skew per region
-     - ``clock/clock_regions.rpt``
-     - the clock regions check of the own checks, on the SPEF above
+   * - timing models
+     - ``siarnaq_pcs_<corner>.lib``
+     - written by the router, one corner in each session, from the functional
+       constraints with propagated clocks and that corner's SPEF
+   * - SPEF
+     - ``spef/<corner>.spef``
+     - extracted by OpenROAD with the kit's rules for the corner
+   * - constraints
+     - ``sdc/<mode>_<corner>.sdc``
+     - resolved by OpenROAD on the routed layout, one mode and corner in each session
+   * - clock report
+     - ``siarnaq_pcs_clocks.rpt``
+     - the own clock check's figures at ss_100C_1v60 and ff_n40C_1v95 in both modes,
+       for every clock and region, with each regional gate's instance and its clock
+       arrival, and the clk_cfg exchange flops against clk_core
 
-The abstract closes every layer in use over the block, except within 12 um of the
-boundary, where the routed shapes are kept. The chip can therefore reach every pin
-and the west and east ends of the met5 straps in the block's 10 um margin, and it
-cannot route over the keep-out.
+The abstract keeps the shapes within 12 um of the boundary as drawn and closes the
+rest of every layer in use, apart from the two openings. The chip can therefore reach
+every pin and both ends of the met5 straps in the block's 10 um margin.
 
-Each timing model is a library named after its corner (``siarnaq_pcs_ss_100C_1v60``)
-that contains the cell ``siarnaq_pcs``. The models are written from a copy of
-``func.sdc`` without its set_driving_cell lines, because the writer would count the
-driving cell into every arc and the chip adds its own drivers. Only one corner is
-loaded in each session, so each model keeps its own corner's clock-to-output delays.
-Every arc through an SRAM uses the macros' typical view at all three corners, so those
-figures are estimates.
+``make views`` fails unless every read-back passes, and each read-back must also
+refuse a damaged copy:
 
-Both SDC files source the sign-off command's helper for port budgets, which counts
-each budget from the clock's mean arrival at the block's registers. A chip-level timer
-that reads them needs the same helper.
+.. list-table::
+   :header-rows: 1
 
-``make views`` fails unless both read-backs pass:
+   * - read-back
+     - passes when
+     - must refuse
+   * - abstract, in OpenROAD beside the routed DEF
+     - the macro has the die's size and the DEF's pins with their uses and layers, the
+       keep-out is open below met5 and the corridor on met3
+     - a copy with a met3 obstruction across the corridor and a met4 obstruction in the
+       keep-out
+   * - GDS, in KLayout
+     - no drawing or pin shape below met5 lies in the keep-out and none on met3 in the
+       corridor
+     - the same check with the keep-out moved west by its own width
+   * - constraints, in OpenSTA on the netlist and SPEF, without the helper
+     - every file reads without a warning, has the layout's clocks with their periods
+       and source ports, and gives every port a slack no better than the block's own
+       constraints gave on the layout and no worse by more than the early-to-late
+       spread of a reference register (paths from port to port left out)
+     - a copy with m_axis_pix_tvalid renamed and one with clk_pix_b renamed
+   * - timing models, in OpenSTA
+     - each model has every signal pin of the layout, and the model and the block's own
+       timing of the routed netlist at the same corner agree within 50 ps on the setup
+       and hold slack of clk_core to m_axis_pix_tvalid, s_axil_wdata[0] against
+       clk_cfg and cam_a_data[0] against clk_pix_a
+     - the ff_n40C_1v95 model against the ss_100C_1v60 timing
 
-- OpenROAD reads the abstract beside the routed DEF. The macro must have the die's size
-  (3,018 x 1,886 um on the current layout) and the same pins as the DEF, each with the
-  same use and layers (203 pins, of which VDD and VSS are supply pins).
-- OpenSTA reads each timing model. It must have a pin for every signal pin of the
-  layout (201), and the clock-to-output arc from clk_core to m_axis_pix_tvalid.
+The target also fails where the clock check misses a target, after the other views and
+the clock report have been written.
 
-The target also fails where the clock regions check misses a target, after the other
-views have been written.
+What was run on f42ae4c
+-----------------------
 
-Power grid
-----------
+We ran ``make views`` on copies of the f42ae4c DEF and GDS in a build folder of our
+own. The old layout has no corridor, so we added the corridor's obstruction to a copy
+of the DEF at y = 1,108.8 to 1,125.8 um, above the stream pins. That copy times exactly
+as f42ae4c, and on it:
 
-The grid has met1 rails under the rows, met4 straps running north to south and met5
-straps running east to west, and it reaches each macro's met4 supply ring from met5.
-The block's supply pins (VDD and VSS) are its met5 straps, 1.6 um wide at a pitch of
-27.2 um per net. They run across the whole core and stop at the core edge, 10 um inside
-the die. The chip must join them at both their east and west ends, because the block's
-IR estimate assumes a feed at both ends of every strap. Any drop in the chip's own grid up to the block's pins adds to it, so
-the chip keeps that drop within its own share of the chip-level limit.
+- The abstract read-back and the GDS check failed, as they must. The abstract kept
+  the 2,048 met3 shapes that the layout draws in the corridor (1,062 pieces of supply
+  via stacks and 986 wire shapes of 224 signal nets), and the GDS shows the same 2,048.
+  Nothing is drawn in the keep-out below met5, because the met4 straps of f42ae4c
+  already stop short of it.
+- The constraints of both modes at the three corners read back. The worst slack lost
+  against the block's own constraints was 0.315 ns at ss_100C_1v60, 0.173 ns at
+  tt_025C_1v80 and 0.118 ns at ff_n40C_1v95.
+- Each model agreed with the block's own timing within 34 ps at ss_100C_1v60, 36 ps
+  at tt_025C_1v80 and 30 ps at ff_n40C_1v95, the largest difference each time being
+  the hold slack of clk_core to m_axis_pix_tvalid. The ff_n40C_1v95 model against
+  the ss_100C_1v60 timing was refused with differences of up to 3.76 ns.
+- Every damaged copy was refused as required, and the clock check passed.
 
-The keep-out
-------------
+A second copy with those 2,048 shapes removed by hand from the DEF and the GDS passed
+both opening checks. Its timing steps stopped, as they must, because the removed wires
+left 224 nets without parasitics. Every read-back has therefore been seen to pass and
+to fail, but no single layout has yet passed them all.
 
-The square keep-out in the block (a fifth of the block's height on a side, centred 40%
-in from the west edge at mid-height) is for the chip's process monitor and thermal
-sensor. That is where the block runs hottest, because the lanes, the cross-power unit
-and the peak search surround it. The block puts no cells, macros, pins or signal wires
-there. Its met4 and met5 supply straps pass over it.
+Not checked
+-----------
 
-The block offers no signal path between the keep-out and the chip. Its signal routing
-uses met1 to met4 on every side of the keep-out, and met5 carries the supply. The route
-for the monitor's and sensor's own signals, and whether they may draw their supply from
-the block's straps, are still to be agreed with the chip.
+- Metal fill and density. The flow inserts no fill, and no density rule was run on the
+  GDS. The chip's fill must respect both openings.
+- The models' minimum and maximum clock tree arcs, which the writer adds, are not
+  compared with the clock report. Balance the chip's tree to the clock report.
+- The abstract's antenna figures, as written by the router, are not compared with the
+  GDS.
+- The GDS carries the placement blockage as a marker on layer 14/0, which the kit does
+  not name. It is not material, but the chip's stream must drop or map it.
+- The constraints and models at tt_025C_1v80 are written and read back, but the clock
+  report covers the slow and fast corners only.
+- The corridor's figures, and every figure marked (f42ae4c), wait for the shipping
+  layout.
 
 Status
 ------
 
-The block is signed off on the run record signoff_05: ``make signoff`` from a clean
+The block is signed off on run record signoff_05: ``make signoff`` from a clean
 checkout of f42ae4c rebuilt every stage to the GDS, the sign-off command gave SIGNOFF
 PASS in both modes at the three corners, and every own check passed.
 
@@ -306,8 +510,10 @@ PASS in both modes at the three corners, and every own check passed.
   exchange flops included, so only 29 ps remain against the 3.5 ns target.
 - Static IR drop 4.96 mV (0.28%) with the supply fed at both ends of every met5 strap.
 - Standard-cell power with both cameras stopped is 11.9% of the workload's.
-- ``make views`` builds the LEF, the Liberty models, the netlists, SPEF, SDC and the
-  clock report, each read back before the target passes.
-- The keep-out has no agreed route for the monitor's and sensor's signals.
-- The SRAM macros have a typical timing view only, so every timing figure that uses
-  them is an estimate.
+- The shipping layout adds the corridor. Until it is built and signed off, the
+  hand-off views of f42ae4c fail their opening checks.
+
+Pin map
+-------
+
+.. include:: pin_map.rst
