@@ -478,8 +478,16 @@ as f42ae4c, and on it:
 
 A second copy with those 2,048 shapes removed by hand from the DEF and the GDS passed
 both opening checks. Its timing steps stopped, as they must, because the removed wires
-left 224 nets without parasitics. Every read-back has therefore been seen to pass and
-to fail, but no single layout has yet passed them all.
+left 224 nets without parasitics.
+
+Last, we copied a layout with the corridor from a development build of the main flow
+(die 3,018 x 1,886 um, not a recorded run) and ran ``make views`` on it, which passed
+every read-back, every damaged-copy step and the clock check. Its corridor is 16.3 um
+tall from y = 1,115.2 um, the abstract needed no drawn shape put back in either
+opening, and the worst slack lost by the resolved constraints was 0.288 ns at
+ss_100C_1v60. The model's hold slack of clk_core to m_axis_pix_tvalid came within
+48 ps of the block's own at ss_100C_1v60 and tt_025C_1v80, close to the 50 ps
+tolerance (the model is the more pessimistic).
 
 Not checked
 -----------
