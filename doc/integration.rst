@@ -8,11 +8,9 @@ built with one FFT lane (LANES = 1), so it makes one misregistration estimate ev
 time the block. The port list and the register map are in the Siarnaq-PCS interface
 specification, and the floorplan in Siarnaq-PCS floorplan and clocking.
 
-The shipping layout is not built yet. Every figure taken from a layout below comes
-from the signed-off layout of commit f42ae4c (run record signoff_05), through
-``make views`` and ``make pin-map`` on that layout, and is marked (f42ae4c). Those
-figures must be renewed from the shipping layout. On f42ae4c the die is
-3,013 x 1,883 um.
+Every figure below that is taken from a layout comes from the layout of release 1.0
+(commit fa19229, run record signoff_07), through ``make signoff``, ``make views`` and
+``make pin-map`` on that layout. Its die is 3,018 x 1,886 um.
 
 Clocks
 ------
@@ -46,9 +44,9 @@ Clocks
      - west edge, lower part, met3
      - asynchronous to the core and to camera A
 
-On f42ae4c clk_cfg enters at x = 1,503.5 um and clk_core at x = 1,509.5 um on the
-south edge, clk_pix_a at y = 1,392.3 um and clk_pix_b at y = 684.4 um on the west edge
-(see the pin map).
+clk_cfg enters at x = 1,505.8 um and clk_core at x = 1,511.8 um on the south edge,
+clk_pix_a at y = 1,395.0 um and clk_pix_b at y = 685.8 um on the west edge (see the
+pin map).
 
 clk_cfg is declared as a clock generated from clk_core at the block's pin, and the
 paths between the two domains are ordinary timed paths. The chip must deliver both
@@ -66,7 +64,7 @@ constraints.
 
 The chip balances its own tree to the block's insertion delay. The clock report
 (``siarnaq_pcs_clocks.rpt``) gives it for every region, and the totals in
-functional mode are (f42ae4c):
+functional mode are:
 
 .. list-table::
    :header-rows: 1
@@ -75,20 +73,20 @@ functional mode are (f42ae4c):
      - ss_100C_1v60, min to max (skew)
      - ff_n40C_1v95, min to max (skew)
    * - clk_core, with the clk_cfg exchange flops
-     - 2.866 to 3.471 ns (0.543)
-     - 1.065 to 1.284 ns (0.190)
+     - 2.660 to 3.177 ns (0.491)
+     - 0.982 to 1.192 ns (0.202)
    * - clk_cfg exchange flops alone
-     - 2.977 to 3.320 ns
-     - 1.108 to 1.254 ns
+     - 2.687 to 3.003 ns
+     - 0.990 to 1.107 ns
    * - clk_cfg, every sink
-     - 2.882 to 3.325 ns (0.260)
-     - 1.071 to 1.257 ns (0.115)
+     - 2.625 to 3.003 ns (0.229)
+     - 0.971 to 1.107 ns (0.081)
    * - clk_pix_a
-     - 1.504 to 1.677 ns (0.105)
-     - 0.568 to 0.636 ns (0.043)
+     - 1.593 to 1.778 ns (0.113)
+     - 0.599 to 0.675 ns (0.048)
    * - clk_pix_b
-     - 1.413 to 1.589 ns (0.116)
-     - 0.535 to 0.597 ns (0.039)
+     - 1.558 to 1.733 ns (0.105)
+     - 0.592 to 0.664 ns (0.044)
 
 Insertion runs from the earliest early arrival to the latest late one, with 5%
 derates, and the SRAM clock pins are among the sinks. Scan shift gives the same
@@ -168,8 +166,8 @@ Modes and scan
 In scan shift every regional clock gate is held open through its test enable, and the
 reset synchronizers are bypassed, so the reset pins act directly. Scan is muxed-D with
 eight chains on the south edge, each on one clock. The lengths come from the own scan
-check on f42ae4c, which traced every chain on the layout and shifted 4,096 bits
-through them on its netlist. No chain inverts its data.
+check on the release layout, which traced every chain on the layout and shifted 4,096
+bits through them on its netlist. No chain inverts its data.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +175,7 @@ through them on its netlist. No chain inverts its data.
    * - chain
      - ports
      - clock
-     - flops (f42ae4c)
+     - flops
    * - 0 to 4
      - scan_in[4:0] to scan_out[4:0]
      - clk_core
@@ -196,8 +194,8 @@ through them on its netlist. No chain inverts its data.
      - 212
 
 A bit entered at scan_in[i] leaves at scan_out[i] exactly the chain's length of shift
-cycles later. The chain lengths change with every layout, so the test program must
-take them from the shipping layout's own check.
+cycles later. The chain lengths change with every layout, so the test program must be
+regenerated whenever the block's layout changes.
 
 Port budgets
 ------------
@@ -256,14 +254,16 @@ west edge at mid-height) holds the chip's process monitor and thermal sensor, wh
 the block runs hottest. The layout marks it with routing obstructions on met1 to met4
 over the square and a hard placement blockage 6.9 um wider on every side. The block
 draws nothing of its own on met1 to met4 inside it, because its met4 straps are cut at
-the keep-out's edge. Its met5 supply straps pass over the keep-out and are the sensor's
-supply tap.
+the keep-out's edge.
 
-The sensor's signals leave through a corridor on met3. The layout marks it with one
-routing obstruction on met3, about 17 um tall, running from the keep-out's east edge to
-the die's east edge within the keep-out's height near its north end. The block has no
-met3 shapes in the corridor. Its own wires cross it on met1, met2 and met4, and its met4
-and met5 straps cross it.
+The sensor's signals leave through a corridor on met3 that runs from the keep-out's
+east edge to the die's east edge, flush with the keep-out's north end. It is 16.32 um
+tall and holds exactly 24 met3 tracks at the 0.68 um pitch, with their centres at
+y = 1,115.54 to 1,131.18 um. The layout marks it with one routing obstruction on met3
+and a placement blockage of the same size. The block has no met3 shapes in the
+corridor. Its own wires cross it on met1, met2 and met4, 59 met4 straps of each net
+cross it, and the northernmost VDD met5 strap (y = 1,126.08 um) runs above it over its
+whole length.
 
 .. list-table::
    :header-rows: 1
@@ -271,21 +271,28 @@ and met5 straps cross it.
    * - item
      - lower-left corner (um)
      - upper-right corner (um)
-   * - keep-out (f42ae4c)
-     - 1,016.9, 753.2
-     - 1,393.5, 1,129.8
-   * - placement blockage (f42ae4c)
-     - 1,010.0, 746.3
-     - 1,400.4, 1,136.7
-   * - corridor
-     - from the shipping layout
-     - from the shipping layout
+   * - keep-out, obstructions on met1 to met4
+     - 1,018.6, 754.4
+     - 1,395.8, 1,131.6
+   * - placement blockage of the keep-out
+     - 1,011.7, 747.5
+     - 1,402.7, 1,138.5
+   * - corridor, obstruction on met3 and placement blockage
+     - 1,395.8, 1,115.2
+     - 3,018.0, 1,131.52
+
+Fourteen met5 straps of each net pass over the keep-out from west to east, VDD at
+y = 772.48 to 1,126.08 um and VSS at y = 758.88 to 1,112.48 um. They are 1.6 um wide
+at 27.2 um per net, so VDD and VSS alternate every 13.6 um. The sensor takes its
+supply from them by placing its own via4 from a strap down to its own met4 inside the
+keep-out. The block has no met4 and no via4 under the straps there, so a tap can go
+anywhere along the 377.2 um that each strap spends over the square. The sensor's own
+current is not in the block's IR figures, and its wiring must keep the kit's spacing
+to the block's shapes around both openings.
 
 In the abstract the keep-out is open on every layer below met5 (no obstruction and no
-pin shape), and the corridor is open on met3. The met5 supply pins over the keep-out
-stay in the abstract (14 VDD and 14 VSS straps on f42ae4c), so the sensor can take its
-supply from them. The sensor's own current is not in the block's IR figures, and its
-wiring must keep the kit's spacing to the block's shapes around both openings.
+pin shape), and the corridor is open on met3. The met5 straps over the keep-out stay
+in the abstract as supply pin shapes, 14 for VDD and 14 for VSS.
 
 ``make views`` finds both openings in the routed DEF by query, the keep-out as the
 square covered on met1 to met4 and by a hard placement blockage, the corridor as the
@@ -296,16 +303,18 @@ Power
 -----
 
 The block's supply pins are its met5 straps, VDD and VSS, which run east to west across
-the core and stop 10 um inside the die (68 straps per net, 1.6 um wide at a pitch of
-27.2 um per net, from x = 10.12 to 3,002.88 um on f42ae4c). The chip must join every
+the core and stop about 10 um inside the die (68 VDD and 69 VSS straps, 1.6 um wide at a
+pitch of 27.2 um per net, from x = 10.12 to 3,007.94 um). The chip must join every
 strap at both its west and east ends, because the block's static IR analysis feeds each
-strap 1 um inside both ends and nowhere else. The supply table of the pin map lists
-them.
+strap 1 um inside both ends and nowhere else (136 points on VDD and 138 on VSS). The
+supply table of the pin map lists the straps.
 
 The IR limit of 3% per rail is shared between the chip's grid up to the strap ends and
 the block, since the drops add. We take 1% (16 mV at 1.60 V) for the block and leave 2%
-(32 mV) for the chip up to the strap ends. Sign-off measured 4.96 mV (0.28%) inside the
-block on f42ae4c, with 8 mW for each SRAM and the supply fed at both strap ends.
+(32 mV) for the chip up to the strap ends. Sign-off measured 5.50 mV (0.344%) on VDD
+and 5.44 mV on VSS inside the block at ss_100C_1v60, both at u_ring_b1.u_macro (an
+SRAM of ring B), with the supply fed at both strap ends and a total power of
+102.07 mW. Both drops are estimates, because each SRAM is taken to draw 8 mW.
 
 Timing models and constraints
 -----------------------------
@@ -339,8 +348,8 @@ can give every corner the slow clock-to-output delays and so hide hold misses.
   SRAMs) and the clock insertion inside the block.
 - The clock-to-output arcs carry no derate. The chip must derate the model's delays
   by 5% early and late, as it derates any cell, and must not derate its checks.
-  Without that derate clk_core to m_axis_pix_tvalid reads 0.275 ns early at
-  ss_100C_1v60 (f42ae4c).
+  Without that derate the model's late arrival of clk_core to m_axis_pix_tvalid at
+  ss_100C_1v60 is 0.260 ns early, and its early arrival 0.228 ns late.
 - The models are written without driving cells on the inputs, so the chip's own
   drivers set the input slews. Outputs are tabled against the total load including
   the block's wire to the pin.
@@ -356,25 +365,31 @@ delay is moved from the register nearest the mean to the block's clock pin by th
 register's arrival, late for input delays and early for output delays in setup, and
 the other way round in hold. The numbers therefore hold at their own corner and on
 their own layout, and the comment at the head of each file names the reference
-registers and their arrivals. For example, at ss_100C_1v60 on f42ae4c clk_core's
-reference arrives 2.989 ns early and 3.303 ns late, so the 6.0 ns output budget
-becomes an output delay of 3.011 ns at the pin.
+registers and their arrivals. For example, at ss_100C_1v60 clk_core's reference
+register (u_histogram.dividend[0]) arrives 2.735 ns early and 3.023 ns late, so the
+6.0 ns output budget becomes an output delay of 3.265 ns at the pin.
 
 Plain delays at the pin cannot carry the timer's credit for the clock path that a
 port's register shares with the reference register, so the resolved files are tighter
 than the block's own constraints by up to the spread between the reference register's
-early and late arrival (0.315 ns at ss_100C_1v60 on f42ae4c). One path runs the other
-way. The reset bounds ignore clock arrivals, and in scan shift the reset pins reach
-the AXI4-Lite ready outputs through the synchronizer bypass. On that path the resolved
-output delay gives the reference arrival back, so rst_cfg_n to s_axil_arready has
-5.944 ns of slack with the plain file against 2.953 ns with the block's own at
-ss_100C_1v60 (f42ae4c). The chip should keep its own bound on that scan path.
+early and late arrival (0.288 ns for clk_core at ss_100C_1v60). One path runs the
+other way. The reset bounds ignore clock arrivals, and in scan shift the reset pins
+reach the AXI4-Lite ready outputs through the synchronizer bypass. On that path the
+resolved output delay gives the reference arrival back, so rst_cfg_n to
+s_axil_arready has 4.458 ns of slack with the plain file against 1.762 ns with the
+block's own at ss_100C_1v60. It is the block's worst path in scan shift, and the chip
+should keep its own bound on it.
 
 The files also carry the clocks, the case analysis of the mode, the derates, the
 loads and driving cells, the max transition and the timing exceptions. The exceptions
 keep the block's reasons. The resets are bounded from the pins, and the pixel clock
 crossings are bounded to 10 ns without hold checks, because they pass only through
 Gray-coded FIFO pointers and synchronizers.
+
+When the files are timed, OpenSTA warns (1062) that the generated clock clk_cfg has no
+path from clk_core to its source pin. This is expected, because the divider is in the
+chip, and the warning comes after the files are read, so the read-back does not count
+it.
 
 Hand-off views
 --------------
@@ -454,40 +469,81 @@ refuse a damaged copy:
 The target also fails where the clock check misses a target, after the other views and
 the clock report have been written.
 
-What was run on f42ae4c
------------------------
+What was run on the release layout
+----------------------------------
 
-We ran ``make views`` on copies of the f42ae4c DEF and GDS in a build folder of our
-own. The old layout has no corridor, so we added the corridor's obstruction to a copy
-of the DEF at y = 1,108.8 to 1,125.8 um, above the stream pins. That copy times exactly
-as f42ae4c, and on it:
+``make signoff`` rebuilt the release layout from a clean checkout of fa19229, and
+``make views`` then ran on that build. Every read-back passed, each one refused its
+damaged copy, and the clock check passed.
 
-- The abstract read-back and the GDS check failed, as they must. The abstract kept
-  the 2,048 met3 shapes that the layout draws in the corridor (1,062 pieces of supply
-  via stacks and 986 wire shapes of 224 signal nets), and the GDS shows the same 2,048.
-  Nothing is drawn in the keep-out below met5, because the met4 straps of f42ae4c
-  already stop short of it.
-- The constraints of both modes at the three corners read back. The worst slack lost
-  against the block's own constraints was 0.315 ns at ss_100C_1v60, 0.173 ns at
-  tt_025C_1v80 and 0.118 ns at ff_n40C_1v95.
-- Each model agreed with the block's own timing within 34 ps at ss_100C_1v60, 36 ps
-  at tt_025C_1v80 and 30 ps at ff_n40C_1v95, the largest difference each time being
-  the hold slack of clk_core to m_axis_pix_tvalid. The ff_n40C_1v95 model against
-  the ss_100C_1v60 timing was refused with differences of up to 3.76 ns.
-- Every damaged copy was refused as required, and the clock check passed.
+.. list-table::
+   :header-rows: 1
 
-A second copy with those 2,048 shapes removed by hand from the DEF and the GDS passed
-both opening checks. Its timing steps stopped, as they must, because the removed wires
-left 224 nets without parasitics.
+   * - read-back
+     - result on the release layout
+     - damaged copy, refused
+   * - abstract
+     - 214 obstructions were cut from the openings and no drawn shape had to be kept.
+       The abstract read back at 3,018 x 1,886 um with the DEF's 203 pins (2 of them
+       supply), the keep-out open on the wells, li1 and met1 to met4 with their vias,
+       and the corridor (1,622.2 x 16.3 um) open on met3.
+     - the closed copy, for both its met3 obstruction in the corridor and its met4
+       obstruction in the keep-out
+   * - GDS
+     - nothing is drawn below met5 in the keep-out, nor on met3 in the corridor
+     - the keep-out moved west by its width, where 24 layers draw (81,941 shapes on
+       met1 alone)
+   * - constraints
+     - all six files read with 4 clocks and 386 port slacks each. The worst slack lost
+       against the block's own constraints was 0.288 ns at ss_100C_1v60, 0.163 ns at
+       tt_025C_1v80 and 0.109 ns at ff_n40C_1v95, the same in both modes and each
+       time on an m_axis_est_tdata bit.
+     - the copy with m_axis_pix_tvalid renamed (3 warnings, the port untimed) and the
+       one with clk_pix_b renamed (33 warnings, the clock missing)
+   * - timing models
+     - each model has the layout's 201 signal pins, and its 6 checks came within
+       48 ps of the block's own timing at ss_100C_1v60 and tt_025C_1v80 and within
+       33 ps at ff_n40C_1v95
+     - the ff_n40C_1v95 model against the ss_100C_1v60 timing, with differences of up
+       to 3.50 ns
 
-Last, we copied a layout with the corridor from a development build of the main flow
-(die 3,018 x 1,886 um, not a recorded run) and ran ``make views`` on it, which passed
-every read-back, every damaged-copy step and the clock check. Its corridor is 16.3 um
-tall from y = 1,115.2 um, the abstract needed no drawn shape put back in either
-opening, and the worst slack lost by the resolved constraints was 0.288 ns at
-ss_100C_1v60. The model's hold slack of clk_core to m_axis_pix_tvalid came within
-48 ps of the block's own at ss_100C_1v60 and tt_025C_1v80, close to the 50 ps
-tolerance (the model is the more pessimistic).
+The comparison of the models at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - setup slack, model / block (ns)
+     - hold slack, model / block (ns)
+   * - m_axis_pix_tvalid
+     - clk_core
+     - 7.465 / 7.465
+     - 4.275 / 4.323
+   * - s_axil_wdata[0]
+     - clk_cfg
+     - 27.122 / 27.122
+     - -2.071 / -2.071
+   * - cam_a_data[0]
+     - clk_pix_a
+     - 11.467 / 11.467
+     - -0.591 / -0.592
+
+The largest difference at every corner is the hold slack at m_axis_pix_tvalid, where
+the model is the more pessimistic. At 48 ps it is close to the 50 ps tolerance. The
+hold slacks at s_axil_wdata[0] and cam_a_data[0] are negative in this comparison only,
+because it gives each probed input a delay of 0 against its clock instead of its
+budget. They say nothing about the block's hold margin. With the real budgets,
+sign-off found every hold check met.
+
+The clock check passed with clk_core at 3.177 ns insertion and 0.491 ns skew,
+clk_pix_a at 1.778 and 0.113 ns, clk_pix_b at 1.733 and 0.105 ns, and a worst
+regional enable slack of 8.307 ns. The clock report holds the 9 regional gates at both
+corners in both modes.
+
+Beside ``make views`` we timed two paths in OpenSTA on the views: rst_cfg_n to
+s_axil_arready in scan shift with the plain file, and the slow model's clk_core to
+m_axis_pix_tvalid without the derate. Both are quoted above.
 
 Not checked
 -----------
@@ -502,24 +558,25 @@ Not checked
   not name. It is not material, but the chip's stream must drop or map it.
 - The constraints and models at tt_025C_1v80 are written and read back, but the clock
   report covers the slow and fast corners only.
-- The corridor's figures, and every figure marked (f42ae4c), wait for the shipping
-  layout.
 
 Status
 ------
 
-The block is signed off on run record signoff_05: ``make signoff`` from a clean
-checkout of f42ae4c rebuilt every stage to the GDS, the sign-off command gave SIGNOFF
-PASS in both modes at the three corners, and every own check passed.
+The block is signed off on run record signoff_07, the layout of release 1.0.
+``make signoff`` from a clean checkout of fa19229 rebuilt every stage to the GDS, the
+sign-off command gave SIGNOFF PASS in both modes at the three corners, and every own
+check passed.
 
-- Setup slack +0.295 ns (func) and +2.953 ns (shift) at ss_100C_1v60, hold slack
-  +0.093 ns at ff_n40C_1v95, with extracted parasitics and 5% OCV.
-- clk_core insertion delay 3.471 ns and skew 0.543 ns at the slow corner, clk_cfg's
-  exchange flops included, so only 29 ps remain against the 3.5 ns target.
-- Static IR drop 4.96 mV (0.28%) with the supply fed at both ends of every met5 strap.
-- Standard-cell power with both cameras stopped is 11.9% of the workload's.
-- The shipping layout adds the corridor. Until it is built and signed off, the
-  hand-off views of f42ae4c fail their opening checks.
+- Setup slack +1.231 ns (func) and +1.762 ns (shift) at ss_100C_1v60, hold slack
+  +0.082 ns at ff_n40C_1v95, with extracted parasitics and 5% OCV.
+- clk_core insertion delay 3.177 ns and skew 0.491 ns at the slow corner, clk_cfg's
+  exchange flops included, against targets of 3.5 and 0.6 ns.
+- 93.4% of the clk_core flops and SRAM clock pins are behind regional gates.
+- Static IR drop 5.50 mV (0.344%) at ss_100C_1v60 with the supply fed at both ends of
+  every met5 strap.
+- Standard-cell power with both cameras stopped is 13.4% of the workload's at
+  ss_100C_1v60.
+- The hand-off views of this layout pass every read-back and opening check.
 
 Pin map
 -------
