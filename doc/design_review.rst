@@ -11,12 +11,12 @@ RTL, the testbench and the floorplan scripts.
 The testbench runs are named by their plusargs and the case inside them, as the
 top-level testbench and the bench list of the design description hold them. The
 design is built at LANES = 1, its default, for ``make bench``, and at LANES = 2 for
-``make bench-lanes2``, with each lane count's own expected files. When this table was
-last brought up to date we built the committed RTL and testbench with the simulator
-and ran all twelve runs at both lane counts, and every run passed. We did not run the
-sign-off command's own bench check, the flow or the project's own checks. Where a row
-gives a result of the flow or of the own checks, it is taken from the run records or
-from the Siarnaq-PCS own checks notes.
+``make bench-lanes2``, with each lane count's own expected files. The result column
+is that of release 1.0 (commit fa19229). Its clean sign-off run (run record signoff_07)
+ran the sign-off command's bench check (the twelve runs at LANES = 1 on the RTL and
+from three start states on the netlists), its crossing check, the whole layout flow and
+the project's own checks. ``make bench-lanes2`` and ``make model-check`` were run on
+the same commit, and every run passed.
 
 Review table
 ------------
@@ -94,7 +94,7 @@ Review table
        not-empty. The FIFO holds 16 entries.
      - ``+test=idle_restart``, case idle: both cameras stop until every region closes,
        then A restarts alone, B alone, then both; ``+test=idle_power`` for the activity
-     - fixed, passes. The idle power target is missed for other reasons (R2-14).
+     - fixed, passes
    * - DR-7
      - A reset of one domain cleared only its own FIFO pointer. A write pointer that
        jumps from Gray 11110 to 00000 can be captured as 10000, so 11 stale entries with
@@ -140,7 +140,7 @@ Review table
        reads one word a cycle from its own port.
      - ``+test=workload``: estimate cycles and every packet against the model; the
        model's check of the packed inverse (``make model-check``)
-     - fixed, the bench passes; the model check was not rerun here
+     - fixed, passes
    * - DR-11
      - Every macro has pins on all four sides, so a macro flush with a die edge blocks
        its address, clock and select pins, and 40 um channels at both ends push the
@@ -150,10 +150,8 @@ Review table
        corner macros, and ring rows of 1,461.2 um.
      - ``make check-floorplan`` in CI (macro channels, orientation, pin sides); the
        routed layout of ``make final``
-     - fixed. The run records give route_01 and route_02 routed with no violation. The
-       floorplan check on the final layout of the clean sign-off run failed where its
-       chain walk stopped at a repair buffer, and the sign-off pending list reports it
-       passing since the check traces such buffers; not run here
+     - fixed, passes: the floorplan check in CI and the own final floorplan check of
+       signoff_07, and sign-off's routing check with no violation
    * - R2-1
      - A new along-track shift applied at once by moving the read point of the line
        delays skips output lines or sends them twice. A step of dy from -3 to 6 skips
@@ -176,8 +174,8 @@ Review table
        only one stage after its own reset has taken effect.
      - ``+test=resets`` with ``+seed=1`` to ``+seed=3``; the clock-domain crossing check
        of sign-off
-     - fixed, the resets runs pass. The run records give the crossing check passing on
-       route_02 (6 of 6); not run here
+     - fixed, passes: the resets runs and sign-off's crossing check (6 of 6) in
+       signoff_07
    * - R2-3
      - Bins without cross-power, normalized to a unit phasor, add noise phasors of full
        weight. On a web of stripes along the motion most bins are empty, and the sum
@@ -265,11 +263,18 @@ Review table
        on met1 to met4 all around it and carries its supply on met5, and offers no
        feed-through port or channel to a die edge.
      - medium
-     - Open. A routing channel from the keep-out to an edge, or feed-through ports in
-       the block, must be agreed with the chip. The supply straps over the keep-out can
-       feed the sensor if the chip accepts the block's supply noise.
-     - none yet; the floorplan check covers only the emptiness of the keep-out
-     - open
+     - Fixed in the floorplan. The keep-out is closed to the block on met1 to met4,
+       its supply straps included, and left open in the abstract, while the met5
+       straps of both supply nets cross it for the sensor to tap. A corridor of 24
+       met3 tracks runs flush with the keep-out's north edge to the block's east edge,
+       with no rows, cells or met3 wires of the block in it. The integration notes
+       give its coordinates.
+     - ``make check-floorplan`` in CI (the corridor is found, no block wire or strap
+       lies in the keep-out on met1 to met4 or in the corridor on met3, and a copy
+       with a met3 wire across the corridor is refused); the own final floorplan check
+       on the routed layout; the abstract's read-back in ``make views``
+     - fixed, passes in signoff_07; the abstract's read-back of ``make views`` on
+       its layout
    * - R2-11
      - With dy = -7, an output line within the last 7 lines of camera A's frame needs
        camera B's line y + 7, which its frame does not have. The blender learned that the
@@ -282,7 +287,7 @@ Review table
        beyond camera A's last line are then missing. This needs both cameras' frames to
        hold the same number of lines.
      - ``+test=dx_and_peaks``, case peak_edges, latency of every output pixel
-     - fixed, passes. The sign-off pending list still names this miss.
+     - fixed, passes
    * - R2-12
      - The specification fixed neither the length of the end-of-period scan nor which
        line of camera B first takes a period's gain and offset when the scan ends as that
@@ -293,21 +298,21 @@ Review table
        once both cameras have started line P, and period k's values apply exactly from
        line 0 of camera B's period k + 1.
      - ``+test=histogram``, case histogram, every output pixel against the model
-     - fixed, passes. The sign-off pending list still names this miss.
+     - fixed, passes
    * - R2-13
      - The statement of work asks for each estimate in at most 1,300 core cycles and
        accepts one lane with a refresh every 8 lines. The block is built with one lane
-       (40,738 cells in the current synthesis against the planned 38,000), and its
+       (about 41,000 cells in synthesis against the planned 38,000), and its
        estimate then takes 2,445 cycles in the workload run.
      - medium
-     - Open. The specification holds the 1,300 cycles with two lanes and allows up to
-       2,600 with one, and the testbench checks 1,300 cycles per 4 lines of refresh,
-       since one lane cannot finish an estimate in 1,300 cycles and the statement of
-       work accepts one lane. That reading needs the agreement of the statement of
-       work's owner. LANES = 2 meets 1,300 cycles (1,274 in the workload run) at about
-       7,000 cells more.
-     - ``+test=workload`` at both lane counts
-     - passes on the 2,600-cycle reading
+     - Closed. The statement of work accepts one to two lanes and says that with one
+       lane the refresh falls to every 8 lines, so the 1,300 cycles hold per 4 lines
+       of refresh. The specification holds 1,300 cycles per estimate with two lanes
+       and 2,600 with one, and the sign-off goal on estimate cycles per 4 lines judges
+       the figure. LANES = 2 meets 1,300 cycles per estimate (1,274 in the workload
+       run) at about 7,000 cells more.
+     - ``+test=workload`` at both lane counts; the sign-off goals
+     - closed, passes in signoff_07: 2,445 cycles every 8 lines, 1,222.5 per 4 lines
    * - R2-14
      - With both cameras stopped from reset on, the transpose and peak region stays
        open, because its enable waits for a peak result that never comes. The free
@@ -321,8 +326,7 @@ Review table
        behind a gate that stops after 255 idle cycles (R2-19). The pixel clocks keep
        running, as a stopped camera's receiver clock does.
      - ``make check-idle-power`` with ``+test=workload`` and ``+test=idle_power``
-     - fixed, passes: 11.8% (3.08 against 26.06 mW) in the clean sign-off run of
-       e99d052
+     - fixed, passes: 13.4% (2.868 against 21.424 mW) at ss_100C_1v60 in signoff_07
    * - R2-15
      - After a reset of minimum length m_axis_pix_tlast and m_axis_pix_tuser stay
        unknown in a four-state simulation, because the blender's output stage drives
@@ -331,8 +335,7 @@ Review table
      - Fixed in the RTL. tlast and tuser are qualified by tvalid, and all twelve bench
        runs still pass.
      - ``make check-reset-outputs``, on the RTL and the netlist
-     - fixed; the own checks report the check passing on the RTL and the netlist of
-       the clean sign-off run
+     - fixed, passes on the RTL and the netlist in signoff_07
    * - R2-16
      - Every clk_core register is cleared synchronously, two edges after the
        synchronizer sees rst_core_n. In a gate-level run from an all-ones start state
@@ -346,8 +349,7 @@ Review table
        stream beat before the first reset has reached the stream registers.
      - sign-off's gate-level runs of every test from the start states seed2, seed3 and
        all ones
-     - fixed, passes: 24 of 24 gate-level runs in the clean sign-off runs of 9d3bf00 and
-       e99d052
+     - fixed, passes: 24 of 24 gate-level runs in signoff_07
    * - R2-17
      - In the gate-level idle_power run, with both cameras stopped, two or three pixels
        leave the pixel stream from every start state and on both netlists, while the RTL
@@ -359,7 +361,7 @@ Review table
        sink judged nothing before the first reset had acted.
      - sign-off's gate-level run of ``+test=idle_power``; the RTL bench from random and
        all-ones starts
-     - fixed, passes in the clean sign-off runs of 9d3bf00 and e99d052
+     - fixed, passes in signoff_07
    * - R2-18
      - The blender counted the gap since camera A's last line start on the blend
        region's gated clock. With the region closed between lines the count ran short
@@ -386,3 +388,19 @@ Review table
        idle run's STATUS check, all runs at both lane counts and from random starts,
        the engine unit test
      - fixed, passes
+   * - R2-20
+     - Found while killing the surviving mutants. A camera B line that starts in the
+       cycle in which the blender settles the B slot of the next output line (its CHECK
+       state) was stored into that slot, because the output line's protection of its
+       slot began one cycle later. Under a long stall of the pixel stream, with camera B
+       21 lines ahead, output line 11 of the sweep went out blended with B line 32 from
+       its second pixel on, and pix_overflow did not pulse.
+     - high
+     - Fixed in the RTL after the freeze, since a failing test gave the reason. The
+       B line is refused in that cycle too, as one that meets the output line being
+       sent, and pix_overflow pulses.
+     - ``+test=backpressure``, case ramp_race (twenty release offsets of the pixel
+       stream around the B line start; every line keeps its own B line with a
+       pix_overflow pulse or goes out with camera A alone)
+     - fixed, passes in signoff_07 and at LANES = 2; the case failed at one offset
+       on the frozen blender

@@ -55,15 +55,25 @@ microns, and the width is 1.6 h rounded up.
      - 584,422 um2
      - 5,786,039 um2
      - 3,071 x 1,919 um
-   * - LANES = 1, as the outline step sizes it for route_02's netlist
+   * - LANES = 1, route_02's netlist
      - 518,760 um2
      - 5,641,580 um2
      - 3,032 x 1,895 um
+   * - LANES = 1, the RTL of 0d3d843 (signoff_05)
+     - 486,985 um2
+     - 5,570,969 um2
+     - 3,013 x 1,883 um
+   * - LANES = 1, the frozen RTL of 99a1d4d (release 1.0)
+     - 495,489 um2
+     - 5,589,867 um2
+     - 3,018 x 1,886 um
 
-The block is built with one lane, so the last row is the outline now in use. After
-placement and the tree route_02 holds 555,100 um2 of cells, 45.6% of the core. The
-outline is fixed from the synthesized area at RTL freeze, and the flow recomputes it
-from every synthesis until then. The ring rows need the die's middle east of 1,461.2 um, so the die may not be
+The block is built with one lane, so the last row is the outline in use. The sign-off
+limits hold the die area to within 1% of the 3,013 x 1,883 um outline set at the first
+freeze, and release 1.0's 5,691,948 um2 lies 0.3% above it. The blender fix of 99a1d4d
+changed one gate, yet synthesis came out 1.7% larger. The routed layout of release 1.0
+holds 532,288 um2 of cells, 45.7% of the core with the macros. The outline step recomputes
+the die from every synthesis. The ring rows need the die's middle east of 1,461.2 um, so the die may not be
 narrower than about 2,925 um without moving the clock pins.
 
 Macros and channels
@@ -109,27 +119,48 @@ Keep-out
 
 The keep-out is a square of a fifth of the die height on a side, centred 40% in from the
 west edge at mid-height, for the chip's process monitor and thermal sensor. On the
-3,032 x 1,895 um die it is 379 um on a side, from x = 1,023.3 to 1,402.3 um and
-y = 758 to 1,137 um. met1 to
-met4 obstructions keep signal wires out of it, and the supply straps on met4 and met5
-pass over it. The rows are cut and a placement blockage is laid one routing cell
-(6.9 um) wider than the obstruction, because cells set against the obstruction left
-pins in routing cells with no free track.
+3,018 x 1,886 um die it is 377.2 um on a side, from x = 1,018.6 to 1,395.8 um and
+y = 754.4 to 1,131.6 um. Obstructions on met1 to met4 keep every wire of the block out
+of it, supply straps included, so the met4 straps stop at its edges and those layers are
+left whole to the sensor. The met5 straps of both supply nets pass over it, and the
+sensor takes its supply from them. The rows are cut and a placement blockage is laid
+one routing cell (6.9 um) wider than the obstruction, because cells set against the
+obstruction left pins in routing cells with no free track.
 
 The keep-out clears the ring rows and u_xpose by about 315 um. Those bands hold ring A's
 logic and input A to the north, ring B's logic and input B to the south, and the
 cross-power unit, the peak search and the sequencer between u_xpose and the keep-out,
 so the hottest logic surrounds the sensor.
 
-The block gives the keep-out no signal path to a die edge. That route is still to be
-agreed with the chip.
+Sensor corridor
+---------------
+
+The sensor's signals leave the keep-out eastwards through a corridor of 24 met3 tracks
+that runs flush with the keep-out's north edge to the die's east edge. We chose met3
+and the east edge for these reasons:
+
+- Every macro closes met1 to met4 over its whole area, and u_xpose, ring A and ring B
+  lie west, north and south of the keep-out, so east is the only straight way out.
+- The clk_core trunk runs north on met4 in the channel east of the keep-out, and the
+  pixel side's logic is fed by north-south wires on met2 and met4. A horizontal
+  corridor on met3 crosses both without taking a vertical track.
+- The stream pins on the east edge lie within 160 um of mid-height, below the corridor.
+
+The flow finds the keep-out's met3 obstruction and the met3 track grid, takes the
+highest track whose half pitch fits under the keep-out's north edge, and lays a met3
+obstruction 24 pitches (16.32 um) high from the keep-out's east edge to the die edge,
+so that the band holds exactly 24 tracks. Rows within a met3 pitch of it are cut too, so
+no met1 rail lies under it or at its edge, where the rail's via stack would need met3. Block wires cross the corridor on met1, met2 and met4, and
+the met4 straps cross it. It costs the pixel side about 22 um of rows over 1,620 um,
+under 1% of the core. The coordinates are in the Siarnaq-PCS integration notes.
 
 Pins
 ----
 
 Each pin group is spread evenly over its stretch of edge, with buses in index order.
 North and south pins are on met2, east and west pins on met3. The stretches follow the
-die, and the figures below are those of the 3,032 x 1,895 um die.
+die, and the figures below are the pins' centres on the 3,018 x 1,886 um die of
+release 1.0. The pin map beside the integration notes gives every pin's place.
 
 .. list-table::
    :header-rows: 1
@@ -139,25 +170,25 @@ die, and the figures below are those of the 3,032 x 1,895 um die.
      - stretch
    * - clk_pix_a, rst_pix_a_n, camera A inputs
      - west, between u_xpose and ring A
-     - y = 1,176 to 1,433 um
+     - y = 1,181 to 1,415 um
    * - clk_pix_b, rst_pix_b_n, camera B inputs
      - west, between ring B and u_xpose
-     - y = 462 to 719 um
+     - y = 472 to 705 um
    * - clk_core, clk_cfg
      - south, within 6 um of the middle
-     - x = 1,510 to 1,522 um
+     - x = 1,505.8 and 1,511.8 um
    * - rst_core_n, rst_cfg_n
      - south, just east of the clocks
-     - x = 1,536 to 1,556 um
+     - x = 1,534 and 1,544 um
    * - test_mode, scan_en, scan_in, scan_out
      - south, between the resets and u_hist
-     - x = 1,576 to 1,774 um
+     - x = 1,574 to 1,758 um
    * - pixel and estimate streams
      - east, within 160 um of mid-height
-     - y = 787.5 to 1,107.5 um
+     - y = 786 to 1,100 um, below the sensor corridor
    * - AXI4-Lite
      - north, between ring A and u_delay_a
-     - x = 1,501 to 2,512 um
+     - x = 1,506 to 2,493 um
 
 Clock trunk and regional gates
 ------------------------------
@@ -176,7 +207,11 @@ input B, histogram, blend) has one integrated clock gate. With one lane there is
 lane B, so nine gates are placed. Before the tree is built, each gate is fixed at the point of the trunk
 nearest the centre of the sinks that it clocks, which is where the trunk enters its
 region. The tree builder then treats the gates as taps of the trunk, builds the local
-trees below them and balances the gated branches against the free ones. The sequencer,
+trees below them and balances the gated branches against the free ones. The tree is
+built from the kit's strong clock inverters and buffers (clkinv_16, clkinv_8, inv_16,
+inv_12, bufinv_16, bufinv_8, bufbuf_16, buf_12, clkbuf_16, clkbuf_8) and a few smaller
+ones for balancing. Left to choose, the tree builder kept to the clkbuf family alone on
+this floorplan, which added 0.7 ns to every tree (run record clock_01). The sequencer,
 the estimate stream's output registers, the clk_cfg exchange registers and the read
 sides of the input FIFOs stay on the free trunk. At least 85% of the clk_core flops
 must sit behind the regional gates.
@@ -192,14 +227,14 @@ The own checks time each enable into its gate with the tree in place.
 
 clk_cfg drives about 150 sinks, the register bank under the AXI4-Lite pins and the
 exchange registers, and would arrive about 0.8 ns before clk_core at the slow corner.
-After the trees are built, clock buffers are added after the clk_cfg pin until its mean
-arrival lies within half a buffer of clk_core's, which keeps the exchange registers
+After the trees are built, clkbuf_2 cells are added after the clk_cfg pin until the
+middle of the exchange registers' arrivals lies within half a cell of the middle of
+clk_core's, which puts the exchange registers inside clk_core's spread and keeps them
 within the 0.6 ns skew limit. Each pixel clock drives a short tree from its west pin to
 its input unit's write side, within 3.0 ns of insertion and 0.5 ns of skew.
 
-The own checks report these figures for the final layout of a clean sign-off run at
-ss_100C_1v60 in functional mode (Siarnaq-PCS own checks, results). We have not measured them ourselves.
-Sign-off's own figures on route_02 are 2.720 ns of clock latency and 0.203 ns of skew.
+The own checks report these figures for the final layout of the clean sign-off run
+at ss_100C_1v60 in functional mode (run record signoff_07, release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -209,19 +244,19 @@ Sign-off's own figures on route_02 are 2.720 ns of clock latency and 0.203 ns of
      - reported
    * - clk_core insertion delay, every region and the clk_cfg exchange registers
      - at most 3.5 ns
-     - at most 2.909 ns
+     - 3.177 ns
    * - clk_core skew
      - at most 0.6 ns
-     - 0.469 ns
+     - 0.491 ns
    * - pixel clock insertion delay and skew
      - at most 3.0 ns and 0.5 ns
-     - at most 1.180 ns and 0.052 ns
+     - 1.778 and 0.113 ns (clk_pix_a), 1.733 and 0.105 ns (clk_pix_b)
    * - worst regional enable slack at its gate
      - positive
-     - 8.491 ns
+     - +8.307 ns
    * - clk_core sinks behind the regional gates
      - at least 85%
-     - 93.5%
+     - 93.4%
 
 Power grid
 ----------
@@ -247,21 +282,23 @@ Power grid
      - 27.2 um
 
 Each SRAM carries its supply as a met4 ring, which the met5 straps reach through vias.
-The met5 straps are the block's supply pins. They span the core and stop 10 um inside
-the die, and the chip joins them at their west and east ends only. An analysis of the
-drop must therefore feed each strap just inside both ends and nowhere else, because a
-feed along the whole strap would hide the drop that it carries.
+The met4 straps stop at the keep-out's edges, and the met5 straps cross it, so the
+sensor can tap both supply nets from above. The met5 straps are the block's supply
+pins. They span the core and stop 10 um inside the die, and the chip joins them at
+their west and east ends only. An analysis of the drop must therefore feed each strap
+just inside both ends and nowhere else, because a feed along the whole strap would hide
+the drop that it carries.
 
 The static IR limit is 3% per rail, which is 48 mV at the slow corner (1.60 V). We
 estimate the drop along the met5 straps, which carry the current across the block.
-On the 3,032 x 1,895 um die a strap of 3,012 um at 1.6 um wide and 0.0285 ohm per square
-has 53.7 ohm, and about 69 straps per net share the current. With a uniform load and a feed
+On the 3,018 x 1,886 um die a strap of 2,998 um at 1.6 um wide and 0.0285 ohm per square
+has 53.4 ohm, and 68 straps per net share the current. With a uniform load and a feed
 at both ends, the drop at the middle of a strap is ``I R / 8``:
 
-``drop = P / (1.60 V x 69) x 53.7 ohm / 8 = 0.061 mV per mW``
+``drop = P / (1.60 V x 68) x 53.4 ohm / 8 = 0.061 mV per mW``
 
-The eight SRAMs at 8 mW each give 64 mW and about 4 mV, and the 115.7 mW of the whole
-block in the workload give about 7 mV. The straps alone would reach 48 mV at about
-790 mW, so the grid has a wide margin, and the met4 straps and the vias come on top of
-this estimate, as does the chip's share of the drop. Sign-off's static analysis of
-route_01, fed at the strap ends, gives 5.1 mV (0.28%), which we have not repeated.
+The eight SRAMs at 8 mW each give 64 mW and about 4 mV, and the 102 mW of the whole
+block in the workload at ss_100C_1v60 give about 6.2 mV. The straps alone would reach
+48 mV at about 780 mW, so the grid has a wide margin, and the met4 straps and the vias
+come on top of this estimate, as does the chip's share of the drop. Sign-off's static
+analysis at ss_100C_1v60 of release 1.0, fed at the strap ends, gives 5.50 mV (0.34%).

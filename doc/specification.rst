@@ -9,8 +9,8 @@ a gain and offset from both strips' histograms, and a linear weight ramp. It is 
 flat block in sky130hd at 75 MHz with eight single-port-plus-read-port SRAM macros.
 
 The block is planned at about 38,000 standard cells, an estimate from the unit
-areas of the plan. Synthesis of the frozen RTL at LANES = 1 gives 39,353 cells (the
-clean rebuild of commit f42ae4c). The limit of 76,000 cells in the sign-off limits is
+areas of the plan. Synthesis of the frozen RTL at LANES = 1 gives 41,144 cells (the
+clean rebuild of release 1.0, commit fa19229). The limit of 76,000 cells in the sign-off limits is
 a ceiling, set at twice the estimate because synthesis settings alone move the count
 by about half, and not the planned size.
 

@@ -39,9 +39,15 @@ as a pass.
      - standard-cell power with both cameras stopped, against the workload's
      - at most 15%
    * - ``check-final-floorplan``
-     - the flow's floorplan check (outline, keep-out, pins, macros, layers, chains)
-       on the final layout
+     - the flow's floorplan check (outline, keep-out, sensor corridor, every wire and
+       strap against both, pins, macros, layers, chains) on the final layout
      - as in Siarnaq-PCS floorplan and clocking
+
+The floorplan check finds the corridor as the met3 obstruction from the keep-out's
+east edge to the die's, and fails on any block wire, strap or via on met1 to met4 in
+the keep-out or on met3 in the corridor. Seen to fail: ``make check-floorplan`` runs it
+on a copy of the placed DEF with a met3 wire across the corridor, which it must refuse,
+in every CI run.
 
 A full run takes about eight minutes on four threads, most of it in the two power
 simulations. ``OWN_DEF`` names another layout, ``OWN_BUILD`` another output folder (so
@@ -276,12 +282,12 @@ Seen to fail:
 
 The mutant check alone (``--only mutants``) on commit 32ef275 caught 28 of 30 mutants
 of the whole design (93.3%) and 17 of 20 in control logic (85%, one more proved
-equivalent), against 26 and 17 in signoff_05. Every run passed with no mutant at both
-lane counts, and on the synthesized and final netlists of signoff_05 from three random
-starts and from all ones. The coverage check on the same commit gives 97.9% of lines and
-95.3% of branches, against 97.8% and 94.9% in signoff_05.
+equivalent), against 26 and 17 in signoff_05. In the clean sign-off run of release 1.0
+(signoff_07, commit fa19229, with the blender fixed) it caught 28 of 30 (93.3%) and
+18 of 20 (90%), since ramp_race also catches mutant 110. The coverage check of that run
+gives 97.97% of lines and 95.37% of branches, against 97.8% and 94.9% in signoff_05.
 
-Five mutants survive. None changes what the specification defines at the ports, so no
+Four mutants survive. None changes what the specification defines at the ports, so no
 test of the bench can catch them:
 
 - Mutant 19 (``pcs_reset_sync.sv:35``, the copy of FIFO A's reset). With test_mode high
@@ -294,8 +300,8 @@ test of the bench can catch them:
   flops then take edges while the region is closed, but every input that they see is
   held by a closed region, and the hold counts give the blender the edges that it needs
   before it closes. Only the gate itself shows the fault. The bench may not reach
-  inside the design, as the sign-off command's design check requires, so an assertion
-  on the gate cannot be written.
+  inside the design, as the sign-off command's design check requires, and an assertion
+  in the RTL would change the frozen design, so none was written.
 - Mutant 100 (``pcs_ring.sv:154``, ring B's row_data_valid without its reset). It
   shifts rd_valid, which keeps its reset, and the ring region takes at least three
   edges under a core reset of the specified 5 cycles, so it is clear when the reset
@@ -303,23 +309,17 @@ test of the bench can catch them:
 - Mutant 104 (``pcs_histogram.sv:423``). The offset state then counts step on to 10
   instead of clearing it. The count state does not read step, and the start of the
   scan clears it.
-- Mutant 110 (``pcs_blend.sv:646``). The slot that the blender protects from a new B
-  line then follows the line being sent one cycle late, so a B line start in the first
-  send cycle of an output line can overwrite its slot. A test would have to place that
-  start in exactly that cycle, with camera B 21 lines ahead of the pixel stream, and
-  the specification does not define the cycle. A sweep over the cycles around it also
-  reaches the cycle before, while the blender checks the line. A unit bench of the
-  blender (not committed) showed that a B line start there already overwrites the
-  slot on the frozen RTL, and the output line then blends the new B line. That window
-  is an open fault of the blender.
+
+The fault of the blender that mutant 110 led to is fixed in the RTL of 99a1d4d (R2-20 in
+the design review record), and ramp_race passes at both lane counts.
 
 Results
 -------
 
 The latest results come from the final layout that ``make signoff`` built from a clean
-checkout of commit f42ae4c (10,504 scan flops, run record signoff_05), with the own
-checks as committed there. The reset outputs ran on the RTL of that commit and on the
-netlist of the layout.
+checkout of release 1.0, commit fa19229 (10,504 scan flops, run record signoff_07), with
+the own checks as committed there. The reset outputs ran on the RTL of that commit and
+on the netlist of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -339,20 +339,23 @@ netlist of the layout.
      - 93.4% (9,294 of 9,951 clk_core sinks)
    * - clock regions
      - PASS
-     - clk_core 3.471 ns insertion and 0.543 ns skew at ss_100C_1v60; clk_pix_a 1.677
-       and 0.105 ns; clk_pix_b 1.589 and 0.116 ns; worst regional enable slack +7.689 ns
+     - clk_core 3.177 ns insertion and 0.491 ns skew at ss_100C_1v60; clk_pix_a 1.778
+       and 0.113 ns; clk_pix_b 1.733 and 0.105 ns; worst regional enable slack +8.307 ns
    * - clock-tree slew
      - PASS, nothing to judge
-     - worst 0.331 ns at ss_100C_1v60; the constraints set no clock-path limit
+     - worst 0.508 ns at the clk_cfg root at ss_100C_1v60; the constraints set no
+       clock-path limit
    * - idle power
      - PASS
-     - 3.146 mW against 26.461 mW, 11.9% (at most 15%)
+     - 2.868 mW against 21.424 mW, 13.4% (at most 15%) at ss_100C_1v60; 12.0% at
+       tt_025C_1v80, reported only
    * - final floorplan
      - PASS
-     - utilization 45.7%
+     - utilization 45.7%, the sensor corridor found with 24 tracks, no block wire in
+       the keep-out or the corridor
 
 Open items
 ----------
 
-None of the own checks has an open miss. The clk_core insertion delay passes with
-29 ps of margin only.
+None of the own checks has an open miss. The clk_core insertion delay keeps 0.323 ns
+to its limit.

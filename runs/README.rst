@@ -140,6 +140,16 @@ every figure on an SRAM path is an estimate.
      - not read
      - 0
      - 523,627, 45.7%
+   * - `signoff_07 <signoff_07_release.rst>`_
+     - fa19229 (release 1.0)
+     - GDS, make signoff and the release run from a clean checkout (SIGNOFF PASS, own
+       checks pass)
+     - 1.231
+     - 0.000
+     - 0.082
+     - 1
+     - 0
+     - 532,288, 46.7%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
