@@ -152,3 +152,26 @@ aim. The pixel trees are 0.3 ns slower than before, within their 3.0 ns limit. W
 still limits the tree is the local trees' balancing cells and the span of the ring
 regions, whose gates stand at the trunk while their sinks reach the west edge. The
 clean rebuild of the release gives the figures that the README quotes.
+
+In release 1.0
+--------------
+
+The blender fix that followed (99a1d4d) came out of synthesis 1,791 cells larger, and
+the clean rebuild of release 1.0 (signoff_07) gives 3.177 ns and 0.491 ns. The latest
+sink is now a flop of input B behind two gates:
+
+.. code-block:: text
+
+   stage                      cell        place (um)    arrival (ns)  net
+   clk_core pin, driving cell             (1508, 0)     0.136
+   trunk, 3 inverters                                   0.859         562, 314, 451 um
+   leaf before the gate       buf_12      (1579, 1069)  1.243         821 um, 3 loads
+   u_gate_input_b             sdlclkp_4   (1504, 898)   1.749
+   local tree, 3 cells                                  2.718
+   enable gate from synthesis sdlclkp_4   (1903, 857)   3.175
+   u_input_b.slot_pixels[0][47] CLK                     3.177
+
+Here a buf_12 leaf drives 821 um to the regional gate (0.39 ns, with a 0.28 ns slew
+into the gate, which then takes 0.50 ns), and a clock gate that synthesis inferred for
+the slot registers adds 0.46 ns below the local tree. The figure keeps 0.323 ns to the
+3.5 ns limit and 23 ps under the 3.2 ns aim.
