@@ -41,22 +41,37 @@ synthesis_figures = sed -n 's/^\(cells\|registers\|area\) /\1 /p' $(1)/results.t
 
 # The checker refuses paths through links and inputs in its own folder, so it runs
 # in the real build folder with its inputs one level down. The scan outputs come
-# off both designs, and scan_en is held at 0, so the placed netlist is compared
-# in functional mode.
+# off both designs, and scan_en is held at 0, so the netlists are compared in
+# functional mode.
 EQUIV_DIR = $(FLOW_BUILD)/equiv
 
+# One shell command, so that a caller can take its status. $(1) folder, $(2) file
+# list, $(3) netlist
+define equivalence_inputs
+rm -rf $(1) && mkdir -p $(1)/in && \
+$(SYNTH_EXE) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) \
+	--lib $(SYNTH_CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	--remove-port scan_out -o $(1)/in/ref.v --findings $(1)/findings.txt \
+	-f $(2) > $(1)/ref.log 2>&1 && \
+python3 $(TOOLS_DIR)/remove_port.py $(3) scan_out $(1)/in/netlist.v && \
+cp $(SYNTH_CELL_LIB) $(1)/in/cells.lib && \
+cp $(FLOW_BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(1)/in/sram_32x512.lib && \
+cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(1)/in/sram_32x256.lib && \
+cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib $(1)/in/sram_8x1024.lib
+endef
+
+# $(1) file list, $(2) placed netlist, $(3) synthesis stages
 define equivalence
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_EXE) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) \
-		--lib $(SYNTH_CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
-		--remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt \
-		-f $(1) > $(EQUIV_DIR)/ref.log 2>&1
-	python3 $(TOOLS_DIR)/remove_port.py $(2) scan_out $(EQUIV_DIR)/in/placed.v
+	$(call equivalence_inputs,$(EQUIV_DIR),$(1),$(2))
 	cp -r $(3) $(EQUIV_DIR)/in/stages
-	cp $(SYNTH_CELL_LIB) $(EQUIV_DIR)/in/cells.lib
-	cp $(FLOW_BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_32x512.lib
-	cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_32x256.lib
-	cp $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram_8x1024.lib
 	cp $(TOOLS_DIR)/equivalence_job.yaml $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
 endef
+
+# The final netlist is compared without the synthesis stages as hints, so that any
+# layout can be checked. $(1) folder, $(2) file list, $(3) netlist, $(4) check name
+# of the PASS or FAIL line
+final_equivalence = ( $(call equivalence_inputs,$(1),$(2),$(3)) && \
+	cp $(TOOLS_DIR)/final_equivalence_job.yaml $(1)/job.yaml && \
+	cd $$(realpath $(1)) && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	python3 $(TOOLS_DIR)/equivalence_verdict.py $$? "$(4)"; } )
