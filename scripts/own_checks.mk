@@ -6,7 +6,7 @@ OWN_LEFS = $(CELL_LEFS) $(SRAM_LEFS)
 OWN_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 OWN_MODES = func shift
 OWN_CHECKS = check-scan-shift check-reset-outputs check-gated-share check-clock-regions check-clock-slew \
-	check-idle-power check-final-floorplan
+	check-idle-power check-final-floorplan check-final-equivalence
 
 include tools/own_checks.mk
 
@@ -242,3 +242,29 @@ check-final-floorplan: $(OWN_DEF)
 	else \
 		echo "FAIL final floorplan: $$(grep -c '^FAIL' $(OWN_BUILD)/floorplan.log) faults, see $(OWN_BUILD)/floorplan.log"; exit 1; \
 	fi
+
+# FINAL EQUIVALENCE
+
+# The netlist written from the final layout is proved equal to the RTL with scan
+# held off. A copy in which the first NAND on a bit of the blender's difference, a
+# partial product of its weight multipliers, is a NOR must be refused with a
+# difference found, not for want of an answer.
+EQUIVALENCE_BUILD = $(OWN_BUILD)/equivalence
+FINAL_NETLIST = $(OWN_BUILD)/netlist/$(TOP).v.written
+
+check-final-equivalence: $(OWN_BUILD)/netlist/$(TOP).v $(FLOW_BUILD)/synth/files.f $(SRAM_LIBS) \
+		tools/final_equivalence_job.yaml tools/equivalence_verdict.py tools/remove_port.py
+	@mkdir -p $(EQUIVALENCE_BUILD)
+	@$(call final_equivalence,$(EQUIVALENCE_BUILD)/final,$(FLOW_BUILD)/synth/files.f,$(FINAL_NETLIST),final equivalence) \
+		> $(EQUIVALENCE_BUILD)/final.log 2>&1; \
+	status=$$?; grep -h '^final equivalence: ' $(EQUIVALENCE_BUILD)/final.log; \
+	$(call own_verdict,$(EQUIVALENCE_BUILD)/final.log,final equivalence)
+	@sed '0,/sky130_fd_sc_hd__nand2_\([0-9]\) \([^ ]*\) (\.A(\\u_blend\.u_mix\.difference\[/s//sky130_fd_sc_hd__nor2_\1 \2 (.A(\\u_blend.u_mix.difference[/' \
+		$(FINAL_NETLIST) > $(EQUIVALENCE_BUILD)/damaged.v
+	@if cmp -s $(FINAL_NETLIST) $(EQUIVALENCE_BUILD)/damaged.v; then \
+		echo "FAIL final equivalence: no NAND on the blender's difference to change"; exit 1; \
+	fi
+	@! $(call final_equivalence,$(EQUIVALENCE_BUILD)/damaged,$(FLOW_BUILD)/synth/files.f,$(EQUIVALENCE_BUILD)/damaged.v,final equivalence) \
+		> $(EQUIVALENCE_BUILD)/damaged.log 2>&1
+	@grep -q '^FAIL final equivalence: not equivalent' $(EQUIVALENCE_BUILD)/damaged.log
+	@echo "final equivalence: refuses a copy with one NAND of the blender's multipliers turned into a NOR"
