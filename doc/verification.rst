@@ -42,6 +42,9 @@ as a pass.
      - the flow's floorplan check (outline, keep-out, sensor corridor, every wire and
        strap against both, pins, macros, layers, chains) on the final layout
      - as in Siarnaq-PCS floorplan and clocking
+   * - ``check-final-equivalence``
+     - the netlist of the final layout against the RTL, in functional mode
+     - every compare point proved
 
 The floorplan check finds the corridor as the met3 obstruction from the keep-out's
 east edge to the die's, and fails on any block wire, strap or via on met1 to met4 in
@@ -211,6 +214,60 @@ Seen to fail:
   workload's gives 100% and fails, and so does a run with the slow-corner idle figures
   missing, while the typical pair passes (on every pass)
 
+Final equivalence
+-----------------
+
+The sign-off command's rtl check compares the RTL with the netlist, but it leaves 505
+of its 32,023 compare points (``u_blend.u_mix.high_part[*]`` among them) to 20,000
+random cycles. ``check-final-equivalence`` proves the netlist of the final layout equal
+to the RTL with the equivalence checker, which CI runs on the placed netlist. The
+netlist is the one that the other checks read, written from the final DEF, so it holds
+the clock trees, timing repair, hold buffers, antenna diodes and the ECO stage. The
+reference is the RTL at LANES = 1.
+
+- The mode is functional. scan_en and test_mode are held at 0, and scan_out is taken
+  off both designs.
+- Every clock is listed. Registers are not paired one to one, and every power-up state
+  of the netlist must act as one of the RTL's. Glitches on clocks and resets are not
+  looked for.
+- Clock buffers and inverters, clock gates, delay cells and repair buffers are read as
+  logic from the slow-corner Liberty, and the SRAMs are compared at their pins. The
+  antenna diodes (``sky130_fd_sc_hd__diode_2``) drive nothing and are dropped by name.
+  Tap, fill and decap cells are not in the netlist.
+- Only a complete proof passes. A difference, an undecided compare point, a run past
+  the 600 s budget or a crash fails the check.
+
+The checker's compare points are the outputs, the SRAM input pins and a few register
+inputs. The other registers, the blender's high_part among them, are proved through
+what they drive.
+
+Seen to fail: every run also gives the checker a copy of the netlist in which the first
+two-input NAND on a bit of ``u_blend.u_mix.difference`` (a partial product of the
+blender's weight multipliers) is a NOR. The check fails unless the checker finds a
+difference. A refusal for another reason, such as a time-out, fails it too.
+
+We ran the check at THREADS=4 on a copy of the final DEF of release 1.0 (commit
+fa19229, run record signoff_07). Its netlist holds 44,374 instances, among them 802
+clock buffers and inverters (clkbuf, clkinv, clkdlybuf), 319 clock gates, 13 delay
+cells, 75 antenna diodes and the 8 SRAMs. No compare point was left undecided, and the
+whole target took 94 s with the netlist already written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - verdict
+     - figure
+     - checker time
+   * - final layout of fa19229
+     - equivalent
+     - all 551 compare points proved (86 outputs, 420 SRAM pins, 45 register inputs)
+     - 20 s
+   * - damaged copy
+     - not equivalent, refused
+     - m_axis_pix_tdata[0] differs in frame 1280 of the checker's trace
+     - 70 s
+
 Testbench mutants
 -----------------
 
@@ -319,7 +376,8 @@ Results
 The latest results come from the final layout that ``make signoff`` built from a clean
 checkout of release 1.0, commit fa19229 (10,504 scan flops, run record signoff_07), with
 the own checks as committed there. The reset outputs ran on the RTL of that commit and
-on the netlist of the layout.
+on the netlist of the layout. The final equivalence check came later and ran on a copy
+of the same DEF.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +411,9 @@ on the netlist of the layout.
      - PASS
      - utilization 45.7%, the sensor corridor found with 24 tracks, no block wire in
        the keep-out or the corridor
+   * - final equivalence
+     - PASS
+     - all 551 compare points proved in 20 s, the damaged copy refused
 
 Open items
 ----------
