@@ -52,6 +52,15 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # macro pin exceptions in the sign-off configuration.
 set_max_transition 1.5 [current_design]
 
+# Clock-path transition, derived in the floorplan notes (Clock transition). The
+# layout flow builds the trees to a tighter figure (FLOW_CLOCK_TRANSITION), so that
+# the routed trees keep a margin to it.
+if {[info exists ::env(FLOW_CLOCK_TRANSITION)]} {
+    set_max_transition -clock_path $::env(FLOW_CLOCK_TRANSITION) [all_clocks]
+} else {
+    set_max_transition -clock_path 0.30 [all_clocks]
+}
+
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 

@@ -226,11 +226,13 @@ which comes to about 11 ns with a subtree of 1.5 ns and a setup of 0.3 ns (plann
 The own checks time each enable into its gate with the tree in place.
 
 clk_cfg drives about 150 sinks, the register bank under the AXI4-Lite pins and the
-exchange registers, and would arrive about 0.8 ns before clk_core at the slow corner.
-After the trees are built, clkbuf_2 cells are added after the clk_cfg pin until the
+exchange registers, and would arrive about 0.7 ns before clk_core at the slow corner.
+After the trees are built, clkbuf_8 cells are added after the clk_cfg pin until the
 middle of the exchange registers' arrivals lies within half a cell of the middle of
 clk_core's, which puts the exchange registers inside clk_core's spread and keeps them
-within the 0.6 ns skew limit. Each pixel clock drives a short tree from its west pin to
+within the 0.6 ns skew limit. The cells sit at the pin, and the last one drives the
+wire to the root of the clk_cfg tree. Release 1.0 used clkbuf_2 cells, and the last
+gave its 196 um of wire a transition of 0.508 ns at ss_100C_1v60. Each pixel clock drives a short tree from its west pin to
 its input unit's write side, within 3.0 ns of insertion and 0.5 ns of skew.
 
 The own checks report these figures for the final layout of the clean sign-off run
@@ -257,6 +259,38 @@ at ss_100C_1v60 in functional mode (run record signoff_07, release 1.0).
    * - clk_core sinks behind the regional gates
      - at least 85%
      - 93.4%
+
+Clock transition
+----------------
+
+Both modes limit the transition at every pin of every clock tree to 0.30 ns, with
+``set_max_transition -clock_path`` on all clocks. The limit binds at the slow corner,
+where the edges are slowest, and holds at every corner. We derive it from the
+register clock pins, the tree's own cells and the period:
+
+- Sign-off allows 150 ps at the register clock pins at tt_025C_1v80. At the loads of a
+  leaf net (0.05 to 0.1 pF), the kit's clock buffers (clkbuf_8, clkbuf_16, buf_12) have
+  1.55 to 1.6 times the output transition at ss_100C_1v60 that they have at
+  tt_025C_1v80, so the registers can take about 0.24 ns at the slow corner.
+- A pin inside the tree drives the next clock cell, whose delay grows with its input
+  transition. For clkbuf_8 at 0.03 pF and ss_100C_1v60, the Liberty tables give
+  0.336 ns at 0.24 ns in, 0.362 ns at 0.30 ns and 0.403 ns at 0.40 ns, about 40 ps for
+  each 0.1 ns. We allow the inner pins 0.06 ns more than the registers, which costs
+  about 25 ps a stage and keeps each stage's delay, and the 5% derate on it, close to
+  that of a sharp edge.
+- At 0.30 ns a transition is 2.3% of clk_core's 13.333 ns period and 2.6% of the pixel
+  clocks' 11.764 ns in functional mode, and 0.75% of the 40 ns of scan shift, so it
+  takes a small share of any half period.
+
+Scan shift gets the same 0.30 ns, since its trees and registers are those of
+functional mode and the register figure does not depend on the period.
+
+The layout flow builds the trees to 95% of the limit (0.285 ns), so that routing
+keeps a margin. The tree builder then aims at 0.219 ns at the registers, under the
+0.24 ns above. The own clock-slew check reads the transition at every pin of every
+tree (buffers, inverters, clock gates, any other cell on a clock net, and the flop and
+macro clock pins) at the three corners in both modes, and fails on any pin over the
+limit. A run with the limit cut to 0.10 ns must fail.
 
 Power grid
 ----------

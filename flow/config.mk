@@ -75,6 +75,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 CTS_CELLS = clkinv_16 clkinv_8 inv_16 inv_12 inv_6 inv_4 bufinv_8 bufinv_16 buf_12 buf_6 \
 	clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 bufbuf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))}
+# The trees are built to 95% of the constraints' clock-path transition limit.
+export FLOW_CLOCK_TRANSITION = 0.285
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc

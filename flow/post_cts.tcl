@@ -25,7 +25,7 @@ proc arrival_middle {sinks clock region} {
     expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
 }
 set root [get_nets -of_objects [get_ports clk_cfg]]
-set delay_cell sky130_fd_sc_hd__clkbuf_2
+set delay_cell sky130_fd_sc_hd__clkbuf_8
 set step 0.0
 for {set count 0} {$count < 20} {incr count} {
     set lag [expr {[arrival_middle $sinks clk_core ""] - [arrival_middle $sinks clk_cfg exchange]}]
