@@ -4,8 +4,17 @@ source [file join [file dirname [info script]] netlist_walk.tcl]
 
 # CLOCK TREE
 
-# Every pin on the nets from a clock port through buffers, inverters and clock
-# gates: the tree's drivers and inputs, the gates and the sinks' clock pins.
+# Every pin on the nets from a clock port through buffers, inverters, clock gates
+# and any other combinational cell: the tree's drivers and inputs, the gates and the
+# sinks' clock pins. A flop, latch or macro ends the walk.
+proc ends_walk {inst} {
+    if {[[$inst getMaster] isBlock]} { return 1 }
+    foreach pin {CLK GATE GATE_N} {
+        if {[$inst findITerm $pin] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
 set block [ord::get_db_block]
 set tree [dict create]
 foreach port [get_ports -quiet {clk_core clk_cfg clk_pix_a clk_pix_b}] {
@@ -21,14 +30,16 @@ foreach port [get_ports -quiet {clk_core clk_cfg clk_pix_a clk_pix_b}] {
             set pin [[$iterm getMTerm] getName]
             dict set tree "[$inst getName]/$pin" $clock
             if {![$iterm isInputSignal]} continue
-            set output ""
-            if {[is_clock_gate $inst] && $pin eq "CLK"} {
-                set output [$inst findITerm GCLK]
-            } elseif {[llength [stage_pins $inst]]} {
-                set output [lindex [stage_pins $inst] 1]
+            set outputs {}
+            if {[is_clock_gate $inst]} {
+                if {$pin eq "CLK"} { set outputs [list [$inst findITerm GCLK]] }
+            } elseif {![ends_walk $inst]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal]} { lappend outputs $other }
+                }
             }
-            if {$output ne "" && [$output getNet] ne "NULL"} {
-                lappend nets [$output getNet]
+            foreach output $outputs {
+                if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
             }
         }
     }
@@ -55,6 +66,7 @@ proc limit_of {clock} {
 
 set worst 0.0
 set worst_pin ""
+set clock_worst [dict create]
 set over 0
 set missing 0
 dict for {name clock} $tree {
@@ -74,6 +86,9 @@ dict for {name clock} $tree {
         set worst $slew
         set worst_pin $name
     }
+    if {![dict exists $clock_worst $clock] || $slew > [lindex [dict get $clock_worst $clock] 0]} {
+        dict set clock_worst $clock [list $slew $name]
+    }
     set limit [limit_of $clock]
     if {$limit ne "" && $slew > $limit} {
         incr over
@@ -85,12 +100,20 @@ if {$missing} {
     exit 1
 }
 
+# A clock without a clock-path limit cannot be judged.
 set limits {}
 foreach clock {clk_core clk_cfg clk_pix_a clk_pix_b} {
-    if {[limit_of $clock] ne ""} { lappend limits "$clock=[limit_of $clock]" }
+    if {[limit_of $clock] eq ""} {
+        puts "FAIL clock slew ($corner, $mode): the constraints set no clock-path transition limit on $clock"
+        exit 1
+    }
+    lappend limits "$clock=[limit_of $clock]"
 }
-if {![llength $limits]} { set limits none }
 set rows [open $::env(CLOCK_ROWS_FILE) a]
 puts $rows [format "slew %s %s %d %.4f %s %s %d" $corner $mode [dict size $tree] $worst $worst_pin [join $limits ,] $over]
+dict for {clock figures} $clock_worst {
+    lassign $figures slew name
+    puts $rows [format "clockslew %s %s %s %.4f %s %s" $corner $mode $clock $slew $name [limit_of $clock]]
+}
 close $rows
 puts [format "clock slew (%s, %s): %d pins, worst %.3f ns at %s" $corner $mode [dict size $tree] $worst $worst_pin]

@@ -24,6 +24,7 @@ set regions [dict create]
 set domains [dict create]
 set enables [dict create]
 set slews [dict create]
+set clock_slews [dict create]
 set limits [dict create]
 set rows [open $env(CLOCK_ROWS_FILE)]
 while {[gets $rows line] >= 0} {
@@ -33,6 +34,7 @@ while {[gets $rows line] >= 0} {
         domain { dict set domains "[lindex $fields 1] [lindex $fields 2] [lindex $fields 3]" [lrange $fields 5 end] }
         enable { dict lappend enables "[lindex $fields 1] [lindex $fields 2]" [lrange $fields 3 end] }
         slew { dict set slews "[lindex $fields 1] [lindex $fields 2]" [lrange $fields 3 end] }
+        clockslew { dict lappend clock_slews "[lindex $fields 1] [lindex $fields 2]" [lrange $fields 3 end] }
         limit { dict set limits [lindex $fields 1] [lindex $fields 2] }
         default {
             puts "FAIL $check: unread row '$line'"
@@ -119,6 +121,11 @@ if {$check eq "clock slew"} {
             }
             lassign [dict get $slews "$corner $mode"] pins slew pin limit over
             say [format "%s, %s: %d clock-tree pins, worst slew %.3f ns at %s, limit %s, %d over" $corner $mode $pins $slew $pin $limit $over]
+            if {[dict exists $clock_slews "$corner $mode"]} {
+                foreach row [lsort -index 0 [dict get $clock_slews "$corner $mode"]] {
+                    say [format "  %-10s worst %.3f ns at %s, limit %s ns" {*}$row]
+                }
+            }
             if {$over > 0} {
                 lappend misses [format "%d clock-tree pins over %s ns at %s in %s, worst %.3f ns at %s" $over $limit $corner $mode $slew $pin]
             }
@@ -126,12 +133,7 @@ if {$check eq "clock slew"} {
         }
     }
     lassign $worst_slew slew pin corner mode limit
-    set summary [format "worst clock-tree slew %.3f ns at %s (%s, %s)" $slew $pin $corner $mode]
-    if {$limit eq "none"} {
-        append summary ", which the constraints do not limit on clock paths (nothing to judge)"
-    } else {
-        append summary ", limits $limit ns"
-    }
+    set summary [format "worst clock-tree slew %.3f ns at %s (%s, %s), limits %s ns" $slew $pin $corner $mode $limit]
 }
 
 close $report

@@ -165,9 +165,20 @@ check-clock-regions: $(OWN_DEF) $(OWN_SPEFS) $(SRAM_LIBS) scripts/clock_regions.
 		scripts/timing_setup.tcl scripts/clock_verdict.tcl
 	$(call clock_sessions,clock_regions,clock regions,$(CLOCK_BUILD)/clock_regions.rpt)
 
+# Every clock-tree pin is held to the constraints' clock-path limit at every corner
+# and mode. The same layout with the limit cut to 0.10 ns must fail.
 check-clock-slew: $(OWN_DEF) $(OWN_SPEFS) $(SRAM_LIBS) scripts/clock_slew.tcl scripts/timing_setup.tcl \
 		scripts/clock_verdict.tcl
 	$(call clock_sessions,clock_slew,clock slew,$(CLOCK_BUILD)/clock_slew.rpt)
+	@sed 's/\(set_max_transition -clock_path\) [0-9][0-9.]*/\1 0.10/' constraints/func.sdc > $(CLOCK_BUILD)/tight.sdc
+	@grep -q 'set_max_transition -clock_path 0.10 ' $(CLOCK_BUILD)/tight.sdc
+	@rm -f $(CLOCK_BUILD)/tight.rows
+	@$(call own_timing,ss_100C_1v60,func) OWN_SDC=$(CLOCK_BUILD)/tight.sdc CLOCK_ROWS_FILE=$(CLOCK_BUILD)/tight.rows \
+		$(PNR_RUN) scripts/clock_slew.tcl > $(CLOCK_BUILD)/tight.log 2>&1
+	@! OWN_CHECK="clock slew" OWN_CORNERS=ss_100C_1v60 OWN_MODES=func OWN_REPORT=$(CLOCK_BUILD)/tight.rpt \
+		CLOCK_ROWS_FILE=$(CLOCK_BUILD)/tight.rows tclsh scripts/clock_verdict.tcl > $(CLOCK_BUILD)/tight_verdict.log 2>&1
+	@grep -q '^FAIL clock slew: .*limits clk_core=0.10,' $(CLOCK_BUILD)/tight_verdict.log
+	@echo "clock slew: refuses the layout under a clock-path limit of 0.10 ns"
 
 # IDLE POWER
 
