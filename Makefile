@@ -62,8 +62,9 @@ cells: $(FLOW_BUILD)/lanes_1/$(TOP).v $(FLOW_BUILD)/lanes_2/$(TOP).v
 
 # LAYOUT
 
+GDS_TECH = $(FLOW_BUILD)/gds_tech.lyt
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
+	FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(THREADS) KLAYOUT_TECH_FILE=$(GDS_TECH) $(FLOW_TOOL_ARGS)
 RESULTS = $(FLOW_BUILD)/orfs/results/sky130hd/$(TOP)/base
 FLOORPLAN_HOOKS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_checks.tcl flow/sdc_checks.tcl flow/scan_swap.tcl $(FUNC_SDC)
 
@@ -112,7 +113,16 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl
 $(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb
 	$(FLOW) do-6_final.sdc do-6_report
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+# The platform's layer setup streams the DEF's placement blockages onto 14/0, which
+# the kit does not name, so the merge reads a copy that leaves them out. The
+# platform's setting is given as a command-line variable because its own
+# configuration would set it again after ours.
+$(GDS_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(dir $@)
+	sed 's|<produce-placement-blockages>true</produce-placement-blockages>|<produce-placement-blockages>false</produce-placement-blockages>|' $< > $@
+	grep -q '<produce-placement-blockages>false</produce-placement-blockages>' $@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(GDS_TECH)
 	$(FLOW) do-gds
 
 FINAL = $(FLOW_BUILD)/final

@@ -14,7 +14,7 @@ VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/sdc/$(mode)_$(corner).sdc))
 VIEWS_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v \
 	$(VIEWS_LIBERTY) $(VIEWS_SDC)
-VIEWS_READBACK = $(foreach check,lef lef_closed gds gds_moved sdc sdc_renamed liberty liberty_wrong_corner, \
+VIEWS_READBACK = $(foreach check,lef lef_closed gds gds_moved gds_layers gds_foreign sdc sdc_renamed liberty liberty_wrong_corner, \
 	$(VIEWS)/readback/$(check).log)
 
 .PHONY: views pin-map
@@ -136,6 +136,25 @@ $(VIEWS)/readback/gds_moved.log: $(VIEWS)/$(TOP).gds $(VIEWS_WORK)/openings.txt 
 	! $(call gds_openings,$(VIEWS_WORK)/moved_openings.txt) > $@.new 2>&1
 	grep -q 'shapes on met1.drawing in the keep-out' $@.new
 	@echo "gds openings: refuses a keep-out moved onto the logic"
+	mv $@.new $@
+
+# Every layer and datatype in the GDS must be one that the kit's layer properties
+# name, and a copy with one shape on 14/0 must be refused.
+KIT_LAYERS = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+gds_layers = klayout -zz -rd in_gds=$(1) -rd layer_file=$(KIT_LAYERS) -r flow/gds_layers.py
+
+$(VIEWS)/readback/gds_layers.log: $(VIEWS)/$(TOP).gds flow/gds_layers.py
+	mkdir -p $(dir $@)
+	$(call gds_layers,$<) > $@.new 2>&1; \
+		status=$$?; grep -h '^\(gds\|PASS\|FAIL\)' $@.new; test $$status -eq 0 && grep -q '^PASS ' $@.new
+	mv $@.new $@
+
+$(VIEWS)/readback/gds_foreign.log: $(VIEWS)/$(TOP).gds flow/gds_layers.py
+	mkdir -p $(dir $@) $(VIEWS_WORK)
+	$(call gds_layers,$<) -rd foreign_copy=$(VIEWS_WORK)/foreign.gds > $@.new 2>&1
+	! $(call gds_layers,$(VIEWS_WORK)/foreign.gds) >> $@.new 2>&1
+	grep -q '^gds: 14/0 is not a kit layer' $@.new
+	@echo "gds layers: refuses a copy with a shape on 14/0"
 	mv $@.new $@
 
 # OpenSTA reads each mode and corner's constraints against the netlist, without
