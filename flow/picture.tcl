@@ -8,11 +8,18 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # The supply straps are left out of the picture, which would else show little but
-# the grid.
+# the grid. Their pin shapes go too, since each supply pin is drawn with a marker
+# at its origin in the middle of the die, and the markers of all straps stack
+# into a vertical band there.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] {
         odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
     }
 }
 # SENSOR CORRIDOR
