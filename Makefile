@@ -147,7 +147,8 @@ clean-flow:
 
 # EQUIVALENCE
 
-$(FLOW_BUILD)/equiv/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth/files.f tools/equivalence_job.yaml tools/remove_port.py
+$(FLOW_BUILD)/equiv/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth/files.f tools/equivalence_job.yaml tools/remove_port.py \
+		tools/tools.mk
 	$(call equivalence,$(FLOW_BUILD)/synth/files.f,$(FLOW_BUILD)/placed.v,$(FLOW_BUILD)/synth/stages)
 	touch $@
 
