@@ -8,8 +8,8 @@ built with one FFT lane (LANES = 1), so it makes one misregistration estimate ev
 time the block. The port list and the register map are in the Siarnaq-PCS interface
 specification, and the floorplan in Siarnaq-PCS floorplan and clocking.
 
-Every figure below that is taken from a layout comes from the layout of release 1.0
-(commit fa19229, run record signoff_07), through ``make signoff``, ``make views`` and
+Every figure below that is taken from a layout comes from the layout of release 1.1
+(commit f4155ab, run record signoff_08), through ``make signoff``, ``make views`` and
 ``make pin-map`` on that layout. Its die is 3,018 x 1,886 um.
 
 Clocks
@@ -73,20 +73,20 @@ functional mode are:
      - ss_100C_1v60, min to max (skew)
      - ff_n40C_1v95, min to max (skew)
    * - clk_core, with the clk_cfg exchange flops
-     - 2.660 to 3.177 ns (0.491)
-     - 0.982 to 1.192 ns (0.202)
+     - 2.620 to 3.158 ns (0.486)
+     - 0.969 to 1.166 ns (0.194)
    * - clk_cfg exchange flops alone
-     - 2.687 to 3.003 ns
-     - 0.990 to 1.107 ns
+     - 2.720 to 3.102 ns
+     - 1.026 to 1.163 ns
    * - clk_cfg, every sink
-     - 2.625 to 3.003 ns (0.229)
-     - 0.971 to 1.107 ns (0.081)
+     - 2.684 to 3.102 ns (0.233)
+     - 1.011 to 1.163 ns (0.082)
    * - clk_pix_a
-     - 1.593 to 1.778 ns (0.113)
-     - 0.599 to 0.675 ns (0.048)
+     - 1.700 to 1.897 ns (0.108)
+     - 0.647 to 0.722 ns (0.040)
    * - clk_pix_b
-     - 1.558 to 1.733 ns (0.105)
-     - 0.592 to 0.664 ns (0.044)
+     - 1.393 to 1.555 ns (0.096)
+     - 0.525 to 0.591 ns (0.040)
 
 Insertion runs from the earliest early arrival to the latest late one, with 5%
 derates, and the SRAM clock pins are among the sinks. Scan shift gives the same
@@ -311,10 +311,10 @@ supply table of the pin map lists the straps.
 
 The IR limit of 3% per rail is shared between the chip's grid up to the strap ends and
 the block, since the drops add. We take 1% (16 mV at 1.60 V) for the block and leave 2%
-(32 mV) for the chip up to the strap ends. Sign-off measured 5.50 mV (0.344%) on VDD
-and 5.44 mV on VSS inside the block at ss_100C_1v60, both at u_ring_b1.u_macro (an
+(32 mV) for the chip up to the strap ends. Sign-off measured 5.49 mV (0.343%) on VDD
+and 5.42 mV on VSS inside the block at ss_100C_1v60, both at u_ring_b1.u_macro (an
 SRAM of ring B), with the supply fed at both strap ends and a total power of
-102.07 mW. Both drops are estimates, because each SRAM is taken to draw 8 mW.
+101.18 mW. Both drops are estimates, because each SRAM is taken to draw 8 mW.
 
 Timing models and constraints
 -----------------------------
@@ -349,7 +349,7 @@ can give every corner the slow clock-to-output delays and so hide hold misses.
 - The clock-to-output arcs carry no derate. The chip must derate the model's delays
   by 5% early and late, as it derates any cell, and must not derate its checks.
   Without that derate the model's late arrival of clk_core to m_axis_pix_tvalid at
-  ss_100C_1v60 is 0.260 ns early, and its early arrival 0.228 ns late.
+  ss_100C_1v60 is 0.270 ns early, and its early arrival 0.237 ns late.
 - The models are written without driving cells on the inputs, so the chip's own
   drivers set the input slews. Outputs are tabled against the total load including
   the block's wire to the pin.
@@ -366,25 +366,34 @@ register's arrival, late for input delays and early for output delays in setup, 
 the other way round in hold. The numbers therefore hold at their own corner and on
 their own layout, and the comment at the head of each file names the reference
 registers and their arrivals. For example, at ss_100C_1v60 clk_core's reference
-register (u_histogram.dividend[0]) arrives 2.735 ns early and 3.023 ns late, so the
-6.0 ns output budget becomes an output delay of 3.265 ns at the pin.
+register (u_ring_ctl_b.col_sample_k[0]) arrives 2.661 ns early and 2.941 ns late, so
+the 6.0 ns output budget becomes an output delay of 3.339 ns at the pin.
 
 Plain delays at the pin cannot carry the timer's credit for the clock path that a
 port's register shares with the reference register, so the resolved files are tighter
 than the block's own constraints by up to the spread between the reference register's
-early and late arrival (0.288 ns for clk_core at ss_100C_1v60). One path runs the
-other way. The reset bounds ignore clock arrivals, and in scan shift the reset pins
-reach the AXI4-Lite ready outputs through the synchronizer bypass. On that path the
-resolved output delay gives the reference arrival back, so rst_cfg_n to
-s_axil_arready has 4.458 ns of slack with the plain file against 1.762 ns with the
-block's own at ss_100C_1v60. It is the block's worst path in scan shift, and the chip
-should keep its own bound on it.
+early and late arrival (0.295 ns for clk_cfg and 0.280 ns for clk_core at
+ss_100C_1v60). One path runs the other way. The reset bounds ignore clock arrivals,
+and in scan shift the reset pins reach the AXI4-Lite ready outputs through the
+synchronizer bypass. On that path the resolved output delay gives the reference
+arrival back, so rst_cfg_n to s_axil_arready has 6.214 ns of slack with the plain file
+against 3.409 ns with the block's own at ss_100C_1v60. It is the block's worst path in
+scan shift, and the chip should keep its own bound on it.
 
 The files also carry the clocks, the case analysis of the mode, the derates, the
-loads and driving cells, the max transition and the timing exceptions. The exceptions
-keep the block's reasons. The resets are bounded from the pins, and the pixel clock
-crossings are bounded to 10 ns without hold checks, because they pass only through
-Gray-coded FIFO pointers and synchronizers.
+loads and driving cells, the transition limits and the timing exceptions. The
+exceptions keep the block's reasons. The resets are bounded from the pins, and the
+pixel clock crossings are bounded to 10 ns without hold checks, because they pass only
+through Gray-coded FIFO pointers and synchronizers.
+
+Each file limits the transition to 1.5 ns across the design and sets
+``set_max_transition -clock_path 0.3`` on each of the four clocks. The chip should keep
+this limit at the block's clock pins, because the block's clock trees are built to it
+(Siarnaq-PCS floorplan and clocking, Clock transition), and a slower edge at a clock
+pin passes into the first stage of each tree. On the release layout the own clock-slew
+check found the worst pin of any tree at 0.271 ns at ss_100C_1v60. The timing models
+give their clock pins only the design-wide limit of about 1.5 ns, so the clock limit
+reaches the chip through the SDC files alone.
 
 When the files are timed, OpenSTA warns (1062) that the generated clock clk_cfg has no
 path from clk_core to its source pin. This is expected, because the divider is in the
@@ -406,7 +415,7 @@ first if the layout is older than its sources.
      - how it is built
    * - GDS, with pin shapes also on drawn metal
      - ``siarnaq_pcs.gds``
-     - copied from the final GDS
+     - copied from the final GDS, which the merge writes on the kit's layers only
    * - abstract LEF
      - ``siarnaq_pcs.lef``
      - written by the router from the routed DEF, with the keep-out and the corridor
@@ -435,6 +444,10 @@ The abstract keeps the shapes within 12 um of the boundary as drawn and closes t
 rest of every layer in use, apart from the two openings. The chip can therefore reach
 every pin and both ends of the met5 straps in the block's 10 um margin.
 
+The GDS holds only layers and datatypes that the kit's layer properties name. Release
+1.0 also drew the placement blockages on layer 14/0, which the kit does not name, and
+the merge now leaves them out.
+
 ``make views`` fails unless every read-back passes, and each read-back must also
 refuse a damaged copy:
 
@@ -449,10 +462,14 @@ refuse a damaged copy:
        keep-out is open below met5 and the corridor on met3
      - a copy with a met3 obstruction across the corridor and a met4 obstruction in the
        keep-out
-   * - GDS, in KLayout
+   * - GDS openings, in KLayout
      - no drawing or pin shape below met5 lies in the keep-out and none on met3 in the
        corridor
      - the same check with the keep-out moved west by its own width
+   * - GDS layers, in KLayout
+     - every layer and datatype drawn in the GDS is a layer of the kit's layer
+       properties
+     - a copy with one shape on 14/0
    * - constraints, in OpenSTA on the netlist and SPEF, without the helper
      - every file reads without a warning, has the layout's clocks with their periods
        and source ports, and gives every port a slack no better than the block's own
@@ -472,9 +489,9 @@ the clock report have been written.
 What was run on the release layout
 ----------------------------------
 
-``make signoff`` rebuilt the release layout from a clean checkout of fa19229, and
-``make views`` then ran on that build. Every read-back passed, each one refused its
-damaged copy, and the clock check passed.
+``make signoff`` built the release layout of f4155ab and ran sign-off on it (run
+record signoff_08), and ``make views`` then ran on the same DEF and GDS. Every
+read-back passed, each one refused its damaged copy, and the clock check passed.
 
 .. list-table::
    :header-rows: 1
@@ -483,29 +500,33 @@ damaged copy, and the clock check passed.
      - result on the release layout
      - damaged copy, refused
    * - abstract
-     - 214 obstructions were cut from the openings and no drawn shape had to be kept.
+     - 229 obstructions were cut from the openings and no drawn shape had to be kept.
        The abstract read back at 3,018 x 1,886 um with the DEF's 203 pins (2 of them
        supply), the keep-out open on the wells, li1 and met1 to met4 with their vias,
        and the corridor (1,622.2 x 16.3 um) open on met3.
      - the closed copy, for both its met3 obstruction in the corridor and its met4
        obstruction in the keep-out
-   * - GDS
+   * - GDS openings
      - nothing is drawn below met5 in the keep-out, nor on met3 in the corridor
-     - the keep-out moved west by its width, where 24 layers draw (81,941 shapes on
+     - the keep-out moved west by its width, where 24 layers draw (82,513 shapes on
        met1 alone)
+   * - GDS layers
+     - 51 layers and datatypes are drawn, all of them named by the kit
+     - the copy with one shape on 14/0, which the kit does not name
    * - constraints
      - all six files read with 4 clocks and 386 port slacks each. The worst slack lost
-       against the block's own constraints was 0.288 ns at ss_100C_1v60, 0.163 ns at
-       tt_025C_1v80 and 0.109 ns at ff_n40C_1v95, the same in both modes and each
-       time on an m_axis_est_tdata bit.
+       against the block's own constraints was 0.295 ns at ss_100C_1v60, 0.164 ns at
+       tt_025C_1v80 and 0.111 ns at ff_n40C_1v95, the same in both modes and each
+       time on an AXI4-Lite port, whose clk_cfg reference register has the widest
+       early-to-late spread.
      - the copy with m_axis_pix_tvalid renamed (3 warnings, the port untimed) and the
-       one with clk_pix_b renamed (33 warnings, the clock missing)
+       one with clk_pix_b renamed (34 warnings, the clock missing)
    * - timing models
      - each model has the layout's 201 signal pins, and its 6 checks came within
-       48 ps of the block's own timing at ss_100C_1v60 and tt_025C_1v80 and within
-       33 ps at ff_n40C_1v95
+       1 ps of the block's own timing at ss_100C_1v60, within 3 ps at tt_025C_1v80
+       and within 14 ps at ff_n40C_1v95
      - the ff_n40C_1v95 model against the ss_100C_1v60 timing, with differences of up
-       to 3.50 ns
+       to 3.68 ns
 
 The comparison of the models at ss_100C_1v60:
 
@@ -518,27 +539,27 @@ The comparison of the models at ss_100C_1v60:
      - hold slack, model / block (ns)
    * - m_axis_pix_tvalid
      - clk_core
-     - 7.465 / 7.465
-     - 4.275 / 4.323
+     - 7.259 / 7.260
+     - 4.448 / 4.449
    * - s_axil_wdata[0]
      - clk_cfg
-     - 27.122 / 27.122
-     - -2.071 / -2.071
+     - 26.964 / 26.964
+     - -1.871 / -1.872
    * - cam_a_data[0]
      - clk_pix_a
-     - 11.467 / 11.467
-     - -0.591 / -0.592
+     - 11.297 / 11.297
+     - -0.623 / -0.622
 
-The largest difference at every corner is the hold slack at m_axis_pix_tvalid, where
-the model is the more pessimistic. At 48 ps it is close to the 50 ps tolerance. The
-hold slacks at s_axil_wdata[0] and cam_a_data[0] are negative in this comparison only,
-because it gives each probed input a delay of 0 against its clock instead of its
-budget. They say nothing about the block's hold margin. With the real budgets,
-sign-off found every hold check met.
+The largest difference at any corner is the hold slack at m_axis_pix_tvalid at
+ff_n40C_1v95, where the model is the more pessimistic by 14 ps, well inside the 50 ps
+tolerance. The hold slacks at s_axil_wdata[0] and cam_a_data[0] are negative in this
+comparison only, because it gives each probed input a delay of 0 against its clock
+instead of its budget. They say nothing about the block's hold margin. With the real
+budgets, sign-off found every hold check met.
 
-The clock check passed with clk_core at 3.177 ns insertion and 0.491 ns skew,
-clk_pix_a at 1.778 and 0.113 ns, clk_pix_b at 1.733 and 0.105 ns, and a worst
-regional enable slack of 8.307 ns. The clock report holds the 9 regional gates at both
+The clock check passed with clk_core at 3.158 ns insertion and 0.486 ns skew,
+clk_pix_a at 1.897 and 0.108 ns, clk_pix_b at 1.555 and 0.096 ns, and a worst
+regional enable slack of 8.560 ns. The clock report holds the 9 regional gates at both
 corners in both modes.
 
 Beside ``make views`` we timed two paths in OpenSTA on the views: rst_cfg_n to
@@ -554,8 +575,6 @@ Not checked
   compared with the clock report. Balance the chip's tree to the clock report.
 - The abstract's antenna figures, as written by the router, are not compared with the
   GDS.
-- The GDS carries the placement blockage as a marker on layer 14/0, which the kit does
-  not name. It is not material, but the chip's stream must drop or map it.
 - The constraints and models at tt_025C_1v80 are written and read back, but the clock
   report covers the slow and fast corners only.
 
