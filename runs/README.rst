@@ -150,6 +150,25 @@ every figure on an SRAM path is an estimate.
      - 1
      - 0
      - 532,288, 46.7%
+   * - `clock_02 <clock_02_transition.rst>`_
+     - 94bfa9f, the flow's clock-path limit varied
+     - GDS by make final, own clock checks
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not recorded
+   * - `signoff_08 <signoff_08_release.rst>`_
+     - f4155ab (release 1.1)
+     - GDS, make signoff and the release run from a clean checkout (SIGNOFF PASS with
+       the record, own checks pass)
+     - 1.299
+     - 0.000
+     - 0.078
+     - 5
+     - 0
+     - 530,734, 46.6%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
