@@ -5,14 +5,15 @@ The plan was reviewed twice before the RTL was written, each time by working con
 cases through it. Rows DR-1 to DR-11 come from the first review, which read the plan
 against the statement of work for ordinary operation, limits and errors, and the
 budgets, and the plan was changed for every one. Rows R2-1 to R2-6 come from the second
-review. Rows R2-7 on are faults found later by reading the specification against the
-RTL, the testbench and the floorplan scripts.
+review. Rows R2-7 to R2-20 are faults found later by reading the specification against
+the RTL, the testbench and the floorplan scripts, and rows R2-21 on are faults of
+release 1.0's sign-off flow and hand-off views.
 
 The testbench runs are named by their plusargs and the case inside them, as the
 top-level testbench and the bench list of the design description hold them. The
 design is built at LANES = 1, its default, for ``make bench``, and at LANES = 2 for
 ``make bench-lanes2``, with each lane count's own expected files. The result column
-is that of release 1.0 (commit fa19229). Its clean sign-off run (run record signoff_07)
+is that of release 1.1 (commit f4155ab). Its clean sign-off run (run record signoff_08)
 ran the sign-off command's bench check (the twelve runs at LANES = 1 on the RTL and
 from three start states on the netlists), its crossing check, the whole layout flow and
 the project's own checks. ``make bench-lanes2`` and ``make model-check`` were run on
@@ -151,7 +152,7 @@ Review table
      - ``make check-floorplan`` in CI (macro channels, orientation, pin sides); the
        routed layout of ``make final``
      - fixed, passes: the floorplan check in CI and the own final floorplan check of
-       signoff_07, and sign-off's routing check with no violation
+       signoff_08, and sign-off's routing check with no violation
    * - R2-1
      - A new along-track shift applied at once by moving the read point of the line
        delays skips output lines or sends them twice. A step of dy from -3 to 6 skips
@@ -175,7 +176,7 @@ Review table
      - ``+test=resets`` with ``+seed=1`` to ``+seed=3``; the clock-domain crossing check
        of sign-off
      - fixed, passes: the resets runs and sign-off's crossing check (6 of 6) in
-       signoff_07
+       signoff_08
    * - R2-3
      - Bins without cross-power, normalized to a unit phasor, add noise phasors of full
        weight. On a web of stripes along the motion most bins are empty, and the sum
@@ -273,7 +274,7 @@ Review table
        lies in the keep-out on met1 to met4 or in the corridor on met3, and a copy
        with a met3 wire across the corridor is refused); the own final floorplan check
        on the routed layout; the abstract's read-back in ``make views``
-     - fixed, passes in signoff_07; the abstract's read-back of ``make views`` on
+     - fixed, passes in signoff_08; the abstract's read-back of ``make views`` on
        its layout
    * - R2-11
      - With dy = -7, an output line within the last 7 lines of camera A's frame needs
@@ -312,7 +313,7 @@ Review table
        the figure. LANES = 2 meets 1,300 cycles per estimate (1,274 in the workload
        run) at about 7,000 cells more.
      - ``+test=workload`` at both lane counts; the sign-off goals
-     - closed, passes in signoff_07: 2,445 cycles every 8 lines, 1,222.5 per 4 lines
+     - closed, passes in signoff_08: 2,445 cycles every 8 lines, 1,222.5 per 4 lines
    * - R2-14
      - With both cameras stopped from reset on, the transpose and peak region stays
        open, because its enable waits for a peak result that never comes. The free
@@ -326,7 +327,7 @@ Review table
        behind a gate that stops after 255 idle cycles (R2-19). The pixel clocks keep
        running, as a stopped camera's receiver clock does.
      - ``make check-idle-power`` with ``+test=workload`` and ``+test=idle_power``
-     - fixed, passes: 13.4% (2.868 against 21.424 mW) at ss_100C_1v60 in signoff_07
+     - fixed, passes: 13.0% (2.664 against 20.529 mW) at ss_100C_1v60 in signoff_08
    * - R2-15
      - After a reset of minimum length m_axis_pix_tlast and m_axis_pix_tuser stay
        unknown in a four-state simulation, because the blender's output stage drives
@@ -335,7 +336,7 @@ Review table
      - Fixed in the RTL. tlast and tuser are qualified by tvalid, and all twelve bench
        runs still pass.
      - ``make check-reset-outputs``, on the RTL and the netlist
-     - fixed, passes on the RTL and the netlist in signoff_07
+     - fixed, passes on the RTL and the netlist in signoff_08
    * - R2-16
      - Every clk_core register is cleared synchronously, two edges after the
        synchronizer sees rst_core_n. In a gate-level run from an all-ones start state
@@ -349,7 +350,7 @@ Review table
        stream beat before the first reset has reached the stream registers.
      - sign-off's gate-level runs of every test from the start states seed2, seed3 and
        all ones
-     - fixed, passes: 24 of 24 gate-level runs in signoff_07
+     - fixed, passes: 24 of 24 gate-level runs in signoff_08
    * - R2-17
      - In the gate-level idle_power run, with both cameras stopped, two or three pixels
        leave the pixel stream from every start state and on both netlists, while the RTL
@@ -361,7 +362,7 @@ Review table
        sink judged nothing before the first reset had acted.
      - sign-off's gate-level run of ``+test=idle_power``; the RTL bench from random and
        all-ones starts
-     - fixed, passes in signoff_07
+     - fixed, passes in signoff_08
    * - R2-18
      - The blender counted the gap since camera A's last line start on the blend
        region's gated clock. With the region closed between lines the count ran short
@@ -402,5 +403,49 @@ Review table
      - ``+test=backpressure``, case ramp_race (twenty release offsets of the pixel
        stream around the B line start; every line keeps its own B line with a
        pix_overflow pulse or goes out with camera A alone)
-     - fixed, passes in signoff_07 and at LANES = 2; the case failed at one offset
+     - fixed, passes in signoff_08 and at LANES = 2; the case failed at one offset
        on the frozen blender
+   * - R2-21
+     - Release 1.0 was named as commit fa19229, but its sign-off record was committed
+       later, in 270b432. fa19229 holds the record of signoff_05, whose setup slack
+       (+0.295 ns) and cell count (39,353) lie outside 2% of the rebuilt layout's, so
+       ``make signoff`` on a clean checkout of it fails the record check.
+     - medium
+     - A release is now a commit that holds its own ``runs/signoff.csv``. The record is
+       committed first, and ``make signoff`` and the release run are then run on a
+       clean checkout of that commit.
+     - sign-off's record check in ``make signoff`` on a clean checkout of f4155ab
+     - fixed, passes in signoff_08
+   * - R2-22
+     - The GDS carried the placement blockages of the keep-out and the corridor as two
+       shapes on layer 14/0, which the kit does not name. A chip's stream-in refuses
+       such a layer or drops it without a word.
+     - medium
+     - The GDS merge reads a copy of the platform's layer setup that leaves the
+       placement blockages out.
+     - the GDS layer read-back of ``make views``, which fails on any layer or datatype
+       that the kit's layer properties do not name and must refuse a copy with one
+       shape on 14/0
+     - fixed, passes in signoff_08
+   * - R2-23
+     - The constraints set no transition limit on clock paths, and the own clock-slew
+       check passed while it judged nothing. The clk_cfg root had 0.508 ns at
+       ss_100C_1v60, behind a clkbuf_2 of the clk_cfg balance 196 um away.
+     - medium
+     - Both modes limit clock-path transition to 0.30 ns, derived in the floorplan
+       notes (Clock transition). The trees are built to 0.285 ns, the clk_cfg balance
+       uses clkbuf_8, and the check fails on a clock without a limit.
+     - the own clock-slew check at three corners in both modes, with its run under a
+       0.10 ns limit, and sign-off's electrical check, which reads the limit from the
+       constraints
+     - fixed, passes in signoff_08: worst clock-tree pin 0.271 ns at ss_100C_1v60
+   * - R2-24
+     - Only the placed netlist was proved equal to the RTL. Sign-off's rtl check left
+       505 of its compare points to random cycles, so the clock trees, the repair and
+       the ECO stage were not covered by a proof.
+     - medium
+     - ``make signoff`` proves the netlist of the final layout equal to the RTL with
+       the equivalence checker, in functional mode with scan held, and fails on any
+       undecided point.
+     - the own final-equivalence check, with its damaged copy
+     - fixed, passes in signoff_08: all 551 compare points proved

@@ -70,11 +70,12 @@ microns, and the width is 1.6 h rounded up.
 
 The block is built with one lane, so the last row is the outline in use. The sign-off
 limits hold the die area to within 1% of the 3,013 x 1,883 um outline set at the first
-freeze, and release 1.0's 5,691,948 um2 lies 0.3% above it. The blender fix of 99a1d4d
-changed one gate, yet synthesis came out 1.7% larger. The routed layout of release 1.0
-holds 532,288 um2 of cells, 45.7% of the core with the macros. The outline step recomputes
-the die from every synthesis. The ring rows need the die's middle east of 1,461.2 um, so the die may not be
-narrower than about 2,925 um without moving the clock pins.
+freeze, and the 5,691,948 um2 of releases 1.0 and 1.1 lies 0.3% above it. The blender
+fix of 99a1d4d changed one gate, yet synthesis came out 1.7% larger. The routed layout
+of release 1.1 holds 530,734 um2 of cells, 45.7% of the core with the macros. The
+outline step recomputes the die from every synthesis. The ring rows need the die's
+middle east of 1,461.2 um, so the die may not be narrower than about 2,925 um without
+moving the clock pins.
 
 Macros and channels
 -------------------
@@ -160,7 +161,7 @@ Pins
 Each pin group is spread evenly over its stretch of edge, with buses in index order.
 North and south pins are on met2, east and west pins on met3. The stretches follow the
 die, and the figures below are the pins' centres on the 3,018 x 1,886 um die of
-release 1.0. The pin map beside the integration notes gives every pin's place.
+releases 1.0 and 1.1. The pin map beside the integration notes gives every pin's place.
 
 .. list-table::
    :header-rows: 1
@@ -232,11 +233,12 @@ middle of the exchange registers' arrivals lies within half a cell of the middle
 clk_core's, which puts the exchange registers inside clk_core's spread and keeps them
 within the 0.6 ns skew limit. The cells sit at the pin, and the last one drives the
 wire to the root of the clk_cfg tree. Release 1.0 used clkbuf_2 cells, and the last
-gave its 196 um of wire a transition of 0.508 ns at ss_100C_1v60. Each pixel clock drives a short tree from its west pin to
-its input unit's write side, within 3.0 ns of insertion and 0.5 ns of skew.
+gave its 196 um of wire a transition of 0.508 ns at ss_100C_1v60. Each pixel clock
+drives a short tree from its west pin to its input unit's write side, within 3.0 ns of
+insertion and 0.5 ns of skew.
 
 The own checks report these figures for the final layout of the clean sign-off run
-at ss_100C_1v60 in functional mode (run record signoff_07, release 1.0).
+at ss_100C_1v60 in functional mode (run record signoff_08, release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -246,16 +248,16 @@ at ss_100C_1v60 in functional mode (run record signoff_07, release 1.0).
      - reported
    * - clk_core insertion delay, every region and the clk_cfg exchange registers
      - at most 3.5 ns
-     - 3.177 ns
+     - 3.158 ns
    * - clk_core skew
      - at most 0.6 ns
-     - 0.491 ns
+     - 0.486 ns
    * - pixel clock insertion delay and skew
      - at most 3.0 ns and 0.5 ns
-     - 1.778 and 0.113 ns (clk_pix_a), 1.733 and 0.105 ns (clk_pix_b)
+     - 1.897 and 0.108 ns (clk_pix_a), 1.555 and 0.096 ns (clk_pix_b)
    * - worst regional enable slack at its gate
      - positive
-     - +8.307 ns
+     - +8.560 ns
    * - clk_core sinks behind the regional gates
      - at least 85%
      - 93.4%
@@ -291,6 +293,11 @@ keeps a margin. The tree builder then aims at 0.219 ns at the registers, under t
 tree (buffers, inverters, clock gates, any other cell on a clock net, and the flop and
 macro clock pins) at the three corners in both modes, and fails on any pin over the
 limit. A run with the limit cut to 0.10 ns must fail.
+
+On the layout of release 1.1 (run record signoff_08) the worst pin at ss_100C_1v60 is
+0.271 ns on clk_core, 0.266 ns on clk_cfg, 0.219 ns on clk_pix_a and 0.211 ns on
+clk_pix_b, in both modes. Sign-off reads 143.5 ps at the register clock pins at
+tt_025C_1v80, against its 150 ps.
 
 Power grid
 ----------
@@ -331,8 +338,8 @@ at both ends, the drop at the middle of a strap is ``I R / 8``:
 
 ``drop = P / (1.60 V x 68) x 53.4 ohm / 8 = 0.061 mV per mW``
 
-The eight SRAMs at 8 mW each give 64 mW and about 4 mV, and the 102 mW of the whole
+The eight SRAMs at 8 mW each give 64 mW and about 4 mV, and the 101 mW of the whole
 block in the workload at ss_100C_1v60 give about 6.2 mV. The straps alone would reach
 48 mV at about 780 mW, so the grid has a wide margin, and the met4 straps and the vias
 come on top of this estimate, as does the chip's share of the drop. Sign-off's static
-analysis at ss_100C_1v60 of release 1.0, fed at the strap ends, gives 5.50 mV (0.34%).
+analysis at ss_100C_1v60 of release 1.1, fed at the strap ends, gives 5.49 mV (0.34%).

@@ -581,21 +581,25 @@ Not checked
 Status
 ------
 
-The block is signed off on run record signoff_07, the layout of release 1.0.
-``make signoff`` from a clean checkout of fa19229 rebuilt every stage to the GDS, the
-sign-off command gave SIGNOFF PASS in both modes at the three corners, and every own
+The block is signed off on run record signoff_08, the layout of release 1.1.
+``make signoff`` from a clean checkout of f4155ab rebuilt every stage to the GDS, the
+sign-off command gave SIGNOFF PASS in both modes at the three corners with its record
+check passing, the release run gave SIGNOFF PASS with nothing pending, and every own
 check passed.
 
-- Setup slack +1.231 ns (func) and +1.762 ns (shift) at ss_100C_1v60, hold slack
-  +0.082 ns at ff_n40C_1v95, with extracted parasitics and 5% OCV.
-- clk_core insertion delay 3.177 ns and skew 0.491 ns at the slow corner, clk_cfg's
+- Setup slack +1.299 ns (func) and +3.409 ns (shift) at ss_100C_1v60, hold slack
+  +0.078 ns at ff_n40C_1v95, with extracted parasitics and 5% OCV.
+- clk_core insertion delay 3.158 ns and skew 0.486 ns at the slow corner, clk_cfg's
   exchange flops included, against targets of 3.5 and 0.6 ns.
+- Every clock-tree pin within the 0.30 ns transition limit at every corner, the worst
+  at 0.271 ns at ss_100C_1v60.
 - 93.4% of the clk_core flops and SRAM clock pins are behind regional gates.
-- Static IR drop 5.50 mV (0.344%) at ss_100C_1v60 with the supply fed at both ends of
+- Static IR drop 5.49 mV (0.343%) at ss_100C_1v60 with the supply fed at both ends of
   every met5 strap.
-- Standard-cell power with both cameras stopped is 13.4% of the workload's at
+- Standard-cell power with both cameras stopped is 13.0% of the workload's at
   ss_100C_1v60.
-- The hand-off views of this layout pass every read-back and opening check.
+- The final netlist is proved equal to the RTL in functional mode.
+- The hand-off views of this layout pass every read-back, opening and layer check.
 
 Pin map
 -------

@@ -10,9 +10,9 @@ flat block in sky130hd at 75 MHz with eight single-port-plus-read-port SRAM macr
 
 The block is planned at about 38,000 standard cells, an estimate from the unit
 areas of the plan. Synthesis of the frozen RTL at LANES = 1 gives 41,144 cells (the
-clean rebuild of release 1.0, commit fa19229). The limit of 76,000 cells in the sign-off limits is
-a ceiling, set at twice the estimate because synthesis settings alone move the count
-by about half, and not the planned size.
+clean rebuilds of releases 1.0 and 1.1, commits fa19229 and f4155ab). The limit of
+76,000 cells in the sign-off limits is a ceiling, set at twice the estimate because
+synthesis settings alone move the count by about half, and not the planned size.
 
 This document is the reference for the RTL, the reference model and the testbench.
 The register and port behaviour is in the Siarnaq-PCS interface specification, and

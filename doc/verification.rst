@@ -168,14 +168,23 @@ Clock-tree slew
 ---------------
 
 ``clock_slew.tcl`` collects every pin on the nets from the four clock ports through
-buffers, inverters and clock gates, down to the sinks' clock pins, and reads the worst
-rising or falling slew at each in the same sessions as above. The limits are taken down
-from the constraints as they are read, from each ``set_max_transition -clock_path``.
-Where the constraints set none, the check reports the worst slew and passes with nothing
-to judge.
+buffers, inverters, clock gates and any other cell that a clock net reaches, down to
+the flop and SRAM clock pins, where a flop, latch or macro ends the walk. It reads the
+worst rising or falling slew at each pin in the same sessions as above, at the three
+corners in both modes. The limits are taken down from the constraints as they are
+read, from each ``set_max_transition -clock_path``, and every pin is held to the limit
+of its clock. A clock without a limit fails the check, since there would be nothing to
+judge. The report gives the worst pin of each clock at each corner and mode.
 
-Seen to fail: the functional constraints with ``set_max_transition 0.75 -clock_path
-[all_clocks]`` added, on the placed database, put 10,401 clock pins over the limit.
+Seen to fail:
+
+- on every run, the same layout with the functional constraints' clock-path limit cut
+  to 0.10 ns must fail at ss_100C_1v60
+- the functional constraints with ``set_max_transition 0.75 -clock_path
+  [all_clocks]`` added, on the placed database, put 10,401 clock pins over the limit
+- the layout of release 1.0 with its own constraints, which set no clock-path limit,
+  fails at ss_100C_1v60 in functional mode (the constraints set no clock-path
+  transition limit on clk_core)
 
 Idle power
 ----------
@@ -217,9 +226,9 @@ Seen to fail:
 Final equivalence
 -----------------
 
-The sign-off command's rtl check compares the RTL with the netlist, but it leaves 505
+The sign-off command's rtl check compares the RTL with the netlist, but it leaves 504
 of its 32,023 compare points (``u_blend.u_mix.high_part[*]`` among them) to 20,000
-random cycles. ``check-final-equivalence`` proves the netlist of the final layout equal
+random cycles on the layout of release 1.1 (505 on release 1.0). ``check-final-equivalence`` proves the netlist of the final layout equal
 to the RTL with the equivalence checker, which CI runs on the placed netlist. The
 netlist is the one that the other checks read, written from the final DEF, so it holds
 the clock trees, timing repair, hold buffers, antenna diodes and the ECO stage. The
@@ -246,11 +255,12 @@ two-input NAND on a bit of ``u_blend.u_mix.difference`` (a partial product of th
 blender's weight multipliers) is a NOR. The check fails unless the checker finds a
 difference. A refusal for another reason, such as a time-out, fails it too.
 
-We ran the check at THREADS=4 on a copy of the final DEF of release 1.0 (commit
-fa19229, run record signoff_07). Its netlist holds 44,374 instances, among them 802
-clock buffers and inverters (clkbuf, clkinv, clkdlybuf), 319 clock gates, 13 delay
-cells, 75 antenna diodes and the 8 SRAMs. No compare point was left undecided, and the
-whole target took 94 s with the netlist already written.
+In the clean sign-off run of release 1.1 (commit f4155ab, run record signoff_08) the
+check ran on the final layout at THREADS=8. Its netlist holds 44,940 instances, among
+them 1,072 clkbuf, clkinv and clkdlybuf cells, 319 clock gates, 3 delay cells, 66
+antenna diodes and the 8 SRAMs. No compare point was left undecided. The same check on
+a copy of the final DEF of release 1.0 (fa19229) proved all 551 compare points in 20 s
+at THREADS=4.
 
 .. list-table::
    :header-rows: 1
@@ -259,14 +269,14 @@ whole target took 94 s with the netlist already written.
      - verdict
      - figure
      - checker time
-   * - final layout of fa19229
+   * - final layout of f4155ab
      - equivalent
      - all 551 compare points proved (86 outputs, 420 SRAM pins, 45 register inputs)
-     - 20 s
+     - 18 s
    * - damaged copy
      - not equivalent, refused
      - m_axis_pix_tdata[0] differs in frame 1280 of the checker's trace
-     - 70 s
+     - 69 s
 
 Testbench mutants
 -----------------
@@ -343,6 +353,8 @@ equivalent), against 26 and 17 in signoff_05. In the clean sign-off run of relea
 (signoff_07, commit fa19229, with the blender fixed) it caught 28 of 30 (93.3%) and
 18 of 20 (90%), since ramp_race also catches mutant 110. The coverage check of that run
 gives 97.97% of lines and 95.37% of branches, against 97.8% and 94.9% in signoff_05.
+The clean sign-off run of release 1.1 (signoff_08, commit f4155ab, the same RTL and
+bench) gave the same four figures.
 
 Four mutants survive. None changes what the specification defines at the ports, so no
 test of the bench can catch them:
@@ -374,10 +386,9 @@ Results
 -------
 
 The latest results come from the final layout that ``make signoff`` built from a clean
-checkout of release 1.0, commit fa19229 (10,504 scan flops, run record signoff_07), with
+checkout of release 1.1, commit f4155ab (10,504 scan flops, run record signoff_08), with
 the own checks as committed there. The reset outputs ran on the RTL of that commit and
-on the netlist of the layout. The final equivalence check came later and ran on a copy
-of the same DEF.
+on the netlist of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -397,15 +408,15 @@ of the same DEF.
      - 93.4% (9,294 of 9,951 clk_core sinks)
    * - clock regions
      - PASS
-     - clk_core 3.177 ns insertion and 0.491 ns skew at ss_100C_1v60; clk_pix_a 1.778
-       and 0.113 ns; clk_pix_b 1.733 and 0.105 ns; worst regional enable slack +8.307 ns
+     - clk_core 3.158 ns insertion and 0.486 ns skew at ss_100C_1v60; clk_pix_a 1.897
+       and 0.108 ns; clk_pix_b 1.555 and 0.096 ns; worst regional enable slack +8.560 ns
    * - clock-tree slew
-     - PASS, nothing to judge
-     - worst 0.508 ns at the clk_cfg root at ss_100C_1v60; the constraints set no
-       clock-path limit
+     - PASS
+     - worst 0.271 ns at ss_100C_1v60 (clk_core 0.271, clk_cfg 0.266, clk_pix_a 0.219,
+       clk_pix_b 0.211) against 0.30 ns, in both modes; the run under 0.10 ns refused
    * - idle power
      - PASS
-     - 2.868 mW against 21.424 mW, 13.4% (at most 15%) at ss_100C_1v60; 12.0% at
+     - 2.664 mW against 20.529 mW, 13.0% (at most 15%) at ss_100C_1v60; 11.5% at
        tt_025C_1v80, reported only
    * - final floorplan
      - PASS
@@ -413,10 +424,11 @@ of the same DEF.
        the keep-out or the corridor
    * - final equivalence
      - PASS
-     - all 551 compare points proved in 20 s, the damaged copy refused
+     - all 551 compare points proved in 18 s, the damaged copy refused
 
 Open items
 ----------
 
-None of the own checks has an open miss. The clk_core insertion delay keeps 0.323 ns
-to its limit.
+None of the own checks has an open miss. The clk_core insertion delay keeps 0.342 ns
+to its limit and 42 ps to the 3.2 ns aim, and the worst clock-tree pin keeps 29 ps to
+the transition limit.
