@@ -489,9 +489,9 @@ the clock report have been written.
 What was run on the release layout
 ----------------------------------
 
-``make signoff`` built the release layout of f4155ab and ran sign-off on it (run
-record signoff_08), and ``make views`` then ran on the same DEF and GDS. Every
-read-back passed, each one refused its damaged copy, and the clock check passed.
+``make signoff`` rebuilt the release layout from a clean checkout of f4155ab (run
+record signoff_08), and ``make views`` ran on that build. Every read-back passed, each
+one refused its damaged copy, and the clock check passed.
 
 .. list-table::
    :header-rows: 1
