@@ -7,7 +7,9 @@ against the statement of work for ordinary operation, limits and errors, and the
 budgets, and the plan was changed for every one. Rows R2-1 to R2-6 come from the second
 review. Rows R2-7 to R2-20 are faults found later by reading the specification against
 the RTL, the testbench and the floorplan scripts, and rows R2-21 on are faults of
-release 1.0's sign-off flow and hand-off views.
+release 1.0's sign-off flow and hand-off views. Rows ECO-1 to ECO-5 come from the
+review of the release 1.2 ECO plan (minimum peak value) and stand in a table of their
+own at the end.
 
 The testbench runs are named by their plusargs and the case inside them, as the
 top-level testbench and the bench list of the design description hold them. The
@@ -449,3 +451,86 @@ Review table
        undecided point.
      - the own final-equivalence check, with its damaged copy
      - fixed, passes in signoff_08: all 551 compare points proved
+
+Release 1.2 ECO
+---------------
+
+The plan for PEAK_MIN, made as a functional ECO on the routed layout of release 1.1,
+was read against the statement of work and the released design in the same way. Each
+fault below was shown with a concrete case, and the plan was changed for every one. The
+ECO layout and its runs do not exist yet, so no row has a result. The covering items
+are those of the ECO configuration, ``signoff/siarnaq_pcs_peak_min.toml``, and of its
+run record, eco_01_peak_min.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - ECO-1
+     - The new flops were to go on the nearest clk_cfg leaf, which is most often behind
+       u_gate_bank, u_gate_hold or u_gate_read. None of their enables opens for a write
+       to 0x030, so a write of 0x0100 to PEAK_MIN is answered with OKAY and not stored,
+       and a flat strip with a peak of 0x0040 still moves the shift. Behind u_gate_hold,
+       which does not open for the reset, rst_cfg_n would not clear the register either.
+     - high
+     - The 15 flops run on the free clk_cfg clock with a load enable, in the RTL patch
+       and in the ECO alike.
+     - the testbench's PEAK_MIN tests on the RTL and on the ECO netlist (sign-off's
+       gatesim on the ECO configuration): a write, its read-back and its use, and
+       rst_cfg_n alone clearing it; sign-off's equiv on the ECO configuration over the
+       15 registers
+     - open, not yet run
+   * - ECO-2
+     - 15 more sinks (about 27 fF of clock pins and 20 to 50 fF of wire) on a clkbuf_8
+       leaf at 141 ps at tt_025C_1v80 give 0.18 to 0.26 ns there and 0.33 to 0.41 ns at
+       ss_100C_1v60. That is past sign-off's 150 ps and the 0.30 ns clock-path limit,
+       and the leaf's exchange flops arrive 0.09 to 0.14 ns later against 0.114 ns of
+       skew margin.
+     - high
+     - The new flops get one new clock buffer of the leaf type, tapped at the depth of
+       a free clk_cfg leaf so that they arrive with the other exchange flops, and are
+       placed beside the bank.
+     - the own clock-slew and clock-regions checks and sign-off's clocks and electrical
+       checks on the ECO layout
+     - open, not yet run
+   * - ECO-3
+     - The ECO configuration reused the design description of release 1.1, which names
+       rtl/. The rtl check would then compare a netlist that answers OKAY at 0x030 with
+       an RTL that gives SLVERR there, bench and mutants would never exercise PEAK_MIN,
+       the own final-equivalence check would compare with release 1.1, and the planted
+       fault of the reset-output check would match no file.
+     - medium
+     - The ECO has its own design description (``eco/peak_min.json``), which names the
+       patched copy under ``build/peak_min/src/``. The own checks take their RTL list,
+       synthesis file list and planted-fault sources from variables, which are set to
+       the patched copy for the ECO layout.
+     - sign-off's bench, gatesim, mutants, coverage, rtl and equiv on the ECO
+       configuration; each own check refusing its damaged copy on the ECO layout
+     - open, not yet run
+   * - ECO-4
+     - The plan said that every release 1.1 test keeps its outcome. A boundary write of
+       0xFFFF_FFFF to 0x030 expects SLVERR, now gets OKAY and sets min_peak to 32,767,
+       after which every estimate is flagged.
+     - medium
+     - The unmapped range starts at 0x034, and the boundary tests move there. The
+       compatibility claim covers only the no_estimate rule at min_peak = 0, not the
+       register map.
+     - the testbench's boundary case at 0x034; every release 1.1 case run on the
+       patched copy with PEAK_MIN at its reset value (sign-off's bench on the ECO
+       configuration)
+     - open, not yet run
+   * - ECO-5
+     - Fillers and decaps that give way to the new cells were to be named in the
+       except list of the frozen table. Sign-off's placement item skips physical cells,
+       so such an entry matches no change and fails the frozen check.
+     - medium
+     - No except entry. The removed fillers and decaps are listed in the run record of
+       the ECO.
+     - sign-off's frozen check on the ECO configuration; run record eco_01_peak_min
+     - open, not yet run

@@ -4,6 +4,12 @@ Siarnaq-PCS interface specification
 This document gives what is seen at the ports and registers of siarnaq_pcs. The
 internal formats and the schedule are in the Siarnaq-PCS specification.
 
+It describes release 1.2. The ports are those of release 1.1. Release 1.2 adds the
+PEAK_MIN register at 0x030, moves the start of the unmapped range to 0x034, and makes
+the no_estimate threshold programmable. Every other rule below is release 1.1's and
+still holds. With PEAK_MIN at its reset value of 0 the no_estimate flag follows release
+1.1's rule exactly. The register map is not compatible, since 0x030 now answers OKAY.
+
 Ports
 -----
 
@@ -200,6 +206,24 @@ Bits not listed read as zero and ignore writes.
      - RO
      - 0
      - [15:0] lines of camera A since its frame start, [31:16] the same for camera B
+   * - 0x030
+     - PEAK_MIN
+     - RW
+     - 0
+     - [14:0] min_peak (unsigned). An estimate is flagged no_estimate when its peak value (signed) is at most min_peak. Release 1.2.
+
+An address from 0x034 up, or one whose bits 1:0 are not zero, is answered with SLVERR
+on both channels. Such a write changes nothing and such a read returns zero. In release
+1.1 this range started at 0x030. A byte whose wstrb bit is low keeps its bits. For
+PEAK_MIN, wstrb[0] writes bits 7:0 and wstrb[1] bits 14:8, and bit 15 is ignored, so a
+write of 0xFFFF_FFFF stores 32,767 and every later estimate is flagged.
+
+On no_estimate nothing else changes from release 1.1. The blender keeps its shift, flag
+[8] of the packet and SHIFT[25] are set, and EST_COUNT counts the estimate. min_peak is
+taken in the estimate's result cycle. The clk_core edge at the end of that cycle is
+called below the edge where the estimate is taken. SHIFT takes the estimate's values at
+that edge, and m_axis_est_tvalid rises there with word 0 when the packet is sent
+(Siarnaq-PCS specification, minimum peak value).
 
 Estimate packet
 ---------------
@@ -342,6 +366,38 @@ Events that meet
      - The transfer ends without a response and the bank returns to its reset values,
        while the core runs on.
      - register bank
+   * - a PEAK_MIN write and an estimate (release 1.2)
+     - The write acts at the clk_cfg edge where its bvalid rises. An estimate taken after
+       that edge is judged with the new value, including one whose result cycle begins
+       at it. An estimate taken at that edge or earlier is judged with the old value.
+       clk_cfg edges fall on clk_core edges, so no estimate sees part of a write, and
+       its packet flag [8], SHIFT[25] and the blender agree.
+     - minimum peak value
+   * - PEAK_MIN changed by two single-byte writes while estimates run (release 1.2)
+     - Each write acts on its own byte. An estimate taken between the two edges where
+       they act is judged with the new byte and the old one together.
+     - minimum peak value
+   * - a read and a write of PEAK_MIN at the same clk_cfg edge (release 1.2)
+     - As for every register. A read whose data are sampled at the edge where the write
+       acts returns the old value, and a read whose AR is taken at or after the edge
+       where bvalid rises returns the new value.
+     - register bank
+   * - rst_cfg_n alone while estimates run (release 1.2)
+     - PEAK_MIN returns to 0 at the edge where the bank's clear acts, whatever write to
+       it was in progress. The core runs on, and every estimate taken after that edge
+       is judged at min_peak = 0, release 1.1's rule, until PEAK_MIN is written again.
+     - minimum peak value
+   * - a PEAK_MIN access in the first clk_cfg cycle after rst_cfg_n ends (release 1.2)
+     - awready, wready and arready are high in that cycle. A read whose AR is taken at
+       the end of that cycle returns 0 with OKAY. A write whose AW and W are taken there
+       acts at the next edge, where bvalid rises, and applies to estimates taken after
+       that edge.
+     - register bank
+   * - rst_core_n alone (release 1.2)
+     - PEAK_MIN keeps its value, and a transfer to it completes normally. The estimate
+       in progress gives no result, and the first estimate after the core reset is
+       judged with the kept value.
+     - minimum peak value
 
 rst_core_n, rst_pix_a_n and rst_pix_b_n must each be held low for at least 5 clk_core
 cycles (66.7 ns), alone or together, whatever the state of the pixel clocks (Siarnaq-PCS

@@ -18,6 +18,11 @@ This document is the reference for the RTL, the reference model and the testbenc
 The register and port behaviour is in the Siarnaq-PCS interface specification, and
 the unit-level arithmetic is in the sections included at the end.
 
+It describes release 1.2. Release 1.2 adds the PEAK_MIN register, which sets the
+peak value at or below which an estimate is flagged as no estimate. It is made as a
+functional ECO on the routed layout of release 1.1, and every rule of release 1.1
+still holds except the two that the section on the minimum peak value replaces.
+
 Parameters
 ----------
 
@@ -284,15 +289,19 @@ hands the result to the estimate output.
    * - result_valid
      - out
      - 1
-     - one cycle; dx, dy, no_estimate and the nine values are stable until the next start
+     - one cycle; dx, dy and the nine values are stable until the next start
    * - dx, dy
      - out
      - 5
      - peak_col and peak_row, signed
+   * - min_peak
+     - in
+     - 15
+     - PEAK_MIN bits 14:0, from the register bank on clk_cfg (release 1.2)
    * - no_estimate
      - out
      - 1
-     - peak_value is zero or negative
+     - peak_value <= min_peak, combinational, so it also follows min_peak
    * - result_values[9][15:0]
      - out
      - 144
@@ -301,8 +310,8 @@ hands the result to the estimate output.
 The reported shift is ``dy = peak_row`` and ``dx = peak_col`` read as 5-bit signed
 numbers (-16 to 15). With ``R = A conj(B)`` and the inverse kernel above, camera A's
 pixel at line y and column x matches camera B's pixel at line ``y - dy`` and column
-``x - dx``. An estimate whose peak value is zero or negative is flagged as no estimate,
-and the blender keeps its previous shift.
+``x - dx``. An estimate whose peak value does not exceed min_peak is flagged as no
+estimate, and the blender keeps its previous shift.
 
 Memory word formats
 -------------------
@@ -533,6 +542,129 @@ uses lines 0 to 31 of both cameras and is triggered when the later camera's line
 ends; each following estimate moves the window on by 4 lines (LANES = 2) or 8 lines
 (LANES = 1). No estimate is made while either camera is discarding, or while the
 cameras' frames hold different numbers of complete lines at a trigger.
+
+Minimum peak value
+------------------
+
+Release 1.1 flags an estimate only when the correlation peak is zero or negative. A
+strip without texture (a uniform web, or one with sensor noise alone) gives a surface
+whose maximum is small but positive, so the shift jumps to an arbitrary position and
+the blender then mixes misregistered pixels for at least 8 lines. Release 1.2 lets
+software raise the threshold.
+
+An estimate is flagged no_estimate when ``peak_value <= min_peak``, with peak_value
+taken as a signed 16-bit number and min_peak, PEAK_MIN bits 14:0, zero-extended to 16
+bits. A negative peak is therefore always flagged, and min_peak = 32,767 flags every
+estimate. At min_peak = 0 the rule is release 1.1's exactly, so a block whose PEAK_MIN
+keeps its reset value gives release 1.1's flags on the same input.
+
+Nothing downstream changes. On no_estimate the blender keeps its shift, flag [8] of
+the packet and SHIFT[25] are set, and EST_COUNT counts the estimate as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - release 1.1
+     - release 1.2
+   * - no_estimate
+     - peak_value is zero or negative
+     - ``peak_value <= min_peak``, the same rule at min_peak = 0
+   * - address 0x030
+     - unmapped, SLVERR
+     - PEAK_MIN, RW, reset 0
+   * - unmapped range (SLVERR)
+     - from 0x030, and every unaligned address
+     - from 0x034, and every unaligned address
+   * - rst_cfg_n alone
+     - the bank returns to its reset values
+     - the same, and PEAK_MIN returns to 0
+   * - rst_core_n alone
+     - the bank is untouched
+     - the same, and PEAK_MIN keeps its value
+   * - blender, packet flag [8], SHIFT[25] and EST_COUNT on no_estimate
+     - as in the blender and estimate output sections
+     - unchanged
+
+The register bank section and the peak search rules, included below, still give
+release 1.1's SLVERR boundary (above 0x02C) and flag rule (zero or negative). In
+release 1.2 this section replaces those two rules. The compatibility with release 1.1
+covers only the flag rule at min_peak = 0, not the register map. An access to 0x030
+that release 1.1 answered with SLVERR is answered with OKAY, and a write there changes
+the flag rule. ID keeps its value of 0x5043_5301, so software tells the releases apart
+by a read of 0x030, which release 1.2 answers with OKAY.
+
+PEAK_MIN register
+~~~~~~~~~~~~~~~~~
+
+PEAK_MIN is a 15-bit register in pcs_regs. wstrb[0] writes bits 7:0 and wstrb[1]
+writes bits 14:8. Bit 15 and bits 31:16 are ignored and read as zero, so a write of
+0xFFFF_FFFF stores 32,767. A write acts at the clk_cfg edge where its bvalid rises, as
+for every register of the bank.
+
+The 15 flops run on the free clk_cfg clock with a load enable, and sit behind none of
+the bank's clock gates. u_gate_bank opens only for CTRL, HIST_PERIOD, HIST_PCT and
+GAIN, and u_gate_hold does not open for the reset, so a flop behind either would lose
+writes to 0x030 or keep its value through rst_cfg_n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - port
+     - dir
+     - width
+     - meaning
+   * - pcs_regs
+     - min_peak
+     - out
+     - 15
+     - PEAK_MIN bits 14:0, on clk_cfg
+   * - pcs_peak
+     - min_peak
+     - in
+     - 15
+     - read by the no_estimate comparison on clk_core
+
+Result cycle
+~~~~~~~~~~~~
+
+pcs_peak compares peak_value with min_peak combinationally. The value that counts is
+the one in the result cycle, the clk_core cycle in which result_valid is high, since
+the blender and the estimate output both take no_estimate at the clk_core edge that
+ends it. We call that edge the edge where the estimate is taken. When the packet is
+sent, m_axis_est_tvalid rises there with word 0, and SHIFT takes the estimate there in
+every case.
+
+min_peak is a clk_cfg register read by clk_core logic, an ordinary timed path of the
+2:1 pair like the bank's other outputs. It changes only at clk_cfg rising edges, each
+of which is also a clk_core rising edge, and a clk_core register that samples at that
+edge takes the value from before it. min_peak is therefore constant through every
+clk_core cycle, and the outcome of a write against an estimate depends on edges alone:
+
+- An estimate taken after the edge where the write acts is judged with the new value.
+  This includes an estimate whose result_valid rises at that edge.
+- An estimate taken at that edge or earlier is judged with the old value.
+
+One estimate never sees two values of one write, and flag [8] of its packet, SHIFT[25]
+and the blender's choice always agree. A later write never changes the flag of an
+estimate already taken. Two writes that each carry one byte leave the register with a
+mixed value between them, so software that changes both bytes while estimates run
+should write them in one transfer with wstrb[1:0] high.
+
+PEAK_MIN and the resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+rst_cfg_n alone returns PEAK_MIN to 0 at the same clk_cfg edge as the rest of the bank,
+with the bank's minimum reset length of 3 clk_cfg cycles (register bank section). The
+clear acts like a write of 0. The core runs on, so every estimate taken after that edge
+is judged at min_peak = 0, release 1.1's rule, until PEAK_MIN is written again.
+PEAK_MIN can be read and written from the first clk_cfg cycle after the synchronized
+reset rises.
+
+rst_core_n alone leaves PEAK_MIN and any transfer to it untouched. An estimate in
+progress gives no result, and the first estimate after the core reset is judged with
+the kept value.
 
 Unit arithmetic and schedule
 ----------------------------
