@@ -75,3 +75,13 @@ final_equivalence = ( $(call equivalence_inputs,$(1),$(2),$(3)) && \
 	cp $(TOOLS_DIR)/final_equivalence_job.yaml $(1)/job.yaml && \
 	cd $$(realpath $(1)) && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	python3 $(TOOLS_DIR)/equivalence_verdict.py $$? "$(4)"; } )
+
+# A small module of the ECO, with the block's library and rules but no clock
+# gating. $(1) output folder, $(2) top, $(3) files, $(4) SDC
+define eco_synthesize
+	mkdir -p $(1)
+	SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIB=$(SYNTH_CELL_LIB) SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+	$(SYNTH_EXE) $(TOOLS_DIR)/eco_synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+endef
