@@ -250,5 +250,6 @@ report-place: $(FLOW_BUILD)/reports/place_timing.txt
 report-cts: $(FLOW_BUILD)/reports/cts_timing.txt
 report-route: $(FLOW_BUILD)/reports/route_timing.txt
 
+include eco/peak_min.mk
 include scripts/own_checks.mk
 include flow/views.mk

@@ -1,0 +1,25 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_4_eco_route.odb 6_0_start.sdc
+set_propagated_clock [all_clocks]
+set reports $::env(ECO_REPORTS)
+
+# PARASITICS
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# PATHS THROUGH THE NEW CELLS
+
+set new_pins [get_pins -quiet eco_peak_min.*/*]
+set new_cells [get_cells eco_peak_min.*]
+puts [format "eco: design setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -through $new_cells -group_path_count 5 -fields {slew cap fanout} \
+        -format full_clock_expanded > $reports/${corner}_setup.rpt
+    report_checks -corner $corner -path_delay min -through $new_cells -group_path_count 5 -fields {slew cap fanout} \
+        -format full_clock_expanded > $reports/${corner}_hold.rpt
+}
+report_clock_skew > $reports/clock_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

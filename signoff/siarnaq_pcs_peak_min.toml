@@ -1,0 +1,35 @@
+include = ["signoff/siarnaq_pcs.limits.toml", "signoff/siarnaq_pcs.common.toml", "$power_sources"]
+design = "eco/peak_min.json"
+
+[vars]
+power_sources = "signoff/power_sources.toml"
+
+# The patched copy's synthesis is the reference of equiv, and the ECO layout is
+# judged.
+[files]
+synth = "build/peak_min/synth/siarnaq_pcs.v"
+def = "build/peak_min/final/siarnaq_pcs.def"
+gds = "build/peak_min/final/siarnaq_pcs.gds"
+
+# ECO
+
+# The ECO starts from release 1.1's routed layout and may add cells and wires
+# only. Fillers that give way to the new cells are listed in the run record, since
+# the placement item does not judge physical cells.
+[frozen]
+start = "build/flow/final/siarnaq_pcs.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+
+# Twice the estimates derived in the run record: 103 cells (the added logic's 102
+# and one clock leaf buffer) and 199 nets (every signal net on a pin of a new cell).
+[[goal]]
+figure = "cells_added"
+max = 206
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 398
