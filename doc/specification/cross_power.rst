@@ -109,7 +109,9 @@ cycle with any in_valid pattern.
 - peak_row, peak_col and peak_value include every value presented four cycles earlier
   or before (PEAK_LATENCY = 4).
 - ``dy = peak_row`` and ``dx = peak_col``, read as 5-bit signed numbers.
-- no_estimate is set when peak_value is zero or negative.
+- no_estimate is set when peak_value, as a signed number, is at most min_peak
+  (PEAK_MIN bits 14:0, zero-extended). Release 1.1 had no min_peak input and set it
+  when peak_value was zero or negative, which is the rule at min_peak = 0.
 - The nine neighbourhood values are stored by nb_index, in any order, but index 8
   last. result_valid is asserted for one cycle in the cycle after nb_valid with
   nb_index 8. Value i lies at row ``(peak_row + i / 3 - 1) mod 32`` and column

@@ -32,8 +32,8 @@ Addresses and strobes
 ^^^^^^^^^^^^^^^^^^^^^
 
 - Bits 11:2 select the register. An address whose bits 1:0 are not zero, or that lies
-  above 0x02C, is answered with SLVERR on both channels. Such a write changes nothing,
-  and such a read returns zero.
+  above 0x030 (PEAK_MIN, release 1.2; release 1.1 ended at 0x02C), is answered with
+  SLVERR on both channels. Such a write changes nothing, and such a read returns zero.
 - A write to a read-only register is answered with OKAY and changes nothing.
 - A byte whose wstrb bit is low keeps its bits. A write with no strobe changes
   nothing.
