@@ -190,12 +190,19 @@ layout-picture: $(FINAL)/$(TOP).def flow/picture.tcl
 # CI
 
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
+SIGNOFF_PEAK_MIN = signoff run signoff/$(TOP)_peak_min.toml -j $(THREADS)
 
 # Every part runs even when an earlier one fails, so one run reports them all. The
-# early sign-off run needs the placement.
+# function checks also run on release 1.2's patched copy. The early sign-off run
+# needs the placement.
 ci:
 	@status=0; \
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function || status=1; \
+	if $(MAKE) peak-min-src; then \
+		$(SIGNOFF_PEAK_MIN) --only lock,design,bench,mutants,coverage --out build/signoff/ci_peak_min_function || status=1; \
+	else \
+		status=1; \
+	fi; \
 	if $(MAKE) place; then \
 		$(MAKE) equiv || status=1; \
 		$(MAKE) check-floorplan || status=1; \

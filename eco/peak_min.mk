@@ -85,3 +85,6 @@ $(PEAK_MIN_FINAL)/$(TOP).gds: $(PEAK_MIN_RESULTS)/6_final.gds flow/gds_pins.py
 	klayout -zz -rd in_gds=$< -rd out_gds=$@ -r flow/gds_pins.py > $(PEAK_MIN)/gds_pins.log 2>&1
 
 peak-min-final: $(PEAK_MIN_FINAL)/$(TOP).def $(PEAK_MIN_FINAL)/$(TOP).gds
+
+$(PEAK_MIN_FINAL)/power_sources.toml: $(PEAK_MIN_FINAL)/$(TOP).def flow/power_sources.py
+	python3 flow/power_sources.py $< $@
