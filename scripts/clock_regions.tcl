@@ -1,6 +1,31 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
+# NAMED EXCHANGE FLOPS
+
+# Flops added to the register bank after the release are named by the caller, and
+# each must be found as a clk_cfg flop that exchanges data with clk_core.
+set patterns [expr {[info exists ::env(OWN_EXCHANGE_FLOPS)] ? $::env(OWN_EXCHANGE_FLOPS) : ""}]
+foreach pattern $patterns {
+    set named 0
+    set outside {}
+    foreach sink $sinks {
+        lassign $sink inst pin kind clock region
+        if {![string match $pattern [$inst getName]]} continue
+        incr named
+        if {$clock ne "clk_cfg" || $region ne "exchange"} { lappend outside "[$inst getName] ($clock, $region)" }
+    }
+    if {!$named} {
+        puts "FAIL clock regions ($corner, $mode): no sink matches $pattern"
+        exit 1
+    }
+    if {[llength $outside]} {
+        puts "FAIL clock regions ($corner, $mode): [llength $outside] of the $named sinks that match $pattern are no clk_cfg exchange flops, such as [join [lrange $outside 0 2] {, }]"
+        exit 1
+    }
+    puts "clock regions: $named clk_cfg exchange flops match $pattern"
+}
+
 # ARRIVALS
 
 # Each sink's clock arrival at its rising edge, early and late, and the groups that

@@ -1,12 +1,24 @@
 # OWN CHECKS
 
-OWN_BUILD = $(abspath build/own_checks)
+OWN_BUILD ?= $(abspath build/own_checks)
 OWN_DEF ?= $(FLOW_BUILD)/final/$(TOP).def
 OWN_LEFS = $(CELL_LEFS) $(SRAM_LEFS)
 OWN_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 OWN_MODES = func shift
 OWN_CHECKS = check-scan-shift check-reset-outputs check-gated-share check-clock-regions check-clock-slew \
 	check-idle-power check-final-floorplan check-final-equivalence
+
+# Sources of the design that the layout was built from. Another layout, such as
+# an ECO built from a patched copy, names its own.
+OWN_RTL_FILES ?= $(RTL_FILES)
+OWN_FILE_LIST ?= $(FLOW_BUILD)/synth/files.f
+OWN_BENCH_FILES ?= $(BENCH_FILES)
+OWN_BENCH_CASES ?= tests/cases
+OWN_FAULT_RTL ?= $(filter %/pcs_regs.sv,$(OWN_RTL_FILES))
+
+# clk_cfg flops, by instance name pattern, that the clock check must find among
+# the exchange flops
+OWN_EXCHANGE_FLOPS ?=
 
 include tools/own_checks.mk
 
@@ -76,16 +88,21 @@ check-scan-shift: $(OWN_BUILD)/netlist/$(TOP).v $(SCAN_MODELS) scripts/scan_chai
 # RESET OUTPUTS
 
 # Four-state runs of the RTL and the netlist, and of an RTL copy whose write
-# response valid has lost its reset, which must be caught.
+# response valid has lost its reset, which must be caught. The copy is made from
+# the register bank of the RTL list and takes its place there.
 RESET_BUILD = $(OWN_BUILD)/reset
 RESET_MODELS = $(BENCH_MODELS) scripts/reset_outputs_bench.sv
 
-check-reset-outputs: $(OWN_BUILD)/netlist/$(TOP).v $(RESET_MODELS) $(RTL_FILES)
+check-reset-outputs: $(OWN_BUILD)/netlist/$(TOP).v $(RESET_MODELS) $(OWN_RTL_FILES) $(OWN_FAULT_RTL)
 	@mkdir -p $(RESET_BUILD)
-	@printf '%s\n' $(abspath $(RTL_FILES) $(RESET_MODELS)) > $(RESET_BUILD)/rtl.f
+	@printf '%s\n' $(abspath $(OWN_RTL_FILES) $(RESET_MODELS)) > $(RESET_BUILD)/rtl.f
 	@printf '%s\n' $(abspath $< $(RESET_MODELS)) > $(RESET_BUILD)/netlist.f
-	@sed "0,/s_axil_bvalid <= 1'b0;/s//s_axil_bvalid <= s_axil_bvalid;/" rtl/pcs_regs.sv > $(RESET_BUILD)/pcs_regs.sv
-	@sed 's|^$(abspath rtl/pcs_regs.sv)$$|$(RESET_BUILD)/pcs_regs.sv|' $(RESET_BUILD)/rtl.f > $(RESET_BUILD)/lost_reset.f
+	@test -n "$(OWN_FAULT_RTL)" && grep -qx '$(abspath $(OWN_FAULT_RTL))' $(RESET_BUILD)/rtl.f \
+		|| { echo "FAIL reset outputs: the damaged source '$(OWN_FAULT_RTL)' is not in the RTL list"; exit 1; }
+	@sed "0,/s_axil_bvalid <= 1'b0;/s//s_axil_bvalid <= s_axil_bvalid;/" $(OWN_FAULT_RTL) > $(RESET_BUILD)/pcs_regs.sv
+	@! cmp -s $(OWN_FAULT_RTL) $(RESET_BUILD)/pcs_regs.sv \
+		|| { echo "FAIL reset outputs: no reset of s_axil_bvalid in $(OWN_FAULT_RTL) to take away"; exit 1; }
+	@sed 's|^$(abspath $(OWN_FAULT_RTL))$$|$(RESET_BUILD)/pcs_regs.sv|' $(RESET_BUILD)/rtl.f > $(RESET_BUILD)/lost_reset.f
 	@result=0; \
 	for design in rtl netlist; do \
 		log=$(RESET_BUILD)/$$design.log; \
@@ -151,10 +168,11 @@ define clock_sessions
 	for corner in $(OWN_CORNERS); do \
 		for mode in $(OWN_MODES); do \
 			log=$(CLOCK_BUILD)/$(1)_$${corner}_$$mode.log; \
-			$(call own_timing,$$corner,$$mode) CLOCK_ROWS_FILE=$(CLOCK_BUILD)/$(1).rows \
+			$(call own_timing,$$corner,$$mode) CLOCK_ROWS_FILE=$(CLOCK_BUILD)/$(1).rows OWN_EXCHANGE_FLOPS="$(OWN_EXCHANGE_FLOPS)" \
 				$(PNR_RUN) scripts/$(1).tcl > $$log 2>&1 || { status=1; grep -h '^FAIL' $$log || tail -3 $$log; }; \
 		done; \
 	done; \
+	grep -h '^$(2): ' $(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES),$(CLOCK_BUILD)/$(1)_$(corner)_$(mode).log)) | sort -u; \
 	OWN_CHECK="$(2)" OWN_CORNERS="$(OWN_CORNERS)" OWN_MODES="$(OWN_MODES)" OWN_REPORT=$(3) \
 		CLOCK_ROWS_FILE=$(CLOCK_BUILD)/$(1).rows tclsh scripts/clock_verdict.tcl > $(CLOCK_BUILD)/$(1).log 2>&1; \
 	verdict=$$?; grep -h '^$(2): \|^\(PASS\|FAIL\) ' $(CLOCK_BUILD)/$(1).log; \
@@ -186,7 +204,7 @@ check-clock-slew: $(OWN_DEF) $(OWN_SPEFS) $(SRAM_LIBS) scripts/clock_slew.tcl sc
 # each run's activity is weighed in functional mode at the slow corner, where the
 # statement of work sets the target, and at the typical corner for reference.
 POWER_BUILD = $(OWN_BUILD)/power
-POWER_SOURCES = $(BENCH_MODELS) $(OWN_BUILD)/netlist/$(TOP).v $(BENCH_FILES) scripts/activity_bench.sv
+POWER_SOURCES = $(BENCH_MODELS) $(OWN_BUILD)/netlist/$(TOP).v $(OWN_BENCH_FILES) scripts/activity_bench.sv
 POWER_JUDGED = ss_100C_1v60
 POWER_REPORTED = tt_025C_1v80
 
@@ -202,7 +220,7 @@ $(POWER_BUILD)/bench/stamp: $(POWER_SOURCES) tools/own_checks.mk tools/sim.mk
 # The run must pass, or its activity is not the workload's.
 $(POWER_BUILD)/%.saif: $(POWER_BUILD)/bench/stamp
 	$(call sim_binary,activity_bench,$(POWER_BUILD)/bench) +test=$* +activity=$@ +period_ns=$(BENCH_PERIOD_NS) \
-		> $(POWER_BUILD)/$*.log 2>&1
+		+case_dir=$(OWN_BENCH_CASES) > $(POWER_BUILD)/$*.log 2>&1
 	test "$$(grep -v '^- ' $(POWER_BUILD)/$*.log | tail -n 1)" = "BENCH PASS" || (grep -m 5 'BENCH FAIL' $(POWER_BUILD)/$*.log; exit 1)
 
 # One folder of figures for each corner. $(1) corner
@@ -263,10 +281,10 @@ check-final-floorplan: $(OWN_DEF)
 EQUIVALENCE_BUILD = $(OWN_BUILD)/equivalence
 FINAL_NETLIST = $(OWN_BUILD)/netlist/$(TOP).v.written
 
-check-final-equivalence: $(OWN_BUILD)/netlist/$(TOP).v $(FLOW_BUILD)/synth/files.f $(SRAM_LIBS) \
+check-final-equivalence: $(OWN_BUILD)/netlist/$(TOP).v $(OWN_FILE_LIST) $(SRAM_LIBS) \
 		tools/final_equivalence_job.yaml tools/equivalence_verdict.py tools/remove_port.py
 	@mkdir -p $(EQUIVALENCE_BUILD)
-	@$(call final_equivalence,$(EQUIVALENCE_BUILD)/final,$(FLOW_BUILD)/synth/files.f,$(FINAL_NETLIST),final equivalence) \
+	@$(call final_equivalence,$(EQUIVALENCE_BUILD)/final,$(OWN_FILE_LIST),$(FINAL_NETLIST),final equivalence) \
 		> $(EQUIVALENCE_BUILD)/final.log 2>&1; \
 	status=$$?; grep -h '^final equivalence: ' $(EQUIVALENCE_BUILD)/final.log; \
 	$(call own_verdict,$(EQUIVALENCE_BUILD)/final.log,final equivalence)
@@ -275,7 +293,7 @@ check-final-equivalence: $(OWN_BUILD)/netlist/$(TOP).v $(FLOW_BUILD)/synth/files
 	@if cmp -s $(FINAL_NETLIST) $(EQUIVALENCE_BUILD)/damaged.v; then \
 		echo "FAIL final equivalence: no NAND on the blender's difference to change"; exit 1; \
 	fi
-	@! $(call final_equivalence,$(EQUIVALENCE_BUILD)/damaged,$(FLOW_BUILD)/synth/files.f,$(EQUIVALENCE_BUILD)/damaged.v,final equivalence) \
+	@! $(call final_equivalence,$(EQUIVALENCE_BUILD)/damaged,$(OWN_FILE_LIST),$(EQUIVALENCE_BUILD)/damaged.v,final equivalence) \
 		> $(EQUIVALENCE_BUILD)/damaged.log 2>&1
 	@grep -q '^FAIL final equivalence: not equivalent' $(EQUIVALENCE_BUILD)/damaged.log
 	@echo "final equivalence: refuses a copy with one NAND of the blender's multipliers turned into a NOR"
