@@ -382,6 +382,171 @@ test of the bench can catch them:
 The fault of the blender that mutant 110 led to is fixed in the RTL of 99a1d4d (R2-20 in
 the design review record), and ramp_race passes at both lane counts.
 
+Release 1.2 testbench
+---------------------
+
+Release 1.2 adds PEAK_MIN (Siarnaq-PCS specification, minimum peak value). The RTL,
+model, testbench and case changes are all in ``eco/peak_min.patch``, and the sign-off
+command judges the patched copy through ``eco/peak_min.json``, which names its RTL,
+bench and cases under ``build/peak_min/src/``. The bench keeps release 1.1's twelve
+runs under their own names, so every new test runs inside one of them. Every release
+1.1 case is unchanged, writes no PEAK_MIN, and passes on the patched copy with PEAK_MIN
+at its reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it checks
+   * - textureless (web)
+     - A model case. PEAK_MIN is written as 0xFFFF_8190 and holds 400. A textured start
+       measures (3, -2) with peaks from 3,109 to 12,113. Then 32 lines of an even web
+       (camera A at 100, camera B at 120) and 42 lines of an even web with sensor noise
+       give a peak of 144 at (0, 0). Those estimates must carry flag [8], SHIFT[25] must
+       show it at the end, and the output pixels must show the blender still at
+       (3, -2).
+   * - peak_min_reset (resets, three seeds)
+     - A model case on an even web with camera A at 90 and camera B at 130, whose peak
+       is 48 at dx -16, at a line period of 500 cycles. PEAK_MIN at 47 lets the
+       estimate through and 48 flags it. rst_core_n alone in line 42 leaves 48 in
+       place, so the next frame's estimates are flagged. rst_cfg_n alone in line 38 of
+       that frame returns PEAK_MIN to 0 while lines and estimates go on, and the next
+       estimate passes and moves the shift to -16. A write of 0xFFFF_0030 flags the
+       estimates after it again.
+   * - peak_min_race (dx_and_peaks)
+     - Written by the bench, see below. A PEAK_MIN write against the result cycle, and
+       one estimate for each bit of PEAK_MIN.
+   * - register fields (backpressure)
+     - 0xFFFF_FFFF reads back as 0x7FFF. Writes with wstrb 0x1 and 0x2 change bits 7:0
+       and bits 14:8 alone (bit 15 of the data is dropped), and writes with wstrb 0xC or
+       0x0 change nothing. 0x034, 0x031, 0x032 and 0xFFC answer SLVERR on both channels
+       with read data 0, and PEAK_MIN keeps its value.
+   * - every case of every run
+     - PEAK_MIN reads 0 after the resets at the start of the case. The random start of
+       the resets runs writes PEAK_MIN with the other registers before all four resets
+       fall at their minimum lengths. After every reset that includes rst_cfg_n, a read
+       and a write of PEAK_MIN are offered together in the first clk_cfg cycle after the
+       release, and the read must return 0.
+
+rst_cfg_n is now held for 3 clk_cfg cycles (80 ns), its specified minimum, wherever the
+bench asserts it. Release 1.1's bench held it for 10 clk_core cycles. Every release 1.1
+case passes at the shorter length.
+
+The unit tests follow the same change. The register unit test keeps PEAK_MIN in its
+reference bank and random traffic, and its unmapped addresses are now 0x034, 0x038 and
+0x031 where release 1.1 had 0x030. It adds a read and a write of PEAK_MIN at one edge, a
+PEAK_MIN write lost to rst_cfg_n, and rst_core_n alone keeping the value. The unit test
+of pcs_peak gives each of its 24 surfaces a min_peak of 0, the peak less one, the peak
+or a random value, and checks the flag of each packet. The engine unit test ties
+min_peak to 0.
+
+Write against the result cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification (Events that meet, a PEAK_MIN write and an estimate) gives
+the outcome. A write that acts at the edge that starts the result cycle, or earlier,
+decides the flag, and one that acts at the edge that ends it, or later, does not.
+peak_min_race measures both edges at the ports. A write acts where s_axil_bvalid rises,
+and the result cycle is the cycle before m_axis_est_tvalid rises with word 0.
+
+The case repeats the texture of texture_shift every refresh interval along the track,
+with blending off, so that every estimate sees the same window and repeats the first
+packet apart from its sequence number and flag. Both cameras run on the core period,
+so each result cycle is exactly one refresh interval after the one before. The first
+estimate, with PEAK_MIN at 0, gives the peak P (5,155 at LANES = 1, 2,784 at LANES = 2).
+Eight estimates then take a write between P - 1 and P, four raising it and four
+lowering it, at -3, -1, 1 and 3 cycles from the predicted result cycle. The flag of
+each must follow the rule, and each direction must see the new value used and not used
+within one clk_cfg cycle of the edge. In the sign-off run the new value took effect 2
+cycles before the result cycle or in it, and was used, or 2 and 4 cycles after it, and
+was not, in both directions.
+
+Fifteen more estimates each take a value, written well ahead, that one bit of PEAK_MIN
+moves across P: at or above P and below it without the bit, or below P and at P with
+it. A bit lost or stuck on its way to the comparison then changes a flag. P's own bits
+decide the value, and every bit of P = 5,155 allows one.
+
+Seen to fail
+~~~~~~~~~~~~
+
+- Release 1.1's RTL (f4155ab) with the patched bench and cases: textureless gets packet
+  4 as 0x0004_0000 where 0x0004_0100 is expected, and output line 72 differs from
+  column 2 on because the shift moved to (0, 0). peak_min_reset gets packet 2 as
+  0x0001_0000 against 0x0000_0100, and peak_min_race fails its first write at -2
+  cycles. Every access to 0x030 is answered with SLVERR there.
+- The first version of peak_min_race ran the cameras at 11.764 ns. Its result cycles
+  then moved by up to 2 cycles against the prediction, and in sign-off's build one
+  direction only had writes 3 cycles after the edge, so the case refused its own
+  sweep. The cameras now run on the core period.
+- The model refuses textureless with PEAK_MIN at 100 (no flagged estimate with a
+  positive peak) and a PEAK_MIN write at cycle 13,000, inside the span of the estimate
+  triggered at cycle 12,307.
+- The unit test of pcs_peak refuses a comparison with ``<`` in place of ``<=`` at
+  surfaces 2, 5, 8 and others.
+
+Hand mutants of the new logic, each in a copy of the patched sources and run through
+``make bench`` at LANES = 1, all fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - runs failing
+     - first failure
+   * - ``<`` in place of ``<=`` in no_estimate
+     - 5
+     - resets (peak_min_reset), an output pixel after the estimate at PEAK_MIN = 48;
+       the histogram run's even strips at peak 0 fail too
+   * - min_peak sign-extended in the comparison
+     - 1
+     - dx_and_peaks, PEAK_MIN 16,384 not flagging P
+   * - min_peak without its reset
+     - 3
+     - resets, PEAK_MIN read as 0x5344 after the random start
+   * - wstrb[0] in place of wstrb[1] for bits 14:8
+     - 1
+     - backpressure, PEAK_MIN read as 0 after a wstrb 0x1 write
+   * - 0x034 mapped
+     - 1
+     - backpressure, 0x034 answered with OKAY
+   * - bit 15 read as bit 14
+     - 1
+     - backpressure, 0xFFFF read for 0x7FFF
+   * - bit 3 stuck at 0 in the comparison
+     - 1
+     - dx_and_peaks, PEAK_MIN 5,160 not flagging P
+   * - bit 9 stuck at 0 in the comparison
+     - 1
+     - dx_and_peaks, PEAK_MIN 5,632 not flagging P
+   * - bit 12 stuck at 1 in the comparison
+     - 7
+     - resets (peak_min_reset), the first estimate flagged at PEAK_MIN = 47
+
+Before the bit estimates were added, bit 3 stuck at 0 passed every run, since no
+value that the cases wrote had bit 3 decide a flag.
+
+Mutants, coverage and run time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the sign-off command's function checks (lock, design, bench, mutants, coverage)
+on the patched sources with the final bench. All twelve runs pass. The mutant check drew
+the same mutants as on release 1.1, none of them in the new logic, and caught 28 of 30
+over the whole design (93.3%, at least 26 needed) and 18 of 20 in control logic (90%,
+one more proved equivalent, at least 14 needed). The four survivors are release 1.1's
+mutants 19, 23, 100 and 104 (Testbench mutants). Coverage reaches 98.02% of lines
+(2,033 of 2,074) and 95.86% of branches (856 of 893), against 97.97% and 95.37% on
+release 1.1, and every line and branch of the PEAK_MIN logic is reached. The twelve
+runs take 18.8 s together in sign-off's build, run one after another.
+
+Not covered
+~~~~~~~~~~~
+
+- Two single-byte writes of PEAK_MIN while estimates run are covered by the strobe
+  read-back and the unit test, not against an estimate.
+- The bench ran on the RTL of the patched copy only. Sign-off's gatesim on the
+  synthesized and ECO netlists was not part of these runs.
+- LANES = 2 ran locally (``make bench-lanes2``, every run passes), not in sign-off.
+
 Results
 -------
 
