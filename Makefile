@@ -214,13 +214,17 @@ ci:
 
 # SIGN-OFF
 
-# Every stage is rebuilt as needed, then the whole sign-off run and the project's
-# own checks. All run even when one fails, and the target fails at the end.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv.
-signoff: final $(FINAL)/power_sources.toml
+# Both layouts are rebuilt as needed, release 1.1's and the ECO on it, then the
+# whole sign-off run and the project's own checks on each. All run even when one
+# fails, and the target fails at the end. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv.
+signoff: final $(FINAL)/power_sources.toml peak-min-final peak-min-synth $(PEAK_MIN_FINAL)/power_sources.toml
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) -D power_sources=build/flow/final/power_sources.toml --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(SIGNOFF_PEAK_MIN) $(SIGNOFF_RECORD) -D power_sources=build/peak_min/final/power_sources.toml \
+		--out build/signoff/$(TOP)_peak_min || status=1; \
+	$(MAKE) own-checks-peak-min || status=1; \
 	exit $$status
 
 # The sign-off power sources, at both ends of every routed met5 strap.

@@ -33,8 +33,9 @@ proc net_driver {net} {
     return ""
 }
 
+# Buffers, hold delay cells among them.
 proc is_buffer {inst} {
-    regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]
+    regexp {__((clk)?buf_[0-9]+|dlygate[0-9a-z]+_[0-9]+)$} [[$inst getMaster] getName]
 }
 
 proc is_sequential {inst} {
@@ -42,16 +43,20 @@ proc is_sequential {inst} {
     expr {[$master isBlock] || [regexp {__s?e?df|__dl} [$master getName]]}
 }
 
-# An input port's net past its input buffer.
+# An input port's net past its input buffer. Antenna diodes on the port's net are
+# not loads.
 proc input_port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} { error "eco: no port $name" }
     set net [$bterm getNet]
-    set loads [$net getITerms]
+    set loads [lmap iterm [$net getITerms] {
+        if {[string match *__diode* [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
     if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
         return [pin_net [[lindex $loads 0] getInst] X]
     }
-    return $net
+    error "eco: port $name has no single input buffer"
 }
 
 # An output port's net ahead of its output buffer.
@@ -246,6 +251,25 @@ proc nearest_free_leaf {clock x y} {
     return $best
 }
 
+# The strongest cell that drives free flops of a clock straight from its tree.
+proc strongest_free_leaf_master {clock} {
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {![string match *sdf* [[$inst getMaster] getName]] || [string match eco_* [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {[free_clock_port $clock_pin] ne $clock} continue
+        set master [[net_driver [$clock_pin getNet]] getMaster]
+        if {$best eq "" || [drive_strength $master] > [drive_strength $best]} { set best $master }
+    }
+    if {$best eq ""} { error "eco: no free leaf of $clock" }
+    return $best
+}
+
+proc drive_strength {master} {
+    regexp {_([0-9]+)$} [$master getName] -> strength
+    return $strength
+}
+
 # PLACEMENT
 
 # Rows by their height, each with its cells as {x_min x_max instance filler}.
@@ -270,6 +294,58 @@ proc row_occupancy {} {
                 [list [$box xMin] [$box xMax] $inst $filler]
         }
     }
+}
+
+# Sites for cells of a width, as the centres of runs of free or filler-covered
+# sites within a distance of a point.
+proc free_slots {width x y reach} {
+    set slots {}
+    dict for {row_y row_list} $::rows {
+        if {abs($row_y + $::row_height / 2.0 - $y) > $reach} continue
+        set blocked {}
+        foreach cell [dict_get_default $::cells_in_row $row_y] {
+            lassign $cell x_min x_max other filler
+            if {!$filler} { lappend blocked [list $x_min $x_max] }
+        }
+        foreach row $row_list {
+            lassign $row row_min row_max
+            set start $row_min
+            foreach span [concat [lsort -integer -index 0 $blocked] [list [list $row_max $row_max]]] {
+                lassign $span x_min x_max
+                set stop [expr {min($x_min, $row_max)}]
+                for {set left $start} {$left + $width <= $stop} {incr left $width} {
+                    set slot_x [expr {$left + $width / 2.0}]
+                    if {abs($slot_x - $x) <= $reach} { lappend slots [list $slot_x [expr {$row_y + $::row_height / 2.0}]] }
+                }
+                set start [expr {max($start, $x_max)}]
+            }
+        }
+    }
+    return $slots
+}
+
+# The point near a target around which a number of cells of a width fit most
+# closely: each slot is scored by the distance to the target and the spread of
+# the nearest slots around it.
+proc cluster_centre {width count x y reach} {
+    set slots [free_slots $width $x $y $reach]
+    if {[llength $slots] < $count} { error "eco: $count sites of [expr {$width / double($::units)}] um not found within reach" }
+    set best ""
+    set best_score 1e30
+    foreach slot $slots {
+        lassign $slot slot_x slot_y
+        set distances [lsort -real [lmap other $slots {
+            lassign $other other_x other_y
+            expr {abs($other_x - $slot_x) + abs($other_y - $slot_y)}
+        }]]
+        set spread [lindex $distances [expr {$count - 1}]]
+        set score [expr {$spread + 0.5 * (abs($slot_x - $x) + abs($slot_y - $y))}]
+        if {$score < $best_score} {
+            set best $slot
+            set best_score $score
+        }
+    }
+    return $best
 }
 
 # Places a cell on the free or filler-covered sites nearest to a point, and
@@ -338,6 +414,30 @@ proc place_near {inst target_x target_y report} {
 proc dict_get_default {dictionary key} {
     if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }
     return {}
+}
+
+# The cells of the fan-in of a net among the given cells, up to their flops.
+proc cone_cells {net insts} {
+    set cone {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        set driver [net_driver $current]
+        if {$driver eq "" || $driver ni $insts || $driver in $cone || [is_sequential $driver]} continue
+        lappend cone $driver
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+        }
+    }
+    return $cone
+}
+
+# Frees the sites of a placed cell in the row record.
+proc release_sites {inst} {
+    dict for {y cells} $::cells_in_row {
+        set kept [lmap cell $cells { if {[lindex $cell 2] eq $inst} continue; set cell }]
+        if {[llength $kept] != [llength $cells]} { dict set ::cells_in_row $y $kept }
+    }
 }
 
 # The unplaced cell with the most placed neighbours.

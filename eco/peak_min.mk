@@ -2,8 +2,9 @@
 
 PEAK_MIN = $(abspath build/peak_min)
 PEAK_MIN_SRC = $(PEAK_MIN)/src
-PEAK_MIN_RESULTS = $(FLOW_BUILD)/orfs/results/sky130hd/$(TOP)/peak_min
-PEAK_MIN_FLOW = $(FLOW) FLOW_VARIANT=peak_min
+PEAK_MIN_VARIANT = peak_min
+PEAK_MIN_RESULTS = $(FLOW_BUILD)/orfs/results/sky130hd/$(TOP)/$(PEAK_MIN_VARIANT)
+PEAK_MIN_FLOW = $(FLOW) FLOW_VARIANT=$(PEAK_MIN_VARIANT)
 PEAK_MIN_FINAL = $(PEAK_MIN)/final
 
 .PHONY: peak-min-src peak-min-synth peak-min-eco peak-min-final

@@ -87,11 +87,13 @@ dict set cut_loads no_estimate [lmap pin [$no_estimate getITerms] { if {[$pin is
 
 # CLOCK LEAF
 
-# The new flops get a leaf buffer of their own, of the tree's leaf type and on the
-# same branch as the free clk_cfg leaf nearest to the bank, so that they arrive
-# with the other exchange flops.
+# The new flops get a leaf buffer of their own on the branch of the free clk_cfg
+# leaf nearest to the bank, so that they arrive with the other exchange flops. It
+# sits beside that leaf, so that the branch's weak driver sees little more load,
+# and it is the strongest of the free leaves' cells, since it drives the wire to
+# the flops beside the bank.
 set free_leaf [nearest_free_leaf clk_cfg $bank_x $bank_y]
-set leaf_master [$free_leaf getMaster]
+set leaf_master [strongest_free_leaf_master clk_cfg]
 set clock_buffer [odb::dbInst_create $block $leaf_master ${prefix}clock_leaf]
 [$clock_buffer findITerm A] connect [pin_net $free_leaf A]
 set leaf_net [odb::dbNet_create $block ${prefix}clk_cfg_leaf]
@@ -158,25 +160,116 @@ write_db $::env(RESULTS_DIR)/6_1_1_eco_logic.odb
 
 # PLACEMENT
 
-# Every new cell takes free sites nearest to the centre of the pins it joins,
-# counting the cells placed before it. Only fillers give way, and the gaps left
-# are filled again.
+# The new flops go beside the register bank, in the densest free sites near its
+# centre, and their leaf buffer beside the free leaf whose branch it joins. The
+# comparator goes beside the peak search, so that the long wires are the 15 bits
+# of min_peak. Every other cell takes the sites nearest to the centre of the
+# pins that it joins, counting the cells placed before it. Only fillers give way.
 set removed [open $stage_reports/removed_fillers.txt w]
 row_occupancy
-set unplaced [lmap inst $new_insts { if {$inst eq $clock_buffer} continue; set inst }]
+lassign [inst_centre $free_leaf] leaf_x leaf_y
+place_near $clock_buffer $leaf_x $leaf_y $removed
+set flop_width [[[lindex $new_flops 0] getMaster] getWidth]
+lassign [cluster_centre $flop_width [llength $new_flops] $bank_x $bank_y [expr {150 * $units}]] flops_x flops_y
+puts [format "eco: flops centred at (%.1f, %.1f) um" [expr {$flops_x / $units}] [expr {$flops_y / $units}]]
+foreach flop $new_flops {
+    place_near $flop $flops_x $flops_y $removed
+}
+
+# Each cell that ORs a term into a cut load sits between that load and release
+# 1.1's driver of it, so that the old net stays short.
+dict for {output pins} $cut_loads {
+    set driver [net_driver [dict get $new_nets $output]]
+    set anchors [lmap pin $pins { $pin getInst }]
+    regsub {^([^\[]+)} $output {\1_old} old_name
+    set old_driver [net_driver [dict get $inputs $old_name]]
+    if {$old_driver ne ""} { lappend anchors $old_driver }
+    lassign [centre $anchors] target_x target_y
+    place_near $driver $target_x $target_y $removed
+}
+
+lassign [centre $best_flops] peak_x peak_y
+set peak_cells [lmap inst [cone_cells [dict get $new_nets no_estimate] $new_insts] { if {[$inst isPlaced]} continue; set inst }]
+puts "eco: [llength $peak_cells] cells beside the peak search"
+while {[llength $peak_cells] > 0} {
+    set next [most_connected $peak_cells]
+    place_near $next $peak_x $peak_y $removed
+    set peak_cells [lsearch -all -inline -not -exact $peak_cells $next]
+}
+
+set unplaced [lmap inst $new_insts { if {[$inst isPlaced]} continue; set inst }]
 while {[llength $unplaced] > 0} {
     set next [most_connected $unplaced]
     lassign [connection_centre $next] target_x target_y
     place_near $next $target_x $target_y $removed
     set unplaced [lsearch -all -inline -not -exact $unplaced $next]
 }
-lassign [centre $new_flops] target_x target_y
-place_near $clock_buffer $target_x $target_y $removed
+
+# REPAIR OF THE NEW NETS
+
+# Slew, load, wire length, setup and hold are repaired on the nets that new cells drive, with every
+# net and cell of release 1.1 held. Every cell is fixed for the repair, since it
+# otherwise makes room for its buffers by moving cells, held or not. The margins allow for the placement
+# estimates. The repair's buffers join the new cells under their prefix, and they
+# and every new cell that the repair resized or moved are placed again as above.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set is_new [dict create]
+foreach inst $new_insts { dict set is_new $inst 1 }
+dict unset is_new $clock_buffer
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus FIRM
+    if {![dict exists $is_new $inst]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![dict exists $is_new $driver]} { $net setDoNotTouch 1 }
+}
+set shapes [dict create]
+foreach inst $new_insts {
+    dict set shapes [$inst getName] [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]
+}
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -setup_margin 0.5 -hold_margin 0.1 -skip_cell_moves -skip_placing_again
+
+set new_insts {}
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus [dict get $statuses $name]
+        if {![string match ${prefix}* $name]} continue
+    }
+    if {![dict exists $statuses $name]} {
+        $inst rename ${prefix}repair_$added
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { [$iterm getNet] rename ${prefix}repair_net_$added }
+        }
+        incr added
+    }
+    lappend new_insts $inst
+}
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+set moved 0
+foreach inst $new_insts {
+    set name [$inst getName]
+    if {[dict exists $shapes $name] && [dict get $shapes $name] eq [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]} continue
+    release_sites $inst
+    lassign [inst_centre $inst] target_x target_y
+    place_near $inst $target_x $target_y $removed
+    incr moved
+}
 close $removed
+set new_flops [lmap inst $new_insts { if {[string match *sdf* [[$inst getMaster] getName]]} { set inst } else continue }]
+puts "eco: $added buffers added by the repair, $moved new cells placed again after it, [llength $new_insts] new cells"
 
 filler_placement -prefix ${prefix}filler_ $::env(FILL_CELLS)
-check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_2_eco_place.odb
+check_placement -verbose
 
 # SCAN
 

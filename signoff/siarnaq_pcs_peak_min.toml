@@ -3,13 +3,14 @@ design = "eco/peak_min.json"
 
 [vars]
 power_sources = "signoff/power_sources.toml"
+eco_build = "build/peak_min"
 
 # The patched copy's synthesis is the reference of equiv, and the ECO layout is
 # judged.
 [files]
 synth = "build/peak_min/synth/siarnaq_pcs.v"
-def = "build/peak_min/final/siarnaq_pcs.def"
-gds = "build/peak_min/final/siarnaq_pcs.gds"
+def = "$eco_build/final/siarnaq_pcs.def"
+gds = "$eco_build/final/siarnaq_pcs.gds"
 
 # ECO
 
