@@ -101,20 +101,28 @@ proc distance {inst x y} {
     expr {abs($inst_x - $x) + abs($inst_y - $y)}
 }
 
-# The net of a buffer tree whose driver is nearest to a point.
+# The net of a tree of buffers and inverters, of the root's polarity, whose
+# driver is nearest to a point.
 proc nearest_branch {root x y} {
     set best $root
     set best_distance [distance [net_driver $root] $x $y]
-    set queue [list $root]
+    set queue [list [list $root 0]]
     while {[llength $queue] > 0} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue item]
+        lassign $item net inverted
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![is_buffer $inst]} continue
-            set branch [pin_net $inst X]
+            if {![$iterm isInputSignal]} continue
+            if {[is_buffer $inst]} {
+                set branch [list [pin_net $inst X] $inverted]
+            } elseif {[regexp {__(clk)?inv_[0-9]+$} [[$inst getMaster] getName]]} {
+                set branch [list [pin_net $inst Y] [expr {!$inverted}]]
+            } else {
+                continue
+            }
             lappend queue $branch
-            if {[distance $inst $x $y] < $best_distance} {
-                set best $branch
+            if {![lindex $branch 1] && [distance $inst $x $y] < $best_distance} {
+                set best [lindex $branch 0]
                 set best_distance [distance $inst $x $y]
             }
         }
@@ -440,6 +448,26 @@ proc release_sites {inst} {
     }
 }
 
+# Moves the loads of a net among the given cells onto a new buffer placed beside
+# the net's driver, and returns the buffer.
+proc tap_buffer {net insts name master report} {
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] ni $insts} continue
+        set iterm
+    }]
+    set buffer [odb::dbInst_create $::block $master $name]
+    set tap_net [odb::dbNet_create $::block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tap_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    lassign [inst_centre [net_driver $net]] x y
+    place_near $buffer $x $y $report
+    return $buffer
+}
+
 # The unplaced cell with the most placed neighbours.
 proc most_connected {insts} {
     set best [lindex $insts 0]
@@ -458,13 +486,24 @@ proc placed_neighbours {inst} {
     set others {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $::spread_nets} continue
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
             if {$other_inst ne $inst && [$other_inst isPlaced]} { lappend others $other_inst }
         }
     }
     return $others
+}
+
+# The cells outside a set that drive the inputs of a cell, spread nets aside.
+proc old_drivers {inst insts} {
+    set drivers {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] in $::spread_nets} continue
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "" && $driver ni $insts} { lappend drivers $driver }
+    }
+    return $drivers
 }
 
 # The centre of the placed cells that share a signal net with a cell.

@@ -89,3 +89,15 @@ peak-min-final: $(PEAK_MIN_FINAL)/$(TOP).def $(PEAK_MIN_FINAL)/$(TOP).gds
 
 $(PEAK_MIN_FINAL)/power_sources.toml: $(PEAK_MIN_FINAL)/$(TOP).def flow/power_sources.py
 	python3 flow/power_sources.py $< $@
+
+# OWN CHECKS
+
+# Every own check runs on the ECO layout against the patched copy, with the new
+# register's flops counted among the clk_cfg exchange flops.
+PEAK_MIN_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/peak_min.json"))["bench"]["files"]))')
+
+.PHONY: own-checks-peak-min
+own-checks-peak-min: $(PEAK_MIN_SRC)/applied $(PEAK_MIN)/synth/files.f
+	$(MAKE) --no-print-directory own-checks OWN_BUILD=$(PEAK_MIN)/own_checks OWN_DEF=$(PEAK_MIN_FINAL)/$(TOP).def \
+		OWN_RTL_FILES="$(PEAK_MIN_RTL)" OWN_FILE_LIST=$(PEAK_MIN)/synth/files.f OWN_BENCH_FILES="$(PEAK_MIN_BENCH)" \
+		OWN_BENCH_CASES=$(PEAK_MIN_SRC)/tests/cases OWN_EXCHANGE_FLOPS='eco_peak_min.min_peak*'

@@ -62,6 +62,10 @@ puts [format "eco: register bank centre (%.1f, %.1f) um" [expr {$bank_x / $units
 # The clk_cfg reset, from its synchronizer's test bypass to the buffer nearest the bank.
 set reset_root [mux_output [pin_net [register u_cfg_reset.stage2] Q]]
 dict set inputs reset_cfg_n [nearest_branch $reset_root $bank_x $bank_y]
+puts "eco: clk_cfg reset taken from [[dict get $inputs reset_cfg_n] getName], driven by [[net_driver [dict get $inputs reset_cfg_n]] getName]"
+
+# The reset reaches the whole bank, so it draws no new cell towards its driver.
+set ::spread_nets [list [dict get $inputs reset_cfg_n]]
 
 # Loads that move to the new terms.
 set cut_loads [dict create]
@@ -197,13 +201,45 @@ while {[llength $peak_cells] > 0} {
     set peak_cells [lsearch -all -inline -not -exact $peak_cells $next]
 }
 
+# A cell that reads release 1.1's nets sits at the centre of their drivers, so
+# that those nets, which the repair below leaves as they are, gain only short
+# wires and the distance falls on new nets.
 set unplaced [lmap inst $new_insts { if {[$inst isPlaced]} continue; set inst }]
 while {[llength $unplaced] > 0} {
     set next [most_connected $unplaced]
-    lassign [connection_centre $next] target_x target_y
+    set drivers [old_drivers $next $new_insts]
+    if {[llength $drivers] > 0} {
+        lassign [centre $drivers] target_x target_y
+    } else {
+        lassign [connection_centre $next] target_x target_y
+    }
     place_near $next $target_x $target_y $removed
     set unplaced [lsearch -all -inline -not -exact $unplaced $next]
 }
+
+# TAPS
+
+# Release 1.1's nets are held in the repair below, so a net whose new loads lie
+# far from its driver gives them a buffer of their own beside the driver, and the
+# distance falls on a new net.
+set tap_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set taps 0
+dict for {name net} $inputs {
+    if {[string match *_old* $name] || $net eq $leaf_net} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] in $new_insts} {
+            lassign [inst_centre [$iterm getInst]] x y
+            set far [expr {max($far, [distance $driver $x $y])}]
+        }
+    }
+    if {$far < 100 * $units} continue
+    lappend new_insts [tap_buffer $net $new_insts ${prefix}tap_$taps $tap_master $removed]
+    incr taps
+}
+puts "eco: $taps taps on release 1.1's nets"
 
 # REPAIR OF THE NEW NETS
 
@@ -231,7 +267,7 @@ set shapes [dict create]
 foreach inst $new_insts {
     dict set shapes [$inst getName] [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]
 }
-repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 30
 repair_timing -setup -hold -setup_margin 0.5 -hold_margin 0.1 -skip_cell_moves -skip_placing_again
 
 set new_insts {}

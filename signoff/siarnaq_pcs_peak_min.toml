@@ -21,11 +21,13 @@ gds = "$eco_build/final/siarnaq_pcs.gds"
 start = "build/flow/final/siarnaq_pcs.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 
-# Twice the estimates derived in the run record: 103 cells (the added logic's 102
-# and one clock leaf buffer) and 199 nets (every signal net on a pin of a new cell).
+# Twice the estimates derived in the run record of the ECO: 150 cells (the added
+# logic, its clock leaf, taps and the repeaters of about 2 mm of min_peak wires)
+# and 245 nets (one for each new cell's output and the existing nets that the new
+# logic reads or cuts).
 [[goal]]
 figure = "cells_added"
-max = 206
+max = 300
 
 [[goal]]
 figure = "cells_moved"
@@ -33,4 +35,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 398
+max = 490
