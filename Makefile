@@ -145,6 +145,9 @@ final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/outline.mk
 
+# The ECO of release 1.2 on this layout.
+include eco/peak_min.mk
+
 # EQUIVALENCE
 
 $(FLOW_BUILD)/equiv/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth/files.f tools/equivalence_job.yaml tools/remove_port.py \
@@ -182,8 +185,9 @@ draw_layout = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd ADDITIONAL_LEFS="$(SR
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.tcl
 	$(call draw_layout,$<,$@,2.0)
 
-# The routed block's picture in doc/ is generated here, at 4 um a pixel.
-layout-picture: $(FINAL)/$(TOP).def flow/picture.tcl
+# The routed block's picture in doc/ is generated here, at 4 um a pixel, from the
+# layout that is handed off (release 1.2's ECO layout).
+layout-picture: $(PEAK_MIN_FINAL)/$(TOP).def flow/picture.tcl
 	$(call draw_layout,$<,$(FLOW_BUILD)/routed.png,4.0)
 	cp $(FLOW_BUILD)/routed.png doc/layout.png
 
@@ -261,6 +265,5 @@ report-place: $(FLOW_BUILD)/reports/place_timing.txt
 report-cts: $(FLOW_BUILD)/reports/cts_timing.txt
 report-route: $(FLOW_BUILD)/reports/route_timing.txt
 
-include eco/peak_min.mk
 include scripts/own_checks.mk
 include flow/views.mk

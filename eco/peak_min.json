@@ -102,7 +102,10 @@
       "+test=dx_and_peaks",
       "+test=histogram",
       "+test=web"
-    ]
+    ],
+    "defines": {
+      "PCS_CASE_DIR": "\"build/peak_min/src/tests/cases\""
+    }
   },
   "spec": "doc/specification.rst",
   "model": "build/peak_min/src/model/pcs_model.py",

@@ -101,3 +101,13 @@ own-checks-peak-min: $(PEAK_MIN_SRC)/applied $(PEAK_MIN)/synth/files.f
 	$(MAKE) --no-print-directory own-checks OWN_BUILD=$(PEAK_MIN)/own_checks OWN_DEF=$(PEAK_MIN_FINAL)/$(TOP).def \
 		OWN_RTL_FILES="$(PEAK_MIN_RTL)" OWN_FILE_LIST=$(PEAK_MIN)/synth/files.f OWN_BENCH_FILES="$(PEAK_MIN_BENCH)" \
 		OWN_BENCH_CASES=$(PEAK_MIN_SRC)/tests/cases OWN_EXCHANGE_FLOPS='eco_peak_min.min_peak*'
+
+# PICTURE
+
+# The new cells marked on the ECO layout, at 4 um a pixel, for the run record.
+.PHONY: eco-picture
+eco-picture: $(PEAK_MIN_FINAL)/$(TOP).def eco/picture.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd ADDITIONAL_LEFS="$(SRAM_LEFS)" PICTURE_DEF=$< \
+		PICTURE_PNG=$(PEAK_MIN)/eco_cells.png PICTURE_RESOLUTION=4.0 PICTURE_MARK_UM=40 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit eco/picture.tcl > $(PEAK_MIN)/eco_cells.log 2>&1
+	cp $(PEAK_MIN)/eco_cells.png doc/eco_cells.png
