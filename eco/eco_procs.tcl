@@ -227,17 +227,24 @@ proc net_of_function {flops consumers} {
 
 # CLOCK
 
-# The port that clocks a pin through the tree's buffers and inverters alone, or an
-# empty string.
-proc free_clock_port {iterm} {
+# The clock port behind a pin, through the tree's buffers and inverters and, where
+# asked, through clock gates; an empty string where other logic stands between.
+proc clock_source {iterm through_gates} {
     set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set driver [net_driver $net]
-        if {$driver eq "" || ![regexp {__(clk)?(buf|inv|bufinv)_[0-9]+$} [[$driver getMaster] getName]]} { return "" }
-        set net [[$driver findITerm A] getNet]
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv|bufinv)_[0-9]+$} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {$through_gates && [string match *dlclkp* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
     }
-    return ""
+    if {$net eq "NULL"} { return "" }
+    [lindex [$net getBTerms] 0] getName
 }
 
 # The leaf buffer of a clock's tree, driving flops on the free clock, nearest to a point.
@@ -247,7 +254,7 @@ proc nearest_free_leaf {clock x y} {
     foreach inst [$::block getInsts] {
         if {![string match *sdf* [[$inst getMaster] getName]] || [string match eco_* [$inst getName]]} continue
         set clock_pin [$inst findITerm CLK]
-        if {[free_clock_port $clock_pin] ne $clock} continue
+        if {[clock_source $clock_pin 0] ne $clock} continue
         set leaf [net_driver [$clock_pin getNet]]
         if {$leaf eq ""} continue
         if {[distance $leaf $x $y] < $best_distance} {
@@ -265,7 +272,7 @@ proc strongest_free_leaf_master {clock} {
     foreach inst [$::block getInsts] {
         if {![string match *sdf* [[$inst getMaster] getName]] || [string match eco_* [$inst getName]]} continue
         set clock_pin [$inst findITerm CLK]
-        if {[free_clock_port $clock_pin] ne $clock} continue
+        if {[clock_source $clock_pin 0] ne $clock} continue
         set master [[net_driver [$clock_pin getNet]] getMaster]
         if {$best eq "" || [drive_strength $master] > [drive_strength $best]} { set best $master }
     }
@@ -522,7 +529,7 @@ proc nearest_chain_flop {clock x y} {
     set best_distance 1e30
     foreach inst [$::block getInsts] {
         if {![string match *sdf* [[$inst getMaster] getName]] || [string match eco_* [$inst getName]]} continue
-        if {[clock_port [$inst findITerm CLK]] ne $clock} continue
+        if {[clock_source [$inst findITerm CLK] 1] ne $clock} continue
         set scan_net [[$inst findITerm SCD] getNet]
         if {$scan_net eq "NULL" || [llength [$scan_net getBTerms]] > 0} continue
         if {[distance $inst $x $y] < $best_distance} {
@@ -532,25 +539,6 @@ proc nearest_chain_flop {clock x y} {
     }
     if {$best eq ""} { error "eco: no chain flop on $clock" }
     return $best
-}
-
-# The port that clocks a pin through clock gates, buffers and inverters.
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver [net_driver $net]
-        if {$driver eq ""} { return "" }
-        set master [[$driver getMaster] getName]
-        if {[regexp {dlclkp} $master]} {
-            set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
-            set net [[$driver findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
 }
 
 # Flops in nearest-neighbour order from a start cell.

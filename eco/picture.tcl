@@ -1,45 +1,31 @@
 # ECO PICTURE
 
-read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-}
-read_def $::env(PICTURE_DEF)
+# The routed picture of the flow comes first, in a scratch file. It drops the
+# supply straps and marks the sensor corridor.
+set picture $::env(PICTURE_PNG)
+set ::env(PICTURE_PNG) [file rootname $picture]_routed.png
+source [file join [file dirname [info script]] .. flow picture.tcl]
 
-# The picture shows the placement alone, and each new cell is marked by a met5
-# square on a scratch net, since met5 is empty without the straps and the cells
-# themselves are too small to see at this scale. Nothing is written back.
+# The picture then shows the placement alone, and each new cell is marked by a
+# met5 square on a scratch net, since the cells themselves are too small to see at
+# this scale. Nothing is written back.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach wire [$net getSWires] {
-        odb::dbSWire_destroy $wire
-    }
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            odb::dbBPin_destroy $bpin
-        }
-    }
 }
 
 set units [$block getDbUnitsPerMicron]
 set half [expr {int($::env(PICTURE_MARK_UM) * $units / 2)}]
-set marker [odb::dbNet_create $block eco_marker]
-$marker setSpecial
-set marker_wire [odb::dbSWire_create $marker ROUTED]
+set marker_wire [odb::dbSWire_create [odb::dbNet_create $block eco_marker] ROUTED]
 set met5 [[ord::get_db_tech] findLayer met5]
 set marked 0
 foreach inst [$block getInsts] {
     if {![string match eco_peak_min.* [$inst getName]] || [string match *filler* [$inst getName]]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] x y
     odb::dbSBox_create $marker_wire $met5 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
     incr marked
 }
 puts "eco picture: $marked cells marked"
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+save_image -resolution $::env(PICTURE_RESOLUTION) $picture
