@@ -53,11 +53,60 @@ on a copy of the placed DEF with a met3 wire across the corridor, which it must 
 in every CI run.
 
 A full run takes about eight minutes on four threads, most of it in the two power
-simulations. ``OWN_DEF`` names another layout, ``OWN_BUILD`` another output folder (so
-that two runs do not share one), and ``OWN_PARASITICS=placement`` times a placed
-database on placement estimates. We used these while the routed database did not yet
-exist. The cheap checks also run once on a damaged copy of their input and fail unless
-the copy is refused, so a check that has stopped looking shows up at once.
+simulations. The cheap checks also run once on a damaged copy of their input and fail
+unless the copy is refused, so a check that has stopped looking shows up at once.
+``OWN_PARASITICS=placement`` times a placed database on placement estimates. We used it
+while the routed database did not yet exist.
+
+Inputs
+------
+
+The checks take the layout, the sources it was built from and their output folder from
+make variables. The defaults are those of release 1.1. Release 1.2 is an ECO on that
+layout, built from a patched copy of the sources under ``build/peak_min/src/``. ``make
+own-checks-peak-min`` runs the checks on it with every variable below set, so that its
+results go to a folder of their own and its RTL, reference and bench are the patched
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - read by
+     - release 1.1 (default)
+     - release 1.2 ECO layout
+   * - ``OWN_DEF``
+     - every check
+     - ``build/flow/final/siarnaq_pcs.def``
+     - ``build/peak_min/final/siarnaq_pcs.def``
+   * - ``OWN_BUILD``
+     - every check, for its output
+     - ``build/own_checks``
+     - ``build/peak_min/own_checks``
+   * - ``OWN_RTL_FILES``
+     - reset outputs, RTL run
+     - the files of ``design.json``
+     - the files of ``eco/peak_min.json``
+   * - ``OWN_FAULT_RTL``
+     - reset outputs, damaged copy
+     - the ``pcs_regs.sv`` of ``OWN_RTL_FILES``
+     - the same
+   * - ``OWN_FILE_LIST``
+     - final equivalence, reference
+     - ``build/flow/synth/files.f``
+     - ``build/peak_min/synth/files.f``
+   * - ``OWN_BENCH_FILES``
+     - idle power, activity runs
+     - the bench files of ``design.json``
+     - the bench files of ``eco/peak_min.json``
+   * - ``OWN_BENCH_CASES``
+     - idle power, activity runs
+     - ``tests/cases``
+     - ``build/peak_min/src/tests/cases``
+   * - ``OWN_EXCHANGE_FLOPS``
+     - clock regions
+     - none
+     - ``eco_peak_min.min_peak*``
 
 Scan shift
 ----------
@@ -71,6 +120,10 @@ the chain's (through buffers, inverters and clock gates) or from a falling edge,
 where the last flop is a synchronizer's first stage. A first stage is a flop named
 ``stage1`` or one whose data comes from a reset pin or from a flop of an asynchronous
 clock. clk_cfg and clk_core count as one synchronous group here.
+
+No length is assumed. On the ECO layout of release 1.2, chain 5 also holds the 15
+``eco_peak_min.min_peak*`` flops, 160 flops in all, and the trace must find each of them
+there, since a scan flop on no chain fails it.
 
 The chain lengths then go to ``scan_shift_bench.sv``, which drives the netlist with
 ``scan_en`` and ``test_mode`` high, the resets released and every clock at 40 ns. It
@@ -111,6 +164,9 @@ The data buses (both tdata, s_axil_rdata) and scan_out are not checked.
 
 Seen to fail: an RTL copy whose ``s_axil_bvalid`` keeps its value under reset is run on
 every pass and must report s_axil_bvalid, s_axil_awready and s_axil_wready unknown.
+The copy is made from the ``pcs_regs.sv`` in the RTL list, which for release 1.2 is the
+patched one, and it takes that file's place in the list. The check fails if the file is
+not in the list or holds no reset of s_axil_bvalid to take away.
 
 Gated share
 -----------
@@ -120,8 +176,9 @@ buffers, inverters and clock gates to its clock port. A sink belongs to the regi
 the top-level regional gate (``u_gate_<region>.u_cell``) on its way, to ``local`` when
 only other gates lie there (the register bank's), and to ``free`` otherwise. The clk_cfg
 flops whose data reaches a clk_core flop or SRAM input through logic, or which take
-data from one, form the region ``exchange``. ``gated_share.tcl`` counts the clk_core
-sinks behind the regional gates.
+data from one, form the region ``exchange``. They are found from the netlist, not by
+name, so flops added by an ECO join the region when they exchange data with clk_core.
+``gated_share.tcl`` counts the clk_core sinks behind the regional gates.
 
 Seen to fail: a copy of the DEF with the lane A, cross-power and histogram gates renamed
 out of their wrappers gives 48.3% on the placed database (run on every pass).
@@ -159,10 +216,19 @@ ahead of the region's flops, and must have positive setup slack. Every target is
 judged at every corner and mode. The per-region table, which is also the hand-off
 clock report, is written to ``build/own_checks/clock/clock_regions.rpt``.
 
+A run can also name clk_cfg flops that must be among the exchange flops
+(``OWN_EXCHANGE_FLOPS``, instance name patterns). Each pattern must match at least one
+sink, and every sink that it matches must be a clk_cfg exchange flop, or the session
+fails. The release 1.2 run names ``eco_peak_min.min_peak*``. Those 15 flops feed the
+peak search's no_estimate, which clk_core flops of the blender and the estimate stream
+capture, so they must count in clk_core's skew.
+
 Seen to fail: the placed database, which has no clock tree, gives 33.0 ns of clk_core
 insertion and 31.3 ns of skew at ss_100C_1v60 (on placement estimates). Without the
 common-path credit the routed trial layout of 02:10 read 0.624 ns of clk_core skew,
-above the target, against 0.538 ns with it.
+above the target, against 0.538 ns with it. Naming ``eco_peak_min.min_peak*`` on release
+1.1's layout fails, since no sink matches, and naming ``u_regs.*`` on the ECO layout
+fails, since 59 of the 147 sinks that match are free or local clk_cfg flops.
 
 Clock-tree slew
 ---------------
@@ -232,7 +298,8 @@ random cycles on the layout of release 1.1 (505 on release 1.0). ``check-final-e
 to the RTL with the equivalence checker, which CI runs on the placed netlist. The
 netlist is the one that the other checks read, written from the final DEF, so it holds
 the clock trees, timing repair, hold buffers, antenna diodes and the ECO stage. The
-reference is the RTL at LANES = 1.
+reference is the RTL at LANES = 1, read from the synthesis file list of the layout
+(``OWN_FILE_LIST``), which for release 1.2 is that of the patched copy.
 
 - The mode is functional. scan_en and test_mode are held at 0, and scan_out is taken
   off both designs.
@@ -253,7 +320,10 @@ what they drive.
 Seen to fail: every run also gives the checker a copy of the netlist in which the first
 two-input NAND on a bit of ``u_blend.u_mix.difference`` (a partial product of the
 blender's weight multipliers) is a NOR. The check fails unless the checker finds a
-difference. A refusal for another reason, such as a time-out, fails it too.
+difference. A refusal for another reason, such as a time-out, fails it too. The netlist
+of the ECO layout against release 1.1's RTL was also refused, with s_axil_rresp[1]
+differing, since a read of 0x030 is answered OKAY in release 1.2 and SLVERR in
+release 1.1.
 
 In the clean sign-off run of release 1.1 (commit f4155ab, run record signoff_08) the
 check ran on the final layout at THREADS=8. Its netlist holds 44,940 instances, among
@@ -591,9 +661,61 @@ on the netlist of the layout.
      - PASS
      - all 551 compare points proved in 18 s, the damaged copy refused
 
+With the inputs taken from make variables, the checks gave release 1.1's rebuilt layout
+the same verdicts, clock reports, chain table and power ratio as before.
+
+Release 1.2
+~~~~~~~~~~~
+
+The same checks ran on the ECO layout of release 1.2 (commit 9c1a575), with the inputs
+of the table above set to the patched copy. All of them pass, and each refused its
+damaged copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - scan chains and shift
+     - PASS
+     - chains of 1,987 flops (0 to 4), 160 (5), 212 (6) and 212 (7), 10,519 scan flops;
+       4,096 bits shifted
+   * - reset outputs
+     - PASS
+     - 12 control outputs known after reset, on the patched RTL and the netlist
+   * - gated share
+     - PASS
+     - 93.4% (9,294 of 9,951 clk_core sinks)
+   * - clock regions
+     - PASS
+     - clk_core 3.158 ns insertion and 0.501 ns skew at ss_100C_1v60, with the 15 new
+       flops among 103 exchange flops (3.121 ns latest); worst regional enable slack
+       +8.560 ns
+   * - clock-tree slew
+     - PASS
+     - worst 0.271 ns at ss_100C_1v60 (clk_cfg 0.270 ns) against 0.30 ns, in both modes;
+       the run under 0.10 ns refused
+   * - idle power
+     - PASS
+     - 2.697 mW against 20.564 mW, 13.1% at ss_100C_1v60; 11.6% at tt_025C_1v80
+   * - final floorplan
+     - PASS
+     - utilization 45.7%
+   * - final equivalence
+     - PASS
+     - all 551 compare points proved against the patched RTL, the damaged copy refused
+
+The first ECO layout (commit 1145bb9) missed both clock checks. Its new leaf buffer
+(``eco_peak_min.clock_leaf``) was tapped on a net that a clkbuf_2 drove from 155 um
+away, whose slew rose to 0.411 ns at ss_100C_1v60, and the exchange flops then arrived
+up to 3.355 ns, which gave clk_core 0.734 ns of skew. The layout of 9c1a575 places the
+buffer beside the free leaf that it joins.
+
 Open items
 ----------
 
-None of the own checks has an open miss. The clk_core insertion delay keeps 0.342 ns
-to its limit and 42 ps to the 3.2 ns aim, and the worst clock-tree pin keeps 29 ps to
-the transition limit.
+None of the own checks has an open miss on either release. The clk_core insertion
+delay keeps 0.342 ns to its limit and 42 ps to the 3.2 ns aim, and the worst clock-tree
+pin keeps 29 ps to the transition limit. The ECO costs clk_core 15 ps of skew (0.486 to
+0.501 ns).
