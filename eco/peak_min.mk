@@ -111,3 +111,23 @@ eco-picture: $(PEAK_MIN_FINAL)/$(TOP).def eco/picture.tcl
 		PICTURE_PNG=$(PEAK_MIN)/eco_cells.png PICTURE_RESOLUTION=4.0 PICTURE_MARK_UM=40 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit eco/picture.tcl > $(PEAK_MIN)/eco_cells.log 2>&1
 	cp $(PEAK_MIN)/eco_cells.png doc/eco_cells.png
+
+# PATHS THROUGH THE NEW LOGIC
+
+# The worst setup and hold paths through the new cells at the slow and fast
+# corners in both modes, on the own checks' extraction of the ECO layout.
+PEAK_MIN_PATH_RUNS = $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(foreach mode,func shift,$(corner)_$(mode)))
+
+.PHONY: eco-paths
+eco-paths:
+	$(MAKE) --no-print-directory $(foreach run,$(PEAK_MIN_PATH_RUNS),$(PEAK_MIN)/reports/paths_$(run).rpt) \
+		OWN_BUILD=$(PEAK_MIN)/own_checks OWN_DEF=$(PEAK_MIN_FINAL)/$(TOP).def
+	@grep -h '^eco paths:' $(foreach run,$(PEAK_MIN_PATH_RUNS),$(PEAK_MIN)/reports/paths_$(run).rpt)
+
+$(PEAK_MIN)/reports/paths_%.rpt: $(PEAK_MIN_FINAL)/$(TOP).def eco/paths.tcl scripts/timing_setup.tcl
+	mkdir -p $(dir $@)
+	corner=$$(echo $* | sed 's/_[a-z]*$$//'); mode=$$(echo $* | sed 's/.*_//'); \
+	$(MAKE) --no-print-directory $(OWN_BUILD)/spef/$$corner.spef; \
+	$(own_layout) OWN_CORNER=$$corner OWN_MODE=$$mode OWN_SDC=$(abspath constraints)/$$mode.sdc \
+		OWN_LIBS="$(OWN_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" OWN_PARASITICS=$(OWN_BUILD)/spef/$$corner.spef \
+		OWN_RC_SETUP=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_PATHS_REPORT=$@ $(PNR_RUN) eco/paths.tcl > $@.log 2>&1
