@@ -17,3 +17,21 @@ siarnaq_pcs,setup_slack_ns,1.29852
 siarnaq_pcs,synth_cells,41144
 siarnaq_pcs,timed_endpoints,43836
 siarnaq_pcs,wire_length_um,2.41588e+06
+siarnaq_pcs_peak_min,bench_activity_from_ns,1227
+siarnaq_pcs_peak_min,bench_activity_to_ns,413341
+siarnaq_pcs_peak_min,bench_estimate_cycles,2445
+siarnaq_pcs_peak_min,bench_refresh_lines,8
+siarnaq_pcs_peak_min,cell_area_um2,532208
+siarnaq_pcs_peak_min,core_area_um2,5.58554e+06
+siarnaq_pcs_peak_min,die_area_um2,5.69195e+06
+siarnaq_pcs_peak_min,estimate_cycles_per_4_lines,1222.5
+siarnaq_pcs_peak_min,excepted_endpoints,6398
+siarnaq_pcs_peak_min,exceptions,24
+siarnaq_pcs_peak_min,hold_slack_ns,0.083073
+siarnaq_pcs_peak_min,max_delays_ns,36
+siarnaq_pcs_peak_min,period_ns,13.333
+siarnaq_pcs_peak_min,power_mw,101.211
+siarnaq_pcs_peak_min,setup_slack_ns,1.15986
+siarnaq_pcs_peak_min,synth_cells,39144
+siarnaq_pcs_peak_min,timed_endpoints,43896
+siarnaq_pcs_peak_min,wire_length_um,2.45484e+06
