@@ -169,6 +169,15 @@ every figure on an SRAM path is an estimate.
      - 5
      - 0
      - 530,734, 46.6%
+   * - `eco_01 <eco_01_peak_min.rst>`_
+     - 4cb7729 (release 1.2's ECO on release 1.1's layout)
+     - GDS, whole sign-off run of the ECO layout with the record, own checks pass
+     - 1.160
+     - 0.000
+     - 0.083
+     - ECO routed incrementally
+     - 0
+     - 532,208, 46.7%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
