@@ -254,7 +254,7 @@ Notes
   release 1.1; the own final equivalence proves every point of the ECO netlist
   against the patched RTL.
 - Two single-byte writes of PEAK_MIN while estimates run are tested at the register
-  and unit level only (the verification notes, Release 1.2).
+  and unit level only (the own checks notes, Release 1.2 testbench).
 - The SRAM figures, the power and the IR drop rest on typical-only SRAM views and are
   estimates, as in release 1.1.
 
