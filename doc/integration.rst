@@ -8,9 +8,13 @@ built with one FFT lane (LANES = 1), so it makes one misregistration estimate ev
 time the block. The port list and the register map are in the Siarnaq-PCS interface
 specification, and the floorplan in Siarnaq-PCS floorplan and clocking.
 
-Every figure below that is taken from a layout comes from the layout of release 1.1
-(commit f4155ab, run record signoff_08), through ``make signoff``, ``make views`` and
-``make pin-map`` on that layout. Its die is 3,018 x 1,886 um.
+This is release 1.2 (commit RELEASE_COMMIT, clean run record RELEASE_RUN). It is the
+routed layout of release 1.1 (commit f4155ab, run record signoff_08) with the PEAK_MIN
+register added by a scripted ECO, which placed 171 new cells, moved none and rerouted
+309 nets. Every figure below that is taken from a layout comes from this ECO layout,
+through the sign-off of its own configuration (run record eco_01_peak_min), ``make
+views`` and the own checks. Where a figure changed, release 1.1's is given beside it.
+The die is still 3,018 x 1,886 um, and every pin is where release 1.1 has it.
 
 Clocks
 ------
@@ -55,7 +59,10 @@ divider should sit next to the PLL output that feeds clk_core, and the two nets 
 be routed as a pair to the middle of the south edge. Any offset between the two pins
 adds directly to the skew of the exchange paths, which the block's own figures take
 as zero. Inside the block, the clk_cfg tree is delayed to clk_core's mean arrival,
-so the exchange flops are judged against clk_core's skew limit of 0.6 ns.
+so the exchange flops are judged against clk_core's skew limit of 0.6 ns. The 15
+PEAK_MIN flops of release 1.2 are exchange flops too, since the core's no_estimate
+comparison reads them. They sit beside the register bank on a clk_cfg leaf buffer of
+their own.
 
 The only crossings from the pixel clocks are the input FIFOs and the reset
 synchronizers, so the chip needs no relation between the camera clocks and the core.
@@ -73,17 +80,17 @@ functional mode are:
      - ss_100C_1v60, min to max (skew)
      - ff_n40C_1v95, min to max (skew)
    * - clk_core, with the clk_cfg exchange flops
-     - 2.620 to 3.158 ns (0.486)
-     - 0.969 to 1.166 ns (0.194)
-   * - clk_cfg exchange flops alone
-     - 2.720 to 3.102 ns
-     - 1.026 to 1.163 ns
-   * - clk_cfg, every sink
-     - 2.684 to 3.102 ns (0.233)
-     - 1.011 to 1.163 ns (0.082)
+     - 2.620 to 3.158 ns (0.501)
+     - 0.969 to 1.186 ns (0.217)
+   * - clk_cfg exchange flops alone, 103 flops
+     - 2.727 to 3.121 ns
+     - 1.028 to 1.186 ns
+   * - clk_cfg, every sink, 160 flops
+     - 2.692 to 3.121 ns (0.244)
+     - 1.013 to 1.186 ns (0.102)
    * - clk_pix_a
      - 1.700 to 1.897 ns (0.108)
-     - 0.647 to 0.722 ns (0.040)
+     - 0.647 to 0.722 ns (0.039)
    * - clk_pix_b
      - 1.393 to 1.555 ns (0.096)
      - 0.525 to 0.591 ns (0.040)
@@ -91,6 +98,11 @@ functional mode are:
 Insertion runs from the earliest early arrival to the latest late one, with 5%
 derates, and the SRAM clock pins are among the sinks. Scan shift gives the same
 figures, since the timer passes the clocks through the regional gates in both modes.
+
+In release 1.1 the 88 exchange flops arrived 2.720 to 3.102 ns at ss_100C_1v60, and
+clk_core's skew was 0.486 ns there and 0.194 ns at ff_n40C_1v95. The insertion delay
+of clk_core at ss_100C_1v60 is unchanged at 3.158 ns, and the pixel clocks are within
+1 ps of release 1.1's figures.
 
 Resets
 ------
@@ -124,7 +136,8 @@ Siarnaq-PCS specification (Pixel side, Reset length, and Register bank, Resets).
      - The register bank, to its reset values, and STICKY. A register transfer in
        progress is abandoned without a response, and events during the reset are not
        recorded. The core runs on with the reset values of CTRL, HIST_PERIOD,
-       HIST_PCT and GAIN, and its counts, SHIFT and STATUS keep their values.
+       HIST_PCT, GAIN and PEAK_MIN, and its counts, SHIFT and STATUS keep their
+       values.
 
 The resets may be asserted together and in any order. Because the clk_core and
 clk_cfg registers are cleared synchronously, the outputs of those domains are defined
@@ -166,8 +179,8 @@ Modes and scan
 In scan shift every regional clock gate is held open through its test enable, and the
 reset synchronizers are bypassed, so the reset pins act directly. Scan is muxed-D with
 eight chains on the south edge, each on one clock. The lengths come from the own scan
-check on the release layout, which traced every chain on the layout and shifted 4,096
-bits through them on its netlist. No chain inverts its data.
+check on the ECO layout, which traced every chain on the layout and shifted 4,096 bits
+through them on its netlist. No chain inverts its data.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +196,7 @@ bits through them on its netlist. No chain inverts its data.
    * - 5
      - scan_in[5] to scan_out[5]
      - clk_cfg
-     - 145
+     - 160 (145 in release 1.1)
    * - 6
      - scan_in[6] to scan_out[6]
      - clk_pix_a
@@ -195,7 +208,59 @@ bits through them on its netlist. No chain inverts its data.
 
 A bit entered at scan_in[i] leaves at scan_out[i] exactly the chain's length of shift
 cycles later. The chain lengths change with every layout, so the test program must be
-regenerated whenever the block's layout changes.
+regenerated whenever the block's layout changes. The ECO stitched the 15 PEAK_MIN
+flops into chain 5, so release 1.1's test program does not fit release 1.2.
+
+Registers
+---------
+
+Release 1.2 adds one register to release 1.1's map, and moves the start of the
+unmapped range from 0x030 to 0x034 (Siarnaq-PCS interface specification, Registers).
+Every other register is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - reset
+     - fields
+   * - 0x030
+     - PEAK_MIN
+     - RW, on clk_cfg
+     - 0
+     - [14:0] min_peak (unsigned), bits 31:15 read zero
+   * - from 0x034, and every unaligned address
+     - unmapped
+     - SLVERR on both channels
+     - none
+     - a write changes nothing and a read returns zero
+
+An estimate is flagged no_estimate when its peak value, taken as a signed 16-bit
+number, is at most min_peak. On no_estimate the blender keeps its shift, flag [8] of
+the packet and SHIFT[25] are set, and EST_COUNT counts the estimate, as in release 1.1.
+PEAK_MIN is 0 after reset, which is release 1.1's rule exactly, so software that never
+writes it gets release 1.1's flags. The register map itself is not compatible,
+because 0x030 now answers OKAY. ID is unchanged, so software tells the releases apart
+by a read of 0x030.
+
+The chip's software must write PEAK_MIN before the scanner runs a textureless web (a
+uniform web, or one with sensor noise alone). Such a strip gives a small positive
+peak, which passes at min_peak = 0 and moves the shift to an arbitrary position, and
+the blender then mixes misregistered pixels for at least 8 lines. The value must lie
+above the peaks of the product's textureless strips and below those of its textured
+ones. Word 4 of every estimate packet carries the peak (bits 31:16), so software can
+measure both. In the testbench's textureless case an even web gave a peak of 144 and
+the textured strips 3,109 to 12,113, and PEAK_MIN = 400 held the shift.
+
+- rst_cfg_n alone returns PEAK_MIN to 0, so software must write it again after every
+  rst_cfg_n. rst_core_n leaves it as it is.
+- A write acts at the clk_cfg edge where its bvalid rises, and every estimate taken
+  after that edge is judged with the new value (Siarnaq-PCS interface specification,
+  Events that meet).
+- While estimates run, both bytes should be written in one transfer with wstrb[1:0]
+  high, because two single-byte writes leave a mixed value between them.
 
 Port budgets
 ------------
@@ -314,7 +379,8 @@ the block, since the drops add. We take 1% (16 mV at 1.60 V) for the block and l
 (32 mV) for the chip up to the strap ends. Sign-off measured 5.49 mV (0.343%) on VDD
 and 5.42 mV on VSS inside the block at ss_100C_1v60, both at u_ring_b1.u_macro (an
 SRAM of ring B), with the supply fed at both strap ends and a total power of
-101.18 mW. Both drops are estimates, because each SRAM is taken to draw 8 mW.
+101.21 mW (101.18 mW in release 1.1). Both drops are estimates, because each SRAM is
+taken to draw 8 mW. The ECO added no strap and no supply pin.
 
 Timing models and constraints
 -----------------------------
@@ -349,7 +415,7 @@ can give every corner the slow clock-to-output delays and so hide hold misses.
 - The clock-to-output arcs carry no derate. The chip must derate the model's delays
   by 5% early and late, as it derates any cell, and must not derate its checks.
   Without that derate the model's late arrival of clk_core to m_axis_pix_tvalid at
-  ss_100C_1v60 is 0.270 ns early, and its early arrival 0.237 ns late.
+  ss_100C_1v60 is 0.269 ns early, and its early arrival 0.236 ns late.
 - The models are written without driving cells on the inputs, so the chip's own
   drivers set the input slews. Outputs are tabled against the total load including
   the block's wire to the pin.
@@ -372,12 +438,12 @@ the 6.0 ns output budget becomes an output delay of 3.339 ns at the pin.
 Plain delays at the pin cannot carry the timer's credit for the clock path that a
 port's register shares with the reference register, so the resolved files are tighter
 than the block's own constraints by up to the spread between the reference register's
-early and late arrival (0.295 ns for clk_cfg and 0.280 ns for clk_core at
+early and late arrival (0.297 ns for clk_cfg and 0.280 ns for clk_core at
 ss_100C_1v60). One path runs the other way. The reset bounds ignore clock arrivals,
 and in scan shift the reset pins reach the AXI4-Lite ready outputs through the
 synchronizer bypass. On that path the resolved output delay gives the reference
-arrival back, so rst_cfg_n to s_axil_arready has 6.214 ns of slack with the plain file
-against 3.409 ns with the block's own at ss_100C_1v60. It is the block's worst path in
+arrival back, so rst_cfg_n to s_axil_arready has 6.283 ns of slack with the plain file
+against 3.461 ns with the block's own at ss_100C_1v60. It is the block's worst path in
 scan shift, and the chip should keep its own bound on it.
 
 The files also carry the clocks, the case analysis of the mode, the derates, the
@@ -390,8 +456,9 @@ Each file limits the transition to 1.5 ns across the design and sets
 ``set_max_transition -clock_path 0.3`` on each of the four clocks. The chip should keep
 this limit at the block's clock pins, because the block's clock trees are built to it
 (Siarnaq-PCS floorplan and clocking, Clock transition), and a slower edge at a clock
-pin passes into the first stage of each tree. On the release layout the own clock-slew
-check found the worst pin of any tree at 0.271 ns at ss_100C_1v60. The timing models
+pin passes into the first stage of each tree. On the ECO layout the own clock-slew
+check found the worst pin of any tree at 0.271 ns at ss_100C_1v60, as in release 1.1,
+and the worst clk_cfg pin at 0.270 ns (0.266 ns in release 1.1). The timing models
 give their clock pins only the design-wide limit of about 1.5 ns, so the clock limit
 reaches the chip through the SDC files alone.
 
@@ -403,9 +470,12 @@ it.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/``. They are made from the routed
-DEF and GDS that ``make final`` leaves in ``build/flow/final/``, and the flow is run
-first if the layout is older than its sources.
+``make views`` writes the views of release 1.2 into ``build/peak_min/views/``, from
+the routed DEF and GDS of the ECO layout in ``build/peak_min/final/``. The same rules
+write release 1.1's views into ``build/views/``, from the DEF and GDS that ``make
+final`` leaves in ``build/flow/final/``. Each layout is built first if it is older
+than its sources. The chip must take release 1.2's LEF, GDS, netlists, timing models,
+SPEF and constraints together, and none of them from release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -438,11 +508,26 @@ first if the layout is older than its sources.
      - ``siarnaq_pcs_clocks.rpt``
      - the own clock check's figures at ss_100C_1v60 and ff_n40C_1v95 in both modes,
        for every clock and region, with each regional gate's instance and its clock
-       arrival, and the clk_cfg exchange flops against clk_core
+       arrival, and the clk_cfg exchange flops against clk_core. In release 1.2 the
+       PEAK_MIN flops (``eco_peak_min.min_peak*``) must be found among the exchange
+       flops.
+   * - pin map (release 1.2)
+     - ``pin_map.rst``
+     - written from the ECO's routed DEF and compared with the pin map of these notes,
+       which must match apart from the line that names the layout
 
 The abstract keeps the shapes within 12 um of the boundary as drawn and closes the
 rest of every layer in use, apart from the two openings. The chip can therefore reach
 every pin and both ends of the met5 straps in the block's 10 um margin.
+
+Release 1.2's pin map equals release 1.1's, but its abstract does not. The header and
+all 203 pin shapes match. Four pins (s_axil_araddr[1], s_axil_araddr[10],
+s_axil_awaddr[1] and s_axil_awaddr[2]) have different antenna figures, because the ECO
+rerouted their nets. A few obstruction shapes on met1 to met3 change along the north
+edge (x about 1,650 to 2,046 um), inside the 12 um band that the
+abstract keeps as drawn, where the ECO's wiring runs near the AXI4-Lite pins and the
+register bank. A chip that routed against release 1.1's abstract must check its
+wiring near that part of the north edge again.
 
 The GDS holds only layers and datatypes that the kit's layer properties name. Release
 1.0 also drew the placement blockages on layer 14/0, which the kit does not name, and
@@ -484,14 +569,19 @@ refuse a damaged copy:
      - the ff_n40C_1v95 model against the ss_100C_1v60 timing
 
 The target also fails where the clock check misses a target, after the other views and
-the clock report have been written.
+the clock report have been written, and for release 1.2 where its pin map differs from
+release 1.1's.
 
 What was run on the release layout
 ----------------------------------
 
-``make signoff`` rebuilt the release layout from a clean checkout of f4155ab (run
-record signoff_08), and ``make views`` ran on that build. Every read-back passed, each
-one refused its damaged copy, and the clock check passed.
+``make views`` wrote and read back the views of release 1.2 on the ECO layout whose
+routed DEF and GDS are identical, byte for byte, to those that sign-off passed in run
+record eco_01_peak_min. The clean run of release 1.2 (run record RELEASE_RUN) writes
+them again into ``build/peak_min/views/`` of its own checkout. The ECO is
+deterministic, so its figures are those below. Every read-back passed, each one
+refused its damaged copy, the clock check passed, and the pin map matched release
+1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -500,23 +590,23 @@ one refused its damaged copy, and the clock check passed.
      - result on the release layout
      - damaged copy, refused
    * - abstract
-     - 229 obstructions were cut from the openings and no drawn shape had to be kept.
-       The abstract read back at 3,018 x 1,886 um with the DEF's 203 pins (2 of them
-       supply), the keep-out open on the wells, li1 and met1 to met4 with their vias,
-       and the corridor (1,622.2 x 16.3 um) open on met3.
+     - 228 obstructions were cut from the openings (229 in release 1.1) and no drawn
+       shape had to be kept. The abstract read back at 3,018 x 1,886 um with the DEF's
+       203 pins (2 of them supply), the keep-out open on the wells, li1 and met1 to
+       met4 with their vias, and the corridor (1,622.2 x 16.3 um) open on met3.
      - the closed copy, for both its met3 obstruction in the corridor and its met4
        obstruction in the keep-out
    * - GDS openings
      - nothing is drawn below met5 in the keep-out, nor on met3 in the corridor
-     - the keep-out moved west by its width, where 24 layers draw (82,513 shapes on
+     - the keep-out moved west by its width, where 24 layers draw (82,542 shapes on
        met1 alone)
    * - GDS layers
      - 51 layers and datatypes are drawn, all of them named by the kit
      - the copy with one shape on 14/0, which the kit does not name
    * - constraints
      - all six files read with 4 clocks and 386 port slacks each. The worst slack lost
-       against the block's own constraints was 0.295 ns at ss_100C_1v60, 0.164 ns at
-       tt_025C_1v80 and 0.111 ns at ff_n40C_1v95, the same in both modes and each
+       against the block's own constraints was 0.2971 ns at ss_100C_1v60, 0.1645 ns at
+       tt_025C_1v80 and 0.1112 ns at ff_n40C_1v95, the same in both modes and each
        time on an AXI4-Lite port, whose clk_cfg reference register has the widest
        early-to-late spread.
      - the copy with m_axis_pix_tvalid renamed (3 warnings, the port untimed) and the
@@ -527,6 +617,11 @@ one refused its damaged copy, and the clock check passed.
        and within 14 ps at ff_n40C_1v95
      - the ff_n40C_1v95 model against the ss_100C_1v60 timing, with differences of up
        to 3.68 ns
+   * - pin map
+     - the 201 signal pins and 2 supply nets of the ECO's DEF give release 1.1's pin
+       map line for line, apart from the line that names the layout
+     - none in the target. A copy with one pin moved by 10 um was refused when the
+       comparison was written.
 
 The comparison of the models at ss_100C_1v60:
 
@@ -540,15 +635,15 @@ The comparison of the models at ss_100C_1v60:
    * - m_axis_pix_tvalid
      - clk_core
      - 7.259 / 7.260
-     - 4.448 / 4.449
+     - 4.449 / 4.449
    * - s_axil_wdata[0]
      - clk_cfg
-     - 26.964 / 26.964
-     - -1.871 / -1.872
+     - 26.989 / 26.989
+     - -1.900 / -1.900
    * - cam_a_data[0]
      - clk_pix_a
-     - 11.297 / 11.297
-     - -0.623 / -0.622
+     - 11.263 / 11.262
+     - -0.561 / -0.561
 
 The largest difference at any corner is the hold slack at m_axis_pix_tvalid at
 ff_n40C_1v95, where the model is the more pessimistic by 14 ps, well inside the 50 ps
@@ -557,14 +652,15 @@ comparison only, because it gives each probed input a delay of 0 against its clo
 instead of its budget. They say nothing about the block's hold margin. With the real
 budgets, sign-off found every hold check met.
 
-The clock check passed with clk_core at 3.158 ns insertion and 0.486 ns skew,
+The clock check passed with clk_core at 3.158 ns insertion and 0.501 ns skew,
 clk_pix_a at 1.897 and 0.108 ns, clk_pix_b at 1.555 and 0.096 ns, and a worst
-regional enable slack of 8.560 ns. The clock report holds the 9 regional gates at both
-corners in both modes.
+regional enable slack of 8.560 ns. It found the 15 PEAK_MIN flops among the clk_cfg
+exchange flops. The clock report holds the 9 regional gates at both corners in both
+modes.
 
-Beside ``make views`` we timed two paths in OpenSTA on the views: rst_cfg_n to
-s_axil_arready in scan shift with the plain file, and the slow model's clk_core to
-m_axis_pix_tvalid without the derate. Both are quoted above.
+Beside ``make views`` we timed two paths in OpenSTA on the views of the ECO layout:
+rst_cfg_n to s_axil_arready in scan shift with the plain file, and the slow model's
+clk_core to m_axis_pix_tvalid without the derate. Both are quoted above.
 
 Not checked
 -----------
@@ -574,34 +670,79 @@ Not checked
 - The models' minimum and maximum clock tree arcs, which the writer adds, are not
   compared with the clock report. Balance the chip's tree to the clock report.
 - The abstract's antenna figures, as written by the router, are not compared with the
-  GDS.
+  GDS. The four pins whose figures changed in release 1.2 were compared with release
+  1.1's abstract only.
 - The constraints and models at tt_025C_1v80 are written and read back, but the clock
   report covers the slow and fast corners only.
+- The views quoted above were read back on a layout identical to the signed-off one,
+  not in the clean run of release 1.2 itself (RELEASE_RUN).
 
 Status
 ------
 
-The block is signed off on run record signoff_08, the layout of release 1.1.
-``make signoff`` from a clean checkout of f4155ab rebuilt every stage to the GDS, the
-sign-off command gave SIGNOFF PASS in both modes at the three corners with its record
-check passing, the release run gave SIGNOFF PASS with nothing pending, and every own
-check passed.
+Release 1.2 is signed off on its ECO layout. The sign-off command gave SIGNOFF PASS on
+the ECO configuration in both modes at the three corners (run record eco_01_peak_min),
+with its frozen check passing on release 1.1's placement, pins, pin order and outline,
+and every own check passed on the ECO layout against the patched RTL. The clean run
+from commit RELEASE_COMMIT is run record RELEASE_RUN.
 
-- Setup slack +1.299 ns (func) and +3.409 ns (shift) at ss_100C_1v60, hold slack
-  +0.078 ns at ff_n40C_1v95, with extracted parasitics and 5% OCV.
-- clk_core insertion delay 3.158 ns and skew 0.486 ns at the slow corner, clk_cfg's
-  exchange flops included, against targets of 3.5 and 0.6 ns.
-- Every clock-tree pin within the 0.30 ns transition limit at every corner, the worst
-  at 0.271 ns at ss_100C_1v60.
-- 93.4% of the clk_core flops and SRAM clock pins are behind regional gates.
-- Static IR drop 5.49 mV (0.343%) at ss_100C_1v60 with the supply fed at both ends of
-  every met5 strap.
-- Standard-cell power with both cameras stopped is 13.0% of the workload's at
-  ss_100C_1v60.
-- The final netlist is proved equal to the RTL in functional mode.
-- The hand-off views of this layout pass every read-back, opening and layer check.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.1
+   * - setup slack at ss_100C_1v60, func and shift
+     - +1.160 and +3.461 ns
+     - +1.299 and +3.409 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.083 ns
+     - +0.078 ns
+   * - clk_core insertion delay and skew at ss_100C_1v60, exchange flops included
+     - 3.158 and 0.501 ns
+     - 3.158 and 0.486 ns
+   * - worst clock-tree pin at ss_100C_1v60 (limit 0.30 ns)
+     - 0.271 ns, clk_cfg 0.270 ns
+     - 0.271 ns, clk_cfg 0.266 ns
+   * - register clock-pin slew at tt_025C_1v80 (limit 150 ps)
+     - 143.5 ps
+     - 143.5 ps
+   * - clk_core flops and SRAM clock pins behind regional gates
+     - 93.4%
+     - 93.4%
+   * - total power at ss_100C_1v60
+     - 101.21 mW
+     - 101.18 mW
+   * - static IR drop at ss_100C_1v60, fed at both ends of every met5 strap
+     - 5.49 mV (0.34%)
+     - 5.49 mV (0.34%)
+   * - standard-cell power with both cameras stopped, against the workload's
+     - 13.1%
+     - 13.0%
+   * - scan chain 5
+     - 160 flops
+     - 145 flops
+
+The worst setup path in functional mode now runs from the PEAK_MIN flops
+(eco_peak_min.min_peak[1]) through the no_estimate comparator to the blender's hold
+registers (u_blend.hold_line[6]). The worst path in scan shift is still rst_cfg_n to
+s_axil_arready.
+
+- Setup and hold are checked with extracted parasitics and 5% OCV, and the clock
+  targets are 3.5 ns insertion and 0.6 ns skew for clk_core.
+- The ECO added 171 cells and moved none: 102 of the added logic, 1 clock leaf
+  buffer, 10 taps and 58 repair buffers. It rerouted 309 nets. 243 fillers gave way
+  and 197 new fillers fill the gaps that were left (run record eco_01_peak_min).
+- The ECO netlist is proved equal to the patched RTL in functional mode (551 compare
+  points), and sign-off's equivalence check found it equal to the patched synthesis.
+- The hand-off views of this layout pass every read-back, opening, layer and pin map
+  check.
 
 Pin map
 -------
+
+The pin map below was generated from release 1.1's layout. ``make views`` generates
+release 1.2's from the ECO layout and finds it equal, apart from the line that names
+the layout.
 
 .. include:: pin_map.rst
