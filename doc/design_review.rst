@@ -458,9 +458,10 @@ Release 1.2 ECO
 The plan for PEAK_MIN, made as a functional ECO on the routed layout of release 1.1,
 was read against the statement of work and the released design in the same way. Each
 fault below was shown with a concrete case, and the plan was changed for every one. The
-ECO layout and its runs do not exist yet, so no row has a result. The covering items
-are those of the ECO configuration, ``signoff/siarnaq_pcs_peak_min.toml``, and of its
-run record, eco_01_peak_min.
+covering items are those of the ECO configuration, ``signoff/siarnaq_pcs_peak_min.toml``,
+and of its run record, eco_01_peak_min. The status column gives the results on the ECO
+layout of release 1.2, which that run record signs off, and of the testbench on the
+patched copy (Siarnaq-PCS verification notes, Release 1.2 testbench).
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +486,13 @@ run record, eco_01_peak_min.
        gatesim on the ECO configuration): a write, its read-back and its use, and
        rst_cfg_n alone clearing it; sign-off's equiv on the ECO configuration over the
        15 registers
-     - open, not yet run
+     - fixed, passes in eco_01_peak_min. The PEAK_MIN tests (peak_min_race,
+       peak_min_reset, textureless, register fields) pass on the RTL, and sign-off's
+       gatesim passed 24 of 24 items on the patched synthesis and the ECO netlist.
+       Sign-off's equiv proved the ECO netlist equal to the patched synthesis, and the
+       own final equivalence proved it equal to the patched RTL (551 compare points).
+       The flops are on the free clk_cfg clock, and the own clock-regions check found
+       all 15 among the 103 clk_cfg exchange flops.
    * - ECO-2
      - 15 more sinks (about 27 fF of clock pins and 20 to 50 fF of wire) on a clkbuf_8
        leaf at 141 ps at tt_025C_1v80 give 0.18 to 0.26 ns there and 0.33 to 0.41 ns at
@@ -498,7 +505,12 @@ run record, eco_01_peak_min.
        placed beside the bank.
      - the own clock-slew and clock-regions checks and sign-off's clocks and electrical
        checks on the ECO layout
-     - open, not yet run
+     - fixed, passes in eco_01_peak_min. The new leaf is a clkbuf_16, the strongest
+       cell among the free clk_cfg leaves, beside the free leaf clkbuf_leaf_7_clk_cfg on
+       its branch. The worst clk_cfg clock pin is at 0.270 ns and clk_core's skew is
+       0.501 ns, and sign-off's clocks (28 of 28) and electrical (19 of 19) checks pass.
+       The first ECO layout hung the leaf 155 um from the branch's clkbuf_2, and the own
+       checks failed it on 0.411 ns of slew and 0.734 ns of clk_core skew.
    * - ECO-3
      - The ECO configuration reused the design description of release 1.1, which names
        rtl/. The rtl check would then compare a netlist that answers OKAY at 0x030 with
@@ -512,7 +524,10 @@ run record, eco_01_peak_min.
        the patched copy for the ECO layout.
      - sign-off's bench, gatesim, mutants, coverage, rtl and equiv on the ECO
        configuration; each own check refusing its damaged copy on the ECO layout
-     - open, not yet run
+     - fixed, passes in eco_01_peak_min. Bench, gatesim, mutants (28 of 30, 18 of
+       20), coverage (98.02% of lines, 95.86% of branches), rtl and equiv pass on the
+       ECO configuration. Every own check ran on the ECO layout with the patched copy's
+       RTL list, file list and fault sources, and refused its damaged copy.
    * - ECO-4
      - The plan said that every release 1.1 test keeps its outcome. A boundary write of
        0xFFFF_FFFF to 0x030 expects SLVERR, now gets OKAY and sets min_peak to 32,767,
@@ -524,7 +539,9 @@ run record, eco_01_peak_min.
      - the testbench's boundary case at 0x034; every release 1.1 case run on the
        patched copy with PEAK_MIN at its reset value (sign-off's bench on the ECO
        configuration)
-     - open, not yet run
+     - fixed, passes in eco_01_peak_min. The boundary tests expect SLVERR from 0x034,
+       and every release 1.1 case passes on the patched copy with PEAK_MIN at its reset
+       value.
    * - ECO-5
      - Fillers and decaps that give way to the new cells were to be named in the
        except list of the frozen table. Sign-off's placement item skips physical cells,
@@ -533,4 +550,6 @@ run record, eco_01_peak_min.
      - No except entry. The removed fillers and decaps are listed in the run record of
        the ECO.
      - sign-off's frozen check on the ECO configuration; run record eco_01_peak_min
-     - open, not yet run
+     - fixed, passes in eco_01_peak_min. The frozen table has no except entry, and
+       the frozen check passed on placement, pins, pin order and outline with 171 cells
+       added and none moved. The removed fillers are listed in the run record.
