@@ -72,7 +72,9 @@ The block is built with one lane, so the last row is the outline in use. The sig
 limits hold the die area to within 1% of the 3,013 x 1,883 um outline set at the first
 freeze, and the 5,691,948 um2 of releases 1.0 and 1.1 lies 0.3% above it. The blender
 fix of 99a1d4d changed one gate, yet synthesis came out 1.7% larger. The routed layout
-of release 1.1 holds 530,734 um2 of cells, 45.7% of the core with the macros. The
+of release 1.1 holds 530,734 um2 of cells, 45.7% of the core with the macros, and
+the ECO of release 1.2 adds 171 cells (532,208 um2, still 45.7%) in free or filler
+sites, moving none (run record eco_01). The
 outline step recomputes the die from every synthesis. The ring rows need the die's
 middle east of 1,461.2 um, so the die may not be narrower than about 2,925 um without
 moving the clock pins.
@@ -298,6 +300,15 @@ On the layout of release 1.1 (run record signoff_08) the worst pin at ss_100C_1v
 0.271 ns on clk_core, 0.266 ns on clk_cfg, 0.219 ns on clk_pix_a and 0.211 ns on
 clk_pix_b, in both modes. Sign-off reads 143.5 ps at the register clock pins at
 tt_025C_1v80, against its 150 ps.
+
+Release 1.2's ECO hangs its 15 PEAK_MIN flops on one clock buffer of their own, a
+clkbuf_16 placed beside the free clk_cfg leaf clkbuf_leaf_7_clk_cfg and fed from the
+same branch, so they arrive with the other exchange flops (2.727 to 3.121 ns at
+ss_100C_1v60, against 2.720 to 3.102 ns for release 1.1's 88). clk_core's skew with
+the exchange flops counted is 0.501 ns, the worst clk_cfg pin 0.270 ns, and sign-off
+still reads 143.5 ps at the register clock pins (run record eco_01). A first try that
+placed the buffer by the flops, 155 um from the branch's clkbuf_2, slowed that branch
+to 0.411 ns and failed both own clock checks.
 
 Power grid
 ----------

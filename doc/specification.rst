@@ -586,9 +586,9 @@ the packet and SHIFT[25] are set, and EST_COUNT counts the estimate as before.
      - as in the blender and estimate output sections
      - unchanged
 
-The register bank section and the peak search rules, included below, still give
-release 1.1's SLVERR boundary (above 0x02C) and flag rule (zero or negative). In
-release 1.2 this section replaces those two rules. The compatibility with release 1.1
+The register bank section and the peak search rules, included below, give release
+1.2's SLVERR boundary (above 0x030) and flag rule, each beside release 1.1's (above
+0x02C, and zero or negative). The compatibility with release 1.1
 covers only the flag rule at min_peak = 0, not the register map. An access to 0x030
 that release 1.1 answered with SLVERR is answered with OKAY, and a write there changes
 the flag rule. ID keeps its value of 0x5043_5301, so software tells the releases apart
