@@ -178,6 +178,16 @@ every figure on an SRAM path is an estimate.
      - ECO routed incrementally
      - 0
      - 532,208, 46.7%
+   * - `signoff_09 <signoff_09_release.rst>`_
+     - 8a0f3e9 (release 1.2)
+     - GDS of both layouts, make signoff and the release runs from a clean checkout
+       (SIGNOFF PASS for both configurations with the record, own checks pass)
+     - 1.160
+     - 0.000
+     - 0.083
+     - ECO routed incrementally
+     - 0
+     - 532,208, 46.7%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
