@@ -35,7 +35,12 @@ set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 -min_bits 4 -max_bits 32
 # DESIGN
 
 set files [split [string trim [read [open $::env(SYNTH_FILE_LIST)]]] "\n"]
-read_rtl -top $top -parameter LANES=$::env(SYNTH_LANES) {*}$files
+# LANES is given only where the top's default is not the lane count built.
+set parameters {}
+if {$::env(SYNTH_LANES) ne ""} {
+    set parameters [list -parameter LANES=$::env(SYNTH_LANES)]
+}
+read_rtl -top $top {*}$parameters {*}$files
 
 # The reset synchronizers are built on their own, with their ports as written, so
 # that each test bypass stays one plain mux that case analysis on test_mode

@@ -25,7 +25,7 @@ SYNTH_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 SYNTH_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SYNTH_DONT_USE = *probe* *lpflow*
 
-# $(1) output folder, $(2) LANES, $(3) file list
+# $(1) output folder, $(2) LANES given to the top (none: its default), $(3) file list
 define synthesize
 	SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(2) \
 	SYNTH_CELL_LIB=$(SYNTH_CELL_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
@@ -49,7 +49,7 @@ EQUIV_DIR = $(FLOW_BUILD)/equiv
 # list, $(3) netlist
 define equivalence_inputs
 rm -rf $(1) && mkdir -p $(1)/in && \
-$(SYNTH_EXE) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) \
+$(SYNTH_EXE) ref --top $(TOP) $(if $(DESIGN_LANES),-G LANES=$(DESIGN_LANES)) --threads $(THREADS) \
 	--lib $(SYNTH_CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
 	--remove-port scan_out -o $(1)/in/ref.v --findings $(1)/findings.txt \
 	-f $(2) > $(1)/ref.log 2>&1 && \
@@ -64,7 +64,7 @@ endef
 define equivalence
 	$(call equivalence_inputs,$(EQUIV_DIR),$(1),$(2))
 	cp -r $(3) $(EQUIV_DIR)/in/stages
-	cp $(TOOLS_DIR)/equivalence_job.yaml $(EQUIV_DIR)/job.yaml
+	sed 's/_top: siarnaq_pcs$$/_top: $(TOP)/' $(TOOLS_DIR)/equivalence_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
 endef
 
@@ -72,7 +72,7 @@ endef
 # layout can be checked. $(1) folder, $(2) file list, $(3) netlist, $(4) check name
 # of the PASS or FAIL line
 final_equivalence = ( $(call equivalence_inputs,$(1),$(2),$(3)) && \
-	cp $(TOOLS_DIR)/final_equivalence_job.yaml $(1)/job.yaml && \
+	sed 's/_top: siarnaq_pcs$$/_top: $(TOP)/' $(TOOLS_DIR)/final_equivalence_job.yaml > $(1)/job.yaml && \
 	cd $$(realpath $(1)) && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	python3 $(TOOLS_DIR)/equivalence_verdict.py $$? "$(4)"; } )
 
