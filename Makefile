@@ -1,6 +1,10 @@
 TOP = siarnaq_pcs
 THREADS ?= 4
 LANES ?= 1
+# The LANES value that synthesis and the equivalence reference give the top. The
+# two-lane grade's copy has its own default, so it sets none.
+DESIGN_LANES ?= $(LANES)
+DESIGN_JSON ?= design.json
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -21,7 +25,7 @@ include tools/tools.mk
 
 # SOURCES
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_FILES ?= $(RTL_FILES)
 
 # The SRAM views lose their 0.04 ns input slew limit, which no cell meets. The fast
@@ -41,14 +45,14 @@ $(FLOW_BUILD)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.l
 	mkdir -p $(dir $@)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-$(FLOW_BUILD)/synth/files.f: design.json $(SYNTH_FILES)
+$(FLOW_BUILD)/synth/files.f: $(DESIGN_JSON) $(SYNTH_FILES)
 	mkdir -p $(dir $@)
 	printf '%s\n' $(abspath $(SYNTH_FILES)) > $@
 
 # SYNTHESIS
 
 $(FLOW_BUILD)/synth/$(TOP).v: $(FLOW_BUILD)/synth/files.f $(SYNTH_FILES) $(FUNC_SDC) $(SRAM_LIBS) tools/synth.tcl
-	$(call synthesize,$(FLOW_BUILD)/synth,$(LANES),$<)
+	$(call synthesize,$(FLOW_BUILD)/synth,$(DESIGN_LANES),$<)
 
 synth: $(FLOW_BUILD)/synth/$(TOP).v
 
@@ -64,7 +68,7 @@ cells: $(FLOW_BUILD)/lanes_1/$(TOP).v $(FLOW_BUILD)/lanes_2/$(TOP).v
 
 GDS_TECH = $(FLOW_BUILD)/gds_tech.lyt
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(THREADS) KLAYOUT_TECH_FILE=$(GDS_TECH) $(FLOW_TOOL_ARGS)
+	DESIGN_NAME=$(TOP) DESIGN_NICKNAME=$(TOP) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(THREADS) KLAYOUT_TECH_FILE=$(GDS_TECH) $(FLOW_TOOL_ARGS)
 RESULTS = $(FLOW_BUILD)/orfs/results/sky130hd/$(TOP)/base
 FLOORPLAN_HOOKS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/keepout.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_checks.tcl flow/sdc_checks.tcl flow/scan_swap.tcl $(FUNC_SDC)
 
@@ -147,6 +151,9 @@ clean-flow:
 
 # The ECO of release 1.2 on this layout.
 include eco/peak_min.mk
+
+# The two-lane grade of release 1.3.
+include lanes2/lanes2.mk
 
 # EQUIVALENCE
 

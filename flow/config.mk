@@ -11,7 +11,7 @@ export WORK_HOME = $(FLOW_BUILD)/orfs
 
 # The netlist comes from our own synthesis step and is copied into the results
 # folder ahead of the floorplan, so VERILOG_FILES only names it.
-export VERILOG_FILES = $(FLOW_BUILD)/synth/siarnaq_pcs.v
+export VERILOG_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export PROJECT_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export FLOW_SCAN_FREE = 1

@@ -15,15 +15,15 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow_build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow_build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$flow_build/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]

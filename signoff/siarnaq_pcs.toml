@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 power_sources = "signoff/power_sources.toml"
+flow_build = "build/flow"
 
 [files]
 synth = "build/flow/synth/siarnaq_pcs.v"

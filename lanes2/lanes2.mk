@@ -1,0 +1,68 @@
+# RELEASE 1.3: THE TWO-LANE GRADE, A LAYOUT OF ITS OWN FROM SYNTHESIS
+
+LANES2_TOP = siarnaq_pcs_lanes2
+ONE_LANE_TOP = siarnaq_pcs
+LANES2 = $(abspath build/lanes2)
+LANES2_SRC = $(LANES2)/src
+LANES2_JSON = lanes2/$(LANES2_TOP).json
+LANES2_FLOW_BUILD = $(LANES2)/flow
+LANES2_FINAL = $(LANES2_FLOW_BUILD)/final
+
+.PHONY: lanes2-src lanes2-synth lanes2-place lanes2-final lanes2-equiv lanes2-check-floorplan lanes2-signoff \
+	own-checks-lanes2
+
+# THE GRADE'S COPY
+
+# Release 1.2's patched copy (release 1.1's sources with the PEAK_MIN patch), the
+# grade's own patches after it, then the top's and the bench's LANES defaults set
+# to 2 and the top renamed, with the bench's instance, so that no view of the
+# grade shares a name with the one-lane grade's. Each substitution must match
+# exactly once, or the copy is not made.
+LANES2_PATCHES = $(sort $(wildcard lanes2/*.patch))
+LANES2_COPIED = $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*')
+substitute = python3 lanes2/substitute.py
+
+$(LANES2_SRC)/applied: eco/peak_min.patch $(LANES2_PATCHES) $(LANES2_COPIED) lanes2/substitute.py lanes2/lanes2.mk
+	rm -rf $(LANES2_SRC)
+	mkdir -p $(LANES2_SRC)
+	cp -r rtl tb model tests $(LANES2_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(LANES2_SRC) < eco/peak_min.patch
+	$(foreach patch,$(LANES2_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(LANES2_SRC) < $(patch) &&) true
+	mv $(LANES2_SRC)/rtl/$(ONE_LANE_TOP).sv $(LANES2_SRC)/rtl/$(LANES2_TOP).sv
+	$(substitute) $(LANES2_SRC)/rtl/$(LANES2_TOP).sv '^module $(ONE_LANE_TOP) #\(' 'module $(LANES2_TOP) #('
+	$(substitute) $(LANES2_SRC)/rtl/$(LANES2_TOP).sv '^(  parameter int LANES = )1$$' '\g<1>2'
+	$(substitute) $(LANES2_SRC)/tb/tb_$(ONE_LANE_TOP).sv '^(  parameter int LANES = )1( .*)$$' '\g<1>2\2'
+	$(substitute) $(LANES2_SRC)/tb/tb_$(ONE_LANE_TOP).sv '^  $(ONE_LANE_TOP) dut \($$' '  $(LANES2_TOP) dut ('
+	touch $@
+
+lanes2-src: $(LANES2_SRC)/applied
+
+# LAYOUT
+
+# The grade is built by this Makefile's own rules in a build folder of its own,
+# with its top, design description and settings. The top's LANES default is the
+# lane count, so synthesis gives it none.
+LANES2_SETTINGS = TOP=$(LANES2_TOP) FLOW_BUILD=$(LANES2_FLOW_BUILD) DESIGN_JSON=$(LANES2_JSON) LANES=2 DESIGN_LANES= \
+	OWN_BUILD=$(LANES2)/own_checks
+LANES2_MAKE = $(MAKE) --no-print-directory $(LANES2_SETTINGS)
+
+lanes2-synth: $(LANES2_SRC)/applied
+	$(LANES2_MAKE) synth
+	@echo "$(LANES2_TOP): $$($(call synthesis_figures,$(LANES2_FLOW_BUILD)/synth))"
+
+lanes2-place: $(LANES2_SRC)/applied
+	$(LANES2_MAKE) place
+
+lanes2-final: $(LANES2_SRC)/applied
+	$(LANES2_MAKE) final $(LANES2_FINAL)/power_sources.toml
+
+lanes2-equiv: $(LANES2_SRC)/applied
+	$(LANES2_MAKE) equiv
+
+lanes2-check-floorplan: $(LANES2_SRC)/applied
+	$(LANES2_MAKE) check-floorplan
+
+# The default power sources of the grade's configuration, for runs by hand.
+.PHONY: lanes2-power-sources
+lanes2-power-sources: lanes2-final
+	cp $(LANES2_FINAL)/power_sources.toml signoff/power_sources_lanes2.toml

@@ -1,0 +1,94 @@
+kind = "block"
+kit = "sky130hd"
+cells = 76000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power.macro_mw]
+sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
+sky130_sram_1kbyte_1rw1r_32x256_8 = 8.0
+sky130_sram_1kbyte_1rw1r_8x1024_8 = 8.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["func"]
+period_ns = 26.666
+uncertainty_ns = [0.05, 0.8]
+
+[[timing.clock]]
+name = "clk_pix_a"
+modes = ["func"]
+period_ns = 11.764
+uncertainty_ns = [0.05, 0.353]
+
+[[timing.clock]]
+name = "clk_pix_b"
+modes = ["func"]
+period_ns = 11.764
+uncertainty_ns = [0.05, 0.353]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = "cam_a_*"
+modes = ["func"]
+input_ns = [1.0, 4.7]
+
+[[timing.port]]
+name = "cam_b_*"
+modes = ["func"]
+input_ns = [1.0, 4.7]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 13.3]
+output_ns = [0.0, 13.3]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[goal]]
+figure = "estimate_cycles_per_4_lines"
+value = "bench_estimate_cycles * 4 / bench_refresh_lines"
+max = 1300
+
+# The two-lane grade refreshes every 4 lines, each estimate within 1,300 core cycles.
+[[goal]]
+figure = "bench_estimate_cycles"
+max = 1300
+
+[[goal]]
+figure = "bench_refresh_lines"
+max = 4
+
+# Outline of the two-lane grade: a 1.6:1 die whose core holds the cells of the frozen
+# RTL at LANES = 2 and the eight macros at 45% utilization (3,072 x 1,920 um), within
+# 1% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 5839000
+max = 5958000
