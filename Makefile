@@ -202,40 +202,67 @@ layout-picture: $(PEAK_MIN_FINAL)/$(TOP).def flow/picture.tcl
 
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
 SIGNOFF_PEAK_MIN = signoff run signoff/$(TOP)_peak_min.toml -j $(THREADS)
+SIGNOFF_LANES2 = signoff run signoff/$(LANES2_TOP).toml -j $(THREADS)
+CI_LOGS = $(abspath build/ci)
+CI_THREADS ?= 3
 
-# Every part runs even when an earlier one fails, so one run reports them all. The
-# function checks also run on release 1.2's patched copy. The early sign-off run
-# needs the placement.
+# The function checks of the three configurations and the two layouts up to
+# global placement run side by side on CI_THREADS each, every part with its own
+# log, and every part runs even when another fails. The early sign-off runs need
+# the placement.
+CI_PARTS = ci-function ci-peak-min-function ci-lanes2-function ci-place ci-lanes2-place
+.PHONY: $(CI_PARTS)
+
 ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@for part in $(CI_PARTS); do \
+		( $(MAKE) --no-print-directory $$part THREADS=$(CI_THREADS) > $(CI_LOGS)/$$part.log 2>&1; \
+		  echo $$? > $(CI_LOGS)/$$part.status ) & \
+	done; wait
+	@status=0; for part in $(CI_PARTS); do \
+		echo "==== $$part: exit $$(cat $(CI_LOGS)/$$part.status)"; grep -h -E '^(PASS|FAIL|SIGNOFF|make.*Error)' $(CI_LOGS)/$$part.log; \
+		test "$$(cat $(CI_LOGS)/$$part.status)" = 0 || { status=1; tail -30 $(CI_LOGS)/$$part.log; }; \
+	done; exit $$status
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+
+ci-peak-min-function: peak-min-src
+	$(SIGNOFF_PEAK_MIN) --only lock,design,bench,mutants,coverage --out build/signoff/ci_peak_min_function
+
+ci-lanes2-function: lanes2-src
+	$(SIGNOFF_LANES2) --only lock,design,bench,mutants,coverage --out build/signoff/ci_lanes2_function
+
+ci-place: place
 	@status=0; \
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function || status=1; \
-	if $(MAKE) peak-min-src; then \
-		$(SIGNOFF_PEAK_MIN) --only lock,design,bench,mutants,coverage --out build/signoff/ci_peak_min_function || status=1; \
-	else \
-		status=1; \
-	fi; \
-	if $(MAKE) place; then \
-		$(MAKE) equiv || status=1; \
-		$(MAKE) check-floorplan || status=1; \
-		$(SIGNOFF) --early $(FLOW_BUILD)/placed.def --out build/signoff/ci_early || status=1; \
-	else \
-		status=1; \
-	fi; \
+	$(MAKE) --no-print-directory equiv || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(SIGNOFF) --early $(FLOW_BUILD)/placed.def --out build/signoff/ci_early || status=1; \
+	exit $$status
+
+ci-lanes2-place: lanes2-place
+	@status=0; \
+	$(MAKE) --no-print-directory lanes2-equiv || status=1; \
+	$(MAKE) --no-print-directory lanes2-check-floorplan || status=1; \
+	$(SIGNOFF_LANES2) --early $(LANES2_FLOW_BUILD)/placed.def --out build/signoff/ci_lanes2_early || status=1; \
 	exit $$status
 
 # SIGN-OFF
 
-# Both layouts are rebuilt as needed, release 1.1's and the ECO on it, then the
-# whole sign-off run and the project's own checks on each. All run even when one
-# fails, and the target fails at the end. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv.
-signoff: final $(FINAL)/power_sources.toml peak-min-final peak-min-synth $(PEAK_MIN_FINAL)/power_sources.toml
+# The three layouts are rebuilt as needed (release 1.1's, the ECO on it and the
+# two-lane grade), then the whole sign-off run and the project's own checks on
+# each. All run even when one fails, and the target fails at the end.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv.
+signoff: final $(FINAL)/power_sources.toml peak-min-final peak-min-synth $(PEAK_MIN_FINAL)/power_sources.toml lanes2-final
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) -D power_sources=build/flow/final/power_sources.toml --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF_PEAK_MIN) $(SIGNOFF_RECORD) -D power_sources=build/peak_min/final/power_sources.toml \
 		--out build/signoff/$(TOP)_peak_min || status=1; \
 	$(MAKE) own-checks-peak-min || status=1; \
+	$(SIGNOFF_LANES2) $(SIGNOFF_RECORD) -D power_sources=$(LANES2_FINAL)/power_sources.toml \
+		--out build/signoff/$(LANES2_TOP) || status=1; \
+	$(MAKE) own-checks-lanes2 || status=1; \
 	exit $$status
 
 # The sign-off power sources, at both ends of every routed met5 strap.

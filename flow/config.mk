@@ -47,8 +47,12 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sdc_checks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/keepout.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# Soft blockages at macro and keep-out corners (macros.tcl); none by default.
+export FLOW_CORNER_SIDE ?= 0
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+# Units fenced by area, AREA:PATTERN,... (unit_regions.tcl); none by default.
+export FLOW_UNIT_REGIONS ?=
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 0
 

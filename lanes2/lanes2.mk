@@ -41,9 +41,11 @@ lanes2-src: $(LANES2_SRC)/applied
 
 # The grade is built by this Makefile's own rules in a build folder of its own,
 # with its top, design description and settings. The top's LANES default is the
-# lane count, so synthesis gives it none.
+# lane count, so synthesis gives it none. Its first global route overflowed by 8
+# tracks at four macro and keep-out corners, which soft blockages of 60 um at
+# every such corner cleared.
 LANES2_SETTINGS = TOP=$(LANES2_TOP) FLOW_BUILD=$(LANES2_FLOW_BUILD) DESIGN_JSON=$(LANES2_JSON) LANES=2 DESIGN_LANES= \
-	OWN_BUILD=$(LANES2)/own_checks
+	OWN_BUILD=$(LANES2)/own_checks FLOW_CORNER_SIDE=60
 LANES2_MAKE = $(MAKE) --no-print-directory $(LANES2_SETTINGS)
 
 lanes2-synth: $(LANES2_SRC)/applied
