@@ -51,8 +51,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FLOW_CORNER_SIDE ?= 0
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
-# Units fenced by area, AREA:PATTERN,... (unit_regions.tcl); none by default.
-export FLOW_UNIT_REGIONS ?=
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 0
 

@@ -5,7 +5,3 @@
 # for routing.
 cut_rows -halo_width_x 5.0 -halo_width_y 5.0 -row_min_width 14.0
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME)
-
-if {$::env(FLOW_UNIT_REGIONS) ne ""} {
-    source [file join [file dirname [info script]] unit_regions.tcl]
-}

@@ -68,3 +68,19 @@ lanes2-check-floorplan: $(LANES2_SRC)/applied
 .PHONY: lanes2-power-sources
 lanes2-power-sources: lanes2-final
 	cp $(LANES2_FINAL)/power_sources.toml signoff/power_sources_lanes2.toml
+
+# PICTURES
+
+# The routed grade at 4 um a pixel, and its placement with each unit's registers
+# marked on a layer of their own (lane A and input A met5, lane B and input B
+# met4, cross-power met3, peak, sequencer and transpose met2, blender and
+# estimate output met1, histogram li1).
+.PHONY: lanes2-pictures
+lanes2-pictures: SRAM_LEFS = $(foreach sram,$(SRAMS),$(LANES2_FLOW_BUILD)/lef/$(sram).lef)
+lanes2-pictures: $(LANES2_FINAL)/$(LANES2_TOP).def $(LANES2_FLOW_BUILD)/placed.def flow/picture.tcl lanes2/units_picture.tcl
+	$(call draw_layout,$(LANES2_FINAL)/$(LANES2_TOP).def,$(LANES2)/routed.png,4.0)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd ADDITIONAL_LEFS="$(SRAM_LEFS)" PICTURE_DEF=$(LANES2_FLOW_BUILD)/placed.def \
+		PICTURE_PNG=$(LANES2)/units.png PICTURE_RESOLUTION=2.0 PICTURE_MARK_UM=10 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit lanes2/units_picture.tcl > $(LANES2)/units.log 2>&1
+	cp $(LANES2)/routed.png doc/lanes2_layout.png
+	cp $(LANES2)/units.png doc/lanes2_units.png
