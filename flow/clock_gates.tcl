@@ -44,7 +44,7 @@ proc trunk_point {trunk x y} {
 # below them.
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match "u_gate_*.u_cell" [$inst getName]] || [string match "u_gate_*/u_cell" [$inst getName]]} {
+    if {[regexp {^(g_[a-z_]+[./])?u_gate_[a-z_]+[./]u_cell$} [$inst getName]]} {
         lappend gates $inst
     }
 }
