@@ -59,12 +59,19 @@ $(OWN_BUILD)/netlist/$(TOP).v: $(OWN_DEF) $(OWN_LAYOUT) $(OWN_LEFS) scripts/netl
 	sed '1,/^module $(TOP) (/s/^module $(TOP) (/module $(TOP) #(parameter int LANES = $(LANES)) (/' $@.written > $@
 	grep -q 'parameter int LANES' $@
 
+# The benches below instantiate the one-lane top by name, so each check compiles a
+# copy that names the top of the layout.
+$(OWN_BUILD)/benches/%.sv: scripts/%.sv
+	mkdir -p $(dir $@)
+	sed 's/^  siarnaq_pcs dut (/  $(TOP) dut (/' $< > $@
+	test "$$(grep -c '^  $(TOP) dut (' $@)" = 1
+
 # SCAN SHIFT
 
 # The chains are traced on the layout, and a pattern is then shifted through each
 # on the netlist. Both must refuse a copy whose first scan data pin is cut.
 SCAN_BUILD = $(OWN_BUILD)/scan
-SCAN_MODELS = $(BENCH_MODELS) scripts/scan_shift_bench.sv
+SCAN_MODELS = $(BENCH_MODELS) $(OWN_BUILD)/benches/scan_shift_bench.sv
 scan_lengths = $$(awk '{printf "+length%d=%d +invert%d=%d ", $$1, $$3, $$1, $$4}' $(SCAN_BUILD)/chains.txt)
 
 check-scan-shift: SIM_THREADS = $(THREADS)
@@ -91,7 +98,7 @@ check-scan-shift: $(OWN_BUILD)/netlist/$(TOP).v $(SCAN_MODELS) scripts/scan_chai
 # response valid has lost its reset, which must be caught. The copy is made from
 # the register bank of the RTL list and takes its place there.
 RESET_BUILD = $(OWN_BUILD)/reset
-RESET_MODELS = $(BENCH_MODELS) scripts/reset_outputs_bench.sv
+RESET_MODELS = $(BENCH_MODELS) $(OWN_BUILD)/benches/reset_outputs_bench.sv
 
 check-reset-outputs: $(OWN_BUILD)/netlist/$(TOP).v $(RESET_MODELS) $(OWN_RTL_FILES) $(OWN_FAULT_RTL)
 	@mkdir -p $(RESET_BUILD)
@@ -120,18 +127,21 @@ check-reset-outputs: $(OWN_BUILD)/netlist/$(TOP).v $(RESET_MODELS) $(OWN_RTL_FIL
 
 # GATED SHARE
 
-# The check must refuse a copy in which three regional gates are renamed out of
-# their wrappers, so that their regions count as ungated.
+# The check must refuse a copy in which the lane, cross-power and histogram gates
+# are renamed out of their wrappers, so that their regions count as ungated. Lane
+# B's gate sits in a generate block and exists only in the two-lane grade.
 GATED_BUILD = $(OWN_BUILD)/gated
 
 check-gated-share: $(OWN_DEF) scripts/gated_share.tcl scripts/clock_sinks.tcl
 	@mkdir -p $(GATED_BUILD)
 	@$(own_layout) $(PNR_RUN) scripts/gated_share.tcl > $(GATED_BUILD)/share.log 2>&1; \
 	status=$$?; grep -h -v '^\[\|^read \|^generated-by\|^\(PASS\|FAIL\) ' $(GATED_BUILD)/share.log; $(call own_verdict,$(GATED_BUILD)/share.log,gated share)
-	@sed 's/\bu_gate_\(lane_a\|cross_power\|histogram\)\.u_cell\b/ungated_\1/g' $(abspath $(OWN_DEF)) > $(GATED_BUILD)/renamed.def
+	@sed 's/\b\(g_gate_lane_b\.\)\?u_gate_\(lane_a\|lane_b\|cross_power\|histogram\)\.u_cell\b/ungated_\2/g' \
+		$(abspath $(OWN_DEF)) > $(GATED_BUILD)/renamed.def
 	@! OWN_LEFS="$(OWN_LEFS)" OWN_DEF=$(GATED_BUILD)/renamed.def $(PNR_RUN) scripts/gated_share.tcl > $(GATED_BUILD)/renamed.log 2>&1
 	@grep -q '^FAIL gated share' $(GATED_BUILD)/renamed.log
-	@echo "gated share: refuses a copy with the lane A, cross-power and histogram gates renamed"
+	@lanes="lane A"; grep -q -m 1 ' ungated_lane_b ' $(GATED_BUILD)/renamed.def && lanes="lane A, lane B"; \
+	echo "gated share: refuses a copy with the $$lanes, cross-power and histogram gates renamed"
 
 # CLOCK TIMING
 
