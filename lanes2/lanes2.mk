@@ -84,3 +84,6 @@ lanes2-pictures: $(LANES2_FINAL)/$(LANES2_TOP).def $(LANES2_FLOW_BUILD)/placed.d
 		openroad -no_splash -exit lanes2/units_picture.tcl > $(LANES2)/units.log 2>&1
 	cp $(LANES2)/routed.png doc/lanes2_layout.png
 	cp $(LANES2)/units.png doc/lanes2_units.png
+
+# The own checks of the grade.
+include lanes2/checks.mk
