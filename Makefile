@@ -251,15 +251,25 @@ ci-lanes2-place: lanes2-place
 
 # The three layouts are rebuilt as needed (release 1.1's, the ECO on it and the
 # two-lane grade), then the whole sign-off run and the project's own checks on
-# each. All run even when one fails, and the target fails at the end.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# each. The one-lane grade's two configurations and the two-lane grade's run side
+# by side, each on THREADS, and every part runs even when another fails.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, and then the parts run one after
+# the other, since each rewrites that file.
+.PHONY: signoff-one-lane signoff-lanes2
 signoff: final $(FINAL)/power_sources.toml peak-min-final peak-min-synth $(PEAK_MIN_FINAL)/power_sources.toml lanes2-final
+	$(MAKE) --no-print-directory -j $(if $(SIGNOFF_RECORD),1,2) --output-sync=target signoff-one-lane signoff-lanes2
+
+signoff-one-lane:
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) -D power_sources=build/flow/final/power_sources.toml --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF_PEAK_MIN) $(SIGNOFF_RECORD) -D power_sources=build/peak_min/final/power_sources.toml \
 		--out build/signoff/$(TOP)_peak_min || status=1; \
 	$(MAKE) own-checks-peak-min || status=1; \
+	exit $$status
+
+signoff-lanes2:
+	@status=0; \
 	$(SIGNOFF_LANES2) $(SIGNOFF_RECORD) -D power_sources=$(LANES2_FINAL)/power_sources.toml \
 		--out build/signoff/$(LANES2_TOP) || status=1; \
 	$(MAKE) own-checks-lanes2 || status=1; \
