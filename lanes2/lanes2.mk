@@ -85,5 +85,5 @@ lanes2-pictures: $(LANES2_FINAL)/$(LANES2_TOP).def $(LANES2_FLOW_BUILD)/placed.d
 	cp $(LANES2)/routed.png doc/lanes2_layout.png
 	cp $(LANES2)/units.png doc/lanes2_units.png
 
-# The own checks of the grade.
-include lanes2/checks.mk
+# The own checks and hand-off views of the grade.
+include lanes2/checks.mk lanes2/views.mk
