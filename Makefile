@@ -208,12 +208,13 @@ CI_THREADS ?= 3
 
 # The function checks of the three configurations and the two layouts up to
 # global placement run side by side on CI_THREADS each, every part with its own
-# log, and every part runs even when another fails. The early sign-off runs need
-# the placement.
+# log, and every part runs even when another fails. The copies of the patched
+# sources are written first, since two parts read each. The early sign-off runs
+# need the placement.
 CI_PARTS = ci-function ci-peak-min-function ci-lanes2-function ci-place ci-lanes2-place
 .PHONY: $(CI_PARTS)
 
-ci:
+ci: peak-min-src lanes2-src
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@for part in $(CI_PARTS); do \
 		( $(MAKE) --no-print-directory $$part THREADS=$(CI_THREADS) > $(CI_LOGS)/$$part.log 2>&1; \
