@@ -57,9 +57,14 @@ puts $report "place is the lower-left corner of its cell."
 puts $report ""
 puts $report "Regional clock gates on the clk_core trunk"
 puts $report ""
-puts $report [format "  %-12s %-28s %-26s %9s %9s" region instance cell "x (um)" "y (um)"]
+set width 28
+dict for {region gate} $gates {
+    set width [expr {max($width, [string length [lindex $gate 0]])}]
+}
+set label_width [expr {$width + 24}]
+puts $report [format "  %-12s %-${width}s %-26s %9s %9s" region instance cell "x (um)" "y (um)"]
 dict for {region gate} [lsort -stride 2 $gates] {
-    puts $report [format "  %-12s %-28s %-26s %9s %9s" $region {*}$gate]
+    puts $report [format "  %-12s %-${width}s %-26s %9s %9s" $region {*}$gate]
 }
 
 set missing {}
@@ -72,7 +77,7 @@ foreach corner $env(CLOCK_CORNERS) {
         puts $report ""
         puts $report "$corner, $mode"
         puts $report ""
-        puts $report [format "  %-10s %-12s %-28s %9s %6s %7s %7s %7s" clock region gate "gate CLK" sinks min max skew]
+        puts $report [format "  %-10s %-12s %-${width}s %9s %6s %7s %7s %7s" clock region gate "gate CLK" sinks min max skew]
         set arrivals [expr {[dict exists $gate_arrivals "$corner $mode"] ? [dict get $gate_arrivals "$corner $mode"] : {}}]
         foreach clock {clk_core clk_cfg clk_pix_a clk_pix_b} {
             if {![dict exists $regions "$corner $mode" $clock]} {
@@ -91,7 +96,7 @@ foreach corner $env(CLOCK_CORNERS) {
                     set arrival [format %.3f [dict get $arrivals $region]]
                 }
                 lassign $figures count lowest highest skew
-                puts $report [format "  %-10s %-12s %-28s %9s %6d %7.3f %7.3f %7.3f" $clock $region $gate $arrival $count $lowest $highest $skew]
+                puts $report [format "  %-10s %-12s %-${width}s %9s %6d %7.3f %7.3f %7.3f" $clock $region $gate $arrival $count $lowest $highest $skew]
             }
         }
         puts $report ""
@@ -103,7 +108,7 @@ foreach corner $env(CLOCK_CORNERS) {
             lassign [dict get $domains "$corner $mode" $clock] count lowest highest skew
             set label [dict get {clk_core "every region and the clk_cfg exchange flops"
                 clk_cfg "every clk_cfg sink" clk_pix_a "every sink" clk_pix_b "every sink"} $clock]
-            puts $report [format "  %-10s %-52s %6d %7.3f %7.3f %7.3f" $clock $label $count $lowest $highest $skew]
+            puts $report [format "  %-10s %-${label_width}s %6d %7.3f %7.3f %7.3f" $clock $label $count $lowest $highest $skew]
         }
         set exchange [dict get $regions "$corner $mode" clk_cfg exchange]
         set core [dict get $domains "$corner $mode" clk_core]
