@@ -17,6 +17,24 @@ siarnaq_pcs,setup_slack_ns,1.29852
 siarnaq_pcs,synth_cells,41144
 siarnaq_pcs,timed_endpoints,43836
 siarnaq_pcs,wire_length_um,2.41588e+06
+siarnaq_pcs_lanes2,bench_activity_from_ns,1227
+siarnaq_pcs_lanes2,bench_activity_to_ns,395340
+siarnaq_pcs_lanes2,bench_estimate_cycles,1274
+siarnaq_pcs_lanes2,bench_refresh_lines,4
+siarnaq_pcs_lanes2,cell_area_um2,624266
+siarnaq_pcs_lanes2,core_area_um2,5.79372e+06
+siarnaq_pcs_lanes2,die_area_um2,5.89824e+06
+siarnaq_pcs_lanes2,estimate_cycles_per_4_lines,1274
+siarnaq_pcs_lanes2,excepted_endpoints,6836
+siarnaq_pcs_lanes2,exceptions,24
+siarnaq_pcs_lanes2,hold_slack_ns,0.09092
+siarnaq_pcs_lanes2,max_delays_ns,36
+siarnaq_pcs_lanes2,period_ns,13.333
+siarnaq_pcs_lanes2,power_mw,106.232
+siarnaq_pcs_lanes2,setup_slack_ns,1.18487
+siarnaq_pcs_lanes2,synth_cells,49355
+siarnaq_pcs_lanes2,timed_endpoints,51626
+siarnaq_pcs_lanes2,wire_length_um,2.74202e+06
 siarnaq_pcs_peak_min,bench_activity_from_ns,1227
 siarnaq_pcs_peak_min,bench_activity_to_ns,413341
 siarnaq_pcs_peak_min,bench_estimate_cycles,2445
