@@ -4,10 +4,12 @@ Siarnaq-PCS own checks
 The sign-off command judges the block's function, timing, layout and power, but
 several targets of the Siarnaq-PCS statement of work and of Siarnaq-PCS floorplan and
 clocking are not among its checks. We cover them with short scripts in
-``scripts/``, which read the final layout (``build/flow/final/siarnaq_pcs.def``) and
-the netlist written from it. ``make own-checks`` runs them all, and ``make signoff``
-runs them after the sign-off command. The tools that run each step are listed in the
-Tools notes (Steps).
+``scripts/``, which read a final layout and the netlist written from it. ``make
+own-checks`` runs them all on release 1.1's layout
+(``build/flow/final/siarnaq_pcs.def``), ``make own-checks-peak-min`` on release 1.2's
+ECO layout and ``make own-checks-lanes2`` on the two-lane grade of release 1.3.
+``make signoff`` runs them on all three layouts after the sign-off command. The tools
+that run each step are listed in the Tools notes (Steps).
 
 Every check prints one PASS or FAIL line with its figure and exits non-zero on a miss.
 It also fails when it cannot run: a missing file, a crash, a report line that it cannot
@@ -52,11 +54,11 @@ the keep-out or on met3 in the corridor. Seen to fail: ``make check-floorplan`` 
 on a copy of the placed DEF with a met3 wire across the corridor, which it must refuse,
 in every CI run.
 
-A full run takes about eight minutes on four threads, most of it in the two power
-simulations. The cheap checks also run once on a damaged copy of their input and fail
-unless the copy is refused, so a check that has stopped looking shows up at once.
-``OWN_PARASITICS=placement`` times a placed database on placement estimates. We used it
-while the routed database did not yet exist.
+A full run on one layout takes about eight minutes on four threads, most of it in the
+two power simulations. The cheap checks also run once on a damaged copy of their input
+and fail unless the copy is refused, so a check that has stopped looking shows up at
+once. ``OWN_PARASITICS=placement`` times a placed database on placement estimates. We
+used it while the routed database did not yet exist.
 
 Inputs
 ------
@@ -66,7 +68,9 @@ make variables. The defaults are those of release 1.1. Release 1.2 is an ECO on 
 layout, built from a patched copy of the sources under ``build/peak_min/src/``. ``make
 own-checks-peak-min`` runs the checks on it with every variable below set, so that its
 results go to a folder of their own and its RTL, reference and bench are the patched
-ones.
+ones. The two-lane grade has a layout of its own, built from the grade's copy under
+``build/lanes2/src/``. ``make own-checks-lanes2`` runs the checks in the grade's build
+settings (top siarnaq_pcs_lanes2, LANES = 2) with the variables of the last column.
 
 .. list-table::
    :header-rows: 1
@@ -75,38 +79,47 @@ ones.
      - read by
      - release 1.1 (default)
      - release 1.2 ECO layout
+     - two-lane grade
    * - ``OWN_DEF``
      - every check
      - ``build/flow/final/siarnaq_pcs.def``
      - ``build/peak_min/final/siarnaq_pcs.def``
+     - ``build/lanes2/flow/final/siarnaq_pcs_lanes2.def``
    * - ``OWN_BUILD``
      - every check, for its output
      - ``build/own_checks``
      - ``build/peak_min/own_checks``
+     - ``build/lanes2/own_checks``
    * - ``OWN_RTL_FILES``
      - reset outputs, RTL run
      - the files of ``design.json``
      - the files of ``eco/peak_min.json``
+     - the files of ``lanes2/siarnaq_pcs_lanes2.json``
    * - ``OWN_FAULT_RTL``
      - reset outputs, damaged copy
      - the ``pcs_regs.sv`` of ``OWN_RTL_FILES``
+     - the same
      - the same
    * - ``OWN_FILE_LIST``
      - final equivalence, reference
      - ``build/flow/synth/files.f``
      - ``build/peak_min/synth/files.f``
+     - ``build/lanes2/flow/synth/files.f``
    * - ``OWN_BENCH_FILES``
      - idle power, activity runs
      - the bench files of ``design.json``
      - the bench files of ``eco/peak_min.json``
+     - the bench files of ``lanes2/siarnaq_pcs_lanes2.json``
    * - ``OWN_BENCH_CASES``
      - idle power, activity runs
      - ``tests/cases``
      - ``build/peak_min/src/tests/cases``
+     - ``build/lanes2/src/tests/cases``
    * - ``OWN_EXCHANGE_FLOPS``
      - clock regions
      - none
      - ``eco_peak_min.min_peak*``
+     - ``u_regs.min_peak*``
 
 Scan shift
 ----------
@@ -173,15 +186,18 @@ Gated share
 
 ``clock_sinks.tcl`` traces every flop clock pin and SRAM clock pin back through
 buffers, inverters and clock gates to its clock port. A sink belongs to the region of
-the top-level regional gate (``u_gate_<region>.u_cell``) on its way, to ``local`` when
-only other gates lie there (the register bank's), and to ``free`` otherwise. The clk_cfg
+the top-level regional gate on its way (``u_gate_<region>.u_cell``, or
+``g_gate_lane_b.u_gate_lane_b.u_cell`` for lane B's gate, which sits in a generate
+block of the two-lane grade), to ``local`` when only other gates lie there (the
+register bank's), and to ``free`` otherwise. The clk_cfg
 flops whose data reaches a clk_core flop or SRAM input through logic, or which take
 data from one, form the region ``exchange``. They are found from the netlist, not by
 name, so flops added by an ECO join the region when they exchange data with clk_core.
 ``gated_share.tcl`` counts the clk_core sinks behind the regional gates.
 
 Seen to fail: a copy of the DEF with the lane A, cross-power and histogram gates renamed
-out of their wrappers gives 48.3% on the placed database (run on every pass).
+out of their wrappers gives 48.3% on the placed database (run on every pass). On the
+two-lane grade the copy also renames lane B's gate.
 
 Clock regions
 -------------
@@ -221,7 +237,8 @@ A run can also name clk_cfg flops that must be among the exchange flops
 sink, and every sink that it matches must be a clk_cfg exchange flop, or the session
 fails. The release 1.2 run names ``eco_peak_min.min_peak*``. Those 15 flops feed the
 peak search's no_estimate, which clk_core flops of the blender and the estimate stream
-capture, so they must count in clk_core's skew.
+capture, so they must count in clk_core's skew. The two-lane grade holds the same
+register in its RTL, and its run names ``u_regs.min_peak*``.
 
 Seen to fail: the placed database, which has no clock tree, gives 33.0 ns of clk_core
 insertion and 31.3 ns of skew at ss_100C_1v60 (on placement estimates). Without the
@@ -298,8 +315,10 @@ random cycles on the layout of release 1.1 (505 on release 1.0). ``check-final-e
 to the RTL with the equivalence checker, which CI runs on the placed netlist. The
 netlist is the one that the other checks read, written from the final DEF, so it holds
 the clock trees, timing repair, hold buffers, antenna diodes and the ECO stage. The
-reference is the RTL at LANES = 1, read from the synthesis file list of the layout
-(``OWN_FILE_LIST``), which for release 1.2 is that of the patched copy.
+reference is the RTL at its top's own LANES default, read from the synthesis file list
+of the layout (``OWN_FILE_LIST``). For release 1.2 that is the patched copy at
+LANES = 1, and for the two-lane grade the grade's copy, whose top siarnaq_pcs_lanes2
+defaults to LANES = 2.
 
 - The mode is functional. scan_en and test_mode are held at 0, and scan_out is taken
   off both designs.
@@ -616,6 +635,7 @@ Not covered
 - The bench ran on the RTL of the patched copy only. Sign-off's gatesim on the
   synthesized and ECO netlists was not part of these runs.
 - LANES = 2 ran locally (``make bench-lanes2``, every run passes), not in sign-off.
+  Sign-off first ran it on the two-lane grade of release 1.3.
 
 Results
 -------
@@ -712,10 +732,231 @@ away, whose slew rose to 0.411 ns at ss_100C_1v60, and the exchange flops then a
 up to 3.355 ns, which gave clk_core 0.734 ns of skew. The layout of 9c1a575 places the
 buffer beside the free leaf that it joins.
 
+Release 1.3 two-lane grade
+--------------------------
+
+The two-lane grade, siarnaq_pcs_lanes2, is release 1.2's design at LANES = 2 with a
+layout of its own. ``make lanes2-src`` writes its sources to ``build/lanes2/src/``.
+They are release 1.2's patched copy, with the LANES defaults of the top and of the
+testbench set to 2 and the top renamed siarnaq_pcs_lanes2 together with the
+testbench's instance. The grade has no RTL patch of its own. The sign-off command
+judges it through its own design description (``lanes2/siarnaq_pcs_lanes2.json``)
+with the released testbench and cases, at their defaults.
+
+The testbench and the PEAK_MIN patch are locked for this release, and the lock check
+compares them with a locked copy. The grade therefore gets no new test. A surviving
+mutant or a coverage hole that needs one stands in ``tb/pending`` with the test that
+it needs and the reason, and a later testbench change answers it. Neither the design
+nor the mutant draw is changed to remove it (L2-3 in the design review record).
+
+Function at LANES = 2
+~~~~~~~~~~~~~~~~~~~~~
+
+These are the first bench, mutant and coverage runs at LANES = 2 in sign-off. The
+figures come from the grade's sign-off run with the record option on commit 8305fec,
+which gave SIGNOFF PASS with 29 checks passing. Run record lanes2_function gave the
+same verdicts earlier, with rtl and gatesim on the grade's first routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - bench
+     - PASS
+     - all 12 runs, with 1,274 cycles per estimate and an estimate every 4 lines in
+       the workload run (goals at most 1,300 cycles and 4 lines)
+   * - gatesim
+     - PASS
+     - 24 of 24, the 12 runs on the synthesized and on the final netlist
+   * - mutants, whole design
+     - PASS
+     - 27 of 30 caught, 90% (at least 85%)
+   * - mutants, control logic
+     - PASS
+     - 17 of 20 caught, 85% (at least 70%), none proved equivalent
+   * - coverage
+     - PASS
+     - 97.465% of lines (1,999 of 2,051) and 95.26% of branches (844 of 886)
+   * - rtl
+     - PASS
+     - outputs, SRAM inputs, clocks and resets proved, and 11,834 of 12,456 register
+       next states. The other 622 of the 37,864 compare points rest on 20,000 random
+       cycles, in which 64 runs found no difference.
+
+In run record lanes2_function the compare points left to random cycles were registers
+of both lanes' multipliers, the cross-power unit's partial products, the rings' unpack
+and the inputs' read words. The own final-equivalence check below proves them through
+what they drive.
+
+The histogram run passes with all 80 lines of histogram_lanes2. The RTL has counted
+camera A's line gap on the free trunk since 1ba8474, so the failure of 17eeeb5 at
+LANES = 2 does not recur. Run record lanes2_function reproduced it on a copy of the
+grade's sources with that change reversed.
+
+Against release 1.2 the uncovered points now include the sequencer's row insertion in
+the inverse passes and the row slot of the column pass, which only one lane uses, and
+the gain stage's clamp at 0, which only the one-lane runs reach. Both figures pass, so
+the grade needs no exclusion.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Six mutants of the grade's draw survive. Four are release 1.2's survivors, numbered
+one higher in the grade's draw, and the reasons given for them under Testbench
+mutants hold at LANES = 2. The other two are new at LANES = 2 and stand in
+``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - in release 1.2's draw
+     - what it needs
+   * - 0
+     - ``pcs_sequencer.sv:260``, bit 1 of camera B's pair slot stuck at 1 where the
+       next write slot is formed
+     - caught by frame_repeat
+     - a two-lane case whose second frame starts at a ring slot with bit 1 clear and
+       reaches an estimate, or a proof that the line timing keeps the fault from every
+       estimate (``tb/pending``)
+   * - 20
+     - ``pcs_reset_sync.sv:35``, the test bypass of FIFO A's read-side reset
+     - survived as 19
+     - none, as for mutant 19
+   * - 24
+     - ``pcs_clock_gate.sv:9``, the blend region's gate held open
+     - survived as 23
+     - none, as for mutant 23
+   * - 90
+     - ``pcs_sequencer.sv:688``, lane B's hold count never counts down
+     - not drawn, since there is no lane B
+     - a check that lane B's region clock stops once its hold count ends, such as an
+       idle-power bound on a two-lane run (``tb/pending``)
+   * - 101
+     - ``pcs_ring.sv:154``, ring B's row_data_valid without its reset
+     - survived as 100
+     - none, as for mutant 100
+   * - 105
+     - ``pcs_histogram.sv:423``, the CLEAR arm taken for step
+     - survived as 104
+     - none, as for mutant 104
+
+Mutant 0 is the fault that frame_repeat was written for. At LANES = 1 it changes the
+second packet of that case. At LANES = 2 pair 16 of the first frame waits for the row
+slot between the two inverse passes, and the second frame starts before that pair is
+written. The pair then goes in as an old-frame pair and leaves the write slot alone,
+so the second frame starts at ring slot 16 with or without the mutant. A copy of the
+sequencer with the mutant and a print of ring B's row commands showed this in the
+simulator on ``test=dx_and_peaks`` (run record lanes2_function). A reckoning of
+the line timing suggests that the mutant cannot reach a two-lane estimate at the
+interface's line rate, but it was worked by hand and not run, so it is no proof.
+
+Mutant 90 keeps lane B's hold count at its load value once lane B has run, so lane B's
+region stays open for the rest of the run. Every run passes with lane B clocked
+throughout. Only the gate shows the fault, and only power could tell, as with mutant
+24. This is the survivor that L2-3 in the design review record expected on lane B's
+clock enable.
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks-lanes2`` runs every own check in the grade's build settings on its
+final layout, with the variables of the two-lane column under Inputs. The scan shift
+and reset benches are compiled from copies that instantiate the layout's top, so they
+run on siarnaq_pcs_lanes2. The idle-power check takes its activity from the two-lane
+workload. PEAK_MIN is part of the grade's RTL, so its 15 flops (``u_regs.min_peak*``)
+sit in the register bank, and the clock check must find every one of them among the
+clk_cfg exchange flops. The ECO's flops (``eco_peak_min.min_peak*``) are named only
+where a layout holds them, which the grade's does not.
+
+The figures below come from a run on a copy of the final DEF of commit 8305fec, the
+layout of the grade's record run. Every check passed, and each refused its damaged
+copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - scan chains and shift
+     - PASS
+     - 12,451 scan flops in chains of 2,374, 2,373, 2,374, 2,373 and 2,373 flops (0 to
+       4, clk_core), 160 (5, clk_cfg), 212 (6) and 212 (7)
+   * - reset outputs
+     - PASS
+     - 12 control outputs known after reset, on the grade's RTL and netlist
+   * - gated share
+     - PASS
+     - 94.3% (11,208 of 11,883 clk_core sinks)
+   * - clock regions
+     - PASS
+     - clk_core 3.128 ns insertion and 0.538 ns skew at ss_100C_1v60 (at most 3.5 and
+       0.6 ns), with the 15 PEAK_MIN flops among the exchange flops. Worst regional
+       enable slack +8.58 ns.
+   * - clock-tree slew
+     - PASS
+     - worst pin 0.266 ns against 0.30 ns
+   * - idle power
+     - PASS
+     - 2.772 mW against 26.062 mW, 10.6% (at most 15%) at ss_100C_1v60
+   * - final floorplan
+     - PASS
+     - the grade's outline, keep-out, corridor, pins, macros, layers and chains
+   * - final equivalence
+     - PASS
+     - all 554 compare points proved against siarnaq_pcs_lanes2's RTL
+
+Lane B's region holds 1,913 sinks behind ``g_gate_lane_b.u_gate_lane_b.u_cell``. Its
+gate's clock pin is reached at 1.379 ns, and the region's own skew is 0.181 ns at
+ss_100C_1v60 in functional mode. The gate is fixed on the clk_core trunk in the south
+band, as lane A's is in the north band (run record lanes2_02). The grade's first
+layout left it to the tree builder as an ordinary sink (run record lanes2_01).
+
+The idle ratio is lower than the one-lane grade's 13.1% (2.697 against 20.564 mW on
+the ECO layout), because the second lane adds 5.5 mW to the workload's standard-cell
+power and 0.08 mW to the idle figure.
+
+Views
+~~~~~
+
+``make views`` also writes the grade's views into ``build/lanes2/views/``, by the
+views rules of release 1.1 run in the grade's build settings, and reads each back with
+the same read-backs and damaged copies. The pin map written from the grade's DEF must
+match the grade's own pin map (the integration notes, Pin map of the two-lane grade)
+apart from the line that names the layout.
+
+A names check (``flow/names_readback.py``) then reads the cell that each view
+declares: the LEF macro, the GDS top cell, the Liberty cells and the netlist modules,
+of both grades. Every view of a grade must declare one cell, all of them the same, and
+none of the two-lane grade's may share a name with the one-lane grade's (L2-2 in the
+design review record). The one-lane views are written first where they are missing.
+Seen to fail: on every run, a copy of the grade's abstract whose macro is renamed
+siarnaq_pcs must be refused, with the fault named.
+
+When these rules were added (commit 9a25e60), every read-back passed on the grade's
+first routed layout and refused its damaged copy, the names check passed, and the
+renamed copy was refused. ``make views`` wrote and read back the views of both grades
+on the build of the clean run of release 1.3 (run record signoff_10).
+
+Not covered
+~~~~~~~~~~~
+
+- Mutants 0 and 90 survive at LANES = 2 and stand in ``tb/pending``. The testbench is
+  locked for this release, so neither has a test yet.
+- Only the default draw of mutants was run on the grade.
+
 Open items
 ----------
 
-None of the own checks has an open miss on either release. The clk_core insertion
-delay keeps 0.342 ns to its limit and 42 ps to the 3.2 ns aim, and the worst clock-tree
-pin keeps 29 ps to the transition limit. The ECO costs clk_core 15 ps of skew (0.486 to
-0.501 ns).
+None of the own checks has an open miss on any of the three layouts. On the one-lane
+grade the clk_core insertion delay keeps 0.342 ns to its limit and 42 ps to the 3.2 ns
+aim, and the worst clock-tree pin keeps 29 ps to the transition limit. The ECO costs
+clk_core 15 ps of skew (0.486 to 0.501 ns).
+
+On the two-lane grade the clk_core skew of 0.538 ns keeps 62 ps to its limit and is
+the closest of the grade's own-check figures to a limit. The insertion delay keeps
+0.372 ns, and the worst clock-tree pin keeps 34 ps to the transition limit.
