@@ -2,19 +2,110 @@ Siarnaq-PCS integration notes
 =============================
 
 Siarnaq-PCS is one flat hard block in sky130hd, one per chip, between the two camera
-receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros and is
-built with one FFT lane (LANES = 1), so it makes one misregistration estimate every
-8 lines. These notes give what the chip needs to place, clock, reset, feed, test and
-time the block. The port list and the register map are in the Siarnaq-PCS interface
-specification, and the floorplan in Siarnaq-PCS floorplan and clocking.
+receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros. It comes
+in two grades, siarnaq_pcs with one FFT lane (LANES = 1), which makes one
+misregistration estimate every 8 lines, and siarnaq_pcs_lanes2 with two lanes, which
+makes one every 4 lines. These notes give what the chip needs to place, clock, reset,
+feed, test and time the block. The port list and the register map are in the
+Siarnaq-PCS interface specification, and the floorplan in Siarnaq-PCS floorplan and
+clocking.
 
-This is release 1.2 (commit 8a0f3e9, clean run record signoff_09). It is the
-routed layout of release 1.1 (commit f4155ab, run record signoff_08) with the PEAK_MIN
-register added by a scripted ECO, which placed 171 new cells, moved none and rerouted
-309 nets. Every figure below that is taken from a layout comes from this ECO layout,
-through the sign-off of its own configuration (run record eco_01_peak_min), ``make
-views`` and the own checks. Where a figure changed, release 1.1's is given beside it.
-The die is still 3,018 x 1,886 um, and every pin is where release 1.1 has it.
+This is release 1.3 (commit 8305fec, clean run record signoff_10). It adds the
+two-lane grade, a layout of its own from synthesis, and leaves the one-lane grade as
+release 1.2 has it. Figures of the two-lane grade come from its sign-off run with the
+record option on commit 8305fec, called the record run below, from the own checks on
+the same final layout and from ``make views``.
+
+The one-lane grade is release 1.2 (commit 8a0f3e9, clean run record signoff_09). It is
+the routed layout of release 1.1 (commit f4155ab, run record signoff_08) with the
+PEAK_MIN register added by a scripted ECO, which placed 171 new cells, moved none and
+rerouted 309 nets. Every figure of the one-lane grade that is taken from a layout comes
+from this ECO layout, through the sign-off of its own configuration (run record
+eco_01_peak_min), ``make views`` and the own checks. Where a figure changed, release
+1.1's is given beside it. The die is still 3,018 x 1,886 um, and every pin is where
+release 1.1 has it. The sections after Grades give the one-lane grade's figures where
+the two differ, and the two-lane grade's beside them or in Grades.
+
+Grades
+------
+
+The two grades have release 1.2's function, with the same 201 signal ports and the
+same register map. Their modes, constraints and port budgets are identical. Each pin
+lies on the same edge, in the same order and on the same layer in both, but at other
+coordinates, since the outlines differ. The timing models, power and the names of the
+LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one-lane grade
+     - two-lane grade
+   * - top module and cell of every view
+     - siarnaq_pcs
+     - siarnaq_pcs_lanes2
+   * - layout
+     - release 1.1's with release 1.2's ECO (commit 8a0f3e9)
+     - from synthesis (commit 8305fec)
+   * - FFT lanes
+     - 1
+     - 2
+   * - estimate refresh, and cycles per estimate in the workload run
+     - every 8 lines, 2,445 cycles
+     - every 4 lines, 1,274 cycles
+   * - die, utilization at the floorplan
+     - 3,018 x 1,886 um, 45.0%
+     - 3,072 x 1,920 um, 45.0%
+   * - keep-out, lower-left corner and side
+     - (1,018.6, 754.4), 377.2 um
+     - (1,036.8, 768.0), 384.0 um
+   * - pin map
+     - Pin map of the one-lane grade
+     - Pin map of the two-lane grade
+   * - scan chains 0 to 4
+     - 1,987 flops each
+     - 2,374, 2,373, 2,374, 2,373 and 2,373 flops
+   * - setup slack at ss_100C_1v60, func and shift
+     - +1.160 and +3.461 ns
+     - +1.185 and +2.515 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.083 ns
+     - +0.091 ns
+   * - clk_core insertion delay and skew at ss_100C_1v60
+     - 3.158 and 0.501 ns
+     - 3.128 and 0.538 ns
+   * - total power at ss_100C_1v60 in the workload
+     - 101.21 mW
+     - 106.23 mW
+   * - standard-cell power with both cameras stopped, against the workload's
+     - 13.1%
+     - 10.6%
+   * - static IR drop at ss_100C_1v60
+     - 5.49 mV (0.34%)
+     - 5.72 mV (0.36%)
+   * - hand-off views
+     - ``build/peak_min/views/siarnaq_pcs.*``
+     - ``build/lanes2/views/siarnaq_pcs_lanes2.*``
+
+The one-lane figures come from the ECO layout's sign-off (run record eco_01_peak_min)
+and own checks. The two-lane figures come from the record run and from the own checks
+on the same final layout. Power and IR drop are estimates, because the SRAMs' views
+are typical only.
+
+The two-lane grade meets the statement of work's headline rate, one estimate every 4
+lines within 1,300 core cycles, and a chip that needs that rate must take it. The
+one-lane grade refreshes every 8 lines. Its die is 3.5% smaller (5.692 against
+5.898 mm2), and it draws 5.0 mW less in the workload.
+
+In function at the ports the grades differ only in the estimate stream's rate, a
+packet every 4 lines in place of every 8, and in when a new shift reaches the pixel
+stream (from output line T + 5 in place of T + 9 for trigger line T, Siarnaq-PCS
+interface specification, Events that meet). ID reads 0x5043_5301 in both, so software
+cannot tell the grades apart by a register and must know which one the chip holds.
+
+A chip takes every view from one grade. The names differ so that a library holding
+both, or a hand-off that mixed one grade's LEF with the other's GDS, fails by name
+rather than taking the wrong abstract (L2-2 in the Siarnaq-PCS design review record).
 
 Clocks
 ------
@@ -48,9 +139,10 @@ Clocks
      - west edge, lower part, met3
      - asynchronous to the core and to camera A
 
-clk_cfg enters at x = 1,505.8 um and clk_core at x = 1,511.8 um on the south edge,
-clk_pix_a at y = 1,395.0 um and clk_pix_b at y = 685.8 um on the west edge (see the
-pin map).
+In the one-lane grade clk_cfg enters at x = 1,505.8 um and clk_core at x = 1,511.8 um
+on the south edge, clk_pix_a at y = 1,395.0 um and clk_pix_b at y = 685.8 um on the
+west edge. In the two-lane grade the same pins are at x = 1,532.95 um and
+1,538.93 um, and at y = 1,426.98 um and 700.74 um (see the pin maps).
 
 clk_cfg is declared as a clock generated from clk_core at the block's pin, and the
 paths between the two domains are ordinary timed paths. The chip must deliver both
@@ -61,17 +153,18 @@ adds directly to the skew of the exchange paths, which the block's own figures t
 as zero. Inside the block, the clk_cfg tree is delayed to clk_core's mean arrival,
 so the exchange flops are judged against clk_core's skew limit of 0.6 ns. The 15
 PEAK_MIN flops of release 1.2 are exchange flops too, since the core's no_estimate
-comparison reads them. They sit beside the register bank on a clk_cfg leaf buffer of
-their own.
+comparison reads them. In the one-lane grade they sit beside the register bank on a
+clk_cfg leaf buffer of their own. In the two-lane grade they are part of the register
+bank (``u_regs.min_peak*``) and of its tree.
 
 The only crossings from the pixel clocks are the input FIFOs and the reset
 synchronizers, so the chip needs no relation between the camera clocks and the core.
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps in the block's
 constraints.
 
-The chip balances its own tree to the block's insertion delay. The clock report
-(``siarnaq_pcs_clocks.rpt``) gives it for every region, and the totals in
-functional mode are:
+The chip balances its own tree to the block's insertion delay. The clock report of each
+grade (``siarnaq_pcs_clocks.rpt``, ``siarnaq_pcs_lanes2_clocks.rpt``) gives it for
+every region. The totals of the one-lane grade in functional mode are:
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +196,12 @@ In release 1.1 the 88 exchange flops arrived 2.720 to 3.102 ns at ss_100C_1v60, 
 clk_core's skew was 0.486 ns there and 0.194 ns at ff_n40C_1v95. The insertion delay
 of clk_core at ss_100C_1v60 is unchanged at 3.158 ns, and the pixel clocks are within
 1 ps of release 1.1's figures.
+
+In the two-lane grade clk_core, with the exchange flops, reaches 3.128 ns of insertion
+with 0.538 ns of skew at ss_100C_1v60, and the pixel clocks keep within their targets
+of 3.0 and 0.5 ns (own clock check on the final layout of 8305fec). Lane B's region
+adds a tenth regional gate (``g_gate_lane_b.u_gate_lane_b.u_cell``, 1,913 sinks), whose
+clock pin is reached at 1.379 ns. The grade's clock report gives the other figures.
 
 Resets
 ------
@@ -179,8 +278,9 @@ Modes and scan
 In scan shift every regional clock gate is held open through its test enable, and the
 reset synchronizers are bypassed, so the reset pins act directly. Scan is muxed-D with
 eight chains on the south edge, each on one clock. The lengths come from the own scan
-check on the ECO layout, which traced every chain on the layout and shifted 4,096 bits
-through them on its netlist. No chain inverts its data.
+check on each grade's final layout, which traced every chain on the layout and
+shifted bits through them on its netlist. No chain of the one-lane grade inverts its
+data.
 
 .. list-table::
    :header-rows: 1
@@ -188,28 +288,34 @@ through them on its netlist. No chain inverts its data.
    * - chain
      - ports
      - clock
-     - flops
+     - flops, one-lane grade
+     - flops, two-lane grade
    * - 0 to 4
      - scan_in[4:0] to scan_out[4:0]
      - clk_core
      - 1,987 each
+     - 2,374, 2,373, 2,374, 2,373 and 2,373
    * - 5
      - scan_in[5] to scan_out[5]
      - clk_cfg
      - 160 (145 in release 1.1)
+     - 160
    * - 6
      - scan_in[6] to scan_out[6]
      - clk_pix_a
+     - 212
      - 212
    * - 7
      - scan_in[7] to scan_out[7]
      - clk_pix_b
      - 212
+     - 212
 
 A bit entered at scan_in[i] leaves at scan_out[i] exactly the chain's length of shift
 cycles later. The chain lengths change with every layout, so the test program must be
-regenerated whenever the block's layout changes. The ECO stitched the 15 PEAK_MIN
-flops into chain 5, so release 1.1's test program does not fit release 1.2.
+regenerated whenever the block's layout changes, and each grade needs its own. The
+ECO stitched the 15 PEAK_MIN flops into chain 5, so release 1.1's test program does
+not fit release 1.2. The two-lane grade's chains hold 12,451 flops in all.
 
 Registers
 ---------
@@ -346,6 +452,26 @@ whole length.
      - 1,395.8, 1,115.2
      - 3,018.0, 1,131.52
 
+The two-lane grade follows the same rules on its own outline. Its keep-out is 384 um
+square, and its corridor is again 16.32 um tall and flush with the keep-out's north
+end. The corners below are taken from the grade's routed DEF of commit 8305fec.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item, two-lane grade
+     - lower-left corner (um)
+     - upper-right corner (um)
+   * - keep-out, obstructions on met1 to met4
+     - 1,036.8, 768.0
+     - 1,420.8, 1,152.0
+   * - placement blockage of the keep-out
+     - 1,029.9, 761.1
+     - 1,427.7, 1,158.9
+   * - corridor, obstruction on met3 and placement blockage
+     - 1,420.8, 1,135.6
+     - 3,072.0, 1,151.92
+
 Fourteen met5 straps of each net pass over the keep-out from west to east, VDD at
 y = 772.48 to 1,126.08 um and VSS at y = 758.88 to 1,112.48 um. They are 1.6 um wide
 at 27.2 um per net, so VDD and VSS alternate every 13.6 um. The sensor takes its
@@ -354,6 +480,10 @@ keep-out. The block has no met4 and no via4 under the straps there, so a tap can
 anywhere along the 377.2 um that each strap spends over the square. The sensor's own
 current is not in the block's IR figures, and its wiring must keep the kit's spacing
 to the block's shapes around both openings.
+
+In the two-lane grade fourteen met5 straps of each net also pass over the keep-out,
+VDD at y = 772.48 to 1,126.08 um and VSS at y = 786.08 to 1,139.68 um, for 384 um
+each. The VSS strap at y = 1,139.68 um runs above the corridor.
 
 In the abstract the keep-out is open on every layer below met5 (no obstruction and no
 pin shape), and the corridor is open on met3. The met5 straps over the keep-out stay
@@ -372,7 +502,7 @@ the core and stop about 10 um inside the die (68 VDD and 69 VSS straps, 1.6 um w
 pitch of 27.2 um per net, from x = 10.12 to 3,007.94 um). The chip must join every
 strap at both its west and east ends, because the block's static IR analysis feeds each
 strap 1 um inside both ends and nowhere else (136 points on VDD and 138 on VSS). The
-supply table of the pin map lists the straps.
+supply table of each grade's pin map lists its straps.
 
 The IR limit of 3% per rail is shared between the chip's grid up to the strap ends and
 the block, since the drops add. We take 1% (16 mV at 1.60 V) for the block and leave 2%
@@ -381,6 +511,12 @@ and 5.42 mV on VSS inside the block at ss_100C_1v60, both at u_ring_b1.u_macro (
 SRAM of ring B), with the supply fed at both strap ends and a total power of
 101.21 mW (101.18 mW in release 1.1). Both drops are estimates, because each SRAM is
 taken to draw 8 mW. The ECO added no strap and no supply pin.
+
+The two-lane grade has 69 VDD and 70 VSS straps of the same width and pitch, from
+x = 10.12 to 3,061.76 um, and its IR analysis feeds them at 138 points on VDD and 140
+on VSS. Its record run measured 5.72 mV (0.357%) on VDD and 5.70 mV on VSS at
+u_ring_b1.u_macro, with a total power of 106.23 mW at ss_100C_1v60. Of that power,
+80.18 mW is in the macros, 7.73 mW in the clock network and 0.47 mW is leakage.
 
 Timing models and constraints
 -----------------------------
@@ -405,8 +541,11 @@ Timing models and constraints
      - ``sdc/func_ff_n40C_1v95.sdc``, ``sdc/shift_ff_n40C_1v95.sdc``
      - ``spef/ff_n40C_1v95.spef``
 
-Each model is a library named after its corner that contains the cell
-``siarnaq_pcs``, written in a session with that corner alone, in functional mode.
+The table names the one-lane grade's files. The two-lane grade's models are named
+``siarnaq_pcs_lanes2_<corner>.lib``, and its constraints and parasitics have the same
+names as above in its own folder. Each model is a library named after its corner that
+contains the cell ``siarnaq_pcs`` (``siarnaq_pcs_lanes2`` in the two-lane grade's),
+written in a session with that corner alone, in functional mode.
 Load one corner in each chip session as well. With several corners loaded, a timer
 can give every corner the slow clock-to-output delays and so hide hold misses.
 
@@ -414,8 +553,9 @@ can give every corner the slow clock-to-output delays and so hide hold misses.
   SRAMs) and the clock insertion inside the block.
 - The clock-to-output arcs carry no derate. The chip must derate the model's delays
   by 5% early and late, as it derates any cell, and must not derate its checks.
-  Without that derate the model's late arrival of clk_core to m_axis_pix_tvalid at
-  ss_100C_1v60 is 0.269 ns early, and its early arrival 0.236 ns late.
+  Without that derate the one-lane model's late arrival of clk_core to
+  m_axis_pix_tvalid at ss_100C_1v60 is 0.269 ns early, and its early arrival 0.236 ns
+  late.
 - The models are written without driving cells on the inputs, so the chip's own
   drivers set the input slews. Outputs are tabled against the total load including
   the block's wire to the pin.
@@ -430,10 +570,11 @@ the routed layout, with the parasitics of that corner and propagated clocks. Eac
 delay is moved from the register nearest the mean to the block's clock pin by that
 register's arrival, late for input delays and early for output delays in setup, and
 the other way round in hold. The numbers therefore hold at their own corner and on
-their own layout, and the comment at the head of each file names the reference
-registers and their arrivals. For example, at ss_100C_1v60 clk_core's reference
-register (u_ring_ctl_b.col_sample_k[0]) arrives 2.661 ns early and 2.941 ns late, so
-the 6.0 ns output budget becomes an output delay of 3.339 ns at the pin.
+their own layout, so the two grades' files differ, and the comment at the head of each
+file names the reference registers and their arrivals. For example, in the one-lane
+grade at ss_100C_1v60 clk_core's reference register (u_ring_ctl_b.col_sample_k[0])
+arrives 2.661 ns early and 2.941 ns late, so the 6.0 ns output budget becomes an
+output delay of 3.339 ns at the pin.
 
 Plain delays at the pin cannot carry the timer's credit for the clock path that a
 port's register shares with the reference register, so the resolved files are tighter
@@ -444,7 +585,9 @@ and in scan shift the reset pins reach the AXI4-Lite ready outputs through the
 synchronizer bypass. On that path the resolved output delay gives the reference
 arrival back, so rst_cfg_n to s_axil_arready has 6.283 ns of slack with the plain file
 against 3.461 ns with the block's own at ss_100C_1v60. It is the block's worst path in
-scan shift, and the chip should keep its own bound on it.
+scan shift, and the chip should keep its own bound on it. In the two-lane grade it is
+the worst path in scan shift too, with 2.515 ns of slack against the block's own
+constraints in the record run.
 
 The files also carry the clocks, the case analysis of the mode, the derates, the
 loads and driving cells, the transition limits and the timing exceptions. The
@@ -458,9 +601,10 @@ this limit at the block's clock pins, because the block's clock trees are built 
 (Siarnaq-PCS floorplan and clocking, Clock transition), and a slower edge at a clock
 pin passes into the first stage of each tree. On the ECO layout the own clock-slew
 check found the worst pin of any tree at 0.271 ns at ss_100C_1v60, as in release 1.1,
-and the worst clk_cfg pin at 0.270 ns (0.266 ns in release 1.1). The timing models
-give their clock pins only the design-wide limit of about 1.5 ns, so the clock limit
-reaches the chip through the SDC files alone.
+and the worst clk_cfg pin at 0.270 ns (0.266 ns in release 1.1). On the two-lane grade
+it found the worst pin at 0.266 ns. The timing models give their clock pins only the
+design-wide limit of about 1.5 ns, so the clock limit reaches the chip through the SDC
+files alone.
 
 When the files are timed, OpenSTA warns (1062) that the generated clock clk_cfg has no
 path from clk_core to its source pin. This is expected, because the divider is in the
@@ -473,15 +617,21 @@ Hand-off views
 ``make views`` writes the views of release 1.2 into ``build/peak_min/views/``, from
 the routed DEF and GDS of the ECO layout in ``build/peak_min/final/``. The same rules
 write release 1.1's views into ``build/views/``, from the DEF and GDS that ``make
-final`` leaves in ``build/flow/final/``. Each layout is built first if it is older
-than its sources. The chip must take release 1.2's LEF, GDS, netlists, timing models,
-SPEF and constraints together, and none of them from release 1.1.
+final`` leaves in ``build/flow/final/``. Run in the two-lane grade's build settings,
+they write that grade's views into ``build/lanes2/views/``, from the DEF and GDS in
+``build/lanes2/flow/final/``. Each layout is built first if it is older than its
+sources.
+
+The chip must take the LEF, GDS, netlists, timing models, SPEF and constraints of one
+grade together. For the one-lane grade they are release 1.2's, and none of them may
+come from release 1.1. For the two-lane grade they are those of
+``build/lanes2/views/``, and none of them may come from the one-lane grade.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file (one-lane grade)
      - how it is built
    * - GDS, with pin shapes also on drawn metal
      - ``siarnaq_pcs.gds``
@@ -508,13 +658,19 @@ SPEF and constraints together, and none of them from release 1.1.
      - ``siarnaq_pcs_clocks.rpt``
      - the own clock check's figures at ss_100C_1v60 and ff_n40C_1v95 in both modes,
        for every clock and region, with each regional gate's instance and its clock
-       arrival, and the clk_cfg exchange flops against clk_core. In release 1.2 the
-       PEAK_MIN flops (``eco_peak_min.min_peak*``) must be found among the exchange
-       flops.
-   * - pin map (release 1.2)
+       arrival, and the clk_cfg exchange flops against clk_core. The PEAK_MIN flops
+       must be found among the exchange flops, ``eco_peak_min.min_peak*`` in release
+       1.2 and ``u_regs.min_peak*`` in the two-lane grade.
+   * - pin map (release 1.2 and the two-lane grade)
      - ``pin_map.rst``
-     - written from the ECO's routed DEF and compared with the pin map of these notes,
-       which must match apart from the line that names the layout
+     - written from the grade's routed DEF and compared with that grade's pin map in
+       these notes, which must match apart from the line that names the layout
+
+In the two-lane grade every file named after the block above carries the grade's
+name, ``siarnaq_pcs_lanes2.gds``, ``siarnaq_pcs_lanes2.lef``, ``siarnaq_pcs_lanes2.v``,
+``siarnaq_pcs_lanes2.pg.v``, ``siarnaq_pcs_lanes2_<corner>.lib`` and
+``siarnaq_pcs_lanes2_clocks.rpt``, and every view declares the cell
+siarnaq_pcs_lanes2. The SPEF, constraints and pin map keep the names above.
 
 The abstract keeps the shapes within 12 um of the boundary as drawn and closes the
 rest of every layer in use, apart from the two openings. The chip can therefore reach
@@ -567,13 +723,23 @@ refuse a damaged copy:
        and hold slack of clk_core to m_axis_pix_tvalid, s_axil_wdata[0] against
        clk_cfg and cam_a_data[0] against clk_pix_a
      - the ff_n40C_1v95 model against the ss_100C_1v60 timing
+   * - names of the two-lane grade, in KLayout
+     - every LEF macro, GDS top cell, Liberty cell and netlist module of the two-lane
+       views is siarnaq_pcs_lanes2, every one of the one-lane views (release 1.1's) is
+       siarnaq_pcs, and each view declares exactly one
+     - a copy of the two-lane abstract whose macro is renamed siarnaq_pcs
 
 The target also fails where the clock check misses a target, after the other views and
-the clock report have been written, and for release 1.2 where its pin map differs from
-release 1.1's.
+the clock report have been written, for release 1.2 where its pin map differs from
+release 1.1's, and for the two-lane grade where its pin map differs from the grade's
+own or the names check fails. The grade's pin map and names are checked even when
+one of its read-backs fails.
 
-What was run on the release layout
-----------------------------------
+What was run on the release layouts
+-----------------------------------
+
+One-lane grade
+~~~~~~~~~~~~~~
 
 ``make views`` wrote and read back the views of release 1.2 on the build of the
 clean run from commit 8a0f3e9 (run record signoff_09), whose ECO layout is identical,
@@ -660,6 +826,26 @@ Beside ``make views`` we timed two paths in OpenSTA on the views of the ECO layo
 rst_cfg_n to s_axil_arready in scan shift with the plain file, and the slow model's
 clk_core to m_axis_pix_tvalid without the derate. Both are quoted above.
 
+Two-lane grade
+~~~~~~~~~~~~~~
+
+``make views`` wrote and read back the two-lane grade's views on the build of the clean
+run from commit 8305fec (run record signoff_10), whose two-lane layout is the one that
+the record run signed off. The figures of each read-back are in its log under
+``build/lanes2/views/readback/``.
+
+When the grade's views rules were added (commit 9a25e60), they ran on the grade's first
+routed layout. Every read-back passed and refused its damaged copy, the clock report
+showed lane B's region with its 1,913 sinks, and the names check passed and refused the
+copy of the abstract whose macro was renamed siarnaq_pcs. The grade's pin map was
+written again from the layout of 8305fec.
+
+The clock check of the views is the own clock check. On the final layout of 8305fec it
+gave clk_core 3.128 ns of insertion and 0.538 ns of skew at ss_100C_1v60 and a worst
+regional enable slack of 8.58 ns, and it found the 15 PEAK_MIN flops
+(``u_regs.min_peak*``) among the clk_cfg exchange flops. The clock report holds the 10
+regional gates, lane B's among them.
+
 Not checked
 -----------
 
@@ -672,57 +858,84 @@ Not checked
   1.1's abstract only.
 - The constraints and models at tt_025C_1v80 are written and read back, but the clock
   report covers the slow and fast corners only.
+- The names check reads the two-lane views against release 1.1's one-lane views.
+  Release 1.2's views are written by the same rules and declare the same cell, but
+  the check does not read them.
+- Whether a chain of the two-lane grade inverts its data is not stated in these
+  notes. The test program must take each chain's length and inversion from the
+  grade's own scan check (``build/lanes2/own_checks/scan/chains.txt``).
+- The two-lane grade's pixel clock insertion and skew are given only in its clock
+  report.
 
 Status
 ------
 
-Release 1.2 is signed off on its ECO layout. The sign-off command gave SIGNOFF PASS on
-the ECO configuration in both modes at the three corners (run record eco_01_peak_min),
-with its frozen check passing on release 1.1's placement, pins, pin order and outline,
-and every own check passed on the ECO layout against the patched RTL. The clean run
-from commit 8a0f3e9 is run record signoff_09.
+Both grades are signed off. The two-lane grade of release 1.3 is signed off on its own
+layout. In the record run on commit 8305fec the sign-off command gave SIGNOFF PASS on
+the grade's configuration, with 29 checks passing in both modes at the three corners.
+That final layout is deterministic, since its DEF was rebuilt identically twice at
+THREADS=8. Every own check passed on it against the grade's RTL. The clean run from
+commit 8305fec is run record signoff_10.
+
+The one-lane grade is release 1.2, signed off on its ECO layout. The sign-off command
+gave SIGNOFF PASS on the ECO configuration in both modes at the three corners (run
+record eco_01_peak_min), with its frozen check passing on release 1.1's placement,
+pins, pin order and outline, and every own check passed on the ECO layout against the
+patched RTL. The clean run from commit 8a0f3e9 is run record signoff_09.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - two-lane grade
      - release 1.2
      - release 1.1
    * - setup slack at ss_100C_1v60, func and shift
+     - +1.185 and +2.515 ns
      - +1.160 and +3.461 ns
      - +1.299 and +3.409 ns
    * - hold slack at ff_n40C_1v95
+     - +0.091 ns
      - +0.083 ns
      - +0.078 ns
    * - clk_core insertion delay and skew at ss_100C_1v60, exchange flops included
+     - 3.128 and 0.538 ns
      - 3.158 and 0.501 ns
      - 3.158 and 0.486 ns
    * - worst clock-tree pin at ss_100C_1v60 (limit 0.30 ns)
+     - 0.266 ns
      - 0.271 ns, clk_cfg 0.270 ns
      - 0.271 ns, clk_cfg 0.266 ns
    * - register clock-pin slew at tt_025C_1v80 (limit 150 ps)
+     - 144.1 ps
      - 143.5 ps
      - 143.5 ps
    * - clk_core flops and SRAM clock pins behind regional gates
+     - 94.3%
      - 93.4%
      - 93.4%
    * - total power at ss_100C_1v60
+     - 106.23 mW
      - 101.21 mW
      - 101.18 mW
    * - static IR drop at ss_100C_1v60, fed at both ends of every met5 strap
+     - 5.72 mV (0.36%)
      - 5.49 mV (0.34%)
      - 5.49 mV (0.34%)
    * - standard-cell power with both cameras stopped, against the workload's
+     - 10.6%
      - 13.1%
      - 13.0%
    * - scan chain 5
      - 160 flops
+     - 160 flops
      - 145 flops
 
-The worst setup path in functional mode now runs from the PEAK_MIN flops
-(eco_peak_min.min_peak[1]) through the no_estimate comparator to the blender's hold
-registers (u_blend.hold_line[6]). The worst path in scan shift is still rst_cfg_n to
-s_axil_arready.
+In the two-lane grade the worst setup path in functional mode lies inside the
+cross-power unit (u_cross_power.vector_y[9][14] to u_cross_power.rotation_u[10][12]).
+In release 1.2 it runs from the PEAK_MIN flops (eco_peak_min.min_peak[1]) through the
+no_estimate comparator to the blender's hold registers (u_blend.hold_line[6]). The
+worst path in scan shift is rst_cfg_n to s_axil_arready in every layout.
 
 - Setup and hold are checked with extracted parasitics and 5% OCV, and the clock
   targets are 3.5 ns insertion and 0.6 ns skew for clk_core.
@@ -731,14 +944,33 @@ s_axil_arready.
   and 197 new fillers fill the gaps that were left (run record eco_01_peak_min).
 - The ECO netlist is proved equal to the patched RTL in functional mode (551 compare
   points), and sign-off's equivalence check found it equal to the patched synthesis.
-- The hand-off views of this layout pass every read-back, opening, layer and pin map
+- The hand-off views of the ECO layout pass every read-back, opening, layer and pin map
   check.
+- The two-lane grade's final netlist is proved equal to its RTL in functional mode
+  (554 compare points), and sign-off's equivalence check found it equal to its
+  synthesis. Sign-off counts 49,355 synthesized cells (synthesis reports 49,363) and
+  12,451 registers. The layout holds 624,266 um2 of cells at 46.6% utilization, with
+  2.742 m of wire and no router violation. DRC, LVS and antennas are clean.
+- The two-lane grade's bench passes all 12 runs, gatesim 24 of 24, and the mutant
+  check catches 27 of 30 (90%) and 17 of 20 in control logic (85%). Two survivors are
+  new at LANES = 2 and stand in ``tb/pending`` (the own checks notes, Release 1.3
+  two-lane grade).
 
-Pin map
--------
+Pin map of the one-lane grade
+-----------------------------
 
 The pin map below was generated by ``make views`` from the ECO layout of release 1.2,
 which checks it against release 1.1's and finds it equal, apart from the line that
 names the layout.
 
 .. include:: pin_map.rst
+
+Pin map of the two-lane grade
+-----------------------------
+
+The pin map below is written by ``make pin-map-lanes2`` from the grade's routed DEF,
+and ``make views`` holds the grade's views to it. It names the layout of commit
+f5912ed, which commit 8305fec keeps, since that commit changed only the sign-off
+record and this map.
+
+.. include:: pin_map_lanes2.rst
