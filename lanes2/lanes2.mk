@@ -64,6 +64,10 @@ lanes2-equiv: $(LANES2_SRC)/applied
 lanes2-check-floorplan: $(LANES2_SRC)/applied
 	$(LANES2_MAKE) check-floorplan
 
+# The grade alone, built and signed off with its own checks.
+lanes2-signoff: lanes2-final
+	$(MAKE) --no-print-directory signoff-lanes2
+
 # The default power sources of the grade's configuration, for runs by hand.
 .PHONY: lanes2-power-sources
 lanes2-power-sources: lanes2-final
