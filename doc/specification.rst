@@ -8,20 +8,26 @@ window of 32 lines by 32 columns, and blends camera B onto camera A with that sh
 a gain and offset from both strips' histograms, and a linear weight ramp. It is one
 flat block in sky130hd at 75 MHz with eight single-port-plus-read-port SRAM macros.
 
-The block is planned at about 38,000 standard cells, an estimate from the unit
-areas of the plan. Synthesis of the frozen RTL at LANES = 1 gives 41,144 cells (the
-clean rebuilds of releases 1.0 and 1.1, commits fa19229 and f4155ab). The limit of
-76,000 cells in the sign-off limits is a ceiling, set at twice the estimate because
-synthesis settings alone move the count by about half, and not the planned size.
+The plan estimated about 38,000 standard cells from the unit areas. The measured
+sizes replace that estimate. Synthesis of the frozen RTL at LANES = 1 gives 41,144
+cells (the clean rebuilds of releases 1.0 and 1.1, commits fa19229 and f4155ab), and
+the two-lane grade of release 1.3 (LANES = 2 with PEAK_MIN) gives 49,363 cells and
+12,451 registers, 30% above the estimate. The limit of 76,000 cells in the sign-off
+limits is a ceiling, set at twice the estimate because synthesis settings alone move
+the count by about half, and not the planned size.
 
 This document is the reference for the RTL, the reference model and the testbench.
 The register and port behaviour is in the Siarnaq-PCS interface specification, and
 the unit-level arithmetic is in the sections included at the end.
 
-It describes release 1.2. Release 1.2 adds the PEAK_MIN register, which sets the
+It describes release 1.3. Release 1.2 adds the PEAK_MIN register, which sets the
 peak value at or below which an estimate is flagged as no estimate. It is made as a
 functional ECO on the routed layout of release 1.1, and every rule of release 1.1
 still holds except the two that the section on the minimum peak value replaces.
+Release 1.3 adds a second grade of the block, siarnaq_pcs_lanes2, built with
+LANES = 2 and release 1.2's rules. It refreshes the estimate every 4 lines. Its
+ports and register map are release 1.2's, and the rules below that name LANES = 2
+apply to it. The one-lane grade, siarnaq_pcs, stays as released.
 
 Parameters
 ----------
