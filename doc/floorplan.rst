@@ -354,3 +354,93 @@ block in the workload at ss_100C_1v60 give about 6.2 mV. The straps alone would 
 48 mV at about 780 mW, so the grid has a wide margin, and the met4 straps and the vias
 come on top of this estimate, as does the chip's share of the drop. Sign-off's static
 analysis at ss_100C_1v60 of release 1.1, fed at the strap ends, gives 5.49 mV (0.34%).
+
+Two-lane grade
+--------------
+
+The two-lane grade (siarnaq_pcs_lanes2, release 1.3) is laid out by the same scripts
+from its own netlist. Each rule above is written against the die, so each place below
+follows from the grade's outline, and no script of its own places anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - two-lane grade
+     - one-lane grade
+   * - cells at the floorplan (scan twins counted)
+     - 588,502 um2
+     - 495,489 um2 (release 1.1)
+   * - die, core
+     - 3,072 x 1,920 um, 3,052 x 1,900 um
+     - 3,018 x 1,886 um, 2,998 x 1,866 um
+   * - utilization at the floorplan
+     - 45.0%
+     - 45.0%
+   * - keep-out
+     - 384 um square from (1,036.8, 768.0)
+     - 377.2 um square
+   * - ring A, u_xpose, ring B (lower-left y)
+     - 1,477.0, 753.4, 27.2 um
+     - 1,444.3, 737.1, 27.2 um
+   * - u_hist, u_delay_a, u_delay_b (lower-left x)
+     - 1,823.9, 2,591.6, 2,591.6 um
+     - 1,783.4, 2,537.4, 2,537.4 um
+
+The pins keep their groups and edges, spread over the grade's edges. Their places are
+in the two-lane pin map beside the integration notes.
+
+The grade's first global route overflowed by 8 tracks at four corners: the keep-out's
+south-west corner, u_xpose's south-east corner, the mouth of the channel between ring
+A's macros and u_hist's north-west corner. A soft placement blockage of 60 um square,
+centred on every corner of every macro and of the keep-out (36 in all), keeps the
+global placer's cells out of the places where wires bend round an obstacle, and the
+global route then ends with no overflow. The one-lane layouts have none.
+
+The placer put lane A in the north band along ring A's read port, lane B south of the
+keep-out beside ring B1's east end, and the cross-power unit between u_xpose and the
+keep-out, around the keep-out's south-west corner. Both input units sit east of the
+keep-out, next to the blender, the histogram and the line delays that they feed.
+Fences that put each lane and input into its band, as planned, raised the routing
+demand by up to a fifth and overflowed at the bands' east ends, and the tree's skew
+rose to 0.35 to 0.73 ns, so they were left out (run record lanes2_02).
+
+The trunk and its branches follow the grade's keep-out. Lane B's gate is the tenth
+regional gate and is fixed on the vertical trunk in the south band, where the trunk
+enters lane B's region, as lane A's gate is on the north branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - regional gate
+     - place (um)
+     - sinks
+   * - u_gate_lane_a
+     - (1,233.7, 1,191.4)
+     - 1,913
+   * - g_gate_lane_b.u_gate_lane_b
+     - (1,535.9, 571.2)
+     - 1,913
+   * - u_gate_ring_a, u_gate_ring_b
+     - (1,307.8, 1,191.4), (1,327.1, 729.0)
+     - 495, 474
+   * - u_gate_cross_power, u_gate_transpose
+     - (748.0, 729.0), (996.8, 949.3)
+     - 1,437, 767
+   * - u_gate_input_a, u_gate_input_b
+     - (1,535.9, 1,387.2), (1,535.9, 922.1)
+     - 221, 221
+   * - u_gate_histogram, u_gate_blend
+     - (1,535.9, 761.6), (1,535.9, 1,079.8)
+     - 590, 738
+
+The plan expected about 3.3 ns of clk_core insertion, 4% above release 1.1's, for the
+farthest ring macro. The own clock report on the grade's final layout gives 3.128 ns
+of insertion and 0.538 ns of skew at ss_100C_1v60, with the gated regions and the
+clk_cfg exchange flops, and 0.266 ns at the worst clock-tree pin. Lane B's region
+holds 1,913 sinks, its gate's clock pin is reached at 1.379 ns, and it spreads by
+0.181 ns (run record signoff_10).
+
+The grid is the one-lane grade's, stretched to the outline. The grade's block draws
+106.2 mW in the two-lane workload at ss_100C_1v60, and sign-off's static analysis fed
+at the strap ends gives 5.72 mV (0.36%) (run record signoff_10).
