@@ -138,8 +138,9 @@ slot 16 with and without the mutant. Where the mutant does act, a new frame star
 to two slots further on, and the first of its pairs to reach a running estimate's
 surface (slot W + 20) is complete 6 lines after the trigger line rather than 10. At
 375 cycles a line, less 300 cycles of camera offset, that is about 1,950 cycles after
-the trigger, and the two-lane estimate has read its surface within 1,300. Nothing at
-the ports changes at the line rate of the interface notes, so no test can catch it.
+the trigger, and the two-lane estimate has read its surface within 1,300. By this
+reckoning nothing at the ports changes at the line rate of the interface notes, but
+the reckoning was worked by hand and not run, so it is no proof.
 
 Mutant 90 keeps lane B's hold count at its load value once lane B has run, so lane B's
 region stays open for the rest of the run. Every run passes with lane B clocked
@@ -147,8 +148,12 @@ throughout, and only the gate shows the fault, as with mutant 24. The bench may 
 reach inside the design, so only power could tell. The design review of the grade
 (L2-3) expected such a survivor on lane B's clock enable.
 
-None of the six needs a new test, and both mutant items pass, so no row goes into
-tb/pending.
+Both mutant items pass. Mutants 0 and 90 are new at LANES = 2, and the testbench is
+locked for this release, so each stands in ``tb/pending`` with the test that it needs:
+for mutant 0 a two-lane case whose second frame starts at a slot with bit 1 clear and
+reaches an estimate (or a proof that the line timing keeps it from every estimate),
+and for mutant 90 a check that lane B's region clock stops once its hold count ends.
+The rows have keys of the project's own, since no sign-off item fails under them.
 
 Coverage
 --------
