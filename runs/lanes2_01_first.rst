@@ -1,5 +1,5 @@
 lanes2_01: first layout of the two-lane grade
-============================================
+=============================================
 
 The first pass of the two-lane grade took the grade's copy from synthesis to the GDS
 with release 1.1's flow and settings, all placed from the new outline (flow of
