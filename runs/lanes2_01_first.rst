@@ -13,6 +13,17 @@ the sign-off command on it, with the function checks left to their own run
        corners,slack,placement,antenna,grid,clocks,constrained,exceptions,sdc,power,routing,
        macros,ir,crossings
 
+Sources
+-------
+
+``make lanes2-src`` wrote the grade's copy with each of its four substitutions matching
+once. Run again on the grade's own top, whose LANES default is already 2, the LANES
+substitution matched nothing and stopped with the file left as it was:
+
+.. code-block:: text
+
+   substitute: /tmp/copy_l2.sv: '^(  parameter int LANES = )1$' matched 0 times, expected 1
+
 Size and outline
 ----------------
 
