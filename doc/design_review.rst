@@ -8,8 +8,8 @@ budgets, and the plan was changed for every one. Rows R2-1 to R2-6 come from the
 review. Rows R2-7 to R2-20 are faults found later by reading the specification against
 the RTL, the testbench and the floorplan scripts, and rows R2-21 on are faults of
 release 1.0's sign-off flow and hand-off views. Rows ECO-1 to ECO-5 come from the
-review of the release 1.2 ECO plan (minimum peak value) and stand in a table of their
-own at the end.
+review of the release 1.2 ECO plan (minimum peak value), and rows L2-1 to L2-4 from the
+release 1.3 plan of the two-lane grade, each in a table of its own at the end.
 
 The testbench runs are named by their plusargs and the case inside them, as the
 top-level testbench and the bench list of the design description hold them. The
@@ -553,3 +553,86 @@ patched copy (Siarnaq-PCS verification notes, Release 1.2 testbench).
      - fixed, passes in eco_01_peak_min. The frozen table has no except entry, and
        the frozen check passed on placement, pins, pin order and outline with 171 cells
        added and none moved. The removed fillers are listed in the run record.
+
+Release 1.3 two-lane grade
+--------------------------
+
+The plan for the two-lane grade, siarnaq_pcs_lanes2, was read against the statement
+of work and the released design, and its budgets were worked again. Two faults were
+shown and the plan carries their fixes. One reported fault did not stand, and row L2-1
+gives the reason. Row L2-4 is a fault of the flow found in the grade's first layout.
+The covering items are those of the grade's configuration,
+``signoff/siarnaq_pcs_lanes2.toml``, of its own checks and of its run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - L2-1
+     - Reported: 589,046 um2 of cells and 2,019,951 um2 of macros at 45% need
+       5.798 mm2, so a die of 3,072 x 1,920 um (5.898 mm2) would start at 44.2%, and the
+       locked die area would exclude the 45% die.
+     - none (not a fault)
+     - No change. Utilization is taken over the core, which sits 10 um inside the die
+       on every side, as in release 1.1. The grade's core of 3,052 x 1,900 um is
+       5.799 mm2, so it starts at 45.0%. The keep-out is a fifth of the die height
+       (384 um), as in release 1.1.
+     - the own floorplan check (utilization over the core) and sign-off's goal on
+       die_area_um2
+     - not a fault. In signoff_10 the own floorplan check gives 45.0% over the core at
+       the floorplan (3,052 x 1,900 um), and sign-off's goals pass with a die of
+       5,898,240 um2 (5,839,000 to 5,958,000).
+   * - L2-2
+     - The grade's copy changed only the LANES default, so both grades would hand off a
+       LEF macro, GDS top cell, Liberty cell and netlist module named siarnaq_pcs, of
+       3,018 x 1,886 um and 3,072 x 1,920 um with different pins and timing. A chip
+       library holding both, or a hand-off mixing one grade's LEF with the other's
+       GDS, takes the wrong abstract with no error, and a merge reading both finds two
+       structures of one name.
+     - medium
+     - The top module is renamed siarnaq_pcs_lanes2 in the step that sets LANES, with
+       the bench's instance. ``make views`` fails when the two grades' names match.
+     - ``make views``, reading back both grades' views, and its refusal of a copy whose
+       names match
+     - fixed, passes in signoff_10. The grade's views are named siarnaq_pcs_lanes2,
+       the names check passed on its LEF, GDS, netlists and Liberty, and it refused a
+       copy of the grade's abstract whose macro is named siarnaq_pcs.
+   * - L2-3
+     - Sign-off had never run mutants or coverage at LANES = 2 (lane B's instance, the
+       lockstep F control, lane B's I2 reads on u_xpose port 0, lane B's region
+       enable). With the testbench locked, a survivor there, such as a mutant on lane
+       B's clock enable that only costs power, would need a test that no rule of the
+       plan allows, so the check could only fail.
+     - medium
+     - A survivor or coverage hole that needs a new test stands in ``tb/pending`` with
+       the test it needs and its reason, and waits for a later testbench change. The
+       design and the draw never change to remove it.
+     - sign-off's mutants and coverage on the grade's configuration; the rows of
+       ``tb/pending``, listed in the README
+     - open as planned. In signoff_10 the grade's mutants (27 of 30, 17 of 20) and
+       coverage (97.47% of lines, 95.26% of branches) pass. Six mutants survive: the
+       four of release 1.2, with the same reasons, and mutants 0 and 90, which stand
+       in ``tb/pending`` with the test that each needs (run record lanes2_function).
+   * - L2-4
+     - Lane B's regional gate is the only one inside a generate block
+       (``g_gate_lane_b.u_gate_lane_b.u_cell``). The gate pattern of release 1.1's flow
+       did not take it, so the grade's first layouts left it to the tree builder as an
+       ordinary sink and did not fix it on the trunk, and lane B's 1,913 flops hung off
+       an unplanned tap.
+     - low
+     - The flow finds the regional gates by a pattern that takes a generate block's
+       prefix, and fixes lane B's gate on the trunk in the south band. The pattern finds
+       the same nine gates on the one-lane layout.
+     - the tree step's gate list and the own per-region clock report on the grade;
+       the one-lane final DEFs rebuilt byte-identical
+     - fixed, passes in signoff_10. Ten regional gates are fixed on the trunk, lane
+       B's at (1,535.9, 571.2) for 1,913 sinks. The clock report shows lane B's
+       region, and both one-lane final DEFs rebuilt from the release commit are
+       identical to release 1.2's.
+
