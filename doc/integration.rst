@@ -10,11 +10,12 @@ feed, test and time the block. The port list and the register map are in the
 Siarnaq-PCS interface specification, and the floorplan in Siarnaq-PCS floorplan and
 clocking.
 
-This is release 1.3 (commit 8305fec, clean run record signoff_10). It adds the
+This is release 1.3 (commit db5d2a9, clean run record signoff_10). It adds the
 two-lane grade, a layout of its own from synthesis, and leaves the one-lane grade as
 release 1.2 has it. Figures of the two-lane grade come from its sign-off run with the
-record option on commit 8305fec, called the record run below, from the own checks on
-the same final layout and from ``make views``.
+record option, whose record commit 8305fec holds, called the record run below, from
+the own checks on the same final layout and from ``make views``. The clean run of
+db5d2a9 rebuilt that layout byte for byte and gave the same figures.
 
 The one-lane grade is release 1.2 (commit 8a0f3e9, clean run record signoff_09). It is
 the routed layout of release 1.1 (commit f4155ab, run record signoff_08) with the
@@ -46,7 +47,7 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
      - siarnaq_pcs_lanes2
    * - layout
      - release 1.1's with release 1.2's ECO (commit 8a0f3e9)
-     - from synthesis (commit 8305fec)
+     - from synthesis (commit db5d2a9)
    * - FFT lanes
      - 1
      - 2
@@ -199,7 +200,8 @@ of clk_core at ss_100C_1v60 is unchanged at 3.158 ns, and the pixel clocks are w
 
 In the two-lane grade clk_core, with the exchange flops, reaches 3.128 ns of insertion
 with 0.538 ns of skew at ss_100C_1v60, and the pixel clocks keep within their targets
-of 3.0 and 0.5 ns (own clock check on the final layout of 8305fec). Lane B's region
+of 3.0 and 0.5 ns, clk_pix_a at 1.833 and 0.109 ns and clk_pix_b at 1.872 and
+0.099 ns (own clock check on the final layout, signoff_10). Lane B's region
 adds a tenth regional gate (``g_gate_lane_b.u_gate_lane_b.u_cell``, 1,913 sinks), whose
 clock pin is reached at 1.379 ns. The grade's clock report gives the other figures.
 
@@ -279,8 +281,8 @@ In scan shift every regional clock gate is held open through its test enable, an
 reset synchronizers are bypassed, so the reset pins act directly. Scan is muxed-D with
 eight chains on the south edge, each on one clock. The lengths come from the own scan
 check on each grade's final layout, which traced every chain on the layout and
-shifted bits through them on its netlist. No chain of the one-lane grade inverts its
-data.
+shifted bits through them on its netlist. No chain of either grade inverts its data
+(for the two-lane grade, run record signoff_10).
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +456,7 @@ whole length.
 
 The two-lane grade follows the same rules on its own outline. Its keep-out is 384 um
 square, and its corridor is again 16.32 um tall and flush with the keep-out's north
-end. The corners below are taken from the grade's routed DEF of commit 8305fec.
+end. The corners below are taken from the grade's routed DEF of commit db5d2a9.
 
 .. list-table::
    :header-rows: 1
@@ -830,7 +832,7 @@ Two-lane grade
 ~~~~~~~~~~~~~~
 
 ``make views`` wrote and read back the two-lane grade's views on the build of the clean
-run from commit 8305fec (run record signoff_10), whose two-lane layout is the one that
+run from commit db5d2a9 (run record signoff_10), whose two-lane layout is the one that
 the record run signed off. The figures of each read-back are in its log under
 ``build/lanes2/views/readback/``.
 
@@ -838,9 +840,9 @@ When the grade's views rules were added (commit 9a25e60), they ran on the grade'
 routed layout. Every read-back passed and refused its damaged copy, the clock report
 showed lane B's region with its 1,913 sinks, and the names check passed and refused the
 copy of the abstract whose macro was renamed siarnaq_pcs. The grade's pin map was
-written again from the layout of 8305fec.
+written again from the grade's final layout.
 
-The clock check of the views is the own clock check. On the final layout of 8305fec it
+The clock check of the views is the own clock check. On the grade's final layout it
 gave clk_core 3.128 ns of insertion and 0.538 ns of skew at ss_100C_1v60 and a worst
 regional enable slack of 8.58 ns, and it found the 15 PEAK_MIN flops
 (``u_regs.min_peak*``) among the clk_cfg exchange flops. The clock report holds the 10
@@ -861,21 +863,18 @@ Not checked
 - The names check reads the two-lane views against release 1.1's one-lane views.
   Release 1.2's views are written by the same rules and declare the same cell, but
   the check does not read them.
-- Whether a chain of the two-lane grade inverts its data is not stated in these
-  notes. The test program must take each chain's length and inversion from the
-  grade's own scan check (``build/lanes2/own_checks/scan/chains.txt``).
-- The two-lane grade's pixel clock insertion and skew are given only in its clock
-  report.
 
 Status
 ------
 
 Both grades are signed off. The two-lane grade of release 1.3 is signed off on its own
-layout. In the record run on commit 8305fec the sign-off command gave SIGNOFF PASS on
-the grade's configuration, with 29 checks passing in both modes at the three corners.
-That final layout is deterministic, since its DEF was rebuilt identically twice at
-THREADS=8. Every own check passed on it against the grade's RTL. The clean run from
-commit 8305fec is run record signoff_10.
+layout. In the clean run from commit db5d2a9 (run record signoff_10) the sign-off
+command gave SIGNOFF PASS on the grade's configuration in both modes at the three
+corners, with 30 checks passing, the lock and record checks among them, and its
+``--release`` run passed with nothing pending. Every own check passed on the layout
+against the grade's RTL. The layout is deterministic: its DEF was the same in every
+rebuild at THREADS=8, the clean run's included. The clean run also rebuilt both
+one-lane layouts byte for byte and passed their records.
 
 The one-lane grade is release 1.2, signed off on its ECO layout. The sign-off command
 gave SIGNOFF PASS on the ECO configuration in both modes at the three corners (run
@@ -970,7 +969,7 @@ Pin map of the two-lane grade
 
 The pin map below is written by ``make pin-map-lanes2`` from the grade's routed DEF,
 and ``make views`` holds the grade's views to it. It names the layout of commit
-f5912ed, which commit 8305fec keeps, since that commit changed only the sign-off
-record and this map.
+f5912ed, which the release commit db5d2a9 keeps, since no later commit changed the
+layout.
 
 .. include:: pin_map_lanes2.rst

@@ -753,8 +753,9 @@ Function at LANES = 2
 ~~~~~~~~~~~~~~~~~~~~~
 
 These are the first bench, mutant and coverage runs at LANES = 2 in sign-off. The
-figures come from the grade's sign-off run with the record option on commit 8305fec,
-which gave SIGNOFF PASS with 29 checks passing. Run record lanes2_function gave the
+figures come from the grade's sign-off run with the record option, whose record
+commit 8305fec holds, which gave SIGNOFF PASS with 29 checks passing. The clean run of
+release 1.3 (signoff_10) gave the same figures. Run record lanes2_function gave the
 same verdicts earlier, with rtl and gatesim on the grade's first routed layout.
 
 .. list-table::
@@ -872,8 +873,8 @@ sit in the register bank, and the clock check must find every one of them among 
 clk_cfg exchange flops. The ECO's flops (``eco_peak_min.min_peak*``) are named only
 where a layout holds them, which the grade's does not.
 
-The figures below come from a run on a copy of the final DEF of commit 8305fec, the
-layout of the grade's record run. Every check passed, and each refused its damaged
+The figures below come from a run on a copy of the grade's final DEF, the layout of
+its record run, and the clean run of release 1.3 (signoff_10) printed the same. Every check passed, and each refused its damaged
 copy.
 
 .. list-table::
