@@ -6,8 +6,8 @@ commit named. The placement rows (LANES = 2) are read after detailed placement a
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in functional mode, with ideal clocks
 through the regional clock gates, 5% OCV, the 3% setup uncertainty and the scan
 flops in place, and their overflow counts the global-route edges over capacity
-after placement. The routed rows (LANES = 1) are the sign-off command's figures on
-the extracted layout, the worst of both modes, with the overflow left after global
+after placement. The routed rows (LANES = 1, and LANES = 2 for the two-lane grade's rows) are the
+sign-off command's figures on the extracted layout, the worst of both modes, with the overflow left after global
 routing and the router's violation count. The SRAMs have a typical view only, so
 every figure on an SRAM path is an estimate.
 
@@ -188,6 +188,44 @@ every figure on an SRAM path is an estimate.
      - ECO routed incrementally
      - 0
      - 532,208, 46.7%
+   * - `lanes2_01 <lanes2_01_first.rst>`_
+     - 27967bc (two-lane grade, first layout)
+     - GDS, sign-off layout checks (18 passed)
+     - 1.311
+     - 0.000
+     - 0.092
+     - 8
+     - 0
+     - 622,799, 46.6%
+   * - `lanes2_02 <lanes2_02_placement.rst>`_
+     - 4499e51 to 8731a9c (two-lane grade)
+     - global route of five placement variants; GDS and whole sign-off run of the
+       kept one (corner blockages, lane B's gate on the trunk)
+     - 1.185
+     - 0.000
+     - 0.091
+     - 0
+     - 0
+     - 624,266, 46.6%
+   * - `lanes2_function <lanes2_function.rst>`_
+     - 27967bc (two-lane grade)
+     - function checks at LANES = 2 (bench, mutants, coverage, rtl, gatesim)
+     - not timed
+     -
+     -
+     - not routed
+     - not run
+     - not recorded
+   * - `signoff_10 <signoff_10_release.rst>`_
+     - db5d2a9 (release 1.3)
+     - GDS of all three layouts, make signoff from a clean checkout (SIGNOFF PASS for
+       the three configurations with their records, own checks pass)
+     - 1.185
+     - 0.000
+     - 0.091
+     - 0
+     - 0
+     - 624,266, 46.6%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
@@ -230,7 +268,8 @@ is 14% over. ``make cells`` repeats both counts.
 Since route_02 the reset synchronizers keep their ports through synthesis, which
 no longer relaxes the clocks around an unreachable reset path. LANES = 1 then
 comes to 40,738 cells (10,494 registers, 2,471,926 um2 with macros), 7% over the
-planned 38,000.
+planned 38,000. The two-lane grade of release 1.3 (LANES = 2 with PEAK_MIN) comes
+to 49,363 cells and 12,451 registers (run record lanes2_01), 30% over it.
 
 In place_04 the worst setup path is the cross-power CORDIC
 (u_cross_power.vector_y[6][14] to vector_y[7][14], +0.450 ns), and the nine
