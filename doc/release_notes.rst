@@ -1,0 +1,453 @@
+Siarnaq-PCS release notes
+=========================
+
+Siarnaq-PCS is released as routed layouts in sky130hd, each signed off by the
+``signoff`` command and the project's own checks. From release 1.1 on, a release is a
+commit that holds its own sign-off record (``runs/signoff.csv``), so ``make signoff`` on
+a clean checkout of it compares each rebuilt layout with the record of that same
+layout. The one-lane grade is release 1.1's layout with release 1.2's ECO on it. The
+two-lane grade, siarnaq_pcs_lanes2, has a layout of its own since release 1.3.
+
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into the two-lane grade's layout, and that layout's base
+layers are final from this release. Later fixes to the grade can then be made in metal
+alone. The first is a metal-only ECO on that layout, configuration
+siarnaq_pcs_lanes2_id, which makes the grade's ID register (0x000) read 0x5043_5302,
+so software can tell the grades apart. The one-lane grade keeps 0x5043_5301.
+
+- Spare cells stand in islands in the two-lane grade's layout only. Each island holds
+  a tie cell (conb_1), two inverters, two NAND2, two NOR2, an AND2, an OR2, an AOI21,
+  an OAI21, a MUX2 and two antenna diodes. There are no spare flops.
+- Each spare is named spare_<col>_<row>_<kind> by its island's place in the grid and
+  its kind, and is dont_touch. Every input pin of an island, the diodes included, is
+  on the island's net spare_<col>_<row>_lo, driven by the tie cell's LO pin. The HI
+  pin and the spare outputs are left unconnected.
+- The islands are placed by settings of the grade alone, so the one-lane layouts,
+  release 1.1's and release 1.2's ECO on it, are unchanged.
+- The ECO configuration patches a copy of the grade's sources in
+  ``build/lanes2_id/src`` and synthesizes it in ``build/lanes2_id/synth`` as its
+  reference. The ECO layout is written to ``build/lanes2_id/final``, and its top stays
+  siarnaq_pcs_lanes2.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit db5d2a9. It adds the two-lane grade, siarnaq_pcs_lanes2, a
+layout of its own from synthesis beside the one-lane grade, whose two layouts make
+still rebuilds unchanged.
+
+- ``make lanes2-src`` writes the grade's copy of the sources into
+  ``build/lanes2/src``: release 1.2's patched copy, with the LANES defaults of the top
+  and of the testbench set to 2 and the top renamed siarnaq_pcs_lanes2 with the
+  testbench's instance. Each substitution must match exactly once, or the copy is not
+  made. rtl/, tb/, model/, tests/cases/, constraints/ and eco/ are unchanged, and the
+  grade needs no RTL patch of its own.
+- ``make lanes2-final`` lays the grade out by the Makefile's own rules in
+  ``build/lanes2/flow``, with one setting of its own: soft placement blockages at
+  every macro and keep-out corner, which cleared the global route's overflow (run
+  records lanes2_01 and lanes2_02).
+- The flow finds the regional clock gates with or without a generate block's
+  prefix, so lane B's gate is fixed on the clk_core trunk in the south band as lane
+  A's is in the north band (L2-4 in the design review record). The one-lane layouts
+  find the same nine gates as before.
+- ``signoff/siarnaq_pcs_lanes2.toml`` signs the grade off against its locked limits
+  (release 1.1's, with the grade's outline and the goals of at most 1,300 cycles per
+  estimate and a refresh of at most 4 lines), through its own design description
+  ``lanes2/siarnaq_pcs_lanes2.json``.
+- ``make own-checks-lanes2`` runs every own check on the grade, and ``make views``
+  writes and reads back its views in ``build/lanes2/views`` with a pin map of its own
+  (``doc/pin_map_lanes2.rst``). A names check fails if any view of the grade shares
+  its cell name with the one-lane grade's.
+
+From a clean checkout of db5d2a9, ``make signoff THREADS=8`` rebuilt the three
+layouts and gave SIGNOFF PASS for each configuration with the lock and record checks
+passing, and every own check passed on each layout (81 minutes, run record
+signoff_10). The two one-lane final DEFs are byte for byte those of release 1.2
+(8a0f3e9). The grade's final DEF repeated exactly in every rebuild at 8 threads.
+``--release`` runs of the three configurations on the same build gave SIGNOFF PASS
+with nothing pending, and ``make views`` wrote and read back the views of all three.
+The grade's record was committed as 8305fec, and db5d2a9 adds only the make target
+``lanes2-signoff`` and a second row of ``tb/pending``.
+
+.. code-block:: text
+
+   SIGNOFF PASS siarnaq_pcs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS siarnaq_pcs_peak_min: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS siarnaq_pcs_lanes2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` on a fresh clone with an empty HOME passed in 1,045 s at db5d2a9, while
+the release run shared the machine.
+
+The picture ``doc/lanes2_layout.png`` is the routed two-lane grade of release 1.3
+(3,072 x 1,920 um), drawn by ``make lanes2-pictures`` with the supply straps and their
+pins left out. The SRAMs are pink, the keep-out is the dark square west of the middle,
+and the light band from its north-east corner to the east edge is the sensor corridor
+on met3. The one-lane grade's picture is ``doc/layout.png`` (``make layout-picture``).
+
+Every figure below is of the two-lane grade's layout and comes from the clean run of
+release 1.3 (signoff_10). Run record lanes2_02 gives the placement study behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (specification)
+     - limit
+     - measured
+     - corner
+     - measured by
+   * - setup slack, 5% OCV, extracted
+     - at least 0
+     - +1.185 ns func, +2.515 ns shift
+     - ss_100C_1v60
+     - sign-off slack
+   * - hold slack, every mode and corner
+     - at least 0
+     - +0.091 ns
+     - ff_n40C_1v95 (worst)
+     - sign-off slack
+   * - clk_core insertion delay to every flop and macro clock pin
+     - at most 3.5 ns
+     - 3.128 ns
+     - ss_100C_1v60
+     - own clock report
+   * - clk_core skew, gated regions and clk_cfg exchange flops included
+     - at most 0.6 ns
+     - 0.538 ns
+     - ss_100C_1v60
+     - own clock report
+   * - pixel clock insertion delay and skew
+     - at most 3.0 ns and 0.5 ns
+     - 1.833 and 0.109 ns (clk_pix_a), 1.872 and 0.099 ns (clk_pix_b)
+     - ss_100C_1v60
+     - own clock report
+   * - transition at every clock-tree pin (limit derived in the floorplan notes)
+     - at most 0.30 ns
+     - 0.266 ns
+     - ss_100C_1v60
+     - own clock-slew check
+   * - clock-pin slew at the registers
+     - at most 150 ps
+     - 144.1 ps
+     - tt_025C_1v80
+     - sign-off clocks
+   * - clk_core flops behind regional clock gates
+     - at least 85%
+     - 94.3%
+     - none (netlist)
+     - own gated-share check
+   * - standard-cell power with both cameras stopped
+     - at most 15% of the workload's
+     - 10.6% (2.77 against 26.06 mW)
+     - ss_100C_1v60
+     - own idle-power check
+   * - static IR drop per rail, 8 mW per SRAM
+     - at most 3%
+     - 0.36% (5.72 mV), fed at both ends of every met5 strap
+     - ss_100C_1v60
+     - sign-off ir
+   * - estimate time, refresh
+     - at most 1,300 cycles, every 4 lines
+     - 1,274 cycles, every 4 lines
+     - none (clock cycles)
+     - testbench workload run, sign-off goals
+   * - pixel latency
+     - 8 lines plus 16 cycles
+     - every output pixel of every run within it
+     - none (clock cycles)
+     - testbench
+   * - utilization at the start, outline 1.6:1
+     - 45%
+     - 45.0% at the floorplan (die 3,072 x 1,920 um)
+     - none
+     - own floorplan check, sign-off goals
+   * - DRC, LVS, antennas, router
+     - clean
+     - clean
+     - none
+     - sign-off drc, lvs, antenna, routing
+   * - testbench mutants
+     - 85% of 30, 70% of 20 in control
+     - 90% (27 of 30), 85% (17 of 20)
+     - none
+     - sign-off mutants
+   * - coverage
+     - 90% of lines and branches
+     - 97.47% and 95.26%
+     - none
+     - sign-off coverage
+
+The grade synthesizes to 49,355 cells, and its layout estimates every 4 lines in
+1,274 cycles, against 41,144 cells and 2,445 cycles every 8 lines for the one-lane
+grade.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 8a0f3e9, the ECO layout. It adds the register PEAK_MIN at
+0x030 (RW on clk_cfg, reset 0, bits 14:0) and flags an estimate as no estimate when
+its peak is at most min_peak. At min_peak = 0 the rule is release 1.1's. The
+unmapped range, answered with SLVERR, now starts at 0x034 (the specification, Minimum
+peak value, and the interface notes).
+
+The change is made as an ECO on release 1.1's routed layout, which make still
+rebuilds from the unchanged rtl/, tb/, model/, constraints/ and flow/:
+
+- ``eco/peak_min.patch`` holds the RTL, model, testbench and case changes. Make
+  applies it to a copy under ``build/peak_min/src`` and synthesizes the copy with the
+  same script, as the reference of sign-off's equiv.
+- ``eco/peak_min.tcl`` adds the logic of ``eco/peak_min_logic.sv``, synthesized on
+  its own with its ports on nets of release 1.1, to the routed database. Every net
+  and cell it touches is found by query, the new terms are OR-ed in by new cells,
+  and no existing cell moves. The 15 new flops sit beside the register bank on the
+  free clk_cfg clock with a load enable and a leaf buffer of their own, and join the
+  clk_cfg scan chain. Only the touched nets are routed again.
+- ``signoff/siarnaq_pcs_peak_min.toml`` signs off the ECO layout with the same
+  limits, its own design description (the patched copy), a [frozen] table from
+  release 1.1's layout and its own goals on the cells and nets it adds.
+
+From a clean checkout of 8a0f3e9, ``make signoff THREADS=8`` rebuilt both layouts (80 minutes)
+and gave SIGNOFF PASS for each with the record check passing, and every own check
+passed on each. ``--release`` runs of both configurations gave SIGNOFF PASS with
+nothing pending, and ``make views`` wrote and read back the views of both (run
+record signoff_09; the ECO itself is run record eco_01). The ECO added 171 cells
+(goal at most 300), moved none, and rerouted 309 nets (at most 490). The pin map
+equals release 1.1's. The LEF differs in the antenna figures of four AXI4-Lite
+address pins, whose nets the ECO rerouted, and in a few obstruction shapes of the
+north edge band that the abstract keeps as drawn (the integration notes, Hand-off
+views).
+
+The release runs of signoff_09:
+
+.. code-block:: text
+
+   SIGNOFF PASS siarnaq_pcs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS siarnaq_pcs_peak_min: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure below is of the ECO layout of release 1.2 and comes from its clean run
+(signoff_09). Run record eco_01 compares each with release 1.1 (signoff_08). The clean
+run of release 1.3 rebuilt both one-lane layouts byte for byte and passed their records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (specification)
+     - limit
+     - measured
+     - corner
+     - measured by
+   * - setup slack, 5% OCV, extracted
+     - at least 0
+     - +1.160 ns func, +3.461 ns shift
+     - ss_100C_1v60
+     - sign-off slack
+   * - hold slack, every mode and corner
+     - at least 0
+     - +0.083 ns
+     - ff_n40C_1v95 (worst)
+     - sign-off slack
+   * - clk_core insertion delay to every flop and macro clock pin
+     - at most 3.5 ns
+     - 3.158 ns
+     - ss_100C_1v60
+     - own clock report
+   * - clk_core skew, gated regions and clk_cfg exchange flops included
+     - at most 0.6 ns
+     - 0.501 ns
+     - ss_100C_1v60
+     - own clock report
+   * - pixel clock insertion delay and skew
+     - at most 3.0 ns and 0.5 ns
+     - 1.897 and 0.108 ns (clk_pix_a), 1.555 and 0.096 ns (clk_pix_b)
+     - ss_100C_1v60
+     - own clock report
+   * - transition at every clock-tree pin (limit derived in the floorplan notes)
+     - at most 0.30 ns
+     - 0.271 ns
+     - ss_100C_1v60
+     - own clock-slew check
+   * - clock-pin slew at the registers
+     - at most 150 ps
+     - 143.5 ps
+     - tt_025C_1v80
+     - sign-off clocks
+   * - clk_core flops behind regional clock gates
+     - at least 85%
+     - 93.4%
+     - none (netlist)
+     - own gated-share check
+   * - standard-cell power with both cameras stopped
+     - at most 15% of the workload's
+     - 13.1% (2.70 against 20.56 mW)
+     - ss_100C_1v60 (11.6% at tt_025C_1v80, reported only)
+     - own idle-power check
+   * - static IR drop per rail, 8 mW per SRAM
+     - at most 3%
+     - 0.34% (5.49 mV), fed at both ends of every met5 strap
+     - ss_100C_1v60
+     - sign-off ir
+   * - estimate time per 4 lines
+     - at most 1,300 cycles
+     - 1,222.5 (2,445 cycles every 8 lines)
+     - none (clock cycles)
+     - testbench workload run, sign-off goals
+   * - pixel latency
+     - 8 lines plus 16 cycles
+     - every output pixel of every run within it
+     - none (clock cycles)
+     - testbench
+   * - utilization at the start, outline 1.6:1
+     - 45%
+     - 45.0% at the floorplan (die 3,018 x 1,886 um)
+     - none
+     - own floorplan check, sign-off goals
+   * - DRC, LVS, antennas, router
+     - clean
+     - clean
+     - none
+     - sign-off drc, lvs, antenna, routing
+   * - testbench mutants
+     - 85% of 30, 70% of 20 in control
+     - 93.3% (28 of 30), 90% (18 of 20)
+     - none
+     - sign-off mutants
+   * - coverage
+     - 90% of lines and branches
+     - 98.02% and 95.86%
+     - none
+     - sign-off coverage
+
+Figures on SRAM paths rest on the SRAMs' typical-only timing view and are estimates,
+and so are the sign-off power and IR figures, of which the SRAMs make up most.
+
+Sign-off's rtl check compares 509 of its 32,068 compare points of the ECO layout
+over 20,000 random cycles only (504 of 32,023 in release 1.1). The own
+final-equivalence check proves the netlist of each final layout equal to its RTL
+(the patched copy's for the ECO layout) with the equivalence checker, every one of
+its 551 compare points decided, so those registers are proved through what they
+drive (the own checks notes, Final equivalence).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f4155ab. It holds its own sign-off record (``runs/signoff.csv``),
+so ``make signoff`` on a clean checkout of it compares the rebuilt layout with the
+record of that same layout. From a clean checkout of f4155ab, ``make signoff THREADS=8``
+rebuilt every stage to the GDS and gave SIGNOFF PASS in both modes (func, shift) at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the record check passing, and every
+one of the project's own checks passed. ``signoff run signoff/siarnaq_pcs.toml
+--release`` then gave SIGNOFF PASS with nothing pending, and ``make views`` on the same
+build wrote the hand-off views and passed every read-back (run record signoff_08 in
+runs/). Commits after f4155ab change documents and run records only.
+
+The RTL is that of release 1.0, frozen at 99a1d4d, and synthesis gives the same
+netlist. What changed since release 1.0:
+
+- Both modes' constraints limit the transition at every clock-tree pin to 0.30 ns
+  (derived in the floorplan notes, Clock transition), and the layout flow builds the
+  trees to 95% of it. The clk_cfg balance uses clkbuf_8 in place of clkbuf_2. The worst
+  clock-tree pin at ss_100C_1v60 went from 0.508 to 0.271 ns (run record clock_02).
+- The own clock-slew check holds every pin of every clock tree to that limit at the
+  three corners in both modes, and fails where the constraints set none.
+- The GDS holds only layers and datatypes that the kit names. The merge no longer
+  streams the placement blockages onto 14/0, and ``make views`` fails on any other
+  layer.
+- ``make signoff`` proves the netlist of the final layout equal to the RTL with the
+  equivalence checker, in functional mode with scan held.
+- The layout picture leaves out the supply pins, whose markers drew a light band from
+  the south to the north edge at x = 1,510 um.
+
+The clean run and the release run of signoff_08:
+
+.. code-block:: text
+
+   SIGNOFF PASS siarnaq_pcs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS siarnaq_pcs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+We compared the layout with release 1.0's in signoff_08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_07 (fa19229)
+     - signoff_08 (f4155ab)
+   * - setup slack, func and shift, ss_100C_1v60 (ns)
+     - +1.231, +1.762
+     - +1.299, +3.409
+   * - hold slack, ff_n40C_1v95 (ns)
+     - +0.082
+     - +0.078
+   * - clk_core insertion and skew, ss_100C_1v60 (ns)
+     - 3.177, 0.491
+     - 3.158, 0.486
+   * - sign-off clock-pin slew at the registers, tt_025C_1v80
+     - 120.9 ps
+     - 143.5 ps
+   * - sign-off power and static IR drop, ss_100C_1v60
+     - 102.07 mW, 5.50 mV
+     - 101.18 mW, 5.49 mV
+   * - idle against workload power, ss_100C_1v60
+     - 13.4% (12.0% at tt_025C_1v80)
+     - 13.0% (11.5% at tt_025C_1v80)
+   * - synthesized cells, cell area (um2)
+     - 41,144, 532,288
+     - 41,144, 530,734
+   * - final netlist proved against the RTL
+     - not run
+     - all 551 compare points
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout of commit fa19229, and its figures are those of run record
+signoff_07. That run was ``make signoff`` with the record option, which writes a new
+``runs/signoff.csv`` and compares nothing, followed by the release run on the same
+build, which compared the figures with that new file. The file was committed later, in
+270b432. fa19229 itself holds the record of signoff_05, whose figures lie outside the
+record check's 2% of that layout's (setup slack +0.295 against +1.231 ns, 39,353
+against 41,144 cells), so a plain ``make signoff`` on a clean checkout of fa19229 fails
+the record check. Release 1.1 carries its own record.
+
+The RTL is frozen at commit 99a1d4d. It moved there from 0d3d843 for one fix in the
+blender, for which a failing testbench case gave the reason (R2-20 in the design
+review record).
+
+The record run and the release run of signoff_07:
+
+.. code-block:: text
+
+   SIGNOFF PASS siarnaq_pcs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS siarnaq_pcs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_05 (f42ae4c)
+     - signoff_07 (fa19229)
+   * - setup slack, func and shift, ss_100C_1v60 (ns)
+     - +0.295, +2.953
+     - +1.231, +1.762
+   * - hold slack, ff_n40C_1v95 (ns)
+     - +0.093
+     - +0.082
+   * - clk_core insertion and skew, ss_100C_1v60 (ns)
+     - 3.471, 0.543
+     - 3.177, 0.491
+   * - sign-off power and static IR drop
+     - 107.11 mW, 0.28% at tt_025C_1v80
+     - 102.07 mW, 0.34% (5.50 mV) at ss_100C_1v60
+   * - mutants caught (all, control)
+     - 26 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+   * - coverage (lines, branches)
+     - 97.8%, 94.9%
+     - 97.97%, 95.37%
+   * - synthesized cells, without the macros
+     - 39,353
+     - 41,144
+   * - die (um), cell area (um2)
+     - 3,013 x 1,883, 523,150
+     - 3,018 x 1,886, 532,288
