@@ -51,6 +51,9 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
    * - FFT lanes
      - 1
      - 2
+   * - ID (0x000)
+     - 0x5043_5301
+     - 0x5043_5302 from release 1.4
    * - estimate refresh, and cycles per estimate in the workload run
      - every 8 lines, 2,445 cycles
      - every 4 lines, 1,274 cycles
@@ -101,8 +104,29 @@ one-lane grade refreshes every 8 lines. Its die is 3.5% smaller (5.692 against
 In function at the ports the grades differ only in the estimate stream's rate, a
 packet every 4 lines in place of every 8, and in when a new shift reaches the pixel
 stream (from output line T + 5 in place of T + 9 for trigger line T, Siarnaq-PCS
-interface specification, Events that meet). ID reads 0x5043_5301 in both, so software
-cannot tell the grades apart by a register and must know which one the chip holds.
+interface specification, Events that meet), and in the value of ID.
+
+Software tells the grades apart by a read of ID at 0x000, whose bits 3:0 give the
+number of FFT lanes. The one-lane grade reads 0x5043_5301. The two-lane grade reads
+0x5043_5302 from release 1.4, whose metal-only ECO changed it. In release 1.3 both
+grades read 0x5043_5301, so software on a chip with release 1.3's two-lane layout
+must know which grade it holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID bits
+     - field
+     - value
+   * - 31:8
+     - block code
+     - 0x504353
+   * - 7:4
+     - revision
+     - 0
+   * - 3:0
+     - FFT lanes
+     - 1 or 2
 
 A chip takes every view from one grade. The names differ so that a library holding
 both, or a hand-off that mixed one grade's LEF with the other's GDS, fails by name

@@ -149,8 +149,8 @@ Bits not listed read as zero and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x5043_5301
-     - block identifier and revision
+     - by grade, below
+     - [3:0] FFT lanes, [7:4] revision, [31:8] block code
    * - 0x004
      - CTRL
      - RW
@@ -211,6 +211,29 @@ Bits not listed read as zero and ignore writes.
      - RW
      - 0
      - [14:0] min_peak (unsigned). An estimate is flagged no_estimate when its peak value (signed) is at most min_peak. Release 1.2.
+
+ID is a constant of the grade, which tells software how many FFT lanes the block
+holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:8
+     - block code
+     - 0x504353
+   * - 7:4
+     - revision
+     - 0
+   * - 3:0
+     - FFT lanes
+     - 1 or 2
+
+The one-lane grade (siarnaq_pcs) reads 0x5043_5301. The two-lane grade
+(siarnaq_pcs_lanes2) reads 0x5043_5302 from release 1.4. In release 1.3 it read
+0x5043_5301, the one-lane value.
 
 An address from 0x034 up, or one whose bits 1:0 are not zero, is answered with SLVERR
 on both channels. Such a write changes nothing and such a read returns zero. In release
