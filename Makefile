@@ -84,10 +84,11 @@ $(FLOW_BUILD)/outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl
 $(RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/outline.mk $(FLOORPLAN_HOOKS)
 	$(FLOW) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl \
+		flow/spares.tcl
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl flow/tie_padding.tcl
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(FLOW_BUILD)/floorplan.def: $(RESULTS)/2_floorplan.odb flow/export.tcl
@@ -99,13 +100,13 @@ $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v &: $(RESULTS)/3_place.odb flow/e
 floorplan: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.def
 place: $(RESULTS)/3_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/tie_padding.tcl
 	$(FLOW) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/post_global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/post_global_route.tcl flow/tie_padding.tcl
 	$(FLOW) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/tie_padding.tcl
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO stage repairs what the routed wires leave, and stands in the place of
@@ -154,6 +155,9 @@ include eco/peak_min.mk
 
 # The two-lane grade of release 1.3.
 include lanes2/lanes2.mk
+
+# The two-lane grade's ID change of release 1.4, on its layout with spares.
+include eco/lanes2_id.mk
 
 # EQUIVALENCE
 

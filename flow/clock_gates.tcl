@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
+if {[info exists ::env(FLOW_TIE_PADDING)]} {
+    source [file join [file dirname [info script]] tie_padding.tcl]
+}
+
 # TRUNK PATH
 
 # The clk_core trunk runs north from its pin in the channel east of the keep-out,

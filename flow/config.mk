@@ -61,8 +61,19 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# Spare islands after global placement (spares.tcl), where a grade sets a pitch
+export FLOW_SPARE_PITCH ?= 0
+export FLOW_SPARE_HALO ?= 5
 export POST_PDN_TCL = $(FLOW_DIR)/grid_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# A grade with spare tie cells pads conb_1 before each legalization.
+ifneq ($(FLOW_TIE_PADDING),)
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tie_padding.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/tie_padding.tcl
+export FLOW_TIE_PADDING
+endif
 
 # CLOCK TREE
 

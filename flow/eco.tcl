@@ -2,6 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+if {[info exists ::env(FLOW_TIE_PADDING)]} {
+    source [file join [file dirname [info script]] tie_padding.tcl]
+}
+
 # PARASITICS
 
 # The routed database is timed on its global-route estimates. Extracted again after

@@ -43,9 +43,10 @@ lanes2-src: $(LANES2_SRC)/applied
 # with its top, design description and settings. The top's LANES default is the
 # lane count, so synthesis gives it none. Its first global route overflowed by 8
 # tracks at four macro and keep-out corners, which soft blockages of 60 um at
-# every such corner cleared.
+# every such corner cleared. From release 1.4 the grade carries spare islands on a
+# 200 um grid, and its tie cells are padded.
 LANES2_SETTINGS = TOP=$(LANES2_TOP) FLOW_BUILD=$(LANES2_FLOW_BUILD) DESIGN_JSON=$(LANES2_JSON) LANES=2 DESIGN_LANES= \
-	OWN_BUILD=$(LANES2)/own_checks FLOW_CORNER_SIDE=60
+	OWN_BUILD=$(LANES2)/own_checks FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_TIE_PADDING=1
 LANES2_MAKE = $(MAKE) --no-print-directory $(LANES2_SETTINGS)
 
 lanes2-synth: $(LANES2_SRC)/applied
