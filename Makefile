@@ -174,8 +174,11 @@ check_floorplan = CHECK_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" CHECK_DEF=$(1) CHECK_ST
 	$(PNR_RUN) scripts/check_floorplan.tcl
 
 # The check also runs on a copy with one macro turned and on one with a signal wire
-# across the sensor corridor, which it must refuse.
-check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def scripts/corridor_wire.py
+# across the sensor corridor, which it must refuse. Spares are known by name alone,
+# so the check and the flow's constraint check after placement must refuse an
+# ordinary scan flop tied off like a spare, and where the layout holds spares, the
+# check must refuse a spare set beside a macro.
+check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def scripts/corridor_wire.py scripts/spare_copies.py
 	$(call check_floorplan,$(FLOW_BUILD)/floorplan.def,floorplan)
 	$(call check_floorplan,$(FLOW_BUILD)/placed.def,placed)
 	sed 's/\(- u_delay_a[./]u_macro .*\) FS ;/\1 N ;/' $(FLOW_BUILD)/floorplan.def > $(FLOW_BUILD)/turned_macro.def
@@ -184,6 +187,17 @@ check-floorplan: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/placed.def scripts/co
 	python3 scripts/corridor_wire.py $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/corridor_wire.def
 	! $(call check_floorplan,$(FLOW_BUILD)/corridor_wire.def,placed) > $(FLOW_BUILD)/corridor_wire.log 2>&1
 	grep -q "^FAIL wires: .* has a shape on met3 .* in the keep-out or corridor" $(FLOW_BUILD)/corridor_wire.log
+	python3 scripts/spare_copies.py $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/tied_flop.def tied-flop
+	! $(call check_floorplan,$(FLOW_BUILD)/tied_flop.def,placed) > $(FLOW_BUILD)/tied_flop.log 2>&1
+	grep -q "^FAIL scan: tied_flop is on no chain" $(FLOW_BUILD)/tied_flop.log
+	! $(call own_timing,ss_100C_1v60,func) OWN_DEF=$(FLOW_BUILD)/tied_flop.def OWN_PARASITICS=placement \
+		$(PNR_RUN) scripts/placed_checks.tcl > $(FLOW_BUILD)/tied_flop_placed.log 2>&1
+	grep -q "^FAIL place checks: constraints: [0-9]* unconstrained or unclocked: tied_flop/CLK" $(FLOW_BUILD)/tied_flop_placed.log
+	if grep -q -m 1 '^    - spare_' $(FLOW_BUILD)/placed.def; then \
+		python3 scripts/spare_copies.py $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/spare_halo.def halo && \
+		! $(call check_floorplan,$(FLOW_BUILD)/spare_halo.def,placed) > $(FLOW_BUILD)/spare_halo.log 2>&1 && \
+		grep -q "^FAIL spares: spare_[0-9]*_[0-9]*_nand0 lies within [0-9.]* um of " $(FLOW_BUILD)/spare_halo.log; \
+	fi
 
 # PICTURE
 

@@ -20,6 +20,8 @@ proc um {value} {
     expr {double($value) / $dbu}
 }
 
+source [file join [file dirname [info script]] netlist_walk.tcl]
+
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
@@ -34,21 +36,39 @@ if {abs($aspect - 1.6) > 0.005} { fault "outline: aspect ratio [format %.4f $asp
 # UTILIZATION
 
 # At the floorplan the synthesized cells and the macros fill 45% of the core. Taps
-# and fill are not counted.
+# and fill are not counted. Spare cells fill the core too, but their area stands
+# apart from the cells of the function.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+        lappend spares $inst
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
 puts "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2)"
+set islands [dict create]
+set spare_flops 0
+foreach inst $spares {
+    if {![regexp {^(spare_\d\d_\d\d)_[a-z]+[0-9]?$} [$inst getName] -> island]} {
+        fault "spares: [$inst getName] is not named spare_<col>_<row>_<kind>"
+        continue
+    }
+    dict set islands $island 1
+    if {[$inst findITerm CLK] ne "NULL"} { incr spare_flops }
+}
+puts [format "spares: %d cells in %d islands, %d of them flops, %.0f um2, %.2f%% of the core" \
+    [llength $spares] [dict size $islands] $spare_flops $spare_area [expr {100.0 * $spare_area / $core_area}]]
 if {$stage eq "floorplan" && abs($utilization - 45.0) > 0.5} {
     fault "utilization: [format %.1f $utilization]% at the floorplan, not 45%"
 }
@@ -306,6 +326,43 @@ if {[dict exists $pin_place clk_core]} {
     }
 }
 
+# SPARE CELLS
+
+# Spares keep clear of every placement blockage, soft ones included, and of the
+# macros by the flow's spare halo. Cells of the function may stand there. The
+# placed layout also carries the macros' placement halos as blockages, which the
+# routed one has lost, so the spare halo alone stands for them on both.
+if {[llength $spares]} {
+    if {[info exists ::env(FLOW_SPARE_HALO)]} {
+        set spare_halo $::env(FLOW_SPARE_HALO)
+    } elseif {![regexp -line {^export FLOW_SPARE_HALO \?= (\S+)$} [read [open $::env(CHECK_FLOW_CONFIG)]] -> spare_halo]} {
+        set spare_halo ""
+        fault "spares: no spare halo in $::env(CHECK_FLOW_CONFIG)"
+    }
+    foreach inst $spares {
+        if {![$inst isPlaced]} {
+            fault "spares: [$inst getName] is not placed"
+            continue
+        }
+        set box [$inst getBBox]
+        foreach blockage [$block getBlockages] {
+            if {[$blockage getInstance] ne "NULL"} continue
+            set closed [$blockage getBBox]
+            if {[overlaps $box [um [$closed xMin]] [um [$closed yMin]] [um [$closed xMax]] [um [$closed yMax]]]} {
+                fault "spares: [$inst getName] lies in the placement blockage at [lmap value [list [$closed xMin] [$closed yMin] [$closed xMax] [$closed yMax]] {um $value}]"
+            }
+        }
+        if {$spare_halo eq ""} continue
+        foreach macro $macros {
+            set closed [$macro getBBox]
+            if {[overlaps $box [expr {[um [$closed xMin]] - $spare_halo}] [expr {[um [$closed yMin]] - $spare_halo}] \
+                    [expr {[um [$closed xMax]] + $spare_halo}] [expr {[um [$closed yMax]] + $spare_halo}]]} {
+                fault "spares: [$inst getName] lies within $spare_halo um of [$macro getName]"
+            }
+        }
+    }
+}
+
 # ROUTING LAYERS
 
 # Signals use met1 to met4, and the flow is set to route no higher. Pins were
@@ -370,6 +427,7 @@ proc next_link {net} {
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[is_spare $inst]} continue
     if {[string match sky130_fd_sc_hd__s*df* $master]} {
         lappend scan_flops [$inst getName]
     } elseif {[regexp {^sky130_fd_sc_hd__e?df} $master]} {

@@ -24,6 +24,10 @@ proc is_inverter {inst} { regexp {inv} [[$inst getMaster] getName] }
 
 proc is_clock_gate {inst} { regexp {dlclkp} [[$inst getMaster] getName] }
 
+# Spare cells are known by their name alone, never by how they are wired, because
+# a cell in a spare's state can as well be a fault.
+proc is_spare {inst} { string match spare_* [$inst getName] }
+
 # The clock port behind a clock pin, the clock gates on the way, nearest first,
 # and the number of inversions. Any other driver leaves the port empty.
 proc clock_source {iterm} {
