@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
+puts "clock regions: $spare_flops spare flops, left out of the sinks"
 
 # NAMED EXCHANGE FLOPS
 

@@ -57,12 +57,17 @@ proc data_reach {nets direction} {
 
 # Flop clock pins and SRAM clock pins, each with its clock port and region. A
 # region is named after its regional gate's wrapper, "local" behind other gates
-# alone, or "free" on the bare trunk.
+# alone, or "free" on the bare trunk. Spare flops are counted apart and left out.
 set sinks {}
 set unclocked 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set pins {}
+    if {[is_spare $inst]} {
+        if {[regexp {__s?e?df} [$master getName]]} { incr spare_flops }
+        continue
+    }
     if {[$master isBlock]} {
         foreach name {clk0 clk1} {
             set iterm [$inst findITerm $name]

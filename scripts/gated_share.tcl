@@ -39,6 +39,8 @@ dict for {key count} $counts {
     }
 }
 
+puts "spares: $spare_flops flops, left out of the counts"
+
 if {!$total || $unclocked} {
     puts "FAIL gated share: $total clk_core sinks found, $unclocked clock pins reach no clock port"
     exit 1

@@ -49,6 +49,17 @@ $(OWN_LAYOUT): FORCE
 .PHONY: FORCE
 FORCE:
 
+# SPARE STATE
+
+# Spares are known by their name alone. Every check that walks flops must refuse a
+# copy with an ordinary scan flop in a spare flop's state: each input on the net of
+# a tie cell of its own, and its output open.
+OWN_TIED_FLOP = $(OWN_BUILD)/spares/tied_flop.def
+
+$(OWN_TIED_FLOP): $(OWN_DEF) $(OWN_LAYOUT) scripts/spare_copies.py
+	mkdir -p $(dir $@)
+	python3 scripts/spare_copies.py $(abspath $(OWN_DEF)) $@ tied-flop
+
 # NETLIST
 
 # The testbench sets the top's LANES, which the netlist no longer has, so the copy
@@ -75,7 +86,7 @@ SCAN_MODELS = $(BENCH_MODELS) $(OWN_BUILD)/benches/scan_shift_bench.sv
 scan_lengths = $$(awk '{printf "+length%d=%d +invert%d=%d ", $$1, $$3, $$1, $$4}' $(SCAN_BUILD)/chains.txt)
 
 check-scan-shift: SIM_THREADS = $(THREADS)
-check-scan-shift: $(OWN_BUILD)/netlist/$(TOP).v $(SCAN_MODELS) scripts/scan_chains.tcl
+check-scan-shift: $(OWN_BUILD)/netlist/$(TOP).v $(SCAN_MODELS) scripts/scan_chains.tcl $(OWN_TIED_FLOP)
 	@mkdir -p $(SCAN_BUILD)
 	@$(own_layout) SCAN_CHAINS_FILE=$(SCAN_BUILD)/chains.txt $(PNR_RUN) scripts/scan_chains.tcl > $(SCAN_BUILD)/chains.log 2>&1; \
 	status=$$?; grep -h '^scan chains:' $(SCAN_BUILD)/chains.log | head -20; $(call own_verdict,$(SCAN_BUILD)/chains.log,scan chains)
@@ -91,6 +102,11 @@ check-scan-shift: $(OWN_BUILD)/netlist/$(TOP).v $(SCAN_MODELS) scripts/scan_chai
 	@! $(call sim_binary,scan_shift_bench,$(SCAN_BUILD)/cut) $(scan_lengths) > $(SCAN_BUILD)/cut_shift.log 2>&1
 	@grep -q '^FAIL scan shift' $(SCAN_BUILD)/cut_shift.log
 	@echo "scan chains and shift: both refuse a copy with the first scan data pin cut"
+	@! OWN_LEFS="$(OWN_LEFS)" OWN_DEF=$(OWN_TIED_FLOP) SCAN_CHAINS_FILE=$(SCAN_BUILD)/tied_flop_chains.txt \
+		$(PNR_RUN) scripts/scan_chains.tcl > $(SCAN_BUILD)/tied_flop.log 2>&1
+	@grep -q '^FAIL scan chains' $(SCAN_BUILD)/tied_flop.log
+	@grep -q '^scan chains: 1 of [0-9]* scan flops are on no chain' $(SCAN_BUILD)/tied_flop.log
+	@echo "scan chains: refuses a copy with an ordinary flop tied off like a spare and on no chain"
 
 # RESET OUTPUTS
 
@@ -132,7 +148,7 @@ check-reset-outputs: $(OWN_BUILD)/netlist/$(TOP).v $(RESET_MODELS) $(OWN_RTL_FIL
 # B's gate sits in a generate block and exists only in the two-lane grade.
 GATED_BUILD = $(OWN_BUILD)/gated
 
-check-gated-share: $(OWN_DEF) scripts/gated_share.tcl scripts/clock_sinks.tcl
+check-gated-share: $(OWN_DEF) scripts/gated_share.tcl scripts/clock_sinks.tcl $(OWN_TIED_FLOP)
 	@mkdir -p $(GATED_BUILD)
 	@$(own_layout) $(PNR_RUN) scripts/gated_share.tcl > $(GATED_BUILD)/share.log 2>&1; \
 	status=$$?; grep -h -v '^\[\|^read \|^generated-by\|^\(PASS\|FAIL\) ' $(GATED_BUILD)/share.log; $(call own_verdict,$(GATED_BUILD)/share.log,gated share)
@@ -142,6 +158,9 @@ check-gated-share: $(OWN_DEF) scripts/gated_share.tcl scripts/clock_sinks.tcl
 	@grep -q '^FAIL gated share' $(GATED_BUILD)/renamed.log
 	@lanes="lane A"; grep -q -m 1 ' ungated_lane_b ' $(GATED_BUILD)/renamed.def && lanes="lane A, lane B"; \
 	echo "gated share: refuses a copy with the $$lanes, cross-power and histogram gates renamed"
+	@! OWN_LEFS="$(OWN_LEFS)" OWN_DEF=$(OWN_TIED_FLOP) $(PNR_RUN) scripts/gated_share.tcl > $(GATED_BUILD)/tied_flop.log 2>&1
+	@grep -q '^FAIL gated share: .*, 1 clock pins reach no clock port' $(GATED_BUILD)/tied_flop.log
+	@echo "gated share: refuses a copy with an ordinary flop tied off like a spare, its clock pin on a tie net"
 
 # CLOCK TIMING
 
@@ -189,9 +208,24 @@ define clock_sessions
 	test $$status -eq 0 -a $$verdict -eq 0
 endef
 
+# The copy with a flop tied off like a spare is timed in one session on placement
+# estimates, since the extracted parasitics belong to the layout itself. Where the
+# layout holds spares, a copy with them renamed is timed on those parasitics.
 check-clock-regions: $(OWN_DEF) $(OWN_SPEFS) $(SRAM_LIBS) scripts/clock_regions.tcl scripts/clock_sinks.tcl \
-		scripts/timing_setup.tcl scripts/clock_verdict.tcl
+		scripts/timing_setup.tcl scripts/clock_verdict.tcl $(OWN_TIED_FLOP)
 	$(call clock_sessions,clock_regions,clock regions,$(CLOCK_BUILD)/clock_regions.rpt)
+	@rm -f $(CLOCK_BUILD)/tied_flop.rows
+	@! $(call own_timing,ss_100C_1v60,func) OWN_DEF=$(OWN_TIED_FLOP) OWN_PARASITICS=placement \
+		CLOCK_ROWS_FILE=$(CLOCK_BUILD)/tied_flop.rows $(PNR_RUN) scripts/clock_regions.tcl > $(CLOCK_BUILD)/tied_flop.log 2>&1
+	@grep -q '^FAIL clock regions (ss_100C_1v60, func): 1 clock pins reach no port' $(CLOCK_BUILD)/tied_flop.log
+	@echo "clock regions: refuses a copy with an ordinary flop tied off like a spare, its clock pin on a tie net"
+	@if [ -n "$(OWN_SPEFS)" ] && grep -q -m 1 '^    - spare_' $(abspath $(OWN_DEF)); then \
+		sed 's/\bspare_/unspared_/g' $(abspath $(OWN_DEF)) > $(CLOCK_BUILD)/unspared.def && \
+		! $(call own_timing,ss_100C_1v60,func) OWN_DEF=$(CLOCK_BUILD)/unspared.def CLOCK_ROWS_FILE=$(CLOCK_BUILD)/unspared.rows \
+			$(PNR_RUN) scripts/clock_regions.tcl > $(CLOCK_BUILD)/unspared.log 2>&1 && \
+		grep -q '^FAIL parasitics: .* leaves [0-9]* drivers unannotated' $(CLOCK_BUILD)/unspared.log && \
+		echo "clock regions: refuses a copy with the spares renamed, whose open outputs leave too many drivers unannotated"; \
+	fi
 
 # Every clock-tree pin is held to the constraints' clock-path limit at every corner
 # and mode. The same layout with the limit cut to 0.10 ns must fail.
@@ -251,10 +285,10 @@ power_ratio = OWN_POWER_JUDGED=$(POWER_JUDGED) OWN_POWER_REPORTED=$(POWER_REPORT
 
 # The ratio must also refuse a slow-corner idle figure raised to the workload's,
 # and a missing slow-corner idle figure, while the typical pair stays as it is.
-check-idle-power: scripts/power_ratio.tcl
+check-idle-power: scripts/power_ratio.tcl $(OWN_TIED_FLOP)
 	@$(MAKE) --no-print-directory -j2 $(POWER_FIGURES)
 	@$(call power_ratio,$(POWER_FIGURES)) > $(POWER_BUILD)/ratio.log 2>&1; \
-	status=$$?; grep -h 'flops of' $(POWER_BUILD)/$(POWER_JUDGED)/idle_power_power.log; \
+	status=$$?; grep -h 'flops of\|: spares ' $(POWER_BUILD)/$(POWER_JUDGED)/idle_power_power.log; \
 	grep -v '^\(PASS\|FAIL\) ' $(POWER_BUILD)/ratio.log; \
 	$(call own_verdict,$(POWER_BUILD)/ratio.log,idle power)
 	@mkdir -p $(POWER_BUILD)/raised
@@ -268,6 +302,12 @@ check-idle-power: scripts/power_ratio.tcl
 		> $(POWER_BUILD)/missing.log 2>&1
 	@grep -q '^FAIL idle power: no figures of the idle_power run at $(POWER_JUDGED)' $(POWER_BUILD)/missing.log
 	@echo "idle power: refuses a raised and a missing idle figure at $(POWER_JUDGED)"
+	@mkdir -p $(POWER_BUILD)/tied_flop
+	@! $(call own_timing,$(POWER_JUDGED),func) OWN_DEF=$(OWN_TIED_FLOP) OWN_PARASITICS=placement OWN_RUN=idle_power \
+		OWN_SAIF=$(POWER_BUILD)/idle_power.saif OWN_SAIF_SCOPE=activity_bench/bench/dut \
+		OWN_POWER_FILE=$(POWER_BUILD)/tied_flop/idle_power.power $(PNR_RUN) scripts/power.tcl > $(POWER_BUILD)/tied_flop.log 2>&1
+	@grep -q '^FAIL power (idle_power): 1 clock pins reach no clock port' $(POWER_BUILD)/tied_flop.log
+	@echo "idle power: refuses a copy with an ordinary flop tied off like a spare, its clock pin on a tie net"
 
 # FINAL FLOORPLAN
 
@@ -275,7 +315,7 @@ check-idle-power: scripts/power_ratio.tcl
 check-final-floorplan: $(OWN_DEF)
 	@mkdir -p $(OWN_BUILD)
 	@$(call check_floorplan,$(abspath $(OWN_DEF)),placed) > $(OWN_BUILD)/floorplan.log 2>&1; \
-	status=$$?; grep -h '^FAIL\|^utilization' $(OWN_BUILD)/floorplan.log | head -20; \
+	status=$$?; grep -h '^FAIL\|^utilization\|^spares' $(OWN_BUILD)/floorplan.log | head -20; \
 	if [ $$status -eq 0 ] && grep -q 'floorplan check (placed): passed' $(OWN_BUILD)/floorplan.log; then \
 		echo "PASS final floorplan: $$(grep -h '^utilization' $(OWN_BUILD)/floorplan.log)"; \
 	else \

@@ -49,8 +49,13 @@ puts [format "power (%s, %s): standard cells %.3f mW, of which leakage %.3f mW, 
 
 # REGIONS
 
-# Flop power by clock region, which shows what stays clocked in the idle run.
+# Flop power by clock region, which shows what stays clocked in the idle run. A
+# flop of the function that no clock port reaches would fall out of every region.
 source [file join [file dirname [info script]] clock_sinks.tcl]
+if {$unclocked} {
+    puts "FAIL power ($::env(OWN_RUN)): $unclocked clock pins reach no clock port"
+    exit 1
+}
 set by_region [dict create]
 foreach sink $sinks {
     lassign $sink inst pin kind clock region
@@ -61,3 +66,17 @@ foreach sink $sinks {
 foreach key [lsort [dict keys $by_region]] {
     puts [format "power (%s, %s): flops of %-22s %8.3f mW" $::env(OWN_RUN) $corner $key [dict get $by_region $key]]
 }
+
+# SPARES
+
+# Spare cells are powered, so they stay in the standard-cell figure, and are shown
+# apart here.
+set spare_cells 0
+set spare_power 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst]} continue
+    incr spare_cells
+    set spare_power [expr {$spare_power + 1000.0 * [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_corner]] 3]}]
+}
+puts [format "power (%s, %s): spares %d cells, %d flops, %.4f mW within the standard cells" \
+    $::env(OWN_RUN) $corner $spare_cells $spare_flops $spare_power]

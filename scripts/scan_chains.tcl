@@ -67,8 +67,14 @@ proc data_source {inst} {
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_cfg clk_pix_a clk_pix_b}
 set groups {clk_core core clk_cfg core clk_pix_a pix_a clk_pix_b pix_b}
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    if {[is_spare $inst]} {
+        lappend spare_flops [$inst getName]
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
 }
 if {!$scan_flops} { fault "no scan flops in $::env(OWN_DEF)" }
 
@@ -139,7 +145,19 @@ foreach clock $chain_clocks index {0 1 2 3 4 5 6 7} {
 }
 close $table
 
-set chained [dict size $on_chain]
+# SPARES
+
+# Spare flops may stay off the chains, and are counted apart wherever they are.
+set chained 0
+set spares_chained 0
+dict for {name index} $on_chain {
+    if {$name in $spare_flops} {
+        incr spares_chained
+    } else {
+        incr chained
+    }
+}
+puts "spares: [llength $spare_flops] flops, $spares_chained of them on chains, left out of the count"
 if {$chained != $scan_flops} { fault "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain" }
 
 if {$faults} {
