@@ -88,6 +88,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 CTS_CELLS = clkinv_16 clkinv_8 inv_16 inv_12 inv_6 inv_4 bufinv_8 bufinv_16 buf_12 buf_6 \
 	clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 bufbuf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))}
+# Left unbounded, the tree builder lets skew grow to a tenth of the shortest period
+# (1.18 ns). A grade whose skew margin is thin bounds it with FLOW_CTS_MAX_SKEW.
+ifneq ($(FLOW_CTS_MAX_SKEW),)
+CTS_ARGS += -max_skew $(FLOW_CTS_MAX_SKEW)
+endif
 # The trees are built to 95% of the constraints' clock-path transition limit.
 export FLOW_CLOCK_TRANSITION = 0.285
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -48,9 +48,14 @@ proc spare_strip_is_free {closed left bottom right top} {
 
 # GRID
 
+# An even count of points each way keeps the grid off the die's centre lines. The
+# clk_core trunk runs up the vertical one, with the regional gates fixed on it, and
+# islands there pushed the gates and trunk buffers aside.
 set core [$block getCoreArea]
 set columns [expr {[$core dx] / $pitch}]
 set grid_rows [expr {[$core dy] / $pitch}]
+if {$columns % 2} { incr columns }
+if {$grid_rows % 2} { incr grid_rows }
 set origin_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
 set origin_y [expr {[$core yMin] + ([$core dy] - ($grid_rows - 1) * $pitch) / 2}]
 set islands 0
@@ -112,7 +117,6 @@ for {set column 0} {$column < $columns} {incr column} {
             incr cells
             set area [expr {$area + [$master getWidth] * [$master getHeight]}]
         }
-        $tie_net setDoNotTouch 1
         lappend closed [list $left [$box yMin] [expr {$left + $strip}] [$box yMax]]
         lappend centres [list [expr {($left + $place_x) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         incr islands
