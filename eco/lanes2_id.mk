@@ -90,3 +90,28 @@ lanes2-id-crossed: $(LANES2_ID_BENCH)/grade_rtl/stamp $(LANES2_ID_BENCH)/grade_b
 
 ci-lanes2-id-function: lanes2-id-src
 	signoff run signoff/$(LANES2_TOP)_id.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_lanes2_id_function
+
+# OWN CHECKS OF THE ID ECO
+
+# The ECO layout against the patched copy, its testbench and its cases, in a
+# folder of its own.
+LANES2_ID_OWN_DEF ?= $(LANES2_ID)/final/$(LANES2_TOP).def
+
+.PHONY: own-checks-lanes2-id
+own-checks-lanes2-id: $(LANES2_ID_SRC)/applied $(LANES2_ID_SYNTH)/files.f
+	$(LANES2_MAKE) $(or $(LANES2_ID_CHECKS),own-checks) OWN_BUILD=$(LANES2_ID)/own_checks \
+		OWN_DEF=$(abspath $(LANES2_ID_OWN_DEF)) OWN_RTL_FILES="$(LANES2_ID_RTL)" \
+		OWN_FILE_LIST=$(LANES2_ID_SYNTH)/files.f OWN_BENCH_FILES="$(LANES2_ID_BENCH_FILES)" \
+		OWN_BENCH_CASES=$(LANES2_ID_CASES) OWN_EXCHANGE_FLOPS="$(call lanes2_exchange_flops,$(LANES2_ID_OWN_DEF))"
+
+# PATHS THROUGH THE USED SPARES
+
+# The worst setup and hold paths through the spares that the ECO used, at the slow
+# and fast corners in both modes, on the own checks' extraction of the ECO layout.
+LANES2_ID_PATHS = $(foreach run,$(PEAK_MIN_PATH_RUNS),$(LANES2_ID)/reports/paths_$(run).rpt)
+
+.PHONY: lanes2-id-paths
+lanes2-id-paths: $(LANES2_ID_SRC)/applied
+	$(LANES2_MAKE) --no-print-directory $(LANES2_ID_PATHS) PEAK_MIN=$(LANES2_ID) OWN_BUILD=$(LANES2_ID)/own_checks \
+		OWN_DEF=$(abspath $(LANES2_ID_OWN_DEF)) ECO_PATHS_CELLS="$$(paste -sd' ' $(LANES2_ID)/eco/used.txt)"
+	@grep -h '^eco paths:' $(LANES2_ID_PATHS)

@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] .. scripts timing_setup.tcl]
 
 # PATHS THROUGH THE NEW CELLS
 
-# The worst setup and hold path through any cell of the ECO, on the extracted
+# The worst setup and hold path through any cell that the ECO added or used, on the extracted
 # parasitics of the own checks, with the worst slack of each kind first.
-set new_cells [get_cells eco_peak_min.*]
+set new_cells [get_cells $::env(ECO_PATHS_CELLS)]
+if {![llength $new_cells]} { error "eco paths: no cell matches $::env(ECO_PATHS_CELLS)" }
 set report [open $::env(ECO_PATHS_REPORT) w]
 foreach delay {max min} {
     set worst 1e30

@@ -130,4 +130,5 @@ $(PEAK_MIN)/reports/paths_%.rpt: $(PEAK_MIN_FINAL)/$(TOP).def eco/paths.tcl scri
 	$(MAKE) --no-print-directory $(OWN_BUILD)/spef/$$corner.spef; \
 	$(own_layout) OWN_CORNER=$$corner OWN_MODE=$$mode OWN_SDC=$(abspath constraints)/$$mode.sdc \
 		OWN_LIBS="$(OWN_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" OWN_PARASITICS=$(OWN_BUILD)/spef/$$corner.spef \
-		OWN_RC_SETUP=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_PATHS_REPORT=$@ $(PNR_RUN) eco/paths.tcl > $@.log 2>&1
+		OWN_RC_SETUP=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_PATHS_REPORT=$@ ECO_PATHS_CELLS='$(or $(ECO_PATHS_CELLS),eco_peak_min.*)' \
+		$(PNR_RUN) eco/paths.tcl > $@.log 2>&1

@@ -44,9 +44,11 @@ lanes2-src: $(LANES2_SRC)/applied
 # lane count, so synthesis gives it none. Its first global route overflowed by 8
 # tracks at four macro and keep-out corners, which soft blockages of 60 um at
 # every such corner cleared. From release 1.4 the grade carries spare islands on a
-# 200 um grid, and its tie cells are padded.
+# 200 um grid, and its tie cells are padded. The islands moved enough cells for
+# clk_core's skew to reach 0.62 ns, and a bound on the tree's skew brings it back
+# under release 1.3's (run record lanes2_03).
 LANES2_SETTINGS = TOP=$(LANES2_TOP) FLOW_BUILD=$(LANES2_FLOW_BUILD) DESIGN_JSON=$(LANES2_JSON) LANES=2 DESIGN_LANES= \
-	OWN_BUILD=$(LANES2)/own_checks FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_TIE_PADDING=1
+	OWN_BUILD=$(LANES2)/own_checks FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45
 LANES2_MAKE = $(MAKE) --no-print-directory $(LANES2_SETTINGS)
 
 lanes2-synth: $(LANES2_SRC)/applied
@@ -89,6 +91,21 @@ lanes2-pictures: $(LANES2_FINAL)/$(LANES2_TOP).def $(LANES2_FLOW_BUILD)/placed.d
 		openroad -no_splash -exit lanes2/units_picture.tcl > $(LANES2)/units.log 2>&1
 	cp $(LANES2)/routed.png doc/lanes2_layout.png
 	cp $(LANES2)/units.png doc/lanes2_units.png
+
+# RELEASE 1.4: THE ID ECO
+
+# The ECO's layout stages, run in the grade's settings.
+include eco/lanes2_id_layout.mk
+
+.PHONY: lanes2-id-final lanes2-id-compare
+lanes2-id-final: lanes2-final
+	$(LANES2_MAKE) lanes2-id-layout
+
+# Every net, cell and GDS layer of the ECO layout that differs from the base's. It
+# fails on any difference beyond the nets that the ECO changed.
+lanes2-id-compare: lanes2-id-final
+	$(LANES2_MAKE) $(abspath build/lanes2_id)/compare.txt
+	cat $(abspath build/lanes2_id)/compare.txt
 
 # The own checks and hand-off views of the grade.
 include lanes2/checks.mk lanes2/views.mk
