@@ -221,18 +221,19 @@ layout-picture: $(PEAK_MIN_FINAL)/$(TOP).def flow/picture.tcl
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
 SIGNOFF_PEAK_MIN = signoff run signoff/$(TOP)_peak_min.toml -j $(THREADS)
 SIGNOFF_LANES2 = signoff run signoff/$(LANES2_TOP).toml -j $(THREADS)
+SIGNOFF_LANES2_ID = signoff run signoff/$(LANES2_TOP)_id.toml -j $(THREADS)
 CI_LOGS = $(abspath build/ci)
 CI_THREADS ?= 3
 
-# The function checks of the three configurations and the two layouts up to
+# The function checks of the four configurations and the two layouts up to
 # global placement run side by side on CI_THREADS each, every part with its own
 # log, and every part runs even when another fails. The copies of the patched
 # sources are written first, since two parts read each. The early sign-off runs
 # need the placement.
-CI_PARTS = ci-function ci-peak-min-function ci-lanes2-function ci-place ci-lanes2-place
+CI_PARTS = ci-function ci-peak-min-function ci-lanes2-function ci-lanes2-id-function ci-place ci-lanes2-place
 .PHONY: $(CI_PARTS)
 
-ci: peak-min-src lanes2-src
+ci: peak-min-src lanes2-src lanes2-id-src
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@for part in $(CI_PARTS); do \
 		( $(MAKE) --no-print-directory $$part THREADS=$(CI_THREADS) > $(CI_LOGS)/$$part.log 2>&1; \
@@ -268,14 +269,16 @@ ci-lanes2-place: lanes2-place
 
 # SIGN-OFF
 
-# The three layouts are rebuilt as needed (release 1.1's, the ECO on it and the
-# two-lane grade), then the whole sign-off run and the project's own checks on
-# each. The one-lane grade's two configurations and the two-lane grade's run side
-# by side, each on THREADS, and every part runs even when another fails.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv, and then the parts run one after
-# the other, since each rewrites that file.
+# The four layouts are rebuilt as needed (release 1.1's, the ECO on it, the
+# two-lane grade with spares and the ID ECO on it), then the whole sign-off run and
+# the project's own checks on each. The one-lane grade's two configurations and the
+# two-lane grade's two run as two streams side by side, each on THREADS, and every
+# part runs even when another fails. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv, and then the streams run one after the other, since each run
+# rewrites that file.
 .PHONY: signoff-one-lane signoff-lanes2
-signoff: final $(FINAL)/power_sources.toml peak-min-final peak-min-synth $(PEAK_MIN_FINAL)/power_sources.toml lanes2-final
+signoff: final $(FINAL)/power_sources.toml peak-min-final peak-min-synth $(PEAK_MIN_FINAL)/power_sources.toml lanes2-final \
+		lanes2-id-final lanes2-id-synth
 	$(MAKE) --no-print-directory -j $(if $(SIGNOFF_RECORD),1,2) --output-sync=target signoff-one-lane signoff-lanes2
 
 signoff-one-lane:
@@ -292,6 +295,10 @@ signoff-lanes2:
 	$(SIGNOFF_LANES2) $(SIGNOFF_RECORD) -D power_sources=$(LANES2_FINAL)/power_sources.toml \
 		--out build/signoff/$(LANES2_TOP) || status=1; \
 	$(MAKE) own-checks-lanes2 || status=1; \
+	$(SIGNOFF_LANES2_ID) $(SIGNOFF_RECORD) -D power_sources=$(LANES2_ID)/final/power_sources.toml \
+		--out build/signoff/$(LANES2_TOP)_id || status=1; \
+	$(MAKE) own-checks-lanes2-id || status=1; \
+	$(MAKE) lanes2-id-compare || status=1; \
 	exit $$status
 
 # The sign-off power sources, at both ends of every routed met5 strap.
