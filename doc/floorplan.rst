@@ -435,12 +435,203 @@ enters lane B's region, as lane A's gate is on the north branch.
      - 590, 738
 
 The plan expected about 3.3 ns of clk_core insertion, 4% above release 1.1's, for the
-farthest ring macro. The own clock report on the grade's final layout gives 3.128 ns
-of insertion and 0.538 ns of skew at ss_100C_1v60, with the gated regions and the
+farthest ring macro. On release 1.3's layout the own clock report gave 3.128 ns of
+insertion and 0.538 ns of skew at ss_100C_1v60, with the gated regions and the
 clk_cfg exchange flops, and 0.266 ns at the worst clock-tree pin. Lane B's region
-holds 1,913 sinks, its gate's clock pin is reached at 1.379 ns, and it spreads by
-0.181 ns (run record signoff_10).
+holds 1,913 sinks, its gate's clock pin was reached at 1.379 ns, and it spread by
+0.181 ns (run record signoff_10). From release 1.4 the grade's tree builder is bounded
+at 0.45 ns of skew, and on the layout with spares the report gives clk_core 3.447 ns of
+insertion and 0.493 ns of skew at ss_100C_1v60 in functional mode (run record
+lanes2_03, and Spare cells below).
 
 The grid is the one-lane grade's, stretched to the outline. The grade's block draws
 106.2 mW in the two-lane workload at ss_100C_1v60, and sign-off's static analysis fed
 at the strap ends gives 5.72 mV (0.36%) (run record signoff_10).
+
+Spare cells
+-----------
+
+From release 1.4 the two-lane grade's layout carries spare cells, so that later fixes
+to the grade can be made in metal alone. They stand in islands, which are placed after
+global placement and legalized by detailed placement with the rest. The one-lane
+layouts have none.
+
+An island is a strip of 14 cells in one row, 65.1 um2 in all. Each cell is named
+spare_<col>_<row>_<kind> after the island's grid point and its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+   * - tie
+     - conb_1
+   * - inv0, inv1
+     - inv_1
+   * - nand0, nand1
+     - nand2_1
+   * - nor0, nor1
+     - nor2_1
+   * - and, or
+     - and2_1, or2_1
+   * - aoi, oai
+     - a21oi_1, o21ai_1
+   * - mux
+     - mux2_1
+   * - diode0, diode1
+     - diode_2
+
+Every input pin of an island, the diodes' included, is on the island's net
+spare_<col>_<row>_lo, which the conb_1's LO pin drives. The HI pin and every output
+are left open. The cells are dont_touch, so that timing repair leaves them. The tie
+nets are not, because the ECO must take a spare's input off its tie net, and a
+dont_touch tie net stopped the ECO at its first disconnect. The checks and the
+ECO find the spares by their name and in no other way.
+
+Grid
+~~~~
+
+The islands stand on a grid of 200 um pitch, centred on the core. Its count of points
+is rounded up to an even number each way, 16 x 10 on the grade's core, so the columns
+fall half a pitch either side of the die's vertical centre line and none lies on it.
+The clk_core trunk runs up that line with the regional gates fixed on it. The first
+grid had 15 x 9 points, and its middle column put islands on the trunk beside the
+gates (Clock tree below).
+
+Where a point falls on a macro, a placement blockage, a macro's halo or a gap between
+rows, the island goes to the nearest row strip within half a pitch that is clear of
+them all. The keep-out, the soft corner blockages and the placer's 40 um macro halos
+count as blockages, and the spare halo keeps islands 5 um from every macro, which is
+the rows' own cut from the macros. Where no strip within half a pitch is clear, the
+point stays empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first grid, 15 x 9
+     - final grid, 16 x 10
+   * - islands
+     - 87
+     - 100
+   * - moved off their point, points without room
+     -
+     - 29, 60
+   * - cells
+     - 1,218
+     - 1,400
+   * - area
+     - 5,660.4 um2
+     - 6,506.2 um2
+
+On a full grid no point of the rows would lie more than half a diagonal, 141 um, from
+an island. Where islands moved or points stayed empty the reach is longer. Every
+point of the rows that is clear of blockages and of the placer's 40 um macro halos
+lies within 180.8 um of an island's centre. Counting every row point, the ring gaps
+and edge channels inside those halos included, the farthest lies 483.4 um away. The
+placement step prints both figures (run record lanes2_03).
+
+Pitch
+~~~~~
+
+The pitch follows from what an ECO net can afford. On a 200 um grid a spare gate
+drives at most about 200 um of wire (Manhattan, 141 um straight) back to the path that
+it mends. In the platform's RC, met1 and met2 carry 0.17 and 0.14 fF/um and
+0.89 ohm/um, so 200 um of wire is about 30 fF, and its own RC delay is negligible. A
+nand2_1 at ss_100C_1v60 with an input slew of 0.22 ns takes 0.18 ns at 4.3 fF and
+about 0.43 ns at 30 fF. A one-gate fix with a leg out to the island and a leg back
+therefore costs about 0.5 ns at the slow corner, and a 400 um pitch would cost about
+0.9 ns.
+
+Against release 1.3's worst clk_core setup slack of +1.185 ns, a fix of about 0.5 ns
+fits and one of about 0.9 ns leaves little, and clk_cfg's 26.7 ns period takes either.
+With spares and the bounded tree the worst clk_core path reads about +0.48 ns (Clock
+tree below), so a fix on the slowest clk_core paths would not fit at any pitch and
+must be judged against its own path's slack. Where the nearest island is farther than
+141 um, as it is for open rows up to 180.8 um away, the cost lies between the two
+figures above.
+
+Mix
+~~~
+
+The mix covers the ID change of release 1.4 and a typical one-gate fix. The ID change
+needs seven gates (two NOR2, a NAND2, an inverter, an OR2, an AND2 and a MUX2) and both
+diodes, all from one island, and leaves an inverter, a NAND2, the AOI21 and the OAI21
+unused. A one-gate fix inverts a term, gates it with another (NAND2, NOR2, AND2, OR2),
+adds a term to an AND-OR (AOI21, OAI21) or selects between two (MUX2). The diodes mend
+an antenna on a long new wire without a new cell, which the ECO needed on one net.
+
+Islands hold no flop. A spare flop with its clock tied is an unclocked register, which
+the flow's constraint check after placement and sign-off's constrained check refuse,
+and one hung on a clock tree would load trees whose skew margin is thin. No run was
+made with spare flops in the layout. The checks were shown to accept named spare
+flops on test layouts and to fail an ordinary flop tied off the same way (Siarnaq-PCS
+own checks). A fix that needs a new register is therefore a functional ECO, with new
+base layers, as release 1.2's PEAK_MIN was (R4-1 in the design review record).
+
+Tie cell padding
+~~~~~~~~~~~~~~~~
+
+A conb_1 that abuts some cells (o21ai_0, and3_1) breaks the kit's npc.2 rule, and a DRC
+fault in the base layers cannot be mended by a later metal-only change. Every conb_1
+of the grade is therefore padded by one site on each side before detailed placement,
+before the clock tree, before global and detailed routing and in the ECO stage, and
+the island keeps a free site on each side of its own tie cell (R4-5 in the design
+review record). The padding and the islands are settings of the grade
+(FLOW_TIE_PADDING, FLOW_SPARE_PITCH), so the one-lane layouts keep their flow. Both
+one-lane final DEFs kept their SHA-256 (bbd5a85e... and 908452cc...), rebuilt at 8
+threads after every flow change.
+
+Clock tree
+~~~~~~~~~~
+
+The islands move cells of the function, and release 1.3 left clk_core 62 ps of skew to
+its limit. The first grid raised the skew to 0.616 ns. The even grid alone brought it
+to 0.593 ns, still wider than release 1.3's. The grade therefore bounds the tree
+builder's skew at 0.45 ns (FLOW_CTS_MAX_SKEW), which the builder otherwise lets grow to
+a tenth of the shortest period. Bounds of 0.40 and 0.50 ns gave the same tree, so the
+value is not tuned to this layout. Tighter bounds, non-default rules and smaller sink
+clusters, tried on the first grid, gave 0.590 to 0.620 ns, and a bound of 0.2 ns took
+the insertion over 3.5 ns (run record lanes2_03).
+
+.. list-table:: clk_core in the own clock report at ss_100C_1v60, functional mode
+   :header-rows: 1
+
+   * - layout
+     - tree builder
+     - insertion
+     - skew
+   * - release 1.3, no spares
+     - unbounded
+     - 3.128 ns
+     - 0.538 ns
+   * - first grid, 15 x 9
+     - unbounded
+     - 3.011 ns
+     - 0.616 ns
+   * - first grid, 15 x 9
+     - bounded at 0.45 ns
+     - 3.268 ns
+     - 0.608 ns
+   * - final grid, 16 x 10
+     - unbounded
+     - 3.080 ns
+     - 0.593 ns
+   * - final grid, 16 x 10 (release 1.4)
+     - bounded at 0.45 ns
+     - 3.447 ns
+     - 0.493 ns
+
+The bound costs insertion and setup. clk_core's insertion of 3.447 ns keeps 53 ps to
+its 3.5 ns limit, and the worst clk_core setup slack, on a path of the cross-power
+multiplier, falls to about +0.48 ns in the own timing at ss_100C_1v60, against about
++1.16 ns before.
+
+Utilization
+~~~~~~~~~~~
+
+The 1,400 spare cells hold 6,506.2 um2, about 1.0% of the grade's cell area, in the
+same outline. The floorplan check counts them in the utilization, leaves them out of
+the cell area of the function and prints their count, islands, flops and area on a
+line of its own. Spares serve only later fixes. They are never counted as function
+and never used to reach a size.
