@@ -8,8 +8,9 @@ budgets, and the plan was changed for every one. Rows R2-1 to R2-6 come from the
 review. Rows R2-7 to R2-20 are faults found later by reading the specification against
 the RTL, the testbench and the floorplan scripts, and rows R2-21 on are faults of
 release 1.0's sign-off flow and hand-off views. Rows ECO-1 to ECO-5 come from the
-review of the release 1.2 ECO plan (minimum peak value), and rows L2-1 to L2-4 from the
-release 1.3 plan of the two-lane grade, each in a table of its own at the end.
+review of the release 1.2 ECO plan (minimum peak value), rows L2-1 to L2-4 from the
+release 1.3 plan of the two-lane grade, and rows R4-1 to R4-5 from the release 1.4 plan
+of spare cells and a metal-only ECO, each in a table of its own at the end.
 
 The testbench runs are named by their plusargs and the case inside them, as the
 top-level testbench and the bench list of the design description hold them. The
@@ -636,3 +637,113 @@ The covering items are those of the grade's configuration,
        region, and both one-lane final DEFs rebuilt from the release commit are
        identical to release 1.2's.
 
+Release 1.4 spare cells and metal-only ECO
+------------------------------------------
+
+The plan for spare cells in the two-lane grade's layout and a metal-only ECO that makes
+the grade's ID read 0x5043_5302 (configuration siarnaq_pcs_lanes2_id) was read against
+the statement of work, the released design and the sign-off command's closing notes.
+Five faults were shown, each with a concrete case, and the plan carries their fixes.
+The covering items are those of the grade's configuration, of the ECO's,
+``signoff/siarnaq_pcs_lanes2_id.toml``, of the own checks and of run records lanes2_03
+(the layout with spares) and lanes2_04 (the ECO). Where a result comes from the release
+run, the row names run record signoff_11 and the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R4-1
+     - Each island was to hold a D flop with its clock tied low. The flow's constraint
+       check then finds about 90 unclocked register pins and stops the grade's flow
+       after placement, sign-off's constrained check needs a clean constraint report,
+       and the floorplan check and the clock-sink walk behind gated share and the clock
+       report count the flops as plain, unchained or unclocked.
+     - high
+     - Islands hold no flop unless a run shows the constraint checks and the clock
+       report accepting one. Every check that walks cells or flops knows spares by
+       name alone, and a damaged copy shows that an ordinary cell in the same state
+       still fails. A fix that needs a new register is a functional ECO.
+     - the flow's constraint check after placement, sign-off's constrained check, the
+       own checks with their damaged copies
+     - fixed. The islands hold no flop, and no run was made with spare flops in the
+       layout. On test layouts the checks accepted named spare flops and refused an
+       ordinary flop tied off the same way. The floorplan, constraint, scan,
+       gated-share, clock-regions and idle-power checks refuse such a copy on every
+       run (Siarnaq-PCS own checks). Sign-off's constrained check on the base layout
+       with spares is in signoff_11.
+   * - R4-2
+     - The spares stay dont_touch in the routed database, so the ECO's first
+       disconnect of a spare's input from its tie net stops, and so does the
+       connection of its output.
+     - medium
+     - The ECO clears dont_touch on the spares that it uses, and only on those, before
+       it cuts a pin.
+     - the ECO stage's log
+     - fixed in lanes2_04. The ECO clears dont_touch on the seven gates and two diodes
+       of island spare_10_09 that it uses. A first layout also held the islands' tie
+       nets dont_touch, which stopped the ECO's first disconnect, so only the cells
+       are dont_touch now.
+   * - R4-3
+     - Routing the changed nets on the routed database also moves neighbouring nets and
+       clock trunks (release 1.2's ECO moved 42 nets beyond the 267 that it routed), so
+       clock wires near the register bank shift against 62 ps of skew margin. Antenna
+       repair on the new wires inserts diodes, which are new cells and break the base
+       layers.
+     - high
+     - The changed nets are routed with every other net held as special wiring and
+       spliced into the base layout. Antennas are mended by a choice of layers or with
+       the islands' own diodes. The run record lists every net and GDS layer that
+       differs.
+     - sign-off's frozen check (base layers, clock tree, every layer from via2 up) and
+       antenna check, the own clock report, the layout comparison (``make
+       lanes2-id-compare``)
+     - fixed. The comparison finds no cell added, removed, moved or resized, 15 nets
+       changed and GDS masks changed on mcon, met1, via and met2 alone (lanes2_04).
+       Routed without a diode, bit 1's old next-state net broke met2's antenna ratio
+       (3,168 against 400). One diode raised the allowed ratio to 2,992, and both of
+       the island's diodes pass. Try runs on the ECO passed frozen (12 of 12) and
+       antenna. Frozen, antenna and the own clock report on the release layout are in
+       signoff_11.
+   * - R4-4
+     - The grade's copy holds only rtl, tb, model and tests, so a patch hunk on
+       doc/interface.rst stops the patch. Without it the interface notes still give ID
+       0x5043_5301, and a test written from them fails on the delivered grade.
+     - medium
+     - The patch holds only what the copy holds, the RTL's ID taken from LANES and the
+       testbench's expected ID. The model holds no ID. The interface specification and
+       the integration notes give the ID field and each grade's value directly.
+     - the patched copy's bench, the crossed runs (``make lanes2-id-crossed``), and the
+       interface notes read against them
+     - fixed. The patch has no model hunk, and the patched bench passes 12 of 12 runs.
+       The grade's RTL with the patched bench reads 0x50435301 against 0x50435302
+       expected, and the patched RTL with the grade's bench reads 0x50435302 against
+       0x50435301. The interface specification (Registers) and the integration notes
+       (Grades) give 0x5043_5302 for the two-lane grade.
+   * - R4-5
+     - About 90 new tie cells (conb_1) stand beside their islands' gates, among them an
+       OAI21, and detailed placement abuts other cells on their far side. A conb_1
+       abutting o21ai_0 or and3_1 breaks npc.2, and a DRC fault in the base layers
+       cannot be mended by a later metal-only change.
+     - medium
+     - Every conb_1 is padded by one site on each side before every legalization, in
+       the grade's settings only, so the one-lane layouts do not move.
+     - sign-off's drc check on the grade's base layout with spares, and both one-lane
+       final DEFs rebuilt and compared
+     - fixed. The padding applies before detailed placement, the clock tree, global
+       and detailed routing and in the ECO stage, and the island keeps a free site on
+       each side of its tie cell. Both one-lane final DEFs kept their SHA-256 after
+       every flow change. Sign-off's drc on the base layout with spares is in
+       signoff_11.
+
+The review also worked the reach of a 200 um grid (about 141 um from any point of the
+rows), the fit of the ID change in one island, the frozen table's keep list and CI's
+run time with one more part, and found them sound. The built grid has 100 islands, and
+the reach is 180.8 um in the open rows, because islands moved off closed points and
+some points had no room (Siarnaq-PCS floorplan and clocking, Spare cells).
