@@ -7,9 +7,10 @@ clocking are not among its checks. We cover them with short scripts in
 ``scripts/``, which read a final layout and the netlist written from it. ``make
 own-checks`` runs them all on release 1.1's layout
 (``build/flow/final/siarnaq_pcs.def``), ``make own-checks-peak-min`` on release 1.2's
-ECO layout and ``make own-checks-lanes2`` on the two-lane grade of release 1.3.
-``make signoff`` runs them on all three layouts after the sign-off command. The tools
-that run each step are listed in the Tools notes (Steps).
+ECO layout, ``make own-checks-lanes2`` on the two-lane grade's layout, which carries
+spare cells from release 1.4, and ``make own-checks-lanes2-id`` on the grade's ID ECO
+layout of release 1.4. ``make signoff`` runs them on all four layouts after the
+sign-off command. The tools that run each step are listed in the Tools notes (Steps).
 
 Every check prints one PASS or FAIL line with its figure and exits non-zero on a miss.
 It also fails when it cannot run: a missing file, a crash, a report line that it cannot
@@ -60,6 +61,15 @@ and fail unless the copy is refused, so a check that has stopped looking shows u
 once. ``OWN_PARASITICS=placement`` times a placed database on placement estimates. We
 used it while the routed database did not yet exist.
 
+Spare cells, which only the two-lane grade's layout holds, are known to every check by
+their instance name (``spare_*``) and never by how they are wired, because an ordinary
+cell in a spare's state, with its inputs tied and its output open, is a fault. Each
+check that walks cells or flops gives the spares a line of its own. Each also refuses
+a copy of the layout with an ordinary scan flop tied off like a spare flop, with a tie
+cell of its own on every input and the output open (``tied_flop``, written by
+``scripts/spare_copies.py``). The sections below give each check's rule and the FAIL
+line that the copy must bring.
+
 Inputs
 ------
 
@@ -69,8 +79,15 @@ layout, built from a patched copy of the sources under ``build/peak_min/src/``. 
 own-checks-peak-min`` runs the checks on it with every variable below set, so that its
 results go to a folder of their own and its RTL, reference and bench are the patched
 ones. The two-lane grade has a layout of its own, built from the grade's copy under
-``build/lanes2/src/``. ``make own-checks-lanes2`` runs the checks in the grade's build
-settings (top siarnaq_pcs_lanes2, LANES = 2) with the variables of the last column.
+``build/lanes2/src/``, which carries spare cells from release 1.4. ``make
+own-checks-lanes2`` runs the checks in the grade's build settings (top
+siarnaq_pcs_lanes2, LANES = 2) with the variables of the two-lane column.
+
+The grade's ID ECO of release 1.4 is a further layout, built on the grade's layout with
+spares from the patched copy under ``build/lanes2_id/src/``. ``make
+own-checks-lanes2-id`` runs every check on it in the grade's build settings with the
+variables of the last column, so that its RTL, reference and bench are the patched
+ones and its results go to a folder of their own.
 
 .. list-table::
    :header-rows: 1
@@ -80,24 +97,29 @@ settings (top siarnaq_pcs_lanes2, LANES = 2) with the variables of the last colu
      - release 1.1 (default)
      - release 1.2 ECO layout
      - two-lane grade
+     - two-lane ID ECO layout
    * - ``OWN_DEF``
      - every check
      - ``build/flow/final/siarnaq_pcs.def``
      - ``build/peak_min/final/siarnaq_pcs.def``
      - ``build/lanes2/flow/final/siarnaq_pcs_lanes2.def``
+     - ``build/lanes2_id/final/siarnaq_pcs_lanes2.def``
    * - ``OWN_BUILD``
      - every check, for its output
      - ``build/own_checks``
      - ``build/peak_min/own_checks``
      - ``build/lanes2/own_checks``
+     - ``build/lanes2_id/own_checks``
    * - ``OWN_RTL_FILES``
      - reset outputs, RTL run
      - the files of ``design.json``
      - the files of ``eco/peak_min.json``
      - the files of ``lanes2/siarnaq_pcs_lanes2.json``
+     - the files of ``eco/lanes2_id.json``
    * - ``OWN_FAULT_RTL``
      - reset outputs, damaged copy
      - the ``pcs_regs.sv`` of ``OWN_RTL_FILES``
+     - the same
      - the same
      - the same
    * - ``OWN_FILE_LIST``
@@ -105,20 +127,24 @@ settings (top siarnaq_pcs_lanes2, LANES = 2) with the variables of the last colu
      - ``build/flow/synth/files.f``
      - ``build/peak_min/synth/files.f``
      - ``build/lanes2/flow/synth/files.f``
+     - ``build/lanes2_id/synth/files.f``
    * - ``OWN_BENCH_FILES``
      - idle power, activity runs
      - the bench files of ``design.json``
      - the bench files of ``eco/peak_min.json``
      - the bench files of ``lanes2/siarnaq_pcs_lanes2.json``
+     - the bench files of ``eco/lanes2_id.json``
    * - ``OWN_BENCH_CASES``
      - idle power, activity runs
      - ``tests/cases``
      - ``build/peak_min/src/tests/cases``
      - ``build/lanes2/src/tests/cases``
+     - ``build/lanes2_id/src/tests/cases``
    * - ``OWN_EXCHANGE_FLOPS``
      - clock regions
      - none
      - ``eco_peak_min.min_peak*``
+     - ``u_regs.min_peak*``
      - ``u_regs.min_peak*``
 
 Scan shift
@@ -137,6 +163,12 @@ clock. clk_cfg and clk_core count as one synchronous group here.
 No length is assumed. On the ECO layout of release 1.2, chain 5 also holds the 15
 ``eco_peak_min.min_peak*`` flops, 160 flops in all, and the trace must find each of them
 there, since a scan flop on no chain fails it.
+
+Spare flops are counted apart and may stay off the chains. The trace prints their
+number, and how many of them it found on chains, on a line of its own, and every flop
+of the function must still be on a chain. The islands of release 1.4 hold no flop, so
+the line gives none. On every run the trace also gets the ``tied_flop`` copy and must
+fail it with ``scan chains: 1 of N scan flops are on no chain``.
 
 The chain lengths then go to ``scan_shift_bench.sv``, which drives the netlist with
 ``scan_en`` and ``test_mode`` high, the resets released and every clock at 40 ns. It
@@ -199,6 +231,13 @@ Seen to fail: a copy of the DEF with the lane A, cross-power and histogram gates
 out of their wrappers gives 48.3% on the placed database (run on every pass). On the
 two-lane grade the copy also renames lane B's gate.
 
+The walk leaves spare flops out of every region and counts them on a line of its own,
+so gated share, clock regions and the flop power by region see the sinks of the
+function alone. A flop of the function whose clock pin reaches no clock port still
+fails each of them. On every run gated share gets the ``tied_flop`` copy, whose clock
+pin is on a tie net, and must print ``FAIL gated share: ..., 1 clock pins reach no
+clock port``.
+
 Clock regions
 -------------
 
@@ -247,6 +286,17 @@ above the target, against 0.538 ns with it. Naming ``eco_peak_min.min_peak*`` on
 1.1's layout fails, since no sink matches, and naming ``u_regs.*`` on the ECO layout
 fails, since 59 of the 147 sinks that match are free or local clk_cfg flops.
 
+Each session takes its sinks from the same walk and prints the number of spare flops
+that it leaves out. Spare outputs are open and carry no wire, so the parasitics rule
+counts the unannotated drivers of spare cells apart and prints their number, and the
+1% limit holds for the other drivers. Without this the grade's islands failed every
+timing session. The check gets two copies on every run. The ``tied_flop`` copy is
+timed in one session on placement estimates and must print ``FAIL clock regions
+(ss_100C_1v60, func): 1 clock pins reach no port``. Where the layout holds spares, a
+copy with the spares renamed (``unspared_``) is timed on the layout's own parasitics
+and must fail the parasitics rule, which on the grade's layout with spares prints
+``FAIL parasitics: ... leaves 1430 drivers unannotated``.
+
 Clock-tree slew
 ---------------
 
@@ -268,6 +318,9 @@ Seen to fail:
 - the layout of release 1.0 with its own constraints, which set no clock-path limit,
   fails at ss_100C_1v60 in functional mode (the constraints set no clock-path
   transition limit on clk_core)
+
+Spare cells sit on no clock net, so the walk never reaches them. The sessions are
+those of the clock regions check, with the same parasitics rule.
 
 Idle power
 ----------
@@ -305,6 +358,34 @@ Seen to fail:
 - a copy of the slow-corner idle figures with the standard-cell power raised to the
   workload's gives 100% and fails, and so does a run with the slow-corner idle figures
   missing, while the typical pair passes (on every pass)
+
+Spare cells are powered, so their power stays in the standard-cell figure, and
+``power.tcl`` prints it on a line of its own with their count. On the grade's layout
+with spares the line gives 0.0017 mW. The flop power by region comes from the
+clock-sink walk, and a flop of the function that no clock port reaches now fails the
+run, since it would fall out of every region. On every run the check times the
+``tied_flop`` copy with the idle activity on placement estimates, and it must print
+``FAIL power (idle_power): 1 clock pins reach no clock port``.
+
+Final floorplan
+---------------
+
+``check-final-floorplan`` runs the flow's floorplan check on the final layout, with
+the rules of Siarnaq-PCS floorplan and clocking and the corridor rule above. It counts
+spare cells in the utilization but leaves them out of the cell area of the function,
+and prints their count, islands, flops and area on a line of its own. Every spare
+must be placed, lie clear of every placement blockage, soft ones included, and keep
+5 um from every macro, the flow's spare halo. Spare flops are left out of the scan
+count and of the plain-flop and unchained faults.
+
+``make check-floorplan`` runs the same check on the placed layout, together with the
+flow's constraint check after placement, which counts the unclocked or untimed pins of
+spare cells apart. Both must refuse the ``tied_flop`` copy of the placed layout. The
+floorplan check must print ``FAIL scan: tied_flop is on no chain`` and the constraint
+check ``FAIL place checks: constraints: N unconstrained or unclocked: tied_flop/CLK``.
+Where the layout holds spares, the floorplan check must also refuse a copy in which one
+spare NAND stands 3 um from a macro, with ``FAIL spares: spare_<col>_<row>_nand0 lies
+within 5 um of`` the macro.
 
 Final equivalence
 -----------------
@@ -366,6 +447,20 @@ at THREADS=4.
      - not equivalent, refused
      - m_axis_pix_tdata[0] differs in frame 1280 of the checker's trace
      - 69 s
+
+Spare cells have open outputs, and the checker drops such unconnected logic from the
+candidate. The islands' diodes are dropped by name with the others. On the grade's
+layout with spares the checker dropped 243 instances of unconnected spare logic and
+proved all 554 compare points against the grade's RTL in 26 s.
+
+The ID ECO layout is compared with the patched copy's RTL, whose ID reads 0x5043_5302.
+It proved all 554 compare points in 26 s. The first ECO left the read's hold
+(``u_regs.ar_held``) out of the new term. Sign-off's equiv passed it, since it compares
+with the patched synthesis and proves clock gates as enables, but this check ended
+undecided at its 600 s budget with 423 registers without a partner. In a cycle without
+a read, that ECO gave the two read-data bits a next state where the RTL holds them.
+With the hold in the term, the netlist's next state is the RTL's in every cycle (run
+record lanes2_04).
 
 Testbench mutants
 -----------------
