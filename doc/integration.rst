@@ -131,6 +131,32 @@ must know which grade it holds.
 A chip takes every view from one grade. The names differ so that a library holding
 both, or a hand-off that mixed one grade's LEF with the other's GDS, fails by name
 rather than taking the wrong abstract (L2-2 in the Siarnaq-PCS design review record).
+From release 1.4 the two-lane grade's views are written from its ID ECO layout
+(``build/lanes2_id/final/``) into ``build/lanes2/views/``, as before. The ECO moved no
+cell and no pin, so the grade's pin map is unchanged.
+
+Spare cells and later changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two-lane grade's layout carries 100 spare islands (1,400 cells, 6,506.2 um2) for
+later fixes in metal. Each cell is named spare_<col>_<row>_<kind>, its inputs are tied
+low through its island's own tie cell, and its output is open. The spares appear in
+the grade's netlists and GDS like any cell, but they are never function and must
+never be counted as such. The block's own checks know them by their name alone. The
+ID ECO used seven gates and both diodes of one island. The one-lane grade has no
+spares.
+
+A metal-only change of the grade needs new masks only for the layers that it touched.
+Against the grade's base layout with spares, the ID ECO of release 1.4 changed 15 nets
+and the masks of mcon, met1, via and met2. Every other mask, li1, via2 and above and
+the base layers included, is unchanged (run record lanes2_04). A later metal-only
+change is compared with the base layout in the same way, and its run record lists
+the masks that it needs. Release 1.3's two-lane layout has no spares and other base
+layers, so a chip on its masks cannot take these changes in metal alone.
+
+The islands hold no flop. A change that needs a new register is therefore a functional
+ECO, which adds cells and needs new base layers, as release 1.2's PEAK_MIN did in the
+one-lane grade.
 
 Clocks
 ------
