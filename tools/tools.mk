@@ -9,7 +9,10 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # PLACE AND ROUTE
 
 # The stock flow runs on the place-and-route tool through its OpenROAD command line.
-FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+# A grade that sets FLOW_CTS_MAX_SKEW (ns) gets the tree builder's own bound on
+# skew, which also covers what legalization and routing may add.
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) $(if $(FLOW_CTS_MAX_SKEW),CTS_TOOL_ARGS='-max_skew $(FLOW_CTS_MAX_SKEW)')
+
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # The abstract keeps its shapes as drawn within 12 um of the boundary and closes the
