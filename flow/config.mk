@@ -89,9 +89,10 @@ CTS_CELLS = clkinv_16 clkinv_8 inv_16 inv_12 inv_6 inv_4 bufinv_8 bufinv_16 buf_
 	clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 bufbuf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))}
 # Left unbounded, the tree builder lets skew grow to a tenth of the shortest period
-# (1.18 ns). A grade whose skew margin is thin bounds it with FLOW_CTS_MAX_SKEW.
-ifneq ($(FLOW_CTS_MAX_SKEW),)
-CTS_ARGS += -max_skew $(FLOW_CTS_MAX_SKEW)
+# (1.18 ns). A grade whose skew margin is thin sets FLOW_CTS_MAX_SKEW, which the
+# tools' make include turns into the builder's own arguments (CTS_TOOL_ARGS).
+ifneq ($(CTS_TOOL_ARGS),)
+CTS_ARGS += $(CTS_TOOL_ARGS)
 endif
 # The trees are built to 95% of the constraints' clock-path transition limit.
 export FLOW_CLOCK_TRANSITION = 0.285
