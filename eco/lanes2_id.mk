@@ -115,3 +115,19 @@ lanes2-id-paths: $(LANES2_ID_SRC)/applied
 	$(LANES2_MAKE) --no-print-directory $(LANES2_ID_PATHS) PEAK_MIN=$(LANES2_ID) OWN_BUILD=$(LANES2_ID)/own_checks \
 		OWN_DEF=$(abspath $(LANES2_ID_OWN_DEF)) ECO_PATHS_CELLS="$$(paste -sd' ' $(LANES2_ID)/eco/used.txt)"
 	@grep -h '^eco paths:' $(LANES2_ID_PATHS)
+
+# PICTURES
+
+# The grade's routed picture is drawn from the ECO layout, its hand-off, and a
+# second one marks every island (its tie cell, met4) and the spares that the ECO
+# used (met5) on the placement.
+.PHONY: lanes2-id-pictures
+lanes2-id-pictures: SRAM_LEFS = $(foreach sram,$(SRAMS),$(LANES2_FLOW_BUILD)/lef/$(sram).lef)
+lanes2-id-pictures: $(LANES2_ID_OWN_DEF) eco/picture.tcl flow/picture.tcl
+	$(call draw_layout,$(LANES2_ID_OWN_DEF),$(LANES2_ID)/routed.png,4.0)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd ADDITIONAL_LEFS="$(SRAM_LEFS)" PICTURE_DEF=$(LANES2_ID_OWN_DEF) \
+		PICTURE_PNG=$(LANES2_ID)/spares.png PICTURE_RESOLUTION=4.0 PICTURE_MARK_UM=30 \
+		PICTURE_MARKS="spare_*_tie met4 $$(paste -sd' ' $(LANES2_ID)/eco/used.txt | sed 's/\([^ ]*\)/\1 met5/g')" \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/picture.tcl > $(LANES2_ID)/spares.log 2>&1
+	cp $(LANES2_ID)/routed.png doc/lanes2_layout.png
+	cp $(LANES2_ID)/spares.png doc/lanes2_spares.png

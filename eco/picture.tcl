@@ -15,17 +15,22 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
+# PICTURE_MARKS pairs a name pattern with the layer of its markers; release 1.2's
+# new cells are marked on met5 by default.
+set marks [expr {[info exists ::env(PICTURE_MARKS)] ? $::env(PICTURE_MARKS) : "eco_peak_min.* met5"}]
 set units [$block getDbUnitsPerMicron]
 set half [expr {int($::env(PICTURE_MARK_UM) * $units / 2)}]
 set marker_wire [odb::dbSWire_create [odb::dbNet_create $block eco_marker] ROUTED]
-set met5 [[ord::get_db_tech] findLayer met5]
-set marked 0
-foreach inst [$block getInsts] {
-    if {![string match eco_peak_min.* [$inst getName]] || [string match *filler* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    odb::dbSBox_create $marker_wire $met5 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
-    incr marked
+foreach {pattern layer_name} $marks {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set marked 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]] || [string match *filler* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        odb::dbSBox_create $marker_wire $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
+        incr marked
+    }
+    puts "eco picture: $marked cells of $pattern marked on $layer_name"
 }
-puts "eco picture: $marked cells marked"
 
 save_image -resolution $::env(PICTURE_RESOLUTION) $picture
