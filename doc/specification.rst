@@ -12,9 +12,11 @@ The plan estimated about 38,000 standard cells from the unit areas. The measured
 sizes replace that estimate. Synthesis of the frozen RTL at LANES = 1 gives 41,144
 cells (the clean rebuilds of releases 1.0 and 1.1, commits fa19229 and f4155ab), and
 the two-lane grade of release 1.3 (LANES = 2 with PEAK_MIN) gives 49,363 cells and
-12,451 registers, 30% above the estimate. The limit of 76,000 cells in the sign-off
-limits is a ceiling, set at twice the estimate because synthesis settings alone move
-the count by about half, and not the planned size.
+12,451 registers, 30% above the estimate. From release 1.4 the two-lane grade's layout
+also holds 1,400 spare cells in 100 islands, which serve later metal-only fixes and
+are never counted as function. The limit of 76,000 cells in the sign-off limits is a
+ceiling, set at twice the estimate because synthesis settings alone move the count by
+about half, and not the planned size.
 
 This document is the reference for the RTL, the reference model and the testbench.
 The register and port behaviour is in the Siarnaq-PCS interface specification, and
@@ -598,7 +600,9 @@ The register bank section and the peak search rules, included below, give releas
 covers only the flag rule at min_peak = 0, not the register map. An access to 0x030
 that release 1.1 answered with SLVERR is answered with OKAY, and a write there changes
 the flag rule. ID keeps its value of 0x5043_5301, so software tells the releases apart
-by a read of 0x030, which release 1.2 answers with OKAY.
+by a read of 0x030, which release 1.2 answers with OKAY. From release 1.4, ID[3:0]
+gives the number of FFT lanes, so the two-lane grade reads 0x5043_5302 (the interface
+specification, ID).
 
 PEAK_MIN register
 ~~~~~~~~~~~~~~~~~
