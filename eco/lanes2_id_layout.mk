@@ -10,10 +10,10 @@ ID_BUILD = $(abspath build/lanes2_id)
 ID_ECO = $(ID_BUILD)/eco
 ID_FINAL = $(ID_BUILD)/final
 
-# The first route left bit 1's old next-state net, now run to the island's MUX2,
-# over met2's side-area antenna ratio (3,168 against 400). One of the island's
-# diodes raised the allowed ratio to 2,992, so the net takes both.
-ID_DIODES = bit1_next bit1_next
+# Nets that take the multiplexer island's diodes against the antenna rule, by their
+# part in the change (bit1_next, bit0_next, held, index0 to index3). With bit 1's
+# multiplexer in an island of its own no net needs one.
+ID_DIODES =
 
 # The changed nets stay on met1 and met2, so met3 and above and the vias between
 # them are the base layout's.

@@ -36,8 +36,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Twice the estimate of the ECO's run record (15 nets): the four index nets and the
-# read's hold, the two old next-state nets, the island's tie net and seven new nets
+# Twice the estimate of the ECO's run record (19 nets): the four index nets and the
+# read's hold, the two old next-state nets, the two islands' tie nets and ten new
+# nets
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 38
