@@ -15,6 +15,10 @@ FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) $(if $(FLOW_CTS_MAX_SKEW),CTS_TOOL_ARGS
 
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# An ECO's held route cures antennas by bridges alone and runs no timing repair,
+# and the router's own checks follow it (hold_route_checks.tcl).
+HOLD_ROUTE_TOOL = HOLD_ROUTE_OPTIONS="-bridge_antennas -no_timing" HOLD_ROUTE_CHECKS=$(TOOLS_DIR)/hold_route_checks.tcl
+
 # The abstract keeps its shapes as drawn within 12 um of the boundary and closes the
 # rest of every layer in use. The block's margin is 10 um, so the chip can reach the
 # signal pins and the ends of the met5 straps. OpenROAD's -bloat_occupied_layers
