@@ -10,7 +10,7 @@ HOLD_ROUTE_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
 # $(4) output folder, which gets scratch.def, spliced.def and the logs
 define hold_route
 	mkdir -p $(4)
-	PLATFORM_DIR=$(HOLD_ROUTE_PLATFORM) ADDITIONAL_LEFS="$(SRAM_LEFS)" HOLD_ROUTE_DEF=$(1) HOLD_ROUTE_NETS=$(2) \
+	PLATFORM_DIR=$(HOLD_ROUTE_PLATFORM) ADDITIONAL_LEFS="$(SRAM_LEFS)" $(HOLD_ROUTE_TOOL) HOLD_ROUTE_DEF=$(1) HOLD_ROUTE_NETS=$(2) \
 	HOLD_ROUTE_LAYERS=$(3) HOLD_ROUTE_OUTPUT=$(4)/scratch.def HOLD_ROUTE_REPORTS=$(4) \
 	$(PNR_RUN) $(abspath eco/hold_route.tcl) > $(4)/hold_route.log 2>&1 || (tail -30 $(4)/hold_route.log; exit 1)
 	python3 eco/splice_def.py $(1) $(4)/scratch.def $(2) $(4)/spliced.def > $(4)/splice.log 2>&1 || (cat $(4)/splice.log; exit 1)

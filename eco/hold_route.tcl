@@ -138,9 +138,10 @@ step_time "global route"
 
 # DETAILED ROUTE
 
-# Antennas may be cured by bridges alone, since the layout must keep its cells.
+# Antennas may be cured by bridges alone, since the layout must keep its cells. The
+# router's own options that say so come from the tools' make include.
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/hold_route_drc.rpt -bridge_antennas -no_timing -verbose 1
+    -output_drc $reports/hold_route_drc.rpt {*}$::env(HOLD_ROUTE_OPTIONS) -verbose 1
 step_time "detailed route"
 
 # CHECKS
@@ -157,17 +158,14 @@ foreach net $routed_nets {
     }
 }
 # Held nets are still special here, so the wiring check sees the listed nets alone.
-set wiring_faults [check_wiring -verbose]
+# The router's own wiring and rule checks are in the tools' hook.
+source $::env(HOLD_ROUTE_CHECKS)
+set wiring_faults [hold_route_wiring_faults]
 if {$wiring_faults != 0} {
     lappend faults "$wiring_faults wiring faults (opens, dead ends, rings) on the routed nets"
 }
 
-# The router's own check of the finished layout leaves its violations as markers.
-detailed_route -check_only -output_drc $reports/hold_route_check.rpt -verbose 1
-set violations 0
-foreach category [$block getMarkerCategories] {
-    incr violations [$category getMarkerCount]
-}
+set violations [hold_route_rule_violations $reports/hold_route_check.rpt]
 if {$violations != 0} {
     lappend faults "$violations router violations, see $reports/hold_route_check.rpt"
 }
