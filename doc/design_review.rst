@@ -686,8 +686,8 @@ run, the row names run record signoff_11 and the check.
      - The ECO clears dont_touch on the spares that it uses, and only on those, before
        it cuts a pin.
      - the ECO stage's log
-     - fixed in lanes2_04. The ECO clears dont_touch on the seven gates and two diodes
-       of island spare_10_09 that it uses. A first layout also held the islands' tie
+     - fixed in lanes2_04. The ECO clears dont_touch on the eight gates of island
+       spare_09_09 and the two of spare_10_08 that it uses, and on no other cell. A first layout also held the islands' tie
        nets dont_touch, which stopped the ECO's first disconnect, so only the cells
        are dont_touch now.
    * - R4-3
@@ -704,13 +704,12 @@ run, the row names run record signoff_11 and the check.
      - sign-off's frozen check (base layers, clock tree, every layer from via2 up) and
        antenna check, the own clock report, the layout comparison (``make
        lanes2-id-compare``)
-     - fixed. The comparison finds no cell added, removed, moved or resized, 15 nets
+     - fixed. The comparison finds no cell added, removed, moved or resized, 19 nets
        changed and GDS masks changed on mcon, met1, via and met2 alone (lanes2_04).
-       Routed without a diode, bit 1's old next-state net broke met2's antenna ratio
-       (3,168 against 400). One diode raised the allowed ratio to 2,992, and both of
-       the island's diodes pass. Try runs on the ECO passed frozen (12 of 12) and
-       antenna. Frozen, antenna and the own clock report on the release layout are in
-       signoff_11.
+       A first layout with all gates in one island ran bit 1's old next-state net
+       650 um, which broke met2's antenna ratio (3,168 against 400) and took both of
+       the island's diodes. The final layout with two islands needs no diode. Frozen,
+       antenna and the own clock report on the release layout are in signoff_11.
    * - R4-4
      - The grade's copy holds only rtl, tb, model and tests, so a patch hunk on
        doc/interface.rst stops the patch. Without it the interface notes still give ID
@@ -743,7 +742,10 @@ run, the row names run record signoff_11 and the check.
        signoff_11.
 
 The review also worked the reach of a 200 um grid (about 141 um from any point of the
-rows), the fit of the ID change in one island, the frozen table's keep list and CI's
+rows), the fit of the ID change in one island's gates, the frozen table's keep list and CI's
 run time with one more part, and found them sound. The built grid has 100 islands, and
 the reach is 180.8 um in the open rows, because islands moved off closed points and
-some points had no room (Siarnaq-PCS floorplan and clocking, Spare cells).
+some points had no room (Siarnaq-PCS floorplan and clocking, Spare cells). The ID
+change's gates fit one island, but its two registers lie about 590 um apart, and one
+island for both left a wire over its driver's capacitance limit, so the ECO uses two
+(lanes2_04).

@@ -554,12 +554,15 @@ figures above.
 Mix
 ~~~
 
-The mix covers the ID change of release 1.4 and a typical one-gate fix. The ID change
-needs seven gates (two NOR2, a NAND2, an inverter, an OR2, an AND2 and a MUX2) and both
-diodes, all from one island, and leaves an inverter, a NAND2, the AOI21 and the OAI21
-unused. A one-gate fix inverts a term, gates it with another (NAND2, NOR2, AND2, OR2),
-adds a term to an AND-OR (AOI21, OAI21) or selects between two (MUX2). The diodes mend
-an antenna on a long new wire without a new cell, which the ECO needed on one net.
+The mix covers the ID change of release 1.4 and a typical one-gate fix. The ID change's
+logic (two NOR2, two NAND2, two inverters, an OR2 and an AND2 for the decode and bit
+0, and an inverter and a NAND2 for bit 1) fits one island's gates. Its two registers
+lie about 590 um apart, so it took its bit-1 gates from a second island near bit 1's
+register, to keep every wire within its driver's capacitance limit (run record
+lanes2_04). A one-gate fix inverts a term, gates it with another (NAND2, NOR2, AND2,
+OR2), adds a term to an AND-OR (AOI21, OAI21) or selects between two (MUX2). The
+diodes mend an antenna on a long new wire without a new cell. A first layout of the
+ECO needed both on one net, and the final one none.
 
 Islands hold no flop. A spare flop with its clock tied is an unclocked register, which
 the flow's constraint check after placement and sign-off's constrained check refuse,

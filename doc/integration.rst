@@ -143,11 +143,10 @@ later fixes in metal. Each cell is named spare_<col>_<row>_<kind>, its inputs ar
 low through its island's own tie cell, and its output is open. The spares appear in
 the grade's netlists and GDS like any cell, but they are never function and must
 never be counted as such. The block's own checks know them by their name alone. The
-ID ECO used seven gates and both diodes of one island. The one-lane grade has no
-spares.
+ID ECO used ten gates of two islands. The one-lane grade has no spares.
 
 A metal-only change of the grade needs new masks only for the layers that it touched.
-Against the grade's base layout with spares, the ID ECO of release 1.4 changed 15 nets
+Against the grade's base layout with spares, the ID ECO of release 1.4 changed 19 nets
 and the masks of mcon, met1, via and met2. Every other mask, li1, via2 and above and
 the base layers included, is unchanged (run record lanes2_04). A later metal-only
 change is compared with the base layout in the same way, and its run record lists

@@ -361,7 +361,7 @@ Seen to fail:
 
 Spare cells are powered, so their power stays in the standard-cell figure, and
 ``power.tcl`` prints it on a line of its own with their count. On the grade's layout
-with spares the line gives 0.0017 mW. The flop power by region comes from the
+with spares the line gives 0.0019 mW. The flop power by region comes from the
 clock-sink walk, and a flop of the function that no clock port reaches now fails the
 run, since it would fall out of every region. On every run the check times the
 ``tied_flop`` copy with the idle activity on placement estimates, and it must print
@@ -448,13 +448,14 @@ at THREADS=4.
      - m_axis_pix_tdata[0] differs in frame 1280 of the checker's trace
      - 69 s
 
-Spare cells have open outputs, and the checker drops such unconnected logic from the
-candidate. The islands' diodes are dropped by name with the others. On the grade's
-layout with spares the checker dropped 243 instances of unconnected spare logic and
-proved all 554 compare points against the grade's RTL in 26 s.
+Spare gates have open outputs, so they lie in the cone of no compare point and need
+no setting. The islands' diodes are dropped by name with the others: on the grade's
+layout with spares the checker dropped 285 instances of the candidate, the 285
+diode_2 of its netlist (200 of them the islands'), and proved all 554 compare points
+against the grade's RTL in 26 s.
 
 The ID ECO layout is compared with the patched copy's RTL, whose ID reads 0x5043_5302.
-It proved all 554 compare points in 26 s. The first ECO left the read's hold
+It proved all 554 compare points in 27 s. The first ECO left the read's hold
 (``u_regs.ar_held``) out of the new term. Sign-off's equiv passed it, since it compares
 with the patched synthesis and proves clock gates as enables, but this check ended
 undecided at its 600 s budget with 423 registers without a partner. In a cycle without
