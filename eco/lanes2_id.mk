@@ -112,9 +112,18 @@ LANES2_ID_PATHS = $(foreach run,$(PEAK_MIN_PATH_RUNS),$(LANES2_ID)/reports/paths
 
 .PHONY: lanes2-id-paths
 lanes2-id-paths: $(LANES2_ID_SRC)/applied
-	$(LANES2_MAKE) --no-print-directory $(LANES2_ID_PATHS) PEAK_MIN=$(LANES2_ID) OWN_BUILD=$(LANES2_ID)/own_checks \
-		OWN_DEF=$(abspath $(LANES2_ID_OWN_DEF)) ECO_PATHS_CELLS="$$(paste -sd' ' $(LANES2_ID)/eco/used.txt)"
+	$(LANES2_MAKE) --no-print-directory $(LANES2_ID_PATHS) OWN_BUILD=$(LANES2_ID)/own_checks \
+		OWN_DEF=$(abspath $(LANES2_ID_OWN_DEF))
 	@grep -h '^eco paths:' $(LANES2_ID_PATHS)
+
+$(LANES2_ID)/reports/paths_%.rpt: $(LANES2_ID)/eco/used.txt eco/paths.tcl scripts/timing_setup.tcl
+	mkdir -p $(dir $@)
+	corner=$$(echo $* | sed 's/_[a-z]*$$//'); mode=$$(echo $* | sed 's/.*_//'); \
+	$(MAKE) --no-print-directory $(OWN_BUILD)/spef/$$corner.spef; \
+	$(own_layout) OWN_CORNER=$$corner OWN_MODE=$$mode OWN_SDC=$(abspath constraints)/$$mode.sdc \
+		OWN_LIBS="$(OWN_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" OWN_PARASITICS=$(OWN_BUILD)/spef/$$corner.spef \
+		OWN_RC_SETUP=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_PATHS_REPORT=$@ ECO_PATHS_CELLS="$$(paste -sd' ' $<)" \
+		$(PNR_RUN) eco/paths.tcl > $@.log 2>&1
 
 # PICTURES
 
