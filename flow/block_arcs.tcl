@@ -13,8 +13,9 @@ link_design $::env(ARCS_TOP)
 # its clock, and the model is later timed under the same probes.
 read_sdc $::env(ARCS_SDC)
 read_spef $::env(ARCS_SPEF)
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0.01 * [llength [get_nets *]]} {
+source [file join [file dirname [info script]] .. scripts parasitic_annotation.tcl]
+set counts [parasitic_annotation]
+if {![llength $counts] || [lindex $counts 0] > 0.01 * [llength [get_nets *]]} {
     puts "FAIL block arcs: $::env(ARCS_SPEF) does not annotate the netlist"
     exit 1
 }

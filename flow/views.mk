@@ -60,7 +60,8 @@ $(VIEWS)/timing/func.sdc: $(FUNC_SDC)
 # One corner is loaded in each session. With several loaded, the timer gives every
 # model the slow corner's clock-to-output delays, which would hide hold misses at
 # the chip.
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/spef/%.spef $(VIEWS)/timing/func.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views.tcl
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/spef/%.spef $(VIEWS)/timing/func.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views.tcl \
+		scripts/parasitic_annotation.tcl
 	mkdir -p $(VIEWS)/logs
 	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$(call views_libs,$*)" VIEWS_DEF=$(VIEWS_DEF) \
 		VIEWS_SDC=$(VIEWS)/timing/func.sdc VIEWS_SPEF=$< VIEWS_LIBRARY=$(TOP)_$* VIEWS_LIBERTY=$@ \
@@ -85,10 +86,12 @@ define resolve_sdc
 		|| (grep -h '^FAIL' $(VIEWS)/logs/sdc_$(1)_$(2).log || tail -5 $(VIEWS)/logs/sdc_$(1)_$(2).log; exit 1)
 endef
 
-$(VIEWS)/sdc/func_%.sdc: $(VIEWS)/spef/%.spef constraints/func.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views_sdc.tcl
+$(VIEWS)/sdc/func_%.sdc: $(VIEWS)/spef/%.spef constraints/func.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views_sdc.tcl \
+		scripts/parasitic_annotation.tcl
 	$(call resolve_sdc,func,$*)
 
-$(VIEWS)/sdc/shift_%.sdc: $(VIEWS)/spef/%.spef constraints/shift.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views_sdc.tcl
+$(VIEWS)/sdc/shift_%.sdc: $(VIEWS)/spef/%.spef constraints/shift.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views_sdc.tcl \
+		scripts/parasitic_annotation.tcl
 	$(call resolve_sdc,shift,$*)
 
 # READ-BACK
@@ -195,7 +198,8 @@ $(VIEWS)/readback/sdc_renamed.log: $(VIEWS)/sdc/func_ss_100C_1v60.sdc $(VIEWS)/s
 # own for each corner, under the constraints that the models are written from.
 VIEWS_ARCS = m_axis_pix_tvalid clk_core s_axil_wdata[0] clk_cfg cam_a_data[0] clk_pix_a
 
-$(VIEWS)/readback/arcs_%.txt: $(VIEWS)/sdc/func_%.sdc $(VIEWS)/spef/%.spef $(VIEWS)/$(TOP).v flow/block_arcs.tcl
+$(VIEWS)/readback/arcs_%.txt: $(VIEWS)/sdc/func_%.sdc $(VIEWS)/spef/%.spef $(VIEWS)/$(TOP).v flow/block_arcs.tcl \
+		scripts/parasitic_annotation.tcl
 	mkdir -p $(dir $@) $(VIEWS_WORK) $(VIEWS)/logs
 	sed '/^set_driving_cell /d' $< > $(VIEWS_WORK)/arcs_$*.sdc
 	ARCS_LIBS="$(call views_libs,$*)" ARCS_NETLIST=$(VIEWS)/$(TOP).v ARCS_TOP=$(TOP) ARCS_SDC=$(VIEWS_WORK)/arcs_$*.sdc \

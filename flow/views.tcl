@@ -161,14 +161,17 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 read_spef $::env(VIEWS_SPEF)
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
 
 # Unused SRAM outputs and dangling antenna loads have no wires, but a model built on
-# bare pins elsewhere would be too fast.
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
-    || $partial > 0 || $unannotated > 0.01 * [llength [$block getNets]]} {
+# bare pins elsewhere would be too fast. Spare outputs are open, and the drivers of
+# spare cells are counted apart by name.
+source [file join [file dirname [info script]] .. scripts parasitic_annotation.tcl]
+set counts [parasitic_annotation]
+if {[llength $counts]} {
+    lassign $counts unannotated partial spare_drivers
+    puts "timing model: $unannotated unannotated and $partial partly annotated drivers, $spare_drivers of spare cells left out"
+}
+if {![llength $counts] || $partial > 0 || $unannotated > 0.01 * [llength [$block getNets]]} {
     puts "FAIL timing model: $::env(VIEWS_SPEF) does not annotate the layout"
     exit 1
 }

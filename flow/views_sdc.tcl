@@ -19,10 +19,10 @@ read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
 
 read_spef $::env(VIEWS_SPEF)
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
-    || $partial > 0 || $unannotated > 0.01 * [llength [[ord::get_db_block] getNets]]} {
+source [file join [file dirname [info script]] .. scripts parasitic_annotation.tcl]
+set counts [parasitic_annotation]
+lassign $counts unannotated partial
+if {![llength $counts] || $partial > 0 || $unannotated > 0.01 * [llength [[ord::get_db_block] getNets]]} {
     puts "FAIL sdc ($mode, $corner): $::env(VIEWS_SPEF) does not annotate the layout"
     exit 1
 }

@@ -45,20 +45,14 @@ if {$::env(OWN_PARASITICS) eq "placement"} {
     # Unused SRAM outputs and dangling antenna loads have no wires, but a timer that
     # matched few nets would time on bare pins. Spare outputs are left open, so the
     # drivers of spare cells are counted apart.
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    source [file join [file dirname [info script]] parasitic_annotation.tcl]
+    set counts [parasitic_annotation]
     set nets [llength [[ord::get_db_block] getNets]]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    if {![llength $counts]} {
         puts "FAIL parasitics: no annotation counts for $::env(OWN_PARASITICS)"
         exit 1
     }
-    set spare_drivers 0
-    set listed ""
-    foreach line [split $annotation "\n"] {
-        if {[regexp {^Found \d+ (unannotated|partially)} $line -> listed]} continue
-        if {$listed eq "unannotated" && [string match spare_* [string trim $line]]} { incr spare_drivers }
-    }
-    set unannotated [expr {$unannotated - $spare_drivers}]
+    lassign $counts unannotated partial spare_drivers
     puts "parasitics: $spare_drivers unannotated drivers of spare cells, left out"
     if {$partial > 0 || $unannotated > 0.01 * $nets} {
         puts "FAIL parasitics: $::env(OWN_PARASITICS) leaves $unannotated drivers unannotated and $partial partially, on $nets nets"
