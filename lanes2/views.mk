@@ -4,8 +4,8 @@
 # run in the grade's build settings. From release 1.4 they come from the ID ECO's
 # layout, the grade's hand-off.
 LANES2_VIEWS = $(LANES2)/views
-LANES2_VIEWS_DEF ?= $(LANES2_ID)/final/$(LANES2_TOP).def
-LANES2_VIEWS_GDS ?= $(LANES2_ID)/final/$(LANES2_TOP).gds
+LANES2_VIEWS_DEF ?= $(abspath build/lanes2_id)/final/$(LANES2_TOP).def
+LANES2_VIEWS_GDS ?= $(abspath build/lanes2_id)/final/$(LANES2_TOP).gds
 LANES2_LAYOUT = the two-lane ECO layout of commit $(shell git rev-parse --short HEAD) (release 1.4)
 LANES2_VIEWS_MAKE = $(LANES2_MAKE) VIEWS=$(LANES2_VIEWS) VIEWS_DEF=$(abspath $(LANES2_VIEWS_DEF)) \
 	VIEWS_GDS=$(abspath $(LANES2_VIEWS_GDS)) VIEWS_LAYOUT="$(LANES2_LAYOUT)"
