@@ -71,29 +71,30 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
      - 2,374, 2,373, 2,374, 2,373 and 2,373 flops
    * - setup slack at ss_100C_1v60, func and shift
      - +1.160 and +3.461 ns
-     - +1.185 and +2.515 ns
+     - +0.479 and +2.891 ns
    * - hold slack at ff_n40C_1v95
      - +0.083 ns
-     - +0.091 ns
+     - +0.092 ns
    * - clk_core insertion delay and skew at ss_100C_1v60
      - 3.158 and 0.501 ns
-     - 3.128 and 0.538 ns
+     - 3.447 and 0.492 ns
    * - total power at ss_100C_1v60 in the workload
      - 101.21 mW
-     - 106.23 mW
+     - 106.46 mW
    * - standard-cell power with both cameras stopped, against the workload's
      - 13.1%
-     - 10.6%
+     - 11.3%
    * - static IR drop at ss_100C_1v60
      - 5.49 mV (0.34%)
-     - 5.72 mV (0.36%)
+     - 5.71 mV (0.36%)
    * - hand-off views
      - ``build/peak_min/views/siarnaq_pcs.*``
-     - ``build/lanes2/views/siarnaq_pcs_lanes2.*``
+     - ``build/lanes2/views/siarnaq_pcs_lanes2.*``, from the ID ECO layout
 
 The one-lane figures come from the ECO layout's sign-off (run record eco_01_peak_min)
-and own checks. The two-lane figures come from the record run and from the own checks
-on the same final layout. Power and IR drop are estimates, because the SRAMs' views
+and own checks. The two-lane figures are release 1.4's ID ECO layout's, from its record
+run and from the own checks on the same final layout (run records lanes2_03 and
+lanes2_04). Power and IR drop are estimates, because the SRAMs' views
 are typical only.
 
 The two-lane grade meets the statement of work's headline rate, one estimate every 4
@@ -247,10 +248,11 @@ clk_core's skew was 0.486 ns there and 0.194 ns at ff_n40C_1v95. The insertion d
 of clk_core at ss_100C_1v60 is unchanged at 3.158 ns, and the pixel clocks are within
 1 ps of release 1.1's figures.
 
-In the two-lane grade clk_core, with the exchange flops, reaches 3.128 ns of insertion
-with 0.538 ns of skew at ss_100C_1v60, and the pixel clocks keep within their targets
-of 3.0 and 0.5 ns, clk_pix_a at 1.833 and 0.109 ns and clk_pix_b at 1.872 and
-0.099 ns (own clock check on the final layout, signoff_10). Lane B's region
+In the two-lane grade of release 1.4 clk_core, with the exchange flops, reaches
+3.447 ns of insertion with 0.492 ns of skew at ss_100C_1v60, and the pixel clocks keep
+within their targets of 3.0 and 0.5 ns, clk_pix_a at 1.808 and 0.114 ns and clk_pix_b
+at 1.881 and 0.102 ns (own clock check on the ID ECO layout, lanes2_04). Release 1.3's
+layout gave 3.128 and 0.538 ns (signoff_10). Lane B's region
 adds a tenth regional gate (``g_gate_lane_b.u_gate_lane_b.u_cell``, 1,913 sinks), whose
 clock pin is reached at 1.379 ns. The grade's clock report gives the other figures.
 
@@ -891,9 +893,9 @@ showed lane B's region with its 1,913 sinks, and the names check passed and refu
 copy of the abstract whose macro was renamed siarnaq_pcs. The grade's pin map was
 written again from the grade's final layout.
 
-The clock check of the views is the own clock check. On the grade's final layout it
-gave clk_core 3.128 ns of insertion and 0.538 ns of skew at ss_100C_1v60 and a worst
-regional enable slack of 8.58 ns, and it found the 15 PEAK_MIN flops
+The clock check of the views is the own clock check. On the grade's ID ECO layout it
+gave clk_core 3.447 ns of insertion and 0.492 ns of skew at ss_100C_1v60 and a worst
+regional enable slack of 8.41 ns, and it found the 15 PEAK_MIN flops
 (``u_regs.min_peak*``) among the clk_cfg exchange flops. The clock report holds the 10
 regional gates, lane B's among them.
 
@@ -916,8 +918,12 @@ Not checked
 Status
 ------
 
-Both grades are signed off. The two-lane grade of release 1.3 is signed off on its own
-layout. In the clean run from commit db5d2a9 (run record signoff_10) the sign-off
+Both grades are signed off. From release 1.4 the two-lane grade is signed off on its
+layout with spares (siarnaq_pcs_lanes2) and on the ID ECO on it
+(siarnaq_pcs_lanes2_id), whose record runs gave SIGNOFF PASS with 29 and 30 checks
+passing, every own check passing on both layouts (run records lanes2_03 and lanes2_04),
+and whose clean run is run record signoff_11. Release 1.3's two-lane grade was signed
+off on its own layout. In the clean run from commit db5d2a9 (run record signoff_10) the sign-off
 command gave SIGNOFF PASS on the grade's configuration in both modes at the three
 corners, with 30 checks passing, the lock and record checks among them, and its
 ``--release`` run passed with nothing pending. Every own check passed on the layout
@@ -935,27 +941,27 @@ patched RTL. The clean run from commit 8a0f3e9 is run record signoff_09.
    :header-rows: 1
 
    * - figure
-     - two-lane grade
+     - two-lane grade, release 1.4
      - release 1.2
      - release 1.1
    * - setup slack at ss_100C_1v60, func and shift
-     - +1.185 and +2.515 ns
+     - +0.479 and +2.891 ns
      - +1.160 and +3.461 ns
      - +1.299 and +3.409 ns
    * - hold slack at ff_n40C_1v95
-     - +0.091 ns
+     - +0.092 ns
      - +0.083 ns
      - +0.078 ns
    * - clk_core insertion delay and skew at ss_100C_1v60, exchange flops included
-     - 3.128 and 0.538 ns
+     - 3.447 and 0.492 ns
      - 3.158 and 0.501 ns
      - 3.158 and 0.486 ns
    * - worst clock-tree pin at ss_100C_1v60 (limit 0.30 ns)
-     - 0.266 ns
+     - 0.287 ns
      - 0.271 ns, clk_cfg 0.270 ns
      - 0.271 ns, clk_cfg 0.266 ns
    * - register clock-pin slew at tt_025C_1v80 (limit 150 ps)
-     - 144.1 ps
+     - 140.8 ps
      - 143.5 ps
      - 143.5 ps
    * - clk_core flops and SRAM clock pins behind regional gates
@@ -963,15 +969,15 @@ patched RTL. The clean run from commit 8a0f3e9 is run record signoff_09.
      - 93.4%
      - 93.4%
    * - total power at ss_100C_1v60
-     - 106.23 mW
+     - 106.46 mW
      - 101.21 mW
      - 101.18 mW
    * - static IR drop at ss_100C_1v60, fed at both ends of every met5 strap
-     - 5.72 mV (0.36%)
+     - 5.71 mV (0.36%)
      - 5.49 mV (0.34%)
      - 5.49 mV (0.34%)
    * - standard-cell power with both cameras stopped, against the workload's
-     - 10.6%
+     - 11.3%
      - 13.1%
      - 13.0%
    * - scan chain 5
@@ -979,8 +985,9 @@ patched RTL. The clean run from commit 8a0f3e9 is run record signoff_09.
      - 160 flops
      - 145 flops
 
-In the two-lane grade the worst setup path in functional mode lies inside the
-cross-power unit (u_cross_power.vector_y[9][14] to u_cross_power.rotation_u[10][12]).
+In the two-lane grade of release 1.4 the worst setup path in functional mode lies in
+the cross-power unit's multiplier (u_cross_power.b_im_1[2] to
+u_cross_power.ai_bi_low_2[20]).
 In release 1.2 it runs from the PEAK_MIN flops (eco_peak_min.min_peak[1]) through the
 no_estimate comparator to the blender's hold registers (u_blend.hold_line[6]). The
 worst path in scan shift is rst_cfg_n to s_axil_arready in every layout.

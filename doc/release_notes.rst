@@ -11,25 +11,42 @@ two-lane grade, siarnaq_pcs_lanes2, has a layout of its own since release 1.3.
 Release 1.4
 -----------
 
-Release 1.4 puts spare cells into the two-lane grade's layout, and that layout's base
-layers are final from this release. Later fixes to the grade can then be made in metal
-alone. The first is a metal-only ECO on that layout, configuration
-siarnaq_pcs_lanes2_id, which makes the grade's ID register (0x000) read 0x5043_5302,
-so software can tell the grades apart. The one-lane grade keeps 0x5043_5301.
+Release 1.4 puts spare cells into the two-lane grade's layout, whose base layers are
+final from this release, and makes the grade's ID read 0x5043_5302 by a metal-only
+ECO on it, configuration siarnaq_pcs_lanes2_id. Software tells the grades apart by
+ID[3:0], the number of FFT lanes. The one-lane grade keeps 0x5043_5301, and its two
+layouts are unchanged: both final DEFs keep release 1.3's SHA-256 (bbd5a85e... and
+908452cc...) when rebuilt at 8 threads. The release commit holds the records of the
+four configurations, and its clean run is run record signoff_11.
 
-- Spare cells stand in islands in the two-lane grade's layout only. Each island holds
-  a tie cell (conb_1), two inverters, two NAND2, two NOR2, an AND2, an OR2, an AOI21,
-  an OAI21, a MUX2 and two antenna diodes. There are no spare flops.
-- Each spare is named spare_<col>_<row>_<kind> by its island's place in the grid and
-  its kind, and is dont_touch. Every input pin of an island, the diodes included, is
-  on the island's net spare_<col>_<row>_lo, driven by the tie cell's LO pin. The HI
-  pin and the spare outputs are left unconnected.
-- The islands are placed by settings of the grade alone, so the one-lane layouts,
-  release 1.1's and release 1.2's ECO on it, are unchanged.
-- The ECO configuration patches a copy of the grade's sources in
-  ``build/lanes2_id/src`` and synthesizes it in ``build/lanes2_id/synth`` as its
-  reference. The ECO layout is written to ``build/lanes2_id/final``, and its top stays
-  siarnaq_pcs_lanes2.
+- ``flow/spares.tcl`` places 100 islands after global placement, on a 200 um grid with
+  an even count of points each way, or in the nearest clear row strip within half a
+  pitch. Each holds a conb_1, two inv_1, two nand2_1, two nor2_1, an and2_1, an
+  or2_1, an a21oi_1, an o21ai_1, a mux2_1 and two diode_2, named
+  spare_<col>_<row>_<kind>, inputs on the island's tie net, outputs open, dont_touch.
+  That is 1,400 cells and 6,506 um2, and utilization rises from 45.6% to 45.7%. There
+  are no spare flops. Every conb_1 of the grade is padded by a site on each side before
+  every legalization (run record lanes2_03).
+- The first grid put a column on the clk_core trunk, and clk_core's skew rose to
+  0.616 ns. The even grid and a bound on the tree builder's skew bring it to 0.492 ns,
+  against release 1.3's 0.538 ns, for 0.32 ns more insertion (3.447 ns) and setup slack
+  of +0.479 ns (+1.185 ns in release 1.3).
+- Every own check that walks cells or flops knows spares by name alone and gives them a
+  line of their own, and each refuses a copy with an ordinary cell in a spare's state.
+- ``eco/lanes2_id.patch`` makes the RTL's ID take the lane count, with the testbench's
+  expected value. ``eco/lanes2_id.tcl`` edits the routed base database with ten spare
+  gates of two islands, adds, removes, moves and resizes no cell, and the 19 changed
+  nets are routed on met1 and met2 with every other net held and spliced into the base
+  DEF. A metal-only respin needs the masks of mcon, met1, via and met2 (run record
+  lanes2_04).
+- ``make signoff`` signs off four layouts, and CI adds the ID ECO's lock, design and
+  bench. The two-lane grade's hand-off views come from the ID ECO layout, with the
+  grade's pin map unchanged.
+
+The record runs at 6ca6989 (the grade) and ab20f8e (its ECO) gave SIGNOFF PASS for
+siarnaq_pcs_lanes2 (29 passed) and siarnaq_pcs_lanes2_id (30 passed, frozen and
+goals among them), and every own check passed on both layouts. The one-lane
+configurations passed against their release 1.3 records.
 
 Release 1.3
 -----------

@@ -1054,6 +1054,8 @@ grade the clk_core insertion delay keeps 0.342 ns to its limit and 42 ps to the 
 aim, and the worst clock-tree pin keeps 29 ps to the transition limit. The ECO costs
 clk_core 15 ps of skew (0.486 to 0.501 ns).
 
-On the two-lane grade the clk_core skew of 0.538 ns keeps 62 ps to its limit and is
-the closest of the grade's own-check figures to a limit. The insertion delay keeps
-0.372 ns, and the worst clock-tree pin keeps 34 ps to the transition limit.
+On the two-lane grade of release 1.4 (the ID ECO layout, run record lanes2_04) the
+clk_core insertion delay of 3.447 ns keeps 53 ps to its limit and is the closest of the
+grade's own-check figures to a limit. Its skew of 0.492 ns keeps 108 ps, and the worst
+clock-tree pin keeps 13 ps to the transition limit. In release 1.3 the skew of
+0.538 ns was the closest, with 62 ps.

@@ -226,6 +226,27 @@ every figure on an SRAM path is an estimate.
      - 0
      - 0
      - 624,266, 46.6%
+   * - `lanes2_03 <lanes2_03_spares.rst>`_
+     - c61b9ae to be6a4b7 (two-lane grade with spares)
+     - GDS of two spare grids and ten clock-tree settings with the own clock report;
+       whole sign-off run of the kept one with the record (SIGNOFF PASS, own checks
+       pass)
+     - 0.479
+     - 0.000
+     - 0.092
+     - 0
+     - 0
+     - 628,453, 46.7%
+   * - `lanes2_04 <lanes2_04_id_eco.rst>`_
+     - c629d8a to ab20f8e (the ID ECO on the grade with spares)
+     - GDS of four ECO variants; whole sign-off run of the kept one with the record
+       (SIGNOFF PASS, own checks pass)
+     - 0.479
+     - 0.000
+     - 0.092
+     - ECO routed with every other net held
+     - 0
+     - 628,453, 46.7%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off

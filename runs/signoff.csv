@@ -21,20 +21,38 @@ siarnaq_pcs_lanes2,bench_activity_from_ns,1227
 siarnaq_pcs_lanes2,bench_activity_to_ns,395340
 siarnaq_pcs_lanes2,bench_estimate_cycles,1274
 siarnaq_pcs_lanes2,bench_refresh_lines,4
-siarnaq_pcs_lanes2,cell_area_um2,624266
+siarnaq_pcs_lanes2,cell_area_um2,628453
 siarnaq_pcs_lanes2,core_area_um2,5.79372e+06
 siarnaq_pcs_lanes2,die_area_um2,5.89824e+06
 siarnaq_pcs_lanes2,estimate_cycles_per_4_lines,1274
-siarnaq_pcs_lanes2,excepted_endpoints,6836
+siarnaq_pcs_lanes2,excepted_endpoints,6834
 siarnaq_pcs_lanes2,exceptions,24
-siarnaq_pcs_lanes2,hold_slack_ns,0.09092
+siarnaq_pcs_lanes2,hold_slack_ns,0.092279
 siarnaq_pcs_lanes2,max_delays_ns,36
 siarnaq_pcs_lanes2,period_ns,13.333
-siarnaq_pcs_lanes2,power_mw,106.232
-siarnaq_pcs_lanes2,setup_slack_ns,1.18487
+siarnaq_pcs_lanes2,power_mw,106.458
+siarnaq_pcs_lanes2,setup_slack_ns,0.479059
 siarnaq_pcs_lanes2,synth_cells,49355
-siarnaq_pcs_lanes2,timed_endpoints,51626
-siarnaq_pcs_lanes2,wire_length_um,2.74202e+06
+siarnaq_pcs_lanes2,timed_endpoints,51625
+siarnaq_pcs_lanes2,wire_length_um,2.73512e+06
+siarnaq_pcs_lanes2_id,bench_activity_from_ns,1227
+siarnaq_pcs_lanes2_id,bench_activity_to_ns,395340
+siarnaq_pcs_lanes2_id,bench_estimate_cycles,1274
+siarnaq_pcs_lanes2_id,bench_refresh_lines,4
+siarnaq_pcs_lanes2_id,cell_area_um2,628453
+siarnaq_pcs_lanes2_id,core_area_um2,5.79372e+06
+siarnaq_pcs_lanes2_id,die_area_um2,5.89824e+06
+siarnaq_pcs_lanes2_id,estimate_cycles_per_4_lines,1274
+siarnaq_pcs_lanes2_id,excepted_endpoints,6834
+siarnaq_pcs_lanes2_id,exceptions,24
+siarnaq_pcs_lanes2_id,hold_slack_ns,0.092279
+siarnaq_pcs_lanes2_id,max_delays_ns,36
+siarnaq_pcs_lanes2_id,period_ns,13.333
+siarnaq_pcs_lanes2_id,power_mw,106.458
+siarnaq_pcs_lanes2_id,setup_slack_ns,0.479059
+siarnaq_pcs_lanes2_id,synth_cells,46633
+siarnaq_pcs_lanes2_id,timed_endpoints,51625
+siarnaq_pcs_lanes2_id,wire_length_um,2.73746e+06
 siarnaq_pcs_peak_min,bench_activity_from_ns,1227
 siarnaq_pcs_peak_min,bench_activity_to_ns,413341
 siarnaq_pcs_peak_min,bench_estimate_cycles,2445
