@@ -247,6 +247,17 @@ every figure on an SRAM path is an estimate.
      - ECO routed with every other net held
      - 0
      - 628,453, 46.7%
+   * - `signoff_11 <signoff_11_release.rst>`_
+     - 8e56052 (release 1.4)
+     - GDS of all four layouts, make signoff and make views from a clean checkout
+       (SIGNOFF PASS for the four configurations with their records, own checks
+       pass)
+     - 0.479
+     - 0.000
+     - 0.092
+     - 0
+     - 0
+     - 628,453, 46.7%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
