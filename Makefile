@@ -9,7 +9,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 FLOW_BUILD = $(abspath build/flow)
-FUNC_SDC = $(abspath constraints/func.sdc)
+# A grade whose clocks differ reads its own copy of the constraints.
+CONSTRAINTS ?= $(abspath constraints)
+FUNC_SDC = $(CONSTRAINTS)/func.sdc
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
 SRAM_FAST_LIBS = $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/fast/$(sram)_TT_1p8V_25C.lib)
@@ -78,8 +80,15 @@ $(RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth/$(TOP).v $(FUNC_SDC) $(SRAM_LIBS) $(
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
-$(FLOW_BUILD)/outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl
+# A grade whose outline was fixed from an earlier synthesis names it in
+# OUTLINE_FIXED; the outline of the present synthesis is then only reported.
+$(FLOW_BUILD)/outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl $(OUTLINE_FIXED)
 	RESULTS_DIR=$(RESULTS) OUTLINE_MK=$@ $(PNR_RUN) flow/outline.tcl
+ifneq ($(OUTLINE_FIXED),)
+	mv $@ $(FLOW_BUILD)/outline_synthesized.mk
+	cp $(OUTLINE_FIXED) $@
+	@echo "outline: fixed by $(OUTLINE_FIXED): $$(grep '^export DIE_AREA' $@)"
+endif
 
 $(RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/outline.mk $(FLOORPLAN_HOOKS)
 	$(FLOW) do-floorplan
@@ -159,6 +168,9 @@ include lanes2/lanes2.mk
 # The two-lane grade's ID change of release 1.4, on its layout with spares.
 include eco/lanes2_id.mk
 
+# The 90 MHz grade of the two-lane block, release 1.5.
+include lanes2_90mhz/lanes2_90mhz.mk
+
 # EQUIVALENCE
 
 $(FLOW_BUILD)/equiv/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth/files.f tools/equivalence_job.yaml tools/remove_port.py \
@@ -225,15 +237,16 @@ SIGNOFF_LANES2_ID = signoff run signoff/$(LANES2_TOP)_id.toml -j $(THREADS)
 CI_LOGS = $(abspath build/ci)
 CI_THREADS ?= 3
 
-# The function checks of the four configurations and the two layouts up to
+# The function checks of the five configurations and the three layouts up to
 # global placement run side by side on CI_THREADS each, every part with its own
 # log, and every part runs even when another fails. The copies of the patched
 # sources are written first, since two parts read each. The early sign-off runs
 # need the placement.
-CI_PARTS = ci-function ci-peak-min-function ci-lanes2-function ci-lanes2-id-function ci-place ci-lanes2-place
+CI_PARTS = ci-function ci-peak-min-function ci-lanes2-function ci-lanes2-id-function ci-lanes2-90mhz-function \
+	ci-place ci-lanes2-place ci-lanes2-90mhz-place
 .PHONY: $(CI_PARTS)
 
-ci: peak-min-src lanes2-src lanes2-id-src
+ci: peak-min-src lanes2-src lanes2-id-src lanes2-90mhz-src
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@for part in $(CI_PARTS); do \
 		( $(MAKE) --no-print-directory $$part THREADS=$(CI_THREADS) > $(CI_LOGS)/$$part.log 2>&1; \
@@ -269,17 +282,18 @@ ci-lanes2-place: lanes2-place
 
 # SIGN-OFF
 
-# The four layouts are rebuilt as needed (release 1.1's, the ECO on it, the
-# two-lane grade with spares and the ID ECO on it), then the whole sign-off run and
-# the project's own checks on each. The one-lane grade's two configurations and the
-# two-lane grade's two run as two streams side by side, each on THREADS, and every
-# part runs even when another fails. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv, and then the streams run one after the other, since each run
-# rewrites that file.
+# The five layouts are rebuilt as needed (release 1.1's, the ECO on it, the
+# two-lane grade with spares and the ID ECO on it, the 90 MHz grade), then the
+# whole sign-off run and the project's own checks on each. The one-lane grade's two
+# configurations, the two-lane grade's two and the 90 MHz grade run as three
+# streams side by side, each on THREADS, and every part runs even when another
+# fails. SIGNOFF_RECORD=--record renews runs/signoff.csv, and then the streams run
+# one after the other, since each run rewrites that file.
 .PHONY: signoff-one-lane signoff-lanes2
 signoff: final $(FINAL)/power_sources.toml peak-min-final peak-min-synth $(PEAK_MIN_FINAL)/power_sources.toml lanes2-final \
-		lanes2-id-final lanes2-id-synth
-	$(MAKE) --no-print-directory -j $(if $(SIGNOFF_RECORD),1,2) --output-sync=target signoff-one-lane signoff-lanes2
+		lanes2-id-final lanes2-id-synth lanes2-90mhz-final
+	$(MAKE) --no-print-directory -j $(if $(SIGNOFF_RECORD),1,3) --output-sync=target signoff-one-lane signoff-lanes2 \
+		signoff-lanes2-90mhz
 
 signoff-one-lane:
 	@status=0; \
@@ -330,6 +344,24 @@ $(FLOW_BUILD)/reports/cts_timing.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 $(FLOW_BUILD)/reports/route_timing.txt: $(RESULTS)/6_1_fill.odb flow/report_stage.tcl
 	mkdir -p $(dir $@)
 	$(call report_stage,6_1_fill,global_routing,route)
+
+# The failing setup endpoints at the slow corner by unit and path class, with the
+# worst path of each class. $(1) stage, $(2) wires, $(3) report stem
+failing_endpoints = $(FLOW) run RUN_SCRIPT=$(abspath scripts/failing_endpoints.tcl) RUN_LOG_NAME_STEM=failing_$(3) \
+	FAILING_ODB=$(1).odb FAILING_SDC=$(1).sdc FAILING_WIRES=$(2) FAILING_REPORT=$(FLOW_BUILD)/reports/$(3)_failing.txt \
+	FAILING_PATHS=$(FLOW_BUILD)/reports/$(3)_failing_paths.txt > /dev/null
+
+$(FLOW_BUILD)/reports/place_failing.txt: $(RESULTS)/3_place.odb scripts/failing_endpoints.tcl
+	mkdir -p $(dir $@)
+	$(call failing_endpoints,3_place,placement,place)
+
+$(FLOW_BUILD)/reports/grt_failing.txt: $(RESULTS)/5_1_grt.odb scripts/failing_endpoints.tcl
+	mkdir -p $(dir $@)
+	$(call failing_endpoints,5_1_grt,global_routing,grt)
+
+.PHONY: failing-place failing-grt
+failing-place: $(FLOW_BUILD)/reports/place_failing.txt
+failing-grt: $(FLOW_BUILD)/reports/grt_failing.txt
 
 report-place: $(FLOW_BUILD)/reports/place_timing.txt
 report-cts: $(FLOW_BUILD)/reports/cts_timing.txt

@@ -12,8 +12,10 @@ export WORK_HOME = $(FLOW_BUILD)/orfs
 # The netlist comes from our own synthesis step and is copied into the results
 # folder ahead of the floorplan, so VERILOG_FILES only names it.
 export VERILOG_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export PROJECT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+# A grade whose clocks differ names its own copy of the constraints.
+CONSTRAINTS ?= $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS)/func.sdc
+export PROJECT_SDC = $(CONSTRAINTS)/func.sdc
 export FLOW_SCAN_FREE = 1
 
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -98,7 +100,7 @@ endif
 export FLOW_CLOCK_TRANSITION = 0.285
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(CONSTRAINTS)/func.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING

@@ -78,7 +78,7 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/spef/%.spef $(VIEWS)/timing/func.sdc $(VIEWS_DEF
 define resolve_sdc
 	mkdir -p $(VIEWS)/logs $(VIEWS_WORK) $(VIEWS)/sdc
 	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DEF=$(VIEWS_DEF) \
-		VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_MODE_SDC=$(abspath constraints/$(1).sdc) \
+		VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_MODE_SDC=$(CONSTRAINTS)/$(1).sdc \
 		VIEWS_SPEF=$(VIEWS)/spef/$(2).spef VIEWS_SLACKS=$(VIEWS_WORK)/$(1)_$(2).slacks \
 		VIEWS_CLOCKS=$(VIEWS_WORK)/$(1)_$(2).clocks VIEWS_WRITTEN_SDC=$(VIEWS_WORK)/$(1)_$(2).written.sdc \
 		VIEWS_SDC=$(VIEWS)/sdc/$(1)_$(2).sdc \
@@ -86,11 +86,11 @@ define resolve_sdc
 		|| (grep -h '^FAIL' $(VIEWS)/logs/sdc_$(1)_$(2).log || tail -5 $(VIEWS)/logs/sdc_$(1)_$(2).log; exit 1)
 endef
 
-$(VIEWS)/sdc/func_%.sdc: $(VIEWS)/spef/%.spef constraints/func.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views_sdc.tcl \
+$(VIEWS)/sdc/func_%.sdc: $(VIEWS)/spef/%.spef $(CONSTRAINTS)/func.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views_sdc.tcl \
 		scripts/parasitic_annotation.tcl
 	$(call resolve_sdc,func,$*)
 
-$(VIEWS)/sdc/shift_%.sdc: $(VIEWS)/spef/%.spef constraints/shift.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views_sdc.tcl \
+$(VIEWS)/sdc/shift_%.sdc: $(VIEWS)/spef/%.spef $(CONSTRAINTS)/shift.sdc $(VIEWS_DEF) $(VIEWS_LEFS) $(SRAM_LIBS) flow/views_sdc.tcl \
 		scripts/parasitic_annotation.tcl
 	$(call resolve_sdc,shift,$*)
 

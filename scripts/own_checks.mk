@@ -184,7 +184,7 @@ $(OWN_BUILD)/spef/%.spef: $(OWN_DEF) $(OWN_LAYOUT) $(OWN_LEFS) scripts/extract.t
 		openroad -no_splash -no_init -threads $(THREADS) -exit scripts/extract.tcl > $(OWN_BUILD)/spef/$*.log 2>&1
 
 # $(1) corner, $(2) mode
-own_timing = $(own_layout) OWN_CORNER=$(1) OWN_MODE=$(2) OWN_SDC=$(abspath constraints)/$(2).sdc \
+own_timing = $(own_layout) OWN_CORNER=$(1) OWN_MODE=$(2) OWN_SDC=$(CONSTRAINTS)/$(2).sdc \
 	OWN_LIBS="$(OWN_CELL_LIBS)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" \
 	OWN_PARASITICS=$(if $(filter placement,$(OWN_PARASITICS)),placement,$(OWN_BUILD)/spef/$(1).spef) \
 	OWN_RC_SETUP=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -232,7 +232,7 @@ check-clock-regions: $(OWN_DEF) $(OWN_SPEFS) $(SRAM_LIBS) scripts/clock_regions.
 check-clock-slew: $(OWN_DEF) $(OWN_SPEFS) $(SRAM_LIBS) scripts/clock_slew.tcl scripts/timing_setup.tcl \
 		scripts/clock_verdict.tcl
 	$(call clock_sessions,clock_slew,clock slew,$(CLOCK_BUILD)/clock_slew.rpt)
-	@sed 's/\(set_max_transition -clock_path\) [0-9][0-9.]*/\1 0.10/' constraints/func.sdc > $(CLOCK_BUILD)/tight.sdc
+	@sed 's/\(set_max_transition -clock_path\) [0-9][0-9.]*/\1 0.10/' $(CONSTRAINTS)/func.sdc > $(CLOCK_BUILD)/tight.sdc
 	@grep -q 'set_max_transition -clock_path 0.10 ' $(CLOCK_BUILD)/tight.sdc
 	@rm -f $(CLOCK_BUILD)/tight.rows
 	@$(call own_timing,ss_100C_1v60,func) OWN_SDC=$(CLOCK_BUILD)/tight.sdc CLOCK_ROWS_FILE=$(CLOCK_BUILD)/tight.rows \
