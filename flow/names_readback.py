@@ -26,6 +26,9 @@ def declared(path):
 
 faults = []
 grades = [(grade, grade_views.split()), (other, other_views.split())]
+# A third grade, where one is named, is held apart from both.
+if globals().get("third"):
+    grades.append((third, globals().get("third_views", "").split()))
 names = {}
 for label, paths in grades:
     names[label] = []
@@ -48,15 +51,20 @@ for label, found in names.items():
     cells = sorted({cell for kind, path, cell in found})
     if len(cells) > 1:
         faults.append("the views of the %s name %s" % (label, ", ".join(cells)))
-theirs = {cell for kind, path, cell in names[other]}
-for kind, path, cell in names[grade]:
-    if cell in theirs:
-        faults.append("the %s's %s %s (%s) is also the %s's" % (grade, kind, cell, path, other))
+for label, paths in grades[1:]:
+    theirs = {cell for kind, path, cell in names[label]}
+    for kind, path, cell in names[grade]:
+        if cell in theirs:
+            faults.append("the %s's %s %s (%s) is also the %s's" % (grade, kind, cell, path, label))
+if len(grades) > 2:
+    cells = {cell for kind, path, cell in names[other]}
+    for kind, path, cell in names[third]:
+        if cell in cells:
+            faults.append("the %s's %s %s (%s) is also the %s's" % (third, kind, cell, path, other))
 
 if faults:
     for fault in faults:
         print("names: " + fault)
     print("FAIL names: %d faults above" % len(faults))
     sys.exit(1)
-print("PASS names: every view of the %s names %s, every view of the %s names %s" % (
-    grade, names[grade][0][2], other, names[other][0][2]))
+print("PASS names: " + ", ".join("every view of the %s names %s" % (label, names[label][0][2]) for label, paths in grades))

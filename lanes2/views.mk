@@ -37,17 +37,23 @@ pin-map-lanes2: $(LANES2_SRC)/applied
 	$(LANES2_MAKE) $(abspath $(LANES2_VIEWS_DEF))
 	python3 flow/pin_map.py $(LANES2_VIEWS_DEF) doc/pin_map_lanes2.rst "$(LANES2_LAYOUT)" pin-map-lanes2
 
-$(LANES2_VIEWS)/pin_map.rst: $(LANES2_VIEWS_DEF) flow/pin_map.py
-	mkdir -p $(dir $@)
-	python3 flow/pin_map.py $< $@ "$(LANES2_LAYOUT)" pin-map-lanes2
+# The views' pin map, and its comparison with the committed one. $(1) views
+# folder, $(2) DEF, $(3) committed pin map, $(4) layout, $(5) make target that
+# writes the committed map, $(6) grade
+define grade_pin_map
+$(1)/pin_map.rst: $(2) flow/pin_map.py
+	mkdir -p $$(dir $$@)
+	python3 flow/pin_map.py $$< $$@ "$(4)" $(5)
 
-$(LANES2_VIEWS)/readback/pin_map.log: $(LANES2_VIEWS)/pin_map.rst doc/pin_map_lanes2.rst
-	mkdir -p $(dir $@)
-	diff -I 'layout of commit ' doc/pin_map_lanes2.rst $< > $@.new; \
-		status=$$?; head -20 $@.new; \
-		if [ $$status -eq 0 ]; then echo "PASS pin map: the two-lane views have every pin where doc/pin_map_lanes2.rst has it"; \
-		else echo "FAIL pin map: $$(grep -c '^[<>]' $@.new) lines differ from the two-lane pin map"; exit 1; fi
-	mv $@.new $@
+$(1)/readback/pin_map.log: $(1)/pin_map.rst $(3)
+	mkdir -p $$(dir $$@)
+	diff -I 'layout of commit ' $(3) $$< > $$@.new; \
+		status=$$$$?; head -20 $$@.new; \
+		if [ $$$$status -eq 0 ]; then echo "PASS pin map: the $(6) views have every pin where $(3) has it"; \
+		else echo "FAIL pin map: $$$$(grep -c '^[<>]' $$@.new) lines differ from the $(6) pin map"; exit 1; fi
+	mv $$@.new $$@
+endef
+$(eval $(call grade_pin_map,$(LANES2_VIEWS),$(LANES2_VIEWS_DEF),doc/pin_map_lanes2.rst,$(LANES2_LAYOUT),pin-map-lanes2,two-lane))
 
 # NAMES
 

@@ -2,11 +2,11 @@
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$constraints/shift.sdc"]
 
 # MACROS
 

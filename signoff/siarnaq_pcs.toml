@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 power_sources = "signoff/power_sources.toml"
 flow_build = "build/flow"
+constraints = "constraints"
 
 [files]
 synth = "build/flow/synth/siarnaq_pcs.v"

@@ -7,6 +7,7 @@ design = "lanes2/siarnaq_pcs_lanes2.json"
 [vars]
 power_sources = "signoff/power_sources_lanes2.toml"
 flow_build = "build/lanes2/flow"
+constraints = "constraints"
 
 [files]
 synth = "$flow_build/synth/siarnaq_pcs_lanes2.v"

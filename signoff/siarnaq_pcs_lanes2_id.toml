@@ -6,6 +6,7 @@ design = "eco/lanes2_id.json"
 [vars]
 power_sources = "signoff/power_sources_lanes2.toml"
 flow_build = "build/lanes2/flow"
+constraints = "constraints"
 eco_build = "build/lanes2_id"
 
 # The patched copy's synthesis is the reference of equiv.

@@ -4,6 +4,7 @@ design = "eco/peak_min.json"
 [vars]
 power_sources = "signoff/power_sources.toml"
 flow_build = "build/flow"
+constraints = "constraints"
 eco_build = "build/peak_min"
 
 # The patched copy's synthesis is the reference of equiv, and the ECO layout is
