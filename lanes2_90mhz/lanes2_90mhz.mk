@@ -1,7 +1,7 @@
 # RELEASE 1.5: THE 90 MHZ GRADE OF THE TWO-LANE BLOCK
 
 # clk_core at 90 MHz and clk_cfg at 45 MHz, a layout of its own from synthesis of
-# a pipelined copy of the two-lane grade's sources.
+# a copy of the two-lane grade's sources.
 G90_TOP = siarnaq_pcs_lanes2_90mhz
 G90 = $(abspath build/lanes2_90mhz)
 G90_SRC = $(G90)/src
@@ -15,12 +15,14 @@ G90_FINAL = $(G90_FLOW_BUILD)/final
 # THE GRADE'S COPY
 
 # The two-lane ID ECO's patched copy (release 1.2's PEAK_MIN patch, LANES = 2 with
-# the top renamed, the ID patch), then the grade's own patches in this order: the
-# revision, which reads 1 in ID[7:4], and the pipelining. Each must apply exactly as
-# written (no fuzz). The top is then renamed, with the bench's instance, and the
-# constraints are copied with the grade's clocks. Each substitution must match
-# exactly once, or the copy is not made.
-G90_PATCHES = lanes2_90mhz/revision.patch $(wildcard lanes2_90mhz/pipeline.patch)
+# the top renamed, the ID patch), then the grade's revision patch, which reads 1 in
+# ID[7:4] and sets the bench's expected ID. The trial at 90 MHz showed no path that
+# the layout flow does not close, so the grade adds no pipeline stage and has no
+# patch for one (run record lanes2_90mhz_01). A patch must apply exactly as written
+# (no fuzz). The top is then renamed, with the bench's instance, and the constraints
+# are copied with the grade's clocks. Each substitution must match exactly once, or
+# the copy is not made.
+G90_PATCHES = lanes2_90mhz/revision.patch
 G90_CLK_CORE_NS = 11.111
 G90_CLK_CORE_SETUP_UNCERTAINTY = 0.333
 G90_CLK_CFG_SETUP_UNCERTAINTY = 0.667
@@ -51,7 +53,7 @@ lanes2-90mhz-src: $(G90_SRC)/applied
 # The grade is built by this Makefile's own rules in a build folder of its own,
 # with its top, design description, constraints and the two-lane grade's settings
 # of release 1.4 (corner blockages, spare islands, tie padding, the tree's skew
-# bound). Its outline was fixed from the first synthesis of the pipelined copy.
+# bound). Its outline was fixed from the first synthesis of its copy at 90 MHz.
 G90_OUTLINE = $(wildcard lanes2_90mhz/outline.mk)
 G90_SETTINGS = TOP=$(G90_TOP) FLOW_BUILD=$(G90_FLOW_BUILD) DESIGN_JSON=$(G90_JSON) LANES=2 DESIGN_LANES= \
 	OWN_BUILD=$(G90)/own_checks CONSTRAINTS=$(G90_SRC)/constraints BENCH_PERIOD_NS=$(G90_CLK_CORE_NS) \
@@ -76,11 +78,11 @@ lanes2-90mhz-check-floorplan: $(G90_SRC)/applied
 	$(G90_MAKE) check-floorplan
 
 # The outline of the present synthesis, written into the grade's fixed outline.
-# Run once, from the first synthesis of the pipelined copy.
+# Run once, from the first synthesis of the copy at 90 MHz.
 lanes2-90mhz-outline: $(G90_SRC)/applied
 	$(MAKE) --no-print-directory $(filter-out OUTLINE_FIXED=%,$(G90_SETTINGS)) $(G90_FLOW_BUILD)/outline.mk
 	{ echo "# The 90 MHz grade's outline, written by make lanes2-90mhz-outline from the first"; \
-	  echo "# synthesis of its pipelined copy, and fixed from then on."; \
+	  echo "# synthesis of its copy at 90 MHz, and fixed from then on."; \
 	  cat $(G90_FLOW_BUILD)/outline.mk; } > lanes2_90mhz/outline.mk
 
 # The failing setup endpoints at the slow corner by unit and path class, placed
