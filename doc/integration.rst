@@ -2,13 +2,14 @@ Siarnaq-PCS integration notes
 =============================
 
 Siarnaq-PCS is one flat hard block in sky130hd, one per chip, between the two camera
-receivers and the frame assembler. It runs at 75 MHz with eight SRAM macros. It comes
-in two grades, siarnaq_pcs with one FFT lane (LANES = 1), which makes one
-misregistration estimate every 8 lines, and siarnaq_pcs_lanes2 with two lanes, which
-makes one every 4 lines. These notes give what the chip needs to place, clock, reset,
-feed, test and time the block. The port list and the register map are in the
-Siarnaq-PCS interface specification, and the floorplan in Siarnaq-PCS floorplan and
-clocking.
+receivers and the frame assembler. It has eight SRAM macros and comes in three
+grades. At 75 MHz, siarnaq_pcs with one FFT lane (LANES = 1) makes one
+misregistration estimate every 8 lines, and siarnaq_pcs_lanes2 with two lanes makes
+one every 4 lines. The third, siarnaq_pcs_lanes2_90mhz, is the two-lane block at
+90 MHz, for a chip whose PLL runs at that rate. These notes give what the chip needs
+to place, clock, reset, feed, test and time the block. The port list and the register
+map are in the Siarnaq-PCS interface specification, and the floorplan in Siarnaq-PCS
+floorplan and clocking.
 
 This is release 1.3 (commit db5d2a9, clean run record signoff_10). It adds the
 two-lane grade, a layout of its own from synthesis, and leaves the one-lane grade as
@@ -27,13 +28,23 @@ eco_01_peak_min), ``make views`` and the own checks. Where a figure changed, rel
 release 1.1 has it. The sections after Grades give the one-lane grade's figures where
 the two differ, and the two-lane grade's beside them or in Grades.
 
+Release 1.5 adds the 90 MHz grade, a layout of its own from synthesis of the two-lane
+grade's sources of release 1.4 with 1 in ID[7:4] and the top renamed, with clk_core at
+90 MHz and clk_cfg at 45 MHz. Its sign-off configuration is
+``signoff/siarnaq_pcs_lanes2_90mhz.toml``. These notes give its rules, clocks and
+names. Its figures from the layout and from sign-off are not in them yet, and the
+places that wait for them are marked pending.
+
 Grades
 ------
 
-The two grades have release 1.2's function, with the same 201 signal ports and the
-same register map. Their modes, constraints and port budgets are identical. Each pin
-lies on the same edge, in the same order and on the same layer in both, but at other
-coordinates, since the outlines differ. The timing models, power and the names of the
+The grades have release 1.2's function, with the same 201 signal ports and the same
+register map. Their modes and port budgets are identical, and so are the one-lane and
+two-lane grades' constraints. The 90 MHz grade's constraints differ in the clk_core
+and clk_cfg periods and their setup uncertainties. Each pin of the two-lane grade lies
+on the same edge, in the same order and on the same layer as in the one-lane grade,
+but at other coordinates, since the outlines differ. The 90 MHz grade places its pins
+by the same rules on its own outline. The timing models, power and the names of the
 LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
 
 .. list-table::
@@ -42,76 +53,109 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
    * - figure
      - one-lane grade
      - two-lane grade
+     - 90 MHz grade
    * - top module and cell of every view
      - siarnaq_pcs
      - siarnaq_pcs_lanes2
+     - siarnaq_pcs_lanes2_90mhz
    * - layout
      - release 1.1's with release 1.2's ECO (commit 8a0f3e9)
      - from synthesis (commit db5d2a9)
+     - from synthesis (release 1.5)
+   * - sign-off configuration of the hand-off layout
+     - ``signoff/siarnaq_pcs_peak_min.toml``, the ECO on release 1.1's
+       ``signoff/siarnaq_pcs.toml``
+     - ``signoff/siarnaq_pcs_lanes2_id.toml``, the ID ECO on the base of
+       ``signoff/siarnaq_pcs_lanes2.toml``
+     - ``signoff/siarnaq_pcs_lanes2_90mhz.toml``
+   * - clk_core and clk_cfg
+     - 75 and 37.5 MHz
+     - 75 and 37.5 MHz
+     - 90 and 45 MHz
    * - FFT lanes
      - 1
+     - 2
      - 2
    * - ID (0x000)
      - 0x5043_5301
      - 0x5043_5302 from release 1.4
+     - 0x5043_5312
    * - estimate refresh, and cycles per estimate in the workload run
      - every 8 lines, 2,445 cycles
      - every 4 lines, 1,274 cycles
+     - every 4 lines, cycles pending
    * - die, utilization at the floorplan
      - 3,018 x 1,886 um, 45.0%
      - 3,072 x 1,920 um, 45.0%
+     - 3,068 x 1,917 um, fixed from the first synthesis at 45%
    * - keep-out, lower-left corner and side
      - (1,018.6, 754.4), 377.2 um
      - (1,036.8, 768.0), 384.0 um
+     - pending
    * - pin map
      - Pin map of the one-lane grade
      - Pin map of the two-lane grade
+     - Pin map of the 90 MHz grade
    * - scan chains 0 to 4
      - 1,987 flops each
      - 2,374, 2,373, 2,374, 2,373 and 2,373 flops
+     - pending
    * - setup slack at ss_100C_1v60, func and shift
      - +1.160 and +3.461 ns
      - +0.479 and +2.891 ns
+     - pending
    * - hold slack at ff_n40C_1v95
      - +0.083 ns
      - +0.092 ns
+     - pending
    * - clk_core insertion delay and skew at ss_100C_1v60
      - 3.158 and 0.501 ns
      - 3.447 and 0.492 ns
+     - pending
    * - total power at ss_100C_1v60 in the workload
      - 101.21 mW
      - 106.46 mW
+     - pending
    * - standard-cell power with both cameras stopped, against the workload's
      - 13.1%
      - 11.3%
+     - pending
    * - static IR drop at ss_100C_1v60
      - 5.49 mV (0.34%)
      - 5.71 mV (0.36%)
+     - pending
    * - hand-off views
      - ``build/peak_min/views/siarnaq_pcs.*``
      - ``build/lanes2/views/siarnaq_pcs_lanes2.*``, from the ID ECO layout
+     - ``build/lanes2_90mhz/views/siarnaq_pcs_lanes2_90mhz.*``
 
 The one-lane figures come from the ECO layout's sign-off (run record eco_01_peak_min)
 and own checks. The two-lane figures are release 1.4's ID ECO layout's, from its record
 run and from the own checks on the same final layout (run records lanes2_03 and
 lanes2_04). Power and IR drop are estimates, because the SRAMs' views
-are typical only.
+are typical only. The 90 MHz grade's cells marked pending are filled from its record
+run, its own checks and its routed DEF once its layout is signed off. Its die is the
+outline fixed from the first synthesis of its sources at 90 MHz.
 
 The two-lane grade meets the statement of work's headline rate, one estimate every 4
 lines within 1,300 core cycles, and a chip that needs that rate must take it. The
 one-lane grade refreshes every 8 lines. Its die is 3.5% smaller (5.692 against
-5.898 mm2), and it draws 5.0 mW less in the workload.
+5.898 mm2), and it draws 5.0 mW less in the workload. A chip whose PLL runs at 90 MHz
+takes the 90 MHz grade, which keeps the two-lane grade's rules in cycles.
 
-In function at the ports the grades differ only in the estimate stream's rate, a
-packet every 4 lines in place of every 8, and in when a new shift reaches the pixel
-stream (from output line T + 5 in place of T + 9 for trigger line T, Siarnaq-PCS
-interface specification, Events that meet), and in the value of ID.
+In function at the ports the one-lane and two-lane grades differ only in the estimate
+stream's rate, a packet every 4 lines in place of every 8, and in when a new shift
+reaches the pixel stream (from output line T + 5 in place of T + 9 for trigger line T,
+Siarnaq-PCS interface specification, Events that meet), and in the value of ID. The
+90 MHz grade has the two-lane grade's function at the ports in cycles. It differs in
+its clocks, in ID and in the camera offset that it accepts (Cameras, below).
 
 Software tells the grades apart by a read of ID at 0x000, whose bits 3:0 give the
-number of FFT lanes. The one-lane grade reads 0x5043_5301. The two-lane grade reads
-0x5043_5302 from release 1.4, whose metal-only ECO changed it. In release 1.3 both
-grades read 0x5043_5301, so software on a chip with release 1.3's two-lane layout
-must know which grade it holds.
+number of FFT lanes and bits 7:4 the revision. The one-lane grade reads 0x5043_5301.
+The two-lane grade reads 0x5043_5302 from release 1.4, whose metal-only ECO changed
+it. The 90 MHz grade reads 0x5043_5312, with revision 1. In release 1.3 both the
+one-lane and the two-lane grade read 0x5043_5301, so software on a chip with release
+1.3's two-lane layout must know which grade it holds.
 
 .. list-table::
    :header-rows: 1
@@ -124,17 +168,19 @@ must know which grade it holds.
      - 0x504353
    * - 7:4
      - revision
-     - 0
+     - 0, or 1 in the 90 MHz grade
    * - 3:0
      - FFT lanes
      - 1 or 2
 
 A chip takes every view from one grade. The names differ so that a library holding
-both, or a hand-off that mixed one grade's LEF with the other's GDS, fails by name
+several, or a hand-off that mixed one grade's LEF with the other's GDS, fails by name
 rather than taking the wrong abstract (L2-2 in the Siarnaq-PCS design review record).
 From release 1.4 the two-lane grade's views are written from its ID ECO layout
 (``build/lanes2_id/final/``) into ``build/lanes2/views/``, as before. The ECO moved no
-cell and no pin, so the grade's pin map is unchanged.
+cell and no pin, so the grade's pin map is unchanged. The 90 MHz grade's views are
+written from its final layout (``build/lanes2_90mhz/flow/final/``) into
+``build/lanes2_90mhz/views/``.
 
 Spare cells and later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +190,9 @@ later fixes in metal. Each cell is named spare_<col>_<row>_<kind>, its inputs ar
 low through its island's own tie cell, and its output is open. The spares appear in
 the grade's netlists and GDS like any cell, but they are never function and must
 never be counted as such. The block's own checks know them by their name alone. The
-ID ECO used ten gates of two islands. The one-lane grade has no spares.
+ID ECO used ten gates of two islands. The one-lane grade has no spares. The 90 MHz
+grade carries islands by the same rules (200 um grid, the same mix, names starting
+with ``spare_``) on its own outline. Their count is pending its layout.
 
 A metal-only change of the grade needs new masks only for the layers that it touched.
 Against the grade's base layout with spares, the ID ECO of release 1.4 changed 19 nets
@@ -165,26 +213,31 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
+     - period, one-lane and two-lane grades
+     - period, 90 MHz grade
      - source
      - pin
      - relation
    * - clk_core
      - 13.333 ns (75 MHz)
+     - 11.111 ns (90 MHz)
      - chip PLL
      - south edge, middle, met2
      - main clock
    * - clk_cfg
      - 26.666 ns (37.5 MHz)
+     - 22.222 ns (45 MHz)
      - the same PLL divided by two
      - south edge, beside clk_core, met2
      - synchronous 2:1, rising edges aligned with every other clk_core rising edge
    * - clk_pix_a
      - 11.764 ns (85 MHz) or slower
+     - 11.764 ns (85 MHz) or slower
      - camera A receiver
      - west edge, upper part, met3
      - asynchronous to the core and to camera B
    * - clk_pix_b
+     - 11.764 ns (85 MHz) or slower
      - 11.764 ns (85 MHz) or slower
      - camera B receiver
      - west edge, lower part, met3
@@ -193,7 +246,8 @@ Clocks
 In the one-lane grade clk_cfg enters at x = 1,505.8 um and clk_core at x = 1,511.8 um
 on the south edge, clk_pix_a at y = 1,395.0 um and clk_pix_b at y = 685.8 um on the
 west edge. In the two-lane grade the same pins are at x = 1,532.95 um and
-1,538.93 um, and at y = 1,426.98 um and 700.74 um (see the pin maps).
+1,538.93 um, and at y = 1,426.98 um and 700.74 um (see the pin maps). The 90 MHz
+grade's pin map gives the positions on its outline.
 
 clk_cfg is declared as a clock generated from clk_core at the block's pin, and the
 paths between the two domains are ordinary timed paths. The chip must deliver both
@@ -205,8 +259,8 @@ as zero. Inside the block, the clk_cfg tree is delayed to clk_core's mean arriva
 so the exchange flops are judged against clk_core's skew limit of 0.6 ns. The 15
 PEAK_MIN flops of release 1.2 are exchange flops too, since the core's no_estimate
 comparison reads them. In the one-lane grade they sit beside the register bank on a
-clk_cfg leaf buffer of their own. In the two-lane grade they are part of the register
-bank (``u_regs.min_peak*``) and of its tree.
+clk_cfg leaf buffer of their own. In the two-lane and 90 MHz grades they are part of
+the register bank (``u_regs.min_peak*``) and of its tree.
 
 The only crossings from the pixel clocks are the input FIFOs and the reset
 synchronizers, so the chip needs no relation between the camera clocks and the core.
@@ -214,8 +268,9 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps in the block's
 constraints.
 
 The chip balances its own tree to the block's insertion delay. The clock report of each
-grade (``siarnaq_pcs_clocks.rpt``, ``siarnaq_pcs_lanes2_clocks.rpt``) gives it for
-every region. The totals of the one-lane grade in functional mode are:
+grade (``siarnaq_pcs_clocks.rpt``, ``siarnaq_pcs_lanes2_clocks.rpt``,
+``siarnaq_pcs_lanes2_90mhz_clocks.rpt``) gives it for every region. The totals of the
+one-lane grade in functional mode are:
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +311,38 @@ layout gave 3.128 and 0.538 ns (signoff_10). Lane B's region
 adds a tenth regional gate (``g_gate_lane_b.u_gate_lane_b.u_cell``, 1,913 sinks), whose
 clock pin is reached at 1.379 ns. The grade's clock report gives the other figures.
 
+The 90 MHz grade's insertion delays and skews are pending its layout.
+
+Cameras
+-------
+
+The rules on the line period and on the offset between the cameras are counted in
+clk_core cycles, so their value in time depends on the grade. The offset is the time
+from the end of a line of one camera to the end of the line with the same number of
+the other camera, in either direction (Siarnaq-PCS interface specification, Cameras).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - one-lane and two-lane grades (75 MHz)
+     - 90 MHz grade
+   * - line period, at least
+     - 375 cycles, 5.00 us (200 kHz)
+     - 375 cycles, 4.17 us (240 kHz)
+   * - camera offset, at most, with both cameras at 85 MHz
+     - 300 cycles, 4.00 us
+     - 297 cycles, 3.30 us
+   * - latency from an input pixel to the output pixel that uses it
+     - 8 lines plus 16 cycles (8 lines plus 0.21 us)
+     - 8 lines plus 16 cycles (8 lines plus 0.18 us)
+
+At 90 MHz a strip at 85 MHz takes 50.8 core cycles, and the 300-cycle bound falls by
+the 2.8 cycles beyond 48, to 297 cycles (Siarnaq-PCS specification, offset between the
+cameras). A camera whose strip takes longer than 48 core cycles reduces the bound by
+the excess in every grade, so at 75 MHz a pixel clock below 75 MHz also shortens it.
+At the cameras' line rate of 200 kHz a line is 450 cycles in the 90 MHz grade.
+
 Resets
 ------
 
@@ -272,19 +359,20 @@ Siarnaq-PCS specification (Pixel side, Reset length, and Register bank, Resets).
      - minimum low time
      - what this reset alone clears
    * - rst_core_n
-     - 5 clk_core cycles (66.7 ns)
+     - 5 clk_core cycles (66.7 ns, 55.6 ns in the 90 MHz grade)
      - The sequencer, the transform engine, the histogram (which then clears u_hist),
        the blender and the estimate output. A packet being offered ends without its
        remaining words. Both input FIFOs are reset on both sides, so both cameras are
        discarded until their next frame start. The register bank keeps its values,
        and a register transfer in progress completes.
    * - rst_pix_a_n, rst_pix_b_n
-     - 5 clk_core cycles (66.7 ns), whatever the state of the pixel clock
+     - 5 clk_core cycles (66.7 ns, 55.6 ns in the 90 MHz grade), whatever the state of
+       the pixel clock
      - That camera's input FIFO on both sides. The camera's line in progress is
        dropped and its data is discarded until its next frame start. The histogram
        keeps its period and counts, and the blender treats the camera as missing.
    * - rst_cfg_n
-     - 3 clk_cfg cycles (80 ns)
+     - 3 clk_cfg cycles (80 ns, 66.7 ns in the 90 MHz grade)
      - The register bank, to its reset values, and STICKY. A register transfer in
        progress is abandoned without a response, and events during the reset are not
        recorded. The core runs on with the reset values of CTRL, HIST_PERIOD,
@@ -332,8 +420,9 @@ In scan shift every regional clock gate is held open through its test enable, an
 reset synchronizers are bypassed, so the reset pins act directly. Scan is muxed-D with
 eight chains on the south edge, each on one clock. The lengths come from the own scan
 check on each grade's final layout, which traced every chain on the layout and
-shifted bits through them on its netlist. No chain of either grade inverts its data
-(for the two-lane grade, run record signoff_10).
+shifted bits through them on its netlist. No chain of the one-lane or two-lane grade
+inverts its data (for the two-lane grade, run record signoff_10). The 90 MHz grade's
+lengths are pending its layout.
 
 .. list-table::
    :header-rows: 1
@@ -343,26 +432,31 @@ shifted bits through them on its netlist. No chain of either grade inverts its d
      - clock
      - flops, one-lane grade
      - flops, two-lane grade
+     - flops, 90 MHz grade
    * - 0 to 4
      - scan_in[4:0] to scan_out[4:0]
      - clk_core
      - 1,987 each
      - 2,374, 2,373, 2,374, 2,373 and 2,373
+     - pending
    * - 5
      - scan_in[5] to scan_out[5]
      - clk_cfg
      - 160 (145 in release 1.1)
      - 160
+     - pending
    * - 6
      - scan_in[6] to scan_out[6]
      - clk_pix_a
      - 212
      - 212
+     - pending
    * - 7
      - scan_in[7] to scan_out[7]
      - clk_pix_b
      - 212
      - 212
+     - pending
 
 A bit entered at scan_in[i] leaves at scan_out[i] exactly the chain's length of shift
 cycles later. The chain lengths change with every layout, so the test program must be
@@ -417,7 +511,7 @@ the textured strips 3,109 to 12,113, and PEAK_MIN = 400 held the shift.
   rst_cfg_n. rst_core_n leaves it as it is.
 - A write acts at the clk_cfg edge where its bvalid rises, and every estimate taken
   after that edge is judged with the new value (Siarnaq-PCS interface specification,
-  Events that meet).
+  Events that meet). The 90 MHz grade keeps this rule in cycles.
 - While estimates run, both bytes should be written in one transfer with wstrb[1:0]
   high, because two single-byte writes leave a mixed value between them.
 
@@ -469,6 +563,13 @@ at the block's own registers rather than from the clock pin.
      - held in each mode
 
 The AXI4-Lite budget is wide because the fabric is across the die.
+
+The budgets are the same in ns in every grade, so the 90 MHz grade keeps less of each
+period inside the block. After the budget and the setup uncertainty, a stream output
+keeps 11.111 - 6.0 - 0.333 = 4.78 ns against 13.333 - 6.0 - 0.400 = 6.93 ns at
+75 MHz, and an AXI4-Lite port keeps 22.222 - 13.3 - 0.667 = 8.26 ns against
+26.666 - 13.3 - 0.800 = 12.57 ns. The camera budgets keep their share, since the pixel
+clocks are the same.
 
 Keep-out and corridor
 ---------------------
@@ -538,6 +639,10 @@ In the two-lane grade fourteen met5 straps of each net also pass over the keep-o
 VDD at y = 772.48 to 1,126.08 um and VSS at y = 786.08 to 1,139.68 um, for 384 um
 each. The VSS strap at y = 1,139.68 um runs above the corridor.
 
+The 90 MHz grade follows the same rules on its outline of 3,068 x 1,917 um, so its
+keep-out is a fifth of 1,917 um, 383.4 um, on a side, centred at (1,227.2, 958.5) um.
+Its corners, corridor and straps as drawn are pending its routed DEF.
+
 In the abstract the keep-out is open on every layer below met5 (no obstruction and no
 pin shape), and the corridor is open on met3. The met5 straps over the keep-out stay
 in the abstract as supply pin shapes, 14 for VDD and 14 for VSS.
@@ -571,6 +676,9 @@ on VSS. Its record run measured 5.72 mV (0.357%) on VDD and 5.70 mV on VSS at
 u_ring_b1.u_macro, with a total power of 106.23 mW at ss_100C_1v60. Of that power,
 80.18 mW is in the macros, 7.73 mW in the clock network and 0.47 mW is leakage.
 
+The 90 MHz grade's straps, IR drop and power are pending its record run. The chip
+joins its straps at both ends in the same way.
+
 Timing models and constraints
 -----------------------------
 
@@ -595,11 +703,12 @@ Timing models and constraints
      - ``spef/ff_n40C_1v95.spef``
 
 The table names the one-lane grade's files. The two-lane grade's models are named
-``siarnaq_pcs_lanes2_<corner>.lib``, and its constraints and parasitics have the same
-names as above in its own folder. Each model is a library named after its corner that
-contains the cell ``siarnaq_pcs`` (``siarnaq_pcs_lanes2`` in the two-lane grade's),
-written in a session with that corner alone, in functional mode.
-Load one corner in each chip session as well. With several corners loaded, a timer
+``siarnaq_pcs_lanes2_<corner>.lib`` and the 90 MHz grade's
+``siarnaq_pcs_lanes2_90mhz_<corner>.lib``, and their constraints and parasitics have
+the same names as above in each grade's own folder. Each model is a library named
+after its corner that contains the grade's top cell (``siarnaq_pcs``,
+``siarnaq_pcs_lanes2`` or ``siarnaq_pcs_lanes2_90mhz``), written in a session with
+that corner alone, in functional mode. Load one corner in each chip session as well. With several corners loaded, a timer
 can give every corner the slow clock-to-output delays and so hide hold misses.
 
 - The models' setup and hold checks already hold the block's 5% derates (10% on the
@@ -623,7 +732,7 @@ the routed layout, with the parasitics of that corner and propagated clocks. Eac
 delay is moved from the register nearest the mean to the block's clock pin by that
 register's arrival, late for input delays and early for output delays in setup, and
 the other way round in hold. The numbers therefore hold at their own corner and on
-their own layout, so the two grades' files differ, and the comment at the head of each
+their own layout, so each grade's files differ, and the comment at the head of each
 file names the reference registers and their arrivals. For example, in the one-lane
 grade at ss_100C_1v60 clk_core's reference register (u_ring_ctl_b.col_sample_k[0])
 arrives 2.661 ns early and 2.941 ns late, so the 6.0 ns output budget becomes an
@@ -672,13 +781,17 @@ the routed DEF and GDS of the ECO layout in ``build/peak_min/final/``. The same 
 write release 1.1's views into ``build/views/``, from the DEF and GDS that ``make
 final`` leaves in ``build/flow/final/``. Run in the two-lane grade's build settings,
 they write that grade's views into ``build/lanes2/views/``, from the DEF and GDS in
-``build/lanes2/flow/final/``. Each layout is built first if it is older than its
-sources.
+``build/lanes2/flow/final/``. ``make views-lanes2-90mhz``, which ``make views`` also
+runs, writes the 90 MHz grade's views into ``build/lanes2_90mhz/views/`` from the DEF
+and GDS in ``build/lanes2_90mhz/flow/final/``. Each layout is built first if it is
+older than its sources.
 
 The chip must take the LEF, GDS, netlists, timing models, SPEF and constraints of one
 grade together. For the one-lane grade they are release 1.2's, and none of them may
 come from release 1.1. For the two-lane grade they are those of
-``build/lanes2/views/``, and none of them may come from the one-lane grade.
+``build/lanes2/views/``, and none of them may come from the one-lane grade. For the
+90 MHz grade they are those of ``build/lanes2_90mhz/views/``, and none of them may
+come from another grade.
 
 .. list-table::
    :header-rows: 1
@@ -723,7 +836,9 @@ In the two-lane grade every file named after the block above carries the grade's
 name, ``siarnaq_pcs_lanes2.gds``, ``siarnaq_pcs_lanes2.lef``, ``siarnaq_pcs_lanes2.v``,
 ``siarnaq_pcs_lanes2.pg.v``, ``siarnaq_pcs_lanes2_<corner>.lib`` and
 ``siarnaq_pcs_lanes2_clocks.rpt``, and every view declares the cell
-siarnaq_pcs_lanes2. The SPEF, constraints and pin map keep the names above.
+siarnaq_pcs_lanes2. In the 90 MHz grade they carry its name in the same way
+(``siarnaq_pcs_lanes2_90mhz.gds`` and so on), and every view declares the cell
+siarnaq_pcs_lanes2_90mhz. The SPEF, constraints and pin map keep the names above.
 
 The abstract keeps the shapes within 12 um of the boundary as drawn and closes the
 rest of every layer in use, apart from the two openings. The chip can therefore reach
@@ -781,11 +896,18 @@ refuse a damaged copy:
        views is siarnaq_pcs_lanes2, every one of the one-lane views (release 1.1's) is
        siarnaq_pcs, and each view declares exactly one
      - a copy of the two-lane abstract whose macro is renamed siarnaq_pcs
+   * - names of the 90 MHz grade, in KLayout
+     - every LEF macro, GDS top cell, Liberty cell and netlist module of the 90 MHz
+       views is siarnaq_pcs_lanes2_90mhz, no view of the two-lane or the one-lane grade
+       (release 1.1's) declares it, those two grades keep their names apart, and each
+       view declares exactly one
+     - a copy of the 90 MHz abstract whose macro is renamed siarnaq_pcs_lanes2
 
 The target also fails where the clock check misses a target, after the other views and
 the clock report have been written, for release 1.2 where its pin map differs from
-release 1.1's, and for the two-lane grade where its pin map differs from the grade's
-own or the names check fails. The grade's pin map and names are checked even when
+release 1.1's, and for the two-lane and 90 MHz grades where a pin map differs from the
+grade's own or the names check fails. The 90 MHz grade's own pin map is
+``doc/pin_map_lanes2_90mhz.rst``. Each grade's pin map and names are checked even when
 one of its read-backs fails.
 
 What was run on the release layouts
@@ -899,6 +1021,12 @@ regional enable slack of 8.41 ns, and it found the 15 PEAK_MIN flops
 (``u_regs.min_peak*``) among the clk_cfg exchange flops. The clock report holds the 10
 regional gates, lane B's among them.
 
+90 MHz grade
+~~~~~~~~~~~~
+
+Pending. ``make views`` has not yet been run on a signed-off layout of the grade, and
+its read-backs, clock check, pin map and names check are to be reported here.
+
 Not checked
 -----------
 
@@ -918,8 +1046,8 @@ Not checked
 Status
 ------
 
-Both grades are signed off. From release 1.4 the two-lane grade is signed off on its
-layout with spares (siarnaq_pcs_lanes2) and on the ID ECO on it
+The one-lane and two-lane grades are signed off. From release 1.4 the two-lane grade is
+signed off on its layout with spares (siarnaq_pcs_lanes2) and on the ID ECO on it
 (siarnaq_pcs_lanes2_id), whose record runs gave SIGNOFF PASS with 29 and 30 checks
 passing, every own check passing on both layouts (run records lanes2_03 and lanes2_04),
 and whose clean run is run record signoff_11. Release 1.3's two-lane grade was signed
@@ -936,6 +1064,10 @@ gave SIGNOFF PASS on the ECO configuration in both modes at the three corners (r
 record eco_01_peak_min), with its frozen check passing on release 1.1's placement,
 pins, pin order and outline, and every own check passed on the ECO layout against the
 patched RTL. The clean run from commit 8a0f3e9 is run record signoff_09.
+
+The 90 MHz grade is not signed off yet. Its status is pending its record run on
+``signoff/siarnaq_pcs_lanes2_90mhz.toml``, and its figures will join the table below
+as a column of their own.
 
 .. list-table::
    :header-rows: 1
@@ -1029,3 +1161,10 @@ f5912ed, which the release commit db5d2a9 keeps, since no later commit changed t
 layout.
 
 .. include:: pin_map_lanes2.rst
+
+Pin map of the 90 MHz grade
+---------------------------
+
+The grade's pin map is written into ``doc/pin_map_lanes2_90mhz.rst`` by ``make
+pin-map-lanes2-90mhz`` from the grade's routed DEF, and ``make views`` holds the
+grade's views to it. It is pending the grade's final layout.

@@ -10,6 +10,12 @@ the no_estimate threshold programmable. Every other rule below is release 1.1's 
 still holds. With PEAK_MIN at its reset value of 0 the no_estimate flag follows release
 1.1's rule exactly. The register map is not compatible, since 0x030 now answers OKAY.
 
+The two-lane grade (siarnaq_pcs_lanes2, release 1.3) and the 90 MHz grade
+(siarnaq_pcs_lanes2_90mhz, release 1.5) have the same ports and registers. The 90 MHz
+grade runs clk_core at 90 MHz. Every rule below that is stated in clock cycles holds
+for it with the same number of cycles, and where a rule is given in time, its value
+for each grade is given.
+
 Ports
 -----
 
@@ -25,17 +31,17 @@ Ports
      - in
      - 1
      -
-     - 75 MHz core clock
+     - core clock
    * - clk_cfg
      - in
      - 1
      -
-     - 37.5 MHz register clock, clk_core divided by two, edge-aligned
+     - register clock, clk_core divided by two, edge-aligned
    * - clk_pix_a, clk_pix_b
      - in
      - 1
      -
-     - camera pixel clocks, up to 85 MHz
+     - camera pixel clocks
    * - rst_core_n, rst_cfg_n, rst_pix_a_n, rst_pix_b_n
      - in
      - 1
@@ -132,6 +138,27 @@ Ports
      - each chain's clock
      - scan chains 0 to 7; chains 0 to 4 on clk_core, 5 on clk_cfg, 6 on clk_pix_a, 7 on clk_pix_b
 
+The clock periods depend on the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - one-lane and two-lane grades
+     - 90 MHz grade
+   * - clk_core
+     - 13.333 ns (75 MHz)
+     - 11.111 ns (90 MHz)
+   * - clk_cfg
+     - 26.666 ns (37.5 MHz)
+     - 22.222 ns (45 MHz)
+   * - clk_pix_a, clk_pix_b
+     - 11.764 ns (85 MHz) or slower
+     - 11.764 ns (85 MHz) or slower
+   * - every clock in scan shift
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+
 Registers
 ---------
 
@@ -226,14 +253,29 @@ holds.
      - 0x504353
    * - 7:4
      - revision
-     - 0
+     - 0, or 1 in the 90 MHz grade
    * - 3:0
      - FFT lanes
      - 1 or 2
 
-The one-lane grade (siarnaq_pcs) reads 0x5043_5301. The two-lane grade
-(siarnaq_pcs_lanes2) reads 0x5043_5302 from release 1.4. In release 1.3 it read
-0x5043_5301, the one-lane value.
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - top module
+     - ID
+   * - one-lane
+     - siarnaq_pcs
+     - 0x5043_5301
+   * - two-lane
+     - siarnaq_pcs_lanes2
+     - 0x5043_5302 from release 1.4 (the ID ECO), 0x5043_5301 in release 1.3
+   * - 90 MHz
+     - siarnaq_pcs_lanes2_90mhz
+     - 0x5043_5312
+
+Software tells the two-lane grades apart by the revision, which is 1 in the 90 MHz
+grade. In release 1.3 the two-lane grade read the one-lane value.
 
 An address from 0x034 up, or one whose bits 1:0 are not zero, is answered with SLVERR
 on both channels. Such a write changes nothing and such a read returns zero. In release
@@ -296,8 +338,9 @@ Each camera sends 48 pixels a line, with line_start on the first pixel and frame
 also high on the first pixel of a frame. A line start before column 47 of the line in
 progress abandons that line, and the camera's data is then discarded until its next
 frame start, unless the line start is itself a frame start. Pixels after column 47 are
-dropped until the next line start. The rules below assume the cameras' line rate of
-200 kHz (375 clk_core cycles a line) or slower. A frame must hold at least 8 lines, and
+dropped until the next line start. The rules below assume lines of at least 375
+clk_core cycles, which is a line rate of 200 kHz or slower at 75 MHz and 240 kHz or
+slower in the 90 MHz grade. A frame must hold at least 8 lines, and
 the two cameras' frames must hold the same number of lines. Camera A's frame counts as
 ended while no line of camera A has started for more than 256 cycles beyond the spacing
 of its last two line starts. An output line that waits in that time for a camera B line
@@ -307,8 +350,10 @@ inside a frame can send up to 7 lines unblended (Siarnaq-PCS specification, blen
 The offset between the cameras is the time from the end of a line of one camera to the
 end of the line with the same number of the other camera. It must be at most 300
 clk_core cycles in either direction, less the excess of any strip that takes longer
-than 48 clk_core cycles. The latency bound, the histogram's period rule and the shift
-schedule rest on it (Siarnaq-PCS specification, offset between the cameras).
+than 48 clk_core cycles. In the 90 MHz grade a strip at 85 MHz takes 50.8 cycles, so
+the offset must be at most 297 cycles. The latency bound, the histogram's period rule
+and the shift schedule rest on it (Siarnaq-PCS specification, offset between the
+cameras).
 
 Events that meet
 ----------------
@@ -423,6 +468,7 @@ Events that meet
      - minimum peak value
 
 rst_core_n, rst_pix_a_n and rst_pix_b_n must each be held low for at least 5 clk_core
-cycles (66.7 ns), alone or together, whatever the state of the pixel clocks (Siarnaq-PCS
-specification, reset length). rst_cfg_n must be held low for at least 3 clk_cfg cycles (80 ns) (Siarnaq-PCS
+cycles (66.7 ns, or 55.6 ns in the 90 MHz grade), alone or together, whatever the state
+of the pixel clocks (Siarnaq-PCS specification, reset length). rst_cfg_n must be held
+low for at least 3 clk_cfg cycles (80 ns, or 66.7 ns in the 90 MHz grade) (Siarnaq-PCS
 specification, register bank).

@@ -6,7 +6,8 @@ scanner. Each camera delivers a 48-pixel, 8-bit strip per line. The block measur
 the misregistration of camera B against camera A by phase correlation over a sliding
 window of 32 lines by 32 columns, and blends camera B onto camera A with that shift,
 a gain and offset from both strips' histograms, and a linear weight ramp. It is one
-flat block in sky130hd at 75 MHz with eight single-port-plus-read-port SRAM macros.
+flat block in sky130hd at 75 MHz, or 90 MHz in its speed grade, with eight
+single-port-plus-read-port SRAM macros.
 
 The plan estimated about 38,000 standard cells from the unit areas. The measured
 sizes replace that estimate. Synthesis of the frozen RTL at LANES = 1 gives 41,144
@@ -22,14 +23,17 @@ This document is the reference for the RTL, the reference model and the testbenc
 The register and port behaviour is in the Siarnaq-PCS interface specification, and
 the unit-level arithmetic is in the sections included at the end.
 
-It describes release 1.3. Release 1.2 adds the PEAK_MIN register, which sets the
+It describes release 1.5. Release 1.2 adds the PEAK_MIN register, which sets the
 peak value at or below which an estimate is flagged as no estimate. It is made as a
 functional ECO on the routed layout of release 1.1, and every rule of release 1.1
 still holds except the two that the section on the minimum peak value replaces.
 Release 1.3 adds a second grade of the block, siarnaq_pcs_lanes2, built with
 LANES = 2 and release 1.2's rules. It refreshes the estimate every 4 lines. Its
 ports and register map are release 1.2's, and the rules below that name LANES = 2
-apply to it. The one-lane grade, siarnaq_pcs, stays as released.
+apply to it. The one-lane grade, siarnaq_pcs, stays as released. Release 1.5 adds a
+third grade, siarnaq_pcs_lanes2_90mhz, the two-lane grade with clk_core at 90 MHz.
+Its rules are those of the two-lane grade, with the changes that the section on the
+90 MHz grade gives.
 
 Parameters
 ----------
@@ -44,6 +48,28 @@ Parameters
      - 1 or 2
      - FFT lanes. With 2 lanes an estimate is made every 4 lines, with 1 lane every 8 lines.
 
+Each grade is one top module with its LANES and clocks fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - top module
+     - LANES
+     - clk_core, clk_cfg
+   * - one-lane
+     - siarnaq_pcs
+     - 1
+     - 75 and 37.5 MHz
+   * - two-lane, from release 1.3
+     - siarnaq_pcs_lanes2
+     - 2
+     - 75 and 37.5 MHz
+   * - 90 MHz, from release 1.5
+     - siarnaq_pcs_lanes2_90mhz
+     - 2
+     - 90 and 45 MHz
+
 Clocks
 ------
 
@@ -52,18 +78,22 @@ Clocks
 
    * - clock
      - port
-     - period
+     - period, one-lane and two-lane grades
+     - period, 90 MHz grade
      - relation
    * - clk_core
      - clk_core
      - 13.333 ns
+     - 11.111 ns
      - main clock, from the chip PLL
    * - clk_cfg
      - clk_cfg
      - 26.666 ns
+     - 22.222 ns
      - the same PLL divided by two, rising edges aligned with every other clk_core edge
    * - clk_pix_a, clk_pix_b
      - clk_pix_a, clk_pix_b
+     - 11.764 ns or slower
      - 11.764 ns or slower
      - asynchronous to clk_core and to each other
 
@@ -601,7 +631,8 @@ covers only the flag rule at min_peak = 0, not the register map. An access to 0x
 that release 1.1 answered with SLVERR is answered with OKAY, and a write there changes
 the flag rule. ID keeps its value of 0x5043_5301, so software tells the releases apart
 by a read of 0x030, which release 1.2 answers with OKAY. From release 1.4, ID[3:0]
-gives the number of FFT lanes, so the two-lane grade reads 0x5043_5302 (the interface
+gives the number of FFT lanes, so the two-lane grade reads 0x5043_5302. The 90 MHz
+grade reads 0x5043_5312, with 1 in ID[7:4], the revision (the interface
 specification, ID).
 
 PEAK_MIN register
@@ -675,6 +706,37 @@ reset rises.
 rst_core_n alone leaves PEAK_MIN and any transfer to it untouched. An estimate in
 progress gives no result, and the first estimate after the core reset is judged with
 the kept value.
+
+90 MHz grade
+------------
+
+The 90 MHz grade serves a chip whose PLL runs at 90 MHz, so clk_core is 90 MHz and
+clk_cfg 45 MHz. The pixel clocks stay at 85 MHz or slower. Its RTL is the two-lane
+grade's of release 1.4, PEAK_MIN and the ID field included, with the revision in
+ID[7:4] set to 1 and the top module renamed. It adds no pipeline stage on the pixel
+path or anywhere else, so every unit has the two-lane grade's latency in cycles, and
+the schedule of the two-lane estimate holds cycle for cycle.
+
+Every rule of this specification and of the interface specification that is stated in
+clk_core or clk_cfg cycles keeps its number of cycles in the grade:
+
+- an estimate within 1,300 cycles, and a refresh every 4 lines,
+- a latency of at most 8 lines plus 16 cycles from an input pixel to the output pixel
+  that uses it,
+- lines of at least 375 cycles, which is 4.17 us at 90 MHz,
+- the minimum reset lengths of 5 clk_core cycles and 3 clk_cfg cycles, which the
+  reset sections give in time for each grade.
+
+The offset between the cameras is the one rule whose number of cycles changes. A strip
+at 85 MHz takes longer than 48 core cycles at 90 MHz, and the bound falls by the
+excess to 297 cycles. At that offset 6.4 cycles of the latency bound remain (Pixel
+side, offset between the cameras).
+
+Register writes act in the same cycle as in the two-lane grade, at the clk_cfg edge
+where bvalid rises. Each clk_cfg rising edge is still a clk_core rising edge, so the
+rules of the result cycle hold unchanged in cycles. An estimate is judged with the
+PEAK_MIN value of its result cycle, and m_axis_est_tvalid rises with word 0 at the
+edge where the estimate is taken.
 
 Unit arithmetic and schedule
 ----------------------------

@@ -79,7 +79,10 @@ The system model is event driven on clk_core cycles. Cycle 0 is the testbench's 
 
 These figures are estimates of the RTL's delays. The expected files do not depend on
 them, because the model stops with an error wherever an outcome would change if an
-event moved by 24 cycles or less. The following races are checked:
+event moved by 24 cycles or less. The model keeps the 75 MHz period in every grade. In
+the 90 MHz grade 47 pixel periods at 85 MHz take ceil(47 x 11.764 / 11.111) = 50
+cycles in place of 42, so line_end comes 8 cycles later than the model places it,
+which the 24 cycles cover. The following races are checked:
 
 - a line start against the end of the histogram clear,
 - a line of a new histogram period that starts before the previous period's scan can
@@ -248,6 +251,12 @@ figures below are those that ``make cases-update`` prints.
      - 3, 6
      - 110
      - (-2, 2), (-1, 1), (0, 0)
+
+The cases are the same in every grade. The offset cases place camera B 300 cycles
+behind or ahead of camera A, which in the 90 MHz grade is 3 cycles beyond its bound.
+Their shifts use at most 5 lines of the latency bound's 8, the histogram's period
+rule has 399 cycles where it needs 350, and the shift schedule 1,575 where it needs
+1,300, so every outcome is still the one that the model gives.
 
 Shifts of 15 and 16 lines or columns overlap too little of the two windows for a web
 with uniform texture. Those cases use a web whose texture is strong only around the

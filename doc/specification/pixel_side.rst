@@ -112,8 +112,8 @@ the FIFO has room and writes an abort mark in place of the lost pixel. When the 
 side takes the mark it pulses fifo_overflow, abandons the line in progress and enters
 resync. Lines before the lost pixel are therefore delivered whole and the rest of the
 frame is discarded. The FIFO never fills at the specified rates (48 pixels at 85 MHz
-against 75 MHz leave at most 6 entries), so an overflow means that the region was held
-closed or the line buffer was full.
+against 75 MHz leave at most 6 entries, and fewer at 90 MHz), so an overflow means that
+the region was held closed or the line buffer was full.
 
 Reset length
 ^^^^^^^^^^^^
@@ -130,10 +130,10 @@ two synchronizer stages and the not-empty register, which is one stage more than
 reset takes, so no entry is read from it.
 
 Every reset at the chip ports (rst_core_n, rst_pix_a_n, rst_pix_b_n) must therefore be
-held low for at least 5 clk_core cycles (66.7 ns), alone or together, whatever the state
-of the pixel clocks. The write side needs no pixel clock edge to enter reset. A camera
-whose clock is stopped stays in reset, through its own synchronizer, until the clock
-runs again.
+held low for at least 5 clk_core cycles (66.7 ns, or 55.6 ns in the 90 MHz grade), alone
+or together, whatever the state of the pixel clocks. The write side needs no pixel clock
+edge to enter reset. A camera whose clock is stopped stays in reset, through its own
+synchronizer, until the clock runs again.
 
 Offset between the cameras
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -143,8 +143,9 @@ with the same number of the other camera. It is bounded by the blender's latency
 clamped along-track shift of 7 lines, output line y of camera A needs line y + 7 of
 camera B (dy = -7) or line y - 7 (dy = +7), and the output pixel in column c is sent at
 least one line of each camera after its earliest input pixel. With the line period L
-(375 cycles at 200 kHz), a pixel period of at most one core cycle, a column offset of up
-to 15 between the pixels that are mixed, and the input and blend delay d:
+(at least 375 cycles, 200 kHz at 75 MHz), a pixel period of at most one core cycle, a
+column offset of up to 15 between the pixels that are mixed, and the input and blend
+delay d:
 
 ``7 L + D + 47 + 15 + d <= 8 L + 16``
 
@@ -152,6 +153,18 @@ The input unit takes about 8 cycles from the pixel at the pins to pix_valid and 
 blender about 14 from line_end to the first output pixel, so d is at most 22 and D may
 reach 307 cycles. We specify **D at most 300 clk_core cycles** in either direction. A
 camera whose strip takes longer than 48 core cycles reduces the bound by the excess.
+At D = 300 the left side is 7 L + 384, so 7 cycles of the latency bound remain.
+
+In the 90 MHz grade a camera at 85 MHz is slower than the core. Its pixel period is
+90 / 85 = 1.059 core cycles, and its 48-pixel strip takes 48 x 90 / 85 = 50.8 cycles,
+2.8 more than 48. The bound becomes 300 - 2.8 = 297.2 cycles, and we specify **D at
+most 297 clk_core cycles** for the grade, rounded down. The grade adds no stage on the
+pixel path, so d stays at 22 cycles. The 62 pixel periods of the line and the column
+offset take 62 x 90 / 85 = 65.6 cycles, and at D = 297 the left side is
+7 L + 297 + 65.6 + 22 = 7 L + 384.6 against 7 L + 391. That leaves 6.4 cycles of the
+latency bound, so a later change may add at most 6 stages between the pixel pins and
+m_axis_pix, and each one is counted against them. A camera slower than 85 MHz reduces the bound
+further by its own excess.
 
 The same bound keeps the histogram's period rule exact (one skipped line per camera,
 below) and leaves the estimate's shift deterministic (below).
@@ -209,8 +222,9 @@ camera B for the whole line. Period k's values therefore apply exactly from line
 camera B's period k + 1, while its line P still takes the values of period k - 1 (gain
 256 and offset 0 after reset). This holds when camera B's next period starts at least
 350 cycles after the later camera ended line P - 1, which the line rate and the offset
-bound give (at least 402 cycles). With CTRL.gain_auto clear, GAIN's manual values apply
-from the next line of camera B. GAIN_APPLIED shows the pair in force.
+bound give (2 L - 300 - 48 = 402 cycles at least, and 2 L - 297 - 50.8 = 402.2 in the
+90 MHz grade). With CTRL.gain_auto clear, GAIN's manual values apply from the next line
+of camera B. GAIN_APPLIED shows the pair in force.
 
 Blender
 ^^^^^^^

@@ -80,8 +80,8 @@ We count rising edges of clk_cfg while rst_cfg_n is low. The first may be lost t
 metastability in the synchronizer's first stage, the second brings the first stage low
 and the third the synchronized reset, and the bank is cleared at the fourth. The
 reset must therefore cover two edges with their setup and hold, which a low time of at
-least 3 clk_cfg cycles (80 ns) ensures at any phase. Both clock gates that hold
-registers with a reset are open while it acts.
+least 3 clk_cfg cycles (80 ns, or 66.7 ns in the 90 MHz grade) ensures at any phase.
+Both clock gates that hold registers with a reset are open while it acts.
 
 rst_core_n alone leaves the bank and any transfer untouched. It clears the event flops
 on clk_core, and the core units clear their own counts and status.
