@@ -110,12 +110,23 @@ own-checks-lanes2-90mhz: $(G90_SRC)/applied
 		OWN_FILE_LIST=$(G90_FLOW_BUILD)/synth/files.f OWN_BENCH_FILES="$(G90_BENCH)" \
 		OWN_BENCH_CASES=$(G90_SRC)/tests/cases OWN_EXCHANGE_FLOPS="$(G90_EXCHANGE_FLOPS)"
 
+# The cases at the grade's offset bound. Its sign-off bench runs them with the
+# bench's own offset cases, so they are written into the copy's cases.
+include lanes2_90mhz/offset_case.mk
+
+$(G90_SRC)/offset_cases: $(G90_OFFSET_CASES)/stamp
+	cp -r $(foreach name,$(G90_OFFSET_NAMES),$(G90_OFFSET_CASES)/$(name)_lanes2) $(G90_SRC)/tests/cases/
+	touch $@
+
+.PHONY: lanes2-90mhz-cases
+lanes2-90mhz-cases: $(G90_SRC)/offset_cases
+
 # SIGN-OFF
 
 SIGNOFF_G90 = signoff run signoff/$(G90_TOP).toml -j $(THREADS)
 
 .PHONY: signoff-lanes2-90mhz ci-lanes2-90mhz-function ci-lanes2-90mhz-place
-signoff-lanes2-90mhz:
+signoff-lanes2-90mhz: lanes2-90mhz-cases
 	@status=0; \
 	$(SIGNOFF_G90) $(SIGNOFF_RECORD) -D power_sources=$(G90_FINAL)/power_sources.toml \
 		--out build/signoff/$(G90_TOP) || status=1; \
@@ -124,7 +135,7 @@ signoff-lanes2-90mhz:
 
 # CI: the grade's function checks, and its flow through global placement with the
 # floorplan check, the placed netlist's equivalence and the early sign-off run.
-ci-lanes2-90mhz-function: lanes2-90mhz-src
+ci-lanes2-90mhz-function: lanes2-90mhz-cases
 	$(SIGNOFF_G90) --only lock,design,bench,mutants,coverage --out build/signoff/ci_lanes2_90mhz_function
 
 ci-lanes2-90mhz-place: lanes2-90mhz-place

@@ -90,9 +90,8 @@ output_ns = [0.0, 13.3]
 
 # POWER
 
+# Each configuration names its workload run, which carries its bench's period.
 [power]
-workload = "test=workload"
-
 # The statement of work gives its targets at the slow corner (1.60 V, 100 C), the IR
 # drop limit included, so power and the drop are judged there, not at the typical one.
 corner = "ss_100C_1v60"

@@ -10,3 +10,6 @@ constraints = "constraints"
 synth = "build/flow/synth/siarnaq_pcs.v"
 def = "build/flow/final/siarnaq_pcs.def"
 gds = "build/flow/final/siarnaq_pcs.gds"
+
+[power]
+workload = "test=workload"

@@ -13,3 +13,6 @@ constraints = "constraints"
 synth = "$flow_build/synth/siarnaq_pcs_lanes2.v"
 def = "$flow_build/final/siarnaq_pcs_lanes2.def"
 gds = "$flow_build/final/siarnaq_pcs_lanes2.gds"
+
+[power]
+workload = "test=workload"

@@ -14,3 +14,6 @@ constraints = "build/lanes2_90mhz/src/constraints"
 synth = "$flow_build/synth/siarnaq_pcs_lanes2_90mhz.v"
 def = "$flow_build/final/siarnaq_pcs_lanes2_90mhz.def"
 gds = "$flow_build/final/siarnaq_pcs_lanes2_90mhz.gds"
+
+[power]
+workload = "test=workload,period_ns=11.111"

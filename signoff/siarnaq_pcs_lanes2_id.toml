@@ -15,6 +15,9 @@ synth = "$eco_build/synth/siarnaq_pcs_lanes2.v"
 def = "$eco_build/final/siarnaq_pcs_lanes2.def"
 gds = "$eco_build/final/siarnaq_pcs_lanes2.gds"
 
+[power]
+workload = "test=workload"
+
 # ECO
 
 # A metal-only change of the grade's layout with spares: no cell is added, moved or

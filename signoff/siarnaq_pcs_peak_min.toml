@@ -14,6 +14,9 @@ synth = "build/peak_min/synth/siarnaq_pcs.v"
 def = "$eco_build/final/siarnaq_pcs.def"
 gds = "$eco_build/final/siarnaq_pcs.gds"
 
+[power]
+workload = "test=workload"
+
 # ECO
 
 # The ECO starts from release 1.1's routed layout and may add cells and wires
