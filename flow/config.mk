@@ -66,6 +66,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # Spare islands after global placement (spares.tcl), where a grade sets a pitch
 export FLOW_SPARE_PITCH ?= 0
 export FLOW_SPARE_HALO ?= 5
+export FLOW_SPARE_FIXED ?= 0
 export POST_PDN_TCL = $(FLOW_DIR)/grid_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 

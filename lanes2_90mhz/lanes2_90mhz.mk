@@ -57,7 +57,7 @@ lanes2-90mhz-src: $(G90_SRC)/applied
 G90_OUTLINE = $(wildcard lanes2_90mhz/outline.mk)
 G90_SETTINGS = TOP=$(G90_TOP) FLOW_BUILD=$(G90_FLOW_BUILD) DESIGN_JSON=$(G90_JSON) LANES=2 DESIGN_LANES= \
 	OWN_BUILD=$(G90)/own_checks CONSTRAINTS=$(G90_SRC)/constraints BENCH_PERIOD_NS=$(G90_CLK_CORE_NS) \
-	FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45 \
+	FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_SPARE_FIXED=1 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45 \
 	$(if $(G90_OUTLINE),OUTLINE_FIXED=$(abspath $(G90_OUTLINE)))
 G90_MAKE = $(MAKE) --no-print-directory $(G90_SETTINGS)
 
@@ -205,3 +205,12 @@ views-names-90mhz: flow/names_readback.py
 .PHONY: lanes2-90mhz-power-sources
 lanes2-90mhz-power-sources: lanes2-90mhz-final
 	cp $(G90_FINAL)/power_sources.toml signoff/power_sources_lanes2_90mhz.toml
+
+# PICTURE
+
+# The routed grade at 4 um a pixel.
+.PHONY: lanes2-90mhz-picture
+lanes2-90mhz-picture: SRAM_LEFS = $(foreach sram,$(SRAMS),$(G90_FLOW_BUILD)/lef/$(sram).lef)
+lanes2-90mhz-picture: $(G90_FINAL)/$(G90_TOP).def flow/picture.tcl
+	$(call draw_layout,$<,$(G90)/routed.png,4.0)
+	cp $(G90)/routed.png doc/lanes2_90mhz_layout.png

@@ -33,7 +33,7 @@ for edit in edits:
         # The first spare NAND moves to 3 um west of the first macro, 40 um above its
         # corner and so clear of the corner blockage.
         macro = re.search(r"^    - \S+ sky130_sram_\S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) \S+ ;", text, re.M)
-        spare = re.search(r"^(    - spare_\d+_\d+_nand0 \S+ \+ PLACED )\( -?\d+ -?\d+ \)", text, re.M)
+        spare = re.search(r"^(    - spare_\d+_\d+_nand0 \S+ \+ (?:PLACED|FIXED) )\( -?\d+ -?\d+ \)", text, re.M)
         if not macro or not spare:
             sys.exit("spare_copies: no macro or no spare NAND in the layout")
         x = int(macro.group(1)) - 3 * units
