@@ -66,9 +66,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # Spare islands after global placement (spares.tcl), where a grade sets a pitch
 export FLOW_SPARE_PITCH ?= 0
 export FLOW_SPARE_HALO ?= 5
-export FLOW_SPARE_FIXED ?= 0
 export POST_PDN_TCL = $(FLOW_DIR)/grid_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+# A grade may remove the islands that legalization moved into a blockage or a
+# halo, and fix the rest, ahead of the same checks (spare_prune.tcl).
+ifneq ($(FLOW_SPARE_PRUNE),)
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_prune.tcl
+endif
 
 # A grade with spare tie cells pads conb_1 before each legalization.
 ifneq ($(FLOW_TIE_PADDING),)

@@ -4,7 +4,7 @@
 # falls on a macro, a blockage or a gap, in the nearest row strip within half a
 # pitch that is clear of them. Inputs go to the island's own
 # tie cell, outputs stay open, and every cell is dont_touch so that repair leaves
-# it.
+# it. Detailed placement legalizes the islands with the rest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round($::env(FLOW_SPARE_PITCH) * $dbu)}]
@@ -46,55 +46,6 @@ proc spare_strip_is_free {closed left bottom right top} {
     return 1
 }
 
-# Detailed placement legalizes the islands with the rest, and can move one by a row
-# or a few sites into a blockage or a halo. A grade may fix them where they are set,
-# and its islands then step over the fixed cells of their row, the taps.
-set status [expr {$::env(FLOW_SPARE_FIXED) ? "FIRM" : "PLACED"}]
-set fixed_cells {}
-if {$status eq "FIRM"} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
-        set box [$inst getBBox]
-        dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
-
-# The cells' left edges in island order, and the island's right end. The tie cell
-# keeps a free site on each side. The flow sources this file inside a procedure, so
-# the procedure's settings are held in the global namespace.
-set ::spare_settings [dict create island $island db $db site_width $site_width strip $strip status $status \
-    fixed_cells $fixed_cells]
-
-proc spare_places {left bottom} {
-    dict with ::spare_settings {}
-    set places {}
-    set place_x [expr {$left + $site_width}]
-    foreach {kind cell} $island {
-        set width [[$db findMaster sky130_fd_sc_hd__$cell] getWidth]
-        set pad [expr {$kind eq "tie" ? $site_width : 0}]
-        if {$status eq "FIRM" && [dict exists $fixed_cells $bottom]} {
-            set moving 1
-            while {$moving} {
-                set moving 0
-                foreach span [dict get $fixed_cells $bottom] {
-                    lassign $span x1 x2
-                    if {$place_x - $pad < $x2 && $place_x + $width + $pad > $x1} {
-                        set place_x [expr {$x2 + $pad}]
-                        set moving 1
-                    }
-                }
-            }
-        }
-        lappend places $place_x
-        incr place_x $width
-        if {$kind eq "tie"} { incr place_x $site_width }
-    }
-    if {$status eq "FIRM"} {
-        return [list $places [expr {$place_x + 2 * $site_width}]]
-    }
-    return [list $places [expr {$left + $strip}]]
-}
-
 # GRID
 
 # An even count of points each way keeps the grid off the die's centre lines. The
@@ -127,7 +78,7 @@ for {set column 0} {$column < $columns} {incr column} {
             set offset [expr {$x - $strip / 2 - [$box xMin]}]
             set offset [expr {max(0, min($offset, [$box dx] - $strip))}]
             set candidate_left [expr {[$box xMin] + ($offset / $site_width) * $site_width}]
-            lassign [spare_places $candidate_left [$box yMin]] candidate_places candidate_right
+            set candidate_right [expr {$candidate_left + $strip}]
             if {$candidate_right > [$box xMax]} continue
             set distance [expr {hypot(($candidate_left + $candidate_right) / 2 - $x, $row_y - $y)}]
             if {$distance >= $best || $distance > $pitch / 2} continue
@@ -135,8 +86,6 @@ for {set column 0} {$column < $columns} {incr column} {
             set best $distance
             set row_found $row
             set left $candidate_left
-            set right $candidate_right
-            set places $candidate_places
         }
         if {$row_found eq ""} {
             incr skipped
@@ -146,12 +95,13 @@ for {set column 0} {$column < $columns} {incr column} {
         set box [$row_found getBBox]
         set prefix [format "spare_%02d_%02d" $column $grid_row]
         set tie_net [odb::dbNet_create $block ${prefix}_lo]
-        foreach {kind cell} $island place_x $places {
+        set place_x [expr {$left + $site_width}]
+        foreach {kind cell} $island {
             set master [$db findMaster sky130_fd_sc_hd__$cell]
             set inst [odb::dbInst_create $block $master ${prefix}_$kind]
             $inst setOrient [$row_found getOrient]
             $inst setLocation $place_x [$box yMin]
-            $inst setPlacementStatus $status
+            $inst setPlacementStatus PLACED
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -162,12 +112,13 @@ for {set column 0} {$column < $columns} {incr column} {
                 }
             }
             $inst setDoNotTouch 1
+            incr place_x [$master getWidth]
+            if {$kind eq "tie"} { incr place_x $site_width }
             incr cells
             set area [expr {$area + [$master getWidth] * [$master getHeight]}]
         }
-        set island_end [expr {[lindex $places end] + [[$db findMaster sky130_fd_sc_hd__[lindex $island end]] getWidth]}]
-        lappend closed [list $left [$box yMin] $right [$box yMax]]
-        lappend centres [list [expr {($left + $island_end) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend closed [list $left [$box yMin] [expr {$left + $strip}] [$box yMax]]
+        lappend centres [list [expr {($left + $place_x) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         incr islands
     }
 }

@@ -16,7 +16,8 @@ G90_FINAL = $(G90_FLOW_BUILD)/final
 
 # The two-lane ID ECO's patched copy (release 1.2's PEAK_MIN patch, LANES = 2 with
 # the top renamed, the ID patch), then the grade's revision patch, which reads 1 in
-# ID[7:4] and sets the bench's expected ID. The trial at 90 MHz showed no path that
+# ID[7:4] and sets the bench's expected ID, and the cases at the grade's offset
+# bound (offset_case.mk). The trial at 90 MHz showed no path that
 # the layout flow does not close, so the grade adds no pipeline stage and has no
 # patch for one (run record lanes2_90mhz_01). A patch must apply exactly as written
 # (no fuzz). The top is then renamed, with the bench's instance, and the constraints
@@ -28,7 +29,7 @@ G90_CLK_CORE_SETUP_UNCERTAINTY = 0.333
 G90_CLK_CFG_SETUP_UNCERTAINTY = 0.667
 
 $(G90_SRC)/applied: $(LANES2_ID_SRC)/applied $(G90_PATCHES) constraints/func.sdc constraints/shift.sdc lanes2/substitute.py \
-		lanes2_90mhz/lanes2_90mhz.mk
+		lanes2_90mhz/lanes2_90mhz.mk lanes2_90mhz/offset_case.py
 	rm -rf $(G90_SRC)
 	mkdir -p $(G90_SRC)
 	cp -r $(LANES2_ID_SRC)/rtl $(LANES2_ID_SRC)/tb $(LANES2_ID_SRC)/model $(LANES2_ID_SRC)/tests $(G90_SRC)/
@@ -44,6 +45,8 @@ $(G90_SRC)/applied: $(LANES2_ID_SRC)/applied $(G90_PATCHES) constraints/func.sdc
 		'\g<1>$(G90_CLK_CORE_SETUP_UNCERTAINTY)\2'
 	$(substitute) $(G90_SRC)/constraints/func.sdc '^(set_clock_uncertainty -setup )0\.800( \[get_clocks clk_cfg\])$$' \
 		'\g<1>$(G90_CLK_CFG_SETUP_UNCERTAINTY)\2'
+	python3 lanes2_90mhz/offset_case.py --offset $(G90_OFFSET_CYCLES) --period-ns $(G90_CLK_CORE_NS) \
+		$(G90_SRC)/model $(G90_SRC)/tests/cases > $(G90_SRC)/offset_cases.log || (cat $(G90_SRC)/offset_cases.log; exit 1)
 	touch $@
 
 lanes2-90mhz-src: $(G90_SRC)/applied
@@ -57,7 +60,7 @@ lanes2-90mhz-src: $(G90_SRC)/applied
 G90_OUTLINE = $(wildcard lanes2_90mhz/outline.mk)
 G90_SETTINGS = TOP=$(G90_TOP) FLOW_BUILD=$(G90_FLOW_BUILD) DESIGN_JSON=$(G90_JSON) LANES=2 DESIGN_LANES= \
 	OWN_BUILD=$(G90)/own_checks CONSTRAINTS=$(G90_SRC)/constraints BENCH_PERIOD_NS=$(G90_CLK_CORE_NS) \
-	FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_SPARE_FIXED=1 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45 \
+	FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_SPARE_PRUNE=1 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45 \
 	$(if $(G90_OUTLINE),OUTLINE_FIXED=$(abspath $(G90_OUTLINE)))
 G90_MAKE = $(MAKE) --no-print-directory $(G90_SETTINGS)
 
@@ -110,23 +113,16 @@ own-checks-lanes2-90mhz: $(G90_SRC)/applied
 		OWN_FILE_LIST=$(G90_FLOW_BUILD)/synth/files.f OWN_BENCH_FILES="$(G90_BENCH)" \
 		OWN_BENCH_CASES=$(G90_SRC)/tests/cases OWN_EXCHANGE_FLOPS="$(G90_EXCHANGE_FLOPS)"
 
-# The cases at the grade's offset bound. Its sign-off bench runs them with the
-# bench's own offset cases, so they are written into the copy's cases.
+# The cases at the grade's offset bound, which the copy holds beside the bench's
+# own, so that its sign-off bench runs them with the bench's offset cases.
 include lanes2_90mhz/offset_case.mk
-
-$(G90_SRC)/offset_cases: $(G90_OFFSET_CASES)/stamp
-	cp -r $(foreach name,$(G90_OFFSET_NAMES),$(G90_OFFSET_CASES)/$(name)_lanes2) $(G90_SRC)/tests/cases/
-	touch $@
-
-.PHONY: lanes2-90mhz-cases
-lanes2-90mhz-cases: $(G90_SRC)/offset_cases
 
 # SIGN-OFF
 
 SIGNOFF_G90 = signoff run signoff/$(G90_TOP).toml -j $(THREADS)
 
 .PHONY: signoff-lanes2-90mhz ci-lanes2-90mhz-function ci-lanes2-90mhz-place
-signoff-lanes2-90mhz: lanes2-90mhz-cases
+signoff-lanes2-90mhz: lanes2-90mhz-src
 	@status=0; \
 	$(SIGNOFF_G90) $(SIGNOFF_RECORD) -D power_sources=$(G90_FINAL)/power_sources.toml \
 		--out build/signoff/$(G90_TOP) || status=1; \
@@ -135,7 +131,7 @@ signoff-lanes2-90mhz: lanes2-90mhz-cases
 
 # CI: the grade's function checks, and its flow through global placement with the
 # floorplan check, the placed netlist's equivalence and the early sign-off run.
-ci-lanes2-90mhz-function: lanes2-90mhz-cases
+ci-lanes2-90mhz-function: lanes2-90mhz-src
 	$(SIGNOFF_G90) --only lock,design,bench,mutants,coverage --out build/signoff/ci_lanes2_90mhz_function
 
 ci-lanes2-90mhz-place: lanes2-90mhz-place

@@ -5,7 +5,7 @@
 # then at dy +7, so that the worst pixel of each direction is timed. They are
 # written from the grade's copy of the model at the grade's core period.
 G90_OFFSET = $(G90)/offset
-G90_OFFSET_CASES = $(G90_OFFSET)/cases
+G90_OFFSET_CASES = $(G90_SRC)/tests/cases
 G90_OFFSET_CYCLES = 297
 G90_OFFSET_NAMES = offset_a_leads_$(G90_OFFSET_CYCLES) offset_b_leads_$(G90_OFFSET_CYCLES)
 
@@ -14,15 +14,8 @@ G90_OFFSET_LIMIT = 3016
 
 .PHONY: lanes2-90mhz-offset-cases lanes2-90mhz-offset-bench lanes2-offset-bench
 
-$(G90_OFFSET_CASES)/stamp: $(G90_SRC)/applied lanes2_90mhz/offset_case.py
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	python3 lanes2_90mhz/offset_case.py --offset $(G90_OFFSET_CYCLES) --period-ns $(G90_CLK_CORE_NS) \
-		$(G90_SRC)/model $(@D) > $(@D)/cases.log || (cat $(@D)/cases.log; exit 1)
-	grep -v 'applied shifts' $(@D)/cases.log
-	touch $@
-
-lanes2-90mhz-offset-cases: $(G90_OFFSET_CASES)/stamp
+lanes2-90mhz-offset-cases: $(G90_SRC)/applied
+	grep -v 'applied shifts' $(G90_SRC)/offset_cases.log
 
 # BENCH BUILDS
 
@@ -63,8 +56,8 @@ define offset_runs
 	test $$failed -eq 0
 endef
 
-lanes2-90mhz-offset-bench: $(G90_OFFSET_CASES)/stamp $(G90_OFFSET)/grade/stamp
+lanes2-90mhz-offset-bench: $(G90_SRC)/applied $(G90_OFFSET)/grade/stamp
 	$(call offset_runs,$(G90_OFFSET)/grade,$(G90_CLK_CORE_NS))
 
-lanes2-offset-bench: $(G90_OFFSET_CASES)/stamp $(G90_OFFSET)/lanes2/stamp
+lanes2-offset-bench: $(G90_SRC)/applied $(G90_OFFSET)/lanes2/stamp
 	$(call offset_runs,$(G90_OFFSET)/lanes2,$(BENCH_PERIOD_NS))
