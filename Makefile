@@ -94,10 +94,11 @@ $(RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/outline.mk $(FLOORPLAN_HOOKS)
 	$(FLOW) do-floorplan
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl \
-		flow/spares.tcl
+		flow/spares.tcl flow/spare_areas.tcl
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl flow/tie_padding.tcl flow/spare_prune.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl flow/tie_padding.tcl flow/spare_prune.tcl \
+		flow/spare_areas.tcl
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(FLOW_BUILD)/floorplan.def: $(RESULTS)/2_floorplan.odb flow/export.tcl

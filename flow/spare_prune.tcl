@@ -7,18 +7,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(FLOW_SPARE_HALO) * $dbu)}]
 
-set closed {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage getInstance] ne "NULL"} continue
-    set box [$blockage getBBox]
-    lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend closed [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
+source [file join [file dirname [info script]] spare_areas.tcl]
+set closed [spare_closed_areas $block $halo 0]
 
 set islands {}
 foreach inst [$block getInsts] {

@@ -26,17 +26,8 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 incr strip [expr {4 * $site_width}]
 
 # Blockages of every kind, and macros with their halo
-set closed {}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend closed [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
+source [file join [file dirname [info script]] spare_areas.tcl]
+set closed [spare_closed_areas $block $halo]
 
 proc spare_strip_is_free {closed left bottom right top} {
     foreach box $closed {
