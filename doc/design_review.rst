@@ -9,8 +9,9 @@ review. Rows R2-7 to R2-20 are faults found later by reading the specification a
 the RTL, the testbench and the floorplan scripts, and rows R2-21 on are faults of
 release 1.0's sign-off flow and hand-off views. Rows ECO-1 to ECO-5 come from the
 review of the release 1.2 ECO plan (minimum peak value), rows L2-1 to L2-4 from the
-release 1.3 plan of the two-lane grade, and rows R4-1 to R4-5 from the release 1.4 plan
-of spare cells and a metal-only ECO, each in a table of its own at the end.
+release 1.3 plan of the two-lane grade, rows R4-1 to R4-5 from the release 1.4 plan
+of spare cells and a metal-only ECO, and rows R5-1 to R5-4 from the release 1.5 plan of
+the 90 MHz grade, each in a table of its own at the end.
 
 The testbench runs are named by their plusargs and the case inside them, as the
 top-level testbench and the bench list of the design description hold them. The
@@ -749,3 +750,99 @@ some points had no room (Siarnaq-PCS floorplan and clocking, Spare cells). The I
 change's gates fit one island, but its two registers lie about 590 um apart, and one
 island for both left a wire over its driver's capacitance limit, so the ECO uses two
 (lanes2_04).
+
+Release 1.5 90 MHz grade
+------------------------
+
+The plan for a 90 MHz grade of the two-lane block (siarnaq_pcs_lanes2_90mhz, clk_core
+at 11.111 ns and clk_cfg at 22.222 ns) was read against the statement of work, the
+released design, the locked testbench and the sign-off command's notes, with the budgets
+worked through. Four faults were shown, and the plan carries their fixes. The timing
+trial then showed that the grade needs no pipeline stage (run record lanes2_90mhz_01),
+so the fixes that concern added stages hold by the absence of any. The covering items
+are those of the grade's configuration, ``signoff/siarnaq_pcs_lanes2_90mhz.toml``, its
+own checks and run records lanes2_90mhz_01 and lanes2_90mhz_02.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R5-1
+     - The PEAK_MIN path (+1.161 ns at 75 MHz, 1.9 mm) is about -0.99 ns at 90 MHz.
+       Registered again on clk_core, a write that acts in the result cycle would be
+       judged with the old value one cycle later, and the bench's PEAK_MIN race case
+       fails when the result cycle falls on a clk_cfg edge. A register between the
+       result cycle and m_axis_est_tvalid fails the same case.
+     - high
+     - A clk_cfg register that core arithmetic reads over a long wire gets a copy on
+       clk_cfg beside its user, loaded by the same write, and no register goes between
+       the result cycle and tvalid.
+     - the grade's bench (dx_and_peaks with the race case) at 90 MHz, sign-off's and
+       the own timing of the clk_cfg to clk_core paths
+     - no copy needed. The grade adds no register anywhere, so no write changes its
+       cycle. The grade's placement puts the register bank beside the blender, and
+       the worst PEAK_MIN path, into the blender's hold, has +2.009 ns at
+       ss_100C_1v60 on the extracted layout. The worst clk_cfg to clk_core path, the
+       blender's gain product, has +0.88 ns. dx_and_peaks passes at 90 MHz in the
+       grade's record run.
+   * - R5-2
+     - At 90 MHz a strip at 85 MHz takes 50.8 cycles, so the offset bound is 297
+       cycles and the latency bound leaves about 6 cycles. Four stages on the pixel
+       path at an offset of 300 cycles with dy = +7 and dx = 15 were estimated at
+       3,016.6 cycles against 3,016. The bench's 300-cycle cases do not reach dy = +7.
+     - medium
+     - The grade's offset bound is 297 cycles (3.30 us), and stages added between the
+       pixel pins and m_axis_pix count against the margin.
+     - the specification's derivation for the grade (Pixel side, Offset between the
+       cameras), the bench's latency check, and two cases at the grade's bound, camera
+       A and camera B leading by 297 cycles with dx = 15 at dy = -7 and +7, which the
+       grade's sign-off bench runs with the bench's own offset cases
+     - fixed. The specification gives 297 cycles and 6.4 cycles of margin. No stage
+       was added. At 11.111 ns the worst pixel takes 3,007 of 3,016 cycles with camera
+       B leading and 2,992 with camera A leading, 9 and 24 cycles of margin. The check
+       refused a copy with ten registers added before m_axis_pix (3,017 cycles at
+       297), and four added registers at an offset of 300 cycles gave 3,014 cycles,
+       not the estimated 3,016.6.
+   * - R5-3
+     - The trigger pair's bin-0 write lands in cycle 57 plus the added lane stages,
+       and F reads that slot in cycle 64. A seventh added stage meets the read in the
+       same cycle, and an eighth reads the old pair, which breaks every estimate.
+     - medium
+     - F starts no earlier than the cycle after that write. Lane stages are counted
+       against the 26 cycles before they are written.
+     - the grade's bench workload (FIGURE estimate_cycles at most 1,300, every estimate
+       against the model)
+     - holds. No lane stage was added, so the write stays in cycle 57 and F's read in
+       cycle 64. The bench gives 1,268 cycles per estimate and a refresh every 4 lines
+       at 90 MHz, every estimate equal to the model's.
+   * - R5-4
+     - The plan charged clock insertion to the stream outputs' 4.78 ns and asked for a
+       tree without the skew bound. Sign-off counts port budgets from the mean clock
+       arrival and holds port registers within 0.5 ns of it, and without the bound
+       the grade's skew was 0.593 to 0.616 ns against 0.6 ns.
+     - medium
+     - The budget is 4.78 ns from the mean arrival, with the output registers at
+       their pins, and the skew bound of release 1.4 stays.
+     - sign-off's port budgets and port skew, the own clock report on the grade's
+       layout
+     - fixed. The grade keeps the bound of 0.45 ns. Sign-off's slack check with the
+       port budgets passes, and the own clock report gives clk_core 3.369 ns of
+       insertion and 0.499 ns of skew at ss_100C_1v60. The stream output registers
+       were not pulled to their pins: they lie 323 um from them on average and up to
+       1,087 um (m_axis_est_tdata[8]), and the worst stream output,
+       m_axis_pix_tdata[0], keeps +1.34 ns of its budget from the mean arrival at
+       ss_100C_1v60 in the own timing of the extracted layout.
+
+The review also checked the setup budget against the release 1.3 and 1.4 paths, the
+half-cycle SRAM reads, the regional enables, the limits draft, the port-skew bar, the
+AXI4-Lite budget, the pixel crossings' bound, the input FIFO, reset lengths, the
+histogram period, the shift schedule, IR drop, idle power and scan shift, and found
+them sound. The trial showed that the setup estimate counted the worst paths as the
+flow left them at 75 MHz, where repair had nothing to do. Synthesized for 11.111 ns
+and repaired after the clock tree, the same RTL closes with a margin (lanes2_90mhz_01).

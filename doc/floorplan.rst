@@ -448,6 +448,54 @@ The grid is the one-lane grade's, stretched to the outline. The grade's block dr
 106.2 mW in the two-lane workload at ss_100C_1v60, and sign-off's static analysis fed
 at the strap ends gives 5.72 mV (0.36%) (run record signoff_10).
 
+90 MHz grade
+------------
+
+The 90 MHz grade (siarnaq_pcs_lanes2_90mhz, release 1.5) is the two-lane grade's RTL,
+synthesized for a clk_core period of 11.111 ns and laid out by the same scripts with
+the two-lane grade's settings. Its outline was fixed from the first synthesis at
+90 MHz (``lanes2_90mhz/outline.mk``), so later runs cannot move it, and every place
+below follows from the die by the rules above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 90 MHz grade
+     - two-lane grade
+   * - cells at the floorplan (scan twins counted)
+     - 581,271 um2
+     - 588,502 um2
+   * - die, core
+     - 3,068 x 1,917 um, 3,048 x 1,897 um
+     - 3,072 x 1,920 um, 3,052 x 1,900 um
+   * - keep-out
+     - 383.4 um square from (1,035.5, 766.8)
+     - 384 um square from (1,036.8, 768.0)
+   * - ring A, u_xpose, ring B (lower-left y)
+     - 1,474.2, 750.7, 27.2 um
+     - 1,477.0, 753.4, 27.2 um
+   * - u_hist, u_delay_a, u_delay_b (lower-left x)
+     - 1,820.7, 2,587.5, 2,587.5 um
+     - 1,823.9, 2,591.6, 2,591.6 um
+
+The die is 0.3% smaller than the two-lane grade's, since synthesis for the shorter
+period gave 1.2% less cell area. The corner blockages, the tie padding, the spare grid
+and the tree builder's skew bound of 0.45 ns are the two-lane grade's settings. The
+regional gates are fixed on the trunk as in the two-lane grade, lane B's at
+(1,533.6, 544.0).
+
+On this outline, detailed placement moved four of the 122 spare islands by a row and
+a few sites into soft corner blockages, where the floorplan rules keep no spare. The
+grade therefore removes, after detailed placement, every island that legalization
+moved into a placement blockage or a macro's spare halo (``flow/spare_prune.tcl``).
+Fixing the islands where they were set, with each island stepping over the taps of its
+row, and a clearance of 8 um around the blockages both kept every island out, but both
+moved the placement enough to take clk_core's insertion to 3.57 to 3.60 ns and its skew
+to 0.65 to 0.66 ns. With the four islands removed, the own clock report gives
+clk_core 3.369 ns of insertion and 0.499 ns of skew at ss_100C_1v60 (run record
+lanes2_90mhz_02).
+
 Spare cells
 -----------
 

@@ -31,9 +31,8 @@ the two differ, and the two-lane grade's beside them or in Grades.
 Release 1.5 adds the 90 MHz grade, a layout of its own from synthesis of the two-lane
 grade's sources of release 1.4 with 1 in ID[7:4] and the top renamed, with clk_core at
 90 MHz and clk_cfg at 45 MHz. Its sign-off configuration is
-``signoff/siarnaq_pcs_lanes2_90mhz.toml``. These notes give its rules, clocks and
-names. Its figures from the layout and from sign-off are not in them yet, and the
-places that wait for them are marked pending.
+``signoff/siarnaq_pcs_lanes2_90mhz.toml``, and its figures come from its record run
+(run record lanes2_90mhz_02).
 
 Grades
 ------
@@ -83,7 +82,7 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
    * - estimate refresh, and cycles per estimate in the workload run
      - every 8 lines, 2,445 cycles
      - every 4 lines, 1,274 cycles
-     - every 4 lines, cycles pending
+     - every 4 lines, 1,268 cycles
    * - die, utilization at the floorplan
      - 3,018 x 1,886 um, 45.0%
      - 3,072 x 1,920 um, 45.0%
@@ -91,7 +90,7 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
    * - keep-out, lower-left corner and side
      - (1,018.6, 754.4), 377.2 um
      - (1,036.8, 768.0), 384.0 um
-     - pending
+     - (1,035.5, 766.8), 383.4 um
    * - pin map
      - Pin map of the one-lane grade
      - Pin map of the two-lane grade
@@ -99,31 +98,31 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
    * - scan chains 0 to 4
      - 1,987 flops each
      - 2,374, 2,373, 2,374, 2,373 and 2,373 flops
-     - pending
+     - 2,374, 2,373, 2,374, 2,373 and 2,373 flops
    * - setup slack at ss_100C_1v60, func and shift
      - +1.160 and +3.461 ns
      - +0.479 and +2.891 ns
-     - pending
+     - +0.651 and +2.638 ns
    * - hold slack at ff_n40C_1v95
      - +0.083 ns
      - +0.092 ns
-     - pending
+     - +0.082 ns
    * - clk_core insertion delay and skew at ss_100C_1v60
      - 3.158 and 0.501 ns
      - 3.447 and 0.492 ns
-     - pending
+     - 3.369 and 0.499 ns
    * - total power at ss_100C_1v60 in the workload
      - 101.21 mW
      - 106.46 mW
-     - pending
+     - 115.66 mW
    * - standard-cell power with both cameras stopped, against the workload's
      - 13.1%
      - 11.3%
-     - pending
+     - 11.1%
    * - static IR drop at ss_100C_1v60
      - 5.49 mV (0.34%)
      - 5.71 mV (0.36%)
-     - pending
+     - 6.13 mV (0.38%)
    * - hand-off views
      - ``build/peak_min/views/siarnaq_pcs.*``
      - ``build/lanes2/views/siarnaq_pcs_lanes2.*``, from the ID ECO layout
@@ -133,9 +132,9 @@ The one-lane figures come from the ECO layout's sign-off (run record eco_01_peak
 and own checks. The two-lane figures are release 1.4's ID ECO layout's, from its record
 run and from the own checks on the same final layout (run records lanes2_03 and
 lanes2_04). Power and IR drop are estimates, because the SRAMs' views
-are typical only. The 90 MHz grade's cells marked pending are filled from its record
-run, its own checks and its routed DEF once its layout is signed off. Its die is the
-outline fixed from the first synthesis of its sources at 90 MHz.
+are typical only. The 90 MHz grade's figures are from its record run and the own
+checks on the same final layout (run record lanes2_90mhz_02). Its die is the outline
+fixed from the first synthesis of its sources at 90 MHz.
 
 The two-lane grade meets the statement of work's headline rate, one estimate every 4
 lines within 1,300 core cycles, and a chip that needs that rate must take it. The
@@ -192,7 +191,9 @@ the grade's netlists and GDS like any cell, but they are never function and must
 never be counted as such. The block's own checks know them by their name alone. The
 ID ECO used ten gates of two islands. The one-lane grade has no spares. The 90 MHz
 grade carries islands by the same rules (200 um grid, the same mix, names starting
-with ``spare_``) on its own outline. Their count is pending its layout.
+with ``spare_``) on its own outline: 118 islands and 1,652 cells. Detailed placement
+moved four of the 122 that were placed into corner blockages, and the grade's flow
+removed them (Siarnaq-PCS floorplan and clocking, 90 MHz grade).
 
 A metal-only change of the grade needs new masks only for the layers that it touched.
 Against the grade's base layout with spares, the ID ECO of release 1.4 changed 19 nets
@@ -311,7 +312,9 @@ layout gave 3.128 and 0.538 ns (signoff_10). Lane B's region
 adds a tenth regional gate (``g_gate_lane_b.u_gate_lane_b.u_cell``, 1,913 sinks), whose
 clock pin is reached at 1.379 ns. The grade's clock report gives the other figures.
 
-The 90 MHz grade's insertion delays and skews are pending its layout.
+In the 90 MHz grade the report gives clk_core 3.369 ns of insertion and 0.499 ns of
+skew, clk_pix_a 1.736 and 0.105 ns and clk_pix_b 1.720 and 0.096 ns at ss_100C_1v60,
+with the same ten regional gates, lane B's at (1,533.6, 544.0) um.
 
 Cameras
 -------
@@ -421,8 +424,8 @@ reset synchronizers are bypassed, so the reset pins act directly. Scan is muxed-
 eight chains on the south edge, each on one clock. The lengths come from the own scan
 check on each grade's final layout, which traced every chain on the layout and
 shifted bits through them on its netlist. No chain of the one-lane or two-lane grade
-inverts its data (for the two-lane grade, run record signoff_10). The 90 MHz grade's
-lengths are pending its layout.
+inverts its data (for the two-lane grade, run record signoff_10, and for the 90 MHz
+grade, lanes2_90mhz_02).
 
 .. list-table::
    :header-rows: 1
@@ -438,25 +441,25 @@ lengths are pending its layout.
      - clk_core
      - 1,987 each
      - 2,374, 2,373, 2,374, 2,373 and 2,373
-     - pending
+     - 2,374, 2,373, 2,374, 2,373 and 2,373
    * - 5
      - scan_in[5] to scan_out[5]
      - clk_cfg
      - 160 (145 in release 1.1)
      - 160
-     - pending
+     - 160
    * - 6
      - scan_in[6] to scan_out[6]
      - clk_pix_a
      - 212
      - 212
-     - pending
+     - 212
    * - 7
      - scan_in[7] to scan_out[7]
      - clk_pix_b
      - 212
      - 212
-     - pending
+     - 212
 
 A bit entered at scan_in[i] leaves at scan_out[i] exactly the chain's length of shift
 cycles later. The chain lengths change with every layout, so the test program must be
@@ -641,7 +644,11 @@ each. The VSS strap at y = 1,139.68 um runs above the corridor.
 
 The 90 MHz grade follows the same rules on its outline of 3,068 x 1,917 um, so its
 keep-out is a fifth of 1,917 um, 383.4 um, on a side, centred at (1,227.2, 958.5) um.
-Its corners, corridor and straps as drawn are pending its routed DEF.
+As drawn, the keep-out's obstructions run from (1,035.5, 766.8) to (1,418.9, 1,150.2) um,
+its placement blockage from (1,028.6, 759.9) to (1,425.8, 1,157.1) um, and the
+corridor from (1,418.9, 1,133.56) to (3,068.0, 1,149.88) um. Fourteen met5 straps of
+each net pass over the keep-out, VDD at y = 772.48 to 1,126.08 um and VSS at
+y = 786.08 to 1,139.68 um, as in the two-lane grade.
 
 In the abstract the keep-out is open on every layer below met5 (no obstruction and no
 pin shape), and the corridor is open on met3. The met5 straps over the keep-out stay
@@ -676,8 +683,11 @@ on VSS. Its record run measured 5.72 mV (0.357%) on VDD and 5.70 mV on VSS at
 u_ring_b1.u_macro, with a total power of 106.23 mW at ss_100C_1v60. Of that power,
 80.18 mW is in the macros, 7.73 mW in the clock network and 0.47 mW is leakage.
 
-The 90 MHz grade's straps, IR drop and power are pending its record run. The chip
-joins its straps at both ends in the same way.
+The 90 MHz grade has 69 VDD and 70 VSS straps of the same width and pitch, from
+x = 10.12 to 3,057.62 um, fed at 138 points on VDD and 140 on VSS. Its record run
+measured 6.13 mV (0.38%) on VDD and 6.08 mV on VSS at ss_100C_1v60, with a total power
+of 115.66 mW. Of that power, 83.43 mW is in the macros, 10.03 mW in the clock network
+and 0.47 mW is leakage. The chip joins its straps at both ends in the same way.
 
 Timing models and constraints
 -----------------------------
@@ -1024,8 +1034,12 @@ regional gates, lane B's among them.
 90 MHz grade
 ~~~~~~~~~~~~
 
-Pending. ``make views`` has not yet been run on a signed-off layout of the grade, and
-its read-backs, clock check, pin map and names check are to be reported here.
+``make views-lanes2-90mhz`` wrote and read back the grade's views from its record
+layout (run record lanes2_90mhz_02). Every read-back passed and refused its damaged
+copy, the SDC read-backs kept every port slack within 0.311 ns below the layout's, the
+clock check passed with clk_core at 3.369 and 0.499 ns, the pin map equals
+``doc/pin_map_lanes2_90mhz.rst``, and the names check passed over the three top names
+and refused a copy of the grade's abstract renamed siarnaq_pcs_lanes2.
 
 Not checked
 -----------
@@ -1065,58 +1079,74 @@ record eco_01_peak_min), with its frozen check passing on release 1.1's placemen
 pins, pin order and outline, and every own check passed on the ECO layout against the
 patched RTL. The clean run from commit 8a0f3e9 is run record signoff_09.
 
-The 90 MHz grade is not signed off yet. Its status is pending its record run on
-``signoff/siarnaq_pcs_lanes2_90mhz.toml``, and its figures will join the table below
-as a column of their own.
+The 90 MHz grade is signed off on its own layout (siarnaq_pcs_lanes2_90mhz). Its record
+run gave SIGNOFF PASS with 29 checks passing in both modes at the three corners, and
+every own check passed on the same layout against the grade's RTL (run record
+lanes2_90mhz_02). Its clean run is the release run of release 1.5.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - 90 MHz grade, release 1.5
      - two-lane grade, release 1.4
      - release 1.2
      - release 1.1
    * - setup slack at ss_100C_1v60, func and shift
+     - +0.651 and +2.638 ns
      - +0.479 and +2.891 ns
      - +1.160 and +3.461 ns
      - +1.299 and +3.409 ns
    * - hold slack at ff_n40C_1v95
+     - +0.082 ns
      - +0.092 ns
      - +0.083 ns
      - +0.078 ns
    * - clk_core insertion delay and skew at ss_100C_1v60, exchange flops included
+     - 3.369 and 0.499 ns
      - 3.447 and 0.492 ns
      - 3.158 and 0.501 ns
      - 3.158 and 0.486 ns
    * - worst clock-tree pin at ss_100C_1v60 (limit 0.30 ns)
+     - 0.273 ns
      - 0.287 ns
      - 0.271 ns, clk_cfg 0.270 ns
      - 0.271 ns, clk_cfg 0.266 ns
    * - register clock-pin slew at tt_025C_1v80 (limit 150 ps)
+     - 136.2 ps
      - 140.8 ps
      - 143.5 ps
      - 143.5 ps
    * - clk_core flops and SRAM clock pins behind regional gates
      - 94.3%
+     - 94.3%
      - 93.4%
      - 93.4%
    * - total power at ss_100C_1v60
+     - 115.66 mW
      - 106.46 mW
      - 101.21 mW
      - 101.18 mW
    * - static IR drop at ss_100C_1v60, fed at both ends of every met5 strap
+     - 6.13 mV (0.38%)
      - 5.71 mV (0.36%)
      - 5.49 mV (0.34%)
      - 5.49 mV (0.34%)
    * - standard-cell power with both cameras stopped, against the workload's
+     - 11.1%
      - 11.3%
      - 13.1%
      - 13.0%
    * - scan chain 5
      - 160 flops
      - 160 flops
+     - 160 flops
      - 145 flops
 
+In the 90 MHz grade the worst setup path in functional mode runs from scan_in[4] into
+lane A's last butterfly stage (u_lane_a.u_bf5.out_re[4]) under its 8 ns input budget,
+and the worst between registers is a CORDIC step of the cross-power unit
+(u_cross_power.vector_y[7][14] to u_cross_power.rotation_v[8][12], +0.690 ns).
 In the two-lane grade of release 1.4 the worst setup path in functional mode lies in
 the cross-power unit's multiplier (u_cross_power.b_im_1[2] to
 u_cross_power.ai_bi_low_2[20]).
@@ -1165,6 +1195,8 @@ layout.
 Pin map of the 90 MHz grade
 ---------------------------
 
-The grade's pin map is written into ``doc/pin_map_lanes2_90mhz.rst`` by ``make
-pin-map-lanes2-90mhz`` from the grade's routed DEF, and ``make views`` holds the
-grade's views to it. It is pending the grade's final layout.
+The pin map below is written by ``make pin-map-lanes2-90mhz`` from the grade's routed
+DEF, and ``make views`` holds the grade's views to it. It names the layout of commit
+ff0d004, the layout of the grade's record run.
+
+.. include:: pin_map_lanes2_90mhz.rst

@@ -6,7 +6,47 @@ Siarnaq-PCS is released as routed layouts in sky130hd, each signed off by the
 commit that holds its own sign-off record (``runs/signoff.csv``), so ``make signoff`` on
 a clean checkout of it compares each rebuilt layout with the record of that same
 layout. The one-lane grade is release 1.1's layout with release 1.2's ECO on it. The
-two-lane grade, siarnaq_pcs_lanes2, has a layout of its own since release 1.3.
+two-lane grade, siarnaq_pcs_lanes2, has a layout of its own since release 1.3, and
+the 90 MHz grade, siarnaq_pcs_lanes2_90mhz, since release 1.5.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a speed grade of the two-lane block, siarnaq_pcs_lanes2_90mhz, signed
+off with clk_core at 90 MHz (11.111 ns) and clk_cfg at 45 MHz. It is a new layout from
+synthesis of a copy of the two-lane grade's sources with the ID patch of release 1.4,
+a revision patch that reads 1 in ID[7:4] (ID 0x5043_5312) and the top renamed. The
+four released layouts are unchanged, and their final DEFs keep release 1.4's SHA-256.
+The release commit holds the records of the five configurations, and its clean run is
+the release run.
+
+- The timing trial synthesized and placed the unchanged RTL at 90 MHz on the two-lane
+  outline. 21 endpoints failed after placement, worst -0.399 ns, in three classes: a
+  scan output, ring A's unpack adder and a CORDIC step. After the tree the flow's
+  repair closed all three, and sign-off on the routed trial gave +0.654 ns. So the
+  grade adds no pipeline stage, every rule in clk_core cycles keeps its value, and
+  the estimate takes 1,268 cycles every 4 lines (run record lanes2_90mhz_01).
+- The grade's constraints are a copy of the released ones with clk_core at 11.111 ns
+  and setup uncertainties of 0.333 and 0.667 ns, written with the grade's copy, so
+  that the released constraint files keep their content. Each sign-off configuration
+  names its mode constraints and its workload run.
+- The outline is fixed from the first synthesis at 90 MHz, 3,068 x 1,917 um at 45%,
+  and the floorplan rules follow it. The islands that detailed placement moved into
+  corner blockages are removed after legalization, which leaves 118 islands
+  (FLOW_SPARE_PRUNE, run record lanes2_90mhz_02). The tree builder's skew bound of
+  0.45 ns stays.
+- The specification gives the grade's camera offset bound, 297 cycles (3.30 us), and
+  the integration notes the line period and offset in time for each grade. Two cases
+  at that bound, with dy = +7 and dx = 15, run in the grade's sign-off bench, and the
+  worst pixel takes 3,007 of 3,016 cycles.
+- ``make signoff`` signs off five layouts in three streams, CI adds the grade's
+  function checks and its flow through placement, and ``make views`` writes the
+  grade's views with a pin map of its own and a names check over the three top names.
+
+The record run at ff0d004 gave SIGNOFF PASS for siarnaq_pcs_lanes2_90mhz with 29
+checks passing, setup +0.651 ns, hold +0.082 ns, clk_core 3.369 ns of insertion and
+0.499 ns of skew, 115.66 mW and 0.38% of IR drop, and every own check passed on the
+same layout. The records of the four released configurations are unchanged.
 
 Release 1.4
 -----------

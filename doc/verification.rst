@@ -9,7 +9,8 @@ own-checks`` runs them all on release 1.1's layout
 (``build/flow/final/siarnaq_pcs.def``), ``make own-checks-peak-min`` on release 1.2's
 ECO layout, ``make own-checks-lanes2`` on the two-lane grade's layout, which carries
 spare cells from release 1.4, and ``make own-checks-lanes2-id`` on the grade's ID ECO
-layout of release 1.4. ``make signoff`` runs them on all four layouts after the
+layout of release 1.4, and ``make own-checks-lanes2-90mhz`` on the 90 MHz grade's
+layout of release 1.5. ``make signoff`` runs them on all five layouts after the
 sign-off command. The tools that run each step are listed in the Tools notes (Steps).
 
 Every check prints one PASS or FAIL line with its figure and exits non-zero on a miss.
@@ -89,6 +90,12 @@ own-checks-lanes2-id`` runs every check on it in the grade's build settings with
 variables of the last column, so that its RTL, reference and bench are the patched
 ones and its results go to a folder of their own.
 
+The 90 MHz grade of release 1.5 has a layout of its own, built from the grade's copy
+under ``build/lanes2_90mhz/src/`` with its constraints at 90 MHz. ``make
+own-checks-lanes2-90mhz`` runs every check in the grade's build settings (top
+siarnaq_pcs_lanes2_90mhz, the copy's constraints, the bench at 11.111 ns) with the
+variables of that column.
+
 .. list-table::
    :header-rows: 1
 
@@ -98,27 +105,32 @@ ones and its results go to a folder of their own.
      - release 1.2 ECO layout
      - two-lane grade
      - two-lane ID ECO layout
+     - 90 MHz grade
    * - ``OWN_DEF``
      - every check
      - ``build/flow/final/siarnaq_pcs.def``
      - ``build/peak_min/final/siarnaq_pcs.def``
      - ``build/lanes2/flow/final/siarnaq_pcs_lanes2.def``
      - ``build/lanes2_id/final/siarnaq_pcs_lanes2.def``
+     - ``build/lanes2_90mhz/flow/final/siarnaq_pcs_lanes2_90mhz.def``
    * - ``OWN_BUILD``
      - every check, for its output
      - ``build/own_checks``
      - ``build/peak_min/own_checks``
      - ``build/lanes2/own_checks``
      - ``build/lanes2_id/own_checks``
+     - ``build/lanes2_90mhz/own_checks``
    * - ``OWN_RTL_FILES``
      - reset outputs, RTL run
      - the files of ``design.json``
      - the files of ``eco/peak_min.json``
      - the files of ``lanes2/siarnaq_pcs_lanes2.json``
      - the files of ``eco/lanes2_id.json``
+     - the files of ``lanes2_90mhz/siarnaq_pcs_lanes2_90mhz.json``
    * - ``OWN_FAULT_RTL``
      - reset outputs, damaged copy
      - the ``pcs_regs.sv`` of ``OWN_RTL_FILES``
+     - the same
      - the same
      - the same
      - the same
@@ -128,22 +140,26 @@ ones and its results go to a folder of their own.
      - ``build/peak_min/synth/files.f``
      - ``build/lanes2/flow/synth/files.f``
      - ``build/lanes2_id/synth/files.f``
+     - ``build/lanes2_90mhz/flow/synth/files.f``
    * - ``OWN_BENCH_FILES``
      - idle power, activity runs
      - the bench files of ``design.json``
      - the bench files of ``eco/peak_min.json``
      - the bench files of ``lanes2/siarnaq_pcs_lanes2.json``
      - the bench files of ``eco/lanes2_id.json``
+     - the bench files of ``lanes2_90mhz/siarnaq_pcs_lanes2_90mhz.json``
    * - ``OWN_BENCH_CASES``
      - idle power, activity runs
      - ``tests/cases``
      - ``build/peak_min/src/tests/cases``
      - ``build/lanes2/src/tests/cases``
      - ``build/lanes2_id/src/tests/cases``
+     - ``build/lanes2_90mhz/src/tests/cases``
    * - ``OWN_EXCHANGE_FLOPS``
      - clock regions
      - none
      - ``eco_peak_min.min_peak*``
+     - ``u_regs.min_peak*``
      - ``u_regs.min_peak*``
      - ``u_regs.min_peak*``
 
@@ -1045,6 +1061,66 @@ Not covered
 - Mutants 0 and 90 survive at LANES = 2 and stand in ``tb/pending``. The testbench is
   locked for this release, so neither has a test yet.
 - Only the default draw of mutants was run on the grade.
+
+Release 1.5 90 MHz grade
+------------------------
+
+``make own-checks-lanes2-90mhz`` runs every own check on the grade's final layout with
+the variables of its column under Inputs. The timing checks read the grade's copy of
+the constraints, and the idle-power check takes its activity from the workload and
+idle runs of the bench at 11.111 ns. PEAK_MIN's 15 flops must again be found among
+the clk_cfg exchange flops.
+
+The figures come from the run on the layout of the grade's record run (run record
+lanes2_90mhz_02). Every check passed, and each refused its damaged copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - scan chains and shift
+     - PASS
+     - 12,451 scan flops in chains of 2,374, 2,373, 2,374, 2,373 and 2,373 flops (0 to
+       4, clk_core), 160 (5, clk_cfg), 212 (6) and 212 (7)
+   * - reset outputs
+     - PASS
+     - 12 control outputs known after reset, on the grade's RTL and netlist
+   * - gated share
+     - PASS
+     - 94.3% (11,208 of 11,883 clk_core sinks)
+   * - clock regions
+     - PASS
+     - clk_core 3.369 ns insertion and 0.499 ns skew at ss_100C_1v60 (at most 3.5 and
+       0.6 ns), clk_pix_a 1.736 and 0.105 ns, clk_pix_b 1.720 and 0.096 ns, with
+       lane B's region and the 15 PEAK_MIN flops among the exchange flops. Worst
+       regional enable slack +6.05 ns.
+   * - clock-tree slew
+     - PASS
+     - worst pin 0.273 ns against 0.30 ns
+   * - idle power
+     - PASS
+     - 3.593 mW against 32.238 mW, 11.1% (at most 15%) at ss_100C_1v60
+   * - final floorplan
+     - PASS
+     - the grade's outline, keep-out, corridor, pins, macros, layers and chains, 118
+       spare islands clear of every blockage and halo, utilization 46.0%
+   * - final equivalence
+     - PASS
+     - all 554 compare points proved against siarnaq_pcs_lanes2_90mhz's RTL
+
+The workload's standard-cell power is 22.6% above the two-lane grade's (32.24 against
+26.29 mW on its ID ECO layout of release 1.4), close to the clock ratio of 1.2, and
+the idle ratio stays near that grade's 11.3%.
+
+``make views-lanes2-90mhz`` writes the grade's views into ``build/lanes2_90mhz/views/``
+and reads each back with the same read-backs and damaged copies. Its pin map must
+match the grade's own (the integration notes, Pin map of the 90 MHz grade), and the
+names check holds the views of all three grades apart: every view of a grade declares
+one cell, and none shares a name with another grade's. Seen to fail: a copy of the
+grade's abstract whose macro is renamed siarnaq_pcs_lanes2 is refused, with the
+fault named.
 
 Open items
 ----------

@@ -258,6 +258,27 @@ every figure on an SRAM path is an estimate.
      - 0
      - 0
      - 628,453, 46.7%
+   * - `lanes2_90mhz_01 <lanes2_90mhz_01_trial.rst>`_
+     - 3c5c3a9 (90 MHz grade, the two-lane outline)
+     - detailed placement with the failing endpoints by class (-0.399 ns, 21
+       endpoints), then GDS and the whole sign-off run (all but power, ir and record
+       pass)
+     - 0.654
+     - 0.000
+     - 0.102
+     - 5, all with free tracks
+     - 0
+     - 634,247, 46.8%
+   * - `lanes2_90mhz_02 <lanes2_90mhz_02_layout.rst>`_
+     - 75731c9 to ff0d004 (90 MHz grade)
+     - GDS of four spare-island variants with the own clock report; whole sign-off run
+       of the kept one with the record (SIGNOFF PASS, own checks pass), views
+     - 0.651
+     - 0.000
+     - 0.082
+     - 5, all with free tracks
+     - 0
+     - 635,138, 47.0%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off

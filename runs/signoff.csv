@@ -35,6 +35,24 @@ siarnaq_pcs_lanes2,setup_slack_ns,0.479059
 siarnaq_pcs_lanes2,synth_cells,49355
 siarnaq_pcs_lanes2,timed_endpoints,51625
 siarnaq_pcs_lanes2,wire_length_um,2.73512e+06
+siarnaq_pcs_lanes2_90mhz,bench_activity_from_ns,1022
+siarnaq_pcs_lanes2_90mhz,bench_activity_to_ns,329460
+siarnaq_pcs_lanes2_90mhz,bench_estimate_cycles,1268
+siarnaq_pcs_lanes2_90mhz,bench_refresh_lines,4
+siarnaq_pcs_lanes2_90mhz,cell_area_um2,635138
+siarnaq_pcs_lanes2_90mhz,core_area_um2,5.77757e+06
+siarnaq_pcs_lanes2_90mhz,die_area_um2,5.88136e+06
+siarnaq_pcs_lanes2_90mhz,estimate_cycles_per_4_lines,1268
+siarnaq_pcs_lanes2_90mhz,excepted_endpoints,6830
+siarnaq_pcs_lanes2_90mhz,exceptions,24
+siarnaq_pcs_lanes2_90mhz,hold_slack_ns,0.082141
+siarnaq_pcs_lanes2_90mhz,max_delays_ns,36
+siarnaq_pcs_lanes2_90mhz,period_ns,11.111
+siarnaq_pcs_lanes2_90mhz,power_mw,115.661
+siarnaq_pcs_lanes2_90mhz,setup_slack_ns,0.650973
+siarnaq_pcs_lanes2_90mhz,synth_cells,47639
+siarnaq_pcs_lanes2_90mhz,timed_endpoints,51623
+siarnaq_pcs_lanes2_90mhz,wire_length_um,2.72627e+06
 siarnaq_pcs_lanes2_id,bench_activity_from_ns,1227
 siarnaq_pcs_lanes2_id,bench_activity_to_ns,395340
 siarnaq_pcs_lanes2_id,bench_estimate_cycles,1274
