@@ -285,16 +285,22 @@ ci-lanes2-place: lanes2-place
 
 # The five layouts are rebuilt as needed (release 1.1's, the ECO on it, the
 # two-lane grade with spares and the ID ECO on it, the 90 MHz grade), then the
-# whole sign-off run and the project's own checks on each. The one-lane grade's two
-# configurations, the two-lane grade's two and the 90 MHz grade run as three
-# streams side by side, each on THREADS, and every part runs even when another
-# fails. SIGNOFF_RECORD=--record renews runs/signoff.csv, and then the streams run
-# one after the other, since each run rewrites that file.
-.PHONY: signoff-one-lane signoff-lanes2
+# whole sign-off run and the project's own checks on each. Two streams run side by
+# side, each on THREADS: the two-lane grade's two configurations, and the one-lane
+# grade's two followed by the 90 MHz grade. A third stream beside them ran the
+# machine out of its 47 GB of memory. Every part runs even when another fails.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, and then the streams run one
+# after the other, since each run rewrites that file.
+.PHONY: signoff-one-lane signoff-lanes2 signoff-one-lane-90mhz
 signoff: final $(FINAL)/power_sources.toml peak-min-final peak-min-synth $(PEAK_MIN_FINAL)/power_sources.toml lanes2-final \
 		lanes2-id-final lanes2-id-synth lanes2-90mhz-final
-	$(MAKE) --no-print-directory -j $(if $(SIGNOFF_RECORD),1,3) --output-sync=target signoff-one-lane signoff-lanes2 \
-		signoff-lanes2-90mhz
+	$(MAKE) --no-print-directory -j $(if $(SIGNOFF_RECORD),1,2) --output-sync=target signoff-one-lane-90mhz signoff-lanes2
+
+signoff-one-lane-90mhz:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-one-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-lanes2-90mhz || status=1; \
+	exit $$status
 
 signoff-one-lane:
 	@status=0; \

@@ -39,7 +39,7 @@ the release run.
   the integration notes the line period and offset in time for each grade. Two cases
   at that bound, with dy = +7 and dx = 15, run in the grade's sign-off bench, and the
   worst pixel takes 3,007 of 3,016 cycles.
-- ``make signoff`` signs off five layouts in three streams, CI adds the grade's
+- ``make signoff`` signs off five layouts in two streams, CI adds the grade's
   function checks and its flow through placement, and ``make views`` writes the
   grade's views with a pin map of its own and a names check over the three top names.
 
