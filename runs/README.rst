@@ -279,6 +279,17 @@ every figure on an SRAM path is an estimate.
      - 5, all with free tracks
      - 0
      - 635,138, 47.0%
+   * - `signoff_12 <signoff_12_release.rst>`_
+     - 8b536d5 (release 1.5)
+     - GDS of all five layouts, make signoff from a clean checkout (SIGNOFF PASS for
+       the five configurations with their records, own checks pass), make views
+       beside it
+     - 0.651
+     - 0.000
+     - 0.082
+     - 5, all with free tracks
+     - 0
+     - 635,138, 47.0%
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
