@@ -86,7 +86,7 @@ figure = "bench_refresh_lines"
 max = 4
 
 # Outline of the 90 MHz grade: a 1.6:1 die whose core holds the synthesized cells of
-# its pipelined copy and the eight macros at 45% utilization. It is fixed from that
+# its own copy and the eight macros at 45% utilization. It is fixed from that
 # synthesis, so the goal spans the two-lane grade's die (cells of 589,046 um2) to a
 # die for about 15% more cell area.
 [[goal]]
