@@ -377,3 +377,4 @@ report-route: $(FLOW_BUILD)/reports/route_timing.txt
 include scripts/own_checks.mk
 include flow/views.mk
 include eco/peak_min_views.mk
+include flow/spare_reach.mk
