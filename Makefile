@@ -378,3 +378,4 @@ include scripts/own_checks.mk
 include flow/views.mk
 include eco/peak_min_views.mk
 include flow/spare_reach.mk
+include scripts/sram_guard_band.mk
