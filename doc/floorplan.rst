@@ -686,3 +686,119 @@ same outline. The floorplan check counts them in the utilization, leaves them ou
 the cell area of the function and prints their count, islands, flops and area on a
 line of its own. Spares serve only later fixes. They are never counted as function
 and never used to reach a size.
+
+SRAM timing guard band
+----------------------
+
+The kit's three SRAM macros come with a typical view alone (TT, 1.80 V, 25 C), and
+the block is timed at ss_100C_1v60 for setup and ff_n40C_1v95 for hold with that view
+at both corners. The constraints derate the SRAM arcs by 10%, 1.10 late and 0.90
+early. Here we derive the factor from the kit.
+
+The kit holds seven views of an older macro of the same compiler,
+sram_1rw1r_32_256_8, at SS, TT and FF for 1.80 V and 25 C, and at TT for 1.70 and
+1.90 V and for 0 and 100 C. Its clock-to-output delay (clk0 to dout0, at the least
+and the largest load of the table) reads as follows against the TT view at 1.80 V and
+25 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - clock to output
+     - setup, hold
+   * - TT_1p8V_25C
+     - 0.449 to 0.595 ns
+     - 0.165, -0.052 ns
+   * - SS_1p8V_25C, FF_1p8V_25C
+     - 1.10, 0.90 times
+     - unchanged
+   * - TT_1p7V_25C, TT_1p9V_25C
+     - 1.06, 0.95 times
+     - unchanged
+   * - TT_1p8V_0C
+     - 0.765 times
+     - unchanged
+   * - TT_1p8V_100C
+     - 13.2 times
+     - unchanged
+
+The process views move the delay by exactly 10% either way, and the voltage views
+follow 1.8 V over the supply to within 0.3%. These read as one typical figure scaled
+by fixed rules, not as a characterization at each corner. By those rules the macro
+would read 1.10 x 1.8 / 1.6 = 1.24 times its typical delay at SS and 1.60 V, and
+0.90 x 1.8 / 1.95 = 0.83 times at FF and 1.95 V. The setup and hold figures are the
+same in all seven views, so the views say nothing about how the checks move.
+
+We set aside both temperature views. The 100 C view gives 13.2 times the 25 C delay
+and the 0 C view 0.765 times, and the two fit no common curve. The kit's cells at
+1.80 V change by -5% to +0.5% between 25 and 100 C, so neither view is supported.
+
+The standard cells are characterized at each corner. The table gives their delay at
+ss_100C_1v60 and ff_n40C_1v95 against tt_025C_1v80, at 0.1225 ns input transition and
+9 fF load (the fourth point of the kit's seven-point axes), with rise and fall
+averaged. The flop's setup is read at 0.1225 ns on both pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - tt_025C_1v80
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - dfxtp_1 CLK to Q
+     - 0.358 ns
+     - 1.90
+     - 0.65
+   * - inv_2, buf_2
+     - 0.075, 0.154 ns
+     - 1.44, 1.66
+     - 0.71, 0.71
+   * - nand2_1, nor2_1
+     - 0.115, 0.145 ns
+     - 1.60, 1.58
+     - 0.73, 0.72
+   * - clkbuf_4
+     - 0.167 ns
+     - 1.61
+     - 0.73
+   * - dfxtp_1 D setup
+     - 0.093 ns
+     - 2.19
+     - 0.68
+
+The cells move much further than the older macro's rules. Their voltage step alone,
+from ss_n40C_1v76 to ss_n40C_1v60, is 1.17 to 1.32 times, where the macro's rule of
+1.8 V over the supply gives 1.10. The SRAM's decoders, word-line drivers, sense
+amplifiers and output drivers are built from the same devices, and its read data leave
+a clocked stage as a flop's output does. We therefore take the guard band from the
+cells and use the flop's clock-to-Q ratio, which is the widest delay ratio in the
+table:
+
+- late factor 1.90 at ss_100C_1v60
+- early factor 0.65 at ff_n40C_1v95
+
+Both factors cover the older macro's own scaling (1.24 and 0.83) and every cell arc
+above except the flop's setup at the slow corner (2.19). At 2.19, the block's SRAM
+setup figure of 0.103 ns would grow by 0.03 ns more than at 1.90, which is small
+against the slack of every SRAM path. The minimum period of the 32x512 macro
+(1.956 ns) becomes 3.72 ns at 1.90, against the 90 MHz grade's 11.111 ns.
+
+The timer's cell-delay derate, in the form that the constraints use, reaches the
+SRAM's clock-to-output arcs only. The SRAM's setup and hold checks take a check derate
+of their own. On every layout the worst setup and hold paths into an SRAM keep the
+same slack with the SRAM derate at 1.00 and at the released 1.10 and 0.90, and a check
+derate moves them by the check figure times the factor's distance from 1 (run record
+sram_01). The released 10% therefore widens the clock-to-output delay and leaves the
+checks at the typical figures. The guard band applies each factor to both the
+clock-to-output delay and the setup and hold checks. On the macros' negative hold figure
+(-0.056 ns) the early factor brings the requirement closer to zero, which is the
+pessimistic direction.
+
+The released constraints keep their 10%, because sign-off asks for that derate on
+every instance with a typical view alone and this release changes no constraint.
+``make sram-guard-band`` times the five final layouts at the guard band's factors
+and at 2.0 and 0.5, and every SRAM path keeps positive slack. The tightest are
++3.921 ns of setup (90 MHz grade, at 1.90) and +0.206 ns of hold (two-lane grade and
+its ID ECO, at 0.65) (run record sram_01). ``make sram-corner-ratios`` prints the
+ratios above from the kit's views.

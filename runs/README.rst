@@ -299,6 +299,16 @@ every figure on an SRAM path is an estimate.
      - 5
      - 0
      - 580,818, 47%
+   * - `sram_01 <sram_01_guard_band.rst>`_
+     - layouts of 8b536d5 (release 1.5)
+     - SRAM paths of the five final layouts at the guard band's factors, on the own
+       checks' extraction (setup at 1.90 and 2.0, hold at 0.65 and 0.5)
+     - 3.921 (SRAM paths at 1.90)
+     - 0.000
+     - 0.206 (SRAM paths at 0.65)
+     - not routed again
+     - not run
+     - not recorded
 
 Design size
 -----------
