@@ -722,7 +722,9 @@ that corner alone, in functional mode. Load one corner in each chip session as w
 can give every corner the slow clock-to-output delays and so hide hold misses.
 
 - The models' setup and hold checks already hold the block's 5% derates (10% on the
-  SRAMs) and the clock insertion inside the block.
+  SRAMs' clock-to-output delays) and the clock insertion inside the block. The SRAMs'
+  own setup and hold figures enter at their typical values, since the constraints'
+  cell-delay derate does not reach them.
 - The clock-to-output arcs carry no derate. The chip must derate the model's delays
   by 5% early and late, as it derates any cell, and must not derate its checks.
   Without that derate the one-lane model's late arrival of clk_core to
@@ -732,7 +734,11 @@ can give every corner the slow clock-to-output delays and so hide hold misses.
   drivers set the input slews. Outputs are tabled against the total load including
   the block's wire to the pin.
 - Every arc that passes through an SRAM rests on the macros' typical view at all three
-  corners, with a 10% derate, so every SRAM path figure is an estimate.
+  corners, with a 10% derate on its delays, so every SRAM path figure is an estimate.
+  The floorplan notes (SRAM timing guard band) derive 1.90 late and 0.65 early for
+  the SRAMs' delays and checks from the kit's views, and every SRAM path of the five
+  layouts keeps positive slack at those factors and at 2.0 and 0.5 (run record
+  sram_01).
 
 The constraints come in one file for each mode and corner. The block's own
 constraints count each port budget from the mean clock arrival at the block's
