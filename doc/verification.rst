@@ -583,6 +583,33 @@ test of the bench can catch them:
 The fault of the blender that mutant 110 led to is fixed in the RTL of 99a1d4d (R2-20 in
 the design review record), and ramp_race passes at both lane counts.
 
+Survivors by configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives every mutant that survives in each configuration's draw, as
+``tb/pending`` lists it under that configuration's name. The draw of each configuration
+comes from its own RTL copy, so the two-lane draws number the same faults one higher
+and add mutants 0 and 90. The reasons are given above for the one-lane survivors and
+under Release 1.3 two-lane grade (Surviving mutants) for mutants 0 and 90.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - surviving mutants
+     - test at the ports
+   * - siarnaq_pcs, siarnaq_pcs_peak_min
+     - 19, 23, 100, 104
+     - none can exist (100 only with a reset shorter than the specification allows)
+   * - siarnaq_pcs_lanes2, siarnaq_pcs_lanes2_id, siarnaq_pcs_lanes2_90mhz
+     - 0, 20, 24, 90, 101, 105
+     - none can exist for 0 (a proof), 20, 24 and 105, and 101 only with a reset
+       shorter than the specification allows; 90 needs a power bound on lane B's
+       region clock once its hold count ends
+
+A mutant stays listed with its reason. The design and the draw are never changed to
+remove one.
+
 Release 1.2 testbench
 ---------------------
 
@@ -932,9 +959,7 @@ mutants hold at LANES = 2. The other two are new at LANES = 2 and stand in
      - ``pcs_sequencer.sv:260``, bit 1 of camera B's pair slot stuck at 1 where the
        next write slot is formed
      - caught by frame_repeat
-     - a two-lane case whose second frame starts at a ring slot with bit 1 clear and
-       reaches an estimate, or a proof that the line timing keeps the fault from every
-       estimate (``tb/pending``)
+     - none: no two-lane estimate can see it, by the proof below (``tb/pending``)
    * - 20
      - ``pcs_reset_sync.sv:35``, the test bypass of FIFO A's read-side reset
      - survived as 19
@@ -957,15 +982,69 @@ mutants hold at LANES = 2. The other two are new at LANES = 2 and stand in
      - survived as 104
      - none, as for mutant 104
 
-Mutant 0 is the fault that frame_repeat was written for. At LANES = 1 it changes the
-second packet of that case. At LANES = 2 pair 16 of the first frame waits for the row
-slot between the two inverse passes, and the second frame starts before that pair is
-written. The pair then goes in as an old-frame pair and leaves the write slot alone,
-so the second frame starts at ring slot 16 with or without the mutant. A copy of the
-sequencer with the mutant and a print of ring B's row commands showed this in the
-simulator on ``test=dx_and_peaks`` (run record lanes2_function). A reckoning of
-the line timing suggests that the mutant cannot reach a two-lane estimate at the
-interface's line rate, but it was worked by hand and not run, so it is no proof.
+Mutant 0 is the fault that frame_repeat was written for. It forms camera B's next
+write slot from its pair slot with bit 1 held at 1, so after a row pass at a slot whose
+bit 1 is clear the write pointer lands two slots further on. The pointer is read only
+at a frame start or resync of camera B, where it becomes the frame's base slot, and for
+an old-frame pair. Every pair, window and surface slot of a frame is formed from that
+base, so the mutant moves whole frames of camera B by two slots in ring B and changes
+nothing inside a frame or in ring A. An estimate can only see it if a ring B write from
+another frame lands in a slot that the estimate still reads, or in a pair slot that a
+running estimate's surface rows then overwrite. With two lanes neither can happen:
+
+- An estimate with window slot W reads ring B at W to W + 15 in the forward pass,
+  writes its surface rows to W + 20 to W + 27 in the second inverse pass and reads its
+  neighbourhood back from them.
+- Once both windows are complete, a two-lane row pass starts only in the reserved slot
+  between the two inverse passes (one pass for each camera) or in the tail after the
+  second. The forward and inverse passes give no row slot.
+- Camera B's next pair after its window needs two more line ends of camera B, or a
+  frame start and two lines of the new frame. A frame start of camera B before the
+  trigger would have cleared its line count, so it comes after the trigger. With lines
+  of at least 375 cycles and an offset of at most 300 cycles the pair is ready about
+  420 cycles after the trigger at the earliest, long after both windows are complete
+  (about 40 cycles).
+- The reserved pass is therefore the first ring B write after the window's last pair
+  at W + 15. It writes the frame's next pair at W + 16, or an old-frame pair or a new
+  frame's first pair at the write pointer, which is W + 16 in the design and W + 16 or
+  W + 18 with the mutant. Neither is a window or surface slot of the running estimate.
+- A tail row pass is issued no earlier than 16 cycles after the sequencer enters the
+  tail and writes ring B 57 cycles after its issue, so from cycle 73 of the tail on.
+  The neighbourhood reads end by cycle 70 of the tail, so tail writes follow every
+  ring B access of the running estimate.
+- A later frame's estimate reads only its own frame's pairs. The only write from
+  elsewhere that can follow such a pair is a surface row of an estimate that was still
+  running when the pair was written, and only the reserved pass comes before those
+  surface rows, at W + 16 or W + 18.
+
+Every ring B read therefore returns the same word with and without the mutant, and no
+port can show it. The line timing enters only through the third point, which holds at
+any line period above about 170 cycles. The 90 MHz grade has the same sequencer and
+the same schedule in cycles, with an offset bound of 297 cycles, so the proof holds
+there and for the ID ECO's copy. Mutant 0 stays listed as a survivor with this proof,
+since the mutant check's own proof covers every input and not only those that the
+interface allows.
+
+At LANES = 1 the schedule takes row passes inside the forward and inverse passes, so
+up to three pairs of camera B arrive while an estimate runs. In frame_repeat pair 16 of
+the first frame goes to slot 16, the mutant starts the second frame at slot 19, and its
+pair 1 is written to slot 20 (W + 20) 48 cycles before the first estimate's surface row
+overwrites it.
+
+The proof was checked in the simulator on a copy of the sequencer with the mutant and a
+probe bench, not committed, that plays two frames with the frame length, the gap, camera
+B's lead and the line period as plusargs and traces ring B's row commands (run record
+lanes2_05). At LANES = 2 none of 360 configurations at 13.333 ns, 54 at 11.111 ns and 54
+with lines of 100 to 200 cycles, shorter than the specification allows, gave a packet
+that differed from the design's, although the mutant moved camera B's second frame in
+160, 24 and 23 of them. The same probe at LANES = 1 gives a different
+second packet. Over 660 traced estimates every ring B row write after the window
+landed at W + 16 or W + 18, the reserved pass wrote at least 48 cycles before the first
+surface write, and tail writes came at least 9 cycles after the last neighbourhood
+read. Resets of camera B in the middle of an estimate are covered by the reasoning
+above but were not simulated. With the mutant and the unchanged bench, every two-lane
+run passes at 13.333 and 11.111 ns, and at LANES = 1 only dx_and_peaks fails (word 2
+of frame_repeat's second packet 0xFFE6_014F against 0xFFDC_015C).
 
 Mutant 90 keeps lane B's hold count at its load value once lane B has run, so lane B's
 region stays open for the rest of the run. Every run passes with lane B clocked

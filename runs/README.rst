@@ -299,6 +299,16 @@ every figure on an SRAM path is an estimate.
      - 5
      - 0
      - 580,818, 47%
+   * - `lanes2_05 <lanes2_05_mutant0.rst>`_
+     - 801d3b2 (RTL and bench of release 1.5)
+     - mutant 0 at LANES = 2: a copy with the mutant, and a probe bench sweeping a
+       second frame's start (no packet differs; proof in the own checks notes)
+     - not timed
+     -
+     -
+     - not routed
+     - not run
+     - not recorded
    * - `sram_01 <sram_01_guard_band.rst>`_
      - layouts of 8b536d5 (release 1.5)
      - SRAM paths of the five final layouts at the guard band's factors, on the own
