@@ -9,6 +9,99 @@ layout. The one-lane grade is release 1.1's layout with release 1.2's ECO on it.
 two-lane grade, siarnaq_pcs_lanes2, has a layout of its own since release 1.3, and
 the 90 MHz grade, siarnaq_pcs_lanes2_90mhz, since release 1.5.
 
+Building and checking
+---------------------
+
+``.ci/run`` installs make, python3, sed, grep, git and patch where they are missing,
+sets ``FLOW_HOME`` and ``PDK_ROOT`` to ``/opt/orfs/flow`` and ``/opt/pdk`` unless
+given, and times the test command, ``make ci CI_THREADS=3``. That runs eight parts side
+by side, on 3 threads each: the sign-off command's function checks (lock, design,
+bench, mutants, coverage) on the sources of release 1.1, release 1.2, the two-lane
+grade and the 90 MHz grade (its bench at 11.111 ns), lock, design and bench on the ID
+ECO's patched copy, and for each of the three layouts from synthesis the layout flow
+through placement with the equivalence check of the placed netlist against the RTL,
+the floorplan check with its damaged copies and the early sign-off run on the placed
+DEF. CI leaves every layout past placement, the ECOs, the whole sign-off runs and the
+own checks on the final layouts to ``make signoff``.
+
+``make signoff`` rebuilds the five layouts from a clean checkout (release 1.1's, the
+ECO on it, the two-lane grade with spares, the ID ECO on it and the 90 MHz grade),
+then runs the whole sign-off and the own checks on each, the proof of each final
+netlist against its RTL among them, with two streams side by side (the two-lane
+grade's, and the one-lane grade's followed by the 90 MHz grade), and lists what the ID
+ECO changed against its base. Each stream takes THREADS, and each sign-off run up to
+about 17 GB of memory, so a third stream does not fit in 47 GB. To make a release,
+run ``make signoff SIGNOFF_RECORD=--record`` and commit the renewed
+``runs/signoff.csv``, which holds the records of the five configurations. That commit
+is the release: ``make signoff`` on a clean checkout of it then compares each rebuilt
+layout with its own record.
+
+``make views`` writes and reads back the hand-off views (GDS, LEF, Liberty per corner,
+netlists, SPEF, SDC and the per-region clock report) of release 1.1's layout, of its
+ECO, of the two-lane grade's ID ECO, which is the grade's hand-off, and of the 90 MHz
+grade. It holds the one-lane ECO's pin map equal to release 1.1's and each other
+grade's to its own, and fails if a view of one grade is named as another's.
+
+Other targets:
+
+- ``bench`` and ``bench-lanes2`` (the testbench at each lane count), ``cases`` and
+  ``model-check`` (the reference model), ``final`` (GDS)
+- ``own-checks``, ``own-checks-peak-min``, ``own-checks-lanes2``,
+  ``own-checks-lanes2-id`` and ``own-checks-lanes2-90mhz``
+- ``lanes2-src``, ``lanes2-place`` and ``lanes2-final`` (the two-lane grade's copy and
+  layout with spares)
+- ``lanes2-id-src``, ``lanes2-id-synth``, ``lanes2-id-final``, ``lanes2-id-compare``,
+  ``lanes2-id-paths``, ``lanes2-id-bench`` and ``lanes2-id-crossed`` (the ID ECO's
+  copy, reference, layout, what it changed, its worst paths and its testbench)
+- ``lanes2-90mhz-src``, ``lanes2-90mhz-place``, ``lanes2-90mhz-final``,
+  ``lanes2-90mhz-failing-place`` and ``lanes2-90mhz-failing-grt`` (failing endpoints by
+  unit and path class), ``lanes2-90mhz-offset-bench`` (the cases at its offset bound)
+- ``views-lanes2-90mhz``, ``pin-map``, ``pin-map-lanes2`` and ``pin-map-lanes2-90mhz``
+- ``layout-picture``, ``lanes2-pictures``, ``lanes2-id-pictures``,
+  ``lanes2-90mhz-picture``, ``eco-paths`` and ``eco-picture`` (release 1.2's ECO)
+- ``spare-reach`` (the spare islands' reach on the finished two-lane layouts),
+  ``sram-guard-band`` and ``sram-corner-ratios`` (the SRAM paths of the five layouts
+  at the guard band's factors, and the kit's corner ratios behind them)
+
+Release 1.6
+-----------
+
+Release 1.6 closes test gaps that the locked bench of releases 1.3 to 1.5 left open,
+derives the SRAM timing guard band and measures the 90 MHz grade's spare reach. It
+changes no RTL, model, constraint, flow setting or layout: the five final DEFs keep
+release 1.5's SHA-256, and the records in ``runs/signoff.csv`` are release 1.5's,
+since none of the recorded figures moves.
+
+- The bench of the ECO's copy gains peak_min_bytes in dx_and_peaks: two single-byte
+  writes of PEAK_MIN while estimates run, an estimate between the edges where they act
+  and one write at the edge that starts a result cycle, checked in packet flag [8],
+  SHIFT[25] and the blender at both lane counts and at 90 MHz. It fails on copies with
+  the strobes swapped or a byte applied one clk_cfg edge late (run record eco_02).
+  Only the bench section of ``eco/peak_min.patch`` changed.
+- Mutant 0 at LANES = 2 needs no new case: a proof shows that no two-lane estimate can
+  see it, checked on a mutant copy and a probe sweep of two-frame cases (run record
+  lanes2_05). It stays a survivor with that proof. ``tb/pending`` and the own checks
+  notes (Testbench mutants) list every survivor of each configuration with the test it
+  needs or why none at the ports can exist.
+- The floorplan notes (SRAM timing guard band) derive 1.90 late and 0.65 early for the
+  SRAMs' delays and checks from the kit's standard cells, beside the older macro's
+  corner views, whose 0 C and 100 C views are set aside. The released 10% acts on the
+  SRAMs' delays only. Every SRAM path of the five layouts keeps positive slack at the
+  derived factors and at 2.0 and 0.5 (run record sram_01, ``make sram-guard-band``).
+  The constraints keep their 10%, which sign-off asks for.
+- ``make spare-reach`` measures the islands' reach on the finished layouts: 182.6 um
+  in the 90 MHz grade's open rows, against the two-lane grade's 180.8 um.
+- The README is one page with one targets table for the three hand-off layouts. The
+  detail it held is here (Building and checking) and in the own checks notes.
+- The locked 90 MHz limits file now says the grade's own copy, and is copied again.
+
+The function checks of the four patched copies (lock, design, bench, gatesim, coverage,
+mutants) passed on 1d38980, with release 1.5's mutant and coverage figures: 28 of 30
+and 18 of 20 caught on the ECO's copy, 27 of 30 and 17 of 20 on each two-lane copy,
+98.02% and 95.86% of lines and branches on the ECO's copy, 97.46% and 95.26% on the
+two-lane grade and its ID ECO and 97.56% and 95.37% on the 90 MHz grade (own checks
+notes, Release 1.6 testbench).
+
 Release 1.5
 -----------
 

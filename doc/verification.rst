@@ -770,7 +770,8 @@ Not covered
 ~~~~~~~~~~~
 
 - Two single-byte writes of PEAK_MIN while estimates run are covered by the strobe
-  read-back and the unit test, not against an estimate.
+  read-back and the unit test, not against an estimate. Release 1.6 adds that case
+  (Release 1.6 testbench).
 - The bench ran on the RTL of the patched copy only. Sign-off's gatesim on the
   synthesized and ECO netlists was not part of these runs.
 - LANES = 2 ran locally (``make bench-lanes2``, every run passes), not in sign-off.
@@ -1137,8 +1138,9 @@ on the build of the clean run of release 1.3 (run record signoff_10).
 Not covered
 ~~~~~~~~~~~
 
-- Mutants 0 and 90 survive at LANES = 2 and stand in ``tb/pending``. The testbench is
-  locked for this release, so neither has a test yet.
+- Mutants 0 and 90 survive at LANES = 2 and stand in ``tb/pending``. The testbench was
+  locked for this release. Release 1.6 gives mutant 0 a proof in place of a test
+  (Surviving mutants above), and mutant 90 still needs a power bound.
 - Only the default draw of mutants was run on the grade.
 
 Release 1.5 90 MHz grade
@@ -1200,6 +1202,87 @@ names check holds the views of all three grades apart: every view of a grade dec
 one cell, and none shares a name with another grade's. Seen to fail: a copy of the
 grade's abstract whose macro is renamed siarnaq_pcs_lanes2 is refused, with the
 fault named.
+
+Release 1.6 testbench
+---------------------
+
+Release 1.6 adds one case to the bench section of ``eco/peak_min.patch``, so it runs on
+the ECO's copy and on every two-lane copy made from it. The bench in ``tb/`` is
+unchanged, and the one-lane base keeps release 1.5's bench and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it checks
+     - added for
+   * - peak_min_bytes (dx_and_peaks)
+     - Written by the bench, on peak_min_race's texture with blending on and camera B
+       at 255 after the gain. Each refresh interval is one cycle longer than its lines,
+       so result cycles fall alternately on and between clk_cfg edges. Estimate 0 is
+       flagged at PEAK_MIN 32,767 and gives the peak P, and PEAK_MIN is then written as
+       P - 256. A wstrb 0x2 write of P - 1 acts at the last edge that counts for
+       estimate 1 and a wstrb 0x1 write at the last one for estimate 4, one of them at
+       the edge that starts the result cycle. Estimates 1 to 3 are judged with P (new
+       bits 14:8, old bits 7:0) and must be flagged, and estimates 4 and 5 with P - 1
+       and must pass, in packet flag [8], in SHIFT[25] read after each packet and in
+       the output pixels, where the blender holds dx 0 until estimate 4 and then
+       applies dx 10.
+     - two single-byte writes of PEAK_MIN while estimates run (Siarnaq-PCS interface
+       specification, Events that meet), tested before at the register and unit level
+       only
+
+Seen to fail (run record eco_02): a copy whose wstrb bits are swapped for PEAK_MIN
+flags no estimate from estimate 1 on, a copy that applies bits 14:8 one clk_cfg edge
+late lets estimate 1 through, and copies that apply bits 7:0 or both bytes one edge late
+flag estimate 4, each at both lane counts and at 90 MHz. The copy with bits 14:8 late
+passed every run of the bench before this case.
+
+We ran the sign-off command's function checks (lock, design, bench, gatesim, coverage,
+mutants) on the four patched copies of 1d38980, each with ``--only`` and an output
+folder of its own. Every check passed in each, gatesim 24 of 24 on the synthesized and
+final netlists. The figures equal release 1.5's, because the draws are the same and
+every line and branch that the case reaches was reached before. The one-lane base,
+whose bench is unchanged, keeps the figures of its last release 1.5 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - mutants caught, all and control
+     - survivors
+     - lines, branches
+     - twelve runs
+   * - siarnaq_pcs (bench unchanged)
+     - 28 of 30, 18 of 20
+     - 19, 23, 100, 104
+     - 97.97%, 95.37%
+     - 16.6 s
+   * - siarnaq_pcs_peak_min
+     - 28 of 30, 18 of 20 (one more proved equivalent)
+     - 19, 23, 100, 104
+     - 98.02%, 95.86%
+     - 22.0 s
+   * - siarnaq_pcs_lanes2
+     - 27 of 30, 17 of 20
+     - 0, 20, 24, 90, 101, 105
+     - 97.46%, 95.26%
+     - 20.7 s
+   * - siarnaq_pcs_lanes2_id
+     - 27 of 30, 17 of 20
+     - 0, 20, 24, 90, 101, 105
+     - 97.46%, 95.26%
+     - 23.2 s
+   * - siarnaq_pcs_lanes2_90mhz
+     - 27 of 30, 17 of 20
+     - 0, 20, 24, 90, 101, 105
+     - 97.56%, 95.37%
+     - 21.1 s
+
+The twelve runs' times are sign-off's, run one after another while the four checks
+shared the machine. The mutant check took 39 to 41 minutes on each copy, four side by
+side. Mutant 0 stays a survivor in the three two-lane configurations, with the proof
+under Release 1.3 two-lane grade (Surviving mutants).
 
 Open items
 ----------

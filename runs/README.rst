@@ -299,6 +299,16 @@ every figure on an SRAM path is an estimate.
      - 5
      - 0
      - 580,818, 47%
+   * - `eco_02 <eco_02_peak_min_bytes.rst>`_
+     - 1d38980 (the ECO's bench with peak_min_bytes)
+     - PEAK_MIN byte writes against estimates at the top level, on the ECO's copy and
+       the three two-lane copies, and four wrong register copies
+     - not timed
+     -
+     -
+     - not routed
+     - not run
+     - not recorded
    * - `lanes2_05 <lanes2_05_mutant0.rst>`_
      - 801d3b2 (RTL and bench of release 1.5)
      - mutant 0 at LANES = 2: a copy with the mutant, and a probe bench sweeping a
