@@ -102,6 +102,10 @@ and 18 of 20 caught on the ECO's copy, 27 of 30 and 17 of 20 on each two-lane co
 two-lane grade and its ID ECO and 97.56% and 95.37% on the 90 MHz grade (own checks
 notes, Release 1.6 testbench).
 
+CI passed in 1,013 s at 23223ef on a fresh clone with an empty HOME, with its eight
+parts unchanged. The release commit holds this entry, the short README and release
+1.5's ``runs/signoff.csv``, and its clean run is run record signoff_13.
+
 Release 1.5
 -----------
 
