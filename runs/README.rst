@@ -290,6 +290,17 @@ every figure on an SRAM path is an estimate.
      - 5, all with free tracks
      - 0
      - 635,138, 47.0%
+   * - `signoff_13 <signoff_13_release.rst>`_
+     - f1ba994 (release 1.6)
+     - GDS of all five layouts, make signoff from a clean checkout (SIGNOFF PASS for
+       the five configurations with their records, own checks pass), the same five
+       DEFs as signoff_12
+     - 0.479 (worst of the five)
+     - 0.000
+     - 0.078 (worst of the five)
+     - as signoff_12
+     - 0
+     - as signoff_12
    * - `power_01 <power_01_idle.rst>`_
      - e03889d
      - ECO stage and own checks, timed by the flow's report, not by sign-off
