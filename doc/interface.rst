@@ -186,8 +186,8 @@ Bits not listed read as zero and ignore writes.
    * - 0x008
      - STATUS
      - RO
-     - 0
-     - [0] window_full, [1] cam_a_active, [2] cam_b_active, [3] est_pending, [4] resync_a, [5] resync_b, [6] core_idle: the sequencer's clock is stopped, which it is once every region has been closed, no estimate is pending and both FIFOs have been empty for 255 cycles
+     - 0x0000_0030
+     - [0] window_full: both cameras' current frames hold at least 32 complete lines; [1] cam_a_active, [2] cam_b_active: the camera's input region is clocked, which it is while its FIFO holds data, the unit is busy or a row pass reads its pair, and from a core reset until 4 cycles after it; [3] est_pending, [4] resync_a, [5] resync_b, [6] core_idle: the sequencer's clock is stopped, which it is once every region has been closed, no estimate is pending and both FIFOs have been empty for 255 cycles. resync_a and resync_b are set from reset until the camera's first frame start.
    * - 0x00C
      - STICKY
      - W1C
@@ -212,7 +212,7 @@ Bits not listed read as zero and ignore writes.
      - GAIN_APPLIED
      - RO
      - 0x0000_0100
-     - gain and offset that the blender applies, same layout as GAIN
+     - the pair that the next line of camera B takes, same layout as GAIN: GAIN's fields at once while CTRL.gain_auto is clear, else the last period's pair from the cycle in which it takes effect
    * - 0x020
      - PERCENTILES
      - RO
@@ -232,7 +232,7 @@ Bits not listed read as zero and ignore writes.
      - LINE_COUNT
      - RO
      - 0
-     - [15:0] lines of camera A since its frame start, [31:16] the same for camera B
+     - [15:0] number of camera A's latest line in its frame (0 for line 0), held through a resync and cleared by a reset of the camera's FIFO; [31:16] the same for camera B
    * - 0x030
      - PEAK_MIN
      - RW
@@ -328,7 +328,8 @@ estimate is ready, and tdata, tvalid and tlast hold while tready is low. An esti
 that is ready while a packet is still being offered, including the cycle in which its
 last word is taken, is not sent. EST_COUNT counts it in both halves, STICKY.est_dropped
 is set and SHIFT shows it, and its sequence number is used up, so the next packet shows
-the gap. Its shift still goes to the blender (Siarnaq-PCS specification, estimate
+the gap. STICKY.est_dropped is set by an event in the clk_core cycle after the result
+cycle. Its shift still goes to the blender (Siarnaq-PCS specification, estimate
 output).
 
 Cameras
@@ -417,7 +418,9 @@ Events that meet
      - blender
    * - rst_pix_a_n or rst_pix_b_n during a line
      - The camera port takes no pixel from the assertion until the third pixel clock
-       edge after release. The line in progress is dropped, and the camera's data is
+       edge after release. The pixel at the third clk_pix rising edge after release is
+       taken, or the one at the fourth when the release falls within the first edge's
+       setup and hold window. The line in progress is dropped, and the camera's data is
        discarded until its next frame start.
      - resets and overflow at the FIFO
    * - rst_core_n while a packet is offered

@@ -243,15 +243,20 @@ the pixel is
 ``w = ((c - c0) * 256 + span / 2) / span`` (integer division).
 
 Outside the overlap, and on the whole line when B's line is missing or blending is off,
-the pixel is ``A[y][c]``. An output line starts as soon as its A line is stored and its
-B line is stored or known to be missing, and the stream is not stalled. With tready high
-the pixels of a line leave in 48 consecutive cycles.
+the pixel is ``A[y][c]``. The first pixel of an output line leaves as soon as its A line
+is stored and its B line is stored or known to be missing, and the stream is not
+stalled. With tready high the pixels of a line leave in 48 consecutive cycles.
 
 The frames of the two cameras are paired when camera B's frame starts. Camera B's frame
 goes with camera A's current frame if camera A has started that frame and ended at most
-one line of it, and otherwise with camera A's next frame. Camera A leading by up to the
+one line of it, and otherwise with camera A's next frame. While camera A is discarding
+(after a resync or a reset, or before its first frame start) it has no current frame
+here, so camera B's frame goes with camera A's next frame. Camera A leading by up to the
 offset bound has ended its line 0, but never its line 1, when camera B's frame starts.
 Frames must hold at least 8 lines, because the pairing keeps frame numbers modulo 4.
+When two frames of camera B go with one frame of camera A, an output line takes its B
+line from the later one if that has started when the line looks up its B line, and
+otherwise from the earlier one.
 B's line j is missing for output line y when:
 
 - j = y - dy is negative,
@@ -292,6 +297,9 @@ line T + 5 ends at least 5 L - 300 = 1,575 cycles after that. With one lane the 
 comes up to about 2,600 cycles after line T, and line T + 9 ends at least
 9 L - 300 = 3,075 cycles after it.
 
+An output line starts, and takes its shift, once its A line is stored and the previous
+output line's last pixel has been read from the delay (the delay is read up to 8 pixels
+ahead of the stream). It then waits for its B line.
 At the start of each output line, the oldest queued result that has taken effect
 replaces the target (dx at once), and then the applied dy moves one line towards the
 target if it differs. The line is then blended with the resulting dx and dy, which stay
@@ -312,10 +320,11 @@ m_axis_pix_tvalid stays high with tdata stable until tready. Backpressure holds 
 output lines in the delays. A slot of camera A is free once its output line has been
 read. A line of camera A that starts while all 21 slots are taken is not stored, and
 neither is the rest of camera A's frame, so output resumes at the next frame. A line of
-camera B is written into the oldest slot. If that slot holds the B line of the output
-line being sent, the new line is not stored. Either case pulses pix_overflow, which sets
-STICKY.pix_overflow. A B line that is 21 or more lines older than the newest B line is
-missing.
+camera B is written into the slot of the B line 21 lines before it. If that slot holds
+the B line of an output line that has looked it up and whose last pixel has not yet been
+read from the delay, the new line is not stored, and it still counts as the newest B
+line. Either case pulses pix_overflow, which sets STICKY.pix_overflow. A B line that is
+21 or more lines older than the newest B line is missing.
 
 The core reset clears the histogram, which then clears u_hist, and the blender, whose
 slots all become free with dx = 0, dy = 0, gain 256 and offset 0. A reset of one camera's

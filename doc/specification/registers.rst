@@ -13,8 +13,9 @@ Transfers
 - AW and W can arrive in either order or in the same cycle. Each is taken as soon as
   its ready is high and held until the other arrives. The write acts at the clk_cfg
   edge after both are held, and bvalid rises at that edge.
-- Only one write is outstanding. awready and wready stay low from the taking of the
-  first of the pair until its response has been taken.
+- Only one write is outstanding. awready is low from the taking of AW, and wready from
+  the taking of W, until the write's response has been taken, and both are high again
+  in the next cycle.
 - AR is taken when arready is high. The read data are sampled at the next edge, where
   rvalid rises, and a count or status of the core is read as it stood in the clk_core
   cycle that ends at that edge, every bit from the same cycle. arready stays low until
@@ -130,7 +131,7 @@ Ports
      - GAIN bits 11:0 and 25:16
    * - status
      - in
-     - 6
+     - 7
      - STATUS, from clk_core registers
    * - gain_applied, percentiles, shift, est_count, line_count
      - in
