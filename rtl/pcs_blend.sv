@@ -420,8 +420,10 @@ module pcs_blend #(
 
   // The trigger line lies in camera A's current frame unless camera A has already
   // started a new frame, which then has ended fewer lines than the trigger's number.
+  // A resync or reset of camera A starts no frame, so it leaves the current frame as
+  // it is.
   assign queue_push  = take_result;
-  assign queue_frame = (a_frame_open & (a_frame_lines > hold_line)) ? a_frame : a_frame - 2'd1;
+  assign queue_frame = (a_frame_lines > hold_line) ? a_frame : a_frame - 2'd1;
 
   always_comb begin
     if (signed'(hold_dy) > 5'sd7) begin

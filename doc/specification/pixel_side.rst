@@ -291,7 +291,9 @@ with its trigger line T (est_line), its dx and ``dy_target = clamp(dy, -7, 7)``.
 effect from output line T + 5 (T + 9 with LANES = 1) of the frame of its trigger line,
 or from the first line of a later frame if that comes first. The trigger's frame is
 camera A's current frame when the result arrives, unless camera A has ended fewer than
-T + 1 lines of it, in which case it is the previous frame. T + 5 is safe because the
+T + 1 lines of it, in which case it is the previous frame. Here camera A's current
+frame is the last frame that it started, also after a reset or resync of camera A in
+it, since neither starts a frame. T + 5 is safe because the
 result comes at most 1,300 cycles after the later camera's line T ends, and camera A's
 line T + 5 ends at least 5 L - 300 = 1,575 cycles after that. With one lane the result
 comes up to about 2,600 cycles after line T, and line T + 9 ends at least
