@@ -398,12 +398,25 @@ Events that meet
        is dropped or repeated.
      - shift schedule
    * - HIST_PERIOD written during a period
-     - Each camera takes the period from the register when its previous period ends.
+     - Each camera takes the period from the register at the start of its line P, so a
+       write between the two cameras' line P gives them different lengths for one
+       period.
+     - histogram
+   * - HIST_PCT written as a period ends
+     - A scan takes both settings at once, when the later camera's last pixel of line
+       P - 1 reaches the histogram. A later write acts from the next period's scan.
+     - histogram
+   * - a camera error or reset during a histogram period
+     - The abandoned line keeps its place in the period with the pixels that reached the
+       histogram. The period waits for that camera's remaining lines from its next
+       frame start, and the other camera's lines after its line P are neither counted
+       nor numbered until the scan ends.
      - histogram
    * - pixels arriving as a histogram period ends
      - A period counts every pixel of lines 0 to P - 1 of each camera, numbered from
        the camera's first line start in the period. Line P of each camera is not
-       counted, and the next period begins with line P + 1. The scan and the gain take
+       counted, and the next period begins with the first line that starts after the
+       scan, which within the line rate is line P + 1. The scan and the gain take
        at most 350 cycles from the end of the later camera's line P - 1. Period k's
        gain and offset apply exactly from line 0 of camera B's period k + 1, and its
        line P still takes those of period k - 1.

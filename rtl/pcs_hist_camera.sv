@@ -23,6 +23,7 @@ module pcs_hist_camera (
   logic        in_line;
   logic        line_counted;
   logic        gap_line;
+  logic        counting;
   logic        take_line;
   logic        done_now;
   logic        push;
@@ -30,12 +31,15 @@ module pcs_hist_camera (
 
   // LINE SELECTION
   // Lines 0 to P - 1 of a period are counted if the camera's period is the one being
-  // counted, line P is the gap, and the camera's next period starts after it.
+  // counted, line P is the gap, and the camera's next period starts after it. Lines
+  // that start while the camera waits for the previous period's scan are not numbered,
+  // so that a camera can never run a whole period ahead of the other.
   assign take_line    = active & pix_valid & pix_line_start;
   assign gap_line     = line_index == lines;
-  assign line_counted = ~gap_line & (camera_period == period_now);
+  assign counting     = camera_period == period_now;
+  assign line_counted = ~gap_line & counting;
   assign push         = pix_valid & (pix_line_start ? take_line & line_counted : in_line);
-  assign done_now     = (camera_period == period_now) & gap_line
+  assign done_now     = counting & gap_line
                       & ((pix_valid & line_end) | take_line);
 
   always_ff @(posedge clk) begin
@@ -51,7 +55,7 @@ module pcs_hist_camera (
         line_index    <= '0;
         lines         <= period;
         camera_period <= ~camera_period;
-      end else if (take_line) begin
+      end else if (take_line & counting) begin
         line_index <= line_index + 11'd1;
       end
 

@@ -197,6 +197,21 @@ module pcs_histogram (
   assign start_scan = (state == COUNT) & a_done & b_done & ~a_not_empty & ~b_not_empty & ~pipeline_busy;
 
   // THRESHOLDS
+  // The settings follow HIST_PCT until both cameras are done with the period, and the
+  // threshold steps then shift out that copy, so that one write never splits a scan.
+  logic [7:0]  scan_pct_low;
+  logic [7:0]  scan_pct_high;
+
+  always_ff @(posedge clk) begin
+    if (!(a_done & b_done)) begin
+      scan_pct_low  <= pct_low;
+      scan_pct_high <= pct_high;
+    end else if (state == THRESHOLD) begin
+      scan_pct_low  <= scan_pct_low >> 1;
+      scan_pct_high <= scan_pct_high >> 1;
+    end
+  end
+
   // T = max(1, (N * p + 255) >> 8), by shift and add over the eight bits of p.
   logic [23:0] low_a_sum;
   logic [23:0] high_a_sum;
@@ -227,10 +242,10 @@ module pcs_histogram (
       low_b_sum  <= '0;
       high_b_sum <= '0;
     end else if (state == THRESHOLD) begin
-      low_a_sum  <= low_a_sum + (pct_low[bit_index] ? a_shifted : 24'd0);
-      high_a_sum <= high_a_sum + (pct_high[bit_index] ? a_shifted : 24'd0);
-      low_b_sum  <= low_b_sum + (pct_low[bit_index] ? b_shifted : 24'd0);
-      high_b_sum <= high_b_sum + (pct_high[bit_index] ? b_shifted : 24'd0);
+      low_a_sum  <= low_a_sum + (scan_pct_low[0] ? a_shifted : 24'd0);
+      high_a_sum <= high_a_sum + (scan_pct_high[0] ? a_shifted : 24'd0);
+      low_b_sum  <= low_b_sum + (scan_pct_low[0] ? b_shifted : 24'd0);
+      high_b_sum <= high_b_sum + (scan_pct_high[0] ? b_shifted : 24'd0);
     end
   end
 

@@ -182,16 +182,45 @@ of them takes the newest such word instead of the macro data. The read is not is
 all when its bin is the one being written in the same cycle. Aligned cameras fill each
 queue to at most 24 pixels in a line. A pixel that finds its queue full is not counted.
 
-A period is programmed as P lines (HIST_PERIOD, 1 to 1,365), which each camera takes
-from the register when its previous period ends. Each camera's lines are numbered within
-the period from its first line start. A period counts every pixel of lines 0 to P - 1 of
-both cameras, and line P of each camera is not counted. The end-of-period scan starts
-when both cameras have ended line P - 1 and the queues and the pipeline are empty. A
-camera's next period begins with its line after line P, and a line of it that starts
-before the scan has ended is not counted. Within the line rate and the offset bound that
-never happens (see the timing below), so exactly one line of each camera is skipped per
-period. The period is limited to 1,365 lines because 1,366 lines of 48 equal pixels
-would overflow a 16-bit count.
+A period is programmed as P lines (HIST_PERIOD, 1 to 1,365). Each camera's lines are
+numbered within the period from its first line start. A period counts every pixel of
+lines 0 to P - 1 of both cameras, and line P of each camera is not counted. Each camera
+takes P for its next period from the register at the start of its line P, so a write
+that acts between the two cameras' line P gives them different lengths for one period.
+The end-of-period scan starts when both cameras have ended line P - 1 and the queues
+and the pipeline are empty. A line takes its place in a camera's period only while that
+period is the one being counted. A line that starts after the camera's line P and
+before the scan has ended is therefore neither counted nor numbered, and the camera's
+next period begins with its first line that starts after the scan. Within the line rate
+and the offset bound the scan ends before line P + 1 starts (see the timing below), so
+exactly one line of each camera is skipped per period. The period is limited to 1,365
+lines because 1,366 lines of 48 equal pixels would overflow a 16-bit count.
+
+A period counts whole lines, except a line that a camera abandons (cut short by a line
+start or an abort mark, or dropped by a reset of the camera). That line keeps its place
+in the period, and its pixels that the input unit delivered before the cut are counted.
+A line P - 1 that is abandoned counts as ended when the camera's line P starts. A camera
+that discards until its next frame start sends no lines, so the period waits for the
+rest of that camera's lines from its next frame start on, while the other camera waits
+after its line P. An error or a reset of one camera therefore delays the end of the
+period, and both cameras go on counting the same periods.
+
+The histogram takes its register values in the cycle in which the input unit delivers a
+pixel to it (pix_valid). Let c be the clk_core cycle in which the clk_pix edge that
+takes a pixel at the pins falls. A line's first pixel is delivered in cycle c + 6 to
+c + 8 and each later pixel in cycle c + 6 or c + 7, depending on the phase of the pixel
+clock and on whether the input region was open, but never earlier than one cycle after
+the pixel before it. With a pixel clock faster than clk_core a line's last pixel
+therefore comes 47 cycles after its first.
+
+- A camera takes HIST_PERIOD in the cycle in which the first pixel of its line P is
+  delivered, and for its first period after reset in the last cycle of the clear.
+- A scan takes both HIST_PCT settings at once, in the cycle in which the later camera's
+  last pixel of line P - 1 is delivered (or the first pixel of its line P, where it
+  abandoned line P - 1). The first threshold step comes 8 or more cycles later.
+
+In both cases the register's value in that cycle counts. A write that acts at the
+clk_cfg edge that ends the cycle is not taken, and one that acts at an earlier edge is.
 
 The scan reads bins 0 to 255 on port 1, one a cycle, and writes zero to each bin on
 port 0 in the next cycle. With N the number of counted pixels of a camera and p a
