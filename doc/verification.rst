@@ -1284,6 +1284,71 @@ shared the machine. The mutant check took 39 to 41 minutes on each copy, four si
 side. Mutant 0 stays a survivor in the three two-lane configurations, with the proof
 under Release 1.3 two-lane grade (Surviving mutants).
 
+Histogram period and setting cases
+----------------------------------
+
+Four model cases in the histogram run test the period rule and the cycles in which
+the histogram takes its registers (Siarnaq-PCS specification, Pixel side, Histogram).
+Each runs at both lane counts with blending and estimates off and CTRL.gain_auto set,
+and the bench reads PERCENTILES and GAIN_APPLIED after every period. Their lines hold
+24 pixels at each of two levels a camera, or ramps, so each period's percentiles show
+which scene each camera counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it checks
+   * - hist_cut (histogram)
+     - HIST_PERIOD = 1 and HIST_PCT = 0x8180, lines 390 to 420 cycles apart with camera
+       B 100 cycles behind, a new scene in the second frame. Camera A's line 4, line
+       P - 1 of period 2, is cut after 6 pixels by a line start, so camera A discards
+       until its next frame start. Period 2 counts the 6 pixels and ends at that frame
+       start, which is camera A's line P. Every later period must give the second
+       scene on both cameras (0xC850_A43B).
+   * - hist_camera_reset (histogram)
+     - The same frames with whole lines, and rst_pix_b_n in camera B's line 5, line P of
+       period 2. Camera A waits after its line P of period 3 until camera B's next frame
+       start, so period 3 gives camera A's first scene and camera B's second
+       (0xC850_9030), and every later period the second scene on both.
+   * - hist_period_write (histogram)
+     - HIST_PERIOD = 6, lines 400 cycles apart, camera B 144 cycles ahead. A write of 2
+       acts 317 cycles after camera A ends line 5, between camera B's line 6 and camera
+       A's. Period 1 counts lines 7 to 12 of camera B and lines 7 and 8 of camera A,
+       whose lines 10 to 12 start before its scan has ended and are not counted. From
+       period 2 on both cameras count two lines of the second scene.
+   * - hist_pct_write (histogram)
+     - HIST_PERIOD = 1, lines 400 cycles apart, camera B 40 cycles behind, ramps of
+       camera A 10 + 5c and camera B 5 + 4c. A HIST_PCT write in each of periods 1 to
+       13, 0xF00F and 0x0FF0 in turn, acts -24, -16, -8, 0, 8, 16, 20, 24, 28, 32, 36,
+       40 and 48 cycles after the cycle in which camera B ends the period's line 0, as
+       the model places both. Within 24 cycles of it the period may give either
+       setting's result (0xB50D_E614 for 0xF00F, 0x0DB5_14E6 for 0x0FF0, each with its
+       own gain and offset), and elsewhere only the one that the order of the write
+       and the take gives. The steps of 4 cycles put a write into the eight threshold
+       steps of a scan that reads HIST_PCT late, at every pixel clock phase.
+
+The model numbers no line of a camera that waits after its line P, and refuses a line
+that starts between 276 and 374 cycles after the later camera ends line P - 1, where the
+scan may or may not have ended. A cut line counts the pixels sent before the cut. A
+camera reset that drops a counted line leaves the count unknown, so the model refuses a
+scan of that period. A HIST_PERIOD write within 24 cycles of a camera's line P is
+refused, and one between the end of the clear and a camera's first line. The cases'
+file format carries cut lines and the second outcome of a period (tests/cases notes).
+
+Seen to fail on the RTL of 13b2a72, at both lane counts (every other run passes):
+
+- hist_cut reads PERCENTILES 0x3C1E_9030 after period 3 and 0x5050_A43B after
+  periods 4 to 6, where 0xC850_A43B is expected, and GAIN_APPLIED 0x03EB_0100 for
+  0x03F5_00E0.
+- hist_camera_reset reads GAIN_APPLIED 0x03D0_0333 after period 3 for 0x03F0_00CC, and
+  PERCENTILES 0xC850_9030 after period 4 for 0xC850_A43B.
+- hist_period_write reads GAIN_APPLIED 0x03D0_0333 after period 1 for 0x0310_04CC, and
+  PERCENTILES 0x503C_9030 after period 2 for 0xC850_A43B.
+- hist_pct_write reads the new setting's result where the write acts 24, 28 and 32
+  cycles after the take, and the mixed PERCENTILES 0xC105_F50A where it acts 36 cycles
+  after it.
+
 Open items
 ----------
 

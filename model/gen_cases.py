@@ -216,6 +216,78 @@ def hist_limit(lanes):
     return case
 
 
+# HISTOGRAM PERIODS AND SETTINGS
+
+def two_levels(low, high):
+    """24 pixels at each of two levels, in turn."""
+    return np.array([low, high] * (scene.WIDTH // 2), dtype=np.int64)
+
+
+def uneven_lines(case, camera, levels, count, start, cut=None):
+    """One frame of two-level lines 390 to 420 cycles apart. A cut line sends 6 pixels,
+    and the next line starts 16 cycles after it."""
+    for index in range(count):
+        length = 6 if index == cut else None
+        case.lines[camera].append(model.Line(start, index == 0, two_levels(*levels), length))
+        start += 16 if index == cut else 390 + (index * 13) % 31
+    return start
+
+
+DISCARD_SCENES = [((0x30, 0x90), (0x1E, 0x3C)), ((0x3B, 0xA4), (0x50, 0xC8))]
+
+
+def hist_discard(name, lanes, counts, cut=None, reset=None):
+    """Two frames of a scene each at HIST_PERIOD = 1, with camera A's line `cut` cut
+    short or camera B reset in its line `reset` of the first frame. The frames' lengths
+    let the run end after both cameras' line P."""
+    case = model.Case(name + SUFFIX[lanes], lanes, line_period=405, offset=100)
+    case.writes += [(0, model.CTRL, 0x4), (0, model.HIST_PERIOD, 1), (0, model.HIST_PCT, 0x8180)]
+    start = FIRST_START
+    for frame, (levels_a, levels_b) in enumerate(DISCARD_SCENES):
+        following = uneven_lines(case, 0, levels_a, counts[frame], start, cut if frame == 0 else None)
+        uneven_lines(case, 1, levels_b, counts[frame], start + case.offset)
+        if frame == 0 and reset is not None:
+            case.resets.append((case.lines[1][reset].start + 12, model.PIX_B_RESET))
+        start = following + LINE_PERIOD
+    return case
+
+
+def hist_period_write(lanes):
+    """HIST_PERIOD changes from 6 to 2 between camera B's line P and camera A's."""
+    case = model.Case("hist_period_write" + SUFFIX[lanes], lanes, line_period=400, offset=-144)
+    case.writes += [(0, model.CTRL, 0x4), (0, model.HIST_PERIOD, 6), (0, model.HIST_PCT, 0x8180)]
+    for camera, levels in ((0, [(0x30, 0x90), (0x3B, 0xA4)]), (1, [(0x1E, 0x3C), (0x50, 0xC8)])):
+        lines = [two_levels(*levels[0])] * 10 + [two_levels(*levels[1])] * 14
+        add_lines(case, camera, lines, FIRST_START + camera * case.offset, case.line_period)
+
+    # 317 cycles after camera A ends line P - 1 of the first period
+    line_end = case.arrival(0, 5)[1]
+    case.writes.append((line_end + 317 - model.WRITE_CYCLES, model.HIST_PERIOD, 2))
+    return case
+
+
+# Cycles from the scan's take of HIST_PCT to each period's write as the model places it.
+# The steps of 4 cycles from 20 on meet the thresholds at every pixel clock phase.
+PCT_WRITE_DELAYS = (-24, -16, -8, 0, 8, 16, 20, 24, 28, 32, 36, 40, 48)
+
+
+def hist_pct_write(lanes):
+    """One HIST_PCT write a period, 0xF00F and 0x0FF0 in turn, swept across the scan's
+    take of the settings."""
+    case = model.Case("hist_pct_write" + SUFFIX[lanes], lanes, line_period=400, offset=40)
+    case.writes += [(0, model.CTRL, 0x4), (0, model.HIST_PERIOD, 1), (0, model.HIST_PCT, 0x0FF0)]
+    count = 30
+    ramp_a = 10 + 5 * np.arange(scene.WIDTH)
+    ramp_b = 5 + 4 * np.arange(scene.WIDTH)
+    add_lines(case, 0, [ramp_a] * count, FIRST_START, case.line_period)
+    add_lines(case, 1, [ramp_b] * count, FIRST_START + case.offset, case.line_period)
+    for write, delay in enumerate(PCT_WRITE_DELAYS):
+        take = case.arrival(1, 2 * (write + 1))[1]
+        setting = 0xF00F if write % 2 == 0 else 0x0FF0
+        case.writes.append((take + delay - model.WRITE_CYCLES, model.HIST_PCT, setting))
+    return case
+
+
 def resets(name, domains, lanes):
     """One frame before each reset, and a frame after the last."""
     case = model.Case(name + SUFFIX[lanes], lanes, offset=100)
@@ -245,6 +317,10 @@ BUILDERS = {
     "fold": fold,
     "histogram": histogram,
     "hist_limit": hist_limit,
+    "hist_cut": lambda lanes: hist_discard("hist_cut", lanes, (8, 9), cut=4),
+    "hist_camera_reset": lambda lanes: hist_discard("hist_camera_reset", lanes, (8, 8), reset=5),
+    "hist_period_write": hist_period_write,
+    "hist_pct_write": hist_pct_write,
     "resets": lambda lanes: resets("resets", [model.PIX_A_RESET, model.PIX_B_RESET,
                                               model.CFG_RESET], lanes),
     "resets_together": lambda lanes: resets("resets_together", [model.CORE_RESET, model.CORE_RESET
@@ -319,6 +395,9 @@ def setup_words(case, results):
     words[6] = results.last_cycle
     if len(case.writes) > 16 or len(case.resets) > 3:
         raise ValueError(f"{case.name}: too many register writes or resets")
+    if len(results.histogram) + sum(period["other"] != (period["percentiles"], period["gain"])
+                                    for period in results.histogram) > 32:
+        raise ValueError(f"{case.name}: too many histogram records")
     words[7] = len(case.writes)
     for i, (cycle, address, data) in enumerate(case.writes):
         words[8 + 3 * i:11 + 3 * i] = [cycle, address, data]
@@ -339,7 +418,8 @@ def write_case(case, results, directory):
     for camera, letter in ((0, "a"), (1, "b")):
         lines = case.lines[camera]
         write_words(path(f"cam_{letter}_lines.hex"),
-                    [len(lines)] + [(line.frame_start << 31) | line.start for line in lines], 8)
+                    [len(lines)] + [(line.frame_start << 31) | ((line.length if line.cut else 0) << 24)
+                                    | line.start for line in lines], 8)
         write_words(path(f"cam_{letter}_pixels.hex"),
                     np.concatenate([line.pixels for line in lines]), 2)
 
@@ -361,10 +441,14 @@ def write_case(case, results, directory):
                 np.concatenate([line["pixels"] for line in results.output])
                 if results.output else [], 2)
 
-    words = [len(results.histogram)]
+    # A period that a register write leaves open has a second record with its other outcome.
+    words = []
     for period in results.histogram:
-        words += [period["percentiles"], period["gain"], period["read_cycle"]]
-    write_words(path("histogram.hex"), words, 8)
+        other = period["other"] != (period["percentiles"], period["gain"])
+        words += [period["percentiles"], period["gain"], (other << 31) | period["read_cycle"]]
+        if other:
+            words += [*period["other"], period["read_cycle"]]
+    write_words(path("histogram.hex"), [len(words) // 3] + words, 8)
 
 
 def main():

@@ -163,6 +163,7 @@ CORE_PS = 13333
 INPUT_CYCLES = 8
 RESULT_CYCLES = {2: 1250, 1: 2600}
 SCAN_CYCLES = 350
+SCAN_MIN_CYCLES = 300
 CLEAR_CYCLES = 300
 WRITE_CYCLES = 16
 READ_MARGIN = 200
@@ -189,10 +190,15 @@ class TimingError(Exception):
 # STIMULUS
 
 class Line:
-    def __init__(self, start, frame_start, pixels):
+    def __init__(self, start, frame_start, pixels, length=None):
         self.start = int(start)
         self.frame_start = bool(frame_start)
         self.pixels = np.asarray(pixels, dtype=np.int64)
+        self.length = win.WIDTH if length is None else int(length)   # pixels sent
+
+    @property
+    def cut(self):
+        return self.length < win.WIDTH
 
 
 class Case:
@@ -208,8 +214,9 @@ class Case:
 
     def arrival(self, camera, index):
         """clk_core cycles at which the line's first and last pixels leave the input unit."""
-        start = self.lines[camera][index].start + INPUT_CYCLES
-        last = (win.WIDTH - 1) * self.pixel_ps[camera]
+        line = self.lines[camera][index]
+        start = line.start + INPUT_CYCLES
+        last = (line.length - 1) * self.pixel_ps[camera]
         return start, start + -(-last // CORE_PS)
 
 
@@ -242,21 +249,26 @@ class Histogram:
 
     def reset(self, cycle):
         self.counts = np.zeros((2, 256), dtype=np.int64)
-        self.percentiles = 0
+        self.percentiles = [0]
         self.values = []
         self.clear_end = cycle + CLEAR_CYCLES
         self.period = [None, None]
         self.number = [None, None]
         self.length = [None, None]
+        self.in_line = [None, None]
+        self.b_values = 0
         self.counted = set()
+        self.uncertain = set()
         self.gap_start = {}
         self.ended = {}
+        self.settings = {}
         self.scan_end = {}
         self.pending = {}
 
     def values_before(self, period):
-        """Gain and offset in force after the periods before `period`."""
-        return self.values[period - 1] if period else (pixel.UNITY_GAIN, 0)
+        """Gain and offset in force after the periods before `period`, with the other
+        outcome where a HIST_PCT write meets a scan."""
+        return self.values[period - 1] if period else [(pixel.UNITY_GAIN, 0)]
 
     def line_start(self, camera, index, cycle):
         if abs(cycle - self.clear_end) < TIMING_MARGIN:
@@ -265,49 +277,98 @@ class Histogram:
             return
 
         # line number within the camera's period, and the period's length
-        if self.number[camera] is None:
+        if self.period[camera] is None:
+            if any(address == HIST_PERIOD and self.clear_end - TIMING_MARGIN < act <= cycle
+                   for act, address, _ in self.system.acts):
+                raise TimingError("a HIST_PERIOD write acts after the histogram clear and "
+                                  f"before camera {camera}'s first line")
             self.period[camera], self.number[camera] = 0, 0
             self.length[camera] = self.system.registers[HIST_PERIOD]
-        elif self.number[camera] == self.length[camera]:
-            self.period[camera] += 1
+        elif self.number[camera] is None:
+            if not self.waiting_over(camera, index, cycle):
+                if camera == 1:
+                    self.b_values = self.values_period(cycle)
+                return
             self.number[camera] = 0
         else:
             self.number[camera] += 1
         period, number = self.period[camera], self.number[camera]
+        if camera == 1:
+            self.b_values = period
         if number == self.length[camera]:
             self.gap_start.setdefault(period, {})[camera] = cycle
+            if self.system.writes_near(HIST_PERIOD, cycle):
+                raise TimingError(f"a HIST_PERIOD write meets camera {camera} line {index}, "
+                                  f"its line P")
             self.length[camera] = self.system.registers[HIST_PERIOD]
             self.ended.setdefault(period, {}).setdefault(camera, cycle)
+            self.period[camera], self.number[camera] = period + 1, None
             self.start_scan(period)
             self.apply(period)
             return
 
-        # A line of a new period must start after the previous period's scan has ended,
-        # and camera B's line 0 after camera A's line P, or the gain rule does not hold.
-        if period:
-            scan_end = self.scan_end.get(period - 1)
-            if scan_end is None or cycle < scan_end + TIMING_MARGIN:
-                raise TimingError(f"camera {camera} line {index} starts histogram period {period} "
-                                  f"before the scan of period {period - 1} ends")
-            gap_a = self.gap_start.get(period - 1, {}).get(0)
-            if camera == 1 and number == 0 and (gap_a is None or cycle < gap_a + TIMING_MARGIN):
-                raise TimingError(f"camera B line {index} starts histogram period {period} "
-                                  f"before camera A's line P")
+        # Camera B's line 0 of a period must start after camera A's line P, or the gain
+        # rule does not hold.
+        gap_a = self.gap_start.get(period - 1, {}).get(0)
+        if period and camera == 1 and number == 0 and (gap_a is None or cycle < gap_a + TIMING_MARGIN):
+            raise TimingError(f"camera B line {index} starts histogram period {period} "
+                              f"before camera A's line P")
         self.counted.add((camera, index, period, number))
+        self.in_line[camera] = (index, period, number)
+
+    def waiting_over(self, camera, index, cycle):
+        """After its line P a camera's lines are not counted until the scan has ended."""
+        previous = self.period[camera] - 1
+        ended = self.ended.get(previous, {})
+        if len(ended) < 2 or cycle < max(ended.values()) + SCAN_MIN_CYCLES - TIMING_MARGIN:
+            return False
+        if cycle < self.scan_end[previous] + TIMING_MARGIN:
+            raise TimingError(f"camera {camera} line {index} starts histogram period "
+                              f"{previous + 1} as the scan of period {previous} ends")
+        return True
+
+    def values_period(self, cycle):
+        """Period whose earlier values a waiting line of camera B takes at its start, or
+        None where that line starts as the last period's values take effect."""
+        period = self.period[1]
+        applies = self.apply_cycle(period - 1)
+        if applies is not None and cycle >= applies + TIMING_MARGIN:
+            return period
+        ended = self.ended.get(period - 1, {})
+        if len(ended) < 2 or cycle < max(ended.values()) + SCAN_MIN_CYCLES - TIMING_MARGIN \
+                or len(self.gap_start.get(period - 1, {})) < 2:
+            return period - 1
+        return None
 
     def line_end(self, camera, index, cycle):
-        period, number = self.period[camera], self.number[camera]
-        if (camera, index, period, number) not in self.counted:
+        if self.in_line[camera] is None or self.in_line[camera][0] != index:
             return
+        _, period, number = self.in_line[camera]
+        self.in_line[camera] = None
         np.add.at(self.counts[camera], self.system.case.lines[camera][index].pixels, 1)
         if number == self.length[camera] - 1:
             self.ended.setdefault(period, {}).setdefault(camera, cycle)
             self.start_scan(period)
 
+    def abandon(self, camera, index, pixels):
+        """A cut line keeps its place in the period and counts the pixels delivered before
+        the cut. Those of a line that a reset drops are not known."""
+        if self.in_line[camera] is None or self.in_line[camera][0] != index:
+            return
+        _, period, _ = self.in_line[camera]
+        self.in_line[camera] = None
+        if pixels is None:
+            self.uncertain.add(period)
+        else:
+            np.add.at(self.counts[camera], pixels, 1)
+
     def start_scan(self, period):
+        """The scan takes HIST_PCT when the later camera is done with line P - 1."""
         ended = self.ended.get(period, {})
         if len(ended) == 2 and period not in self.scan_end:
-            self.scan_end[period] = max(ended.values()) + SCAN_CYCLES
+            taken = max(ended.values())
+            self.settings[period] = self.system.register_outcomes(HIST_PCT, taken)
+            self.scan_end[period] = taken + SCAN_CYCLES
             self.system.schedule(self.scan_end[period], "scan", period)
 
     def scan(self, cycle, period):
@@ -315,38 +376,57 @@ class Histogram:
         if results and (results[-1]["read_cycle"] is None or
                         results[-1]["read_cycle"] > cycle - READ_MARGIN // 2):
             raise TimingError("histogram periods too short for the register read")
-        gain, offset = self.values_before(period)
+        if period in self.uncertain:
+            raise TimingError(f"a camera reset drops a counted line of histogram period {period}")
+        values = self.values_before(period)
         if self.counts[0].sum() and self.counts[1].sum():
-            setting = self.system.registers[HIST_PCT]
-            low, high = setting & 0xFF, (setting >> 8) & 0xFF
-            values = [pixel.percentile(self.counts[camera].tolist(), int(self.counts[camera].sum()),
-                                       fraction)
-                      for camera in (0, 1) for fraction in (low, high)]
-            self.percentiles = pixel.percentiles_word(values)
-            gain, offset = pixel.gain_offset(*values)
-        self.values.append((gain, offset))
-        self.pending[period] = {"percentiles": self.percentiles,
-                                "gain": gain_word(gain, offset),
+            self.percentiles, values = [], []
+            for setting in self.settings[period]:
+                low, high = setting & 0xFF, (setting >> 8) & 0xFF
+                found = [pixel.percentile(self.counts[camera].tolist(),
+                                          int(self.counts[camera].sum()), fraction)
+                         for camera in (0, 1) for fraction in (low, high)]
+                self.percentiles.append(pixel.percentiles_word(found))
+                values.append(pixel.gain_offset(*found))
+        self.values.append(values)
+        self.pending[period] = {"percentiles": self.percentiles[0],
+                                "gain": gain_word(*values[0]),
+                                "other": (self.percentiles[-1], gain_word(*values[-1])),
                                 "read_cycle": None,
                                 "counts": self.counts.copy()}
         results.append(self.pending[period])
         self.counts[:] = 0
         self.apply(period)
 
-    def apply(self, period):
+    def apply_cycle(self, period):
         """GAIN_APPLIED takes a period's values once its scan has ended and both cameras
         have started their line P."""
         gaps = self.gap_start.get(period, {})
-        if period in self.pending and len(gaps) == 2:
-            result = self.pending.pop(period)
-            result["read_cycle"] = max(self.scan_end[period], *gaps.values()) + READ_MARGIN
+        if period not in self.scan_end or len(gaps) < 2:
+            return None
+        return max(self.scan_end[period], *gaps.values())
+
+    def apply(self, period):
+        applies = self.apply_cycle(period)
+        if period in self.pending and applies is not None:
+            self.pending.pop(period)["read_cycle"] = applies + READ_MARGIN
 
     def applied(self):
         """Values that a line of camera B takes at its start."""
-        if not self.system.registers[CTRL] & 4:
-            word = self.system.registers[GAIN]
+        registers = self.system.registers
+        if not registers[CTRL] & 4:
+            word = registers[GAIN]
             return word & 0xFFF, signed_field(word >> 16, 10)
-        return self.values_before(self.period[1] or 0)
+        blended = registers[CTRL] & 2
+        if self.b_values is None:
+            if blended:
+                raise TimingError("a line of camera B starts as a period's gain takes effect")
+            return self.values_before(self.period[1] - 1)[0]
+        values = self.values_before(self.b_values)
+        if len(set(values)) > 1 and blended:
+            raise TimingError("a blended line of camera B takes gain and offset that a "
+                              "HIST_PCT write leaves open")
+        return values[0]
 
 
 # BLENDER
@@ -549,6 +629,7 @@ class Camera:
         self.frame = []
         self.discarding = True
         self.skipped = set()
+        self.in_line = None
 
 
 class System:
@@ -556,6 +637,7 @@ class System:
         self.case = case
         self.step = 4 if case.lanes == 2 else 8
         self.registers = dict(REGISTER_RESET)
+        self.previous = {}
         self.cameras = (Camera(), Camera())
         self.results = Results()
         self.events = []
@@ -578,7 +660,9 @@ class System:
             for index in range(len(self.case.lines[camera])):
                 start, end = self.case.arrival(camera, index)
                 self.schedule(start, "line_start", (camera, index))
-                self.schedule(end, "line_end", (camera, index))
+                if not self.case.lines[camera][index].cut:
+                    self.schedule(end, "line_end", (camera, index))
+        self.acts = [(cycle + WRITE_CYCLES, address, data) for cycle, address, data in self.case.writes]
         for cycle, address, data in self.case.writes:
             self.schedule(cycle + WRITE_CYCLES, "write", (address, data))
         for cycle, domains in self.case.resets:
@@ -599,13 +683,33 @@ class System:
         address, data = payload
         if address == HIST_PERIOD:
             data = clamp(data & 0x7FF, 1, 1365)
+        self.previous[address] = self.registers.get(address)
         self.registers[address] = data
+
+    def writes_near(self, address, cycle):
+        return [(act, data) for act, written, data in self.acts
+                if written == address and abs(act - cycle) < TIMING_MARGIN]
+
+    def register_outcomes(self, address, cycle):
+        """Values that a register taken in this cycle can give: the old and the new one
+        where a write acts near it."""
+        near = self.writes_near(address, cycle)
+        if not near:
+            return [self.registers[address]]
+        if len(near) > 1:
+            raise TimingError(f"two writes of register 0x{address:03x} act near cycle {cycle}")
+        act, data = near[0]
+        if act <= cycle:
+            return [self.previous[address], self.registers[address]]
+        return [self.registers[address], data]
 
     # camera lines
     def line_start(self, cycle, payload):
         camera, index = payload
         line = self.case.lines[camera][index]
         state = self.cameras[camera]
+        if state.in_line is not None:
+            self.cut(camera, state.in_line, cycle, line.frame_start)
         if line.frame_start:
             self.check_abandon(cycle)
             state.discarding = False
@@ -617,6 +721,7 @@ class System:
         if state.discarding:
             state.skipped.add(index)
             return
+        state.in_line = index
         self.histogram.line_start(camera, index, cycle)
         if camera == 0:
             self.blender.line_start_a(cycle)
@@ -628,6 +733,7 @@ class System:
         state = self.cameras[camera]
         if index in state.skipped:
             return
+        state.in_line = None
         state.frame.append(index)
         self.histogram.line_end(camera, index, cycle)
         if camera == 0:
@@ -673,6 +779,20 @@ class System:
     def frame_end(self, cycle, payload):
         """Nothing to do here, since the blender looks at its waiting line after every event."""
 
+    def cut(self, camera, index, cycle, frame_start):
+        """A line start before the line in progress has ended abandons that line, and
+        the camera resyncs unless the new line is a frame start."""
+        state = self.cameras[camera]
+        line = self.case.lines[camera][index]
+        state.in_line = None
+        state.skipped.add(index)
+        self.histogram.abandon(camera, index, line.pixels[:line.length])
+        if not frame_start:
+            self.check_abandon(cycle)
+            state.discarding = True
+            state.frame = []
+            self.blender.discard(camera)
+
     def check_abandon(self, cycle):
         """A frame start or resync just after a trigger abandons its estimate."""
         if self.last_trigger is not None and \
@@ -714,6 +834,9 @@ class System:
     def drop(self, camera, first, last):
         """The line in progress is lost and the camera discards until its next frame start."""
         state = self.cameras[camera]
+        if state.in_line is not None:
+            self.histogram.abandon(camera, state.in_line, None)
+            state.in_line = None
         state.discarding = True
         state.frame = []
         for index in range(len(self.case.lines[camera])):

@@ -87,16 +87,23 @@ module tb_camera #(
     return lines[index + 1][31];
   endfunction
 
+  // A cut line sends only its first pixels, so the next line start abandons it.
+  function automatic int line_length(input int index);
+    return (lines[index + 1][29:24] == 6'd0) ? COLUMNS : int'(lines[index + 1][29:24]);
+  endfunction
+
   // LINE PLAYBACK
   // Pixels change output_delay after the rising edge, as the receiver drives them. A
   // pixel is taken by the block at the next edge, which is the time kept for it.
   task automatic play();
+    int length;
     running = 1'b1;
     for (int index = 0; index < line_count && running; index++) begin
       while (cycle < line_cycle(index) && running)
         @(posedge clk);
       if (!running) break;
-      for (int column = 0; column < COLUMNS; column++) begin
+      length = line_length(index);
+      for (int column = 0; column < length; column++) begin
         @(posedge clk);
         if (column > 0) capture_cycle[(index * COLUMNS) + column - 1] = cycle;
         #(output_delay);
@@ -106,7 +113,9 @@ module tb_camera #(
         frame_start = (column == 0) && line_frame_start(index);
       end
       @(posedge clk);
-      capture_cycle[(index * COLUMNS) + COLUMNS - 1] = cycle;
+      capture_cycle[(index * COLUMNS) + length - 1] = cycle;
+      for (int column = length; column < COLUMNS; column++)
+        capture_cycle[(index * COLUMNS) + column] = -1;
       lines_sent = index + 1;
       #(output_delay);
       valid = 1'b0;

@@ -7,7 +7,7 @@ module tb_siarnaq_pcs #(
 
   localparam int MAX_LINES = 2048;
   localparam int MAX_PACKETS = 64;
-  localparam int MAX_PERIODS = 16;
+  localparam int MAX_PERIODS = 32;                           // histogram records
   localparam int COLUMNS = 48;
   localparam int OFFSET_LIMIT = 300;                          // clk_core cycles between the cameras
   localparam int REFRESH_LINES = (LANES == 2) ? 4 : 8;
@@ -336,6 +336,10 @@ module tb_siarnaq_pcs #(
         case_names.push_back("hist_restart");
         case_names.push_back("histogram");
         case_names.push_back("hist_limit");
+        case_names.push_back("hist_cut");
+        case_names.push_back("hist_camera_reset");
+        case_names.push_back("hist_period_write");
+        case_names.push_back("hist_pct_write");
       end
       "web": begin
         case_names.push_back("stripes");
@@ -535,14 +539,39 @@ module tb_siarnaq_pcs #(
   endtask
 
   // HISTOGRAM RESULTS
+  // A record whose cycle word has bit 31 set is followed by the period's other outcome,
+  // and both registers must then show the same one of the two.
   task automatic check_histogram();
-    int periods;
-    periods = int'(histogram[0]);
-    for (int period = 0; period < periods; period++) begin
-      while (cycle < longint'(histogram[3 + (3 * period)])) @(posedge clk_core);
-      u_axil.read_check(ADDR_PERCENTILES, histogram[1 + (3 * period)], 32'hFFFF_FFFF);
-      if (ctrl_value[2])
-        u_axil.read_check(ADDR_GAIN_APPLIED, histogram[2 + (3 * period)], 32'h03FF_0FFF);
+    int records;
+    logic [31:0] percentiles;
+    logic [31:0] applied;
+    logic [1:0] response;
+    logic [1:0] applied_response;
+    bit first_outcome;
+    bit other_outcome;
+    records = int'(histogram[0]);
+    for (int record = 0; record < records; record++) begin
+      while (cycle < longint'(histogram[3 + (3 * record)][30:0])) @(posedge clk_core);
+      if (!histogram[3 + (3 * record)][31]) begin
+        u_axil.read_check(ADDR_PERCENTILES, histogram[1 + (3 * record)], 32'hFFFF_FFFF);
+        if (ctrl_value[2])
+          u_axil.read_check(ADDR_GAIN_APPLIED, histogram[2 + (3 * record)], 32'h03FF_0FFF);
+        continue;
+      end
+      u_axil.read(ADDR_PERCENTILES, percentiles, response);
+      u_axil.read(ADDR_GAIN_APPLIED, applied, applied_response);
+      if (response !== 2'b00 || applied_response !== 2'b00)
+        fail("read of PERCENTILES or GAIN_APPLIED not answered OKAY");
+      if (!ctrl_value[2]) applied = histogram[2 + (3 * record)];
+      first_outcome = percentiles === histogram[1 + (3 * record)]
+                      && (applied & 32'h03FF_0FFF) === histogram[2 + (3 * record)];
+      other_outcome = percentiles === histogram[4 + (3 * record)]
+                      && (applied & 32'h03FF_0FFF) === histogram[5 + (3 * record)];
+      if (!first_outcome && !other_outcome)
+        fail($sformatf("PERCENTILES 0x%08h and GAIN_APPLIED 0x%08h, neither 0x%08h and 0x%08h nor 0x%08h and 0x%08h",
+                       percentiles, applied, histogram[1 + (3 * record)], histogram[2 + (3 * record)],
+                       histogram[4 + (3 * record)], histogram[5 + (3 * record)]));
+      record++;
     end
   endtask
 
