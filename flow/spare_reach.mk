@@ -2,12 +2,13 @@
 
 # The reach of the spare islands on each finished layout that holds them, by the
 # spare script's measure. The two-lane grade's ID ECO uses the grade's islands, so
-# its figure is the grade's.
+# its figure is the grade's. The measure reads the placed DEFs too, which the
+# layouts' own rules do not export.
 spare_reach = REACH_LEFS="$(CELL_LEFS) $(foreach sram,$(SRAMS),$(2)/lef/$(sram).lef)" REACH_DEF=$(1) REACH_PLACED_DEF=$(2)/placed.def \
 	REACH_FLOW_CONFIG=flow/config.mk $(PNR_RUN) flow/spare_reach.tcl
 
 .PHONY: spare-reach
-spare-reach:
+spare-reach: lanes2-place lanes2-final lanes2-90mhz-place lanes2-90mhz-final
 	@mkdir -p build/spare_reach
 	@for grade in lanes2 lanes2_90mhz; do \
 		case $$grade in \
