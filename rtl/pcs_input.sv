@@ -43,6 +43,7 @@ module pcs_input (
 
   logic                   pix_reset_n;
   logic                   core_reset_n;
+  logic                   read_reset_n;   // core reset alone
   logic                   fifo_full;
   logic                   fifo_write;
   logic [ENTRY_WIDTH-1:0] fifo_write_data;
@@ -100,6 +101,16 @@ module pcs_input (
     .rd_en         (pop),
     .rd_data       (fifo_read_data),
     .rd_not_empty  (fifo_not_empty)
+  );
+
+  // The ring reads a pair until 38 cycles after the sequencer has taken it, and the
+  // camera can be reset at any time. head and the read registers therefore follow the
+  // core reset alone, so that a row pass always reads the pair that it took.
+  pcs_reset_sync #(.SYNC_ASSERT(1'b1)) u_read_reset (
+    .clk         (clk_core),
+    .reset_in_n  (rst_core_n),
+    .test_mode   (test_mode),
+    .reset_out_n (read_reset_n)
   );
 
   // Reads are made only in cycles whose edge reaches the gated part.
@@ -251,13 +262,19 @@ module pcs_input (
   assign stall = (count == 2'd3) & ~(in_line & (column <= 6'd45));
 
   always_ff @(posedge clk_region) begin
+    if (!read_reset_n) begin
+      head <= '0;
+    end else begin
+      head <= head_next;
+    end
+  end
+
+  always_ff @(posedge clk_region) begin
     if (!core_reset_n) begin
-      head       <= '0;
       count      <= '0;
       write_slot <= '0;
       slot_done  <= '0;
     end else begin
-      head <= head_next;
       if (enter_resync) begin
         count <= '0;
       end else begin
@@ -341,7 +358,7 @@ module pcs_input (
   endfunction
 
   always_ff @(posedge clk_region) begin
-    if (!core_reset_n) begin
+    if (!read_reset_n) begin
       read_valid <= 1'b0;
       even_pixel <= '0;
       odd_pixel  <= '0;
@@ -363,8 +380,10 @@ module pcs_input (
   end
 
   // REGION ACTIVITY
-  // The reset holds busy only until one edge has reached the gated part, so that a
-  // camera held in reset while stopped lets the region close.
+  // The camera's reset holds busy only until one edge has reached the gated part, so
+  // that a camera held in reset while stopped lets the region close. The core reset
+  // holds it throughout, because its own synchronizer may fall a cycle after the
+  // FIFO's and must still reach head and the read registers.
   logic reset_seen;
 
   always_ff @(posedge clk_core) begin
@@ -375,6 +394,7 @@ module pcs_input (
     end
   end
 
-  assign busy = (~core_reset_n & ~reset_seen) | entry_valid | pix_valid | fifo_overflow | rd_valid | read_valid;
+  assign busy = (~core_reset_n & ~reset_seen) | ~read_reset_n | entry_valid | pix_valid | fifo_overflow
+              | rd_valid | read_valid;
 
 endmodule

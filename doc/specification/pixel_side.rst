@@ -92,8 +92,11 @@ write side it clears the write pointer, the read-pointer synchronizer and the ca
 register at once and is released by a two-flop synchronizer on clk_pix. The read side
 takes a copy of the write side's reset through a two-flop synchronizer on clk_core, on
 both edges, and with it clears the read pointer, the write-pointer synchronizer, the
-not-empty flag and the whole gated part of the unit synchronously. A reset of either
-domain therefore does the same to the input unit:
+not-empty flag and the gated part of the unit synchronously, apart from the choice of
+the slots that the ring reads (head) and the read registers. Those follow rst_core_n
+alone, through a synchronizer of the unit's own on the free clk_core trunk, so that a
+camera reset never changes a row pass that has begun. A reset of either domain
+therefore does the same to the input unit:
 
 - the write side ignores the camera from the assertion until the third clk_pix edge
   after the release, so the port takes no pixel while the FIFO is in reset,
@@ -102,10 +105,11 @@ domain therefore does the same to the input unit:
 - data is discarded until the camera's next frame start.
 
 The read side leaves reset two clk_core edges after the write side, so it stays in
-reset while the camera's clock is stopped. The unit asserts busy from the reset until
-one cycle with the region enabled has passed, so the sequencer opens the input region
-once and the clear reaches the gated flops, and the region can close again while a
-stopped camera holds its reset.
+reset while the camera's clock is stopped. The unit asserts busy from a camera reset
+until one cycle with the region enabled has passed, so the sequencer opens the input
+region once and the clear reaches the gated flops, and the region can close again while
+a stopped camera holds its reset. A core reset holds busy until its own synchronizer
+has released head and the read registers.
 
 A pixel that finds the FIFO full is lost. The write side then drops every pixel until
 the FIFO has room and writes an abort mark in place of the lost pixel. When the read

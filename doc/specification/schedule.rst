@@ -39,8 +39,14 @@ the blender. est_pending is high from the cycle after the trigger through the cy
 the peak search's result_valid.
 
 Once the window's last pair of each camera has had its row pass, an estimate always
-runs to its result. A frame start, a resync or a new pair of either camera does not
-change its window, because the ring slots that hold it are not written again until the
+runs to its result. A pair has had its row pass from the cycle in which the sequencer
+takes it, although the input unit delivers its last column 38 cycles later. Nothing
+that the pass reads changes in that time. A reset of the camera leaves the unit's
+choice of slots and its read registers alone, since they follow the core reset only,
+and a new frame's line 0, which may take the slot of the pair's even line after a
+reset or a resync, writes each column after the pass has read it. A frame start, a
+resync or a new pair of either camera does not change the window either, because the
+ring slots that hold it are not written again until the
 estimate has read them. A frame start or a resync of a camera whose last window pair
 still waits for its row pass (at most about 40 cycles after the trigger) abandons the
 estimate, because that pair would then be taken as an old-frame pair. No result is
@@ -262,8 +268,9 @@ closes once every region has been closed, no estimate is pending, both FIFOs are
 and every busy output is low for 255 cycles, which outlasts every hold count above, so
 no sequencer register would change while it is closed. A FIFO's not-empty opens it
 again in the same cycle, and the input region still opens in the next. Only the idle
-counter of that gate and the FIFOs' read sides stay on the free trunk besides the
-estimate stream and the exchange registers. The gate follows the idle power
+counter of that gate, the FIFOs' read sides and the input units' read-reset
+synchronizers stay on the free trunk besides the estimate stream and the exchange
+registers. The gate follows the idle power
 measurement, in which the sequencer's 268 flops were the largest share left on the
 free trunk with both cameras stopped.
 
