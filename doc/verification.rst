@@ -1349,6 +1349,70 @@ Seen to fail on the RTL of 13b2a72, at both lane counts (every other run passes)
   cycles after the take, and the mixed PERCENTILES 0xC105_F50A where it acts 36 cycles
   after it.
 
+Camera reset and shift cases
+----------------------------
+
+Three model cases in the resets run test a camera reset against an estimate. The first
+two follow the rule for a reset in the row pass of the window's last pair (Siarnaq-PCS
+specification, Transform engine schedule, Triggers and windows), and the third the
+trigger's frame after a reset of camera A (Siarnaq-PCS specification, Pixel side, Shift
+schedule). Each seed's run takes one of them, so the three runs share their cost. Each
+runs at both lane counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it checks
+   * - pass_reset_later (resets, seed 1)
+     - Frames of 32 lines at 375 cycles, both pixel clocks at the core period, camera A
+       12 cycles behind camera B, registers at reset. Camera B sees camera A's web
+       unshifted. In frame i rst_pix_a_n is asserted d = 6i - 1 cycles after the last
+       pixel of camera A's line 31 reaches the pins, d from -1 to 59, and held for 5
+       cycles. Each frame's packet must be missing or exact, the packets after a missing
+       one must be numbered on without a gap, and EST_COUNT and SHIFT must agree with the
+       packets that came.
+   * - pass_reset_earlier (resets, seed 2)
+     - The same with rst_pix_b_n, camera B being the earlier camera, d from 5 to 41 by 6.
+   * - shift_after_reset (resets, seed 3)
+     - Manual gain, lines of 377 cycles, camera B 15 cycles behind. Frame 0 has 40 lines
+       with camera B shifted by (3, -3), frame 1 has 8 lines without a shift.
+       rst_pix_a_n falls 30 cycles after camera B ends line 34, before the result of
+       trigger line 31 arrives, and m_axis_pix_tready is low from 20 cycles before
+       camera A ends line 28 until 200 cycles after the latest one-lane result. Output
+       lines 0 to 33 of frame 0 must keep dx 0 and dy 0, and the result must take effect
+       from line 0 of frame 1.
+
+The model moves a camera reset that can meet a line end of either camera after that
+line end, so it keeps the line and a trigger at it. The packet of a trigger from 64
+cycles before the reset on (the abandon window of 40 cycles and the 24-cycle margin)
+is then marked as one that may be missing (bit 29 of its trigger word, Test cases,
+Estimate packets). The model refuses a case in which such a packet would change the blender's
+shift, and a histogram period in which a camera reset meets the end of a counted line.
+A result that gives the shift which the queued results already lead to changes no
+line, so the model lets it arrive after the output line from which it would take
+effect. That is why camera B is unshifted in the sweeps, whose frames follow each other
+without a gap.
+
+Seen to fail on the RTL of 13b2a72, each at both lane counts, where every other case of
+the resets runs and every other run passes:
+
+- pass_reset_later: the packets of d = 35 to 53 with one lane and d = 5 to 41 with two
+  lanes differ from the window's result in their neighbourhood values, with two lanes at
+  d = 17 in the peak as well (word 4 0x3B80_02C1 for 0x3B90_02A1).
+- pass_reset_earlier: the packets of d = 17 to 35 differ in their neighbourhood values.
+- shift_after_reset: output lines 29 to 33 of frame 0 leave blended with dx 3, and lines
+  0 and 1 of frame 1 at dy -3 where -1 and -2 are due.
+
+On the RTL in which the input unit's slot choice and read registers follow the core
+reset alone and the blender keeps camera A's last started frame through a reset, every
+run passes at both lane counts. pass_reset_later then gives no packet where the reset
+came before camera A ended line 31 or while its last pair waited for its row pass (d up
+to 23 with one lane, d = -1 with two lanes) and the exact packet elsewhere, and
+pass_reset_earlier none for d = 5 and 11, where camera B is in resync at the trigger.
+Each case failed on the old RTL and passed on the new one with seeds 1 to 5. The cases
+add 0.5 to 3 s to a resets run.
+
 Open items
 ----------
 

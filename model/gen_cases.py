@@ -13,6 +13,8 @@ import pcs_model as model
 import pcs_scene as scene
 
 SETUP_WORDS = 64
+MAX_RESETS = 64
+MAX_STALLS = 4
 LINE_PERIOD = 375
 SUFFIX = {1: "", 2: "_lanes2"}
 FIRST_START = 512
@@ -304,6 +306,52 @@ def resets(name, domains, lanes):
     return case
 
 
+# CAMERA RESETS AGAINST AN ESTIMATE
+
+PIXEL_CYCLE_PS = 13333      # pixel clocks at clk_core's frequency
+PASS_OFFSET = -12           # camera A ends its lines 12 cycles after camera B
+PASS_FRAME = 32             # lines a frame, one trigger at line 31
+
+
+def reset_pass(name, lanes, camera, delays, offset=PASS_OFFSET):
+    """One frame for each delay d, in which the camera is reset d cycles after the last
+    pixel of its line 31 reaches the pins. Camera B sees camera A's web unshifted, so
+    every estimate gives the shift that the blender already holds."""
+    case = model.Case(name + SUFFIX[lanes], lanes, offset=offset,
+                      pixel_ps=(PIXEL_CYCLE_PS, PIXEL_CYCLE_PS))
+    case.reset_window = 0
+    start = FIRST_START
+    for frame, delay in enumerate(delays):
+        web = scene.Web(50 + frame, 80, blur=0.3)
+        following = pair(case, web, PASS_FRAME, None, start, seed=50 + frame)
+
+        # The bench drives a line's first pixel at the second pixel clock edge after its
+        # start cycle, so the last pixel is at the pins about 48 cycles after it.
+        pins = case.lines[camera][-1].start + model.win.WIDTH
+        case.resets.append((pins + delay, model.PIX_B_RESET if camera else model.PIX_A_RESET))
+        start = following
+    return case
+
+
+def shift_after_reset(lanes):
+    """Camera A is reset after its line 34, while the result of trigger line 31 is on its
+    way, and a stall holds output lines 28 on until after that result."""
+    case = model.Case("shift_after_reset" + SUFFIX[lanes], lanes, line_period=377, offset=15)
+    case.writes.append((0, model.CTRL, 0x3))
+    web = scene.Web(60, 120, blur=0.3)
+    following = pair(case, web, 40, constant(3, -3), seed=60)
+    web = scene.Web(61, 80, blur=0.3)
+    pair(case, web, 8, None, following, seed=61)
+
+    # Camera B, the later camera, ends line 31 at the trigger and line 34 before the
+    # reset. The stall ends after the one-lane result, so both lane counts share it.
+    later = case.arrival(1, 34)[1]
+    case.resets.append((later + 30, model.PIX_A_RESET))
+    result = case.arrival(1, 31)[1] + max(model.RESULT_CYCLES.values())
+    case.stalls.append((case.arrival(0, 28)[1] - 20, result + 200))
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "idle": idle,
@@ -323,6 +371,11 @@ BUILDERS = {
     "hist_pct_write": hist_pct_write,
     "resets": lambda lanes: resets("resets", [model.PIX_A_RESET, model.PIX_B_RESET,
                                               model.CFG_RESET], lanes),
+    "pass_reset_later": lambda lanes: reset_pass("pass_reset_later", lanes, 0,
+                                                 range(-1, 60, 6)),
+    "pass_reset_earlier": lambda lanes: reset_pass("pass_reset_earlier", lanes, 1,
+                                                   range(5, 42, 6)),
+    "shift_after_reset": shift_after_reset,
     "resets_together": lambda lanes: resets("resets_together", [model.CORE_RESET, model.CORE_RESET
                                                                 | model.CFG_RESET
                                                                 | model.PIX_A_RESET
@@ -336,6 +389,9 @@ CASES = {name + SUFFIX[lanes]: (lambda build=build, lanes=lanes: build(lanes))
 EXPECTED = {
     "workload": {(3, -2), (2, 1)},
     "idle": {(-2, 3)},
+    "pass_reset_later": {(0, 0)},
+    "pass_reset_earlier": {(0, 0)},
+    "shift_after_reset": {(3, -3)},
     "dy_limits": {(1, -8), (1, 8), (1, 11), (1, -12)},
     "offset_a_leads": {(-3, 4), (4, -5)},
     "offset_b_leads": {(-3, 4), (4, -5)},
@@ -393,8 +449,8 @@ def setup_words(case, results):
     words[3] = signed(case.offset, 32)
     words[4], words[5] = case.pixel_ps
     words[6] = results.last_cycle
-    if len(case.writes) > 16 or len(case.resets) > 3:
-        raise ValueError(f"{case.name}: too many register writes or resets")
+    if len(case.writes) > 16 or len(case.resets) > MAX_RESETS or len(case.stalls) > MAX_STALLS:
+        raise ValueError(f"{case.name}: too many register writes, resets or stalls")
     if len(results.histogram) + sum(period["other"] != (period["percentiles"], period["gain"])
                                     for period in results.histogram) > 32:
         raise ValueError(f"{case.name}: too many histogram records")
@@ -402,10 +458,15 @@ def setup_words(case, results):
     for i, (cycle, address, data) in enumerate(case.writes):
         words[8 + 3 * i:11 + 3 * i] = [cycle, address, data]
     words[56] = len(case.resets)
-    for i, (cycle, domains) in enumerate(case.resets):
-        words[57 + 2 * i] = cycle
-        words[58 + 2 * i] = domains | (model.RESET_WINDOW << 8)
+    if len(case.resets) <= 3:
+        words[57:57 + 2 * len(case.resets)] = reset_words(case)
+    words[63] = len(case.stalls)
     return words
+
+
+def reset_words(case):
+    return [word for cycle, domains in case.resets
+            for word in (cycle, domains | (case.reset_window << 8))]
 
 
 def write_case(case, results, directory):
@@ -415,6 +476,11 @@ def write_case(case, results, directory):
         return os.path.join(directory, name)
 
     write_words(path("setup.hex"), setup_words(case, results), 8)
+    if len(case.resets) > 3:
+        write_words(path("resets.hex"), [len(case.resets)] + reset_words(case), 8)
+    if case.stalls:
+        write_words(path("stalls.hex"),
+                    [len(case.stalls)] + [cycle for stall in case.stalls for cycle in stall], 8)
     for camera, letter in ((0, "a"), (1, "b")):
         lines = case.lines[camera]
         write_words(path(f"cam_{letter}_lines.hex"),
@@ -426,8 +492,10 @@ def write_case(case, results, directory):
     write_words(path("estimates.hex"),
                 [len(results.packets)] + [w for packet in results.packets for w in packet], 8)
     write_words(path("estimate_triggers.hex"),
-                [len(results.triggers)] + [(camera << 31) | (marked << 30) | index
-                                           for camera, index, marked, _ in results.triggers], 8)
+                [len(results.triggers)] + [(camera << 31) | (marked << 30)
+                                           | ((number in results.optional) << 29) | index
+                                           for number, (camera, index, marked, _)
+                                           in enumerate(results.triggers)], 8)
 
     words = [len(results.output)]
     for line in results.output:

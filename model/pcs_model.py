@@ -174,6 +174,7 @@ DELAY_SLOTS = 21
 TIMING_MARGIN = 24
 RESET_WINDOW = 16
 IN_FLIGHT_CYCLES = 150
+PINS_CYCLES = INPUT_CYCLES + 3     # a reset this far before a line end precedes its last pixel
 RUN_MARGIN = 1000
 RESET_CYCLES = 5
 ABANDON_CYCLES = 40
@@ -211,6 +212,8 @@ class Case:
         self.lines = ([], [])
         self.writes = []
         self.resets = []
+        self.reset_window = RESET_WINDOW
+        self.stalls = []                  # cycles at which m_axis_pix_tready falls and rises
 
     def arrival(self, camera, index):
         """clk_core cycles at which the line's first and last pixels leave the input unit."""
@@ -226,6 +229,7 @@ class Results:
     def __init__(self):
         self.packets = []
         self.triggers = []
+        self.optional = set()             # packets that may be missing, and are exact if sent
         self.output = []
         self.histogram = []
         self.last_cycle = 0
@@ -532,8 +536,17 @@ class Blender:
             number -= 1
         self.schedule.add(number, trigger_line, result["dx"], result["dy"], result["no_estimate"])
 
+    def unchanged_by(self, result):
+        """A result that gives the shift that the queued results lead to changes no line,
+        whenever it is taken."""
+        if result["no_estimate"]:
+            return True
+        queue = self.schedule.queue
+        shift = queue[-1][2:] if queue else (self.schedule.dx, self.schedule.target)
+        return (result["dx"], clamp(result["dy"], -pixel.DY_LIMIT, pixel.DY_LIMIT)) == tuple(shift)
+
     def effective(self, entry, frame, line):
-        number, trigger_line = entry
+        number, trigger_line = entry[:2]
         effect = trigger_line + pixel.SHIFT_DELAY[self.system.case.lanes]
         return frame > number or (frame == number and line >= effect)
 
@@ -598,7 +611,8 @@ class Blender:
 
             # shift for this line
             for entry in self.system.arriving:
-                if self.effective(entry, frame_number, line):
+                if self.effective(entry, frame_number, line) and \
+                        not self.unchanged_by(self.system.results.triggers[entry[2]][3]):
                     raise TimingError(f"a result arrives after output line {line} starts")
             schedule = copy.deepcopy(self.schedule)
             dx, dy = schedule.next_line(frame_number, line)
@@ -646,6 +660,8 @@ class System:
         self.busy_until = 0
         self.last_trigger = None
         self.arriving = []
+        self.reset_first = {}
+        self.reset_periods = set()
         self.histogram = Histogram(self)
         self.blender = Blender(self)
 
@@ -763,7 +779,7 @@ class System:
         self.results.triggers.append((camera, self.cameras[camera].frame[-1], False, result))
         self.busy_until = cycle + RESULT_CYCLES[self.case.lanes] + cp.PACKET_WORDS
         frame = self.blender.current_a()
-        entry = (frame.number if frame else 0, trigger_line)
+        entry = (frame.number if frame else 0, trigger_line, len(self.results.packets) - 1)
         self.arriving.append(entry)
         self.schedule(cycle + RESULT_CYCLES[self.case.lanes], "result", (result, trigger_line, entry))
 
@@ -771,9 +787,15 @@ class System:
         result, trigger_line, entry = payload
         if entry in self.arriving:
             self.arriving.remove(entry)
+            if entry[2] in self.results.optional and not self.blender.unchanged_by(result):
+                raise TimingError(f"packet {entry[2]}, which a camera reset can abandon, "
+                                  f"changes the shift")
             self.blender.result(result, trigger_line)
 
     def scan(self, cycle, payload):
+        if payload in self.reset_periods:
+            raise TimingError(f"a camera reset meets the end of a counted line of histogram "
+                              f"period {payload}")
         self.histogram.scan(cycle, payload)
 
     def frame_end(self, cycle, payload):
@@ -805,16 +827,49 @@ class System:
             if line.frame_start and abs(start - cycle) < TIMING_MARGIN:
                 raise TimingError(f"camera {camera} frame start at cycle {start} is a race")
 
+    def line_ends_after(self, camera, first):
+        """Cycle after the last line end that a reset of the camera can meet, or 0. A reset
+        that comes before a line's last pixel reaches the pins drops that line for certain,
+        and one of the other camera can still meet a trigger at its line end."""
+        window = first + self.case.reset_window
+        near = []
+        for other in (0, 1):
+            limit = window + PINS_CYCLES + (0 if other == camera else TIMING_MARGIN)
+            near += [end for index in range(len(self.case.lines[other]))
+                     for end in [self.case.arrival(other, index)[1]] if first <= end < limit]
+        return max(near) + 1 if near else 0
+
+    def check_abandon_reset(self, first):
+        """A camera reset near a trigger, before or after it, can abandon its estimate,
+        which then gives no packet. Otherwise the estimate runs to its result."""
+        if self.last_trigger is not None and \
+                self.last_trigger >= first - ABANDON_CYCLES - TIMING_MARGIN:
+            self.results.optional.add(len(self.results.packets) - 1)
+
     # resets
     def reset(self, cycle, domains):
-        last = cycle + RESET_WINDOW + RESET_CYCLES
-        if domains & (CORE_RESET | PIX_A_RESET | PIX_B_RESET):
+        first = self.reset_first.pop((cycle, domains), cycle)
+        last = first + self.case.reset_window + RESET_CYCLES
+        cameras = domains & (PIX_A_RESET | PIX_B_RESET)
+        camera_only = cameras and not domains & (CORE_RESET | CFG_RESET)
+
+        # A camera reset that can meet a line end is moved after it, so that the line and
+        # a trigger at it are kept. The trigger's packet then may be missing.
+        if camera_only:
+            later = max(self.line_ends_after(camera, first)
+                        for camera, bit in ((0, PIX_A_RESET), (1, PIX_B_RESET)) if domains & bit)
+            if later > cycle:
+                self.reset_first[(later, domains)] = first
+                self.schedule(later, "reset", domains)
+                return
+            self.check_abandon_reset(first)
+        elif domains & (CORE_RESET | PIX_A_RESET | PIX_B_RESET):
             self.check_abandon(cycle)
         if domains & CFG_RESET:
             self.registers = dict(REGISTER_RESET)
         for camera, bit in ((0, PIX_A_RESET), (1, PIX_B_RESET)):
             if domains & (bit | CORE_RESET):
-                self.drop(camera, cycle, last)
+                self.drop(camera, cycle, max(last, cycle), first if camera_only else None)
         if domains & CORE_RESET:
             self.sequence = 0
             self.busy_until = 0
@@ -831,8 +886,9 @@ class System:
                     line["marked"] = True
             self.blender.marked_below = self.blender.next_a
 
-    def drop(self, camera, first, last):
-        """The line in progress is lost and the camera discards until its next frame start."""
+    def drop(self, camera, first, last, race_from=None):
+        """The line in progress is lost and the camera discards until its next frame start.
+        A camera reset from race_from on may also take the line that ends just before it."""
         state = self.cameras[camera]
         if state.in_line is not None:
             self.histogram.abandon(camera, state.in_line, None)
@@ -843,6 +899,8 @@ class System:
             start, end = self.case.arrival(camera, index)
             if start <= last and end >= first:
                 state.skipped.add(index)
+            elif race_from is not None and race_from - TIMING_MARGIN < end < first:
+                self.reset_periods.add(self.histogram.period[camera])
             elif abs(end - first) < TIMING_MARGIN or abs(start - last) < TIMING_MARGIN:
                 raise TimingError(f"camera {camera} line {index} ends or starts at a reset")
         self.blender.discard(camera)

@@ -21,6 +21,7 @@ module tb_estimate_sink #(
   int          ready_percent = 100;
   bit          checking = 1'b0;
   int          packet = 0;               // expected packet
+  int          absent = 0;               // packets left out that a reset could abandon
   int          errors = 0;
   int          received = 0;
   logic [31:0] words [0:WORDS-1];
@@ -66,6 +67,7 @@ module tb_estimate_sink #(
 
   task automatic restart();
     packet = 0;
+    absent = 0;
     word = 0;
     received = 0;
     for (int index = 0; index < MAX_PACKETS; index++) offered[index] = 1'b0;
@@ -83,10 +85,46 @@ module tb_estimate_sink #(
     return trigger(index)[30];
   endfunction
 
-  function automatic bit packet_equals(input int index);
+  function automatic bit may_be_missing(input int index);
+    return trigger(index)[29];
+  endfunction
+
+  // A missing packet takes no sequence number, so each one before a packet lowers its
+  // number by one.
+  function automatic logic [31:0] numbered_word(input int index, input int at_word,
+                                                input int missing);
+    logic [31:0] value;
+    value = expected_word(index, at_word);
+    if (at_word == 0) value[31:16] = value[31:16] - 16'(missing);
+    return value;
+  endfunction
+
+  function automatic bit packet_matches(input int index, input int missing);
     for (int at_word = 0; at_word < WORDS; at_word++)
-      if (words[at_word] !== expected_word(index, at_word)) return 1'b0;
+      if (words[at_word] !== numbered_word(index, at_word, missing)) return 1'b0;
     return 1'b1;
+  endfunction
+
+  // Sum of the differences of the neighbourhood values
+  function automatic longint packet_distance(input int index);
+    longint sum;
+    sum = 0;
+    for (int at_word = 2; at_word < WORDS; at_word++)
+      for (int half = 0; half < 2; half++)
+        sum += value_difference(words[at_word][16*half +: 16],
+                                expected_word(index, at_word)[16*half +: 16]);
+    return sum;
+  endfunction
+
+  function automatic longint value_difference(input logic [15:0] first,
+                                               input logic [15:0] second);
+    longint difference;
+    difference = longint'($signed(first)) - longint'($signed(second));
+    return (difference < 0) ? -difference : difference;
+  endfunction
+
+  function automatic bit packet_equals(input int index);
+    return packet_matches(index, absent);
   endfunction
 
   // BACKPRESSURE
@@ -167,6 +205,8 @@ module tb_estimate_sink #(
 
   task automatic take_packet();
     int next;
+    int missing;
+    int nearest;
     if (received < MAX_PACKETS)
       for (int at_word = 0; at_word < WORDS; at_word++)
         arrived[(received * WORDS) + at_word] = words[at_word];
@@ -174,6 +214,26 @@ module tb_estimate_sink #(
     if (packet >= packet_count) begin
       fail($sformatf("packet beyond the %0d expected, word 0 0x%08h", packet_count, words[0]));
       return;
+    end
+
+    // A packet that a reset can abandon is either missing or exact. One that matches
+    // none is reported against the nearest of them.
+    if (!packet_equals(packet) && may_be_missing(packet)) begin
+      next = packet;
+      missing = absent;
+      nearest = packet;
+      while (next < packet_count && may_be_missing(next) && !packet_matches(next, missing)) begin
+        if (packet_distance(next) < packet_distance(nearest)) nearest = next;
+        next++;
+        missing++;
+      end
+      if (next < packet_count && packet_matches(next, missing)) begin
+        absent = missing;
+        packet = next;
+      end else begin
+        absent = absent + nearest - packet;
+        packet = nearest;
+      end
     end
 
     // A reset may remove or change the packets that the case marks.
@@ -189,9 +249,9 @@ module tb_estimate_sink #(
 
     if (!packet_equals(packet)) begin
       for (int at_word = 0; at_word < WORDS; at_word++)
-        if (words[at_word] !== expected_word(packet, at_word))
+        if (words[at_word] !== numbered_word(packet, at_word, absent))
           fail($sformatf("packet %0d word %0d: 0x%08h, expected 0x%08h", packet, at_word,
-                         words[at_word], expected_word(packet, at_word)));
+                         words[at_word], numbered_word(packet, at_word, absent)));
     end
     offer_cycle[packet] = last_offer;
     offered[packet] = 1'b1;
@@ -204,7 +264,7 @@ module tb_estimate_sink #(
     if (packet_count < 0) return 1;
     missing = 0;
     for (int index = packet; index < packet_count; index++)
-      if (!may_drop(index)) missing++;
+      if (!may_drop(index) && !may_be_missing(index)) missing++;
     return missing;
   endfunction
 

@@ -13,6 +13,8 @@ module tb_siarnaq_pcs #(
   localparam int REFRESH_LINES = (LANES == 2) ? 4 : 8;
   localparam int ESTIMATE_LIMIT = 1300 * REFRESH_LINES / 4;  // 1,300 cycles per 4 lines
   localparam string CASE_SUFFIX = (LANES == 1) ? "" : "_lanes2";
+  localparam int MAX_RESETS = 64;
+  localparam int MAX_STALLS = 4;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -250,6 +252,8 @@ module tb_siarnaq_pcs #(
   int          estimate_ready_percent;
   logic [31:0] setup [0:63];
   logic [31:0] histogram [0:3*MAX_PERIODS];
+  logic [31:0] reset_list [0:2*MAX_RESETS];    // count, then two words a reset
+  logic [31:0] stalls [0:2*MAX_STALLS];        // count, then first cycle low and first high
   logic [31:0] ctrl_value;
   longint      estimate_worst;
   longint      latency_worst;
@@ -348,6 +352,16 @@ module tb_siarnaq_pcs #(
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+
+    // These cases place every reset in a cycle of their own, so each seed's run of the
+    // resets test takes one of them and the three runs share their cost.
+    if (test_name == "resets") begin
+      case (seed)
+        1: case_names.push_back("pass_reset_later");
+        2: case_names.push_back("pass_reset_earlier");
+        default: case_names.push_back("shift_after_reset");
+      endcase
+    end
   endtask
 
   // A comma-separated list of cases in place of the test's own
@@ -406,9 +420,9 @@ module tb_siarnaq_pcs #(
     logic [3:0] domains;
     int window;
     int offset;
-    earliest = longint'(setup[57 + (2 * index)]);
-    domains = setup[58 + (2 * index)][3:0];
-    window = int'(setup[58 + (2 * index)][23:8]);
+    earliest = longint'(reset_list[1 + (2 * index)]);
+    domains = reset_list[2 + (2 * index)][3:0];
+    window = int'(reset_list[2 + (2 * index)][23:8]);
     offset = ((seed - 1) + (3 * index)) % (window + 1);
     while (cycle < earliest + offset) @(posedge clk_core);
     #($urandom_range(999) * period_ns / 1000.0);
@@ -418,6 +432,14 @@ module tb_siarnaq_pcs #(
     hold_and_release(domains, 0);
     access_after_release();
     traffic_hold = 1'b0;
+  endtask
+
+  // A case's stall holds m_axis_pix_tready low from its first cycle until its second.
+  task automatic case_stall(input int index);
+    while (cycle < longint'(stalls[1 + (2 * index)])) @(posedge clk_core);
+    u_pixel_sink.ready_percent = 0;
+    while (cycle < longint'(stalls[2 + (2 * index)])) @(posedge clk_core);
+    u_pixel_sink.ready_percent = pixel_ready_percent;
   endtask
 
   // REGISTER BANK
@@ -472,6 +494,28 @@ module tb_siarnaq_pcs #(
     if (packets > 0) begin
       flags = u_estimate_sink.expected_word(packets - 1, 0);
       shift = u_estimate_sink.expected_word(packets - 1, 1);
+      u_axil.read_check(ADDR_SHIFT, {6'b0, flags[8], flags[9], shift[15:8], shift[23:16],
+                                     shift[31:24]}, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // After camera resets alone EST_COUNT counts the packets that came, because an
+  // abandoned estimate gives no result, and SHIFT shows the last of them.
+  function automatic bit camera_resets_only(input int resets);
+    for (int index = 0; index < resets; index++)
+      if (reset_list[2 + (2 * index)][1:0] != 2'b00) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_received_registers();
+    int packets;
+    logic [31:0] flags;
+    logic [31:0] shift;
+    packets = u_estimate_sink.received;
+    u_axil.read_check(ADDR_EST_COUNT, 32'(packets), 32'hFFFF_FFFF);
+    if (packets > 0) begin
+      flags = u_estimate_sink.arrived[(packets - 1) * 7];
+      shift = u_estimate_sink.arrived[((packets - 1) * 7) + 1];
       u_axil.read_check(ADDR_SHIFT, {6'b0, flags[8], flags[9], shift[15:8], shift[23:16],
                                      shift[31:24]}, 32'hFFFF_FFFF);
     end
@@ -586,6 +630,21 @@ module tb_siarnaq_pcs #(
     if (setup[1] !== LANES) begin
       fail($sformatf("case assumes LANES = %0d, the bench has %0d", setup[1], LANES));
       return;
+    end
+    reset_list[0] = setup[56];
+    for (int index = 0; index < 6; index++) reset_list[1 + index] = setup[57 + index];
+    if (setup[56] > 3) begin
+      reset_list[0] = 32'hDEAD_BEEF;
+      $readmemh({path, "resets.hex"}, reset_list);
+      if (reset_list[0] !== setup[56] || setup[56] > MAX_RESETS)
+        fail($sformatf("%sresets.hex missing or not of %0d resets", path, setup[56]));
+    end
+    stalls[0] = '0;
+    if (setup[63] != 0) begin
+      stalls[0] = 32'hDEAD_BEEF;
+      $readmemh({path, "stalls.hex"}, stalls);
+      if (stalls[0] !== setup[63] || setup[63] > MAX_STALLS)
+        fail($sformatf("%sstalls.hex missing or not of %0d stalls", path, setup[63]));
     end
     histogram[0] = 32'hDEAD_BEEF;
     $readmemh({path, "histogram.hex"}, histogram);
@@ -1001,6 +1060,7 @@ module tb_siarnaq_pcs #(
     longint last_cycle;
     int writes;
     int resets;
+    int stall_count;
     logic [11:0] address;
     logic [31:0] value;
 
@@ -1018,6 +1078,7 @@ module tb_siarnaq_pcs #(
     last_cycle = longint'(setup[6]);
     writes = int'(setup[7]);
     resets = int'(setup[56]);
+    stall_count = int'(setup[63]);
     pix_a_ns = setup[4] / 1000.0;
     pix_b_ns = setup[5] / 1000.0;
 
@@ -1073,6 +1134,7 @@ module tb_siarnaq_pcs #(
         end
       end
       for (int index = 0; index < resets; index++) case_reset(index);
+      for (int index = 0; index < stall_count; index++) case_stall(index);
       if (name == "ramp") ramp_stall();
       if (name == "ramp_overwrite") overwrite_stall();
       if (name == "ramp_race") race_sweep();
@@ -1112,6 +1174,8 @@ module tb_siarnaq_pcs #(
                        u_pixel_sink.beats, u_estimate_sink.received));
       return;
     end
+
+    if (resets != 0 && camera_resets_only(resets)) check_received_registers();
 
     if (u_pixel_sink.missing_lines() != 0)
       fail($sformatf("%s: %0d expected output lines did not appear", name,
@@ -1199,7 +1263,7 @@ module tb_siarnaq_pcs #(
           earliest = u_camera_b.capture_cycle[(b_line * COLUMNS) + column - dx];
         latency = u_pixel_sink.output_cycle[(line * COLUMNS) + column] - earliest;
         if (latency > latency_worst) latency_worst = latency;
-        if (latency > limit && pixel_ready_percent == 100) begin
+        if (latency > limit && pixel_ready_percent == 100 && setup[63] == 0) begin
           failures++;
           if (failures <= 5)
             fail($sformatf("output line %0d column %0d: latency %0d cycles, limit %0d",
