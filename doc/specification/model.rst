@@ -78,36 +78,63 @@ The system model is event driven on clk_core cycles. Cycle 0 is the testbench's 
      - write cycle + 16
 
 These figures are estimates of the RTL's delays. The expected files do not depend on
-them, because the model stops with an error wherever an outcome would change if an
-event moved by 24 cycles or less. The model keeps the 75 MHz period in every grade. In
-the 90 MHz grade 47 pixel periods at 85 MHz take ceil(47 x 11.764 / 11.111) = 50
-cycles in place of 42, so line_end comes 8 cycles later than the model places it,
-which the 24 cycles cover. The following races are checked:
+them, because wherever an outcome would change if an event moved by less than 24
+cycles, the model stops with an error or gives every outcome that can occur. The model
+keeps the 75 MHz period in every grade. In the 90 MHz grade 47 pixel periods at 85 MHz
+take ceil(47 x 11.764 / 11.111) = 50 cycles in place of 42, so line_end comes 8 cycles
+later than the model places it, which the 24 cycles cover. The following races are
+checked:
 
-- a line start against the end of the histogram clear,
-- a line of a new histogram period that starts before the previous period's scan can
-  have ended, and camera B's line 0 of a period that starts before camera A's line P,
+- a line start against the end of the histogram clear, and a HIST_PERIOD write that
+  acts between the end of the clear and a camera's first line,
+- a line after a camera's line P that starts 276 to 373 cycles after the later camera
+  ended line P - 1, where the scan (300 to 350 cycles) may or may not have ended, and
+  camera B's line 0 of a period that starts before camera A's line P,
+- a HIST_PERIOD write against a camera's line P, and two HIST_PCT writes against one
+  scan's take,
+- a blended line of camera B that starts as a period's values take effect, or whose
+  values a HIST_PCT write leaves open,
+- the scan of a period in which a camera reset drops a counted line or meets the end of
+  one,
 - camera A's frame end against camera A's next line start, or against the end of the
   B line that a released output line would have used, up to 400 cycles later,
 - camera B's frame start against camera A's line end that decides the frame pairing or
   a missing line,
 - a result's arrival against the start of the output line from which it takes effect,
-- a line end or start against a reset window,
-- a frame start or reset within 64 cycles of a trigger, which can abandon the estimate,
+  unless the result leaves the shift that the queued results give,
+- a line start against the end of a reset window, and a line end against a core reset
+  or a camera reset with rst_cfg_n,
+- a frame start, a resync, a core reset or a camera reset with rst_cfg_n within 64
+  cycles of a trigger, which can abandon the estimate,
+- a packet that a camera reset can abandon and whose result changes the shift,
 - a B line that is about to leave its line delay.
 
 The estimate triggers, the windows, the shift schedule, the frame pairing and the
 histogram periods follow the rules of the transform engine schedule and pixel side
-sections. Each camera numbers its lines within its own period and takes HIST_PERIOD when
-its previous period ends. A line of camera B takes, at its start, the values that the
-periods before its own have left, so period k's values apply from line 0 of period
-k + 1 and line P keeps those of period k - 1. A histogram result's read cycle follows
-the later of the scan end and both cameras' line P starts, when GAIN_APPLIED takes the
-values. A waiting output line is released as camera A alone at camera A's frame end,
-under the conditions of the blender section.
+sections. Each camera numbers its lines within its own period only while that period is
+the one counted. A line that starts after the camera's line P and before the scan has
+ended is neither counted nor numbered, and the camera's next period begins with its
+first line after the scan. A cut line keeps its place in the period and counts the
+pixels sent before the cut, and a line that a reset drops leaves the period's count
+unknown. Each camera takes HIST_PERIOD at the start of its line P, and for its first
+period at the end of the clear. A scan takes HIST_PCT when the later camera ends line
+P - 1, or starts line P where it cut line P - 1. A line of camera B takes, at its
+start, the values that the periods before its own have left, so period k's values apply
+from line 0 of period k + 1 and line P keeps those of period k - 1. A histogram
+result's read cycle follows the later of the scan end and both cameras' line P starts,
+when GAIN_APPLIED takes the values. A waiting output line is released as camera A
+alone at camera A's frame end, under the conditions of the blender section.
 
 A reset marks the packets and output lines that it can remove or change, as the cases'
 format describes, and the model then continues with the state that the reset leaves.
+A reset of the cameras alone that can meet a line end is moved to the cycle after the
+last such end, so that the line and a trigger at it are kept. It can meet a line end of
+its own camera from its earliest cycle to 11 cycles after its window, and one of the
+other camera to 35 cycles after it. The packet of a trigger from 64 cycles before the
+reset's earliest cycle on is then marked as one that may be missing, and it is exact if
+it is sent. A HIST_PCT write that acts within 24 cycles of a scan's take leaves the
+period open, and the case gives its result for both settings. The pixel stream stalls
+of a case are not modelled.
 
 Claims
 ^^^^^^
@@ -120,8 +147,8 @@ from the pixels and applies the same windows and the same zero rule in double
 precision, so it also covers the fixed-point row and column passes and the cross-power
 unit. Both are scaled so that a perfect match gives 16,128 (``63 * 256``).
 
-The windows are those of every estimate of the cases, each counted once where both lane
-counts share it, and 400 random windows (shifts of
+The windows are those of every estimate of the cases, each counted once where lane
+counts or cases share it, and 400 random windows (shifts of
 -16 to 15, four blur widths, contrast 8 to 60, noise of 0.5 to 4 grey levels, with and
 without structure, and patched webs for shifts beyond 8). From ``make model-check``:
 
@@ -131,13 +158,13 @@ without structure, and patched webs for shifts beyond 8). From ``make model-chec
    * - figure
      - result
    * - windows (from the cases)
-     - 513 (113)
+     - 525 (125)
    * - integer peak equal to the unpacked inverse's
-     - 503, all 113 of the cases but one
+     - 515, all 125 of the cases but one
    * - largest runner-up margin where it differs
      - 34.8 LSB
    * - integer peak equal to the phase correlation's
-     - 502
+     - 514
    * - largest runner-up margin where it differs
      - 62.6 LSB
    * - largest surface error against the unpacked inverse
@@ -241,11 +268,46 @@ figures below are those that ``make cases-update`` prints.
      - 0, 0
      - 1,368
      -
+   * - hist_cut
+     - 17
+     - 0, 0
+     - 13
+     -
+   * - hist_camera_reset
+     - 16
+     - 0, 0
+     - 16
+     -
+   * - hist_period_write
+     - 24
+     - 0, 0
+     - 24
+     -
+   * - hist_pct_write
+     - 30
+     - 0, 0
+     - 30
+     -
    * - resets
      - 152
      - 4, 8
      - 150
      - (-2, 2), (-1, 1), (0, 0), (1, -1)
+   * - pass_reset_later
+     - 352
+     - 11, 11
+     - 352
+     - (0, 0)
+   * - pass_reset_earlier
+     - 224
+     - 7, 7
+     - 224
+     - (0, 0)
+   * - shift_after_reset
+     - 48
+     - 1, 1
+     - 43
+     - (3, -3)
    * - resets_together
      - 114
      - 3, 6
@@ -263,8 +325,12 @@ with uniform texture. Those cases use a web whose texture is strong only around 
 point between the two windows' centres, and peak_edges gives each of its rows 15 and 16
 a frame of its own. The estimate windows of dx_edges start at multiples of 8 lines, so
 that both lane counts measure each shift. Output lines are fewer than camera A's lines
-where a reset drops a line in progress. Lines at the end of a run whose negative dy
-needs camera B lines beyond it go out with camera A alone after camera A's frame end.
+where a reset or a cut line makes camera A lose lines until its next frame start. Every
+packet of pass_reset_later and pass_reset_earlier may be missing. The cases hist_cut,
+hist_camera_reset, hist_period_write and hist_pct_write give 7, 7, 5 and 15 histogram
+periods, and six periods of hist_pct_write have both outcomes. Lines at the end of a
+run whose negative dy needs camera B lines beyond it go out with camera A alone after
+camera A's frame end.
 
 Notes on the specification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -285,8 +351,8 @@ Writing the system model showed the following.
 - Camera B is in resync from reset until its first frame start, so line 0 of the first
   frame after a reset uses camera A alone whenever camera B's frame starts after camera
   A's line 0 has ended.
-- The histogram skips line P of each camera, and the next period begins with line P + 1,
-  which must start after the scan. The end of the scan alone did not fix which camera B
+- The histogram skips line P of each camera, and the next period begins with the first
+  line that starts after the scan. The end of the scan alone did not fix which camera B
   line first took the new gain, because the scan can end as camera B's line P starts.
   The values now wait until both cameras have started line P, so they apply exactly
   from line 0 of the next period. hist_limit, whose lines come every 160 cycles, spaces
