@@ -340,6 +340,17 @@ every figure on an SRAM path is an estimate.
      - not routed again
      - not run
      - not recorded
+   * - `faults_01 <faults_01_resets_histogram.rst>`_
+     - 239df4d (the mended RTL and its bench)
+     - four faults at the ports (camera reset in a row pass, trigger's frame after a
+       camera A reset, histogram periods, HIST_PCT in a scan): scratch sweeps on the
+       three grades' copies and seven bench cases, before and after the mends
+     - not timed
+     -
+     -
+     - not routed
+     - not run
+     - not recorded
 
 Design size
 -----------
