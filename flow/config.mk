@@ -82,6 +82,14 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export FLOW_TIE_PADDING
 endif
 
+# A grade whose clk_core skew or insertion keeps little margin after routing resizes
+# the drivers of its earliest and latest clock leaves in the ECO stage
+# (leaf_balance.tcl). FLOW_LEAF_BALANCE gives the skew in ns, and optionally the
+# insertion, that the global-route estimates must show.
+ifneq ($(FLOW_LEAF_BALANCE),)
+export FLOW_LEAF_BALANCE
+endif
+
 # CLOCK TREE
 
 # The regional gates are fixed on the trunk before the tree is built. Timing repair

@@ -6,6 +6,10 @@ if {[info exists ::env(FLOW_TIE_PADDING)]} {
     source [file join [file dirname [info script]] tie_padding.tcl]
 }
 
+if {[info exists ::env(FLOW_LEAF_BALANCE)]} {
+    source [file join [file dirname [info script]] leaf_balance.tcl]
+}
+
 # PARASITICS
 
 # The routed database is timed on its global-route estimates. Extracted again after

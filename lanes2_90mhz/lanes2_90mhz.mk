@@ -56,11 +56,13 @@ lanes2-90mhz-src: $(G90_SRC)/applied
 # The grade is built by this Makefile's own rules in a build folder of its own,
 # with its top, design description, constraints and the two-lane grade's settings
 # of release 1.4 (corner blockages, spare islands, tie padding, the tree's skew
-# bound). Its outline was fixed from the first synthesis of its copy at 90 MHz.
+# bound), and the clock leaf balance of the ECO stage, since its clk_core skew came
+# to 0.618 ns on release 1.7's RTL (run record signoff_14). Its outline was fixed
+# from the first synthesis of its copy at 90 MHz.
 G90_OUTLINE = $(wildcard lanes2_90mhz/outline.mk)
 G90_SETTINGS = TOP=$(G90_TOP) FLOW_BUILD=$(G90_FLOW_BUILD) DESIGN_JSON=$(G90_JSON) LANES=2 DESIGN_LANES= \
 	OWN_BUILD=$(G90)/own_checks CONSTRAINTS=$(G90_SRC)/constraints BENCH_PERIOD_NS=$(G90_CLK_CORE_NS) \
-	FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_SPARE_PRUNE=1 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45 \
+	FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_SPARE_PRUNE=1 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45 FLOW_LEAF_BALANCE=0.60 \
 	$(if $(G90_OUTLINE),OUTLINE_FIXED=$(abspath $(G90_OUTLINE)))
 G90_MAKE = $(MAKE) --no-print-directory $(G90_SETTINGS)
 
