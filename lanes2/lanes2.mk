@@ -46,9 +46,12 @@ lanes2-src: $(LANES2_SRC)/applied
 # every such corner cleared. From release 1.4 the grade carries spare islands on a
 # 200 um grid, and its tie cells are padded. The islands moved enough cells for
 # clk_core's skew to reach 0.62 ns, and a bound on the tree's skew brings it back
-# under release 1.3's (run record lanes2_03).
+# under release 1.3's (run record lanes2_03). On release 1.7's RTL legalization
+# moved three islands into corner blockages, so the grade removes the islands
+# that it moved, as the 90 MHz grade does (run record signoff_14).
 LANES2_SETTINGS = TOP=$(LANES2_TOP) FLOW_BUILD=$(LANES2_FLOW_BUILD) DESIGN_JSON=$(LANES2_JSON) LANES=2 DESIGN_LANES= \
-	OWN_BUILD=$(LANES2)/own_checks FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45
+	OWN_BUILD=$(LANES2)/own_checks FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45 \
+	FLOW_SPARE_PRUNE=1
 LANES2_MAKE = $(MAKE) --no-print-directory $(LANES2_SETTINGS)
 
 lanes2-synth: $(LANES2_SRC)/applied
