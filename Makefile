@@ -68,6 +68,11 @@ cells: $(FLOW_BUILD)/lanes_1/$(TOP).v $(FLOW_BUILD)/lanes_2/$(TOP).v
 
 # LAYOUT
 
+# The tree builder's skew bound, which the two-lane grades set for themselves. On
+# release 1.7's RTL the one-lane layout came to 0.672 ns of clk_core skew without
+# it and 0.580 ns with it, at 3.181 ns of insertion (run record signoff_14).
+FLOW_CTS_MAX_SKEW ?= 0.45
+
 GDS_TECH = $(FLOW_BUILD)/gds_tech.lyt
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	DESIGN_NAME=$(TOP) DESIGN_NICKNAME=$(TOP) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(THREADS) KLAYOUT_TECH_FILE=$(GDS_TECH) $(FLOW_TOOL_ARGS)
