@@ -235,7 +235,7 @@ proc clock_source {iterm through_gates} {
         set driver [net_driver $net]
         if {$driver eq ""} { return "" }
         set master [[$driver getMaster] getName]
-        if {[regexp {__(clk)?(buf|inv|bufinv)_[0-9]+$} $master]} {
+        if {[regexp {__(clk)?(buf|inv|bufinv|bufbuf)_[0-9]+$} $master]} {
             set net [[$driver findITerm A] getNet]
         } elseif {$through_gates && [string match *dlclkp* $master]} {
             set net [[$driver findITerm CLK] getNet]
