@@ -6,7 +6,8 @@
 # skew target is made one size weaker, and where an insertion target is given, the
 # driver of each leaf that arrives later than it one size stronger, in rounds on the
 # global-route estimates, until every leaf fits. A delay buffer ahead of an early
-# leaf added 0.3 to 0.5 ns, which made it the latest. Early arrivals are the late
+# leaf added 0.3 to 0.5 ns, which made it the latest. A weaker driver that takes its
+# leaf past the flow's clock transition goes back. Early arrivals are the late
 # ones scaled by the derates' ratio, since the session holds both corners and its
 # early arrivals are the fast corner's.
 source [file join [file dirname [info script]] .. scripts clock_sinks.tcl]
@@ -54,6 +55,7 @@ proc next_size {driver step} {
 }
 
 set resized 0
+set held [dict create]
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -64,6 +66,8 @@ for {set round 0} {$round < 6} {incr round} {
         [expr {$latest - $balance_ratio * $earliest}] $latest $balance_target]
     set floor [expr {($latest - $balance_target) / $balance_ratio}]
     set changed 0
+    set round_sizes [dict create]
+    set round_leaves [dict create]
     dict for {leaf span} $leaves {
         lassign $span first last
         set step 0
@@ -72,11 +76,15 @@ for {set round 0} {$round < 6} {incr round} {
         set arrival [expr {$step < 0 ? $first : $last}]
         if {!$step} continue
         set driver [leaf_driver $leaf]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || [dict exists $held [$driver getName]]} continue
         set size [next_size $driver $step]
         if {$size eq ""} continue
         puts [format "leaf balance: %s from %s to %s (%s, %.3f ns)" [$driver getName] \
             [[$driver getMaster] getName] $size [$leaf getName] $arrival]
+        if {$step < 0} {
+            dict set round_sizes [$driver getName] [[$driver getMaster] getName]
+            dict set round_leaves [$driver getName] $leaf
+        }
         replace_cell [get_cells [$driver getName]] $size
         incr changed
         incr resized
@@ -86,6 +94,31 @@ for {set round 0} {$round < 6} {incr round} {
     global_route -end_incremental
     global_route -start_incremental
     estimate_parasitics -global_routing
+
+    # A weaker driver must keep its leaf within the flow's clock transition, or it
+    # goes back to its size and stays there.
+    set undone 0
+    dict for {name previous} $round_sizes {
+        set leaf [dict get $round_leaves $name]
+        set worst 0.0
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst > $::env(FLOW_CLOCK_TRANSITION)} {
+            replace_cell [get_cells $name] $previous
+            dict set held $name 1
+            puts [format "leaf balance: %s back to %s, its leaf's slew %.3f ns" $name $previous $worst]
+            incr undone
+        }
+    }
+    if {$undone} {
+        detailed_placement
+        global_route -end_incremental
+        global_route -start_incremental
+        estimate_parasitics -global_routing
+    }
 }
 detailed_placement
 global_route -end_incremental
