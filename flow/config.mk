@@ -82,10 +82,9 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export FLOW_TIE_PADDING
 endif
 
-# A grade whose clk_core skew or insertion keeps little margin after routing resizes
-# the drivers of its earliest and latest clock leaves in the ECO stage
-# (leaf_balance.tcl). FLOW_LEAF_BALANCE gives the skew in ns, and optionally the
-# insertion, that the global-route estimates must show.
+# A grade whose clk_core skew keeps little margin after routing makes the drivers of
+# its earliest clock leaves weaker in the ECO stage (leaf_balance.tcl), until the
+# global-route estimates show the skew that FLOW_LEAF_BALANCE gives in ns.
 ifneq ($(FLOW_LEAF_BALANCE),)
 export FLOW_LEAF_BALANCE
 endif

@@ -3,16 +3,15 @@
 # The clk_core skew target counts the constraints' derate on both sides of the whole
 # insertion, about 0.3 ns of the 0.6 ns at the slow corner, which the tree builder
 # leaves out. The driver of each clock leaf whose sinks all arrive too early for the
-# skew target is made one size weaker, and where an insertion target is given, the
-# driver of each leaf that arrives later than it one size stronger, in rounds on the
-# global-route estimates, until every leaf fits. A delay buffer ahead of an early
-# leaf added 0.3 to 0.5 ns, which made it the latest. A weaker driver that takes its
-# leaf past the flow's clock transition goes back. Early arrivals are the late
-# ones scaled by the derates' ratio, since the session holds both corners and its
-# early arrivals are the fast corner's.
+# target is made one size weaker, in rounds on the global-route estimates, until the
+# earliest leaf fits. A delay buffer ahead of an early leaf added 0.3 to 0.5 ns, which
+# made it the latest. A weaker driver that takes its leaf past the flow's clock
+# transition goes back. Early arrivals are the late ones scaled by the derates'
+# ratio, since the session holds both corners and its early arrivals are the fast
+# corner's.
 source [file join [file dirname [info script]] .. scripts clock_sinks.tcl]
 
-lassign $::env(FLOW_LEAF_BALANCE) balance_target insertion_target
+set balance_target $::env(FLOW_LEAF_BALANCE)
 set balance_ratio [expr {0.95 / 1.05}]
 set balance_sizes {clkbuf {16 8 4 2 1} buf {12 8 6 4 2 1}}
 
@@ -25,11 +24,8 @@ proc leaf_arrivals {sinks} {
         set arrival [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
         set latest [expr {max($latest, $arrival)}]
         set leaf [[$inst findITerm $pin] getNet]
-        if {[dict exists $leaves $leaf]} {
-            lassign [dict get $leaves $leaf] first last
-            dict set leaves $leaf [list [expr {min($first, $arrival)}] [expr {max($last, $arrival)}]]
-        } else {
-            dict set leaves $leaf [list $arrival $arrival]
+        if {![dict exists $leaves $leaf] || $arrival < [dict get $leaves $leaf]} {
+            dict set leaves $leaf $arrival
         }
     }
     list $latest $leaves
@@ -42,15 +38,16 @@ proc leaf_driver {leaf} {
     return NULL
 }
 
-# The next size of a leaf's driver, one step weaker (-1) or stronger (1), if any
-proc next_size {driver step} {
+# The next weaker size of a leaf's driver, if any
+proc weaker_size {driver} {
     global balance_sizes
     if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf)_([0-9]+)$} [[$driver getMaster] getName] -> family size]} {
         return ""
     }
     set sizes [dict get $balance_sizes $family]
-    set index [expr {[lsearch $sizes $size] - $step}]
-    if {$index < 0 || $index >= [llength $sizes]} { return "" }
+    set index [lsearch $sizes $size]
+    if {$index < 0 || $index + 1 >= [llength $sizes]} { return "" }
+    incr index
     return sky130_fd_sc_hd__${family}_[lindex $sizes $index]
 }
 
@@ -61,30 +58,23 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 for {set round 0} {$round < 6} {incr round} {
     lassign [leaf_arrivals $sinks] latest leaves
-    set earliest [tcl::mathfunc::min {*}[lmap span [dict values $leaves] { lindex $span 0 }]]
+    set earliest [tcl::mathfunc::min {*}[dict values $leaves]]
     puts [format "leaf balance: clk_core skew %.3f ns with the derates (latest %.3f ns), target %.3f ns" \
         [expr {$latest - $balance_ratio * $earliest}] $latest $balance_target]
     set floor [expr {($latest - $balance_target) / $balance_ratio}]
     set changed 0
     set round_sizes [dict create]
     set round_leaves [dict create]
-    dict for {leaf span} $leaves {
-        lassign $span first last
-        set step 0
-        if {$first < $floor} { set step -1 }
-        if {$insertion_target ne "" && $last > $insertion_target} { set step 1 }
-        set arrival [expr {$step < 0 ? $first : $last}]
-        if {!$step} continue
+    dict for {leaf arrival} $leaves {
+        if {$arrival >= $floor} continue
         set driver [leaf_driver $leaf]
         if {$driver eq "NULL" || [dict exists $held [$driver getName]]} continue
-        set size [next_size $driver $step]
+        set size [weaker_size $driver]
         if {$size eq ""} continue
         puts [format "leaf balance: %s from %s to %s (%s, %.3f ns)" [$driver getName] \
             [[$driver getMaster] getName] $size [$leaf getName] $arrival]
-        if {$step < 0} {
-            dict set round_sizes [$driver getName] [[$driver getMaster] getName]
-            dict set round_leaves [$driver getName] $leaf
-        }
+        dict set round_sizes [$driver getName] [[$driver getMaster] getName]
+        dict set round_leaves [$driver getName] $leaf
         replace_cell [get_cells [$driver getName]] $size
         incr changed
         incr resized
