@@ -599,6 +599,10 @@ layout, since the flow removes them after placement.
      - 182.6 um
      - 204.2 um
 
+These figures are of the layouts of release 1.6. Release 1.7's layouts, made again
+from the mended RTL, were not measured with ``make spare-reach``. The two-lane grade
+there removes the islands that legalization moved, as the 90 MHz grade does.
+
 The two-lane grade's figures are those that its placement step printed. The 90 MHz
 grade's placement step printed 140.1 um for its 122 islands before four were removed.
 With those four gone and the rest where legalization left them, the open rows reach
@@ -717,6 +721,10 @@ and never used to reach a size.
 
 SRAM timing guard band
 ----------------------
+
+The slacks below are those of the layouts of release 1.5 and 1.6 (run record
+sram_01). ``make sram-guard-band`` was not run on release 1.7's layouts, whose
+SRAM-path slacks at the guard band's factors are therefore not known.
 
 The kit's three SRAM macros come with a typical view alone (TT, 1.80 V, 25 C), and
 the block is timed at ss_100C_1v60 for setup and ff_n40C_1v95 for hold with that view

@@ -564,8 +564,8 @@ test of the bench can catch them:
   the read side then leaves reset at the second clk_pix_a edge after the release
   instead of at the release. The write side's first FIFO write comes at that same edge
   (capture register, then write), and until then the read side's reset state equals
-  its idle state. Only the samples of a row pass that the reset interrupts differ, and
-  the specification leaves those undefined.
+  its idle state. The slot choice and the read registers that a row pass reads follow
+  the core reset alone, so no sample differs.
 - Mutant 23 (``pcs_clock_gate.sv:9``, the blend region's gate held open). The blender's
   flops then take edges while the region is closed, but every input that they see is
   held by a closed region, and the hold counts give the blender the edges that it needs
@@ -576,7 +576,7 @@ test of the bench can catch them:
   shifts rd_valid, which keeps its reset, and the ring region takes at least three
   edges under a core reset of the specified 5 cycles, so it is clear when the reset
   ends. Only a shorter reset could show it.
-- Mutant 104 (``pcs_histogram.sv:423``). The offset state then counts step on to 10
+- Mutant 104 (``pcs_histogram.sv:438``). The offset state then counts step on to 10
   instead of clearing it. The count state does not read step, and the start of the
   scan clears it.
 
@@ -979,7 +979,7 @@ mutants hold at LANES = 2. The other two are new at LANES = 2 and stand in
      - survived as 100
      - none, as for mutant 100
    * - 105
-     - ``pcs_histogram.sv:423``, the CLEAR arm taken for step
+     - ``pcs_histogram.sv:438``, the CLEAR arm taken for step
      - survived as 104
      - none, as for mutant 104
 
@@ -1413,16 +1413,56 @@ pass_reset_earlier none for d = 5 and 11, where camera B is in resync at the tri
 Each case failed on the old RTL and passed on the new one with seeds 1 to 5. The cases
 add 0.5 to 3 s to a resets run.
 
+Release 1.7 testbench
+---------------------
+
+Release 1.7 adds the seven cases of the two sections above to the bench in ``tb/``
+and the model, so they run in every configuration's copy. The cases of the ECO's
+copy, which the PEAK_MIN patch writes again from the patched model, are those of
+``tests/cases`` apart from the patch's own. Every configuration's function checks
+(lock, design, bench, gatesim, coverage, mutants) passed in its record run of run
+record signoff_14, also in the runs whose verdict failed on other checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - mutants caught, all and control
+     - survivors
+     - lines, branches
+   * - siarnaq_pcs
+     - 28 of 30, 18 of 20
+     - 19, 23, 100, 104
+     - 98.60%, 96.07%
+   * - siarnaq_pcs_peak_min
+     - 28 of 30, 18 of 20 (one more proved equivalent)
+     - 19, 23, 100, 104
+     - 98.66%, 96.55%
+   * - siarnaq_pcs_lanes2
+     - 27 of 30, 17 of 20
+     - 0, 20, 24, 90, 101, 105
+     - 97.57%, 95.40%
+   * - siarnaq_pcs_lanes2_id
+     - 27 of 30, 17 of 20
+     - 0, 20, 24, 90, 101, 105
+     - 97.57%, 95.40%
+   * - siarnaq_pcs_lanes2_90mhz
+     - 27 of 30, 17 of 20
+     - 0, 20, 24, 90, 101, 105
+     - 97.57%, 95.40%
+
+The draws find the same survivors as in release 1.6, whose reasons stand, apart from
+mutant 19 (20 at LANES = 2): a row pass no longer reads anything that a camera reset
+clears, so its last reason is now that no sample differs at all. The mutant of the
+histogram's CLEAR arm moved to ``pcs_histogram.sv:438`` with the scan's copy of
+HIST_PCT. The line and branch figures rise with the new cases.
+
 Open items
 ----------
 
-None of the own checks has an open miss on any of the three layouts. On the one-lane
-grade the clk_core insertion delay keeps 0.342 ns to its limit and 42 ps to the 3.2 ns
-aim, and the worst clock-tree pin keeps 29 ps to the transition limit. The ECO costs
-clk_core 15 ps of skew (0.486 to 0.501 ns).
-
-On the two-lane grade of release 1.4 (the ID ECO layout, run record lanes2_04) the
-clk_core insertion delay of 3.447 ns keeps 53 ps to its limit and is the closest of the
-grade's own-check figures to a limit. Its skew of 0.492 ns keeps 108 ps, and the worst
-clock-tree pin keeps 13 ps to the transition limit. In release 1.3 the skew of
-0.538 ns was the closest, with 62 ps.
+On release 1.7's layouts (run record signoff_14) the own checks pass on the one-lane
+base, its ECO and the 90 MHz grade. The two-lane grade misses the clk_core insertion
+target on its base and on the ID ECO layout (3.539 ns against 3.5 ns). The one-lane
+ECO layout's clk_core skew keeps 21 ps to its limit (0.579 ns), the 90 MHz grade's 15
+ps (0.585 ns), and the one-lane layouts' idle power keeps 0.8 to 0.9 points
+(14.1% and 14.2% against 15%).
