@@ -11,6 +11,18 @@ to place, clock, reset, feed, test and time the block. The port list and the reg
 map are in the Siarnaq-PCS interface specification, and the floorplan in Siarnaq-PCS
 floorplan and clocking.
 
+Release 1.7 mends four faults of the RTL that legal input showed at the ports: a
+camera reset during the row pass of an estimate's last pair, the trigger's frame after
+a reset of camera A, histogram periods that fell out of step after a camera error, a
+camera reset or a HIST_PERIOD write, and a HIST_PCT write during a scan (run record
+faults_01). Every grade therefore has new base layers: each layout is made again from
+synthesis, and the PEAK_MIN and ID ECOs are made again on the new bases by the same
+scripts. Ports, pins, register map, modes and constraints are unchanged. The masks of
+releases 1.1 to 1.6 carry the four faults, and ID does not tell them from release
+1.7's. The figures in Grades are release 1.7's (run record signoff_14). The sections
+after it give figures of earlier layouts where they name them, and those were not
+measured again on release 1.7's.
+
 This is release 1.3 (commit db5d2a9, clean run record signoff_10). It adds the
 two-lane grade, a layout of its own from synthesis, and leaves the one-lane grade as
 release 1.2 has it. Figures of the two-lane grade come from its sign-off run with the
@@ -58,11 +70,11 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
      - siarnaq_pcs_lanes2
      - siarnaq_pcs_lanes2_90mhz
    * - layout
-     - release 1.1's with release 1.2's ECO (commit 8a0f3e9)
-     - from synthesis (commit db5d2a9)
-     - from synthesis (release 1.5)
+     - from synthesis (release 1.7), with the PEAK_MIN ECO
+     - from synthesis with spares (release 1.7), with the ID ECO
+     - from synthesis (release 1.7)
    * - sign-off configuration of the hand-off layout
-     - ``signoff/siarnaq_pcs_peak_min.toml``, the ECO on release 1.1's
+     - ``signoff/siarnaq_pcs_peak_min.toml``, the ECO on the base of
        ``signoff/siarnaq_pcs.toml``
      - ``signoff/siarnaq_pcs_lanes2_id.toml``, the ID ECO on the base of
        ``signoff/siarnaq_pcs_lanes2.toml``
@@ -96,45 +108,45 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
      - Pin map of the two-lane grade
      - Pin map of the 90 MHz grade
    * - scan chains 0 to 4
-     - 1,987 flops each
-     - 2,374, 2,373, 2,374, 2,373 and 2,373 flops
-     - 2,374, 2,373, 2,374, 2,373 and 2,373 flops
+     - 1,991 flops each
+     - 2,378, 2,377, 2,378, 2,377 and 2,377 flops
+     - 2,378, 2,377, 2,378, 2,377 and 2,377 flops
    * - setup slack at ss_100C_1v60, func and shift
-     - +1.160 and +3.461 ns
-     - +0.479 and +2.891 ns
-     - +0.651 and +2.638 ns
+     - +1.104 and +2.604 ns
+     - +1.260 and +2.664 ns
+     - +0.348 and +3.605 ns
    * - hold slack at ff_n40C_1v95
-     - +0.083 ns
-     - +0.092 ns
-     - +0.082 ns
+     - +0.095 ns
+     - +0.101 ns
+     - +0.078 ns
    * - clk_core insertion delay and skew at ss_100C_1v60
-     - 3.158 and 0.501 ns
-     - 3.447 and 0.492 ns
-     - 3.369 and 0.499 ns
+     - 3.182 and 0.579 ns
+     - 3.539 and 0.567 ns
+     - 3.452 and 0.585 ns
    * - total power at ss_100C_1v60 in the workload
-     - 101.21 mW
-     - 106.46 mW
-     - 115.66 mW
+     - 101.59 mW
+     - 106.74 mW
+     - 115.51 mW
    * - standard-cell power with both cameras stopped, against the workload's
-     - 13.1%
-     - 11.3%
-     - 11.1%
+     - 14.2%
+     - 12.0%
+     - 11.8%
    * - static IR drop at ss_100C_1v60
-     - 5.49 mV (0.34%)
-     - 5.71 mV (0.36%)
-     - 6.13 mV (0.38%)
+     - 5.46 mV (0.34%)
+     - 5.74 mV (0.36%)
+     - 6.12 mV (0.38%)
    * - hand-off views
      - ``build/peak_min/views/siarnaq_pcs.*``
      - ``build/lanes2/views/siarnaq_pcs_lanes2.*``, from the ID ECO layout
      - ``build/lanes2_90mhz/views/siarnaq_pcs_lanes2_90mhz.*``
 
-The one-lane figures come from the ECO layout's sign-off (run record eco_01_peak_min)
-and own checks. The two-lane figures are release 1.4's ID ECO layout's, from its record
-run and from the own checks on the same final layout (run records lanes2_03 and
-lanes2_04). Power and IR drop are estimates, because the SRAMs' views
-are typical only. The 90 MHz grade's figures are from its record run and the own
-checks on the same final layout (run record lanes2_90mhz_02). Its die is the outline
-fixed from the first synthesis of its sources at 90 MHz.
+Every figure of the table is of release 1.7's hand-off layouts: the one-lane ECO
+layout, the two-lane grade's ID ECO layout and the 90 MHz grade, from their record
+runs and from the own checks on the same final layouts (run record signoff_14). Power
+and IR drop are estimates, because the SRAMs' views are typical only. The two-lane
+grade's clk_core insertion is over its 3.5 ns target (run record signoff_14). The 90
+MHz grade's die is the outline fixed from the first synthesis of its sources at
+90 MHz.
 
 The two-lane grade meets the statement of work's headline rate, one estimate every 4
 lines within 1,300 core cycles, and a chip that needs that rate must take it. The
@@ -791,6 +803,10 @@ it.
 
 Hand-off views
 --------------
+
+Release 1.7's views were not written: ``make views`` was not run on its layouts, so
+the views that the rules below write from release 1.7's DEF and GDS have not been read
+back, and must be before a chip takes them.
 
 ``make views`` writes the views of release 1.2 into ``build/peak_min/views/``, from
 the routed DEF and GDS of the ECO layout in ``build/peak_min/final/``. The same rules

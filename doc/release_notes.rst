@@ -5,9 +5,10 @@ Siarnaq-PCS is released as routed layouts in sky130hd, each signed off by the
 ``signoff`` command and the project's own checks. From release 1.1 on, a release is a
 commit that holds its own sign-off record (``runs/signoff.csv``), so ``make signoff`` on
 a clean checkout of it compares each rebuilt layout with the record of that same
-layout. The one-lane grade is release 1.1's layout with release 1.2's ECO on it. The
-two-lane grade, siarnaq_pcs_lanes2, has a layout of its own since release 1.3, and
-the 90 MHz grade, siarnaq_pcs_lanes2_90mhz, since release 1.5.
+layout. The one-lane grade is a layout with release 1.2's PEAK_MIN ECO on it, the
+two-lane grade, siarnaq_pcs_lanes2, a layout of its own with spares and release 1.4's
+ID ECO on it, and the 90 MHz grade, siarnaq_pcs_lanes2_90mhz, a layout of its own.
+Release 1.7 made all of them again from synthesis of the mended RTL.
 
 Building and checking
 ---------------------
@@ -24,8 +25,8 @@ the floorplan check with its damaged copies and the early sign-off run on the pl
 DEF. CI leaves every layout past placement, the ECOs, the whole sign-off runs and the
 own checks on the final layouts to ``make signoff``.
 
-``make signoff`` rebuilds the five layouts from a clean checkout (release 1.1's, the
-ECO on it, the two-lane grade with spares, the ID ECO on it and the 90 MHz grade),
+``make signoff`` rebuilds the five layouts from a clean checkout (the one-lane base,
+the ECO on it, the two-lane grade with spares, the ID ECO on it and the 90 MHz grade),
 then runs the whole sign-off and the own checks on each, the proof of each final
 netlist against its RTL among them, with two streams side by side (the two-lane
 grade's, and the one-lane grade's followed by the 90 MHz grade), and lists what the ID
@@ -37,7 +38,7 @@ is the release: ``make signoff`` on a clean checkout of it then compares each re
 layout with its own record.
 
 ``make views`` writes and reads back the hand-off views (GDS, LEF, Liberty per corner,
-netlists, SPEF, SDC and the per-region clock report) of release 1.1's layout, of its
+netlists, SPEF, SDC and the per-region clock report) of the one-lane base, of its
 ECO, of the two-lane grade's ID ECO, which is the grade's hand-off, and of the 90 MHz
 grade. It holds the one-lane ECO's pin map equal to release 1.1's and each other
 grade's to its own, and fails if a view of one grade is named as another's.
@@ -62,6 +63,51 @@ Other targets:
 - ``spare-reach`` (the spare islands' reach on the finished two-lane layouts),
   ``sram-guard-band`` and ``sram-corner-ratios`` (the SRAM paths of the five layouts
   at the guard band's factors, and the kit's corner ratios behind them)
+
+Release 1.7
+-----------
+
+Release 1.7 mends four faults of the RTL that legal input showed at the ports of every
+grade (run record faults_01), and states eleven rules of the interface specification
+and the specification that were false or open. Every layout is new.
+
+- A camera reset during the row pass of an estimate's last pair no longer gives a
+  wrong estimate: the input unit's slot choice and read registers follow rst_core_n
+  alone, through a synchronizer of its own, so the estimate is either abandoned or
+  exact. The estimate schedule is unchanged.
+- A result keeps the trigger's frame through a reset or resync of camera A, so it no
+  longer takes effect at once on that frame's waiting lines.
+- A camera numbers its lines only while its histogram period is the one counted, so
+  a camera error, a camera reset or a HIST_PERIOD write at a period's end no longer
+  stops the histogram, and a scan takes both HIST_PCT settings once, in the cycle in
+  which the later camera ends line P - 1 (16 flops).
+- Seven bench cases test the four rules at both lane counts, and each fails on
+  release 1.6's RTL (own checks notes, Camera reset and shift cases, Histogram period
+  and setting cases, Release 1.7 testbench).
+- The specification's model section, the tests/cases notes and the interface
+  specification's register map and events that meet say what the block does.
+- The five layouts were made again from synthesis, and the PEAK_MIN and ID ECOs again
+  on the new bases by their own scripts. Three layouts needed a change of the flow to
+  pass the own checks (run record signoff_14): the one-lane layout takes the tree
+  builder's skew bound of 0.45 ns, the 90 MHz grade a clock leaf balance in the ECO
+  stage, which makes the drivers of its earliest leaves weaker (``flow/leaf_balance.tcl``),
+  and the two-lane grade removes the islands that legalization moved, as the 90 MHz
+  grade does. The PEAK_MIN ECO's clock walk takes bufbuf cells as buffers.
+- The two-lane grade is not signed off in release 1.7. Its ID ECO layout fails the
+  electrical check: the ECO's wire to the second island loads its driver with 59.8 fF
+  against 40.3 fF. Its clk_core insertion is 3.539 ns, over the 3.5 ns target, and
+  the base's full run lost its routing check to memory (run record signoff_14).
+
+The record runs of run record signoff_14 gave SIGNOFF PASS for siarnaq_pcs,
+siarnaq_pcs_peak_min and siarnaq_pcs_lanes2_90mhz, with every own check passing on
+their layouts. siarnaq_pcs_lanes2_id failed the electrical check, and
+siarnaq_pcs_lanes2 passed 28 checks while its routing check was killed for memory and
+passed alone. The function checks passed in all five: 28 of 30 and 18 of 20 mutants on
+the one-lane copies, 27 of 30 and 17 of 20 on the two-lane copies, with the release
+1.6 survivors, and 98.66% and 96.55% of lines and branches on the one-lane ECO's copy
+and 97.57% and 95.40% on each two-lane copy. ``runs/signoff.csv`` holds the five
+configurations' records of those runs. CI passed in 1,618 s at a1ccd12 on a fresh
+clone with an empty HOME, beside two sign-off runs, with its eight parts unchanged.
 
 Release 1.6
 -----------

@@ -340,6 +340,17 @@ every figure on an SRAM path is an estimate.
      - not routed again
      - not run
      - not recorded
+   * - `signoff_14 <signoff_14_release.rst>`_
+     - 584dcbb to adbb29a (release 1.7's RTL, each configuration in a clone of its own)
+     - GDS of all five layouts, a record run of each and the own checks (SIGNOFF PASS
+       for siarnaq_pcs, siarnaq_pcs_peak_min and siarnaq_pcs_lanes2_90mhz; the two-lane
+       ID ECO failed electrical, the two-lane base lost its routing check to memory)
+     - 0.348 (worst of the five)
+     - 0.000
+     - 0.078 (worst of the five)
+     - not read
+     - 0
+     - 631,045, 46.9% (90 MHz grade)
    * - `faults_01 <faults_01_resets_histogram.rst>`_
      - 239df4d (the mended RTL and its bench)
      - four faults at the ports (camera reset in a row pass, trigger's frame after a
