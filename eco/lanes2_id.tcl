@@ -50,9 +50,10 @@ puts "eco: index [lmap net $index_nets { $net getName }]"
 # Bit 0's register, the index and the hold lie together, and bit 1's register with
 # its old next state lies about 590 um south. One island takes the decode and bit
 # 0's gates, nearest to the pins that they read and drive, and sends bit 1 the
-# read's term from a spare gate. A second island takes bit 1's gates where its
-# longest wire is shortest. Wires of 460 to 650 um on the old next states broke
-# their drivers' capacitance limits when one island or a multiplexer took them.
+# read's term from a spare gate. The island nearest the driver of bit 1's old next
+# state inverts it, and a second island takes bit 1's gate where its longest wire
+# is shortest. Wires of 460 to 650 um on the old next states broke their drivers'
+# capacitance limits when one island or a multiplexer took them.
 proc driver_point {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [pin_point [$iterm getInst] [[$iterm getMTerm] getName]] }
@@ -88,7 +89,23 @@ dict for {prefix centre} $centres {
 }
 puts [format "eco: decode island %s, %.0f um to its pins" $island [expr {$best / $dbu}]]
 
-set bit1_points [list [pin_point $rdata1 D] [driver_point $bit1_next] [dict get $centres $island]]
+# Bit 1's old next state comes from a gate of synthesis, which may be a weak one: on
+# release 1.7's base an a31oi_1, whose 40 fF limit the 426 um wire to bit 1's island
+# broke. Its inverter therefore goes to the island nearest that driver, and the
+# inverter (an inv_1, 115 fF) carries the inverse to bit 1's island.
+set bit1_driver [driver_point $bit1_next]
+set best inf
+dict for {prefix centre} $centres {
+    if {$prefix eq $island} continue
+    set length [distance $bit1_driver $centre]
+    if {$length < $best} {
+        set best $length
+        set invert_island $prefix
+    }
+}
+puts [format "eco: bit 1 inverter island %s, %.0f um from its driver" $invert_island [expr {$best / $dbu}]]
+
+set bit1_points [list [pin_point $rdata1 D] [dict get $centres $invert_island] [dict get $centres $island]]
 set best inf
 dict for {prefix centre} $centres {
     if {$prefix eq $island} continue
@@ -104,9 +121,10 @@ puts [format "eco: bit 1 island %s, at most %.0f um to its pins" $bit1_island [e
 
 set tie_net [$block findNet ${island}_lo]
 set bit1_tie_net [$block findNet ${bit1_island}_lo]
+set invert_tie_net [$block findNet ${invert_island}_lo]
 set used {}
 foreach {prefix kind} [list $island nor0 $island nor1 $island nand0 $island inv0 $island or $island and \
-        $island inv1 $island nand1 $bit1_island inv0 $bit1_island nand0] {
+        $island inv1 $island nand1 $invert_island inv0 $bit1_island nand0] {
     set inst [$block findInst ${prefix}_$kind]
     if {$inst eq "NULL"} { error "eco: no spare ${prefix}_$kind" }
     $inst setDoNotTouch 0
@@ -165,7 +183,8 @@ rewire $rdata1 D $bit1_net
 
 # Nets whose new wires break the antenna rule get the bit 1 island's diodes, named
 # by their part in the change. The long wires end at that island.
-set roles [dict create bit0_next $bit0_next bit1_next $bit1_next held $held_net read_term $read_term_net]
+set roles [dict create bit0_next $bit0_next bit1_next $bit1_next held $held_net read_term $read_term_net \
+    not_bit1 $not_bit1_net]
 foreach bit {0 1 2 3} { dict set roles index$bit [lindex $index_nets $bit] }
 set diode_kinds {diode0 diode1}
 foreach role [expr {[info exists ::env(ECO_DIODES)] ? $::env(ECO_DIODES) : ""}] {
@@ -183,6 +202,7 @@ foreach role [expr {[info exists ::env(ECO_DIODES)] ? $::env(ECO_DIODES) : ""}] 
 # Every net whose pins changed loses its wires, and is routed again on its own.
 set changed [concat $index_nets [list $held_net $bit0_next $bit1_next $tie_net $bit1_tie_net $index_low_net \
     $index_high_net $not_index_net $not_held_net $not_id_net $id_net $read_term_net $not_bit1_net $bit0_net $bit1_net]]
+if {$invert_island ne $bit1_island} { lappend changed $invert_tie_net }
 set list_file [open $::env(ECO_NET_LIST) w]
 foreach net $changed {
     set wire [$net getWire]

@@ -11,8 +11,8 @@ ID_ECO = $(ID_BUILD)/eco
 ID_FINAL = $(ID_BUILD)/final
 
 # Nets that take the multiplexer island's diodes against the antenna rule, by their
-# part in the change (bit1_next, bit0_next, held, index0 to index3). With bit 1's
-# multiplexer in an island of its own no net needs one.
+# part in the change (bit1_next, bit0_next, held, index0 to index3, read_term,
+# not_bit1). With bit 1's gates in islands of their own no net needs one.
 ID_DIODES =
 
 # The changed nets stay on met1 and met2, so met3 and above and the vias between
