@@ -115,7 +115,7 @@ $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v &: $(RESULTS)/3_place.odb flow/e
 floorplan: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.def
 place: $(RESULTS)/3_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/tie_padding.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_gates.tcl flow/post_cts.tcl flow/gate_pairs.tcl flow/tie_padding.tcl
 	$(FLOW) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/post_global_route.tcl flow/tie_padding.tcl
@@ -126,7 +126,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/tie_padding.tcl
 
 # The ECO stage repairs what the routed wires leave, and stands in the place of
 # the stock flow's metal fill, which sign-off does not need.
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/tie_padding.tcl flow/leaf_balance.tcl flow/clock_eco.tcl \
+		$(FLOW_CLOCK_ECO)
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 

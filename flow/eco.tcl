@@ -6,6 +6,10 @@ if {[info exists ::env(FLOW_TIE_PADDING)]} {
     source [file join [file dirname [info script]] tie_padding.tcl]
 }
 
+if {[info exists ::env(FLOW_CLOCK_ECO)]} {
+    source [file join [file dirname [info script]] clock_eco.tcl]
+}
+
 if {[info exists ::env(FLOW_LEAF_BALANCE)]} {
     source [file join [file dirname [info script]] leaf_balance.tcl]
 }

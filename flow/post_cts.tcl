@@ -38,6 +38,10 @@ for {set count 0} {$count < 20} {incr count} {
 }
 detailed_placement
 
+if {[info exists ::env(FLOW_GATE_PAIRS)]} {
+    source [file join [file dirname [info script]] gate_pairs.tcl]
+}
+
 # REPAIR
 
 repair_timing_helper

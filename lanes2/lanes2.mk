@@ -48,10 +48,15 @@ lanes2-src: $(LANES2_SRC)/applied
 # clk_core's skew to reach 0.62 ns, and a bound on the tree's skew brings it back
 # under release 1.3's (run record lanes2_03). On release 1.7's RTL legalization
 # moved three islands into corner blockages, so the grade removes the islands
-# that it moved, as the 90 MHz grade does (run record signoff_14).
+# that it moved, as the 90 MHz grade does (run record signoff_14). Its clk_core
+# insertion then came to 3.539 ns, over the 3.5 ns target, at flops behind small
+# synthesis gates and in the regions whose gates the tree builder had fed late, so
+# the grade's small synthesis gates drive their flops without an inverter pair, and
+# the ECO stage resizes the five clock cells of lanes2/clock_eco.txt (run record
+# signoff_15).
 LANES2_SETTINGS = TOP=$(LANES2_TOP) FLOW_BUILD=$(LANES2_FLOW_BUILD) DESIGN_JSON=$(LANES2_JSON) LANES=2 DESIGN_LANES= \
 	OWN_BUILD=$(LANES2)/own_checks FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45 \
-	FLOW_SPARE_PRUNE=1
+	FLOW_SPARE_PRUNE=1 FLOW_GATE_PAIRS=1 FLOW_CLOCK_ECO=$(abspath lanes2/clock_eco.txt)
 LANES2_MAKE = $(MAKE) --no-print-directory $(LANES2_SETTINGS)
 
 lanes2-synth: $(LANES2_SRC)/applied
