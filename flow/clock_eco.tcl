@@ -27,9 +27,5 @@ foreach change $changes {
     replace_cell [get_cells $name] sky130_fd_sc_hd__$to
     puts "clock eco: $name from $from to $to"
 }
-detailed_placement
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/clock_eco_drc.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
+route_clock_change clock_eco
 puts "clock eco: [llength $changes] clock cells resized"

@@ -6,6 +6,16 @@ if {[info exists ::env(FLOW_TIE_PADDING)]} {
     source [file join [file dirname [info script]] tie_padding.tcl]
 }
 
+# A clock change of this stage, made between remove_fillers and an incremental
+# global route, is placed, its nets are routed, and the fill goes back.
+proc route_clock_change {stem} {
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
+
 if {[info exists ::env(FLOW_CLOCK_ECO)]} {
     source [file join [file dirname [info script]] clock_eco.tcl]
 }

@@ -110,9 +110,5 @@ for {set round 0} {$round < 6} {incr round} {
         estimate_parasitics -global_routing
     }
 }
-detailed_placement
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/leaf_balance_drc.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
+route_clock_change leaf_balance
 puts "leaf balance: $resized clock buffers resized"
