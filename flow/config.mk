@@ -114,8 +114,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # A grade whose latest clk_core flops sit behind small synthesis gates with an
 # inverter pair sets FLOW_GATE_PAIRS to a slew in ns, and the gates of up to eight
-# flops drive them themselves where their slew stays within it, or through one
-# buffer (gate_pairs.tcl, after the tree). A grade whose routed tree still
+# flops drive them themselves where their slew stays within it (gate_pairs.tcl,
+# after the tree). A grade whose routed tree still
 # misses a clock target lists clock cells to resize in the file FLOW_CLOCK_ECO,
 # which the ECO stage applies (clock_eco.tcl).
 ifneq ($(FLOW_GATE_PAIRS),)

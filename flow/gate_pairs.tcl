@@ -5,15 +5,14 @@
 # a second inverter at the flops. The pair and the small gate add some 0.25 ns at
 # the slow corner, which made these flops the latest of clk_core on the two-lane
 # grade. Each such gate of at most eight flops (the most that the builder gives a
-# gate of the largest size) takes that size and drives its flops itself where their
-# slew on the placement estimates stays within FLOW_GATE_PAIRS (ns at the slow
-# corner). Elsewhere one clock buffer in the leaf inverter's place drives them, so
-# that the register clock pins keep their slew limit: gates that drove their flops
-# with up to 0.297 ns at the slow corner gave 170 ps at tt_025C_1v80 against the
-# 150 ps limit.
+# gate of the largest size) takes that size, and it drives its flops itself where
+# their slew on the placement estimates stays within FLOW_GATE_PAIRS (ns at the slow
+# corner), so that the register clock pins keep their slew limit: gates that drove
+# their flops with up to 0.297 ns at the slow corner gave 170 ps at tt_025C_1v80
+# against the 150 ps limit. Elsewhere the gate keeps its pair. A clock buffer in the
+# pair's place came out as slow as the pair.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set slew_limit $::env(FLOW_GATE_PAIRS)
 proc only_load {net} {
     set loads {}
@@ -63,7 +62,7 @@ foreach pair $pairs {
 estimate_parasitics -placement
 
 set bypassed 0
-set buffered 0
+set kept 0
 foreach pair $pairs {
     lassign $pair inst gate_net first root root_net leaf leaf_net sinks
     set worst 0.0
@@ -71,28 +70,21 @@ foreach pair $pairs {
         set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
-    set name [$leaf getName]
-    lassign [$leaf getLocation] x y
-    odb::dbInst_destroy $leaf
-    odb::dbInst_destroy $root
-    odb::dbNet_destroy $root_net
     if {$worst > $slew_limit} {
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
         foreach sink $sinks {
             $sink disconnect
             $sink connect $leaf_net
         }
-        [$buffer findITerm A] connect $gate_net
-        [$buffer findITerm X] connect $leaf_net
-        puts [format "gate pairs: %s drives a buffer, its flops' slew %.3f ns" [$inst getName] $worst]
-        incr buffered
+        [lindex $first 0] connect $gate_net
+        puts [format "gate pairs: %s keeps its pair, its flops' slew %.3f ns" [$inst getName] $worst]
+        incr kept
         continue
     }
+    odb::dbInst_destroy $leaf
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
     odb::dbNet_destroy $leaf_net
     incr bypassed
 }
-global_connect
-puts "gate pairs: $bypassed synthesis gates drive their flops, $buffered a buffer in place of an inverter pair"
+puts "gate pairs: $bypassed synthesis gates drive their flops, $kept keep their inverter pair at the largest gate size"
 estimate_parasitics -placement

@@ -51,14 +51,14 @@ lanes2-src: $(LANES2_SRC)/applied
 # that it moved, as the 90 MHz grade does (run record signoff_14). Its clk_core
 # insertion then came to 3.539 ns, over the 3.5 ns target, at flops behind small
 # synthesis gates and in the regions whose gates the tree builder had fed late, so
-# the grade's small synthesis gates drive their flops without an inverter pair, or
-# through one buffer where the flops' slew would pass 0.22 ns at the slow corner
-# (the tree builder's aim for its leaves, which keeps the register clock pins under
-# 150 ps at tt_025C_1v80), and the ECO stage resizes the clock cells of
-# lanes2/clock_eco.txt (run record signoff_15).
+# the grade's small synthesis gates take the largest size and drive their flops
+# without an inverter pair where the flops' slew stays within 0.24 ns at the slow
+# corner (about 140 ps at tt_025C_1v80, against the register clock pins' 150 ps
+# limit), and the ECO stage resizes the clock cells of lanes2/clock_eco.txt (run
+# record signoff_15).
 LANES2_SETTINGS = TOP=$(LANES2_TOP) FLOW_BUILD=$(LANES2_FLOW_BUILD) DESIGN_JSON=$(LANES2_JSON) LANES=2 DESIGN_LANES= \
 	OWN_BUILD=$(LANES2)/own_checks FLOW_CORNER_SIDE=60 FLOW_SPARE_PITCH=200 FLOW_TIE_PADDING=1 FLOW_CTS_MAX_SKEW=0.45 \
-	FLOW_SPARE_PRUNE=1 FLOW_GATE_PAIRS=0.22 FLOW_CLOCK_ECO=$(abspath lanes2/clock_eco.txt)
+	FLOW_SPARE_PRUNE=1 FLOW_GATE_PAIRS=0.24 FLOW_CLOCK_ECO=$(abspath lanes2/clock_eco.txt)
 LANES2_MAKE = $(MAKE) --no-print-directory $(LANES2_SETTINGS)
 
 lanes2-synth: $(LANES2_SRC)/applied
