@@ -8,7 +8,7 @@ PEAK_MIN_FINAL ?= $(PEAK_MIN)/final
 PEAK_MIN_VIEWS ?= $(PEAK_MIN)/views
 PEAK_MIN_VIEWS_DEF ?= $(PEAK_MIN_FINAL)/$(TOP).def
 PEAK_MIN_VIEWS_GDS ?= $(PEAK_MIN_FINAL)/$(TOP).gds
-PEAK_MIN_LAYOUT = the ECO layout of commit $(shell git rev-parse --short HEAD) (release 1.2)
+PEAK_MIN_LAYOUT = the ECO layout of commit $(shell git rev-parse --short HEAD) (release 1.7)
 
 .PHONY: views-peak-min
 
@@ -25,8 +25,9 @@ views-peak-min: $(PEAK_MIN_VIEWS_DEF) $(PEAK_MIN_VIEWS_GDS) $(PEAK_MIN_VIEWS)/re
 
 # PIN MAP
 
-# The ECO keeps every pin of release 1.1, so its pin map must equal the one in the
-# integration notes, apart from the line that names the layout.
+# The ECO keeps every pin of its base, so its pin map must equal the one in the
+# integration notes, which is written from the ECO layout of the release, apart from
+# the line that names the layout.
 $(PEAK_MIN_VIEWS)/pin_map.rst: $(PEAK_MIN_VIEWS_DEF) flow/pin_map.py
 	mkdir -p $(dir $@)
 	python3 flow/pin_map.py $< $@ "$(PEAK_MIN_LAYOUT)"
@@ -35,6 +36,6 @@ $(PEAK_MIN_VIEWS)/readback/pin_map.log: $(PEAK_MIN_VIEWS)/pin_map.rst doc/pin_ma
 	mkdir -p $(dir $@)
 	diff -I 'layout of commit ' doc/pin_map.rst $< > $@.new; \
 		status=$$?; head -20 $@.new; \
-		if [ $$status -eq 0 ]; then echo "PASS pin map: release 1.2 has every pin where release 1.1 has it"; \
-		else echo "FAIL pin map: $$(grep -c '^[<>]' $@.new) lines differ from release 1.1's pin map"; exit 1; fi
+		if [ $$status -eq 0 ]; then echo "PASS pin map: the ECO layout has every pin where the integration notes' pin map has it"; \
+		else echo "FAIL pin map: $$(grep -c '^[<>]' $@.new) lines differ from the integration notes' pin map"; exit 1; fi
 	mv $@.new $@

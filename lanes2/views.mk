@@ -6,7 +6,7 @@
 LANES2_VIEWS = $(LANES2)/views
 LANES2_VIEWS_DEF ?= $(abspath build/lanes2_id)/final/$(LANES2_TOP).def
 LANES2_VIEWS_GDS ?= $(abspath build/lanes2_id)/final/$(LANES2_TOP).gds
-LANES2_LAYOUT = the two-lane ECO layout of commit $(shell git rev-parse --short HEAD) (release 1.4)
+LANES2_LAYOUT = the two-lane ECO layout of commit $(shell git rev-parse --short HEAD) (release 1.7)
 LANES2_VIEWS_MAKE = $(LANES2_MAKE) VIEWS=$(LANES2_VIEWS) VIEWS_DEF=$(abspath $(LANES2_VIEWS_DEF)) \
 	VIEWS_GDS=$(abspath $(LANES2_VIEWS_GDS)) VIEWS_LAYOUT="$(LANES2_LAYOUT)"
 LANES2_NAMED_VIEWS = $(foreach view,.lef .gds .v .pg.v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib),\

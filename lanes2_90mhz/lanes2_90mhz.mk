@@ -150,7 +150,7 @@ ci-lanes2-90mhz-place: lanes2-90mhz-place
 G90_VIEWS = $(G90)/views
 G90_VIEWS_DEF = $(G90_FINAL)/$(G90_TOP).def
 G90_VIEWS_GDS = $(G90_FINAL)/$(G90_TOP).gds
-G90_LAYOUT = the 90 MHz layout of commit $(shell git rev-parse --short HEAD) (release 1.5)
+G90_LAYOUT = the 90 MHz layout of commit $(shell git rev-parse --short HEAD) (release 1.7)
 G90_VIEWS_MAKE = $(G90_MAKE) VIEWS=$(G90_VIEWS) VIEWS_DEF=$(G90_VIEWS_DEF) VIEWS_GDS=$(G90_VIEWS_GDS) \
 	VIEWS_LAYOUT="$(G90_LAYOUT)"
 G90_NAMED_VIEWS = $(foreach view,.lef .gds .v .pg.v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib),\
