@@ -710,7 +710,10 @@ run, the row names run record signoff_11 and the check.
        A first layout with all gates in one island ran bit 1's old next-state net
        650 um, which broke met2's antenna ratio (3,168 against 400) and took both of
        the island's diodes. The final layout with two islands needs no diode. Frozen,
-       antenna and the own clock report on the release layout are in signoff_11.
+       antenna and the own clock report on the release layout are in signoff_11. On
+       release 1.7's layout the ECO takes a third island, nearest the weak driver of
+       bit 1's old next state, changes 20 nets and passes the same checks
+       (signoff_15).
    * - R4-4
      - The grade's copy holds only rtl, tb, model and tests, so a patch hunk on
        doc/interface.rst stops the patch. Without it the interface notes still give ID

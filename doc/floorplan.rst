@@ -639,7 +639,9 @@ logic (two NOR2, two NAND2, two inverters, an OR2 and an AND2 for the decode and
 0, and an inverter and a NAND2 for bit 1) fits one island's gates. Its two registers
 lie about 590 um apart, so it took its bit-1 gates from a second island near bit 1's
 register, to keep every wire within its driver's capacitance limit (run record
-lanes2_04). A one-gate fix inverts a term, gates it with another (NAND2, NOR2, AND2,
+lanes2_04). On release 1.7's layout bit 1's old next state comes from an a31oi_1, whose
+40 fF limit the wire to that island broke, so its inverter takes the island nearest
+that driver and carries the inverse on (run record signoff_15). A one-gate fix inverts a term, gates it with another (NAND2, NOR2, AND2,
 OR2), adds a term to an AND-OR (AOI21, OAI21) or selects between two (MUX2). The
 diodes mend an antenna on a long new wire without a new cell. A first layout of the
 ECO needed both on one net, and the final one none.
@@ -709,6 +711,22 @@ The bound costs insertion and setup. clk_core's insertion of 3.447 ns keeps 53 p
 its 3.5 ns limit, and the worst clk_core setup slack, on a path of the cross-power
 multiplier, falls to about +0.48 ns in the own timing at ss_100C_1v60, against about
 +1.16 ns before.
+
+On release 1.7's RTL the bounded tree reached 3.539 ns. Its latest flops sat behind
+small synthesis gates that the builder had given an inverter pair, and the regions of
+input_a, input_b, histogram and transpose ended 50 to 90 ps after the others. The
+grade therefore gives each synthesis gate of up to eight flops with such a pair the
+largest gate size, and the gate drives its flops itself where their slew on the
+placement estimates stays within 0.24 ns at the slow corner (FLOW_GATE_PAIRS). Gates
+that drove their flops with up to 0.297 ns gave 170 ps at tt_025C_1v80, over the
+register clock pins' 150 ps limit, so 17 of 69 keep their pair. The grade's ECO stage
+then resizes seven clock cells, listed with their reasons in ``lanes2/clock_eco.txt``:
+four that feed late regions' gates, one of clk_cfg's that feeds the read gate, the leaf
+of the earliest SRAM clock and one synthesis gate of 16 flops. Each was timed on a
+layout's extracted parasitics before it was listed, since the global-route estimates
+did not rank the regions as the extraction does (run record signoff_15). The list
+names cells of one layout, and the ECO stage stops where a cell is missing or has
+another size, so a new layout of the grade needs a new list.
 
 Utilization
 ~~~~~~~~~~~

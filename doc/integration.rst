@@ -19,7 +19,8 @@ faults_01). Every grade therefore has new base layers: each layout is made again
 synthesis, and the PEAK_MIN and ID ECOs are made again on the new bases by the same
 scripts. Ports, pins, register map, modes and constraints are unchanged. The masks of
 releases 1.1 to 1.6 carry the four faults, and ID does not tell them from release
-1.7's. The figures in Grades are release 1.7's (run record signoff_14). The sections
+1.7's. The figures in Grades are release 1.7's (run records signoff_14 and
+signoff_15). The sections
 after it give figures of earlier layouts where they name them, and those were not
 measured again on release 1.7's.
 
@@ -96,12 +97,12 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
      - every 4 lines, 1,274 cycles
      - every 4 lines, 1,268 cycles
    * - die, utilization at the floorplan
-     - 3,018 x 1,886 um, 45.0%
-     - 3,072 x 1,920 um, 45.0%
+     - 3,012 x 1,882 um, 45.0%
+     - 3,068 x 1,917 um, 45.0%
      - 3,068 x 1,917 um, fixed from the first synthesis at 45%
    * - keep-out, lower-left corner and side
-     - (1,018.6, 754.4), 377.2 um
-     - (1,036.8, 768.0), 384.0 um
+     - (1,016.6, 752.8), 376.4 um
+     - (1,035.5, 766.8), 383.4 um
      - (1,035.5, 766.8), 383.4 um
    * - pin map
      - Pin map of the one-lane grade
@@ -113,19 +114,19 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
      - 2,378, 2,377, 2,378, 2,377 and 2,377 flops
    * - setup slack at ss_100C_1v60, func and shift
      - +1.104 and +2.604 ns
-     - +1.260 and +2.664 ns
+     - +1.262 and +2.676 ns
      - +0.348 and +3.605 ns
    * - hold slack at ff_n40C_1v95
      - +0.095 ns
-     - +0.101 ns
+     - +0.096 ns
      - +0.078 ns
    * - clk_core insertion delay and skew at ss_100C_1v60
      - 3.182 and 0.579 ns
-     - 3.539 and 0.567 ns
+     - 3.487 and 0.535 ns
      - 3.452 and 0.585 ns
    * - total power at ss_100C_1v60 in the workload
      - 101.59 mW
-     - 106.74 mW
+     - 106.75 mW
      - 115.51 mW
    * - standard-cell power with both cameras stopped, against the workload's
      - 14.2%
@@ -142,11 +143,13 @@ LEF macro, GDS top cell, Liberty cell and netlist module differ as well.
 
 Every figure of the table is of release 1.7's hand-off layouts: the one-lane ECO
 layout, the two-lane grade's ID ECO layout and the 90 MHz grade, from their record
-runs and from the own checks on the same final layouts (run record signoff_14). Power
-and IR drop are estimates, because the SRAMs' views are typical only. The two-lane
-grade's clk_core insertion is over its 3.5 ns target (run record signoff_14). The 90
-MHz grade's die is the outline fixed from the first synthesis of its sources at
-90 MHz.
+runs and from the own checks on the same final layouts (run record signoff_14, and
+for the two-lane grade's layouts of b44a449, run record signoff_15). Power and IR drop
+are estimates, because the SRAMs' views are typical only. The one-lane and two-lane
+outlines come from the synthesis of release 1.7's RTL and differ from release 1.6's
+(3,018 x 1,886 and 3,072 x 1,920 um), so every pin of those grades moved: the pin
+maps are release 1.7's. The 90 MHz grade's die is the outline fixed from the first
+synthesis of its sources at 90 MHz, and its pins are where release 1.5 put them.
 
 The two-lane grade meets the statement of work's headline rate, one estimate every 4
 lines within 1,300 core cycles, and a chip that needs that rate must take it. The
@@ -201,9 +204,10 @@ later fixes in metal. Each cell is named spare_<col>_<row>_<kind>, its inputs ar
 low through its island's own tie cell, and its output is open. The spares appear in
 the grade's netlists and GDS like any cell, but they are never function and must
 never be counted as such. The block's own checks know them by their name alone. The
-ID ECO used ten gates of two islands. The one-lane grade has no spares. The 90 MHz
-grade carries islands by the same rules (200 um grid, the same mix, names starting
-with ``spare_``) on its own outline: 118 islands and 1,652 cells. Detailed placement
+ID ECO of release 1.7 uses ten gates of three islands (two in release 1.4). The
+one-lane grade has no spares. The 90 MHz grade carries islands by the same rules
+(200 um grid, the same mix, names starting with ``spare_``) on its own outline: 118
+islands and 1,652 cells. Detailed placement
 moved four of the 122 that were placed into corner blockages, and the grade's flow
 removed them (Siarnaq-PCS floorplan and clocking, 90 MHz grade).
 

@@ -93,21 +93,32 @@ and the specification that were false or open. Every layout is new.
   stage, which makes the drivers of its earliest leaves weaker (``flow/leaf_balance.tcl``),
   and the two-lane grade removes the islands that legalization moved, as the 90 MHz
   grade does. The PEAK_MIN ECO's clock walk takes bufbuf cells as buffers.
-- The two-lane grade is not signed off in release 1.7. Its ID ECO layout fails the
-  electrical check: the ECO's wire to the second island loads its driver with 59.8 fF
-  against 40.3 fF. Its clk_core insertion is 3.539 ns, over the 3.5 ns target, and
-  the base's full run lost its routing check to memory (run record signoff_14).
+- The two-lane grade's first layouts of release 1.7 failed: the ID ECO's wire to its
+  second island loaded its driver, an a31oi_1, with 59.8 fF against 40.3 fF, and
+  clk_core's insertion read 3.539 ns against the 3.5 ns target (run record
+  signoff_14). The ID ECO now puts the inverter of bit 1's old next state in the
+  island nearest that driver, 71 um away. The grade's small synthesis clock gates take
+  the largest size and drive their flops without the tree builder's inverter pair
+  where the flops' slew stays within 0.24 ns at the slow corner
+  (``flow/gate_pairs.tcl``), and its ECO stage resizes seven clock cells listed for
+  the layout (``flow/clock_eco.tcl``, ``lanes2/clock_eco.txt``). The layouts of
+  b44a449 read 3.487 ns of insertion and 0.535 ns of skew (run record signoff_15).
+- The one-lane and two-lane outlines of release 1.7 come from the synthesis of the
+  mended RTL: 3,012 x 1,882 and 3,068 x 1,917 um, against release 1.6's 3,018 x 1,886
+  and 3,072 x 1,920 um. Every pin of those grades therefore moved, and the integration
+  notes' pin maps are generated again from release 1.7's layouts. The 90 MHz grade's
+  outline is fixed, and its pins did not move.
 
 The record runs of run record signoff_14 gave SIGNOFF PASS for siarnaq_pcs,
 siarnaq_pcs_peak_min and siarnaq_pcs_lanes2_90mhz, with every own check passing on
-their layouts. siarnaq_pcs_lanes2_id failed the electrical check, and
-siarnaq_pcs_lanes2 passed 28 checks while its routing check was killed for memory and
-passed alone. The function checks passed in all five: 28 of 30 and 18 of 20 mutants on
-the one-lane copies, 27 of 30 and 17 of 20 on the two-lane copies, with the release
+their layouts, and those of run record signoff_15 SIGNOFF PASS for siarnaq_pcs_lanes2
+and siarnaq_pcs_lanes2_id, with every own check passing on both. The function checks
+passed in all five: 28 of 30 and 18 of 20 mutants on the one-lane copies, 27 of 30 and 17 of 20 on the two-lane copies, with the release
 1.6 survivors, and 98.66% and 96.55% of lines and branches on the one-lane ECO's copy
 and 97.57% and 95.40% on each two-lane copy. ``runs/signoff.csv`` holds the five
-configurations' records of those runs. CI passed in 1,618 s at a1ccd12 on a fresh
-clone with an empty HOME, beside two sign-off runs, with its eight parts unchanged.
+configurations' records of those runs. CI passed in 3,582 s at b44a449 on a fresh
+clone with an empty HOME, beside two sign-off runs and the own checks, with its eight
+parts unchanged.
 
 Release 1.6
 -----------

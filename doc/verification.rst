@@ -1421,7 +1421,9 @@ and the model, so they run in every configuration's copy. The cases of the ECO's
 copy, which the PEAK_MIN patch writes again from the patched model, are those of
 ``tests/cases`` apart from the patch's own. Every configuration's function checks
 (lock, design, bench, gatesim, coverage, mutants) passed in its record run of run
-record signoff_14, also in the runs whose verdict failed on other checks.
+record signoff_14, also in the runs whose verdict failed on other checks, and the
+two-lane configurations' again, with the same figures, in their record runs of run
+record signoff_15.
 
 .. list-table::
    :header-rows: 1

@@ -362,6 +362,16 @@ every figure on an SRAM path is an estimate.
      - not routed
      - not run
      - not recorded
+   * - `signoff_15 <signoff_15_lanes2.rst>`_
+     - b44a449 (the two-lane grade's clock tree steps and ID ECO islands)
+     - GDS of the two-lane base and its ID ECO, a record run of each and the own checks
+       (SIGNOFF PASS for both), after tries on the clock tree in scratch clones
+     - 1.262
+     - 0.000
+     - 0.096
+     - not read
+     - 0
+     - 631,787, 45.9%
 
 Design size
 -----------

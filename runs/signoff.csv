@@ -21,20 +21,20 @@ siarnaq_pcs_lanes2,bench_activity_from_ns,1227
 siarnaq_pcs_lanes2,bench_activity_to_ns,395340
 siarnaq_pcs_lanes2,bench_estimate_cycles,1274
 siarnaq_pcs_lanes2,bench_refresh_lines,4
-siarnaq_pcs_lanes2,cell_area_um2,632385
+siarnaq_pcs_lanes2,cell_area_um2,631787
 siarnaq_pcs_lanes2,core_area_um2,5.77757e+06
 siarnaq_pcs_lanes2,die_area_um2,5.88136e+06
 siarnaq_pcs_lanes2,estimate_cycles_per_4_lines,1274
 siarnaq_pcs_lanes2,excepted_endpoints,6812
 siarnaq_pcs_lanes2,exceptions,24
-siarnaq_pcs_lanes2,hold_slack_ns,0.100736
+siarnaq_pcs_lanes2,hold_slack_ns,0.095952
 siarnaq_pcs_lanes2,max_delays_ns,36
 siarnaq_pcs_lanes2,period_ns,13.333
-siarnaq_pcs_lanes2,power_mw,106.74
-siarnaq_pcs_lanes2,setup_slack_ns,1.26039
+siarnaq_pcs_lanes2,power_mw,106.754
+siarnaq_pcs_lanes2,setup_slack_ns,1.26162
 siarnaq_pcs_lanes2,synth_cells,46626
 siarnaq_pcs_lanes2,timed_endpoints,51694
-siarnaq_pcs_lanes2,wire_length_um,2.73481e+06
+siarnaq_pcs_lanes2,wire_length_um,2.73189e+06
 siarnaq_pcs_lanes2_90mhz,bench_activity_from_ns,1022
 siarnaq_pcs_lanes2_90mhz,bench_activity_to_ns,329460
 siarnaq_pcs_lanes2_90mhz,bench_estimate_cycles,1268
@@ -57,20 +57,20 @@ siarnaq_pcs_lanes2_id,bench_activity_from_ns,1227
 siarnaq_pcs_lanes2_id,bench_activity_to_ns,395340
 siarnaq_pcs_lanes2_id,bench_estimate_cycles,1274
 siarnaq_pcs_lanes2_id,bench_refresh_lines,4
-siarnaq_pcs_lanes2_id,cell_area_um2,632385
+siarnaq_pcs_lanes2_id,cell_area_um2,631787
 siarnaq_pcs_lanes2_id,core_area_um2,5.77757e+06
 siarnaq_pcs_lanes2_id,die_area_um2,5.88136e+06
 siarnaq_pcs_lanes2_id,estimate_cycles_per_4_lines,1274
 siarnaq_pcs_lanes2_id,excepted_endpoints,6812
 siarnaq_pcs_lanes2_id,exceptions,24
-siarnaq_pcs_lanes2_id,hold_slack_ns,0.100856
+siarnaq_pcs_lanes2_id,hold_slack_ns,0.095952
 siarnaq_pcs_lanes2_id,max_delays_ns,36
 siarnaq_pcs_lanes2_id,period_ns,13.333
-siarnaq_pcs_lanes2_id,power_mw,106.74
-siarnaq_pcs_lanes2_id,setup_slack_ns,1.26039
+siarnaq_pcs_lanes2_id,power_mw,106.754
+siarnaq_pcs_lanes2_id,setup_slack_ns,1.26162
 siarnaq_pcs_lanes2_id,synth_cells,47312
 siarnaq_pcs_lanes2_id,timed_endpoints,51694
-siarnaq_pcs_lanes2_id,wire_length_um,2.73698e+06
+siarnaq_pcs_lanes2_id,wire_length_um,2.73411e+06
 siarnaq_pcs_peak_min,bench_activity_from_ns,1227
 siarnaq_pcs_peak_min,bench_activity_to_ns,413341
 siarnaq_pcs_peak_min,bench_estimate_cycles,2445
