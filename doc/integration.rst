@@ -808,9 +808,19 @@ it.
 Hand-off views
 --------------
 
-Release 1.7's views were not written: ``make views`` was not run on its layouts, so
-the views that the rules below write from release 1.7's DEF and GDS have not been read
-back, and must be before a chip takes them.
+``make views`` was not run to its end on release 1.7's layouts. Its three hand-off
+grades' views were written and read back one grade at a time (``make views-peak-min``,
+``views-lanes2`` and ``views-lanes2-90mhz``, run record signoff_15):
+
+- The two-lane and 90 MHz grades' views passed every read-back: LEF, GDS openings and
+  layers, SDC at each corner and mode, Liberty at each corner, the clock report and
+  the pin map against release 1.7's maps.
+- The one-lane ECO layout's views passed every read-back but one: its Liberty view at
+  ss_100C_1v60 gives the hold arc of m_axis_pix_tvalid 4.413 ns, where the block's
+  own timing gives 4.490 ns, outside the read-back's 0.05 ns. That view must not be
+  taken for hold on that port until the arc is mended.
+- The check that no view of a grade shares a name with the one-lane base's views did
+  not run, since the one-lane base's own views were not written.
 
 ``make views`` writes the views of release 1.2 into ``build/peak_min/views/``, from
 the routed DEF and GDS of the ECO layout in ``build/peak_min/final/``. The same rules

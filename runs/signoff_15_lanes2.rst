@@ -247,6 +247,24 @@ passed on both layouts, all ten in one run each:
 that differ, with the wiring changed on li1, mcon, met1, via and met2 alone.
 ``runs/signoff.csv`` takes the two configurations' records of these runs.
 
+Hand-off views
+--------------
+
+The views of the three hand-off layouts were written and read back one grade at a
+time, each in a clone that held its layout (the one-lane ECO and 90 MHz layouts with
+the SHA-256 of their records, the two-lane ID ECO layout of b44a449), after the pin
+maps were generated again (347d0e1):
+
+.. code-block:: text
+
+   views-lanes2:       every read-back passed; PASS pin map: the two-lane views have every pin where doc/pin_map_lanes2.rst has it
+   views-lanes2-90mhz: every read-back passed; PASS pin map: the 90 MHz views have every pin where doc/pin_map_lanes2_90mhz.rst has it
+   views-peak-min:     FAIL liberty read-back: arcs outside 0.05 ns of the block's own timing: m_axis_pix_tvalid hold 4.413 ns against the block's 4.490 ns
+
+The first pin-map check of the one-lane ECO's views had failed with 404 lines against
+release 1.1's map, since release 1.7's outline is new. The checks of names across
+grades need the one-lane base's views, which were not written, and did not run.
+
 Results
 -------
 
