@@ -609,6 +609,14 @@ corridor. Its own wires cross it on met1, met2 and met4, 59 met4 straps of each 
 cross it, and the northernmost VDD met5 strap (y = 1,126.08 um) runs above it over its
 whole length.
 
+The figures of this section and the two tables below are release 1.1's and release
+1.3's. Release 1.7's outlines move the keep-out and the corridor by the same rules; in
+its routed DEFs the one-lane keep-out runs from (1,016.6, 752.8) to (1,393.0, 1,129.2)
+um with its corridor from y = 1,112.48 to 1,128.80 um, and the two-lane keep-out from
+(1,035.5, 766.8) to (1,418.9, 1,150.2) um with its corridor from y = 1,133.56 to
+1,149.88 um, each corridor to the east edge. The 90 MHz grade's are the two-lane
+grade's of release 1.7. The straps and tracks over them were not listed again.
+
 .. list-table::
    :header-rows: 1
 
