@@ -116,9 +116,8 @@ and siarnaq_pcs_lanes2_id, with every own check passing on both. The function ch
 passed in all five: 28 of 30 and 18 of 20 mutants on the one-lane copies, 27 of 30 and 17 of 20 on the two-lane copies, with the release
 1.6 survivors, and 98.66% and 96.55% of lines and branches on the one-lane ECO's copy
 and 97.57% and 95.40% on each two-lane copy. ``runs/signoff.csv`` holds the five
-configurations' records of those runs. CI passed in 3,582 s at b44a449 on a fresh
-clone with an empty HOME, beside two sign-off runs and the own checks, with its eight
-parts unchanged.
+configurations' records of those runs. CI passed in 1,454 s at 9dfbd1d on a fresh
+clone with an empty HOME and nothing else running, with its eight parts unchanged.
 
 Release 1.6
 -----------
